@@ -1,0 +1,185 @@
+==================
+CMCU specification
+==================
+
+The clock monitoring and control unit (CMCU) measures the phase of each atomic standard of the payload against the master
+reference, tracks each standard with a Kalman filter, combines them into an ensemble timescale and steers the DDS so that it
+follows that timescale. The chip has one CMCU. It is a flat block named ``cmcu`` in IHP SG13G2, clocked at 122.76 MHz, with
+seven SRAM macros and about 31,000 standard cells. The parameter ``CHANNELS`` sets the number of standards (3 to 5).
+
+Ports and registers are specified in the CMCU interface specification. This document gives the function, the clocks and
+resets, the floorplan, the power grid and the clock tree. Each unit has its own section below.
+
+Function
+========
+
+Every ``mclk_d2`` cycle each channel takes one 14-bit beat-note sample from its ADC. The sample is mixed with the sine and
+cosine of a numerically controlled oscillator (NCO) that all channels share, and the products are decimated by 1,024 in a
+third-order CIC filter. Once per measurement epoch the dumped I and Q words are handed to a shared CORDIC on ``mclk``, which
+resolves their angle, unwraps it to a 32-bit phase and writes it to that channel's phase history.
+
+The Kalman engine then runs a three-state filter (phase, frequency, drift) for each channel in turn through one 24 x 24
+multiply-accumulate pipeline. An innovation outside the channel's gate sets the channel's jump flag, raises ``irq`` when
+enabled, and reinflates the channel's covariance. After the last channel the ensemble unit on ``mclk_d4`` forms
+inverse-variance weights, advances the timescale by the weighted mean of the channels' phase changes, and runs a servo that
+sets the 48-bit DDS tuning word ``dds_ftw``. The tuning word ramps to each new target over one epoch. Each target is
+written to the steering log.
+
+A 64-bit baseband bus of the signal generator passes through the block from west to east in exactly two ``mclk`` register
+stages. It has no other connection to the CMCU.
+
+Software reaches the block through a 32-bit AHB-Lite slave on ``hclk``. Configuration is written to a staging bank and
+made active as a whole at an epoch boundary after a commit. Status returns once per epoch. The history, log and Kalman
+memories can be read through windows. A divider monitor flags a stuck divided clock.
+
+Measurement epoch
+-----------------
+
+An epoch is 2,048 ``mclk`` cycles (16.68 us), which is 1,024 ``mclk_d2`` cycles and 512 ``mclk_d4`` cycles. An 11-bit
+epoch counter on ``mclk`` is the time base of the block. The dividers, the CIC dump, the CORDIC start, the commit, the
+status snapshot and the ensemble hand-off are all decoded from it, so their phase against the epoch is fixed by
+construction.
+
+================  =========================================================================
+Epoch count       Event
+================  =========================================================================
+2047 -> 0         CIC dump (``mclk_d2`` edge), hand-off to the ensemble (``mclk_d4`` edge),
+                  active configuration loaded if a commit is pending
+0 to 45           Kalman parameters copied into ``u_kram_b``
+32                CORDIC starts, about 30 cycles a channel, history words written
+after CORDIC      Kalman update of channels 0 to ``CHANNELS`` - 1, at most 320 cycles each
+2040              status snapshot sent to ``hclk``
+================  =========================================================================
+
+With five channels the CORDIC and the Kalman engine finish by epoch count 1,800, so the schedule keeps about 240 cycles
+of margin for every permitted ``CHANNELS``.
+
+Numeric formats
+---------------
+
+=====================  ==================================================================
+Word                   Format
+=====================  ==================================================================
+ADC sample             14-bit two's complement
+NCO phase              32-bit unsigned, one cycle = 2^32
+Sine, cosine           16-bit two's complement
+Measured angle         16-bit unsigned fraction of a cycle (LSB 2^-16 cycle)
+Phase word             32-bit modular, LSB 2^-16 cycle, upper 16 bits whole cycles
+History word           phase bits 31 to 1, bit 0 set for a valid measurement
+``dds_ftw``            48-bit unsigned tuning word
+=====================  ==================================================================
+
+Phase words (unwrapped phase, history, Kalman phase and timescale phase) are modular. A difference of two phase words is
+taken modulo 2^32 and read as a signed number. Only frequency, drift, covariances and gains saturate. The formats of the
+Kalman states, covariances and gains are given in section Kalman engine, those of the weights and the servo in section
+Ensemble and steering.
+
+Clocks and modes
+================
+
+==============  ===========================  ==========  ====================================================
+Clock           Source                       Period      Domain
+==============  ===========================  ==========  ====================================================
+``mclk``        port ``mclk``                8.146 ns    NCO, CORDIC, history, Kalman engine, SRAMs, bus
+                                                         pipeline, steering log, MCLK side of the crossing
+``mclk_d2``     divide by 2 of ``mclk``      16.292 ns   phasemeters
+``mclk_d4``     divide by 4 of ``mclk``      32.584 ns   ensemble and the ``dds_ftw`` register
+``adc_clk``     ``mclk_d2`` on its port      16.292 ns   reference of the ADC interface
+``dds_clk``     ``mclk_d4`` on its port      32.584 ns   reference of the DDS interface
+``hclk``        port ``hclk``                20.000 ns   AHB-Lite slave and staging bank
+==============  ===========================  ==========  ====================================================
+
+Each divider is one ``mclk`` register that takes its next value from the two low bits of the epoch counter, followed by a
+clock multiplexer that selects ``mclk`` in test mode. Rising edges of ``mclk_d2`` and ``mclk_d4`` coincide with rising
+edges of ``mclk``, and all three rise together at the epoch boundary. The three clocks are related, and every path among
+them is timed at its true edge relation. ``hclk`` is asynchronous to all of them, and the HCLK/MCLK boundary in
+``cmcu_cdc`` is the only asynchronous boundary. The divided clocks never exchange data with ``hclk``.
+
+The divided clocks leave the block as forwarded clocks on ``adc_clk`` and ``dds_clk``. The ADC launches ``adc_data`` and
+``adc_valid`` on ``adc_clk``, and the DDS captures ``dds_ftw`` on ``dds_clk``, so both see the phase that the block uses.
+
+The block has two modes. In functional mode (``func``) ``test_mode`` and ``scan_en`` are 0. In scan mode ``test_mode`` is
+1, the dividers are bypassed so that every MCLK-family register is clocked from ``mclk``, the reset synchronizers are
+bypassed so that the reset ports control every register, and the clock gates are held open. Scan shift (``scan_en`` = 1)
+and capture (``scan_en`` = 0) both run at 25 MHz on ``mclk`` and ``hclk``, and both are timed in the ``shift``
+constraints.
+
+Dividers, monitor and resets are specified in section Clocks, resets and crossings.
+
+Floorplan
+=========
+
+The die is twice as wide as high. The outline is fixed at RTL freeze so that standard cells and macros fill 52% of the
+core. Until then the core is 2,300 um by 1,150 um.
+
+Macro sizes and areas come from the kit's LEF views:
+
+========================================  ===================  ============  ==================
+Macro                                     Size (um)            Area (um2)    Instances (4 ch.)
+========================================  ===================  ============  ==================
+``RM_IHPSG13_1P_512x32_c2_bm_bist``       416.64 x 191.34      79,720        ``u_hist[0..3]``
+``RM_IHPSG13_2P_256x32_c2_bm_bist``       702.83 x 136.97      96,267        ``u_kram_a``, ``u_kram_b``
+``RM_IHPSG13_1P_512x64_c2_bm_bist``       784.48 x 191.34      150,104       ``u_log``
+========================================  ===================  ============  ==================
+
+With four channels the macros take 661,518 um2, 25% of the planning core.
+
+.. code-block:: text
+
+    north:  AHB pins, hclk, hresetn, irq (x = 0 to 700)
+    +---------------------+-----------------------------+------------------+
+    | AHB slave, staging  | u_kram_a   R0, pins down    | u_log  R0,       |
+    | bank, CDC           |  Kalman datapath (200 um)   |  pins down       |
+    |                     | u_kram_b   MX, pins up      |  steering log    |
+    |                                                                      |
+    | bb_in -> stage 1 ====== bus channel, no macros ====== stage 2 -> bb_out, dds_ftw, dds_clk
+    |   history control     CORDIC, unwrap         ensemble, DDS register  |
+    |              phasemeters, NCO, dividers, resets                      |
+    | u_hist[0] u_hist[1]  MX, pins up | ADC, mclk | u_hist[2] u_hist[3] MX |
+    +----------------------------------------------------------------------+
+    south:  adc_data, adc_valid, adc_clk, mclk, mrst_n, scan pins (x = 900 to 1,400)
+
+Macros are placed R0 (pins south) or MX (pins north) only, because their Metal2 signal pins and Metal4 supply pins need
+vertical access. Every pin edge faces a standard-cell region at least 40 um deep, and channels between macros are at least
+40 um wide. The two Kalman RAMs face each other across the 200 um Kalman datapath at the north centre, so that both
+operand reads are short and the datapath lies above the ``mclk`` pin. The history macros sit in the south corners with their
+pins up, so that the history writer in the middle band reaches all of them. The south centre, 553 um wide between the inner
+history macros, holds the phasemeters, the NCO, the dividers and the reset synchronizers beside the ADC and ``mclk`` pins,
+so the divided trees stay small and start where the MCLK tree starts.
+
+A horizontal band about 480 um high across the middle of the core holds no macro. It carries the baseband bus and the
+phasemeter-to-Kalman traffic on Metal2 to Metal4, so that neither competes with the grid for Metal5 over a macro. The first
+bus stage is placed near ``bb_in`` on the west edge and the second near ``bb_out`` on the east edge. The ensemble and the
+``dds_ftw`` register are placed near the east edge.
+
+Power grid
+==========
+
+The grid has Metal1 rails on every row, horizontal Metal5 stripes and vertical TopMetal1 stripes. The TopMetal1 stripes are
+the block's supply pins, which the chip's TopMetal2 grid crosses. Metal5 stripes run over every macro at a pitch that crosses
+its Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins. Signals use Metal1 to Metal5 and nothing above. The static drop limit is
+3% on each rail, all of it at this level.
+
+Clock tree
+==========
+
+The MCLK tree, the two divided trees and the HCLK tree are built in one run. Insertion delay from the ``mclk`` pin is at most
+2.7 ns to MCLK sinks and 3.0 ns to divided-clock sinks. Skew is at most 0.6 ns within each domain and between the MCLK and
+divided-clock sinks of every crossing path. The divided trees are late by the divider and multiplexer delay, so the MCLK tree
+is built to meet them rather than as short as possible. There is no clock gate on ``mclk_d2``, because the CIC integrates in
+every cycle and a gate's delay would use up the divided insertion budget.
+
+SRAM clock pins are part of the MCLK domain. Each SRAM is clocked 0.1 to 0.4 ns before its pin-edge registers, from the register
+tree, because its read data leaves less than 0.8 ns of the cycle at the slow corner. The forwarded clocks ``adc_clk`` and
+``dds_clk`` are branches of the divided trees, balanced against the port registers of their interfaces.
+
+Two coarse clock gates (``sg13g2_slgcp_1``) serve the Kalman datapath and the CORDIC. Each opens on its unit's activity and on
+``scan_en`` or ``test_mode``.
+
+.. include:: units/control.rst
+
+.. include:: units/measurement.rst
+
+.. include:: units/kalman.rst
+
+.. include:: units/ensemble.rst
