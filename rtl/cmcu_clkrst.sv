@@ -1,0 +1,238 @@
+// Clocks, resets and divider monitor
+
+module cmcu_clkrst (
+  input  logic        mclk,
+  input  logic        mrst_n,
+  input  logic        test_mode,
+  input  logic        hold_d2,
+  input  logic        hold_d4,
+  output logic        mclk_d2,
+  output logic        mclk_d4,
+  output logic        adc_clk,
+  output logic        dds_clk,
+  output logic        rst_m_n,
+  output logic        rst_d2_n,
+  output logic        rst_d4_n,
+  output logic [10:0] epoch_count,
+  output logic [31:0] epoch_number,
+  output logic        stuck_d2,
+  output logic        stuck_d4,
+  output logic        epoch_disturbed,
+  output logic        cic_dump,
+  output logic        handoff
+);
+
+  localparam int ArmCycles = 32;
+  localparam int QuietLimit = 8;
+  localparam logic [10:0] TailStart = 11'd2040;
+
+  logic [10:0] count_q;
+  logic [31:0] number_q;
+  logic        d2_q;
+  logic        d4_q;
+  logic        d4_held_q;
+  logic        d4_holding;
+  logic        d2_next;
+  logic        d4_next;
+  logic        d4_release_slot;
+  logic        toggle_d2_q;
+  logic        toggle_d4_q;
+  logic [1:0]  toggle_sync;
+  logic [1:0]  toggle_seen_q;
+  logic [1:0]  toggle_change;
+  logic [5:0]  arm_count_q;
+  logic        armed;
+  logic [3:0]  quiet_d2_q;
+  logic [3:0]  quiet_d4_q;
+  logic        disturb_event;
+  logic        disturbed_q;
+  logic        tail_q;
+  logic        cic_dump_q;
+  logic        handoff_q;
+
+  // Reset the mclk domain
+  cmcu_rstsync u_rst_m (
+    .clk       (mclk),
+    .rst_in_n  (mrst_n),
+    .test_mode (test_mode),
+    .rst_out_n (rst_m_n)
+  );
+
+  // Count the epoch
+  always_ff @(posedge mclk or negedge rst_m_n) begin
+    if (!rst_m_n) begin
+      count_q  <= '0;
+      number_q <= '0;
+    end else begin
+      count_q <= count_q + 11'd1;
+      if (count_q == 11'd2047) begin
+        number_q <= number_q + 32'd1;
+      end
+    end
+  end
+
+  assign epoch_count  = count_q;
+  assign epoch_number = number_q;
+
+  // Decode boundary strobes that last one whole divided period (2046..2047 for mclk_d2, 2044..2047 for mclk_d4)
+  always_ff @(posedge mclk or negedge rst_m_n) begin
+    if (!rst_m_n) begin
+      cic_dump_q <= 1'b0;
+      handoff_q  <= 1'b0;
+    end else begin
+      cic_dump_q <= (count_q == 11'd2045) | (count_q == 11'd2046);
+      handoff_q  <= (count_q >= 11'd2043) & (count_q != 11'd2047);
+    end
+  end
+
+  assign cic_dump = cic_dump_q;
+  assign handoff  = handoff_q;
+
+  // Decode divider next values from the counter
+  assign d2_next         = count_q[0];
+  assign d4_next         = (count_q[1:0] == 2'b11) | (count_q[1:0] == 2'b00);
+  assign d4_release_slot = (count_q[1:0] == 2'b01);
+
+  // The mclk_d4 hold ends only at a count of 1 mod 4, so the low phase after it lasts two cycles.
+  assign d4_holding = hold_d4 | (d4_held_q & ~d4_release_slot);
+
+  // Divide, with the reset level of epoch count 0
+  always_ff @(posedge mclk or negedge rst_m_n) begin
+    if (!rst_m_n) begin
+      d2_q      <= 1'b1;
+      d4_q      <= 1'b1;
+      d4_held_q <= 1'b0;
+    end else begin
+      d4_held_q <= d4_holding;
+      if (!hold_d2) begin
+        d2_q <= d2_next;
+      end
+      if (!d4_holding) begin
+        d4_q <= d4_next;
+      end
+    end
+  end
+
+  // Bypass the dividers in test mode
+  cmcu_clkmux u_mux_d2 (
+    .clk_func  (d2_q),
+    .clk_test  (mclk),
+    .test_mode (test_mode),
+    .clk_out   (mclk_d2)
+  );
+
+  cmcu_clkmux u_mux_d4 (
+    .clk_func  (d4_q),
+    .clk_test  (mclk),
+    .test_mode (test_mode),
+    .clk_out   (mclk_d4)
+  );
+
+  assign adc_clk = mclk_d2;
+  assign dds_clk = mclk_d4;
+
+  // Reset the divided domains
+  cmcu_rstsync u_rst_d2 (
+    .clk       (mclk_d2),
+    .rst_in_n  (mrst_n),
+    .test_mode (test_mode),
+    .rst_out_n (rst_d2_n)
+  );
+
+  cmcu_rstsync u_rst_d4 (
+    .clk       (mclk_d4),
+    .rst_in_n  (mrst_n),
+    .test_mode (test_mode),
+    .rst_out_n (rst_d4_n)
+  );
+
+  // Toggle once per divided cycle
+  always_ff @(posedge mclk_d2 or negedge rst_d2_n) begin
+    if (!rst_d2_n) begin
+      toggle_d2_q <= 1'b0;
+    end else begin
+      toggle_d2_q <= ~toggle_d2_q;
+    end
+  end
+
+  always_ff @(posedge mclk_d4 or negedge rst_d4_n) begin
+    if (!rst_d4_n) begin
+      toggle_d4_q <= 1'b0;
+    end else begin
+      toggle_d4_q <= ~toggle_d4_q;
+    end
+  end
+
+  // Watch the toggles from mclk
+  cmcu_sync #(.WIDTH(2)) u_sync_toggle (
+    .clk   (mclk),
+    .rst_n (rst_m_n),
+    .d     ({toggle_d4_q, toggle_d2_q}),
+    .q     (toggle_sync)
+  );
+
+  always_ff @(posedge mclk or negedge rst_m_n) begin
+    if (!rst_m_n) begin
+      toggle_seen_q <= '0;
+    end else begin
+      toggle_seen_q <= toggle_sync;
+    end
+  end
+
+  assign toggle_change = toggle_sync ^ toggle_seen_q;
+
+  // Arm both watches a fixed time after the mclk reset, so a clock dead from reset is still caught.
+  always_ff @(posedge mclk or negedge rst_m_n) begin
+    if (!rst_m_n) begin
+      arm_count_q <= '0;
+    end else if (!armed) begin
+      arm_count_q <= arm_count_q + 6'd1;
+    end
+  end
+
+  assign armed = (arm_count_q == 6'(ArmCycles));
+
+  // Count quiet cycles
+  always_ff @(posedge mclk or negedge rst_m_n) begin
+    if (!rst_m_n) begin
+      quiet_d2_q <= '0;
+      quiet_d4_q <= '0;
+    end else begin
+      if (!armed || toggle_change[0]) begin
+        quiet_d2_q <= '0;
+      end else if (quiet_d2_q != 4'hf) begin
+        quiet_d2_q <= quiet_d2_q + 4'd1;
+      end
+      if (!armed || toggle_change[1]) begin
+        quiet_d4_q <= '0;
+      end else if (quiet_d4_q != 4'hf) begin
+        quiet_d4_q <= quiet_d4_q + 4'd1;
+      end
+    end
+  end
+
+  assign stuck_d2 = (quiet_d2_q >= 4'(QuietLimit));
+  assign stuck_d4 = (quiet_d4_q >= 4'(QuietLimit));
+
+  // Mark disturbed epochs
+  assign disturb_event = hold_d2 | hold_d4 | d4_held_q | stuck_d2 | stuck_d4;
+
+  // Carry events from the last cycles into the next epoch too, because a hold there can move the boundary dump.
+  always_ff @(posedge mclk or negedge rst_m_n) begin
+    if (!rst_m_n) begin
+      disturbed_q <= 1'b1;
+      tail_q      <= 1'b0;
+    end else if (count_q == 11'd2047) begin
+      disturbed_q <= disturb_event | tail_q;
+      tail_q      <= 1'b0;
+    end else begin
+      disturbed_q <= disturbed_q | disturb_event;
+      if (count_q >= TailStart) begin
+        tail_q <= tail_q | disturb_event;
+      end
+    end
+  end
+
+  assign epoch_disturbed = disturbed_q;
+
+endmodule
