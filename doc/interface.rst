@@ -192,7 +192,7 @@ Window read and a Kalman write    The write takes port B and the read follows in
                                   stands then. Words of the channel being processed may hold intermediate values
                                   (Kalman engine section, Window reads).
 COMMIT against the boundary       A COMMIT write whose data phase ends at least 4 ``mclk`` cycles before the end of
-                                  epoch cycle 2047 is applied at that boundary. One that ends within those 4 cycles
+                                  epoch cycle 0 is applied at that boundary. One that ends within those 4 cycles
                                   is applied there or at the next boundary; the order is free and the set is whole
                                   either way.
 Staging write while pending       ERROR, the register keeps its value. The staging bank is stable from the COMMIT

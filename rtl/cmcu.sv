@@ -82,6 +82,8 @@ module cmcu #(
   logic [24*CHANNELS-1:0]        i_words;
   logic [24*CHANNELS-1:0]        q_words;
   logic [CHANNELS-1:0]           meas_valid;
+  logic [CHANNELS-1:0]           meas_fresh;
+  logic                          dump_missed;
   logic [32*CHANNELS-1:0]        meas_phase;
   logic [CHANNELS-1:0]           meas_ok;
   logic                          cordic_done;
@@ -154,6 +156,9 @@ module cmcu #(
   assign scan_out    = 8'd0;
   assign clk_test_en = scan_en | test_mode;
 
+  // Use a dump only if the boundary had its mclk_d2 edge
+  assign meas_fresh = meas_valid & {CHANNELS{~dump_missed}};
+
   // Clocks and resets
   cmcu_clkrst u_clkrst (
     .mclk            (mclk),
@@ -173,6 +178,7 @@ module cmcu #(
     .stuck_d2        (stuck_d2),
     .stuck_d4        (stuck_d4),
     .epoch_disturbed (epoch_disturbed),
+    .dump_missed     (dump_missed),
     .cic_dump        (cic_dump),
     .handoff         (handoff)
   );
@@ -221,7 +227,7 @@ module cmcu #(
     .epoch_count  (epoch_count),
     .i_words      (i_words),
     .q_words      (q_words),
-    .meas_valid   (meas_valid),
+    .meas_valid   (meas_fresh),
     .enable       (ch_enable),
     .phase_offset (phase_offset),
     .meas_phase   (meas_phase),

@@ -192,7 +192,7 @@ module cmcu_cdc #(
     end
   end
 
-  assign commit_load = (epoch_count == 11'd2047) & commit_req_m & ~commit_ack_m & commit_armed_q & hclk_run_m;
+  assign commit_load = (epoch_count == 11'd0) & commit_req_m & ~commit_ack_m & commit_armed_q & hclk_run_m;
 
   always_ff @(posedge mclk or negedge rst_m_n) begin
     if (!rst_m_n) begin
@@ -214,6 +214,8 @@ module cmcu_cdc #(
   logic                      default_pending_q;
   logic                      default_load;
   logic                      default_param_load;
+  logic                      default_config_q;
+  logic                      apply_default;
   logic [CHANNELS-1:0]       ch_enable_q;
   logic [31:0]               nco_ftw_q;
   logic [31:0]               servo_kp_q;
@@ -245,6 +247,17 @@ module cmcu_cdc #(
   // An hresetn that meets a load may have mixed old and reset staging words, so every active word returns to its reset value.
   assign default_load = hclk_reset_seen & load_window;
 
+  // Apply the reset values at an edge where the count becomes odd, which no divided clock samples
+  assign apply_default = (default_load | default_config_q) & ~epoch_count[0];
+
+  always_ff @(posedge mclk or negedge rst_m_n) begin
+    if (!rst_m_n) begin
+      default_config_q <= 1'b0;
+    end else begin
+      default_config_q <= (default_load | default_config_q) & epoch_count[0];
+    end
+  end
+
   // Repeat the parameter copy once the running one has ended
   assign default_param_load = default_pending_q & ~load_busy;
 
@@ -273,7 +286,7 @@ module cmcu_cdc #(
       weight_q       <= {CHANNELS{WEIGHT_RESET}};
       phase_offset_q <= {CHANNELS{PHASE_OFFSET_RESET}};
       param_words_q  <= {CHANNELS{KPARAM_RESET}};
-    end else if (default_load) begin
+    end else if (apply_default) begin
       ch_enable_q    <= CH_ENABLE_RESET[CHANNELS-1:0];
       nco_ftw_q      <= NCO_FTW_RESET;
       servo_kp_q     <= SERVO_KP_RESET;

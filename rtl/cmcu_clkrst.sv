@@ -19,7 +19,8 @@ module cmcu_clkrst (
   output logic        stuck_d4,
   output logic        epoch_disturbed,
   output logic        cic_dump,
-  output logic        handoff
+  output logic        handoff,
+  output logic        dump_missed
 );
 
   localparam int ArmCycles = 32;
@@ -49,6 +50,8 @@ module cmcu_clkrst (
   logic        tail_q;
   logic        cic_dump_q;
   logic        handoff_q;
+  logic        d2_before_q;
+  logic        dump_missed_q;
 
   // Reset the mclk domain
   cmcu_rstsync u_rst_m (
@@ -74,14 +77,18 @@ module cmcu_clkrst (
   assign epoch_count  = count_q;
   assign epoch_number = number_q;
 
-  // Decode boundary strobes that last one whole divided period (2046..2047 for mclk_d2, 2044..2047 for mclk_d4)
+  // Signals sampled by a divided clock change only at edges that are not its rising edges (the count becomes odd),
+  // so a zero-delay simulation, where the divided edge follows the mclk update, samples what silicon samples.
   always_ff @(posedge mclk or negedge rst_m_n) begin
     if (!rst_m_n) begin
       cic_dump_q <= 1'b0;
       handoff_q  <= 1'b0;
+    end else if (count_q[0]) begin
+      cic_dump_q <= (count_q == 11'd2047);
+      handoff_q  <= (count_q == 11'd2047) | (count_q == 11'd2043) | (count_q == 11'd2045);
     end else begin
-      cic_dump_q <= (count_q == 11'd2045) | (count_q == 11'd2046);
-      handoff_q  <= (count_q >= 11'd2043) & (count_q != 11'd2047);
+      cic_dump_q <= cic_dump_q & (count_q != 11'd0);
+      handoff_q  <= handoff_q & (count_q != 11'd0);
     end
   end
 
@@ -218,11 +225,14 @@ module cmcu_clkrst (
   assign disturb_event = hold_d2 | hold_d4 | d4_held_q | stuck_d2 | stuck_d4;
 
   // Carry events from the last cycles into the next epoch too, because a hold there can move the boundary dump.
+  // The flag rolls over at the edge after the boundary, so the dump at the boundary samples a settled value.
   always_ff @(posedge mclk or negedge rst_m_n) begin
     if (!rst_m_n) begin
       disturbed_q <= 1'b1;
       tail_q      <= 1'b0;
     end else if (count_q == 11'd2047) begin
+      tail_q      <= tail_q | disturb_event;
+    end else if (count_q == 11'd0) begin
       disturbed_q <= disturb_event | tail_q;
       tail_q      <= 1'b0;
     end else begin
@@ -232,6 +242,20 @@ module cmcu_clkrst (
       end
     end
   end
+
+  // Flag an epoch whose boundary had no mclk_d2 rising edge, since the phasemeters then hold last epoch's dump.
+  always_ff @(posedge mclk or negedge rst_m_n) begin
+    if (!rst_m_n) begin
+      d2_before_q   <= 1'b0;
+      dump_missed_q <= 1'b1;
+    end else if (count_q == 11'd2047) begin
+      d2_before_q   <= d2_q;
+    end else if (count_q == 11'd0) begin
+      dump_missed_q <= d2_before_q | ~d2_q;
+    end
+  end
+
+  assign dump_missed = dump_missed_q;
 
   assign epoch_disturbed = disturbed_q;
 

@@ -31,8 +31,15 @@ Both divider registers reset to 1, the level that belongs to count 0. The first 
 ``mclk_d4`` high and takes ``mclk_d2`` low, so the first periods after reset are whole.
 
 Strobes into the divided domains are ``mclk`` registers that stay high for one whole divided period: ``cic_dump`` is high
-during counts 2046 and 2047 and is sampled by ``mclk_d2`` at the boundary, and ``handoff`` is high during counts 2044
-to 2047 and is sampled by ``mclk_d4`` at the boundary.
+during counts 2047 and 0 and is sampled by ``mclk_d2`` at the boundary, and ``handoff`` is high during counts 2045 to 0
+and is sampled by ``mclk_d4`` at the boundary. Every ``mclk`` register that a divided domain samples changes only at an
+edge where the count becomes odd, which is never a rising edge of ``mclk_d2`` or ``mclk_d4``. A zero-delay simulation, in
+which the divided edge comes after the ``mclk`` registers have taken their new values, therefore samples the same values
+as the hardware.
+
+When a hold removes the ``mclk_d2`` rising edge at the boundary, the phasemeters do not dump and still hold the previous
+epoch's I and Q words. ``cmcu_clkrst`` detects the missing edge (``dump_missed``, set from count 1 to the next boundary),
+and the CORDIC then treats every channel's measurement of that epoch as invalid.
 
 Divider hold
 ------------
@@ -90,7 +97,8 @@ Disturbed epochs
 ----------------
 
 ``epoch_disturbed`` is an ``mclk`` register that the phasemeters sample with the CIC dump. It is set in the cycle after
-any cycle of the epoch in which a hold is set or in effect, or a stuck level is high, and it is cleared at the boundary.
+any cycle of the epoch in which a hold is set or in effect, or a stuck level is high, and it starts again from the events
+of the new epoch at the edge after the boundary, so the dump at the boundary samples a settled value.
 An event in the last 8 cycles of an epoch (counts 2040 to 2047) also marks the next epoch, because a hold there can move
 or drop the boundary dump. The first epoch after reset is marked, because the divided domains leave reset a few
 cycles into it.
@@ -153,9 +161,12 @@ Commit
 A COMMIT write with bit 0 = 1 raises the commit request on ``hclk``. COMMIT_PENDING reads 1 from the cycle after the
 write until the handshake is idle again, and staging and COMMIT writes get ERROR meanwhile, so the staging bank is stable
 while the MCLK side may read it. The request reaches ``mclk`` through a two-flop synchronizer. In the cycle with
-``epoch_count`` 2047 the MCLK side loads the whole active configuration from the staging bank if it sees the request,
-and raises its acknowledge. The new configuration is present from the cycle with count 0, and ``param_load`` is high in
-that cycle. The Kalman engine copies the KPARAM words into u_kram_b from count 1 for 8 x ``CHANNELS`` cycles.
+``epoch_count`` 0 the MCLK side loads the whole active configuration from the staging bank if it sees the request,
+and raises its acknowledge. The new configuration is present from the cycle with count 1, and ``param_load`` is high in
+that cycle. The Kalman engine copies the KPARAM words into u_kram_b from count 2 for 8 x ``CHANNELS`` cycles. The load
+takes place at an edge that is no divided-clock edge, so the phasemeters take the new channel enables from their first
+sample of the epoch (the edge to count 2) and the ensemble from its first ``mclk_d4`` edge of the epoch (count 4). The
+NCO steps with the new NCO_FTW from its step at the edge to count 3.
 
 The acknowledge reaches ``hclk`` through a synchronizer, the request is withdrawn, the MCLK side drops its acknowledge,
 and COMMIT_PENDING clears about 0.2 us after the boundary.
