@@ -83,12 +83,9 @@ module cmcu_clkrst (
     if (!rst_m_n) begin
       cic_dump_q <= 1'b0;
       handoff_q  <= 1'b0;
-    end else if (count_q[0]) begin
-      cic_dump_q <= (count_q == 11'd2047);
-      handoff_q  <= (count_q == 11'd2047) | (count_q == 11'd2043) | (count_q == 11'd2045);
-    end else begin
-      cic_dump_q <= cic_dump_q & (count_q != 11'd0);
-      handoff_q  <= handoff_q & (count_q != 11'd0);
+    end else if (!count_q[0]) begin
+      cic_dump_q <= (count_q == 11'd2046);
+      handoff_q  <= (count_q == 11'd2044) | (count_q == 11'd2046);
     end
   end
 

@@ -1,0 +1,1425 @@
+// CMCU top-level testbench
+
+`timescale 1ns/1ps
+
+module cmcu_tb;
+
+  localparam int CHANNELS = 4;
+  localparam int EPOCH = 2048;
+
+  // register map
+  localparam logic [15:0] A_ID = 16'h0000;
+  localparam logic [15:0] A_CONFIG = 16'h0004;
+  localparam logic [15:0] A_STATUS = 16'h0008;
+  localparam logic [15:0] A_COMMIT = 16'h000C;
+  localparam logic [15:0] A_IRQ_STATUS = 16'h0010;
+  localparam logic [15:0] A_IRQ_ENABLE = 16'h0014;
+  localparam logic [15:0] A_TEST = 16'h0018;
+  localparam logic [15:0] A_EPOCH = 16'h001C;
+  localparam logic [15:0] A_HIST_PTR = 16'h0020;
+  localparam logic [15:0] A_LOG_PTR = 16'h0024;
+  localparam logic [15:0] A_UPDATE_CYCLES = 16'h0028;
+  localparam logic [15:0] A_CHANNEL_STATUS = 16'h002C;
+  localparam logic [15:0] A_CTRL = 16'h0040;
+  localparam logic [15:0] A_NCO_FTW = 16'h0044;
+  localparam logic [15:0] A_SERVO_KP = 16'h0048;
+  localparam logic [15:0] A_SERVO_KI = 16'h004C;
+  localparam logic [15:0] A_DDS_NOMINAL_LO = 16'h0050;
+  localparam logic [15:0] A_DDS_NOMINAL_HI = 16'h0054;
+  localparam logic [15:0] A_WEIGHT = 16'h0060;
+  localparam logic [15:0] A_PHASE_OFFSET = 16'h0080;
+  localparam logic [15:0] A_KPARAM = 16'h0100;
+  localparam logic [15:0] A_KRAM_A = 16'h1000;
+  localparam logic [15:0] A_KRAM_B = 16'h1400;
+  localparam logic [15:0] A_LOG = 16'h2000;
+  localparam logic [15:0] A_HIST = 16'h4000;
+
+  localparam logic [31:0] ID_VALUE = 32'h434D4355;
+  localparam logic [31:0] CONFIG_VALUE = {16'h0000, 8'd1, 8'(CHANNELS)};
+
+  localparam int STATUS_COMMIT_PENDING = 0;
+  localparam int STATUS_MCLK_IN_RESET = 1;
+  localparam int STATUS_KRAM_READY = 2;
+  localparam int STATUS_DDS_VALID = 3;
+  localparam int IRQ_STUCK_D2 = 8;
+  localparam int IRQ_STUCK_D4 = 9;
+
+  // reset lengths and latencies of the control section
+  localparam real MRST_MIN_NS = 65.2;
+  localparam real HRST_MIN_NS = 60.0;
+  localparam int RST_SYNC_STAGES = 2;
+  localparam int WINDOW_TIMEOUT_HCLK = 400;
+
+  // ports
+  logic mclk;
+  logic mrst_n;
+  logic [14*CHANNELS-1:0] adc_data;
+  logic adc_valid;
+  logic adc_clk;
+  logic test_mode;
+  logic scan_en;
+  logic [7:0] scan_in;
+  logic [7:0] scan_out;
+  logic [63:0] bb_in;
+  logic [63:0] bb_out;
+  logic [47:0] dds_ftw;
+  logic dds_clk;
+  logic hclk;
+  logic hresetn;
+  logic hsel;
+  logic [15:0] haddr;
+  logic [1:0] htrans;
+  logic hwrite;
+  logic [2:0] hsize;
+  logic [31:0] hwdata;
+  logic hready;
+  logic [31:0] hrdata;
+  logic hreadyout;
+  logic hresp;
+  logic irq;
+
+  cmcu dut (
+    .mclk(mclk),
+    .mrst_n(mrst_n),
+    .adc_data(adc_data),
+    .adc_valid(adc_valid),
+    .adc_clk(adc_clk),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .bb_in(bb_in),
+    .bb_out(bb_out),
+    .dds_ftw(dds_ftw),
+    .dds_clk(dds_clk),
+    .hclk(hclk),
+    .hresetn(hresetn),
+    .hsel(hsel),
+    .haddr(haddr),
+    .htrans(htrans),
+    .hwrite(hwrite),
+    .hsize(hsize),
+    .hwdata(hwdata),
+    .hready(hready),
+    .hrdata(hrdata),
+    .hreadyout(hreadyout),
+    .hresp(hresp),
+    .irq(irq)
+  );
+
+  assign hready = hreadyout;
+
+  // run options
+  string test_name;
+  int unsigned seed;
+  real mclk_period;
+  real hclk_period;
+  real hclk_start;
+  int errors;
+  int checks;
+  logic [31:0] irq_enable_shadow;
+
+  initial begin
+    test_name = "workload";
+    seed = 1;
+    mclk_period = 8.146;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", mclk_period));
+    void'($urandom(seed));
+    hclk_period = 20.0;
+    hclk_start = 3.0 + real'($urandom_range(0, 1000)) / 100.0;
+    // The holds run clocks hclk at the mclk rate, locked a quarter period late, so that a TEST write lasts a whole
+    // number of mclk cycles.
+    if (test_name == "holds") begin
+      hclk_period = mclk_period;
+      hclk_start = mclk_period / 4.0;
+    end
+  end
+
+  // clocks
+  initial begin
+    mclk = 1'b0;
+    #1;
+    forever #(mclk_period / 2.0) mclk = ~mclk;
+  end
+
+  initial begin
+    hclk = 1'b0;
+    #(hclk_start);
+    forever #(hclk_period / 2.0) hclk = ~hclk;
+  end
+
+  // report helpers
+  function automatic void fail(string what);
+    errors++;
+    $display("ERROR at %.1f ns: %s", $realtime, what);
+  endfunction
+
+  function automatic void check32(string what, logic [31:0] got, logic [31:0] want, logic [31:0] mask = '1);
+    checks++;
+    if (((got ^ want) & mask) !== 32'h0)
+      fail($sformatf("%s: got %08h, expected %08h (mask %08h)", what, got, want, mask));
+  endfunction
+
+  function automatic void check_true(string what, bit ok);
+    checks++;
+    if (!ok)
+      fail(what);
+  endfunction
+
+  task automatic finish_run();
+    if (errors == 0)
+      $display("%0d checks, 0 errors", checks);
+    else
+      $display("BENCH FAIL: %0d checks, %0d errors", checks, errors);
+    if (errors == 0)
+      $display("BENCH PASS");
+    $finish;
+  endtask
+
+  // epoch reference
+  // The bench follows the epoch counter from mrst_n alone: the MCLK reset releases RST_SYNC_STAGES edges after
+  // mrst_n rises, and the counter leaves 0 at the next edge.
+  logic [RST_SYNC_STAGES-1:0] rst_sync_ref;
+  logic rst_m_ref;
+  longint abs_count;
+  longint abs_before_edge;
+  longint mclk_cycles;
+  int epoch_index;
+  int epoch_count_ref;
+
+  assign rst_m_ref = rst_sync_ref[RST_SYNC_STAGES-1];
+  assign epoch_index = int'(abs_count / EPOCH);
+  assign epoch_count_ref = int'(abs_count % EPOCH);
+
+  always @(posedge mclk or negedge mrst_n) begin
+    if (!mrst_n) begin
+      rst_sync_ref <= '0;
+      abs_count <= 0;
+    end
+    else begin
+      rst_sync_ref <= {rst_sync_ref[RST_SYNC_STAGES-2:0], 1'b1};
+      if (rst_m_ref)
+        abs_count <= abs_count + 1;
+    end
+  end
+
+  always @(posedge mclk)
+    mclk_cycles <= mclk_cycles + 1;
+
+  always @(negedge mclk)
+    abs_before_edge = abs_count;
+
+  // report each epoch
+  always @(posedge mclk) begin
+    if (rst_m_ref && abs_count % EPOCH == EPOCH - 1)
+      $display("[%.1f ns] epoch %0d starts (%0d errors so far)", $realtime, (abs_count + 1) / EPOCH, errors);
+  end
+
+  task automatic wait_mclk(int n);
+    repeat (n) @(posedge mclk);
+  endtask
+
+  // wait until the reference count has reached (epoch, count)
+  task automatic wait_until(int epoch, int count);
+    longint target;
+    target = longint'(epoch) * EPOCH + count;
+    while (!(rst_m_ref && abs_count >= target))
+      @(posedge mclk);
+  endtask
+
+  task automatic hsync();
+    @(posedge hclk);
+    #1;
+  endtask
+
+  // sample point, just before the next hclk edge
+  task automatic hsample();
+    #(hclk_period - 2.0);
+  endtask
+
+  // AHB master
+  // Inputs change 1 ns after an hclk edge and outputs are sampled 1 ns before the next, so the master works the
+  // same against RTL and netlists. A transfer is abandoned when hresetn asserts.
+  task automatic ahb_idle();
+    hsel = 1'b0;
+    htrans = 2'b00;
+    hwrite = 1'b0;
+    hsize = 3'b010;
+    haddr = 16'h0000;
+  endtask
+
+  task automatic ahb_xfer(input bit write, input logic [15:0] addr, input logic [31:0] wdata, input logic [2:0] size,
+                          output logic [31:0] rdata, output bit error, output int waits, output bit aborted);
+    bit done;
+    bit first_error;
+    int guard;
+    rdata = 'x;
+    error = 1'b0;
+    waits = 0;
+    aborted = 1'b0;
+
+    // address phase
+    hsync();
+    hsel = 1'b1;
+    haddr = addr;
+    htrans = 2'b10;
+    hwrite = write;
+    hsize = size;
+    hsample();
+    guard = 0;
+    while (!hreadyout && hresetn) begin
+      guard++;
+      if (guard > WINDOW_TIMEOUT_HCLK) begin
+        fail($sformatf("hreadyout low for %0d cycles before the address phase of %04h", guard, addr));
+        break;
+      end
+      hsync();
+      hsample();
+    end
+    if (!hresetn) begin
+      aborted = 1'b1;
+      ahb_idle();
+      return;
+    end
+
+    // data phase
+    hsync();
+    ahb_idle();
+    hwdata = write ? wdata : 32'hDEAD_BEEF;
+    done = 1'b0;
+    first_error = 1'b0;
+    while (!done) begin
+      hsample();
+      if (!hresetn) begin
+        aborted = 1'b1;
+        return;
+      end
+      if (first_error) begin
+        checks++;
+        if (!(hresp && hreadyout))
+          fail($sformatf("ERROR response to %04h not two cycles: second cycle hresp %b hreadyout %b", addr, hresp, hreadyout));
+        error = 1'b1;
+        done = 1'b1;
+      end
+      else if (hreadyout) begin
+        if (hresp)
+          fail($sformatf("ERROR response to %04h without its first cycle (hreadyout high)", addr));
+        error = hresp;
+        rdata = hrdata;
+        done = 1'b1;
+      end
+      else if (hresp) begin
+        first_error = 1'b1;
+      end
+      else begin
+        waits++;
+        if (waits > WINDOW_TIMEOUT_HCLK) begin
+          fail($sformatf("transfer to %04h hangs: %0d wait states", addr, waits));
+          return;
+        end
+      end
+      if (!done)
+        hsync();
+    end
+  endtask
+
+  task automatic ahb_read(input logic [15:0] addr, output logic [31:0] rdata, output bit error);
+    int waits;
+    bit aborted;
+    ahb_xfer(1'b0, addr, 32'h0, 3'b010, rdata, error, waits, aborted);
+  endtask
+
+  task automatic ahb_write(input logic [15:0] addr, input logic [31:0] wdata, output bit error);
+    logic [31:0] unused;
+    int waits;
+    bit aborted;
+    ahb_xfer(1'b1, addr, wdata, 3'b010, unused, error, waits, aborted);
+  endtask
+
+  // read and compare, expecting OKAY
+  task automatic reg_check(string what, logic [15:0] addr, logic [31:0] want, logic [31:0] mask = '1);
+    logic [31:0] data;
+    bit error;
+    ahb_read(addr, data, error);
+    checks++;
+    if (error)
+      fail($sformatf("%s: read of %04h gave ERROR", what, addr));
+    else
+      check32(what, data, want, mask);
+  endtask
+
+  task automatic reg_read(logic [15:0] addr, output logic [31:0] data);
+    bit error;
+    ahb_read(addr, data, error);
+    checks++;
+    if (error)
+      fail($sformatf("read of %04h gave ERROR", addr));
+  endtask
+
+  task automatic reg_write(logic [15:0] addr, logic [31:0] data);
+    bit error;
+    ahb_write(addr, data, error);
+    if (addr == A_IRQ_ENABLE && !error)
+      irq_enable_shadow = data;
+    checks++;
+    if (error)
+      fail($sformatf("write of %08h to %04h gave ERROR", data, addr));
+  endtask
+
+  task automatic expect_write_error(string what, logic [15:0] addr, logic [31:0] data, logic [2:0] size = 3'b010);
+    logic [31:0] unused;
+    bit error;
+    int waits;
+    bit aborted;
+    ahb_xfer(1'b1, addr, data, size, unused, error, waits, aborted);
+    checks++;
+    if (!error)
+      fail($sformatf("%s: write to %04h (hsize %0d) gave OKAY, expected ERROR", what, addr, size));
+  endtask
+
+  task automatic expect_read_error(string what, logic [15:0] addr, logic [2:0] size = 3'b010);
+    logic [31:0] data;
+    bit error;
+    int waits;
+    bit aborted;
+    ahb_xfer(1'b0, addr, 32'h0, size, data, error, waits, aborted);
+    checks++;
+    if (!error)
+      fail($sformatf("%s: read of %04h (hsize %0d) gave OKAY (%08h), expected ERROR", what, addr, size, data));
+  endtask
+
+  // poll a register until (value & mask) == want
+  task automatic poll(string what, logic [15:0] addr, logic [31:0] mask, logic [31:0] want, int limit_us);
+    logic [31:0] data;
+    bit error;
+    realtime limit;
+    limit = $realtime + limit_us * 1000.0;
+    forever begin
+      ahb_read(addr, data, error);
+      if (!error && (data & mask) == want)
+        return;
+      if ($realtime > limit) begin
+        fail($sformatf("%s: %04h still %08h after %0d us, waiting for %08h under mask %08h", what, addr, data, limit_us,
+                       want, mask));
+        return;
+      end
+    end
+  endtask
+
+  // resets
+  task automatic mreset(real length_ns);
+    mrst_n = 1'b0;
+    #(length_ns);
+    mrst_n = 1'b1;
+  endtask
+
+  task automatic hreset(real length_ns);
+    irq_enable_shadow = 32'h0;
+    hresetn = 1'b0;
+    #(length_ns);
+    hresetn = 1'b1;
+    wait_hclk_release();
+  endtask
+
+  // The HCLK side leaves reset at the second hclk edge after hresetn rises. The next transfer may start in the
+  // cycle after it.
+  task automatic wait_hclk_release();
+    repeat (2) @(posedge hclk);
+  endtask
+
+  // wait for the Kalman RAMs after an MCLK reset
+  task automatic wait_kram_ready();
+    poll("KRAM_READY after reset", A_STATUS, 32'h1 << STATUS_KRAM_READY, 32'h1 << STATUS_KRAM_READY, 60);
+  endtask
+
+  // ------------------------------------------------------------------
+  // baseband bus
+  // bb_in changes 1 ns after each mclk edge. The reference pipe uses the bench's own view of the MCLK reset.
+  logic [63:0] bb_ref1;
+  logic [63:0] bb_ref2;
+  bit bb_random;
+
+  initial begin
+    bb_in = 64'h0;
+    bb_random = 1'b1;
+  end
+
+  always @(posedge mclk or negedge mrst_n) begin
+    if (!mrst_n) begin
+      bb_ref1 <= 64'h0;
+      bb_ref2 <= 64'h0;
+    end
+    else if (rst_m_ref) begin
+      bb_ref1 <= bb_in;
+      bb_ref2 <= bb_ref1;
+    end
+  end
+
+  always @(posedge mclk) begin
+    #1;
+    if (bb_random)
+      bb_in = {$urandom, $urandom};
+  end
+
+  always @(negedge mclk) begin
+    checks++;
+    if (bb_out !== bb_ref2)
+      fail($sformatf("bb_out %016h, expected %016h (bb_in two mclk cycles earlier, 0 in reset), mrst_n %b", bb_out,
+                     bb_ref2, mrst_n));
+    if (scan_out !== 8'h00)
+      fail($sformatf("scan_out %02h in functional mode", scan_out));
+  end
+
+  // ------------------------------------------------------------------
+  // forwarded clocks at the ports
+  // Rising edge to rising edge is never shorter than the nominal period. Periods that span an MCLK reset are not
+  // measured, because the reset stops the dividers asynchronously.
+  realtime adc_rise_last;
+  realtime dds_rise_last;
+  realtime adc_edge_last;
+  realtime dds_edge_last;
+  realtime adc_gap_max;
+  realtime dds_gap_max;
+  realtime adc_gap_window;
+  realtime dds_gap_window;
+
+  always @(negedge mrst_n) begin
+    adc_rise_last = -1.0;
+    dds_rise_last = -1.0;
+    adc_edge_last = -1.0;
+    dds_edge_last = -1.0;
+  end
+
+  initial begin
+    adc_rise_last = -1.0;
+    dds_rise_last = -1.0;
+    adc_edge_last = -1.0;
+    dds_edge_last = -1.0;
+  end
+
+  always @(posedge adc_clk) begin
+    if (adc_rise_last >= 0.0 && mrst_n) begin
+      checks++;
+      if ($realtime - adc_rise_last < 2.0 * mclk_period - 0.01)
+        fail($sformatf("adc_clk period %.3f ns, nominal %.3f ns", $realtime - adc_rise_last, 2.0 * mclk_period));
+      if ($realtime - adc_rise_last > adc_gap_max)
+        adc_gap_max = $realtime - adc_rise_last;
+      if ($realtime - adc_rise_last > adc_gap_window)
+        adc_gap_window = $realtime - adc_rise_last;
+      if ($realtime - adc_rise_last > 2.5 * mclk_period)
+        $display("[%.1f ns] adc_clk period of %0d mclk cycles ends at epoch %0d count %0d", $realtime,
+                 int'(($realtime - adc_rise_last) / mclk_period), epoch_index, epoch_count_ref);
+    end
+    adc_rise_last = mrst_n ? $realtime : -1.0;
+  end
+
+  always @(posedge dds_clk) begin
+    if (dds_rise_last >= 0.0 && mrst_n) begin
+      checks++;
+      if ($realtime - dds_rise_last < 4.0 * mclk_period - 0.01)
+        fail($sformatf("dds_clk period %.3f ns, nominal %.3f ns", $realtime - dds_rise_last, 4.0 * mclk_period));
+      if ($realtime - dds_rise_last > dds_gap_max)
+        dds_gap_max = $realtime - dds_rise_last;
+      if ($realtime - dds_rise_last > dds_gap_window)
+        dds_gap_window = $realtime - dds_rise_last;
+      if ($realtime - dds_rise_last > 4.5 * mclk_period)
+        $display("[%.1f ns] dds_clk period of %0d mclk cycles ends at epoch %0d count %0d", $realtime,
+                 int'(($realtime - dds_rise_last) / mclk_period), epoch_index, epoch_count_ref);
+    end
+    dds_rise_last = mrst_n ? $realtime : -1.0;
+  end
+
+  // pulse widths at least one mclk period
+  always @(adc_clk) begin
+    if (adc_edge_last >= 0.0 && mrst_n) begin
+      checks++;
+      if ($realtime - adc_edge_last < mclk_period - 0.01)
+        fail($sformatf("adc_clk pulse of %.3f ns", $realtime - adc_edge_last));
+    end
+    adc_edge_last = mrst_n ? $realtime : -1.0;
+  end
+
+  always @(dds_clk) begin
+    if (dds_edge_last >= 0.0 && mrst_n) begin
+      checks++;
+      if ($realtime - dds_edge_last < mclk_period - 0.01)
+        fail($sformatf("dds_clk pulse of %.3f ns", $realtime - dds_edge_last));
+    end
+    dds_edge_last = mrst_n ? $realtime : -1.0;
+  end
+
+  // divided edges stay on the epoch grid
+  always @(posedge dds_clk) begin
+    if (mrst_n && rst_m_ref && abs_before_edge > 4) begin
+      checks++;
+      if ((abs_before_edge + 1) % 4 != 0)
+        fail($sformatf("dds_clk rises at epoch count %0d, not a multiple of 4", (abs_before_edge + 1) % EPOCH));
+    end
+  end
+
+  always @(posedge adc_clk) begin
+    if (mrst_n && rst_m_ref && abs_before_edge > 4) begin
+      checks++;
+      if ((abs_before_edge + 1) % 2 != 0)
+        fail($sformatf("adc_clk rises at epoch count %0d, not even", (abs_before_edge + 1) % EPOCH));
+    end
+  end
+
+  // dds_ftw changes only at a rising edge of dds_clk
+  realtime dds_clk_rise_time;
+
+  always @(posedge dds_clk)
+    dds_clk_rise_time = $realtime;
+
+  always @(dds_ftw) begin
+    #0;
+    if (mrst_n && rst_m_ref) begin
+      checks++;
+      if ($realtime != dds_clk_rise_time)
+        fail($sformatf("dds_ftw changed to %012h away from a dds_clk rising edge", dds_ftw));
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // case files
+  // Every case file is written by model/make_cases.py. A run that needs a missing file fails.
+  localparam int ADC_MAX = 65536;
+  localparam int DDS_MAX = 16384;
+  localparam int OPS_MAX = 4096;
+
+  logic [63:0] adc_stream [ADC_MAX];
+  logic [47:0] dds_expect [DDS_MAX];
+  logic [159:0] ops [OPS_MAX];
+  logic [63:0] staging_reset [128];
+  int adc_length;
+  int dds_length;
+  int dds_first;
+  bit adc_enable;
+  bit dds_enable;
+  real adc_delay;
+
+  function automatic bit file_exists(string path);
+    int fd;
+    fd = $fopen(path, "r");
+    if (fd == 0)
+      return 1'b0;
+    $fclose(fd);
+    return 1'b1;
+  endfunction
+
+  // count the lines of data in a $readmemh array: the generator ends each file with an all-ones word
+  task automatic load_case(string name, input bit need_dds);
+    string path;
+    path = {"tests/cases/", name, ".adc.hex"};
+    if (!file_exists(path)) begin
+      fail($sformatf("case file %s missing", path));
+      return;
+    end
+    for (int i = 0; i < ADC_MAX; i++)
+      adc_stream[i] = '1;
+    $readmemh(path, adc_stream);
+    adc_length = 0;
+    while (adc_length < ADC_MAX && adc_stream[adc_length] !== '1)
+      adc_length++;
+
+    path = {"tests/cases/", name, ".ops.hex"};
+    if (!file_exists(path)) begin
+      fail($sformatf("case file %s missing", path));
+      return;
+    end
+    for (int i = 0; i < OPS_MAX; i++)
+      ops[i] = '0;
+    $readmemh(path, ops);
+
+    if (need_dds) begin
+      path = {"tests/cases/", name, ".dds.hex"};
+      if (!file_exists(path)) begin
+        fail($sformatf("case file %s missing", path));
+        return;
+      end
+      for (int i = 0; i < DDS_MAX; i++)
+        dds_expect[i] = '1;
+      $readmemh(path, dds_expect);
+      // first word is the index of the first compared mclk_d4 cycle
+      dds_first = int'(dds_expect[0]);
+      dds_length = 0;
+      while (dds_length + 1 < DDS_MAX && dds_expect[dds_length + 1] !== '1)
+        dds_length++;
+    end
+    $display("case %s: %0d samples, %0d DDS words from mclk_d4 cycle %0d", name, adc_length, dds_length, dds_first);
+  endtask
+
+  task automatic load_staging_reset();
+    string path;
+    path = "tests/cases/staging_reset.hex";
+    for (int i = 0; i < 128; i++)
+      staging_reset[i] = '1;
+    if (!file_exists(path)) begin
+      fail($sformatf("case file %s missing", path));
+      return;
+    end
+    $readmemh(path, staging_reset);
+  endtask
+
+  // ------------------------------------------------------------------
+  // ADC model
+  // The ADC launches each sample adc_delay after a rising edge of adc_clk. Sample s of the stream is the one that the
+  // block captures at the edge where the epoch reference reaches 2s. Each stream word is {valid, channel 3 .. 0}.
+  initial begin
+    adc_enable = 1'b0;
+    adc_delay = 3.0;
+    adc_data = '0;
+    adc_valid = 1'b0;
+  end
+
+  always @(posedge adc_clk) begin
+    longint sample;
+    #(adc_delay);
+    sample = abs_count / 2 + 1;
+    if (adc_enable && rst_m_ref && sample < adc_length) begin
+      for (int c = 0; c < CHANNELS; c++)
+        adc_data[14*c +: 14] = adc_stream[sample][14*c +: 14];
+      adc_valid = adc_stream[sample][56];
+    end
+    else begin
+      adc_data = '0;
+      adc_valid = 1'b0;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // DDS model
+  // The DDS captures dds_ftw at each rising edge of dds_clk. The word captured at the edge where the reference reaches
+  // 4m is the one that the block held during mclk_d4 cycle m - 1.
+  int dds_compared;
+
+  initial
+    dds_enable = 1'b0;
+
+  always @(posedge dds_clk) begin
+    logic [47:0] captured;
+    longint cycle;
+    captured = dds_ftw;
+    cycle = (abs_before_edge + 1) / 4 - 1;
+    if (dds_enable && mrst_n && rst_m_ref && cycle >= dds_first && cycle < dds_first + dds_length) begin
+      checks++;
+      dds_compared++;
+      if (captured !== dds_expect[cycle - dds_first + 1])
+        fail($sformatf("DDS captured %012h in mclk_d4 cycle %0d (epoch %0d), model %012h", captured, cycle, cycle / 512,
+                       dds_expect[cycle - dds_first + 1]));
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // operation list
+  // Each word is {op[7:0], epoch[15:0], count[15:0], slack[15:0], addr[15:0], data[31:0], mask[31:0], spare[23:0]}.
+  // An operation starts at the first hclk edge after the reference reaches (epoch, count) and fails when it cannot
+  // start within slack mclk cycles, because the model placed it there.
+  localparam logic [7:0] OP_END = 8'h00;
+  localparam logic [7:0] OP_WRITE = 8'h01;
+  localparam logic [7:0] OP_WRITE_ERROR = 8'h02;
+  localparam logic [7:0] OP_READ = 8'h03;
+  localparam logic [7:0] OP_READ_ERROR = 8'h04;
+  localparam logic [7:0] OP_WAIT = 8'h05;
+  localparam logic [7:0] OP_PULSE = 8'h06;
+  localparam logic [7:0] OP_IRQ = 8'h07;
+  localparam logic [7:0] OP_FIGURE = 8'h08;
+  localparam logic [7:0] OP_ADC_ON = 8'h09;
+  localparam logic [7:0] OP_PRINT = 8'h0A;
+  localparam logic [7:0] OP_STUCK = 8'h0B;
+
+  int ops_done;
+  int update_cycles_figure;
+
+  task automatic run_ops();
+    logic [7:0] op;
+    int epoch;
+    int count;
+    int slack;
+    logic [15:0] addr;
+    logic [31:0] data;
+    logic [31:0] mask;
+    logic [31:0] got;
+    bit error;
+    longint late;
+    for (int i = 0; i < OPS_MAX; i++) begin
+      op = ops[i][159:152];
+      epoch = int'(ops[i][151:136]);
+      count = int'(ops[i][135:120]);
+      slack = int'(ops[i][119:104]);
+      addr = ops[i][103:88];
+      data = ops[i][87:56];
+      mask = ops[i][55:24];
+      if (op == OP_END)
+        break;
+      wait_until(epoch, count);
+      late = abs_count - (longint'(epoch) * EPOCH + count);
+      if (late > slack)
+        fail($sformatf("operation %0d starts %0d mclk cycles late (slack %0d)", i, late, slack));
+      case (op)
+        OP_WRITE:
+          reg_write(addr, data);
+        OP_WRITE_ERROR:
+          expect_write_error($sformatf("operation %0d", i), addr, data);
+        OP_READ: begin
+          ahb_read(addr, got, error);
+          checks++;
+          if (error)
+            fail($sformatf("operation %0d: read of %04h in epoch %0d gave ERROR", i, addr, epoch));
+          else
+            check32($sformatf("operation %0d: read of %04h in epoch %0d", i, addr, epoch), got, data, mask);
+        end
+        OP_READ_ERROR:
+          expect_read_error($sformatf("operation %0d", i), addr);
+        OP_WAIT:
+          ;
+        OP_PULSE:
+          pulse_write(addr, data, int'(mask));
+        OP_IRQ: begin
+          checks++;
+          if (irq !== data[0])
+            fail($sformatf("operation %0d: irq %b in epoch %0d, expected %b", i, irq, epoch, data[0]));
+        end
+        OP_FIGURE: begin
+          reg_read(A_UPDATE_CYCLES, got);
+          update_cycles_figure = int'(got[15:0]);
+          $display("FIGURE update_cycles %0d", update_cycles_figure);
+          check_true($sformatf("UPDATE_CYCLES %0d exceeds 320", update_cycles_figure), update_cycles_figure <= 320);
+          check_true("UPDATE_CYCLES is 0 after Kalman updates ran", update_cycles_figure > 0);
+        end
+        OP_ADC_ON:
+          adc_enable = data[0];
+        OP_STUCK:
+          check_stuck_flags();
+        OP_PRINT:
+          $display("[%.1f ns] epoch %0d count %0d: step %0d", $realtime, epoch_index, epoch_count_ref, data);
+        default:
+          fail($sformatf("operation %0d has unknown code %02h", i, op));
+      endcase
+      ops_done++;
+    end
+  endtask
+
+  // Compare the stuck flags with the longest rising-edge gaps seen at the ports since the last comparison. A gap of 9
+  // mclk cycles or more must set the flag and one of 7 or less must not.
+  task automatic check_stuck_flags();
+    logic [31:0] got;
+    int gap [2];
+    gap[0] = int'(adc_gap_window / mclk_period);
+    gap[1] = int'(dds_gap_window / mclk_period);
+    reg_read(A_IRQ_STATUS, got);
+    $display("stuck flags %b%b, longest gaps mclk_d2 %0d and mclk_d4 %0d mclk cycles", got[IRQ_STUCK_D4],
+             got[IRQ_STUCK_D2], gap[0], gap[1]);
+    for (int k = 0; k < 2; k++) begin
+      checks++;
+      if (gap[k] >= 9 && !got[IRQ_STUCK_D2 + k])
+        fail($sformatf("%s stopped for %0d mclk cycles and IRQ_STATUS %08h has no stuck flag", k ? "mclk_d4" : "mclk_d2",
+                       gap[k], got));
+      if (gap[k] <= 7 && got[IRQ_STUCK_D2 + k])
+        fail($sformatf("%s longest gap %0d mclk cycles and IRQ_STATUS %08h has a stuck flag", k ? "mclk_d4" : "mclk_d2",
+                       gap[k], got));
+    end
+    checks++;
+    if (irq !== |(got & irq_enable_shadow))
+      fail($sformatf("irq %b with IRQ_STATUS %08h and IRQ_ENABLE %08h", irq, got, irq_enable_shadow));
+    reg_write(A_IRQ_STATUS, 32'h0000_0300);
+    adc_gap_window = 0.0;
+    dds_gap_window = 0.0;
+  endtask
+
+  // Write data, then 0 exactly hold hclk cycles later, with the second address phase overlapping the first data
+  // phase where needed.
+  task automatic pulse_write(logic [15:0] addr, logic [31:0] data, int hold);
+    hsync();
+    hsel = 1'b1;
+    haddr = addr;
+    htrans = 2'b10;
+    hwrite = 1'b1;
+    hsize = 3'b010;
+    for (int k = 0; k < hold; k++) begin
+      hsync();
+      if (k == 0)
+        hwdata = data;
+      if (k == hold - 1) begin
+        hsel = 1'b1;
+        haddr = addr;
+        htrans = 2'b10;
+        hwrite = 1'b1;
+      end
+      else
+        ahb_idle();
+    end
+    if (hold == 0)
+      hwdata = data;
+    hsync();
+    ahb_idle();
+    hwdata = 32'h0;
+    hsample();
+    checks++;
+    if (!hreadyout || hresp)
+      fail($sformatf("pulse write to %04h not OKAY without wait states", addr));
+    hsync();
+  endtask
+
+  // ------------------------------------------------------------------
+  // model-driven runs
+  task automatic run_case(string name, bit need_dds);
+    load_case(name, need_dds);
+    if (errors != 0)
+      return;
+    adc_enable = 1'b1;
+    dds_enable = need_dds;
+    reset_both(MRST_MIN_NS, 0.0);
+    run_ops();
+    $display("%s: %0d operations, %0d DDS words compared", name, ops_done, dds_compared);
+    check_true($sformatf("%s: no DDS word compared", name), !need_dds || dds_compared > 0);
+  endtask
+
+  // assert both resets, release hresetn, then mrst_n offset later
+  task automatic reset_both(real length_ns, real offset_ns);
+    ahb_idle();
+    irq_enable_shadow = 32'h0;
+    mrst_n = 1'b0;
+    hresetn = 1'b0;
+    #(length_ns);
+    hresetn = 1'b1;
+    #(offset_ns);
+    mrst_n = 1'b1;
+    wait_hclk_release();
+  endtask
+
+  // ------------------------------------------------------------------
+  // run: ahb
+  task automatic test_ahb();
+    logic [31:0] data;
+    logic [31:0] value;
+    bit error;
+    int waits;
+    bit aborted;
+    logic [15:0] addr;
+
+    load_staging_reset();
+    reset_both(MRST_MIN_NS, 0.0);
+    $display("snapshot registers before the first snapshot");
+    reg_check("STATUS before the first snapshot", A_STATUS, 32'h0);
+    reg_check("EPOCH before the first snapshot", A_EPOCH, 32'h0);
+    reg_check("HIST_PTR before the first snapshot", A_HIST_PTR, 32'h0);
+    reg_check("IRQ_STATUS after reset", A_IRQ_STATUS, 32'h0);
+    wait_kram_ready();
+
+    $display("identification and reset values");
+    reg_check("ID", A_ID, ID_VALUE);
+    reg_check("CONFIG", A_CONFIG, CONFIG_VALUE);
+    reg_check("IRQ_ENABLE reset", A_IRQ_ENABLE, 32'h0);
+    reg_check("TEST reset", A_TEST, 32'h0);
+    for (int i = 0; i < 128; i++) begin
+      if (staging_reset[i] === '1)
+        break;
+      reg_check($sformatf("staging reset value at %04h", staging_reset[i][47:32]), staging_reset[i][47:32],
+                staging_reset[i][31:0]);
+    end
+    reg_check("STATUS after reset", A_STATUS, (32'h1 << STATUS_KRAM_READY),
+              (32'h1 << STATUS_COMMIT_PENDING) | (32'h1 << STATUS_MCLK_IN_RESET) | (32'h1 << STATUS_KRAM_READY));
+
+    $display("staging registers");
+    for (int c = 0; c < CHANNELS; c++) begin
+      reg_write(A_WEIGHT + 16'(4 * c), 32'hA5A5_0000 + 32'(c));
+      reg_write(A_PHASE_OFFSET + 16'(4 * c), 32'h5A5A_0000 + 32'(c));
+      for (int k = 0; k < 8; k++)
+        reg_write(A_KPARAM + 16'(32 * c + 4 * k), 32'h1000_0000 * 32'(k) + 32'(c));
+    end
+    reg_write(A_NCO_FTW, 32'h1234_5678);
+    reg_write(A_SERVO_KP, 32'h0BAD_F00D);
+    reg_write(A_SERVO_KI, 32'h0FED_CBA9);
+    reg_write(A_DDS_NOMINAL_LO, 32'h89AB_CDEF);
+    reg_write(A_DDS_NOMINAL_HI, 32'hFFFF_4567);
+    reg_write(A_CTRL, 32'hFFFF_FFF5);
+    for (int c = 0; c < CHANNELS; c++) begin
+      reg_check("WEIGHT", A_WEIGHT + 16'(4 * c), 32'hA5A5_0000 + 32'(c));
+      reg_check("PHASE_OFFSET", A_PHASE_OFFSET + 16'(4 * c), 32'h5A5A_0000 + 32'(c));
+      for (int k = 0; k < 8; k++)
+        reg_check("KPARAM", A_KPARAM + 16'(32 * c + 4 * k), 32'h1000_0000 * 32'(k) + 32'(c));
+    end
+    reg_check("NCO_FTW", A_NCO_FTW, 32'h1234_5678);
+    reg_check("SERVO_KP", A_SERVO_KP, 32'h0BAD_F00D);
+    reg_check("SERVO_KI", A_SERVO_KI, 32'h0FED_CBA9);
+    reg_check("DDS_NOMINAL_LO", A_DDS_NOMINAL_LO, 32'h89AB_CDEF);
+    reg_check("DDS_NOMINAL_HI", A_DDS_NOMINAL_HI, 32'h0000_4567);
+    reg_check("CTRL", A_CTRL, 32'h0000_0005);
+    reg_write(A_IRQ_ENABLE, 32'hFFFF_FFFF);
+    reg_check("IRQ_ENABLE", A_IRQ_ENABLE, 32'h0000_0300 | (32'h1 << CHANNELS) - 1);
+    reg_write(A_IRQ_ENABLE, 32'h0);
+    reg_check("COMMIT reads 0", A_COMMIT, 32'h0);
+
+    $display("error responses");
+    for (int i = 0; i < 14; i++) begin
+      case (i)
+        0: addr = 16'h0030;
+        1: addr = 16'h003C;
+        2: addr = 16'h0058;
+        3: addr = A_WEIGHT + 16'(4 * CHANNELS);
+        4: addr = A_PHASE_OFFSET + 16'(4 * CHANNELS);
+        5: addr = A_KPARAM + 16'(32 * CHANNELS);
+        6: addr = 16'h0200;
+        7: addr = 16'h0800;
+        8: addr = 16'h1800;
+        9: addr = 16'h3000;
+        10: addr = A_HIST + 16'(16'h800 * CHANNELS);
+        11: addr = 16'h8000;
+        12: addr = 16'hFFFC;
+        default: addr = 16'h0FFC;
+      endcase
+      expect_read_error($sformatf("unmapped read %04h", addr), addr);
+      expect_write_error($sformatf("unmapped write %04h", addr), addr, 32'h0);
+    end
+    expect_read_error("byte read of ID", A_ID, 3'b000);
+    expect_read_error("halfword read of ID", A_ID, 3'b001);
+    expect_write_error("byte write of NCO_FTW", A_NCO_FTW, 32'h0, 3'b000);
+    expect_write_error("halfword write of NCO_FTW", A_NCO_FTW, 32'h0, 3'b001);
+    expect_write_error("doubleword write of NCO_FTW", A_NCO_FTW, 32'h0, 3'b011);
+    expect_read_error("unaligned read", A_ID + 16'h2);
+    expect_read_error("unaligned read", A_NCO_FTW + 16'h1);
+    expect_write_error("unaligned write", A_NCO_FTW + 16'h2, 32'h0);
+    expect_read_error("unaligned window read", A_KRAM_B + 16'h2);
+    reg_check("NCO_FTW kept after failed writes", A_NCO_FTW, 32'h1234_5678);
+    foreach (ro_addresses[i]) begin
+      ahb_read(ro_addresses[i], value, error);
+      expect_write_error($sformatf("write to read-only %04h", ro_addresses[i]), ro_addresses[i], ~value);
+    end
+    reg_check("ID after write", A_ID, ID_VALUE);
+    reg_check("CONFIG after write", A_CONFIG, CONFIG_VALUE);
+    expect_write_error("write to KRAM_A window", A_KRAM_A, 32'h0);
+    expect_write_error("write to KRAM_B window", A_KRAM_B + 16'h4, 32'h0);
+    expect_write_error("write to LOG window", A_LOG, 32'h0);
+    expect_write_error("write to HIST window", A_HIST, 32'h0);
+
+    $display("memory windows");
+    // KRAM_B holds the staging reset values of KPARAM until a commit
+    for (int c = 0; c < CHANNELS; c++) begin
+      for (int k = 0; k < 8; k++) begin
+        ahb_xfer(1'b0, A_KRAM_B + 16'(4 * (16 * c + k)), 32'h0, 3'b010, data, error, waits, aborted);
+        checks++;
+        if (error)
+          fail($sformatf("KRAM_B word %0d read gave ERROR", 16 * c + k));
+        else
+          check32($sformatf("KRAM_B word %0d before commit", 16 * c + k), data, staging_reset_of(A_KPARAM + 16'(32 * c + 4 * k)));
+        if (c == 0 && k == 0) begin
+          $display("KRAM_B window read took %0d wait states", waits);
+          check_true("window read without wait states", waits > 0);
+        end
+      end
+    end
+    reg_read(A_HIST_PTR, data);
+    for (int c = 0; c < CHANNELS; c++) begin
+      ahb_read(A_HIST + 16'(16'h800 * c) + 16'(4 * 511), data, error);
+      check_true($sformatf("HIST[%0d] window read gave ERROR", c), !error);
+    end
+    ahb_read(A_LOG + 16'(8 * 511), data, error);
+    check_true("LOG window read gave ERROR", !error);
+    ahb_read(A_LOG + 16'(8 * 511 + 4), data, error);
+    check_true("LOG window read of the high word gave ERROR", !error);
+    ahb_read(A_KRAM_A + 16'h3FC, data, error);
+    check_true("KRAM_A window read gave ERROR", !error);
+
+    $display("commit");
+    reg_write(A_COMMIT, 32'h1);
+    reg_check("COMMIT_PENDING after COMMIT", A_STATUS, 32'h1 << STATUS_COMMIT_PENDING, 32'h1 << STATUS_COMMIT_PENDING);
+    expect_write_error("staging write while COMMIT_PENDING", A_NCO_FTW, 32'h0);
+    expect_write_error("KPARAM write while COMMIT_PENDING", A_KPARAM, 32'h0);
+    expect_write_error("COMMIT while COMMIT_PENDING", A_COMMIT, 32'h1);
+    reg_check("NCO_FTW kept while COMMIT_PENDING", A_NCO_FTW, 32'h1234_5678);
+    reg_check("KPARAM kept while COMMIT_PENDING", A_KPARAM, 32'h0);
+    poll("COMMIT_PENDING clears", A_STATUS, 32'h1 << STATUS_COMMIT_PENDING, 32'h0, 40);
+    wait_mclk(100);
+    for (int c = 0; c < CHANNELS; c++) begin
+      for (int k = 0; k < 8; k++) begin
+        ahb_read(A_KRAM_B + 16'(4 * (16 * c + k)), data, error);
+        checks++;
+        if (error)
+          fail($sformatf("KRAM_B word %0d read gave ERROR", 16 * c + k));
+        else
+          check32($sformatf("KRAM_B word %0d after commit", 16 * c + k), data, 32'h1000_0000 * 32'(k) + 32'(c));
+      end
+    end
+    reg_write(A_NCO_FTW, 32'h0);
+    reg_check("staging write after the commit", A_NCO_FTW, 32'h0);
+    reg_write(A_COMMIT, 32'h0);
+    reg_check("COMMIT with bit 0 clear starts nothing", A_STATUS, 32'h0, 32'h1 << STATUS_COMMIT_PENDING);
+
+    test_irq();
+  endtask
+
+  logic [15:0] ro_addresses [] = '{A_ID, A_CONFIG, A_STATUS, A_EPOCH, A_HIST_PTR, A_LOG_PTR, A_UPDATE_CYCLES,
+                                   A_CHANNEL_STATUS};
+
+  function automatic logic [31:0] staging_reset_of(logic [15:0] addr);
+    for (int i = 0; i < 128; i++) begin
+      if (staging_reset[i] === '1)
+        break;
+      if (staging_reset[i][47:32] == addr)
+        return staging_reset[i][31:0];
+    end
+    fail($sformatf("no staging reset value for %04h in the case file", addr));
+    return 32'h0;
+  endfunction
+
+  // irq and IRQ_STATUS through the divider holds
+  task automatic test_irq();
+    logic [31:0] data;
+    $display("irq and IRQ_STATUS");
+    reg_check("IRQ_STATUS clear", A_IRQ_STATUS, 32'h0, 32'h0000_031F);
+    check_true("irq low with nothing pending", irq === 1'b0);
+    reg_write(A_IRQ_ENABLE, 32'h1 << IRQ_STUCK_D4);
+    reg_write(A_TEST, 32'h2);
+    reg_check("TEST.HOLD_D4 reads back", A_TEST, 32'h2, 32'h3);
+    wait_mclk(40);
+    reg_write(A_TEST, 32'h0);
+    wait_until(epoch_index + 1, 100);
+    reg_check("IRQ_STATUS.STUCK_D4 after a long hold", A_IRQ_STATUS, 32'h1 << IRQ_STUCK_D4, 32'h1 << IRQ_STUCK_D4);
+    hsync();
+    check_true($sformatf("irq %b with STUCK_D4 enabled", irq), irq === 1'b1);
+    reg_write(A_IRQ_ENABLE, 32'h0);
+    hsync();
+    hsync();
+    check_true($sformatf("irq %b with STUCK_D4 masked", irq), irq === 1'b0);
+    reg_write(A_IRQ_STATUS, 32'h1 << IRQ_STUCK_D2);
+    reg_check("W1C of another bit keeps STUCK_D4", A_IRQ_STATUS, 32'h1 << IRQ_STUCK_D4, 32'h1 << IRQ_STUCK_D4);
+    reg_write(A_IRQ_STATUS, 32'h1 << IRQ_STUCK_D4);
+    reg_check("W1C clears STUCK_D4", A_IRQ_STATUS, 32'h0, 32'h0000_031F);
+    reg_write(A_IRQ_ENABLE, 32'h1 << IRQ_STUCK_D4);
+    hsync();
+    hsync();
+    check_true($sformatf("irq %b after W1C", irq), irq === 1'b0);
+    reg_write(A_IRQ_ENABLE, 32'h0);
+  endtask
+
+  // ------------------------------------------------------------------
+  // run: monitor
+  task automatic test_monitor();
+    logic [31:0] data;
+    int offset;
+    reset_both(MRST_MIN_NS, 0.0);
+    wait_kram_ready();
+    reg_write(A_IRQ_ENABLE, (32'h1 << IRQ_STUCK_D2) | (32'h1 << IRQ_STUCK_D4));
+
+    // release mrst_n in each mclk_d4 phase and once from a random point
+    for (int phase = 0; phase < 5; phase++) begin
+      offset = (phase < 4) ? phase : int'($urandom_range(0, 3));
+      @(posedge mclk);
+      while (mclk_cycles % 4 != 0)
+        @(posedge mclk);
+      mrst_n = 1'b0;
+      #(MRST_MIN_NS);
+      while (mclk_cycles % 4 != offset)
+        @(posedge mclk);
+      #(mclk_period * (phase < 4 ? 0.5 : real'($urandom_range(1, 99)) / 100.0));
+      mrst_n = 1'b1;
+      $display("mrst_n released in mclk phase %0d", offset);
+      wait_until(1, 100);
+      reg_check($sformatf("no stuck flag after release in phase %0d", offset), A_IRQ_STATUS, 32'h0,
+                (32'h1 << IRQ_STUCK_D2) | (32'h1 << IRQ_STUCK_D4));
+      check_true($sformatf("irq %b after release in phase %0d", irq, offset), irq === 1'b0);
+    end
+
+    // divided clocks dead from reset
+    for (int bit_index = 0; bit_index < 2; bit_index++) begin
+      mrst_n = 1'b0;
+      reg_write(A_TEST, 32'h1 << bit_index);
+      #(MRST_MIN_NS);
+      mrst_n = 1'b1;
+      $display("mrst_n released with %s set", bit_index ? "HOLD_D4" : "HOLD_D2");
+      wait_until(1, 100);
+      reg_check($sformatf("stuck flag with %s held from reset", bit_index ? "mclk_d4" : "mclk_d2"), A_IRQ_STATUS,
+                32'h1 << (IRQ_STUCK_D2 + bit_index), 32'h1 << (IRQ_STUCK_D2 + bit_index));
+      check_true($sformatf("irq %b with a dead divided clock", irq), irq === 1'b1);
+      reg_write(A_TEST, 32'h0);
+      reg_write(A_IRQ_STATUS, 32'h0000_031F);
+      // the snapshot at the end of this epoch still carries the stuck cycles before the release
+      wait_until(2, 100);
+      reg_write(A_IRQ_STATUS, 32'h0000_031F);
+      wait_until(3, 100);
+      reg_check("stuck flag gone after the hold ends and W1C", A_IRQ_STATUS, 32'h0, 32'h0000_0300);
+      check_true($sformatf("irq %b after the hold ends and W1C", irq), irq === 1'b0);
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // run: resets
+  task automatic test_resets();
+    logic [31:0] data;
+    bit error;
+    int waits;
+    bit aborted;
+    logic [31:0] kparam_word;
+
+    load_staging_reset();
+    reset_both(MRST_MIN_NS, 0.0);
+    wait_kram_ready();
+
+    // commit a known set
+    for (int c = 0; c < CHANNELS; c++)
+      for (int k = 0; k < 8; k++)
+        reg_write(A_KPARAM + 16'(32 * c + 4 * k), 32'hC000_0000 + 32'(16 * c + k));
+    reg_write(A_NCO_FTW, 32'h0101_0101);
+    reg_write(A_COMMIT, 32'h1);
+    poll("COMMIT_PENDING clears", A_STATUS, 32'h1 << STATUS_COMMIT_PENDING, 32'h0, 40);
+    wait_mclk(100);
+
+    // mrst_n alone in mid-traffic
+    $display("mrst_n alone");
+    fork
+      mreset(MRST_MIN_NS);
+      begin
+        repeat (6) reg_check("NCO_FTW during mrst_n", A_NCO_FTW, 32'h0101_0101);
+      end
+    join
+    reg_check("staging kept through mrst_n", A_KPARAM, 32'hC000_0000);
+    ahb_read(A_KRAM_B, data, error);
+    checks++;
+    if (!error)
+      check32("KRAM_B read in the first hclk cycle after mrst_n", data, staging_reset_of(A_KPARAM));
+    wait_kram_ready();
+    ahb_read(A_KRAM_B, data, error);
+    check_true("KRAM_B read after mrst_n gave ERROR", !error);
+    check32("KRAM_B holds the reset value after mrst_n", data, staging_reset_of(A_KPARAM));
+
+    // hresetn alone in mid-traffic
+    $display("hresetn alone");
+    reg_write(A_IRQ_ENABLE, 32'h0000_0300);
+    fork
+      hreset(HRST_MIN_NS);
+      begin
+        wait_mclk(2);
+        ahb_xfer(1'b0, A_KRAM_B, 32'h0, 3'b010, data, error, waits, aborted);
+      end
+    join
+    ahb_read(A_ID, data, error);
+    check_true("read of ID in the first hclk cycle after hresetn gave ERROR", !error);
+    check32("ID in the first hclk cycle after hresetn", data, ID_VALUE);
+    reg_check("IRQ_ENABLE after hresetn", A_IRQ_ENABLE, 32'h0);
+
+    // a write in the two-cycle extension of hresetn is ignored
+    hresetn = 1'b0;
+    #(HRST_MIN_NS);
+    hresetn = 1'b1;
+    ahb_write(A_NCO_FTW, 32'h7777_7777, error);
+    check_true("write during the hresetn extension gave ERROR", !error);
+    reg_check("write during the hresetn extension is ignored", A_NCO_FTW, staging_reset_of(A_NCO_FTW));
+    reg_check("KPARAM staging after hresetn", A_KPARAM, staging_reset_of(A_KPARAM));
+    reg_check("NCO_FTW staging after hresetn", A_NCO_FTW, staging_reset_of(A_NCO_FTW));
+
+    // both at the minimum length from a random point, then a first-cycle access
+    $display("both resets from random points");
+    for (int i = 0; i < 4; i++) begin
+      wait_mclk(int'($urandom_range(1, 3000)));
+      hsync();
+      #(real'($urandom_range(0, 1999)) / 100.0);
+      reset_both(MRST_MIN_NS, 0.0);
+      ahb_read(A_ID, data, error);
+      check_true("ID read right after both resets gave ERROR", !error);
+      check32("ID right after both resets", data, ID_VALUE);
+      reg_check("COMMIT_PENDING after both resets", A_STATUS, 32'h0, 32'h1 << STATUS_COMMIT_PENDING);
+      wait_kram_ready();
+    end
+
+    test_reset_during_window();
+    test_reset_during_commit();
+    test_hreset_during_load();
+  endtask
+
+  // mrst_n asserted in each mclk cycle of a KRAM_B window read
+  task automatic test_reset_during_window();
+    logic [31:0] data;
+    bit error;
+    int waits;
+    bit aborted;
+    logic [31:0] committed;
+    $display("mrst_n in each mclk cycle of a window read");
+    for (int offset = 0; offset < 24; offset++) begin
+      wait_kram_ready();
+      committed = 32'hB000_0000 + 32'(offset);
+      reg_write(A_KPARAM, committed);
+      reg_write(A_COMMIT, 32'h1);
+      poll("COMMIT_PENDING clears", A_STATUS, 32'h1 << STATUS_COMMIT_PENDING, 32'h0, 40);
+      wait_mclk(60);
+      fork
+        ahb_xfer(1'b0, A_KRAM_B, 32'h0, 3'b010, data, error, waits, aborted);
+        begin
+          @(posedge hclk);
+          #(1.0 + offset * mclk_period / 2.0);
+          mreset(MRST_MIN_NS);
+        end
+      join
+      checks++;
+      if (!error && data !== committed)
+        fail($sformatf("window read with mrst_n at +%0d half cycles: %08h, expected ERROR or %08h", offset, data, committed));
+      ahb_read(A_ID, data, error);
+      check_true("ID read right after mrst_n gave ERROR", !error);
+    end
+  endtask
+
+  // mrst_n in each mclk cycle of a commit handshake near the epoch boundary
+  task automatic test_reset_during_commit();
+    logic [31:0] data;
+    bit error;
+    $display("mrst_n in each mclk cycle of a commit");
+    for (int offset = 0; offset < 20; offset++) begin
+      wait_kram_ready();
+      wait_until(epoch_index, 2030);
+      reg_write(A_COMMIT, 32'h1);
+      wait_mclk(offset);
+      mreset(MRST_MIN_NS);
+      poll("COMMIT_PENDING clears after mrst_n", A_STATUS, 32'h1 << STATUS_COMMIT_PENDING, 32'h0, 40);
+      ahb_read(A_NCO_FTW, data, error);
+      check_true("staging write after an interrupted commit", !error);
+    end
+    // the handshake still works
+    reg_write(A_KPARAM + 16'h4, 32'hD00D_0001);
+    reg_write(A_COMMIT, 32'h1);
+    poll("COMMIT_PENDING clears", A_STATUS, 32'h1 << STATUS_COMMIT_PENDING, 32'h0, 40);
+    wait_mclk(100);
+    reg_check("KRAM_B word 1 after a commit that follows the resets", A_KRAM_B + 16'h4, 32'hD00D_0001);
+  endtask
+
+  // hresetn during the parameter load
+  // The load runs in epoch counts 0 to 8 x CHANNELS + 2 and the MCLK view of hresetn follows it by two or three cycles.
+  // hresetn asserted at counts up to 32 must leave the reset values in KRAM_B, from count 42 on the committed set, and
+  // before the boundary the previous set. In between either set is whole.
+  task automatic test_hreset_during_load();
+    logic [31:0] word;
+    bit error;
+    int reset_count;
+    int new_count;
+    int other_count;
+    longint target;
+    logic [31:0] previous_words [32];
+    $display("hresetn during the parameter load");
+    wait_kram_ready();
+    for (int i = 0; i < 8 * CHANNELS; i++)
+      reg_write(A_KPARAM + 16'(32 * (i / 8) + 4 * (i % 8)), 32'hF000_0000 + 32'(i));
+    reg_write(A_COMMIT, 32'h1);
+    poll("COMMIT_PENDING clears", A_STATUS, 32'h1 << STATUS_COMMIT_PENDING, 32'h0, 40);
+    for (int offset = -8; offset <= 56; offset += 4) begin
+      wait_kram_ready();
+      for (int i = 0; i < 8 * CHANNELS; i++) begin
+        ahb_read(A_KRAM_B + 16'(4 * (16 * (i / 8) + i % 8)), previous_words[i], error);
+        check_true("KRAM_B read before the commit gave ERROR", !error);
+      end
+      for (int c = 0; c < CHANNELS; c++)
+        for (int k = 0; k < 8; k++)
+          reg_write(A_KPARAM + 16'(32 * c + 4 * k), 32'hE000_0000 + 32'(offset + 100) * 256 + 32'(16 * c + k));
+      wait_until(epoch_index + 1, 0);
+      wait_until(epoch_index, EPOCH - 300);
+      reg_write(A_COMMIT, 32'h1);
+      target = longint'(epoch_index + 1) * EPOCH + offset;
+      while (abs_count < target)
+        @(posedge mclk);
+      hreset(HRST_MIN_NS);
+      wait_mclk(200);
+      reset_count = 0;
+      new_count = 0;
+      other_count = 0;
+      for (int c = 0; c < CHANNELS; c++) begin
+        for (int k = 0; k < 8; k++) begin
+          ahb_read(A_KRAM_B + 16'(4 * (16 * c + k)), word, error);
+          check_true("KRAM_B read after hresetn gave ERROR", !error);
+          if (word == staging_reset_of(A_KPARAM + 16'(32 * c + 4 * k)))
+            reset_count++;
+          else if (word == 32'hE000_0000 + 32'(offset + 100) * 256 + 32'(16 * c + k))
+            new_count++;
+          else if (word == previous_words[8 * c + k])
+            other_count++;
+          else
+            fail($sformatf("KRAM_B word %0d is %08h after hresetn at load count %0d: not the reset, committed or previous value",
+                           16 * c + k, word, offset));
+        end
+      end
+      $display("hresetn at load count %0d: %0d reset words, %0d new, %0d previous", offset, reset_count, new_count,
+               other_count);
+      checks++;
+      if (offset < 0 && other_count + reset_count != 8 * CHANNELS)
+        fail($sformatf("hresetn %0d cycles before the load left %0d reset and %0d new KPARAM words", -offset,
+                       reset_count, new_count));
+      if (offset >= 0 && offset <= 32 && reset_count != 8 * CHANNELS)
+        fail($sformatf("hresetn at load count %0d left %0d new and %0d previous KPARAM words", offset, new_count,
+                       other_count));
+      if (offset >= 42 && new_count != 8 * CHANNELS)
+        fail($sformatf("hresetn at count %0d after the load left %0d reset and %0d previous KPARAM words", offset,
+                       reset_count, other_count));
+      if (reset_count != 8 * CHANNELS && new_count != 8 * CHANNELS && other_count + reset_count != 8 * CHANNELS)
+        fail($sformatf("hresetn at load count %0d left a mixture in KRAM_B", offset));
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // run: forwarded
+  // The same case runs after mrst_n released in each of the four mclk phases.
+  task automatic test_forwarded();
+    load_case("forwarded", 1'b1);
+    if (errors != 0)
+      return;
+    adc_enable = 1'b1;
+    dds_enable = 1'b1;
+    for (int phase = 0; phase < 4; phase++) begin
+      ahb_idle();
+      mrst_n = 1'b0;
+      hresetn = 1'b0;
+      #(MRST_MIN_NS);
+      hresetn = 1'b1;
+      while (mclk_cycles % 4 != phase)
+        @(posedge mclk);
+      #(mclk_period * 0.3);
+      mrst_n = 1'b1;
+      $display("mrst_n released in mclk phase %0d", phase);
+      dds_compared = 0;
+      ops_done = 0;
+      adc_delay = (phase % 2 == 0) ? 1.0 : 2.0 * mclk_period * 0.4;
+      run_ops();
+      check_true($sformatf("no DDS word compared after release in phase %0d", phase), dds_compared > 0);
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // watchdog
+  initial begin
+    realtime limit_us;
+    limit_us = 4000.0;
+    #(limit_us * 1000.0);
+    $display("BENCH FAIL: watchdog after %.0f us in run %s", limit_us, test_name);
+    $finish;
+  end
+
+  // ------------------------------------------------------------------
+  // run selection
+  initial begin
+    errors = 0;
+    checks = 0;
+    irq_enable_shadow = 32'h0;
+    mrst_n = 1'b0;
+    hresetn = 1'b0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = 8'h00;
+    hwdata = 32'h0;
+    ahb_idle();
+    #(50.0);
+    $display("run %s, seed %0d, mclk %.3f ns, hclk %.3f ns", test_name, seed, mclk_period, hclk_period);
+    case (test_name)
+      "workload": run_case("workload", 1'b1);
+      "ahb": test_ahb();
+      "config": run_case("config", 1'b1);
+      "phase": run_case("phase", 1'b1);
+      "gaps": run_case("gaps", 1'b1);
+      "holds": run_case("holds", 1'b1);
+      "monitor": test_monitor();
+      "resets": test_resets();
+      "forwarded": test_forwarded();
+      default: fail($sformatf("unknown run %s", test_name));
+    endcase
+    $display("adc_clk longest period %.3f ns, dds_clk longest period %.3f ns", adc_gap_max, dds_gap_max);
+    finish_run();
+  end
+
+endmodule
