@@ -1,0 +1,132 @@
+# CMCU build
+
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+DESIGN := cmcu
+BUILD_DIR ?= build/$(DESIGN)
+CHANNELS ?= 4
+RTL_FILES ?= $(shell python3 -c 'import glob, json; d = json.load(open("design.json")); print(" ".join(sorted(f for p in d["files"] for f in glob.glob(p))))')
+CPUS ?= 0-3
+PIN := taskset -c $(CPUS)
+YOSYS := $(PIN) yosys
+OPENROAD := $(PIN) openroad -exit -no_init -threads 4
+SIGNOFF ?= signoff
+export BUILD_DIR RTL_FILES CHANNELS
+
+B := $(BUILD_DIR)
+SETTINGS := flow/settings.tcl
+SDC := constraints/cmcu_func.sdc constraints/cmcu_shift.sdc
+KIT_VIEWS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+  $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+  $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_*.lib) \
+  $(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_*.lib) \
+  $(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_*.lib)
+
+.PHONY: all synth floorplan scan power global-place repair place early check-floorplan check-floorplan-selftest \
+  signoff-bench ci clean-flow FORCE
+
+all: place
+
+# Record a stage's inputs by content, and touch the record only when it changes
+define record_inputs
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(basename $(@F)) changed"; fi
+endef
+
+# Run one stage with its log and its time
+define run_stage
+	@mkdir -p $(B)/logs $(B)/reports
+	@echo "stage $(1) started"
+	@start=$$(date +%s); $(2) 2>&1 | tee $(B)/logs/$(1).log > /dev/null \
+	  || { echo "stage $(1) failed, see $(B)/logs/$(1).log"; tail -5 $(B)/logs/$(1).log; exit 1; }; \
+	  seconds=$$(( $$(date +%s) - start )); \
+	  echo "$(1) $$seconds s" >> $(B)/reports/times.txt; echo "stage $(1) done in $$seconds s"
+endef
+
+# 1 synthesis
+$(B)/stamps/1_synth: FORCE
+	$(call record_inputs,$(RTL_FILES) flow/synth.tcl $(SETTINGS) $(KIT_VIEWS),CHANNELS=$(CHANNELS) RTL_FILES=$(RTL_FILES))
+$(B)/1_synth.v: $(B)/stamps/1_synth
+	$(call run_stage,1_synth,$(YOSYS) -c flow/synth.tcl)
+
+# 2 floorplan, 3 scan, 4 power grid, 5 global placement, 6 repair, 7 detailed placement
+$(B)/stamps/2_floorplan: $(B)/1_synth.v FORCE
+	$(call record_inputs,$< flow/floorplan.tcl $(SETTINGS) $(SDC))
+$(B)/2_floorplan.odb: $(B)/stamps/2_floorplan
+	$(call run_stage,2_floorplan,$(OPENROAD) flow/floorplan.tcl)
+
+$(B)/stamps/3_scan: $(B)/2_floorplan.odb FORCE
+	$(call record_inputs,$< flow/scan.tcl $(SETTINGS) $(SDC))
+$(B)/3_scan.odb: $(B)/stamps/3_scan
+	$(call run_stage,3_scan,$(OPENROAD) flow/scan.tcl)
+
+$(B)/stamps/4_power: $(B)/3_scan.odb FORCE
+	$(call record_inputs,$< flow/power.tcl $(SETTINGS))
+$(B)/4_power.odb: $(B)/stamps/4_power
+	$(call run_stage,4_power,$(OPENROAD) flow/power.tcl)
+
+$(B)/stamps/5_global_place: $(B)/4_power.odb FORCE
+	$(call record_inputs,$< flow/global_place.tcl $(SETTINGS) $(SDC))
+$(B)/5_global_place.odb: $(B)/stamps/5_global_place
+	$(call run_stage,5_global_place,$(OPENROAD) flow/global_place.tcl)
+
+$(B)/stamps/6_repair: $(B)/5_global_place.odb FORCE
+	$(call record_inputs,$< flow/repair.tcl $(SETTINGS) $(SDC))
+$(B)/6_repair.odb: $(B)/stamps/6_repair
+	$(call run_stage,6_repair,$(OPENROAD) flow/repair.tcl)
+
+$(B)/stamps/7_place: $(B)/6_repair.odb FORCE
+	$(call record_inputs,$< flow/detail_place.tcl $(SETTINGS) $(SDC))
+$(B)/7_place.odb: $(B)/stamps/7_place
+	$(call run_stage,7_place,$(OPENROAD) flow/detail_place.tcl)
+
+synth: $(B)/1_synth.v
+floorplan: $(B)/2_floorplan.odb
+scan: $(B)/3_scan.odb
+power: $(B)/4_power.odb
+global-place: $(B)/5_global_place.odb
+repair: $(B)/6_repair.odb
+place: $(B)/7_place.odb
+
+# Checks on the placed database
+PLACED ?= $(B)/7_place.odb
+
+early: $(PLACED)
+	$(PIN) $(SIGNOFF) run signoff/$(DESIGN).toml --early $(PLACED)
+
+check-floorplan: $(PLACED)
+	$(PIN) openroad -exit -no_init -python scripts/check_floorplan.py $(PLACED)
+
+# Show the floorplan check failing on a database with one macro turned R90 and one pin moved
+check-floorplan-selftest: $(PLACED)
+	@mkdir -p $(B)/selftest
+	$(PIN) openroad -exit -no_init -python scripts/check_floorplan.py --spoil $(PLACED) $(B)/selftest/spoiled.odb
+	@if $(PIN) openroad -exit -no_init -python scripts/check_floorplan.py $(B)/selftest/spoiled.odb; then \
+	  echo "FAIL: the floorplan check passed a spoiled database"; exit 1; \
+	else echo "PASS: the floorplan check rejected the spoiled database"; fi
+
+signoff-bench:
+	$(PIN) $(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench
+
+# Continuous integration: every step runs, and the last line counts them
+CI_STEPS := signoff-bench global-place place early check-floorplan check-floorplan-selftest
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "=== $$step passed"; \
+	  else failed=$$((failed + 1)); echo "=== $$step failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+clean-flow:
+	rm -rf $(B)
+
+FORCE:

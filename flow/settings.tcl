@@ -1,0 +1,171 @@
+# Flow settings
+
+# Kit views
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set sram_masters {
+  RM_IHPSG13_1P_512x32_c2_bm_bist
+  RM_IHPSG13_1P_512x64_c2_bm_bist
+  RM_IHPSG13_2P_256x32_c2_bm_bist
+}
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
+set cell_lib(slow) $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set cell_lib(fast) $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+set sram_corner(slow) slow_1p08V_125C
+set sram_corner(fast) fast_1p32V_m55C
+
+# Build folder and design
+set design cmcu
+set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/cmcu"}]
+set report_dir $build_dir/reports
+set func_sdc constraints/cmcu_func.sdc
+set shift_sdc constraints/cmcu_shift.sdc
+
+# Synthesis
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+set tie_high {sg13g2_tiehi L_HI}
+set tie_low {sg13g2_tielo L_LO}
+
+# Floorplan, in um; the die is exactly twice as wide as high
+set die_area {0 0 2343.6 1171.8}
+set core_area {21.6 11.34 2321.76 1160.46}
+set site_width 0.48
+set row_height 3.78
+set macro_halo 10.0
+set kalman_band 200.0
+set macro_channel 60.0
+
+# Pin regions, core-relative x or y ranges
+set ahb_span {0 700}
+set south_span {900 1400}
+set side_span {200 950}
+
+# Power grid
+set rail_width 0.44
+set stripe_width(TopMetal1) 2.2
+set stripe_pitch(TopMetal1) 37.8
+set sram_stripe_width 2.0
+set sram_stripe_pitch 15.0
+
+# Placement and repair
+set place_density 0.70
+set setup_margin 0.05
+set hold_margin 0.03
+set max_threads 4
+
+# Read the kit's views at both repair corners
+proc read_views {} {
+  global tech_lef cell_lef sram_dir sram_masters cell_lib sram_corner platform_dir
+  read_lef $tech_lef
+  read_lef $cell_lef
+  foreach master $sram_masters {
+    read_lef $sram_dir/lef/$master.lef
+  }
+  read_liberty_corners
+}
+
+proc read_liberty_corners {} {
+  global sram_dir sram_masters cell_lib sram_corner
+  define_corners slow fast
+  foreach corner {slow fast} {
+    read_liberty -corner $corner $cell_lib($corner)
+    foreach master $sram_masters {
+      read_liberty -corner $corner $sram_dir/lib/${master}_$sram_corner($corner).lib
+    }
+  }
+}
+
+# Open the previous stage's database with its timing views
+proc open_stage {name} {
+  global build_dir max_threads
+  set_thread_count $max_threads
+  read_liberty_corners
+  read_db $build_dir/$name.odb
+  set_layer_rc_from_platform
+}
+
+proc set_layer_rc_from_platform {} {
+  global platform_dir
+  source $platform_dir/setRC.tcl
+}
+
+# Read an SDC and stop on any object that matches nothing
+proc read_constraints {file} {
+  sta::redirect_string_begin
+  read_sdc $file
+  set text [sta::redirect_string_end]
+  puts -nonewline $text
+  if {[regexp {\[WARNING STA-\d+\]} $text]} {
+    error "$file names objects that do not exist"
+  }
+}
+
+# Stop on endpoints that no constraint reaches. Forwarded clock ports are no data endpoints, and scan data inputs
+# are left out while the chains are unstitched.
+proc check_constraints {} {
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  sta::redirect_string_begin
+  check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops
+  set text [sta::redirect_string_end]
+  set missing {}
+  foreach line [split $text "\n"] {
+    set line [string trim $line]
+    if {$line eq "" || [string match "Warning: There are *" $line]} continue
+    if {$line in $clock_ports} continue
+    if {[string match */SCD $line]} {
+      set pin [sta::find_pin $line]
+      if {$pin ne "NULL" && [$pin net] eq "NULL"} continue
+    }
+    lappend missing $line
+  }
+  if {[llength $missing]} {
+    puts "[llength $missing] timing setup problems:"
+    puts [join [lrange $missing 0 49] "\n"]
+    error "timing setup is incomplete"
+  }
+  puts "timing setup is complete"
+}
+
+# Stop on a supply pin that is on no net
+proc check_supply_pins {} {
+  set loose 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] ni {POWER GROUND}} continue
+      if {[$iterm getNet] eq "NULL"} {
+        puts "unconnected supply pin [$inst getName]/[[$iterm getMTerm] getName]"
+        incr loose
+      }
+    }
+  }
+  if {$loose} {
+    error "$loose supply pins are unconnected"
+  }
+}
+
+# Report the worst setup and hold slack of each clock at each corner
+proc report_clock_slack {file} {
+  set out [open $file w]
+  foreach clock [lsort [lmap item [all_clocks] {get_name $item}]] {
+    foreach corner {slow fast} {
+      foreach {check side} {setup max hold min} {
+        set slack none
+        foreach path [find_timing_paths -path_delay $side -to [get_clocks $clock] -corner $corner -group_path_count 1] {
+          set value [get_property $path slack]
+          if {$slack eq "none" || $value < $slack} { set slack [format %.3f $value] }
+        }
+        puts $out [format "%-8s %-5s %-5s %s" $clock $corner $check $slack]
+      }
+    }
+  }
+  close $out
+  set in [open $file]
+  puts [read $in]
+  close $in
+}
