@@ -6,7 +6,7 @@ SHELL := bash
 
 DESIGN := cmcu
 BUILD_DIR ?= build/$(DESIGN)
-CHANNELS ?= 4
+CHANNELS ?= 3
 RTL_FILES ?= $(shell python3 -c 'import glob, json; d = json.load(open("design.json")); print(" ".join(sorted(f for p in d["files"] for f in glob.glob(p))))')
 CPUS ?= 0-3
 PIN := taskset -c $(CPUS)

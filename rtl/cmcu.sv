@@ -1,7 +1,7 @@
 // CMCU top level
 
 module cmcu #(
-  parameter int CHANNELS = 4
+  parameter int CHANNELS = 3
 ) (
   input  logic                   mclk,
   input  logic                   mrst_n,

@@ -351,17 +351,12 @@ module cmcu_ahb #(
       RegDdsNominalHi:  read_data = {16'd0, dds_nominal_q[47:32]};
       default: ;
     endcase
+    // OR the channel registers in, since their addresses exclude each other; a chain of overrides is slow
     for (int c = 0; c < CHANNELS; c++) begin
-      if (data_addr_q == 7'(8'h18 + c)) begin
-        read_data = weight_q[c];
-      end
-      if (data_addr_q == 7'(8'h20 + c)) begin
-        read_data = phase_offset_q[c];
-      end
+      read_data = read_data | ({32{data_addr_q == 7'(8'h18 + c)}} & weight_q[c]);
+      read_data = read_data | ({32{data_addr_q == 7'(8'h20 + c)}} & phase_offset_q[c]);
       for (int k = 0; k < 8; k++) begin
-        if (data_addr_q == 7'(64 + 8 * c + k)) begin
-          read_data = kparam_q[c][k];
-        end
+        read_data = read_data | ({32{data_addr_q == 7'(64 + 8 * c + k)}} & kparam_q[c][k]);
       end
     end
   end

@@ -4,7 +4,7 @@
 
 module cmcu_tb;
 
-  localparam int CHANNELS = 4;
+  localparam int CHANNELS = 3;
   localparam int EPOCH = 2048;
 
   // register map
@@ -1342,10 +1342,10 @@ module cmcu_tb;
       if (offset < 0 && other_count + reset_count != 8 * CHANNELS)
         fail($sformatf("hresetn %0d cycles before the load left %0d reset and %0d new KPARAM words", -offset,
                        reset_count, new_count));
-      if (offset >= 0 && offset <= 32 && reset_count != 8 * CHANNELS)
+      if (offset >= 0 && offset <= 8 * CHANNELS && reset_count != 8 * CHANNELS)
         fail($sformatf("hresetn at load count %0d left %0d new and %0d previous KPARAM words", offset, new_count,
                        other_count));
-      if (offset >= 42 && new_count != 8 * CHANNELS)
+      if (offset >= 8 * CHANNELS + 10 && new_count != 8 * CHANNELS)
         fail($sformatf("hresetn at count %0d after the load left %0d reset and %0d previous KPARAM words", offset,
                        reset_count, other_count));
       if (reset_count != 8 * CHANNELS && new_count != 8 * CHANNELS && other_count + reset_count != 8 * CHANNELS)
