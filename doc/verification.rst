@@ -72,7 +72,7 @@ Runs
 ==============  ============================================================================  ===================
 Run             What it drives and checks                                                     Findings covered
 ==============  ============================================================================  ===================
-``workload``    four channels with noisy beat notes for 12 epochs. History words, Kalman      R6, R10
+``workload``    every channel with a noisy beat note for 12 epochs. History words, Kalman      R6, R10
                 state words through KRAM_A, log entries, snapshot registers and every
                 ``dds_ftw`` word against the model. Prints ``FIGURE update_cycles N`` from
                 UPDATE_CYCLES and fails above 320. It gives the activity for power.
@@ -84,9 +84,9 @@ Run             What it drives and checks                                       
                 commits of an unchanged set at 1990, 2030, 2047, 0 and 3. Writes while
                 pending get ERROR and change nothing. History, KRAM_A and KRAM_B against
                 the model, which applies a set from the epoch after its commit.
-``phase``       channel 1 jumps by a tenth of a cycle (jump flag, reinflation, IRQ_STATUS,   R7, R10, S1
-                ``irq``, W1C), channels 1 and 2 pass 2^31 through PHASE_OFFSET, channel 3
-                moves 1 LSB an epoch with no noise, so innovations are a few LSB
+``phase``       channel 0 moves 1 LSB an epoch with no noise, so its innovations are a few      R7, R10, S1
+                LSB; channel 1 jumps by a tenth of a cycle (jump flag, reinflation,
+                IRQ_STATUS, ``irq``, W1C); channels 1 and 2 pass 2^31 through PHASE_OFFSET
 ``gaps``        ``adc_valid`` low for 100 samples in epoch 6 and for epochs 10 to 12. The     R9
                 marked dumps skip their updates, no jump flag, no whole-cycle step.
 ``holds``       TEST pulses of 1, 2, 3, 5 and 9 ``mclk`` cycles on each divider, then         R5, S5, S6

@@ -205,10 +205,10 @@ class Phase:
 
 
 def phase():
-    # channel 1 jumps by a tenth of a cycle, channel 3 moves 1 LSB an epoch
+    # channel 0 moves 1 LSB an epoch with no noise, channel 1 jumps by a tenth of a cycle
     jump_sample = Phase.JUMP_EPOCH * model.SAMPLES + 300
-    notes = [note(0, 3000), note(1, -2000, steps=[(jump_sample, 0x1999_9999)]), note(2, 20000, noise=1),
-             note(3, 64, noise=0)]
+    notes = [note(0, 64, noise=0), note(1, -2000, steps=[(jump_sample, 0x1999_9999)]), note(2, 20000, noise=1),
+             note(3, 3000)]
 
     # place channels 1 and 2 a few epochs short of the wrap at 2^31, downwards and upwards
     trial = Case("phase", 6, notes)
