@@ -88,7 +88,14 @@ Run             What it drives and checks                                       
                 LSB; channel 1 jumps by a tenth of a cycle (jump flag, reinflation,
                 IRQ_STATUS, ``irq``, W1C); channels 1 and 2 pass 2^31 through PHASE_OFFSET
 ``gaps``        ``adc_valid`` low for 100 samples in epoch 6 and for epochs 10 to 12. The     R9
-                marked dumps skip their updates, no jump flag, no whole-cycle step.
+                marked dumps skip their updates, no jump flag, no whole-cycle step. After
+                a reset the run continues with the ``enables`` case: channel 1 is enabled
+                three epochs after the others, disabled by a commit while a valid dump is
+                pending, and enabled again. History words, CHANNEL_STATUS, Kalman state
+                and log entries of every epoch are compared with the model, so the
+                pending dump must be marked invalid and the channel must be seeded
+                again. DDS_NOMINAL is 2^20 below the reset word, so the first ramp falls
+                with a step of exactly -2^11.
 ``holds``       TEST pulses of 1, 2, 3, 5 and 9 ``mclk`` cycles on each divider, then         R5, S5, S6
                 ``mclk_d2`` held for 2,048 cycles across a boundary. ``hclk`` runs at the
                 ``mclk`` period, a quarter period late, so a pulse lasts a whole number of
@@ -122,6 +129,11 @@ Limits
 The model covers a ``mclk_d4`` hold only in epochs before the first steering target, because a held edge changes the
 ensemble's steering phase by the running ramp. The exact ``mclk_d2`` edges that a short hold removes are not modelled,
 only their epoch, because those epochs are marked invalid and the CIC has forgotten them three dumps later.
+
+The ensemble rule that leaves out a channel that was just seeded cannot be seen at the ports. A channel's
+``kf_valid`` and ``kf_seeded`` are always equal, so a channel that was just seeded also had ``kf_valid`` at 0 in the
+previous capture and is left out by that rule already. The ``enables`` case seeds channel 1 at a different epoch from
+the others with the servo running, which is as close as the ports allow.
 
 A transfer in the two ``hclk`` cycles after ``hresetn`` rises gets OKAY and has no effect. The bench checks that, but
 software cannot tell such a transfer from a completed one.

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Write the testbench cases in tests/cases/ from the block model.
 
-Each model-driven run NAME gets three files:
+Each case NAME gets three files:
 
     NAME.adc.hex   one word per ADC sample: {valid, channel 3 .. 0}, 14 bits a channel
     NAME.ops.hex   AHB operations with the epoch and count at which they start
@@ -17,6 +17,7 @@ import time
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
 import cmcu_model as model  # noqa: E402
+import ensemble  # noqa: E402
 from cmcu_model import (CTRL, NCO_FTW, WEIGHT, PHASE_OFFSET, KPARAM, SERVO_KP, DDS_NOMINAL_LO, DDS_NOMINAL_HI,  # noqa: E402
                         COMMIT, IRQ_STATUS, IRQ_ENABLE, TEST, STATUS, EPOCH_NUMBER, HIST_PTR, LOG_PTR,
                         CHANNEL_STATUS, KRAM_A, KRAM_B, LOG, HIST, MASK32)
@@ -245,6 +246,50 @@ def gaps():
     return case
 
 
+# enables: channel 1 joins late, is disabled with a valid dump pending, then enabled again
+class Enables:
+    # commit epochs, each set active from the epoch after
+    JOIN = 3
+    LEAVE = 11
+    REJOIN = 14
+    # DDS_NOMINAL 2^20 below the reset word, so that the first target starts a falling ramp with a step of exactly
+    # -2^11
+    NOMINAL = ensemble.FTW_RESET - (1 << 20)
+
+    def __call__(self, case, epoch, result):
+        if epoch == 0:
+            setup(case, NCO, enable=0b101, extra=[(DDS_NOMINAL_LO, self.NOMINAL & MASK32),
+                                                  (DDS_NOMINAL_HI, self.NOMINAL >> 32)])
+            return
+        check_status(case, epoch)
+        check_history(case, epoch, result)
+        check_log(case, epoch, result)
+        check_state(case, epoch, result, sorted({1, epoch % CHANNELS}))
+        for commit_epoch, enable, text in ((self.JOIN, 0b111, "enable channel 1"),
+                                           (self.LEAVE, 0b101, "disable channel 1"),
+                                           (self.REJOIN, 0b111, "enable channel 1 again")):
+            if epoch == commit_epoch:
+                case.print_step(epoch, 1800, text)
+                case.write(epoch, 1800, CTRL, enable, slack=100)
+                case.commit(epoch, 1850)
+
+
+def enables():
+    notes = [note(0, 3000), note(1, -5000, noise=3), note(2, 7000), note(3, 0)]
+    case = Case("enables", 22, notes)
+    case.run(Enables())
+    # check that the case reaches the conditions it was written for
+    results = case.block.results
+    first_ramp = results[2].dds[-1] - ensemble.FTW_RESET
+    if first_ramp >= 0 or first_ramp % ensemble.EPOCH_EDGES:
+        raise RuntimeError("enables: the first ramp does not fall by a multiple of 512")
+    if not results[Enables.LEAVE].meas_ok[1] or results[Enables.LEAVE + 1].meas_ok[1]:
+        raise RuntimeError("enables: the disable does not meet a valid dump")
+    if not any(result.kalman[1]["seeded"] for result in results[Enables.REJOIN + 1:]):
+        raise RuntimeError("enables: channel 1 is not seeded again")
+    return case
+
+
 # config: staging writes and commits in every epoch phase
 class Config:
     # (epoch, count of the commit) with a changed set. The staging writes come 200 cycles before the commit, and
@@ -375,7 +420,7 @@ def main():
     started = time.time()
     CASES.mkdir(parents=True, exist_ok=True)
     staging_reset()
-    for build in (workload, phase, gaps, config, forwarded, holds):
+    for build in (workload, phase, gaps, enables, config, forwarded, holds):
         build().save()
     print("cases written in %.1f s" % (time.time() - started))
 

@@ -866,6 +866,11 @@ module cmcu_tb;
   // ------------------------------------------------------------------
   // model-driven runs
   task automatic run_case(string name, bit need_dds);
+    // Stop both models first, because a second case in the same run is loaded while the block still runs.
+    adc_enable = 1'b0;
+    dds_enable = 1'b0;
+    dds_compared = 0;
+    ops_done = 0;
     load_case(name, need_dds);
     if (errors != 0)
       return;
@@ -1411,7 +1416,10 @@ module cmcu_tb;
       "ahb": test_ahb();
       "config": run_case("config", 1'b1);
       "phase": run_case("phase", 1'b1);
-      "gaps": run_case("gaps", 1'b1);
+      "gaps": begin
+        run_case("gaps", 1'b1);
+        run_case("enables", 1'b1);
+      end
       "holds": run_case("holds", 1'b1);
       "monitor": test_monitor();
       "resets": test_resets();
