@@ -111,7 +111,7 @@ check-floorplan-selftest: $(PLACED)
 	else echo "PASS: the floorplan check rejected the spoiled database"; fi
 
 signoff-bench:
-	$(PIN) $(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench
+	$(PIN) $(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,mutants
 
 # Continuous integration: every step runs, and the last line counts them
 CI_STEPS := signoff-bench global-place place early check-floorplan check-floorplan-selftest

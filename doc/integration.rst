@@ -43,16 +43,16 @@ Port timing
 
 The port budgets assume the external half of each path, counted from the mean clock arrival at the block's port registers:
 
-==========================  ========================  ==============================
-Ports                       Reference                 Budget left to the chip
-==========================  ========================  ==============================
-``bb_in``                   ``mclk``                  input delay 45% of 8.146 ns
-``bb_out``                  ``mclk``                  output delay 45% of 8.146 ns
-``adc_data``, ``adc_valid`` ``adc_clk``               input delay 40% of 16.292 ns
-``dds_ftw``                 ``dds_clk``               output delay 50% of 32.584 ns
-AHB inputs                  ``hclk``                  input delay 55% of 20 ns
-AHB outputs, ``irq``        ``hclk``                  output delay 55% of 20 ns
-==========================  ========================  ==============================
+===========================  ========================  ==============================
+Ports                        Reference                 Budget left to the chip
+===========================  ========================  ==============================
+``bb_in``                    ``mclk``                  input delay 45% of 8.146 ns
+``bb_out``                   ``mclk``                  output delay 45% of 8.146 ns
+``adc_data``, ``adc_valid``  ``adc_clk``               input delay 40% of 16.292 ns
+``dds_ftw``                  ``dds_clk``               output delay 50% of 32.584 ns
+AHB inputs                   ``hclk``                  input delay 55% of 20 ns
+AHB outputs, ``irq``         ``hclk``                  output delay 55% of 20 ns
+===========================  ========================  ==============================
 
 Every input is characterized with an ``sg13g2_buf_4`` driver and every output with a 10 fF load. The baseband bus is
 registered twice on ``mclk`` inside the block, which is the latency that the DAC path assumes.

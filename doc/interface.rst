@@ -13,36 +13,36 @@ Ports
 Widths are for ``CHANNELS`` = 4 where they depend on it. Budgets are the share of the reference clock's period taken
 outside the block, counted at the port.
 
-==================  =====  ==============  ============  ===============  ===================================================
-Name                Dir    Width           Clock         Budget           Description
-==================  =====  ==============  ============  ===============  ===================================================
-``mclk``            in     1                                              master clock, 122.76 MHz (8.146 ns)
-``mrst_n``          in     1               async                          MCLK family reset, active low
-``adc_data``        in     14 x CHANNELS   ``adc_clk``   input 40%        channel c in bits [14c+13:14c], two's complement
-``adc_valid``       in     1               ``adc_clk``   input 40%        sample valid for all channels
-``adc_clk``         out    1               forwarded                      ``mclk_d2``, 61.38 MHz
-``test_mode``       in     1               static                         1 bypasses the dividers and reset synchronizers
-``scan_en``         in     1               static                         scan shift enable, 0 in functional mode
-``scan_in``         in     8               ``mclk``      input 40% shift  scan chain inputs
-``scan_out``        out    8               ``mclk``      output 40% shift scan chain outputs, 0 in the RTL
-``bb_in``           in     64              ``mclk``      input 45%        baseband bus from the west
-``bb_out``          out    64              ``mclk``      output 45%       ``bb_in`` two ``mclk`` cycles later
-``dds_ftw``         out    48              ``dds_clk``   output 50%       DDS tuning word, unsigned
-``dds_clk``         out    1               forwarded                      ``mclk_d4``, 30.69 MHz
-``hclk``            in     1                                              AHB clock, 50 MHz, asynchronous to ``mclk``
-``hresetn``         in     1               async                          HCLK reset, active low
-``hsel``            in     1               ``hclk``      input 55%        AHB-Lite slave select
-``haddr``           in     16              ``hclk``      input 55%        byte address
-``htrans``          in     2               ``hclk``      input 55%        NONSEQ and SEQ start a transfer
-``hwrite``          in     1               ``hclk``      input 55%        1 for a write
-``hsize``           in     3               ``hclk``      input 55%        must be 3'b010
-``hwdata``          in     32              ``hclk``      input 55%        write data, in the data phase
-``hready``          in     1               ``hclk``      input 55%        bus ready
-``hrdata``          out    32              ``hclk``      output 55%       read data, 0 outside a read data phase
-``hreadyout``       out    1               ``hclk``      output 55%       slave ready
-``hresp``           out    1               ``hclk``      output 55%       1 for ERROR
-``irq``             out    1               ``hclk``      output 55%       OR of IRQ_STATUS and IRQ_ENABLE, registered
-==================  =====  ==============  ============  ===============  ===================================================
+==================  =====  ==============  ============  ================  ===================================================
+Name                Dir    Width           Clock         Budget            Description
+==================  =====  ==============  ============  ================  ===================================================
+``mclk``            in     1                                               master clock, 122.76 MHz (8.146 ns)
+``mrst_n``          in     1               async                           MCLK family reset, active low
+``adc_data``        in     14 x CHANNELS   ``adc_clk``   input 40%         channel c in bits [14c+13:14c], two's complement
+``adc_valid``       in     1               ``adc_clk``   input 40%         sample valid for all channels
+``adc_clk``         out    1               forwarded                       ``mclk_d2``, 61.38 MHz
+``test_mode``       in     1               static                          1 bypasses the dividers and reset synchronizers
+``scan_en``         in     1               static                          scan shift enable, 0 in functional mode
+``scan_in``         in     8               ``mclk``      input 40% shift   scan chain inputs
+``scan_out``        out    8               ``mclk``      output 40% shift  scan chain outputs, 0 in the RTL
+``bb_in``           in     64              ``mclk``      input 45%         baseband bus from the west
+``bb_out``          out    64              ``mclk``      output 45%        ``bb_in`` two ``mclk`` cycles later
+``dds_ftw``         out    48              ``dds_clk``   output 50%        DDS tuning word, unsigned
+``dds_clk``         out    1               forwarded                       ``mclk_d4``, 30.69 MHz
+``hclk``            in     1                                               AHB clock, 50 MHz, asynchronous to ``mclk``
+``hresetn``         in     1               async                           HCLK reset, active low
+``hsel``            in     1               ``hclk``      input 55%         AHB-Lite slave select
+``haddr``           in     16              ``hclk``      input 55%         byte address
+``htrans``          in     2               ``hclk``      input 55%         NONSEQ and SEQ start a transfer
+``hwrite``          in     1               ``hclk``      input 55%         1 for a write
+``hsize``           in     3               ``hclk``      input 55%         must be 3'b010
+``hwdata``          in     32              ``hclk``      input 55%         write data, in the data phase
+``hready``          in     1               ``hclk``      input 55%         bus ready
+``hrdata``          out    32              ``hclk``      output 55%        read data, 0 outside a read data phase
+``hreadyout``       out    1               ``hclk``      output 55%        slave ready
+``hresp``           out    1               ``hclk``      output 55%        1 for ERROR
+``irq``             out    1               ``hclk``      output 55%        OR of IRQ_STATUS and IRQ_ENABLE, registered
+==================  =====  ==============  ============  ================  ===================================================
 
 The ADC launches ``adc_data`` and ``adc_valid`` on the rising edge of ``adc_clk``, and the DDS captures ``dds_ftw`` on the
 rising edge of ``dds_clk``. Both forwarded clocks rise together at every epoch boundary. While ``mrst_n`` holds the block
@@ -73,9 +73,9 @@ A read of COMMIT returns 0 with OKAY.
 Register map
 ============
 
-=========  ================  ======  ==============================================================
+=========  ================  ======  ====================================================================
 Address    Name              Access  Content
-=========  ================  ======  ==============================================================
+=========  ================  ======  ====================================================================
 0x0000     ID                RO      0x434D4355
 0x0004     CONFIG            RO      [7:0] CHANNELS, [15:8] version 1
 0x0008     STATUS            RO      [0] COMMIT_PENDING, [1] MCLK_IN_RESET, [2] KRAM_READY, [3] DDS_VALID
@@ -101,7 +101,7 @@ Address    Name              Access  Content
 0x1400     KRAM_B            RO      window, 256 words to 0x17FF
 0x2000     LOG               RO      window, 512 entries to 0x2FFF
 0x4000     HIST[c]           RO      window, 512 words at 0x4000 + 0x800c
-=========  ================  ======  ==============================================================
+=========  ================  ======  ====================================================================
 
 Bits not listed read as 0 and ignore writes. Bits of channels at or above ``CHANNELS`` read as 0.
 

@@ -5,7 +5,8 @@ CMCU specification
 The clock monitoring and control unit (CMCU) measures the phase of each atomic standard of the payload against the master
 reference, tracks each standard with a Kalman filter, combines them into an ensemble timescale and steers the DDS so that it
 follows that timescale. The chip has one CMCU. It is a flat block named ``cmcu`` in IHP SG13G2, clocked at 122.76 MHz, with
-seven SRAM macros and about 31,000 standard cells. The parameter ``CHANNELS`` sets the number of standards (3 to 5).
+seven SRAM macros and about 31,000 standard cells. The parameter ``CHANNELS`` sets the number of standards (3 to 5). It is 3 in this
+implementation, the count that comes nearest the planned size (run record r01, First synthesis and channel count).
 
 Ports and registers are specified in the CMCU interface specification. This document gives the function, the clocks and
 resets, the floorplan, the power grid and the clock tree. Each unit has its own section below.
@@ -114,15 +115,15 @@ core. Until then the core is 2,300 um by 1,150 um.
 
 Macro sizes and areas come from the kit's LEF views:
 
-========================================  ===================  ============  ==================
-Macro                                     Size (um)            Area (um2)    Instances (4 ch.)
-========================================  ===================  ============  ==================
-``RM_IHPSG13_1P_512x32_c2_bm_bist``       416.64 x 191.34      79,720        ``u_hist[0..3]``
+========================================  ===================  ============  ==========================
+Macro                                     Size (um)            Area (um2)    Instances (3 channels)
+========================================  ===================  ============  ==========================
+``RM_IHPSG13_1P_512x32_c2_bm_bist``       416.64 x 191.34      79,720        ``u_hist[0..2]``
 ``RM_IHPSG13_2P_256x32_c2_bm_bist``       702.83 x 136.97      96,267        ``u_kram_a``, ``u_kram_b``
 ``RM_IHPSG13_1P_512x64_c2_bm_bist``       784.48 x 191.34      150,104       ``u_log``
-========================================  ===================  ============  ==================
+========================================  ===================  ============  ==========================
 
-With four channels the macros take 661,518 um2, 25% of the planning core.
+With three channels the macros take 581,798 um2, 22% of the planning core.
 
 .. code-block:: text
 
@@ -135,7 +136,7 @@ With four channels the macros take 661,518 um2, 25% of the planning core.
     | bb_in -> stage 1 ====== bus channel, no macros ====== stage 2 -> bb_out, dds_ftw, dds_clk
     |   history control     CORDIC, unwrap         ensemble, DDS register  |
     |              phasemeters, NCO, dividers, resets                      |
-    | u_hist[0] u_hist[1]  MX, pins up | ADC, mclk | u_hist[2] u_hist[3] MX |
+    | u_hist[0] u_hist[1]  MX, pins up | ADC, mclk |        u_hist[2] MX |
     +----------------------------------------------------------------------+
     south:  adc_data, adc_valid, adc_clk, mclk, mrst_n, scan pins (x = 900 to 1,400)
 

@@ -69,25 +69,25 @@ watchdog                          the run ends after 4 ms of simulated time with
 Runs
 ====
 
-==============  ============================================================================  ===================
-Run             What it drives and checks                                                     Findings covered
-==============  ============================================================================  ===================
+==============  =============================================================================  ================
+Run             What it drives and checks                                                      Findings covered
+==============  =============================================================================  ================
 ``workload``    every channel with a noisy beat note for 12 epochs. History words, Kalman      R6, R10
                 state words through KRAM_A, log entries, snapshot registers and every
                 ``dds_ftw`` word against the model. Prints ``FIGURE update_cycles N`` from
                 UPDATE_CYCLES and fails above 320. It gives the activity for power.
-``ahb``         reset values of every register and staging register, read-back, 14          R2, R8
+``ahb``         reset values of every register and staging register, read-back, 14             R2, R8
                 unmapped addresses, narrow and unaligned transfers, writes to read-only
                 registers and windows, window wait states, KRAM_B defaults, a commit with
                 staging and COMMIT writes while pending, ``irq`` and W1C of IRQ_STATUS
-``config``      staging writes and commits at counts 10, 200, 800, 1500, 1900 and 1980, and  R2
+``config``      staging writes and commits at counts 10, 200, 800, 1500, 1900 and 1980, and    R2
                 commits of an unchanged set at 1990, 2030, 2047, 0 and 3. Writes while
                 pending get ERROR and change nothing. History, KRAM_A and KRAM_B against
                 the model, which applies a set from the epoch after its commit.
-``phase``       channel 0 moves 1 LSB an epoch with no noise, so its innovations are a few      R7, R10, S1
+``phase``       channel 0 moves 1 LSB an epoch with no noise, so its innovations are a few     R7, R10, S1
                 LSB; channel 1 jumps by a tenth of a cycle (jump flag, reinflation,
                 IRQ_STATUS, ``irq``, W1C); channels 1 and 2 pass 2^31 through PHASE_OFFSET
-``gaps``        ``adc_valid`` low for 100 samples in epoch 6 and for epochs 10 to 12. The     R9
+``gaps``        ``adc_valid`` low for 100 samples in epoch 6 and for epochs 10 to 12. The      R9
                 marked dumps skip their updates, no jump flag, no whole-cycle step. After
                 a reset the run continues with the ``enables`` case: channel 1 is enabled
                 three epochs after the others, disabled by a commit while a valid dump is
@@ -96,7 +96,7 @@ Run             What it drives and checks                                       
                 pending dump must be marked invalid and the channel must be seeded
                 again. DDS_NOMINAL is 2^20 below the reset word, so the first ramp falls
                 with a step of exactly -2^11.
-``holds``       TEST pulses of 1, 2, 3, 5 and 9 ``mclk`` cycles on each divider, then         R5, S5, S6
+``holds``       TEST pulses of 1, 2, 3, 5 and 9 ``mclk`` cycles on each divider, then          R5, S5, S6
                 ``mclk_d2`` held for 2,048 cycles across a boundary. ``hclk`` runs at the
                 ``mclk`` period, a quarter period late, so a pulse lasts a whole number of
                 ``mclk`` cycles. Stuck flags against the longest period seen at the ports
@@ -105,7 +105,7 @@ Run             What it drives and checks                                       
 ``monitor``     ``mrst_n`` released in each ``mclk_d4`` phase and at a random point: no stuck  R4, S2
                 flag. HOLD_D2 and then HOLD_D4 set before ``mrst_n`` is released: stuck flag
                 and ``irq`` in the next snapshot, and gone after release and W1C.
-``resets``      ``mrst_n`` alone during register traffic, ``hresetn`` alone during a window  R8, S3
+``resets``      ``mrst_n`` alone during register traffic, ``hresetn`` alone during a window    R8, S3
                 read, a write during the two-cycle ``hresetn`` extension (ignored), both
                 resets at the minimum length from four random points, each followed by a
                 transfer in the first permitted cycle. ``mrst_n`` at 24 points of a KRAM_B
@@ -115,10 +115,10 @@ Run             What it drives and checks                                       
                 parameter load, with KRAM_B read back: reset values up to count 32, the
                 committed set from count 42, the previous set before the load, never a
                 mixture.
-``forwarded``   the same six-epoch case after ``mrst_n`` released in each of the four        R1
+``forwarded``   the same six-epoch case after ``mrst_n`` released in each of the four          R1
                 ``mclk`` phases, with the ADC launching 1 ns and 6.5 ns after ``adc_clk``;
                 history words and every captured ``dds_ftw`` word against the model
-==============  ============================================================================  ===================
+==============  =============================================================================  ================
 
 Reset lengths are the minimum of the Control section: 65.2 ns for ``mrst_n`` and both together, 60 ns for
 ``hresetn``.

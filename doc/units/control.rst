@@ -109,14 +109,14 @@ Resets
 ``mrst_n`` and ``hresetn`` assert asynchronously. Each domain's reset comes from ``cmcu_rstsync``, which asserts at once
 and releases after two edges of its own clock, and which passes the raw port through when ``test_mode`` is 1.
 
-================  ==========  ==========================================================================
-Reset             Clock       Released
-================  ==========  ==========================================================================
-``rst_m_n``       ``mclk``    second ``mclk`` edge after ``mrst_n`` rises
-``rst_d2_n``      ``mclk_d2`` second ``mclk_d2`` edge after ``mrst_n`` rises (count 4)
-``rst_d4_n``      ``mclk_d4`` second ``mclk_d4`` edge after ``mrst_n`` rises (count 8)
-``rst_h_n``       ``hclk``    second ``hclk`` edge after ``hresetn`` rises
-================  ==========  ==========================================================================
+================  ===========  ==========================================================================
+Reset             Clock        Released
+================  ===========  ==========================================================================
+``rst_m_n``       ``mclk``     second ``mclk`` edge after ``mrst_n`` rises
+``rst_d2_n``      ``mclk_d2``  second ``mclk_d2`` edge after ``mrst_n`` rises (count 4)
+``rst_d4_n``      ``mclk_d4``  second ``mclk_d4`` edge after ``mrst_n`` rises (count 8)
+``rst_h_n``       ``hclk``     second ``hclk`` edge after ``hresetn`` rises
+================  ===========  ==========================================================================
 
 Each reset is also seen on the other side through a ``cmcu_sync``: ``rst_m_n`` on ``hclk`` as MCLK_IN_RESET, and
 ``rst_h_n`` on ``mclk``. The AHB response logic is reset by ``hresetn`` only.
@@ -140,15 +140,15 @@ Both together reset the whole block. The order of the releases is free.
 Minimum lengths
 ---------------
 
-================  =================================  ==========================================================
-Reset             Minimum low time                   Reason
-================  =================================  ==========================================================
-``mrst_n`` alone  8 ``mclk`` and 3 ``hclk`` periods  two ``mclk_d4`` periods, and a low level long enough for
-                  (65.2 ns)                          the ``hclk`` synchronizer to sample it twice
-``hresetn`` alone 3 ``hclk`` periods (60 ns)         ``rst_h_n`` is then low for 5 ``hclk`` periods, many
-                                                     ``mclk`` periods, so the MCLK side sees it
-both              65.2 ns                            the longer of the two
-================  =================================  ==========================================================
+=================  =================================  ==========================================================
+Reset              Minimum low time                   Reason
+=================  =================================  ==========================================================
+``mrst_n`` alone   8 ``mclk`` and 3 ``hclk`` periods  two ``mclk_d4`` periods, and a low level long enough for
+                   (65.2 ns)                          the ``hclk`` synchronizer to sample it twice
+``hresetn`` alone  3 ``hclk`` periods (60 ns)         ``rst_h_n`` is then low for 5 ``hclk`` periods, many
+                                                      ``mclk`` periods, so the MCLK side sees it
+both               65.2 ns                            the longer of the two
+=================  =================================  ==========================================================
 
 A reset of the required length clears every handshake regardless of its state. The HCLK side sees the MCLK reset
 before the MCLK side leaves it, so a window read or commit that the MCLK side had taken is ended on the HCLK side. The

@@ -91,15 +91,15 @@ Algorithm
 
 For each channel in turn the engine takes one of four paths.
 
-==============================================  ==============================================================
+==============================================  ================================================================
 Condition                                       Action
-==============================================  ==============================================================
+==============================================  ================================================================
 channel not enabled                             nothing is computed; ``kf_valid``, ``kf_jump`` and ``kf_seeded``
                                                 are cleared and the channel must be seeded again
 enabled, not seeded, ``meas_ok`` = 0            nothing is computed; ``kf_valid`` and ``kf_jump`` are cleared
 enabled, not seeded, ``meas_ok`` = 1            seed
 enabled and seeded                              predict, then update if ``meas_ok`` = 1
-==============================================  ==============================================================
+==============================================  ================================================================
 
 Seed
 ----
@@ -357,13 +357,13 @@ Offset  Word        Content
 
 u_kram_b holds 16 words per channel at address c*16 + offset.
 
-======  ==========  ================================================
+======  ==========  ==================================================
 Offset  Word        Content
-======  ==========  ================================================
+======  ==========  ==================================================
 0..7    KPARAM      Q_PHASE to REINF_DRIFT, written by parameter loads
 8..10   K0, K1, K2  gains
 11..15              unused
-======  ==========  ================================================
+======  ==========  ==================================================
 
 After ``rst_n`` is released the engine writes all 256 words of both RAMs through port B, one word of each per cycle
 (256 cycles). Every word of u_kram_a gets 0. Word c*16 + k of u_kram_b gets the reset value of KPARAM k for k < 8 and
