@@ -27,7 +27,7 @@ KIT_VIEWS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
   $(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_*.lib)
 
 .PHONY: all synth floorplan scan power global-place repair place early check-floorplan check-floorplan-selftest \
-  signoff-bench ci clean-flow FORCE
+  signoff-bench ci clean-flow picture FORCE
 
 all: place
 
@@ -109,6 +109,14 @@ check-floorplan-selftest: $(PLACED)
 	@if $(PIN) openroad -exit -no_init -python scripts/check_floorplan.py $(B)/selftest/spoiled.odb; then \
 	  echo "FAIL: the floorplan check passed a spoiled database"; exit 1; \
 	else echo "PASS: the floorplan check rejected the spoiled database"; fi
+
+# Layout picture of the placed database, committed under runs/figures
+picture: $(PLACED)
+	@mkdir -p runs/figures
+	echo 'read_db $(PLACED); write_def $(B)/placed.def' > $(B)/write_def.tcl
+	$(OPENROAD) $(B)/write_def.tcl
+	$(PIN) klayout -zz -r scripts/layout_image.py -rd def_file=$(B)/placed.def -rd png=runs/figures/cmcu_placed.png \
+	  -rd lefs="$(filter %.lef,$(KIT_VIEWS))"
 
 signoff-bench:
 	$(PIN) $(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,mutants

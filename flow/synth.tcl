@@ -23,9 +23,10 @@ hierarchy -check -top $design
 # Keep the clock gates and clock muxes that the RTL instantiates
 setattr -set keep 1 t:sg13g2_*
 
-# Flatten and optimize
+# Flatten and optimize. Generic ABC is skipped here, because its area recovery turns the prefix adders into ripple
+# chains that the liberty mapping below cannot undo.
 synth -top $design -flatten -run :fine
-synth -top $design -run fine:check
+synth -top $design -noabc -run fine:check
 chformal -remove
 opt -purge
 
@@ -43,10 +44,10 @@ puts $file "set_driving_cell sg13g2_buf_4"
 puts $file "set_load 0.006"
 close $file
 
-# Use a delay-oriented map, since the default ABC script gives slow logic on this kit. Leave buffering to the
-# repair stage, because ABC buffers here doubled the cell count.
+# Map for delay against the mclk period, since the default ABC script gives slow logic on this kit. Leave
+# buffering to the repair stage, because ABC buffers here doubled the cell count.
 abc -liberty $cell_lib(slow) {*}$dont_use -constr $constraints -D 8146 \
-  -script {+strash;dch;map -B 0.9;topo;stime -c;upsize -c;dnsize -c}
+  -script {+strash;dch -f;map {D};topo;stime -c;upsize -c {D};dnsize -c {D}}
 splitnets
 opt_clean -purge
 
