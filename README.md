@@ -1,0 +1,82 @@
+# CMCU
+
+The clock monitoring and control unit of a navigation satellite's payload timing ASIC, in IHP SG13G2 at 122.76 MHz.
+Each of its channels measures one atomic standard's beat note against the master clock, a Kalman filter tracks its
+phase, frequency and drift, and an ensemble of the channels steers a DDS tuning word. An AHB-Lite slave holds the
+configuration and status, and a 64-bit baseband bus passes through in two register stages. The block is flat
+(`cmcu`), with `CHANNELS` = 3 and seven SRAM macros, four clocks (`mclk`, `mclk_d2`, `mclk_d4`, `hclk`) and two
+modes (`func`, `shift`).
+
+![Placed CMCU](runs/figures/cmcu_placed.png)
+
+Placed layout from run r03 (commit 85e53d7): history SRAMs along the south edge, the Kalman RAMs at the north
+centre facing each other across the datapath, the steering log north-east.
+
+The design is not signed off. It has reached a legal placed database; the clock tree, routing and GDS are not built
+yet, and placed setup timing misses at the slow corner (see Open items).
+
+## Targets and results
+
+| Target (specification) | Limit | Measured | Run |
+|---|---|---|---|
+| placed standard cells | about 31,000 | 73,818 (66,165 after synthesis) | r03 |
+| channel update (`update_cycles`) | 320 cycles at most | 119 | bench `workload`, commit 85e53d7 |
+| setup WNS, slow corner, `mclk` (placed, ideal clocks) | 0, and -0.41 ns for the trial netlist | -2.95 ns | r03 |
+| setup WNS, slow corner, `mclk_d2` | 0 | -2.52 ns | r03 |
+| setup WNS, slow corner, `mclk_d4` | 0 | -1.95 ns | r03 |
+| setup WNS, slow corner, `hclk` | 0 | -2.55 ns | r03 |
+| hold WNS, slow and fast corners | 0 | +0.032 ns | r03 |
+| utilization at RTL freeze | 52% | 65% (planning core 2,300 x 1,150 um) | r03 |
+| bench runs | 12 at most, under 40 s | 9, 1.8 s | sign-off `bench` |
+| mutants caught | 85% of 30, 70% of 20 in control | 90%, 75% | sign-off `mutants` |
+| insertion delay, skew, IR drop, DRC, LVS | see the specification | not measured: no clock tree or routing yet | |
+
+## Tools
+
+The sign-off command `signoff` (installed on the machine) is the project's sign-off; only its SIGNOFF PASS counts.
+The flow also needs Yosys with `read_slang`, OpenROAD, Verilator, KLayout and Python 3, with the IHP SG13G2 kit in
+`$PDK_ROOT/ihp-sg13g2` and the OpenROAD flow platform files in `$FLOW_HOME/platforms/ihp-sg13g2`, both read at run time.
+
+## Use
+
+| Command | What it does |
+|---|---|
+| `make ci` | the test command: sign-off `lock`, `design`, `bench` and `mutants`, the flow through placement, the early sign-off run on the placed database, the floorplan check and its self-test; ends with `N passed, N failed` |
+| `make place` | synthesis, floorplan, scan flop replacement, power grid, global placement, repair, detailed placement |
+| `make early` | `signoff run signoff/cmcu.toml --early` on the placed database |
+| `make check-floorplan` | holds the placed database to the floorplan targets |
+| `python3 model/make_cases.py` | regenerates `tests/cases/` from the model |
+
+`build/` holds every result and is rebuilt from the committed files. Each stage is redone when the content of its
+inputs changes.
+
+## Documents
+
+- doc/specification.rst: the function, clocks, floorplan, power grid, clock tree and each unit
+- doc/interface.rst: ports, registers, windows and the outcome where requests meet
+- doc/integration.rst: notes for the chip team
+- doc/verification.rst: the testbench and its runs
+- doc/design_review.rst: review findings and the tests that cover them
+- runs/: the run table and a record of each run that decided something
+
+## Open items
+
+Each miss stands in `signoff/pending` with its figure.
+
+- Size: the RTL synthesizes to about twice the planned 31,000 cells at three channels (r01).
+- Setup timing at placement misses on every clock (r02, r03): mclk -2.95 ns, mclk_d2 -2.52 ns, mclk_d4 -1.95 ns, hclk -2.55 ns. The main cause is adders that ABC maps as ripple chains;
+  the next causes are the Kalman multiplier's first stage, the CORDIC's unwrap path, the commit load's fan-out and the
+  AHB read data path.
+- Scan chains are not stitched, and no clock tree, routing, GDS, sign-off run or hand-off views exist yet. `make views`,
+  named in the integration notes, is not written.
+- The crossings check has not run, and the held-data crossings are not listed in `signoff/cmcu.toml`.
+- Coverage has not been measured. The four-state reset check, the scan shift simulation and the clock report are not
+  written.
+- The power grid has no Metal5 stripes over the standard-cell rows (the grid generator stopped on them), only over the
+  SRAMs; the drop has not been analysed.
+- The bench's `gaps` case ends one epoch before the model would flag a jump on every channel two epochs after a
+  three-epoch gap; the filter's behaviour after long gaps is not tested beyond that.
+- The mutant that inverts the ensemble's record of a channel's seeded state survives: no port-level stimulus reaches it,
+  because a channel that was just seeded is already excluded as not valid in the previous epoch.
+
+The block is flat, so no flat-timing script across a hierarchy is needed.
