@@ -25,7 +25,7 @@ First review
      - high
      - ``mclk_d2`` and ``mclk_d4`` are forwarded on ``adc_clk`` and ``dds_clk``; the ADC and DDS ports are timed against them.
      - bench run ``forwarded``; sign-off ``sdc`` and ``slack`` on those ports at both corners
-     - STATE_R1
+     - bench ``forwarded`` passes (bench at 5568000); sign-off timing not run, no routed layout
    * - R2
      - Configuration could change outside the commit: software writes to the Kalman RAM landed mid-update, and staging writes
        after a commit joined a set they were not committed with.
@@ -33,33 +33,33 @@ First review
      - Software never writes the Kalman RAMs. Every parameter is a staging register copied by the MCLK side after a commit.
        Staging writes during a pending commit get ERROR. An assertion forbids a same-address port A read and port B write.
      - bench run ``config``: staging writes and commits in every epoch phase against the model
-     - STATE_R2
+     - bench ``config`` passes (bench at 5568000)
    * - R3
      - The Kalman RAMs were never initialized, so the states were unknown after reset and ``dds_ftw`` became unknown.
      - high
      - After ``mrst_n`` the MCLK side writes reset values to every word of both Kalman RAMs before the engine may run.
      - four-state Icarus run from unknown memories; sign-off ``gatesim``
-     - STATE_R3
+     - not run: the four-state run is not written and gate-level simulation needs a final netlist
    * - R4
      - The divider monitor flagged a healthy ``mclk_d4`` after reset, because its first toggle came after the 8-cycle window.
      - high
      - Each watch is armed a fixed 32 ``mclk`` cycles after the MCLK reset releases (see S2 below).
      - bench run ``monitor``: ``mrst_n`` released in each ``mclk_d4`` phase and from a random start, no flag
-     - STATE_R4
+     - bench ``monitor`` passes (bench at 5568000)
    * - R5
      - A self-test hold of 4k+1 cycles moved the divided phase against the epoch counter, so strobes were missed and
        ``dds_ftw`` froze.
      - high
      - The dividers follow the epoch counter's low bits. A hold freezes the divider output level while the counter runs on.
        Strobes into a divided domain last a whole divided period. A touched epoch gives an invalid measurement.
-     - bench run ``monitor``: holds of 1, 2, 3, 5 and 9 cycles, flags set, later epochs match the model
-     - STATE_R5
+     - bench run ``holds``: holds of 1, 2, 3, 5 and 9 cycles, flags set, later epochs match the model
+     - bench ``holds`` passes (bench at 5568000)
    * - R6
      - The ensemble divider could not finish 24 quotient bits in one ``mclk_d4`` cycle.
      - high
      - The divider is sequential. Epoch n's result is computed during epoch n+1 and takes effect at a fixed boundary.
      - slow-corner timing of ``mclk_d4`` paths at placement; bench compares the DDS target with the model
-     - STATE_R6
+     - bench passes (bench at 5568000); placed ``mclk_d4`` WNS -1.95 ns (run r03), open
    * - R7
      - Saturating phase words made a false jump when the phase passed 2^31, and averaging absolute phases near the wrap gave a
        half-range step of the timescale.
@@ -67,39 +67,39 @@ First review
      - Phase words are modular 32-bit, the innovation is a modular difference, and the timescale advances by phase changes
        (see S1 below).
      - model run across the wrap; bench run ``phase`` starting near 2^31 through ``PHASE_OFFSET``
-     - STATE_R7
+     - bench ``phase`` passes (bench at 5568000); the Kalman model's own test across the wrap passes
    * - R8
      - A reset of one side during an AHB memory access gave stale data or held ``hreadyout`` low until ``hresetn``.
      - high
      - The AHB response logic is reset by ``hresetn`` only. Each reset reaches the other side through a synchronizer. An open
        MCLK-window transfer ends with ERROR when the MCLK reset is seen.
-     - bench run ``resets``: ``mrst_n`` in each cycle of a history read and of a commit, then an access right after release
-     - STATE_R8
+     - bench run ``resets``: ``mrst_n`` at 24 points of a KRAM_B window read and 20 points of a commit, then an access right after release
+     - bench ``resets`` passes (bench at 5568000)
    * - R9
      - An invalid sample spoiled three CIC dumps, but only the first was marked.
      - medium
      - The invalid mark is carried into the next two dumps. The unwrap keeps its reference for an invalid dump, and the history
        word is marked.
-     - model and bench run ``gaps``: ``adc_valid`` low for 100 samples and for three whole epochs
-     - STATE_R9
+     - bench run ``gaps``: ``adc_valid`` low for 100 samples and for three whole epochs
+     - bench ``gaps`` passes (bench at 5568000); see the limit on long gaps in the verification plan
    * - R10
      - 24-bit multiplier operands could not carry 32-bit words, so a small innovation read as zero.
      - medium
      - A 32-bit addend enters the carry-propagate stage beside the product.
      - bench case with 1-LSB innovations, bit-exact against the model; ``update_cycles`` at most 320
-     - STATE_R10
+     - bench ``phase`` passes, ``update_cycles`` 119 (bench at 5568000)
    * - R11
      - The SRAM read margin at the slow corner was smaller than the permitted skew.
      - medium
      - Each SRAM is clocked 0.1 to 0.4 ns before its pin-edge registers, and the clock report gives that difference.
      - sign-off setup on every SRAM output and hold on every SRAM input at both corners; clock report
-     - STATE_R11
+     - not run: no clock tree yet
    * - R12
      - The divided-clock insertion had no room for a clock gate and a long trunk.
      - medium
      - No clock gate on ``mclk_d2``; phasemeters and dividers at the south centre; Kalman RAMs at the north centre.
      - post-CTS clock report: insertion per domain and crossing skew at both corners
-     - STATE_R12
+     - not run: no clock tree yet
 
 Second review
 =============
@@ -120,21 +120,21 @@ Second review
      - high
      - The timescale advances each epoch by the weighted mean of the channels' wrapped phase changes since the previous epoch.
        A channel that is being seeded or has just jumped is left out.
-     - model run with one channel drifting through half the range; bench run ``phase``
-     - STATE_S1
+     - bench run ``phase``: two channels pass 2^31, every ``dds_ftw`` word against the model
+     - bench ``phase`` passes (bench at 5568000): channels 1 and 2 pass 2^31 and every ``dds_ftw`` word matches the model
    * - S2
      - A divided clock that is dead from reset was never flagged, because its watch waited for a first toggle.
      - high
      - Each watch is armed 32 ``mclk`` cycles after the MCLK reset releases.
      - bench run ``monitor``: ``TEST.HOLD_D4`` set before ``mrst_n`` releases, flag and ``irq`` expected
-     - STATE_S2
+     - bench ``monitor`` passes (bench at 5568000)
    * - S3
      - ``hresetn`` during a commit load left a mixture of new, reset and old parameters active.
      - high
      - If the MCLK view of ``hresetn`` asserts during a load or within 4 ``mclk`` cycles after it, the reset values are loaded into
        the whole active configuration before the engine may start.
      - bench run ``resets``: ``hresetn`` during the load, reset values read back through the ``KRAM_B`` window
-     - STATE_S3
+     - bench ``resets`` passes (bench at 5568000)
    * - S4
      - Scan capture with the dividers bypassed was timed in neither mode, so hold on short ``mclk_d2`` to ``mclk`` paths was not
        repaired for it.
@@ -142,16 +142,16 @@ Second review
      - The ``shift`` constraints leave ``scan_en`` free, so shift and capture paths are both timed at 40 ns with the dividers bypassed,
        and the flow repairs hold for both.
      - sign-off ``slack`` in mode ``shift`` at both corners
-     - STATE_S4
+     - constraints in place; shift-mode timing not run, and the flow repairs only the functional mode so far
    * - S5
      - Holding ``mclk_d2`` for a self-test stopped the NCO, so every measured phase moved by the NCO's missed advance.
      - medium
      - The NCO phase accumulator runs on ``mclk`` and advances every second cycle by the epoch counter, also during a hold.
-     - bench run ``monitor``: ``mclk_d2`` held for one epoch, no false jump afterwards
-     - STATE_S5
+     - bench run ``holds``: ``mclk_d2`` held for one epoch, no false jump afterwards
+     - bench ``holds`` passes (bench at 5568000)
    * - S6
      - Releasing the ``mclk_d4`` hold one cycle after the normal rising edge made a 24.4 ns period against 32.584 ns sign-off.
      - high
      - A hold releases only in an ``mclk`` cycle in which the counter gives the divider a low next value.
-     - bench run ``monitor``: ``dds_clk`` and ``adc_clk`` periods measured at the ports around every release
-     - STATE_S6
+     - every bench run: ``dds_clk`` and ``adc_clk`` periods measured at the ports, around every release in ``holds``
+     - every bench run checks the forwarded clock periods at the ports, and ``holds`` passes (bench at 5568000)
