@@ -9,7 +9,8 @@ specification.
 Hand-off views
 ==============
 
-``make views`` writes the hand-off views under ``build/cmcu/views/`` from the final database:
+The hand-off views below are to be written by ``make views`` under ``build/cmcu/views/`` from the final database. The
+block has not been routed yet, so neither the target nor any view exists so far.
 
 ==================  ===============================================================================
 View                Content
