@@ -119,7 +119,7 @@ picture: $(PLACED)
 	  -rd lefs="$(filter %.lef,$(KIT_VIEWS))"
 
 signoff-bench:
-	$(PIN) $(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,mutants
+	$(PIN) $(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants
 
 # Continuous integration: every step runs, and the last line counts them
 CI_STEPS := signoff-bench global-place place early check-floorplan check-floorplan-selftest

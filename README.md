@@ -27,8 +27,9 @@ yet, and placed setup timing misses at the slow corner (see Open items).
 | setup WNS, slow corner, `hclk` | 0 | -2.55 ns | r03 |
 | hold WNS, slow and fast corners | 0 | +0.032 ns | r03 |
 | utilization at RTL freeze | 52% | 65% (planning core 2,300 x 1,150 um) | r03 |
-| bench runs | 12 at most, under 40 s | 9, 1.8 s | sign-off `bench` |
-| mutants caught | 85% of 30, 70% of 20 in control | 90%, 75% | sign-off `mutants` |
+| bench runs | 12 at most, under 40 s | 9, 1.8 s | sign-off `bench` at 46058d5 |
+| mutants caught | 85% of 30, 70% of 20 in control | 90%, 75% | sign-off `mutants` at 46058d5 |
+| RTL coverage | 90% of lines and branches | 97.6% lines, 96.9% branches | sign-off `coverage` at 46058d5 |
 | insertion delay, skew, IR drop, DRC, LVS | see the specification | not measured: no clock tree or routing yet | |
 
 ## Tools
@@ -41,7 +42,7 @@ The flow also needs Yosys with `read_slang`, OpenROAD, Verilator, KLayout and Py
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off `lock`, `design`, `bench` and `mutants`, the flow through placement, the early sign-off run on the placed database, the floorplan check and its self-test; ends with `N passed, N failed` |
+| `make ci` | the test command: sign-off `lock`, `design`, `bench`, `coverage` and `mutants`, the flow through placement, the early sign-off run on the placed database, the floorplan check and its self-test; ends with `N passed, N failed` |
 | `make place` | synthesis, floorplan, scan flop replacement, power grid, global placement, repair, detailed placement |
 | `make early` | `signoff run signoff/cmcu.toml --early` on the placed database |
 | `make check-floorplan` | holds the placed database to the floorplan targets |
@@ -70,7 +71,7 @@ Each miss stands in `signoff/pending` with its figure.
 - Scan chains are not stitched, and no clock tree, routing, GDS, sign-off run or hand-off views exist yet. `make views`,
   named in the integration notes, is not written.
 - The crossings check has not run, and the held-data crossings are not listed in `signoff/cmcu.toml`.
-- Coverage has not been measured. The four-state reset check, the scan shift simulation and the clock report are not
+- The four-state reset check, the scan shift simulation and the clock report are not
   written.
 - The power grid has no Metal5 stripes over the standard-cell rows (the grid generator stopped on them), only over the
   SRAMs; the drop has not been analysed.
