@@ -150,7 +150,7 @@ module cmcu_tb;
     forever #(hclk_period / 2.0) hclk = ~hclk;
   end
 
-  // report helpers
+  // report tasks
   function automatic void fail(string what);
     errors++;
     $display("ERROR at %.1f ns: %s", $realtime, what);
