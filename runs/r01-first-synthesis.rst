@@ -23,13 +23,13 @@ by a factor of two, and the row ``cmcu:size`` in signoff/pending records it.
 
 Placed timing at the slow corner (estimated placement parasitics, ideal clocks):
 
-==========  ===================  ===================
-Clock       4 channels (0914a74)  3 channels (26fa4cc)
-==========  ===================  ===================
-mclk        -4.84 ns             -4.71 ns
-mclk_d2     -3.75 ns             -3.09 ns
-mclk_d4     -2.98 ns             -2.51 ns
-hclk        -1.75 ns             -2.50 ns
-==========  ===================  ===================
+==========  ====================  =====================
+Clock       4 channels (0914a74)   3 channels (26fa4cc)
+==========  ====================  =====================
+mclk        -4.84 ns              -4.71 ns
+mclk_d2     -3.75 ns              -3.09 ns
+mclk_d4     -2.98 ns              -2.51 ns
+hclk        -1.75 ns              -2.50 ns
+==========  ====================  =====================
 
 Hold was positive at both corners in both runs (worst +0.027 ns, ``mclk`` at the fast corner).

@@ -28,10 +28,12 @@ no generic ABC, liberty map unchanged                                        64,
 no generic ABC, two rounds of ``&syn2; &if -g``                              59,966     -6.41     -5.04     -1.30     -2.36
 no generic ABC, Yosys's default delay script                                 57,433     -4.80     -1.88     -3.10     +1.13
 no generic ABC, ``dch -f; map -D; upsize -D; dnsize -D``                     66,165     -2.95     -2.52     -1.95     -2.55
+no generic ABC, ``dch -f; &nf -D; upsize -D; dnsize -D``                     55,485     -3.65     -2.76     -1.98     -1.84
 ===========================================================================  =========  ========  ========  ========  ========
 
-Figures are the placed setup WNS in ns at the slow corner after repair and detailed placement. The last row is now the
-flow's synthesis. A delay target of 5,000 or 3,500 ps gave the same netlist as 8,146 ps: ABC reported that it could not
+Figures are the placed setup WNS in ns at the slow corner after repair and detailed placement. The row with ``map -D`` is now the
+flow's synthesis. The ``&nf`` mapper gave 16% fewer cells and a better ``hclk`` but a worse ``mclk``, so it was not
+taken. A delay target of 5,000 or 3,500 ps gave the same netlist as 8,146 ps: ABC reported that it could not
 meet any target, because the unbuffered reset and enable nets with thousands of loads dominate its wire-load timing.
 The NCO accumulator still maps as a chain in the chosen netlist (9.8 ns), so the adders remain the first cause of the
 setup misses. The next step is to give ABC a netlist in which those nets are already buffered, or to keep the prefix

@@ -6,13 +6,13 @@ Each row is one run of the flow that decided something. WNS and TNS are setup fi
 hold slack at either corner, all at placement with estimated parasitics and ideal clocks. Area is the design area that
 detailed placement reports (standard cells and macros), utilization is over the 2,300 x 1,150 um planning core.
 
-======  ========  ==========  ==================================  =========  =======  ==========  ========  ===================
-Run     Commit    Stage       WNS mclk / d2 / d4 / hclk (ns)      TNS (ns)   Hold     Overflow    DRC       Area (um2), util.
-======  ========  ==========  ==================================  =========  =======  ==========  ========  ===================
-r01     0914a74   placement   -4.84 / -3.75 / -2.98 / -1.75       -2,717     +0.027   not routed  not run   4 channels
-r01     26fa4cc   placement   -4.71 / -3.09 / -2.51 / -2.50       not kept   +0.024   not routed  not run   1,663,972, 63%
-r02     26fa4cc   placement   six synthesis variants, see record  not kept   > 0      not routed  not run   see record
-r03     85e53d7      placement   -2.95 / -2.52 / -1.95 / -2.55       -1,700     +0.032   not routed  not run   1,709,730, 65%
-======  ========  ==========  ==================================  =========  =======  ==========  ========  ===================
+======  ========  ==========  ==================================  =========  =======  ==========  ==========  ===================
+Run     Commit    Stage       WNS mclk / d2 / d4 / hclk (ns)      TNS (ns)   Hold     Overflow    DRC         Area (um2), util.
+======  ========  ==========  ==================================  =========  =======  ==========  ==========  ===================
+r01     0914a74   placement   -4.84 / -3.75 / -2.98 / -1.75       -2,717     +0.027   not routed  not run     4 channels
+r01     26fa4cc   placement   -4.71 / -3.09 / -2.51 / -2.50       not kept   +0.024   not routed  not run     1,663,972, 63%
+r02     26fa4cc   placement   seven synthesis variants, see record  not kept   > 0      not routed  not run     see record
+r03     85e53d7   placement   -2.95 / -2.52 / -1.95 / -2.55       -1,700     +0.032   not routed  not run     1,709,730, 65%
+======  ========  ==========  ==================================  =========  =======  ==========  ==========  ===================
 
 Records: r01 First synthesis and channel count, r02 Adder mapping in synthesis, r03 Placement with the new synthesis.
