@@ -11,7 +11,7 @@ Run     Commit    Stage       WNS mclk / d2 / d4 / hclk (ns)      TNS (ns)   Hol
 ======  ========  ==========  ==================================  =========  =======  ==========  ==========  ===================
 r01     0914a74   placement   -4.84 / -3.75 / -2.98 / -1.75       -2,717     +0.027   not routed  not run     4 channels
 r01     26fa4cc   placement   -4.71 / -3.09 / -2.51 / -2.50       not kept   +0.024   not routed  not run     1,663,972, 63%
-r02     26fa4cc   placement   seven synthesis variants, see record  not kept   > 0      not routed  not run     see record
+r02     26fa4cc   placement   7 synthesis variants, see record    not kept   > 0      not routed  not run     see record
 r03     85e53d7   placement   -2.95 / -2.52 / -1.95 / -2.55       -1,700     +0.032   not routed  not run     1,709,730, 65%
 ======  ========  ==========  ==================================  =========  =======  ==========  ==========  ===================
 
