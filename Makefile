@@ -27,7 +27,7 @@ KIT_VIEWS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
   $(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_*.lib)
 
 .PHONY: all synth floorplan scan power global-place repair place early check-floorplan check-floorplan-selftest \
-  signoff-bench ci clean-flow picture FORCE
+  signoff-bench ci clean-flow picture fourstate fourstate-selftest FORCE
 
 all: place
 
@@ -109,6 +109,15 @@ check-floorplan-selftest: $(PLACED)
 	@if $(PIN) openroad -exit -no_init -python scripts/check_floorplan.py $(B)/selftest/spoiled.odb; then \
 	  echo "FAIL: the floorplan check passed a spoiled database"; exit 1; \
 	else echo "PASS: the floorplan check rejected the spoiled database"; fi
+
+# Four-state reset check, and the same check seen to fail when the resets are never applied
+fourstate:
+	$(PIN) scripts/fourstate.sh $(B)/fourstate
+
+fourstate-selftest:
+	@if $(PIN) scripts/fourstate.sh $(B)/fourstate-selftest +no_reset; then \
+	  echo "FAIL: the four-state check passed without resets"; exit 1; \
+	else echo "PASS: the four-state check failed without resets"; fi
 
 # Layout picture of the placed database, committed under runs/figures
 picture: $(PLACED)
