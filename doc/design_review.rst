@@ -38,8 +38,8 @@ First review
      - The Kalman RAMs were never initialized, so the states were unknown after reset and ``dds_ftw`` became unknown.
      - high
      - After ``mrst_n`` the MCLK side writes reset values to every word of both Kalman RAMs before the engine may run.
-     - four-state Icarus run from unknown memories; sign-off ``gatesim``
-     - not run: the four-state run is not written and gate-level simulation needs a final netlist
+     - four-state Icarus run from unknown memories (``make fourstate``); sign-off ``gatesim``
+     - four-state run passes, 6,157 samples over three epochs with no unknown output (bb2610b); gate-level simulation not run
    * - R4
      - The divider monitor flagged a healthy ``mclk_d4`` after reset, because its first toggle came after the 8-cycle window.
      - high

@@ -29,6 +29,7 @@ yet, and placed setup timing misses at the slow corner (see Open items).
 | utilization at RTL freeze | 52% | 65% (planning core 2,300 x 1,150 um) | r03 |
 | bench runs | 12 at most, under 40 s | 9, 1.8 s | sign-off `bench` at 46058d5 |
 | mutants caught | 85% of 30, 70% of 20 in control | 90%, 75% | sign-off `mutants` at 46058d5 |
+| control outputs known after reset (four-state Icarus run) | none unknown | none unknown in 6,157 samples over three epochs | `make fourstate` at bb2610b |
 | RTL coverage | 90% of lines and branches | 97.6% lines, 96.9% branches | sign-off `coverage` at 46058d5 |
 | insertion delay, skew, IR drop, DRC, LVS | see the specification | not measured: no clock tree or routing yet | |
 
@@ -46,6 +47,7 @@ The flow also needs Yosys with `read_slang`, OpenROAD, Verilator, KLayout and Py
 | `make place` | synthesis, floorplan, scan flop replacement, power grid, global placement, repair, detailed placement |
 | `make early` | `signoff run signoff/cmcu.toml --early` on the placed database |
 | `make check-floorplan` | holds the placed database to the floorplan targets |
+| `make fourstate` | four-state Icarus run from unknown memories: no control output unknown after reset |
 | `python3 model/make_cases.py` | regenerates `tests/cases/` from the model |
 
 `build/` holds every result and is rebuilt from the committed files. Each stage is redone when the content of its
@@ -71,8 +73,8 @@ Each miss stands in `signoff/pending` with its figure.
 - Scan chains are not stitched, and no clock tree, routing, GDS, sign-off run or hand-off views exist yet. `make views`,
   named in the integration notes, is not written.
 - The crossings check has not run, and the held-data crossings are not listed in `signoff/cmcu.toml`.
-- The four-state reset check, the scan shift simulation and the clock report are not
-  written.
+- The scan shift simulation and the clock report are not written. The four-state reset check (`make fourstate`, with
+  `make fourstate-selftest` showing it fail without resets) runs outside CI, since it takes three minutes.
 - The power grid has no Metal5 stripes over the standard-cell rows (the grid generator stopped on them), only over the
   SRAMs; the drop has not been analysed.
 - The bench's `gaps` case ends one epoch before the model would flag a jump on every channel two epochs after a
