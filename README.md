@@ -36,7 +36,7 @@ yet, and placed setup timing misses at the slow corner (see Open items).
 ## Tools
 
 The sign-off command `signoff` (installed on the machine) is the project's sign-off; only its SIGNOFF PASS counts.
-The flow also needs Yosys with `read_slang`, OpenROAD, Verilator, KLayout and Python 3, with the IHP SG13G2 kit in
+The flow also needs Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout and Python 3, with the IHP SG13G2 kit in
 `$PDK_ROOT/ihp-sg13g2` and the OpenROAD flow platform files in `$FLOW_HOME/platforms/ihp-sg13g2`, both read at run time.
 
 ## Use
