@@ -19,7 +19,7 @@ The size comes from the function as planned, not from a single unit. The four ph
 four channels (two 14 x 16 multipliers and a 46-bit CIC each), the ensemble about 15,000 (capture registers, 64-bit sums,
 the servo state and its multiplier), and the staging bank with its active copy about 2 x 2,000 flip-flops. The
 sign-off bar for the synthesised netlist (1.5 times the locked 62,000) is not at risk, but the planned size is missed
-by a factor of two, and the row ``cmcu:size`` in signoff/pending records it.
+by a factor of two, and the row ``plan:cells`` in signoff/pending records it.
 
 Placed timing at the slow corner (estimated placement parasitics, ideal clocks):
 
