@@ -6,6 +6,13 @@ read_constraints $func_sdc
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+
+# Repair the setup that legalization lost, and legalize the changed cells again
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
 global_connect
 check_supply_pins
 

@@ -16,16 +16,16 @@ foreach master $sram_masters {
   read_liberty -lib $sram_dir/lib/${master}_$sram_corner(slow).lib
 }
 
-# Elaborate the RTL
-read_slang -top $design -G CHANNELS=$channels -I rtl {*}$rtl_files
+# Elaborate the RTL and keep its modules, so that ABC maps each module against its own critical path
+read_slang --keep-hierarchy -top $design -G CHANNELS=$channels -I rtl {*}$rtl_files
 hierarchy -check -top $design
 
 # Keep the clock gates and clock muxes that the RTL instantiates
 setattr -set keep 1 t:sg13g2_*
 
-# Flatten and optimize. Generic ABC is skipped here, because its area recovery turns the prefix adders into ripple
-# chains that the liberty mapping below cannot undo.
-synth -top $design -flatten -run :fine
+# Optimize. Generic ABC is skipped here, because its area recovery turns the prefix adders into ripple chains that
+# the liberty mapping below cannot undo.
+synth -top $design -run :fine
 synth -top $design -noabc -run fine:check
 chformal -remove
 opt -purge
@@ -49,6 +49,10 @@ close $file
 abc -liberty $cell_lib(slow) {*}$dont_use -constr $constraints -D 8146 \
   -script {+strash;dch -f;map {D};topo;stime -c;upsize -c {D};dnsize -c {D}}
 splitnets
+opt_clean -purge
+
+# Flatten the mapped modules
+flatten
 opt_clean -purge
 
 # Tie constants

@@ -126,6 +126,18 @@ module cmcu_ahb #(
   logic                     irq_q;
   logic [31:0]              read_data;
 
+  // Readable registers: the direct ones, then weights, phase offsets and Kalman parameters
+  localparam int NumDirect = 17;
+  localparam int NumRead   = NumDirect + 10 * CHANNELS;
+  localparam logic [6:0] DirectAddr [NumDirect] = '{
+    RegId, RegConfig, RegStatus, RegIrqStatus, RegIrqEnable, RegTest, RegEpoch, RegHistPtr, RegLogPtr,
+    RegUpdateCycles, RegChannelStatus, RegCtrl, RegNcoFtw, RegServoKp, RegServoKi, RegDdsNominalLo, RegDdsNominalHi
+  };
+
+  logic [NumRead-1:0]       read_sel;
+  logic [NumRead-1:0]       read_sel_q;
+  logic [31:0]              read_word      [NumRead];
+
   assign transfer = hsel & hready & htrans[1];
 
   // Decode the address phase
@@ -197,8 +209,10 @@ module cmcu_ahb #(
       win_start     <= 1'b0;
       win_sel       <= '0;
       win_addr      <= '0;
+      read_sel_q    <= '0;
     end else begin
-      win_start <= 1'b0;
+      win_start  <= 1'b0;
+      read_sel_q <= '0;
       case (state_q)
         RESP_WINDOW: begin
           if (win_error) begin
@@ -224,6 +238,9 @@ module cmcu_ahb #(
               state_q   <= RESP_WINDOW;
             end else begin
               state_q <= RESP_DATA;
+              if (!hwrite) begin
+                read_sel_q <= read_sel;
+              end
             end
           end else begin
             state_q <= RESP_IDLE;
@@ -328,40 +345,58 @@ module cmcu_ahb #(
   assign irq       = irq_q;
   assign test_hold = test_q;
 
-  // Read multiplexer
+  // Decode the register to read in the address phase, so that the data phase holds only an AND-OR tree
   always_comb begin
-    read_data = '0;
-    case (data_addr_q)
-      RegId:            read_data = IdValue;
-      RegConfig:        read_data = {16'd0, Version, 8'(CHANNELS)};
-      RegStatus:        read_data = {28'd0, snap_dds_valid, snap_kram_ready, mclk_in_reset, commit_pending};
-      RegIrqStatus:     read_data = {22'd0, irq_stuck_q, 3'd0, 5'(irq_jump_q)};
-      RegIrqEnable:     read_data = {22'd0, enable_stuck_q, 3'd0, 5'(enable_jump_q)};
-      RegTest:          read_data = {30'd0, test_q};
-      RegEpoch:         read_data = snap_epoch;
-      RegHistPtr:       read_data = {23'd0, snap_hist_ptr};
-      RegLogPtr:        read_data = {23'd0, snap_log_ptr};
-      RegUpdateCycles:  read_data = {16'd0, snap_update_cycles};
-      RegChannelStatus: read_data = {19'd0, 5'(snap_seeded), 3'd0, 5'(snap_meas_ok)};
-      RegCtrl:          read_data = {27'd0, 5'(ch_enable_q)};
-      RegNcoFtw:        read_data = nco_ftw_q;
-      RegServoKp:       read_data = servo_kp_q;
-      RegServoKi:       read_data = servo_ki_q;
-      RegDdsNominalLo:  read_data = dds_nominal_q[31:0];
-      RegDdsNominalHi:  read_data = {16'd0, dds_nominal_q[47:32]};
-      default: ;
-    endcase
-    // OR the channel registers in, since their addresses exclude each other; a chain of overrides is slow
+    for (int i = 0; i < NumDirect; i++) begin
+      read_sel[i] = haddr[8:2] == DirectAddr[i];
+    end
     for (int c = 0; c < CHANNELS; c++) begin
-      read_data = read_data | ({32{data_addr_q == 7'(8'h18 + c)}} & weight_q[c]);
-      read_data = read_data | ({32{data_addr_q == 7'(8'h20 + c)}} & phase_offset_q[c]);
+      read_sel[NumDirect + c]            = haddr[8:2] == 7'(8'h18 + c);
+      read_sel[NumDirect + CHANNELS + c] = haddr[8:2] == 7'(8'h20 + c);
       for (int k = 0; k < 8; k++) begin
-        read_data = read_data | ({32{data_addr_q == 7'(64 + 8 * c + k)}} & kparam_q[c][k]);
+        read_sel[NumDirect + 2 * CHANNELS + 8 * c + k] = haddr[8:2] == 7'(64 + 8 * c + k);
       end
     end
   end
 
-  assign hrdata = (state_q == RESP_WINDOW_DONE) ? window_data_q :
-                  ((state_q == RESP_DATA) & ~data_write_q) ? read_data : 32'd0;
+  // Register contents as read
+  assign read_word[0]  = IdValue;
+  assign read_word[1]  = {16'd0, Version, 8'(CHANNELS)};
+  assign read_word[2]  = {28'd0, snap_dds_valid, snap_kram_ready, mclk_in_reset, commit_pending};
+  assign read_word[3]  = {22'd0, irq_stuck_q, 3'd0, 5'(irq_jump_q)};
+  assign read_word[4]  = {22'd0, enable_stuck_q, 3'd0, 5'(enable_jump_q)};
+  assign read_word[5]  = {30'd0, test_q};
+  assign read_word[6]  = snap_epoch;
+  assign read_word[7]  = {23'd0, snap_hist_ptr};
+  assign read_word[8]  = {23'd0, snap_log_ptr};
+  assign read_word[9]  = {16'd0, snap_update_cycles};
+  assign read_word[10] = {19'd0, 5'(snap_seeded), 3'd0, 5'(snap_meas_ok)};
+  assign read_word[11] = {27'd0, 5'(ch_enable_q)};
+  assign read_word[12] = nco_ftw_q;
+  assign read_word[13] = servo_kp_q;
+  assign read_word[14] = servo_ki_q;
+  assign read_word[15] = dds_nominal_q[31:0];
+  assign read_word[16] = {16'd0, dds_nominal_q[47:32]};
+
+  for (genvar c = 0; c < CHANNELS; c++) begin : g_read_channel
+    assign read_word[NumDirect + c]            = weight_q[c];
+    assign read_word[NumDirect + CHANNELS + c] = phase_offset_q[c];
+    for (genvar k = 0; k < 8; k++) begin : g_read_kparam
+      assign read_word[NumDirect + 2 * CHANNELS + 8 * c + k] = kparam_q[c][k];
+    end
+  end
+
+  // Read multiplexer
+  always_comb begin
+    for (int b = 0; b < 32; b++) begin
+      logic [NumRead-1:0] column;
+      for (int i = 0; i < NumRead; i++) begin
+        column[i] = read_sel_q[i] & read_word[i][b];
+      end
+      read_data[b] = |column;
+    end
+  end
+
+  assign hrdata = (state_q == RESP_WINDOW_DONE) ? window_data_q : read_data;
 
 endmodule

@@ -30,19 +30,61 @@ from = ["mrst_n", "hresetn"]
 modes = ["func"]
 reason = "outside pins, released through a two-flop reset synchronizer in each clock domain"
 
+# Reset views on the other side
+[[crossing]]
+scheme = "reset"
+from = ["u_cdc.u_rst_h.sync_q", "u_clkrst.u_rst_m.sync_q"]
+to = ["u_cdc.u_sync_hreset.meta_q", "u_cdc.u_sync_mreset.meta_q"]
+modes = ["func"]
+reason = "rst_h_n and rst_m_n each reach the other clock only at the first stage of a cmcu_sync two-flop synchronizer"
+
 # In test mode the synchronizers are bypassed and the tester drives the resets
 [[crossing]]
 scheme = "other"
 from = ["mrst_n", "hresetn"]
 modes = ["shift"]
-reason = "scan controls the resets directly while test_mode is 1"
+reason = "test mode only: test_mode bypasses the reset synchronizers and the tester drives both reset ports, which the shift constraints time against mclk and hclk like any scan input"
 
-# Handshakes between hclk and mclk
+# Handshakes and divider holds between hclk and mclk
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cdc.test_hold", "u_cdc.commit_req_h", "u_cdc.commit_ack_m", "u_cdc.snap_req_m", "u_cdc.snap_ack_h",
-        "u_cdc.win_req_h", "u_cdc.win_ack_m", "u_cdc.rst_h_n", "u_clkrst.rst_m_n"]
-reason = "request and acknowledge levels and reset views, each through a cmcu_sync two-flop synchronizer"
+from = ["test_hold", "u_cdc.commit_req_h", "u_cdc.commit_ack_m", "u_cdc.snap_req_m", "u_cdc.snap_ack_h",
+        "u_cdc.u_sync_win_req.d", "u_cdc.u_sync_win_ack.d"]
+to = ["u_cdc.u_sync_hold.meta_q", "u_cdc.u_sync_commit_req.meta_q", "u_cdc.u_sync_commit_ack.meta_q",
+      "u_cdc.u_sync_snap_req.meta_q", "u_cdc.u_sync_snap_ack.meta_q", "u_cdc.u_sync_win_req.meta_q",
+      "u_cdc.u_sync_win_ack.meta_q"]
+reason = "each is a register output and a single level, taken by its own cmcu_sync two-flop synchronizer; the handshakes are four-phase and the two test hold bits are independent controls"
+
+# Staging bank into the active configuration
+[[crossing]]
+scheme = "qualified"
+from = ["stage_ch_enable", "stage_nco_ftw", "stage_servo_kp", "stage_servo_ki", "stage_dds_nominal", "stage_weight",
+        "stage_phase_offset", "stage_kparam"]
+gated_by = ["u_cdc.commit_req_m"]
+reason = "the active registers load the staging bank only with the commit load, which needs the synchronized commit request, and staging writes get ERROR from the COMMIT write until the handshake is idle again, so the bank is still while it is read"
+
+# Status snapshot into hclk
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.snap_m_q"]
+to = ["u_cdc.snap_hold_q"]
+gated_by = ["u_cdc.snap_req_h"]
+reason = "the hclk side copies the words only while the synchronized snapshot request is high, and the mclk side takes a new snapshot only after the acknowledge has fallen, so the words are still when copied"
+
+# Window select and address into mclk
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.win_sel_h", "u_cdc.win_addr_h"]
+gated_by = ["u_cdc.u_sync_win_req.q"]
+reason = "the mclk side takes them only in its idle state when the synchronized window request is high, and the hclk side writes them only in its idle state before it raises the request"
+
+# Window read data into hclk
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.mwin_rdata_q"]
+to = ["u_ahb.win_rdata"]
+gated_by = ["u_cdc.u_sync_win_ack.q"]
+reason = "the hclk side copies the word only when the synchronized window acknowledge is high, and the mclk side writes it only before it raises that acknowledge"
 
 # Scan flops and scan ports come from the back end
 [[inserted]]
