@@ -19,14 +19,14 @@ yet, and placed setup timing misses at the slow corner (see Open items).
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| placed standard cells | about 31,000 | 73,818 (66,165 after synthesis) | r03 |
+| placed standard cells | about 31,000 | 74,233 (66,705 after synthesis) | r04 |
 | channel update (`update_cycles`) | 320 cycles at most | 119 | bench `workload`, commit 85e53d7 |
-| setup WNS, slow corner, `mclk` (placed, ideal clocks) | 0, and -0.41 ns for the trial netlist | -2.95 ns | r03 |
-| setup WNS, slow corner, `mclk_d2` | 0 | -2.52 ns | r03 |
-| setup WNS, slow corner, `mclk_d4` | 0 | -1.95 ns | r03 |
-| setup WNS, slow corner, `hclk` | 0 | -2.55 ns | r03 |
-| hold WNS, slow and fast corners | 0 | +0.032 ns | r03 |
-| utilization at RTL freeze | 52% | 65% (planning core 2,300 x 1,150 um) | r03 |
+| setup WNS, slow corner, `mclk` (placed, ideal clocks) | 0, and -0.41 ns for the trial netlist | -0.075 ns (5 endpoints, TNS -0.275 ns) | r04 |
+| setup WNS, slow corner, `mclk_d2` | 0 | +0.010 ns | r04 |
+| setup WNS, slow corner, `mclk_d4` | 0 | +0.070 ns | r04 |
+| setup WNS, slow corner, `hclk` | 0 | +0.669 ns | r04 |
+| hold WNS, slow and fast corners | 0 | +0.033 ns | r04 |
+| utilization at RTL freeze | 52% | 65% (planning core 2,300 x 1,150 um) | r04 |
 | bench runs | 12 at most, under 40 s | 9, 1.8 s | sign-off `bench` at 46058d5 |
 | mutants caught | 85% of 30, 70% of 20 in control | 90%, 75% | sign-off `mutants` at 46058d5 |
 | control outputs known after reset (four-state Icarus run) | none unknown | none unknown in 6,157 samples over three epochs | `make fourstate` at bb2610b |
@@ -67,12 +67,12 @@ inputs changes.
 Each miss stands in `signoff/pending` with its figure.
 
 - Size: the RTL synthesizes to about twice the planned 31,000 cells at three channels (r01).
-- Setup timing at placement misses on every clock (r02, r03): mclk -2.95 ns, mclk_d2 -2.52 ns, mclk_d4 -1.95 ns, hclk -2.55 ns. The main cause is adders that ABC maps as ripple chains;
-  the next causes are the Kalman multiplier's first stage, the CORDIC's unwrap path, the commit load's fan-out and the
-  AHB read data path.
+- Setup timing at placement (r04, commit a53d6b3) misses on `mclk` only, by 0.075 ns at five endpoints of the CORDIC's
+  channel select into the unwrap and offset adds. It has not been judged with a clock tree or routing yet.
 - Scan chains are not stitched, and no clock tree, routing, GDS, sign-off run or hand-off views exist yet. `make views`,
   named in the integration notes, is not written.
-- The crossings check has not run, and the held-data crossings are not listed in `signoff/cmcu.toml`.
+- Sign-off's crossings check passes in both modes on the placed database (r04). The bench has no case with `hresetn`
+  asserted at several points inside a window read; the interface specification says such a read is drained and dropped.
 - The scan shift simulation and the clock report are not written. The four-state reset check (`make fourstate`, with
   `make fourstate-selftest` showing it fail without resets) runs outside CI, since it takes three minutes.
 - The power grid has no Metal5 stripes over the standard-cell rows (the grid generator stopped on them), only over the
