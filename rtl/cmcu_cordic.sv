@@ -58,7 +58,7 @@ module cmcu_cordic #(
   logic [CHANNELS-1:0] seeded_q;
   logic [31:0]        unwrapped;
   logic [15:0]        angle_step;
-  logic [31:0]        offset;
+  logic [31:0]        offset_q;
   logic [31:0]        phase;
   logic [31:0]        meas_phase_q [CHANNELS];
   logic [CHANNELS-1:0] meas_ok_q;
@@ -180,9 +180,18 @@ module cmcu_cordic #(
     end
   end
 
+  // Take the channel's offset at its load, which keeps the select out of the add. The active configuration only
+  // changes at count 0, before the run starts.
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      offset_q <= '0;
+    end else if (busy_q && step_q == LOAD_STEP) begin
+      offset_q <= phase_offset[32*channel_q +: 32];
+    end
+  end
+
   // Add the offset and hand the phase to the Kalman engine and the history
-  assign offset = phase_offset[32*channel_q +: 32];
-  assign phase = unwrapped + offset;
+  assign phase = unwrapped + offset_q;
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
