@@ -5,8 +5,9 @@ CMCU specification
 The clock monitoring and control unit (CMCU) measures the phase of each atomic standard of the payload against the master
 reference, tracks each standard with a Kalman filter, combines them into an ensemble timescale and steers the DDS so that it
 follows that timescale. The chip has one CMCU. It is a flat block named ``cmcu`` in IHP SG13G2, clocked at 122.76 MHz, with
-seven SRAM macros and about 31,000 standard cells. The parameter ``CHANNELS`` sets the number of standards (3 to 5). It is 3 in this
-implementation, the count that comes nearest the planned size (run record r01, First synthesis and channel count).
+one history SRAM per channel, three more SRAM macros and about 31,000 standard cells planned. The parameter ``CHANNELS`` sets
+the number of standards (3 to 5). It is 3 in this implementation, the count that comes nearest the planned size (run
+record r01, First synthesis and channel count), so the block has six SRAM macros.
 
 Ports and registers are specified in the CMCU interface specification. This document gives the function, the clocks and
 resets, the floorplan, the power grid and the clock tree. Each unit has its own section below.

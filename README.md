@@ -4,7 +4,7 @@ The clock monitoring and control unit of a navigation satellite's payload timing
 Each of its channels measures one atomic standard's beat note against the master clock, a Kalman filter tracks its
 phase, frequency and drift, and an ensemble of the channels steers a DDS tuning word. An AHB-Lite slave holds the
 configuration and status, and a 64-bit baseband bus passes through in two register stages. The block is flat
-(`cmcu`), with `CHANNELS` = 3 and seven SRAM macros, four clocks (`mclk`, `mclk_d2`, `mclk_d4`, `hclk`) and two
+(`cmcu`), with `CHANNELS` = 3 and six SRAM macros (one history SRAM per channel and three more), four clocks (`mclk`, `mclk_d2`, `mclk_d4`, `hclk`) and two
 modes (`func`, `shift`).
 
 ![Placed CMCU](runs/figures/cmcu_placed.png)
