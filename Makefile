@@ -26,7 +26,7 @@ KIT_VIEWS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
   $(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_*.lib) \
   $(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_*.lib)
 
-.PHONY: all synth floorplan scan power global-place repair place early check-floorplan check-floorplan-selftest \
+.PHONY: all synth floorplan scan power global-place stitch repair place early check-floorplan check-floorplan-selftest \
   signoff-bench ci clean-flow picture fourstate fourstate-selftest FORCE
 
 all: place
@@ -54,7 +54,7 @@ $(B)/stamps/1_synth: FORCE
 $(B)/1_synth.v: $(B)/stamps/1_synth
 	$(call run_stage,1_synth,$(YOSYS) -c flow/synth.tcl)
 
-# 2 floorplan, 3 scan, 4 power grid, 5 global placement, 6 repair, 7 detailed placement
+# 2 floorplan, 3 scan flops, 4 power grid, 5 global placement and scan stitching, 6 repair, 7 detailed placement
 $(B)/stamps/2_floorplan: $(B)/1_synth.v FORCE
 	$(call record_inputs,$< flow/floorplan.tcl $(SETTINGS) $(SDC))
 $(B)/2_floorplan.odb: $(B)/stamps/2_floorplan
@@ -75,7 +75,12 @@ $(B)/stamps/5_global_place: $(B)/4_power.odb FORCE
 $(B)/5_global_place.odb: $(B)/stamps/5_global_place
 	$(call run_stage,5_global_place,$(OPENROAD) flow/global_place.tcl)
 
-$(B)/stamps/6_repair: $(B)/5_global_place.odb FORCE
+$(B)/stamps/5_stitch: $(B)/5_global_place.odb FORCE
+	$(call record_inputs,$< flow/scan_stitch.tcl $(SETTINGS) $(SDC))
+$(B)/5_stitch.odb: $(B)/stamps/5_stitch
+	$(call run_stage,5_stitch,$(OPENROAD) flow/scan_stitch.tcl)
+
+$(B)/stamps/6_repair: $(B)/5_stitch.odb FORCE
 	$(call record_inputs,$< flow/repair.tcl $(SETTINGS) $(SDC))
 $(B)/6_repair.odb: $(B)/stamps/6_repair
 	$(call run_stage,6_repair,$(OPENROAD) flow/repair.tcl)
@@ -90,6 +95,7 @@ floorplan: $(B)/2_floorplan.odb
 scan: $(B)/3_scan.odb
 power: $(B)/4_power.odb
 global-place: $(B)/5_global_place.odb
+stitch: $(B)/5_stitch.odb
 repair: $(B)/6_repair.odb
 place: $(B)/7_place.odb
 
@@ -102,7 +108,7 @@ early: $(PLACED)
 check-floorplan: $(PLACED)
 	$(PIN) openroad -exit -no_init -python scripts/check_floorplan.py $(PLACED)
 
-# Show the floorplan check failing on a database with one macro turned R90 and one pin moved
+# Show the floorplan check failing on a database with one macro turned R90, one pin moved and one scan flop skipped
 check-floorplan-selftest: $(PLACED)
 	@mkdir -p $(B)/selftest
 	$(PIN) openroad -exit -no_init -python scripts/check_floorplan.py --spoil $(PLACED) $(B)/selftest/spoiled.odb
@@ -127,11 +133,15 @@ picture: $(PLACED)
 	$(PIN) klayout -zz -r scripts/layout_image.py -rd def_file=$(B)/placed.def -rd png=runs/figures/cmcu_placed.png \
 	  -rd lefs="$(filter %.lef,$(KIT_VIEWS))"
 
+# Scan flush and the clock tree report
+include mk/scan.mk
+include mk/clock.mk
+
 signoff-bench:
 	$(PIN) $(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants
 
 # Continuous integration: every step runs, and the last line counts them
-CI_STEPS := signoff-bench global-place place early check-floorplan check-floorplan-selftest
+CI_STEPS := signoff-bench global-place place early check-floorplan check-floorplan-selftest scan-flush scan-flush-selftest
 
 ci:
 	@passed=0; failed=0; \

@@ -178,6 +178,34 @@ tree, because its read data leaves less than 0.8 ns of the cycle at the slow cor
 Two coarse clock gates (``sg13g2_slgcp_1``) serve the Kalman datapath and the CORDIC. Each opens on its unit's activity and on
 ``scan_en`` or ``test_mode``.
 
+Scan
+====
+
+Every flop is replaced by its scan twin before the power grid is built, and the chains are stitched after global
+placement, in the order of the flops' positions. Chains 0 to 6 carry the MCLK family and chain 7 every ``hclk`` register,
+so each chain shifts on one tester clock. The MCLK-family flops are taken branch by branch (``mclk_d2``, the CORDIC's gated
+clock, ``mclk``, the Kalman datapath's gated clock, ``mclk_d4``) and cut into seven chains of equal length. Where a chain
+passes from one branch to the next, a lockup latch (``sg13g2_dllrq_1``, transparent while its clock is low) clocked by the
+branch it leaves holds the last bit for half a cycle. No chain ends on the first stage of a synchronizer.
+
+Each ``scan_out`` port is the AND of its chain's last flop and ``test_mode``, so it is 0 in functional mode.
+
+=====  ===========================================  ============
+Chain  Clock branches                               Scan flops
+=====  ===========================================  ============
+0      ``mclk_d2``                                  999
+1      ``mclk_d2``, CORDIC gate                     999
+2      CORDIC gate, ``mclk``                        999
+3      ``mclk``                                     999
+4      ``mclk``, Kalman gate                        998
+5      Kalman gate, ``mclk_d4``                     998
+6      ``mclk_d4``                                  998
+7      ``hclk``                                     1,457
+=====  ===========================================  ============
+
+The lengths are those of the stitching report of the current build (``5_stitch_chains.txt``). Chain 7 is longer than
+the others, because it holds all the ``hclk`` registers.
+
 .. include:: units/control.rst
 
 .. include:: units/measurement.rst

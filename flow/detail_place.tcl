@@ -2,6 +2,7 @@
 source flow/settings.tcl
 open_stage 6_repair
 read_constraints $func_sdc
+free_scan_enable
 
 detailed_placement
 optimize_mirroring
@@ -12,6 +13,7 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
+remove_rebuffer_chains
 check_placement -verbose
 global_connect
 check_supply_pins

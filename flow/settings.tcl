@@ -101,6 +101,18 @@ proc read_constraints {file} {
   }
 }
 
+# Free scan_en, which the functional constraints hold at 0, so that repair also sees the shift paths along the
+# chains and fixes their hold at the functional clocks
+proc free_scan_enable {} {
+  global mclk_period hclk_period
+  unset_case_analysis [get_ports scan_en]
+  set mclk_inputs [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+  set_input_delay -clock mclk -max [expr {0.4 * $mclk_period}] $mclk_inputs
+  set_input_delay -clock mclk -min 0.0 $mclk_inputs
+  set_input_delay -clock hclk -max [expr {0.4 * $hclk_period}] [get_ports {scan_in[7]}]
+  set_input_delay -clock hclk -min 0.0 [get_ports {scan_in[7]}]
+}
+
 # Stop on endpoints that no constraint reaches. Forwarded clock ports are no data endpoints, and scan data inputs
 # are left out while the chains are unstitched.
 proc check_constraints {} {
@@ -130,6 +142,63 @@ proc check_constraints {} {
     error "timing setup is incomplete"
   }
   puts "timing setup is complete"
+}
+
+# Names of the rebuffer cells in chains of at least min_length, each driving only the next. Setup repair strings
+# such chains on side paths, and they cost about 0.11 ns a cell once a later pass makes the path critical.
+proc rebuffer_chains {min_length} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match rebuffer* [$inst getName]] || [rebuffer_driver $inst] ne ""} continue
+    set chain [list [$inst getName]]
+    set current $inst
+    while {1} {
+      set next [rebuffer_loads $current]
+      if {[llength $next] != 1} break
+      set current [lindex $next 0]
+      lappend chain [$current getName]
+    }
+    if {[llength $chain] >= $min_length} {
+      puts "rebuffer chain of [llength $chain] cells from [lindex $chain 0]"
+      lappend names {*}$chain
+    }
+  }
+  return $names
+}
+
+proc rebuffer_driver {inst} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal] && [string match rebuffer* [[$other getInst] getName]]} {
+        return [$other getInst]
+      }
+    }
+  }
+  return ""
+}
+
+proc rebuffer_loads {inst} {
+  set loads {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load isInputSignal] && [string match rebuffer* [[$load getInst] getName]]} {
+        lappend loads [$load getInst]
+      }
+    }
+  }
+  return $loads
+}
+
+# Remove rebuffer chains of eight cells or more, and legalize the cells around them again
+proc remove_rebuffer_chains {} {
+  set names [rebuffer_chains 8]
+  puts "removing [llength $names] rebuffer cells in chains"
+  if {[llength $names]} {
+    remove_buffers {*}$names
+    detailed_placement
+  }
 }
 
 # Stop on a supply pin that is on no net
@@ -168,4 +237,173 @@ proc report_clock_slack {file} {
   set in [open $file]
   puts [read $in]
   close $in
+}
+
+# Back end
+set backend_threads [expr {[info exists ::env(BACKEND_THREADS)] ? $::env(BACKEND_THREADS) : 8}]
+
+# Clock tree (8_cts)
+set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_root_buffer sg13g2_buf_16
+set cts_cluster_size 8
+set cts_buffer_distance 200
+set cts_delay_buffer sg13g2_buf_4
+set sram_lead_window {0.1 0.4}
+set sram_lead 0.25
+set port_clock_buffer sg13g2_buf_8
+set crossing_skew_limit 0.6
+set mclk_insertion_limit 2.7
+set divided_insertion_limit 3.0
+
+# Collect the latest rising arrival at every register and macro clock pin, as {clock corner} -> {pin ns ...}
+proc clock_sink_arrivals {} {
+  sta::worst_slack_cmd max
+  set found {}
+  foreach pin [sta::all_registers -clock_pins] {
+    set name [sta::get_full_name $pin]
+    foreach vertex [$pin vertices] {
+      set latest {}
+      set paths [$vertex path_iterator rise max]
+      while {[$paths has_next]} {
+        set path [$paths next]
+        if {![regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop} [$path tag] -> corner clock]} continue
+        set time [expr {[$path arrival] * 1e9}]
+        if {![dict exists $latest "$clock $corner"] || $time > [dict get $latest "$clock $corner"]} {
+          dict set latest "$clock $corner" $time
+        }
+      }
+      $paths finish
+      dict for {key time} $latest { dict lappend found $key $name $time }
+    }
+  }
+  return $found
+}
+
+# Latest rising arrival of a clock at one pin and corner, in ns, or "" where it does not reach. The arrivals must be
+# up to date (sta::worst_slack_cmd after a change).
+proc clock_arrival_at {pin_name clock corner} {
+  set latest ""
+  foreach vertex [[sta::get_pin_error pin $pin_name] vertices] {
+    set paths [$vertex path_iterator rise max]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {![regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop} [$path tag] -> path_corner path_clock]} continue
+      if {$path_corner ne $corner || $path_clock ne $clock} continue
+      set time [expr {[$path arrival] * 1e9}]
+      if {$latest eq "" || $time > $latest} { set latest $time }
+    }
+    $paths finish
+  }
+  return $latest
+}
+
+# Find the bypass mux of each divided clock, the divider register behind it and the cells between, as
+# clock -> {mux divider cells}
+proc clock_dividers {} {
+  set dividers {}
+  foreach clock {mclk_d2 mclk_d4} {
+    set mux [[sta::sta_to_db_pin [get_property [get_clocks $clock] sources]] getInst]
+    set cells [list $mux]
+    set driver [[[$mux findITerm A0] getNet] getFirstOutput]
+    while {[regexp {^sg13g2_(buf|inv)_} [[[$driver getInst] getMaster] getName]]} {
+      lappend cells [$driver getInst]
+      set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+    }
+    lappend cells [$driver getInst]
+    dict set dividers $clock [list $mux [$driver getInst] $cells]
+  }
+  return $dividers
+}
+
+# Write insertion and spread of every clock at both corners, registers and macros apart. The divider registers
+# are part of the divided clocks' source paths and are left out of mclk.
+proc report_insertion {file} {
+  global sram_masters
+  set skip [lmap entry [dict values [clock_dividers]] {[lindex $entry 1] getName}]
+  set arrivals [clock_sink_arrivals]
+  set out [open $file w]
+  puts $out [format "%-8s %-5s %-6s %6s %7s %7s %7s %7s" clock corner sinks count min mean max spread]
+  foreach key [lsort [dict keys $arrivals]] {
+    lassign $key clock corner
+    set groups {registers {} macros {}}
+    foreach {pin time} [dict get $arrivals $key] {
+      if {[file dirname $pin] in $skip} continue
+      set cell [[[[sta::sta_to_db_pin [sta::find_pin $pin]] getInst] getMaster] getName]
+      dict lappend groups [expr {$cell in $sram_masters ? "macros" : "registers"}] $time
+    }
+    dict for {group times} $groups {
+      if {![llength $times]} continue
+      set low [tcl::mathfunc::min {*}$times]
+      set high [tcl::mathfunc::max {*}$times]
+      set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+      puts $out [format "%-8s %-5s %-9s %5d %7.3f %7.3f %7.3f %7.3f" $clock $corner $group [llength $times] \
+                   $low $mean $high [expr {$high - $low}]]
+    }
+  }
+  close $out
+  set in [open $file]
+  puts [read $in]
+  close $in
+}
+
+
+# Write the worst and total negative slack of each clock at each corner, for setup and hold
+proc report_clock_summary {file} {
+  set out [open $file w]
+  puts $out [format "%-8s %-5s %-5s %9s %10s %7s" clock corner check wns tns failing]
+  foreach clock [lsort [lmap item [all_clocks] {get_name $item}]] {
+    foreach corner {slow fast} {
+      foreach {check side} {setup max hold min} {
+        set worst none
+        foreach path [find_timing_paths -path_delay $side -to [get_clocks $clock] -corner $corner -group_path_count 1] {
+          set worst [format %.3f [get_property $path slack]]
+        }
+        set total 0.0
+        set failing 0
+        foreach path [find_timing_paths -path_delay $side -to [get_clocks $clock] -corner $corner -slack_max 0 \
+                        -group_path_count 100000 -endpoint_path_count 1] {
+          set total [expr {$total + [get_property $path slack]}]
+          incr failing
+        }
+        puts $out [format "%-8s %-5s %-5s %9s %10.3f %7d" $clock $corner $check $worst $total $failing]
+      }
+    }
+  }
+  close $out
+  set in [open $file]
+  puts [read $in]
+  close $in
+}
+
+# Global route (9_global_route)
+set signal_layers Metal2-Metal5
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_cell sg13g2_antennanp
+set antenna_iterations 5
+set antenna_ratio_margin 30
+
+# Finish (11_finish)
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set rcx_rules $platform_dir/rcx_patterns.rules
+
+# The platform has one set of extraction rules. Scale it to the maximum RC at the slow corner and the minimum at the
+# fast one, about 11% from nominal as in sign-off.
+set rc_scale(slow) 1.11
+set rc_scale(fast) 0.89
+
+# Extract the routed wires, and write and read a SPEF for each corner
+proc extract_corners {prefix} {
+  global rcx_rules rc_scale
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $rcx_rules
+  set applied 1.0
+  foreach corner {slow fast} {
+    set factor [expr {$rc_scale($corner) / $applied}]
+    adjust_rc -res_factor $factor -cc_factor $factor -gndc_factor $factor
+    set applied $rc_scale($corner)
+    write_spef $prefix.$corner.spef
+  }
+  foreach corner {slow fast} {
+    read_spef -corner $corner $prefix.$corner.spef
+  }
 }

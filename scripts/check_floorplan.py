@@ -24,6 +24,13 @@ PIN_SIDES = [
     ("west", None, r"^bb_in\[\d+\]$"),
     ("east", None, r"^(bb_out\[\d+\]|dds_ftw\[\d+\]|dds_clk)$"),
 ]
+SCAN_CHAINS = 8
+HCLK_CHAIN = 7
+CHAIN_SPREAD = 0.10
+PASS_THROUGH = ("sg13g2_buf_", "sg13g2_clkbuf_", "sg13g2_dlygate")
+SCAN_GATE = "sg13g2_and2_"
+LOCKUP = "sg13g2_dllrq_"
+FIRST_STAGE = re.compile(r"\.meta_q\b")
 SIGNAL_LAYERS = {"Metal1", "Metal2", "Metal3", "Metal4", "Metal5"}
 GRID_LAYERS = {"Metal1", "Metal5", "TopMetal1"}
 SUPPLY_PIN_LAYER = "TopMetal1"
@@ -71,6 +78,143 @@ def classify(name):
     if match:
         return f"hist{match.group(1) or match.group(2)}"
     return name
+
+
+def driver(net):
+    """The output pin or input port that drives a net, behind any buffers."""
+    while net is not None:
+        pins = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+        if not pins:
+            ports = [bterm for bterm in net.getBTerms() if bterm.getIoType() == "INPUT"]
+            return ports[0] if ports else None
+        inst = pins[0].getInst()
+        if not inst.getMaster().getName().startswith(PASS_THROUGH):
+            return pins[0]
+        inputs = [iterm for iterm in inst.getITerms() if iterm.isInputSignal()]
+        net = inputs[0].getNet() if inputs else None
+    return None
+
+
+def describe(source):
+    if source is None:
+        return "nothing"
+    if isinstance(source, odb.dbBTerm):
+        return f"port {source.getName()}"
+    return f"{source.getInst().getName()} ({source.getInst().getMaster().getName()})"
+
+
+def branch(inst, pin):
+    """The port or cell at the root of a clock pin's tree."""
+    source = driver(inst.findITerm(pin).getNet())
+    if source is None:
+        return None
+    return source.getName() if isinstance(source, odb.dbBTerm) else source.getInst().getName()
+
+
+def trace_chain(block, index):
+    """Follow chain index back from its scan_out port; returns flops from scan_in on, lockups and a fault."""
+    port = block.findBTerm(f"scan_out[{index}]")
+    if port is None or port.getNet() is None:
+        return [], [], f"scan_out[{index}] is missing or unconnected"
+    gate = driver(port.getNet())
+    if not isinstance(gate, odb.dbITerm) or not gate.getInst().getMaster().getName().startswith(SCAN_GATE):
+        return [], [], f"scan_out[{index}] is driven by {describe(gate)}, not a gate with test_mode"
+    gate = gate.getInst()
+    inputs = [driver(gate.findITerm(pin).getNet()) for pin in ("A", "B")]
+    modes = [isinstance(source, odb.dbBTerm) and source.getName() == "test_mode" for source in inputs]
+    if modes.count(True) != 1:
+        return [], [], f"{gate.getName()} is not gated by test_mode alone"
+    flops = []
+    lockups = []
+    seen = set()
+    source = inputs[modes.index(False)]
+    latch = None
+    while True:
+        if isinstance(source, odb.dbBTerm):
+            if source.getName() != f"scan_in[{index}]":
+                return flops[::-1], lockups, f"starts at port {source.getName()}"
+            break
+        if source is None:
+            below = flops[-1].getName() if flops else gate.getName()
+            return flops[::-1], lockups, f"has an undriven scan input at {below}"
+        inst = source.getInst()
+        master = inst.getMaster().getName()
+        if master.startswith(LOCKUP) and source.getMTerm().getName() == "Q" and flops and latch is None:
+            latch = inst
+            source = driver(inst.findITerm("D").getNet())
+            continue
+        if not master.startswith("sg13g2_sdf") or source.getMTerm().getName() != "Q":
+            return flops[::-1], lockups, f"passes through {describe(source)}"
+        if inst.getName() in seen:
+            return flops[::-1], lockups, f"loops at {inst.getName()}"
+        seen.add(inst.getName())
+        if latch is not None:
+            lockups.append((inst, latch, flops[-1]))
+            latch = None
+        flops.append(inst)
+        source = driver(inst.findITerm("SCD").getNet())
+    if latch is not None:
+        return flops[::-1], lockups, f"starts with lockup {latch.getName()}"
+    return flops[::-1], lockups, None
+
+
+def check_chains(block, insts):
+    scan_flops = {inst.getName() for inst in insts if inst.getMaster().getName().startswith("sg13g2_sdf")}
+    chains = []
+    for index in range(SCAN_CHAINS):
+        flops, lockups, fault = trace_chain(block, index)
+        chains.append((flops, lockups))
+        clocks = sorted({branch(inst, "CLK") for inst in flops} - {None})
+        if fault is None and not flops:
+            fault = "holds no scan flop"
+        report(f"scan chain {index}", fault is None,
+               f"{len(flops)} flops from scan_in[{index}] to scan_out[{index}], lockup latches {len(lockups)}, "
+               f"clocks {clocks}" + (f"; {fault}" if fault else ""))
+
+    # Every scan flop in exactly one chain
+    counts = {}
+    for flops, _ in chains:
+        for inst in flops:
+            counts[inst.getName()] = counts.get(inst.getName(), 0) + 1
+    twice = sorted(name for name, count in counts.items() if count > 1)
+    missing = sorted(scan_flops - set(counts))
+    report("scan chain membership", scan_flops and not twice and not missing,
+           f"{len(counts)} of {len(scan_flops)} scan flops in chains, {len(missing)} in none {missing[:2]}, "
+           f"{len(twice)} in several {twice[:2]}")
+
+    # Balance the chains that share a scan clock; hclk has a chain of its own
+    lengths = [len(flops) for flops, _ in chains]
+    family = [length for index, length in enumerate(lengths) if index != HCLK_CHAIN]
+    spread = (max(family) - min(family)) / max(family) if max(family) else 1.0
+    report("scan chain balance", min(family) > 0 and spread <= CHAIN_SPREAD,
+           f"mclk chains {min(family)} to {max(family)} flops, spread {100 * spread:.1f}%, limit "
+           f"{100 * CHAIN_SPREAD:.0f}%; hclk chain {lengths[HCLK_CHAIN]}")
+
+    # No chain ends on a synchronizer's first stage
+    ends = [flops[-1].getName() for flops, _ in chains if flops and FIRST_STAGE.search(flops[-1].getName())]
+    report("scan chain ends", all(flops for flops, _ in chains) and not ends,
+           f"{sum(1 for flops, _ in chains if flops)} chains end on a flop, {len(ends)} on a synchronizer's "
+           f"first stage {ends[:2]}")
+
+    # A lockup latch on the branch being left wherever consecutive flops change clock branch
+    missing = []
+    wrong = []
+    changes = 0
+    for flops, lockups in chains:
+        latched = {upstream.getName(): (latch, downstream) for upstream, latch, downstream in lockups}
+        for upstream, downstream in zip(flops, flops[1:]):
+            leaving = branch(upstream, "CLK")
+            if leaving == branch(downstream, "CLK"):
+                continue
+            changes += 1
+            if upstream.getName() not in latched:
+                missing.append(f"{upstream.getName()} -> {downstream.getName()}")
+            elif branch(latched[upstream.getName()][0], "GATE_N") != leaving:
+                wrong.append(latched[upstream.getName()][0].getName())
+    found = sum(len(lockups) for _, lockups in chains)
+    report("scan lockups", any(flops for flops, _ in chains) and not missing and not wrong,
+           f"{changes} changes of clock branch, {found} lockup latches, {len(missing)} missing {missing[:2]}, "
+           f"{len(wrong)} on the wrong branch {wrong[:2]}")
 
 
 def check(path):
@@ -242,6 +386,9 @@ def check(path):
     plain = sum(1 for inst in insts if inst.getMaster().getName().startswith("sg13g2_df"))
     report("scan flops", scan > 0 and plain == 0, f"{scan} scan flops, {plain} flops without scan")
 
+    # Scan chains
+    check_chains(block, insts)
+
     print(f"{len(failures)} checks failed" if failures else "floorplan check passed", flush=True)
     return 1 if failures else 0
 
@@ -266,6 +413,16 @@ def spoil(path, spoiled):
         odb.dbBox.create(moved, layer, x, die.yMax() - width, x + height, die.yMax())
         moved.setPlacementStatus("PLACED")
         break
+
+    # Skip one flop of chain 3 by feeding the next one from the skipped flop's own scan input
+    flops, _, _ = trace_chain(block, 3)
+    if len(flops) >= 3:
+        skipped = flops[len(flops) // 2]
+        after = flops[len(flops) // 2 + 1]
+        after.findITerm("SCD").connect(skipped.findITerm("SCD").getNet())
+        print(f"spoiling chain 3: {after.getName()} now skips {skipped.getName()}", flush=True)
+    else:
+        print("spoiling no chain: chain 3 is not stitched", flush=True)
     odb.write_db(db, spoiled)
     return 0
 
