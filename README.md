@@ -21,12 +21,12 @@ yet, and placed setup timing misses at the slow corner (see Open items).
 |---|---|---|---|
 | placed standard cells | about 31,000 | 74,233 (66,705 after synthesis) | r04 |
 | channel update (`update_cycles`) | 320 cycles at most | 119 | bench `workload`, commit 85e53d7 |
-| setup WNS, slow corner, `mclk` (placed, ideal clocks) | 0, and -0.41 ns for the trial netlist | -0.075 ns (5 endpoints, TNS -0.275 ns) | r04 |
-| setup WNS, slow corner, `mclk_d2` | 0 | +0.010 ns | r04 |
-| setup WNS, slow corner, `mclk_d4` | 0 | +0.070 ns | r04 |
-| setup WNS, slow corner, `hclk` | 0 | +0.669 ns | r04 |
-| hold WNS, slow and fast corners | 0 | +0.033 ns | r04 |
-| utilization at RTL freeze | 52% | 65% (planning core 2,300 x 1,150 um) | r04 |
+| setup WNS, slow corner, `mclk` (placed, ideal clocks) | 0, and -0.41 ns for the trial netlist | +0.002 ns | r05 |
+| setup WNS, slow corner, `mclk_d2` | 0 | +0.032 ns | r05 |
+| setup WNS, slow corner, `mclk_d4` | 0 | +0.049 ns | r05 |
+| setup WNS, slow corner, `hclk` | 0 | +0.590 ns | r05 |
+| hold WNS, slow and fast corners | 0 | +0.035 ns | r05 |
+| utilization at RTL freeze | 52% | 66% (planning core 2,300 x 1,150 um) | r05 |
 | bench runs | 12 at most, under 40 s | 9, 1.8 s | sign-off `bench` at 46058d5 |
 | mutants caught | 85% of 30, 70% of 20 in control | 90%, 75% | sign-off `mutants` at 46058d5 |
 | control outputs known after reset (four-state Icarus run) | none unknown | none unknown in 6,157 samples over three epochs | `make fourstate` at bb2610b |
@@ -71,8 +71,8 @@ inputs changes.
 Each miss stands in `signoff/pending` with its figure.
 
 - Size: the RTL synthesizes to about twice the planned 31,000 cells at three channels (r01).
-- Setup timing at placement (r04, commit a53d6b3) misses on `mclk` only, by 0.075 ns at five endpoints of the CORDIC's
-  channel select into the unwrap and offset adds. It has not been judged with a clock tree or routing yet.
+- Setup and hold timing are met at placement with ideal clocks (r05, commit f2799c5), but have not been judged with a
+  clock tree, routing and extracted parasitics yet.
 - Scan chains are stitched after global placement (eight chains, four lockup latches). Chain 7 holds every `hclk`
   flop (1,457) and is half as long again as the `mclk` chains (994 each), since the chains keep to one tester clock.
 - Sign-off's crossings check passes in both modes on the placed database (r04). The bench has no case with `hresetn`
