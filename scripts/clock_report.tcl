@@ -148,6 +148,34 @@ proc trace_clock {net} {
   return [set ::trace_cache($key) [list $root $buffers $inverters]]
 }
 
+# Find the divider registers behind each divided clock's bypass mux. They launch the divided clocks, so they are
+# part of those clocks' source paths and are no sinks of the mclk tree.
+set divider_registers {}
+foreach clock {mclk_d2 mclk_d4} {
+  foreach source [get_property [get_clocks $clock] sources] {
+    foreach input [get_pins -of_objects [$source instance] -filter "direction == input"] {
+      set net [$input net]
+      while {$net ne "NULL" && $net ne ""} {
+        set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {[llength $drivers] != 1} break
+        set inst [[lindex $drivers 0] instance]
+        set lib_cell [get_lib_cells -of_objects $inst]
+        if {[get_property $lib_cell is_buffer] || [get_property $lib_cell is_inverter]} {
+          set net [[lindex [get_pins -of_objects $inst -filter "direction == input"] 0] net]
+          continue
+        }
+        if {[llength [get_pins -quiet -of_objects $inst -filter "is_clock"]]} {
+          dict set divider_registers [get_full_name $inst] $clock
+        }
+        break
+      }
+    }
+  }
+}
+if {[dict size $divider_registers] != 2} {
+  error "found [dict size $divider_registers] divider registers, expected 2"
+}
+
 # Collect the register and macro clock pins of each domain
 puts "tracing the clock trees"
 foreach clock $domains {
@@ -164,6 +192,7 @@ foreach pin [all_registers -clock_pins] {
   set name [get_full_name $pin]
   set clocks [clock_names $pin]
   set inst [$pin instance]
+  if {[dict exists $divider_registers [get_full_name $inst]]} continue
   if {[get_property [get_lib_cells -of_objects $inst] is_memory]} {
     dict set macro_insts [get_full_name $inst] $inst
   } else {
@@ -194,6 +223,9 @@ foreach pin [all_registers -clock_pins] {
   set levels($name) $buffers
   dict incr net_sinks($clock) [get_full_name [$pin net]]
 }
+
+say "Divider registers, left out of the mclk sinks: [join [dict keys $divider_registers] {, }]"
+say
 
 # Clock tree
 say "Clock tree"
