@@ -75,11 +75,19 @@ Run             What it drives and checks                                       
 ``workload``    every channel with a noisy beat note for 12 epochs. History words, Kalman      R6, R10
                 state words through KRAM_A, log entries, snapshot registers and every
                 ``dds_ftw`` word against the model. Prints ``FIGURE update_cycles N`` from
-                UPDATE_CYCLES and fails above 320. It gives the activity for power.
-``ahb``         reset values of every register and staging register, read-back, 14             R2, R8
-                unmapped addresses, narrow and unaligned transfers, writes to read-only
-                registers and windows, window wait states, KRAM_B defaults, a commit with
-                staging and COMMIT writes while pending, ``irq`` and W1C of IRQ_STATUS
+                UPDATE_CYCLES and fails above 320. It gives the activity for power. After the
+                case every log and history word that it compared is read again, oldest first,
+                so that each read follows an access to another entry, and must still match
+                the model.
+
+``ahb``         reset values of every register and staging register, read-back, 14 unmapped    R2, R8
+                addresses, narrow and unaligned transfers, writes to read-only registers and
+                windows, KRAM_B defaults, a commit with staging and COMMIT writes while
+                pending, ``irq`` and W1C of IRQ_STATUS. Every KRAM_B read while the engine
+                and the loads leave port B free must take 10 to 12 wait states, also as the
+                first transfer after ``hresetn`` at 16 ``hclk`` phases. The run prints how
+                often each count was seen.
+
 ``config``      staging writes and commits at counts 10, 200, 800, 1500, 1900 and 1980, and    R2
                 commits of an unchanged set at 1990, 2030, 2047, 0 and 3. Writes while
                 pending get ERROR and change nothing. History, KRAM_A and KRAM_B against
@@ -99,9 +107,15 @@ Run             What it drives and checks                                       
 ``holds``       TEST pulses of 1, 2, 3, 5 and 9 ``mclk`` cycles on each divider, then          R5, S5, S6
                 ``mclk_d2`` held for 2,048 cycles across a boundary. ``hclk`` runs at the
                 ``mclk`` period, a quarter period late, so a pulse lasts a whole number of
-                ``mclk`` cycles. Stuck flags against the longest period seen at the ports
-                (9 or more cycles must flag, 7 or less must not). History and Kalman state
-                after the holds against the model.
+                ``mclk`` cycles. Stuck flags against the longest period seen at the ports (9
+                or more cycles must flag, 7 or less must not). History and Kalman state after
+                the holds against the model. After a reset, with random valid samples on
+                every channel, one-cycle HOLD_D2 pulses at counts 2038 to 2043 of every sixth
+                epoch. Where ``adc_clk`` loses its boundary edge, every history word of the
+                new epoch must be invalid. The run fails unless the sweep removes the edge
+                once with ``adc_clk`` held high and once held low, and each pulse must follow
+                a valid measurement.
+
 ``monitor``     ``mrst_n`` released in each ``mclk_d4`` phase and at a random point: no stuck  R4, S2
                 flag. HOLD_D2 and then HOLD_D4 set before ``mrst_n`` is released: stuck flag
                 and ``irq`` in the next snapshot, and gone after release and W1C.
@@ -109,12 +123,14 @@ Run             What it drives and checks                                       
                 read, a write during the two-cycle ``hresetn`` extension (ignored), both
                 resets at the minimum length from four random points, each followed by a
                 transfer in the first permitted cycle. ``mrst_n`` at 24 points of a KRAM_B
-                read (ERROR or the committed word, never a hang) and at 20 points of a
-                commit at the boundary (COMMIT_PENDING clears, a later commit works).
-                ``hresetn`` at 17 points from 8 cycles before to 56 cycles after a
-                parameter load, with KRAM_B read back: reset values up to count 32, the
-                committed set from count 42, the previous set before the load, never a
-                mixture.
+                read (ERROR or the committed word, never a hang), then at 80 points 4 ns
+                apart from the address phase of a KRAM_B read to past its end (ERROR or the
+                default word, and both outcomes must occur), and at 20 points of a commit at
+                the boundary (COMMIT_PENDING clears, a later commit works). ``hresetn`` at 17
+                points from 8 cycles before to 56 cycles after a parameter load, with KRAM_B
+                read back: reset values up to count 32, the committed set from count 42, the
+                previous set before the load, never a mixture.
+
 ``forwarded``   the same six-epoch case after ``mrst_n`` released in each of the four          R1
                 ``mclk`` phases, with the ADC launching 1 ns and 6.5 ns after ``adc_clk``;
                 history words and every captured ``dds_ftw`` word against the model
@@ -134,6 +150,16 @@ The ensemble rule that leaves out a channel that was just seeded cannot be seen 
 ``kf_valid`` and ``kf_seeded`` are always equal, so a channel that was just seeded also had ``kf_valid`` at 0 in the
 previous capture and is left out by that rule already. The ``enables`` case seeds channel 1 at a different epoch from
 the others with the servo running, which is as close as the ports allow.
+
+The clock gates of the CORDIC and of the Kalman datapath cannot be checked, because the gated clocks do not reach
+the ports and the bench reaches nothing inside the block. Behind the CORDIC gate every register loads only while the
+CORDIC runs. The Kalman engine goes idle only with its pipeline drained, and every accumulation starts with a load, so
+nothing that the datapath takes in while the engine is idle is used. A gate that stays open therefore changes no
+output.
+
+After a reset the MCLK half of a window read waits for an idle request line before it accepts a request. With resets
+of the minimum length the HCLK side withdraws an open request before the MCLK side leaves reset, so the wait can only
+move the first read after a reset by one ``mclk`` cycle, and that read still takes 10 to 12 wait states.
 
 A transfer in the two ``hclk`` cycles after ``hresetn`` rises gets OKAY and has no effect. The bench checks that, but
 software cannot tell such a transfer from a completed one.

@@ -390,6 +390,38 @@ module cmcu_tb;
       fail($sformatf("%s: read of %04h (hsize %0d) gave OKAY (%08h), expected ERROR", what, addr, size, data));
   endtask
 
+  // Read a window word that the unit serves at once, which takes 10 to 12 wait states.
+  localparam int WINDOW_WAITS_MIN = 10;
+  localparam int WINDOW_WAITS_MAX = 12;
+  int window_waits_seen [WINDOW_TIMEOUT_HCLK + 2];
+
+  task automatic window_check_timed(string what, logic [15:0] addr, logic [31:0] want);
+    logic [31:0] data;
+    bit error;
+    int waits;
+    bit aborted;
+    ahb_xfer(1'b0, addr, 32'h0, 3'b010, data, error, waits, aborted);
+    checks++;
+    if (error) begin
+      fail($sformatf("%s: read of %04h gave ERROR", what, addr));
+      return;
+    end
+    check32(what, data, want);
+    window_waits_seen[waits]++;
+    checks++;
+    if (waits < WINDOW_WAITS_MIN || waits > WINDOW_WAITS_MAX)
+      fail($sformatf("%s: %0d wait states, expected %0d to %0d", what, waits, WINDOW_WAITS_MIN, WINDOW_WAITS_MAX));
+  endtask
+
+  task automatic report_window_waits();
+    string line;
+    line = "";
+    foreach (window_waits_seen[n])
+      if (window_waits_seen[n] > 0)
+        line = {line, $sformatf(" %0d x %0d", window_waits_seen[n], n)};
+    $display("window reads served at once, wait states:%s", line);
+  endtask
+
   // poll a register until (value & mask) == want
   task automatic poll(string what, logic [15:0] addr, logic [31:0] mask, logic [31:0] want, int limit_us);
     logic [31:0] data;
@@ -567,6 +599,26 @@ module cmcu_tb;
     end
   end
 
+  // adc_clk at the epoch boundaries: the last epoch that began with a rising edge, and the level during the count
+  // before the last boundary
+  int adc_boundary_epoch;
+  logic adc_level_before_boundary;
+
+  initial begin
+    adc_boundary_epoch = -1;
+    adc_level_before_boundary = 1'b0;
+  end
+
+  always @(posedge adc_clk) begin
+    if (mrst_n && rst_m_ref && (abs_before_edge + 1) % EPOCH == 0)
+      adc_boundary_epoch = int'((abs_before_edge + 1) / EPOCH);
+  end
+
+  always @(negedge mclk) begin
+    if (rst_m_ref && abs_count % EPOCH == EPOCH - 1)
+      adc_level_before_boundary = adc_clk;
+  end
+
   // dds_ftw changes only at a rising edge of dds_clk
   realtime dds_clk_rise_time;
 
@@ -667,8 +719,12 @@ module cmcu_tb;
   // ADC model
   // The ADC launches each sample adc_delay after a rising edge of adc_clk. Sample s of the stream is the one that the
   // block captures at the edge where the epoch reference reaches 2s. Each stream word is {valid, channel 3 .. 0}.
+  // Without a case, adc_random gives valid samples of random data.
+  bit adc_random;
+
   initial begin
     adc_enable = 1'b0;
+    adc_random = 1'b0;
     adc_delay = 3.0;
     adc_data = '0;
     adc_valid = 1'b0;
@@ -678,7 +734,12 @@ module cmcu_tb;
     longint sample;
     #(adc_delay);
     sample = abs_count / 2 + 1;
-    if (adc_enable && rst_m_ref && sample < adc_length) begin
+    if (adc_random && rst_m_ref) begin
+      for (int c = 0; c < CHANNELS; c++)
+        adc_data[14*c +: 14] = 14'($urandom);
+      adc_valid = 1'b1;
+    end
+    else if (adc_enable && rst_m_ref && sample < adc_length) begin
       for (int c = 0; c < CHANNELS; c++)
         adc_data[14*c +: 14] = adc_stream[sample][14*c +: 14];
       adc_valid = adc_stream[sample][56];
@@ -733,6 +794,17 @@ module cmcu_tb;
   int ops_done;
   int update_cycles_figure;
 
+  // model words of the log and history entries that the case read, by address
+  logic [31:0] window_expect [logic [15:0]];
+
+  function automatic bit is_log_address(logic [15:0] addr);
+    return addr >= A_LOG && addr < A_LOG + 16'h1000;
+  endfunction
+
+  function automatic bit is_hist_address(logic [15:0] addr);
+    return addr >= A_HIST && addr < A_HIST + 16'(16'h800 * CHANNELS);
+  endfunction
+
   task automatic run_ops();
     logic [7:0] op;
     int epoch;
@@ -770,6 +842,8 @@ module cmcu_tb;
             fail($sformatf("operation %0d: read of %04h in epoch %0d gave ERROR", i, addr, epoch));
           else
             check32($sformatf("operation %0d: read of %04h in epoch %0d", i, addr, epoch), got, data, mask);
+          if (mask == '1 && (is_log_address(addr) || is_hist_address(addr)))
+            window_expect[addr] = data;
         end
         OP_READ_ERROR:
           expect_read_error($sformatf("operation %0d", i), addr);
@@ -882,6 +956,31 @@ module cmcu_tb;
     check_true($sformatf("%s: no DDS word compared", name), !need_dds || dds_compared > 0);
   endtask
 
+  // Read every log and history word of the case again, oldest first, after the last entry has been written. Each
+  // read meets an SRAM whose last access was a different entry, so a word left over from that access shows.
+  task automatic reread_windows();
+    logic [31:0] data;
+    bit error;
+    int count;
+    string window;
+    $display("log and history entries read again after the case");
+    count = 0;
+    foreach (window_expect[addr]) begin
+      window = "history";
+      if (is_log_address(addr))
+        window = "log";
+      ahb_read(addr, data, error);
+      checks++;
+      if (error)
+        fail($sformatf("second read of %s word %04h gave ERROR", window, addr));
+      else
+        check32($sformatf("second read of %s word %04h", window, addr), data, window_expect[addr]);
+      count++;
+    end
+    $display("%0d log and history words read again", count);
+    check_true("no log or history word to read again", count > 0);
+  endtask
+
   // assert both resets, release hresetn, then mrst_n offset later
   task automatic reset_both(real length_ns, real offset_ns);
     ahb_idle();
@@ -901,8 +1000,6 @@ module cmcu_tb;
     logic [31:0] data;
     logic [31:0] value;
     bit error;
-    int waits;
-    bit aborted;
     logic [15:0] addr;
 
     load_staging_reset();
@@ -1001,21 +1098,11 @@ module cmcu_tb;
     expect_write_error("write to HIST window", A_HIST, 32'h0);
 
     $display("memory windows");
-    // KRAM_B holds the staging reset values of KPARAM until a commit
-    for (int c = 0; c < CHANNELS; c++) begin
-      for (int k = 0; k < 8; k++) begin
-        ahb_xfer(1'b0, A_KRAM_B + 16'(4 * (16 * c + k)), 32'h0, 3'b010, data, error, waits, aborted);
-        checks++;
-        if (error)
-          fail($sformatf("KRAM_B word %0d read gave ERROR", 16 * c + k));
-        else
-          check32($sformatf("KRAM_B word %0d before commit", 16 * c + k), data, staging_reset_of(A_KPARAM + 16'(32 * c + 4 * k)));
-        if (c == 0 && k == 0) begin
-          $display("KRAM_B window read took %0d wait states", waits);
-          check_true("window read without wait states", waits > 0);
-        end
-      end
-    end
+    // KRAM_B holds the staging reset values of KPARAM until a commit. No engine run or load uses port B meanwhile.
+    for (int c = 0; c < CHANNELS; c++)
+      for (int k = 0; k < 8; k++)
+        window_check_timed($sformatf("KRAM_B word %0d before commit", 16 * c + k), A_KRAM_B + 16'(4 * (16 * c + k)),
+                           staging_reset_of(A_KPARAM + 16'(32 * c + 4 * k)));
     reg_read(A_HIST_PTR, data);
     for (int c = 0; c < CHANNELS; c++) begin
       ahb_read(A_HIST + 16'(16'h800 * c) + 16'(4 * 511), data, error);
@@ -1038,22 +1125,30 @@ module cmcu_tb;
     reg_check("KPARAM kept while COMMIT_PENDING", A_KPARAM, 32'h0);
     poll("COMMIT_PENDING clears", A_STATUS, 32'h1 << STATUS_COMMIT_PENDING, 32'h0, 40);
     wait_mclk(100);
-    for (int c = 0; c < CHANNELS; c++) begin
-      for (int k = 0; k < 8; k++) begin
-        ahb_read(A_KRAM_B + 16'(4 * (16 * c + k)), data, error);
-        checks++;
-        if (error)
-          fail($sformatf("KRAM_B word %0d read gave ERROR", 16 * c + k));
-        else
-          check32($sformatf("KRAM_B word %0d after commit", 16 * c + k), data, 32'h1000_0000 * 32'(k) + 32'(c));
-      end
-    end
+    for (int c = 0; c < CHANNELS; c++)
+      for (int k = 0; k < 8; k++)
+        window_check_timed($sformatf("KRAM_B word %0d after commit", 16 * c + k), A_KRAM_B + 16'(4 * (16 * c + k)),
+                           32'h1000_0000 * 32'(k) + 32'(c));
     reg_write(A_NCO_FTW, 32'h0);
     reg_check("staging write after the commit", A_NCO_FTW, 32'h0);
     reg_write(A_COMMIT, 32'h0);
     reg_check("COMMIT with bit 0 clear starts nothing", A_STATUS, 32'h0, 32'h1 << STATUS_COMMIT_PENDING);
 
     test_irq();
+    test_window_after_hreset();
+    report_window_waits();
+  endtask
+
+  // A window read as the first transfer after hresetn, at 16 phases of hclk against mclk. The MCLK side has been idle
+  // throughout, so the read is served at once.
+  task automatic test_window_after_hreset();
+    $display("window read right after hresetn");
+    for (int i = 0; i < 16; i++) begin
+      repeat (i + 1) @(posedge hclk);
+      hreset(HRST_MIN_NS);
+      window_check_timed($sformatf("KRAM_B word 1 right after hresetn (%0d)", i), A_KRAM_B + 16'h4,
+                         32'h1000_0000);
+    end
   endtask
 
   logic [15:0] ro_addresses [] = '{A_ID, A_CONFIG, A_STATUS, A_EPOCH, A_HIST_PTR, A_LOG_PTR, A_UPDATE_CYCLES,
@@ -1098,6 +1193,67 @@ module cmcu_tb;
     hsync();
     check_true($sformatf("irq %b after W1C", irq), irq === 1'b0);
     reg_write(A_IRQ_ENABLE, 32'h0);
+  endtask
+
+  // mclk_d2 held across an epoch boundary
+  // One-cycle HOLD_D2 pulses are swept over the last cycles of every sixth epoch. A pulse that removes the boundary
+  // edge of adc_clk, with the clock held high or low, leaves the phasemeters without a dump, and every channel's
+  // measurement of the new epoch must be invalid. A pulse this late disturbs its own epoch and the next, and each
+  // invalid dump spoils the two after it, so six epochs apart every pulse follows a valid measurement.
+  localparam int BOUNDARY_TRIALS = 6;
+  localparam int BOUNDARY_FIRST_COUNT = EPOCH - 10;
+
+  task automatic test_boundary_holds();
+    logic [31:0] word;
+    int epoch;
+    int missed_high;
+    int missed_low;
+    string level;
+    $display("mclk_d2 held across the epoch boundary");
+    adc_enable = 1'b0;
+    dds_enable = 1'b0;
+    reset_both(MRST_MIN_NS, 0.0);
+    adc_random = 1'b1;
+    reg_write(A_NCO_FTW, 32'h1000_0000);
+    reg_write(A_CTRL, (32'h1 << CHANNELS) - 1);
+    reg_write(A_COMMIT, 32'h1);
+    missed_high = 0;
+    missed_low = 0;
+    for (int trial = 0; trial < BOUNDARY_TRIALS; trial++) begin
+      epoch = 5 + 6 * trial;
+      wait_until(epoch, 400);
+      for (int c = 0; c < CHANNELS; c++) begin
+        reg_read(A_HIST + 16'(16'h800 * c) + 16'(4 * (epoch % 512)), word);
+        check_true($sformatf("channel %0d measurement of epoch %0d invalid before the hold", c, epoch),
+                   word[0] === 1'b1);
+      end
+
+      // place the pulse, then see what adc_clk did at the boundary
+      wait_until(epoch, BOUNDARY_FIRST_COUNT + trial);
+      pulse_write(A_TEST, 32'h1, 1);
+      wait_until(epoch + 1, 400);
+      if (adc_boundary_epoch == epoch + 1) begin
+        $display("HOLD_D2 pulse from count %0d: boundary edge kept", BOUNDARY_FIRST_COUNT + trial);
+        continue;
+      end
+      level = "low";
+      if (adc_level_before_boundary)
+        level = "high";
+      $display("HOLD_D2 pulse from count %0d: boundary edge removed, adc_clk held %s", BOUNDARY_FIRST_COUNT + trial,
+               level);
+      if (adc_level_before_boundary)
+        missed_high++;
+      else
+        missed_low++;
+      for (int c = 0; c < CHANNELS; c++) begin
+        reg_read(A_HIST + 16'(16'h800 * c) + 16'(4 * ((epoch + 1) % 512)), word);
+        check_true($sformatf("channel %0d measurement of epoch %0d valid without a boundary dump (%08h)", c, epoch + 1,
+                             word), word[0] === 1'b0);
+      end
+    end
+    check_true("no pulse removed a boundary edge with adc_clk held high", missed_high > 0);
+    check_true("no pulse removed a boundary edge with adc_clk held low", missed_low > 0);
+    adc_random = 1'b0;
   endtask
 
   // ------------------------------------------------------------------
@@ -1230,6 +1386,7 @@ module cmcu_tb;
     end
 
     test_reset_during_window();
+    test_reset_across_window();
     test_reset_during_commit();
     test_hreset_during_load();
   endtask
@@ -1263,6 +1420,48 @@ module cmcu_tb;
       ahb_read(A_ID, data, error);
       check_true("ID read right after mrst_n gave ERROR", !error);
     end
+  endtask
+
+  // mrst_n at 4 ns steps across a whole window read, from before its address phase to after its last wait state.
+  // Every MCLK reset loads the default KPARAM words into KRAM_B, so the default word is the only correct data.
+  task automatic test_reset_across_window();
+    logic [31:0] data;
+    logic [31:0] expected;
+    bit error;
+    int waits;
+    bit aborted;
+    int completed;
+    int refused;
+    $display("mrst_n at 80 points across a window read");
+    expected = staging_reset_of(A_KPARAM + 16'hC);
+    completed = 0;
+    refused = 0;
+    mreset(MRST_MIN_NS);
+    for (int step = 0; step < 80; step++) begin
+      // wait for the MCLK side and the Kalman RAM initialization
+      poll("MCLK_IN_RESET falls", A_STATUS, 32'h1 << STATUS_MCLK_IN_RESET, 32'h0, 2);
+      wait_mclk(300);
+      fork
+        ahb_xfer(1'b0, A_KRAM_B + 16'hC, 32'h0, 3'b010, data, error, waits, aborted);
+        begin
+          @(posedge hclk);
+          #(1.0 + 4.0 * step);
+          mreset(MRST_MIN_NS);
+        end
+      join
+      checks++;
+      if (error)
+        refused++;
+      else begin
+        completed++;
+        if (data !== expected)
+          fail($sformatf("window read with mrst_n at +%0d ns: %08h, expected ERROR or %08h", 1 + 4 * step, data,
+                         expected));
+      end
+    end
+    $display("%0d reads completed, %0d ended with ERROR", completed, refused);
+    check_true("no read completed before mrst_n", completed > 0);
+    check_true("no read ended with ERROR", refused > 0);
   endtask
 
   // mrst_n in each mclk cycle of a commit handshake near the epoch boundary
@@ -1412,7 +1611,10 @@ module cmcu_tb;
     #(50.0);
     $display("run %s, seed %0d, mclk %.3f ns, hclk %.3f ns", test_name, seed, mclk_period, hclk_period);
     case (test_name)
-      "workload": run_case("workload", 1'b1);
+      "workload": begin
+        run_case("workload", 1'b1);
+        reread_windows();
+      end
       "ahb": test_ahb();
       "config": run_case("config", 1'b1);
       "phase": run_case("phase", 1'b1);
@@ -1420,7 +1622,10 @@ module cmcu_tb;
         run_case("gaps", 1'b1);
         run_case("enables", 1'b1);
       end
-      "holds": run_case("holds", 1'b1);
+      "holds": begin
+        run_case("holds", 1'b1);
+        test_boundary_holds();
+      end
       "monitor": test_monitor();
       "resets": test_resets();
       "forwarded": test_forwarded();
