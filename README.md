@@ -27,10 +27,10 @@ yet, and placed setup timing misses at the slow corner (see Open items).
 | setup WNS, slow corner, `hclk` | 0 | +0.590 ns | r05 |
 | hold WNS, slow and fast corners | 0 | +0.035 ns | r05 |
 | utilization at RTL freeze | 52% | 66% (planning core 2,300 x 1,150 um) | r05 |
-| bench runs | 12 at most, under 40 s | 9, 1.8 s | sign-off `bench` at 46058d5 |
-| mutants caught | 85% of 30, 70% of 20 in control | 90%, 75% | sign-off `mutants` at 46058d5 |
+| bench runs | 12 at most, under 40 s | 9, 6.1 s | sign-off `bench` at 1f73534 |
+| mutants caught | 85% of 30, 70% of 20 in control | 90%, 90% | sign-off `mutants` at 1f73534 |
 | control outputs known after reset (four-state Icarus run) | none unknown | none unknown in 6,157 samples over three epochs | `make fourstate` at bb2610b |
-| RTL coverage | 90% of lines and branches | 97.6% lines, 96.9% branches | sign-off `coverage` at 46058d5 |
+| RTL coverage | 90% of lines and branches | 97.9% lines, 97.3% branches | sign-off `coverage` at 1f73534 |
 | insertion delay, skew, IR drop, DRC, LVS | see the specification | not measured: no clock tree or routing yet | |
 
 ## Tools
@@ -83,7 +83,9 @@ Each miss stands in `signoff/pending` with its figure.
   SRAMs; the drop has not been analysed.
 - The bench's `gaps` case ends one epoch before the model would flag a jump on every channel two epochs after a
   three-epoch gap; the filter's behaviour after long gaps is not tested beyond that.
-- The mutant that inverts the ensemble's record of a channel's seeded state survives: no port-level stimulus reaches it,
-  because a channel that was just seeded is already excluded as not valid in the previous epoch.
+- Five mutants survive, each with no effect at the ports (doc/verification.rst, Limits): the two that hold a clock
+  gate open in functional mode, one that delays the first window read after a reset by one `mclk` cycle (still within
+  the specified wait states), one on the Kalman window select register, and one on the ensemble's record of a
+  channel's seeded state. The bench does not look inside the block, so the gated clocks are not checked to stop.
 
 The block is flat, so no flat-timing script across a hierarchy is needed.
