@@ -125,12 +125,15 @@ fourstate-selftest:
 	  echo "FAIL: the four-state check passed without resets"; exit 1; \
 	else echo "PASS: the four-state check failed without resets"; fi
 
-# Layout picture of the placed database, committed under runs/figures
-picture: $(PLACED)
+# Layout picture of the placed database, or of another one, committed under runs/figures
+PICTURE_DB ?= $(PLACED)
+PICTURE_PNG ?= runs/figures/cmcu_placed.png
+
+picture: $(PICTURE_DB)
 	@mkdir -p runs/figures
-	echo 'read_db $(PLACED); write_def $(B)/placed.def' > $(B)/write_def.tcl
+	echo 'read_db $(PICTURE_DB); write_def $(B)/picture.def' > $(B)/write_def.tcl
 	$(OPENROAD) $(B)/write_def.tcl
-	$(PIN) klayout -zz -r scripts/layout_image.py -rd def_file=$(B)/placed.def -rd png=runs/figures/cmcu_placed.png \
+	$(PIN) klayout -zz -r scripts/layout_image.py -rd def_file=$(B)/picture.def -rd png=$(PICTURE_PNG) \
 	  -rd lefs="$(filter %.lef,$(KIT_VIEWS))"
 
 # Scan flush and the clock tree report

@@ -9,7 +9,7 @@ modes (`func`, `shift`).
 
 ![Placed CMCU](runs/figures/cmcu_placed.png)
 
-Placed layout from run r03 (commit 85e53d7): history SRAMs along the south edge, the Kalman RAMs at the north
+Placed layout from run r05 (commit f2799c5): history SRAMs along the south edge, the Kalman RAMs at the north
 centre facing each other across the datapath, the steering log north-east.
 
 The design is not signed off. It has reached a legal placed database; the clock tree, routing and GDS are not built
