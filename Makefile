@@ -136,9 +136,11 @@ picture: $(PICTURE_DB)
 	$(PIN) klayout -zz -r scripts/layout_image.py -rd def_file=$(B)/picture.def -rd png=$(PICTURE_PNG) \
 	  -rd lefs="$(filter %.lef,$(KIT_VIEWS))"
 
-# Scan flush and the clock tree report
+# Scan flush, clock tree report, back end, hand-off views and the full sign-off
 include mk/scan.mk
 include mk/clock.mk
+include mk/backend.mk
+include mk/handoff.mk
 
 signoff-bench:
 	$(PIN) $(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants

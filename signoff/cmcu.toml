@@ -1,9 +1,12 @@
 include = "signoff/cmcu.limits.toml"
 design = "design.json"
 
+# The flat block has 75,000 cells: give every tool three times its time-out
+patience = 3
+
 [files]
 synth = "build/cmcu/1_synth.v"
-odb = "build/cmcu/7_place.odb"
+odb = "build/cmcu/final.odb"
 gds = "build/cmcu/final.gds"
 
 [[mode]]

@@ -1,0 +1,166 @@
+# Back-end settings
+set backend_threads [expr {[info exists ::env(BACKEND_THREADS)] ? $::env(BACKEND_THREADS) : 8}]
+
+# Clock tree (8_cts)
+set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_root_buffer sg13g2_buf_16
+set cts_cluster_size 8
+set cts_buffer_distance 200
+set cts_delay_buffer sg13g2_buf_4
+set sram_lead_window {0.1 0.4}
+set sram_lead 0.25
+set port_clock_buffer sg13g2_buf_8
+set mclk_insertion_limit 2.7
+set divided_insertion_limit 3.0
+
+# Collect the latest rising arrival at every register and macro clock pin, as {clock corner} -> {pin ns ...}
+proc clock_sink_arrivals {} {
+  sta::worst_slack_cmd max
+  set found {}
+  foreach pin [sta::all_registers -clock_pins] {
+    set name [sta::get_full_name $pin]
+    foreach vertex [$pin vertices] {
+      set latest {}
+      set paths [$vertex path_iterator rise max]
+      while {[$paths has_next]} {
+        set path [$paths next]
+        if {![regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop} [$path tag] -> corner clock]} continue
+        set time [expr {[$path arrival] * 1e9}]
+        if {![dict exists $latest "$clock $corner"] || $time > [dict get $latest "$clock $corner"]} {
+          dict set latest "$clock $corner" $time
+        }
+      }
+      $paths finish
+      dict for {key time} $latest { dict lappend found $key $name $time }
+    }
+  }
+  return $found
+}
+
+# Latest rising arrival of a clock at one pin and corner, in ns, or "" where it does not reach. The arrivals must be
+# up to date (sta::worst_slack_cmd after a change).
+proc clock_arrival_at {pin_name clock corner} {
+  set latest ""
+  foreach vertex [[sta::get_pin_error pin $pin_name] vertices] {
+    set paths [$vertex path_iterator rise max]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {![regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop} [$path tag] -> path_corner path_clock]} continue
+      if {$path_corner ne $corner || $path_clock ne $clock} continue
+      set time [expr {[$path arrival] * 1e9}]
+      if {$latest eq "" || $time > $latest} { set latest $time }
+    }
+    $paths finish
+  }
+  return $latest
+}
+
+# Find the bypass mux of each divided clock, the divider register behind it and the cells between, as
+# clock -> {mux divider cells}
+proc clock_dividers {} {
+  set dividers {}
+  foreach clock {mclk_d2 mclk_d4} {
+    set mux [[sta::sta_to_db_pin [get_property [get_clocks $clock] sources]] getInst]
+    set cells [list $mux]
+    set driver [[[$mux findITerm A0] getNet] getFirstOutput]
+    while {[regexp {^sg13g2_(buf|inv)_} [[[$driver getInst] getMaster] getName]]} {
+      lappend cells [$driver getInst]
+      set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+    }
+    lappend cells [$driver getInst]
+    dict set dividers $clock [list $mux [$driver getInst] $cells]
+  }
+  return $dividers
+}
+
+# Write insertion and spread of every clock at both corners, registers and macros apart. The divider registers
+# are part of the divided clocks' source paths and are left out of mclk.
+proc report_insertion {file} {
+  global sram_masters
+  set skip [lmap entry [dict values [clock_dividers]] {[lindex $entry 1] getName}]
+  set arrivals [clock_sink_arrivals]
+  set out [open $file w]
+  puts $out [format "%-8s %-5s %-6s %6s %7s %7s %7s %7s" clock corner sinks count min mean max spread]
+  foreach key [lsort [dict keys $arrivals]] {
+    lassign $key clock corner
+    set groups {registers {} macros {}}
+    foreach {pin time} [dict get $arrivals $key] {
+      if {[file dirname $pin] in $skip} continue
+      set cell [[[[sta::sta_to_db_pin [sta::find_pin $pin]] getInst] getMaster] getName]
+      dict lappend groups [expr {$cell in $sram_masters ? "macros" : "registers"}] $time
+    }
+    dict for {group times} $groups {
+      if {![llength $times]} continue
+      set low [tcl::mathfunc::min {*}$times]
+      set high [tcl::mathfunc::max {*}$times]
+      set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+      puts $out [format "%-8s %-5s %-9s %5d %7.3f %7.3f %7.3f %7.3f" $clock $corner $group [llength $times] \
+                   $low $mean $high [expr {$high - $low}]]
+    }
+  }
+  close $out
+  set in [open $file]
+  puts [read $in]
+  close $in
+}
+
+
+# Write the worst and total negative slack of each clock at each corner, for setup and hold
+proc report_clock_summary {file} {
+  suppress_message STA 1010
+  set out [open $file w]
+  puts $out [format "%-8s %-5s %-5s %9s %10s %7s" clock corner check wns tns failing]
+  foreach clock [lsort [lmap item [all_clocks] {get_name $item}]] {
+    foreach corner {slow fast} {
+      foreach {check side} {setup max hold min} {
+        set worst none
+        foreach path [find_timing_paths -path_delay $side -to [get_clocks $clock] -corner $corner -group_path_count 1] {
+          set worst [format %.3f [get_property $path slack]]
+        }
+        set total 0.0
+        set failing 0
+        foreach path [find_timing_paths -path_delay $side -to [get_clocks $clock] -corner $corner -slack_max 0 \
+                        -group_path_count 100000 -endpoint_path_count 1] {
+          set total [expr {$total + [get_property $path slack]}]
+          incr failing
+        }
+        puts $out [format "%-8s %-5s %-5s %9s %10.3f %7d" $clock $corner $check $worst $total $failing]
+      }
+    }
+  }
+  close $out
+  set in [open $file]
+  puts [read $in]
+  close $in
+}
+
+# Global route (9_global_route)
+set signal_layers Metal2-Metal5
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_cell sg13g2_antennanp
+set antenna_iterations 5
+set antenna_ratio_margin 30
+
+# Finish (11_finish)
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set rcx_rules $platform_dir/rcx_patterns.rules
+
+# The platform has one set of extraction rules. Scale it to the maximum RC at the slow corner and the minimum at the
+# fast one, about 11% from nominal as in sign-off.
+set rc_scale(slow) 1.11
+set rc_scale(fast) 0.89
+
+# Extract the routed wires, and write and read a SPEF for each corner
+proc extract_corners {prefix} {
+  global rcx_rules rc_scale
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $rcx_rules
+  foreach corner {slow fast} {
+    # Each adjust_rc scales the extracted values afresh, not the previous adjustment
+    adjust_rc -res_factor $rc_scale($corner) -cc_factor $rc_scale($corner) -gndc_factor $rc_scale($corner)
+    write_spef $prefix.$corner.spef
+  }
+  foreach corner {slow fast} {
+    read_spef -corner $corner $prefix.$corner.spef
+  }
+}

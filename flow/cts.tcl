@@ -1,0 +1,352 @@
+# Clock tree
+source flow/settings.tcl
+source flow/backend.tcl
+open_stage 7_place
+set_thread_count $backend_threads
+read_constraints $func_sdc
+set_dont_use $dont_use_cells
+estimate_parasitics -placement
+set block [ord::get_db_block]
+
+proc iterm_name {iterm} { return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
+proc iterm_pin {iterm} { sta::find_pin [iterm_name $iterm] }
+proc dbu {microns} { ord::microns_to_dbu $microns }
+
+# Return the clock pins of the registers at the far end of paths from or to some pins, on one clock
+proc path_registers {clock args} {
+  set side [expr {"-from" in $args ? "endpoint" : "startpoint"}]
+  set pins {}
+  foreach path [find_timing_paths {*}$args -path_delay max -group_path_count 20000 -endpoint_path_count 1 \
+                  -unique_paths_to_endpoint] {
+    set path_clock [get_property $path ${side}_clock]
+    if {$path_clock eq "NULL" || [get_name $path_clock] ne $clock} continue
+    set cell [get_cells -of_objects [get_property $path $side]]
+    if {[get_property $cell is_macro]} continue
+    foreach clock_pin [get_pins -of_objects $cell -filter "is_clock"] {
+      lappend pins [get_full_name $clock_pin]
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+proc mean {values} { expr {[tcl::mathop::+ {*}$values] / double([llength $values])} }
+
+# Return the mean arrival of a clock at some pins, at the slow corner
+proc mean_arrival {pins clock} {
+  sta::worst_slack_cmd max
+  set times {}
+  foreach pin $pins {
+    set time [clock_arrival_at $pin $clock slow]
+    if {$time ne ""} { lappend times $time }
+  }
+  if {![llength $times]} { error "$clock reaches none of [lrange $pins 0 3]" }
+  return [mean $times]
+}
+
+# Hang pins on the net of a clock's tree whose driver, with the wire to the pins, comes nearest a target arrival at
+# the slow corner. Nets already at the kit's fanout limit of 8 are passed over.
+proc hang_on_tree {iterms clock pattern target} {
+  global block
+  set inst [[lindex $iterms 0] getInst]
+  set box [[lindex $iterms 0] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  set best_error 1e9
+  sta::worst_slack_cmd max
+  foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match $pattern [[$driver getInst] getName]]} continue
+    if {[llength [$net getITerms]] - 1 + [llength $iterms] > 8} continue
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    set distance [ord::dbu_to_microns [expr {abs($driver_x - $x) + abs($driver_y - $y)}]]
+    if {$distance > 600} continue
+    set arrival [clock_arrival_at [iterm_name $driver] $clock slow]
+    if {$arrival eq ""} continue
+    set error [expr {abs($arrival + 0.0002 * $distance - $target)}]
+    if {$error < $best_error} {
+      set best $net
+      set best_error $error
+    }
+  }
+  if {$best eq ""} { error "no $clock tree net near [$inst getName]" }
+  foreach iterm $iterms {
+    if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
+    $iterm connect $best
+  }
+  return $best
+}
+
+# Hang pins twice, the second time against the wire and load delay that the first showed at a measured pin
+proc place_on_tree {iterms clock pattern target measured} {
+  set offset 0.0
+  set best ""
+  foreach pass {1 2} {
+    set net [hang_on_tree $iterms $clock $pattern [expr {$target - $offset}]]
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set driver [clock_arrival_at [iterm_name [$net getFirstOutput]] $clock slow]
+    set arrival [clock_arrival_at $measured $clock slow]
+    set offset [expr {$arrival - $driver}]
+    if {$best eq "" || abs($arrival - $target) < abs([lindex $best 1] - $target)} {
+      set best [list $net $arrival]
+    }
+  }
+  lassign $best net arrival
+  if {[[lindex $iterms 0] getNet] ne $net} {
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    estimate_parasitics -placement
+  }
+  return [list [$net getName] $arrival]
+}
+
+# Find the dividers, the SRAM clock pins with the registers that take each SRAM's read data, and the forwarded clock
+# buffers with the interface registers that they are balanced against
+set dividers [clock_dividers]
+set tree_pattern(mclk) clkbuf_*_mclk_regs
+dict for {clock entry} $dividers {
+  lassign $entry mux divider cells
+  set tree_pattern($clock) clkbuf_*_[[[$mux findITerm X] getNet] getName]
+  puts "$clock: divider [$divider getName], bypass mux [$mux getName], [expr {[llength $cells] - 2}] cells between"
+}
+
+set sram_clocks {}
+set pin_edge {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $sram_masters} continue
+  set clock_pins {}
+  foreach iterm [$inst getITerms] {
+    if {[regexp {^[AB]_CLK$} [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+      lappend clock_pins $iterm
+    }
+  }
+  set registers [path_registers mclk -from [lmap iterm $clock_pins {iterm_pin $iterm}]]
+  if {![llength $registers]} {
+    error "no pin-edge registers found for [$inst getName]"
+  }
+  dict set sram_clocks [$inst getName] $clock_pins
+  dict set pin_edge [$inst getName] $registers
+  puts "[$inst getName]: [llength $clock_pins] clock pins, [llength $registers] pin-edge registers"
+}
+
+set forwarded {}
+foreach {port clock registers} [list \
+    adc_clk mclk_d2 [path_registers mclk_d2 -from [get_ports {adc_data* adc_valid}]] \
+    dds_clk mclk_d4 [path_registers mclk_d4 -to [get_ports dds_ftw*]]] {
+  set buffer [[[[$block findBTerm $port] getNet] getFirstOutput] getInst]
+  dict set forwarded $port [list $clock $buffer $registers]
+  puts "$port: port buffer [$buffer getName], [llength $registers] interface registers"
+}
+
+# Take the SRAM clocks, the port buffers, the dividers and the bypass mux test inputs off the clock nets, so that
+# each can be hung at its own depth once the trees exist
+foreach iterm [concat {*}[dict values $sram_clocks]] {
+  $iterm disconnect
+}
+dict for {port entry} $forwarded {
+  [[lindex $entry 1] findITerm A] disconnect
+}
+set early_pins {}
+dict for {clock entry} $dividers {
+  lassign $entry mux divider cells
+  lappend early_pins [$mux findITerm A1] [$divider findITerm CLK]
+}
+foreach iterm $early_pins {
+  $iterm disconnect
+}
+
+# Move the dividers and bypass muxes beside the mclk pin, where the divided trees start
+set mclk_term [$block findBTerm mclk]
+set pin_box [[lindex [$mclk_term getBPins] 0] getBBox]
+set x [expr {[$pin_box xMin] + [dbu 6.0]}]
+set y [expr {[[$block getCoreArea] yMin] + [dbu [expr {2 * $row_height}]]}]
+dict for {clock entry} $dividers {
+  foreach inst [lindex $entry 2] {
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    set x [expr {$x + [dbu 8.0]}]
+  }
+}
+
+# Build the mclk, divided and hclk trees in one run. Clusters of 8 keep the leaves within the kit's fanout limit.
+# The divider registers are off mclk while the trees are built, so the latency balancer finds no path to the divided
+# sinks and says so for each (CTS-0179)
+suppress_message CTS 179
+clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -sink_clustering_enable \
+  -sink_clustering_size $cts_cluster_size -distance_between_buffers $cts_buffer_distance \
+  -repair_clock_nets -apply_ndr none
+
+# Drive the mclk trees and the dividers from one buffer at the pin
+set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set root_location [list [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns [expr {[[$block getCoreArea] yMin] + [dbu $row_height]}]]]
+set first_tree_load [lindex [[$mclk_term getNet] getITerms] 0]
+insert_buffer -buffer_cell $cts_root_buffer -net [get_nets mclk] -location $root_location \
+  -buffer_name clkroot_mclk -net_name mclk_root
+set root_net [$first_tree_load getNet]
+foreach iterm $early_pins {
+  $iterm connect $root_net
+}
+
+# Rebuild the divided clock roots: the divider's other loads go behind a buffer, the inverter and mux are upsized,
+# and a root buffer beside the mux drives the wire to the tree
+dict for {clock entry} $dividers {
+  lassign $entry mux divider cells
+  foreach inst [lrange $cells 1 end] {
+    set side_loads {}
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      foreach load [[$iterm getNet] getITerms] {
+        if {[$load isInputSignal] && [$load getInst] ni $cells} { lappend side_loads [iterm_pin $load] }
+      }
+    }
+    if {![llength $side_loads]} continue
+    lassign [$inst getLocation] inst_x inst_y
+    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $side_loads \
+      -location [list [ord::dbu_to_microns $inst_x] [ord::dbu_to_microns [expr {$inst_y + [dbu $row_height]}]]] \
+      -buffer_name clkside_[$inst getName] -net_name clkside_[$inst getName]
+  }
+  foreach inst $cells {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^sg13g2_inv_} $master]} { $inst swapMaster [[ord::get_db] findMaster sg13g2_inv_4] }
+    if {[regexp {^sg13g2_buf_} $master]} { $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_4] }
+  }
+  $mux swapMaster [[ord::get_db] findMaster sg13g2_mux2_2]
+
+  # Drive the long wires from the divider's old neighbourhood with a strong buffer at their far end
+  foreach inst $cells {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || [[$driver getInst] getName] in [lmap cell $cells {$cell getName}]} continue
+      lassign [[$driver getInst] getLocation] driver_x driver_y
+      lassign [$inst getLocation] inst_x inst_y
+      if {abs($driver_x - $inst_x) + abs($driver_y - $inst_y) < [dbu 200.0]} continue
+      set loads [lmap load [$net getITerms] {expr {[$load getInst] in $cells ? [iterm_pin $load] : [continue]}}]
+      insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads \
+        -location [list [ord::dbu_to_microns $driver_x] [ord::dbu_to_microns [expr {$driver_y + [dbu $row_height]}]]] \
+        -buffer_name clkfeed_[$inst getName] -net_name clkfeed_[$inst getName]
+    }
+  }
+  lassign [$mux getLocation] mux_x mux_y
+  set mux_net [[$mux findITerm X] getNet]
+  set location($clock) [list [ord::dbu_to_microns $mux_x] [ord::dbu_to_microns [expr {$mux_y + [dbu $row_height]}]]]
+  set first_load [lindex [lmap iterm [$mux_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
+  insert_buffer -buffer_cell $cts_root_buffer -net [get_nets [$mux_net getName]] -location $location($clock) \
+    -buffer_name clkroot_$clock -net_name ${clock}_root
+  set tree_root($clock) [$first_load getNet]
+}
+set tree_root(mclk) $root_net
+set location(mclk) $root_location
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Delay the earlier trees at their roots towards the latest tree's mean, so that crossing paths between mclk and
+# the divided clocks see little skew, as far as the insertion limits allow
+set skip [lmap entry [dict values $dividers] {[lindex $entry 1] getName}]
+set limit(mclk) $mclk_insertion_limit
+set limit(mclk_d2) $divided_insertion_limit
+set limit(mclk_d4) $divided_insertion_limit
+set chain 0
+while {1} {
+  set means {}
+  dict for {key values} [clock_sink_arrivals] {
+    lassign $key clock corner
+    if {$corner ne "slow" || ![info exists limit($clock)]} continue
+    set times {}
+    foreach {pin time} $values {
+      if {[file dirname $pin] ni $skip} { lappend times $time }
+    }
+    dict set means $clock [list [mean $times] [tcl::mathfunc::max {*}$times]]
+    puts [format "delay step %d: %-8s mean %.3f max %.3f" $chain $clock {*}[dict get $means $clock]]
+  }
+  set latest [tcl::mathfunc::max {*}[lmap {clock entry} $means {lindex $entry 0}]]
+  set delayed 0
+  dict for {clock entry} $means {
+    lassign $entry clock_mean clock_max
+    if {$latest - $clock_mean < 0.1 || $clock_max + 0.15 > $limit($clock)} continue
+    set loads {}
+    foreach iterm [$tree_root($clock) getITerms] {
+      if {[$iterm isInputSignal] && $iterm ni $early_pins} { lappend loads [iterm_pin $iterm] }
+    }
+    incr chain
+    insert_buffer -buffer_cell $cts_delay_buffer -load_pins $loads -location $location($clock) \
+      -buffer_name clkdelay_${chain}_$clock -net_name ${clock}_delay_$chain
+    incr delayed
+  }
+  if {!$delayed} break
+  estimate_parasitics -placement
+}
+
+# Clock each SRAM ahead of its pin-edge registers, from the register tree
+dict for {name iterms} $sram_clocks {
+  set registers [mean_arrival [dict get $pin_edge $name] mclk]
+  lassign [place_on_tree $iterms mclk $tree_pattern(mclk) [expr {$registers - $sram_lead}] \
+             [iterm_name [lindex $iterms 0]]] net arrival
+  sta::worst_slack_cmd max
+  foreach corner {slow fast} {
+    set lead [expr {[mean [lmap pin [dict get $pin_edge $name] {clock_arrival_at $pin mclk $corner}]] -
+                    [clock_arrival_at [iterm_name [lindex $iterms 0]] mclk $corner]}]
+    lassign $sram_lead_window earliest latest
+    set verdict [expr {$lead >= $earliest && $lead <= $latest ? "within" : "OUTSIDE"}]
+    puts [format "%s on %s: %.3f ns before its pin-edge registers at the %s corner, %s %.1f to %.1f ns" \
+            $name $net $lead $corner $verdict $earliest $latest]
+  }
+}
+
+# Hang each forwarded clock port on its divided tree, level with the interface registers
+dict for {port entry} $forwarded {
+  lassign $entry clock buffer registers
+  $buffer swapMaster [[ord::get_db] findMaster $port_clock_buffer]
+  set target [mean_arrival $registers $clock]
+  lassign [place_on_tree [list [$buffer findITerm A]] $clock $tree_pattern($clock) $target \
+             [iterm_name [$buffer findITerm X]]] net arrival
+  puts [format "%s on %s: %.3f ns, interface registers %.3f ns" $port $net $arrival $target]
+}
+report_insertion $report_dir/8_cts_tree.txt
+
+# Legalize the tree and the moved cells
+detailed_placement
+check_placement -verbose
+
+# Time the built tree: the SDC's port budgets now count from the mean register arrival
+set ::clock_tree_built 1
+read_constraints $func_sdc
+set_propagated_clock [all_clocks]
+
+# Keep repair off the nets from each divider register to its clock root. They carry the divided clock, and hold
+# buffers for the divider's early data loads landed there and delayed every divided sink by 2 ns.
+dict for {clock entry} $dividers {
+  foreach inst [lindex $entry 2] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        set_dont_touch [get_nets [[$iterm getNet] getName]]
+      }
+    }
+  }
+}
+estimate_parasitics -placement
+report_clock_summary $report_dir/8_cts_slack_before_repair.txt
+
+# Repair setup and hold with the slow and fast views loaded
+# Setup repair resizes only: its buffering strung chains of dozens of buffers on side paths here, which cost up to
+# 4 ns once the hold buffers were in
+repair_timing -setup -setup_margin $setup_margin -skip_buffering
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+global_connect
+check_supply_pins
+
+# Report
+estimate_parasitics -placement
+report_clock_summary $report_dir/8_cts_slack.txt
+report_insertion $report_dir/8_cts_insertion.txt
+report_clock_skew -setup -scenes slow
+report_clock_skew -hold -scenes fast
+report_cts -out_file $report_dir/8_cts_tree_summary.txt
+report_design_area
+write_db $build_dir/8_cts.odb

@@ -1,0 +1,58 @@
+# Detailed routing
+source flow/settings.tcl
+source flow/backend.tcl
+open_stage 9_global_route
+set_thread_count $backend_threads
+set ::clock_tree_built 1
+read_constraints $func_sdc
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+if {![grt::have_routes]} {
+  error "9_global_route holds no global routes"
+}
+
+proc count_markers {file} {
+  set count 0
+  set in [open $file]
+  foreach line [split [read $in] "\n"] {
+    if {[string match "violation type:*" [string trim $line]]} { incr count }
+  }
+  close $in
+  return $count
+}
+
+# Route
+set_routing_layers -signal $signal_layers -clock $signal_layers
+set route_args [list -output_drc $report_dir/10_route_drc.rpt -output_maze $build_dir/10_maze.log -verbose 1]
+detailed_route {*}$route_args
+set markers [count_markers $report_dir/10_route_drc.rpt]
+puts "routing violations after detailed route: $markers"
+
+# Repair antennas that the routed wires show, and route again
+set antenna_nets [check_antennas]
+if {$antenna_nets} {
+  repair_antennas $antenna_cell -ratio_margin $antenna_ratio_margin
+  detailed_route {*}$route_args
+  set markers [count_markers $report_dir/10_route_drc.rpt]
+  puts "routing violations after antenna repair: $markers"
+}
+set antenna_nets [check_antennas -report_file $report_dir/10_antennas.txt]
+global_connect
+check_supply_pins
+if {![design_is_routed]} {
+  error "some nets are not routed"
+}
+
+# Write the routed database before extraction, which drops the router's patches
+write_db $build_dir/10_detail_route.odb
+
+# Report, on extracted parasitics at the slow and fast corners
+extract_corners $build_dir/10_detail_route
+report_clock_summary $report_dir/10_detail_route_slack.txt
+report_insertion $report_dir/10_detail_route_insertion.txt
+report_design_area
+set out [open $report_dir/10_detail_route.txt w]
+puts $out "routing violations $markers"
+puts $out "antenna violations $antenna_nets"
+close $out

@@ -1,0 +1,28 @@
+# Finish
+source flow/settings.tcl
+source flow/backend.tcl
+open_stage 10_detail_route
+set_thread_count $backend_threads
+set ::clock_tree_built 1
+read_constraints $func_sdc
+set_propagated_clock [all_clocks]
+
+# Fill the rows with filler cells alone. Decap cells placed after routing break the kit's Metal1 spacing.
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+check_supply_pins
+
+# Write the database, the DEF and the netlist before extraction, which drops the router's patches
+write_db $build_dir/final.odb
+write_def $build_dir/final.def
+write_verilog -remove_cells $fill_cells $build_dir/final.v
+
+# Extract at the slow and fast corners and write a SPEF for each
+extract_corners $build_dir/final
+
+# Report
+report_clock_summary $report_dir/11_finish_slack.txt
+report_clock_slack $report_dir/11_finish_clock_slack.txt
+report_insertion $report_dir/11_finish_insertion.txt
+report_design_area

@@ -1,0 +1,131 @@
+# Global routing
+source flow/settings.tcl
+source flow/backend.tcl
+open_stage 8_cts
+set_thread_count $backend_threads
+set ::clock_tree_built 1
+read_constraints $func_sdc
+set_propagated_clock [all_clocks]
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+
+# Check that Metal1 to Metal5 carry tracks on the cells' grid, which the platform's own tracks miss
+foreach layer_name {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  set grid [$block findTrackGrid [$tech findLayer $layer_name]]
+  if {$grid eq "NULL"} { error "$layer_name has no tracks" }
+  set x_step [expr {[lindex [$grid getGridX] 1] - [lindex [$grid getGridX] 0]}]
+  set y_step [expr {[lindex [$grid getGridY] 1] - [lindex [$grid getGridY] 0]}]
+  if {[ord::dbu_to_microns $x_step] != 0.48 || [ord::dbu_to_microns $y_step] != 0.42} {
+    error "$layer_name tracks are [ord::dbu_to_microns $x_step] x [ord::dbu_to_microns $y_step] um, not 0.48 x 0.42"
+  }
+}
+
+# Signal layers and capacity
+set_routing_layers -signal $signal_layers -clock $signal_layers
+foreach {layer_name adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer_name $adjustment
+}
+
+# Give each tied pin its own tie cell, and buffer scan_en, which the functional constraints hold constant so that
+# the placement repair never saw its fanout. Both nets otherwise span the die with thousands of pins.
+proc count_wide_nets {} {
+  global block
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "SIGNAL" && [llength [$net getITerms]] > 9} { incr count }
+  }
+  return $count
+}
+puts "nets with more than 8 loads: [count_wide_nets]"
+foreach {cell port} [concat $tie_high $tie_low] {
+  set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
+  repair_tie_fanout -separation 1 $library/$cell/$port
+}
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+puts "nets with more than 8 loads after repair: [count_wide_nets]"
+
+# Put a diode beside every SRAM input and beside every gate that an SRAM drives. The SRAM views carry no antenna
+# values, so check_antennas cannot see the charge that their pins collect.
+set diode_master [[ord::get_db] findMaster $antenna_cell]
+set diodes 0
+proc add_diode {net x y} {
+  global block diode_master diodes
+  set inst [odb::dbInst_create $block $diode_master sram_diode_$diodes]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $net
+  incr diodes
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $sram_masters} continue
+  set box [$inst getBBox]
+  set halo [ord::microns_to_dbu $macro_halo]
+  set row [ord::microns_to_dbu $row_height]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [[[$driver getInst] getMaster] getName] in [list [lindex $tie_high 0] [lindex $tie_low 0]]} continue
+    set pin [$iterm getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    if {[$iterm isInputSignal]} {
+      set y [expr {[$pin yMin] > [$box yMin] + [$box getDY] / 2 ? [$box yMax] + $halo : [$box yMin] - $halo - $row}]
+      add_diode $net $x $y
+      continue
+    }
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal] || [$load getInst] eq $inst} continue
+      lassign [[$load getInst] getLocation] load_x load_y
+      add_diode $net [expr {$load_x + [[[$load getInst] getMaster] getWidth]}] $load_y
+    }
+  }
+}
+puts "placed $diodes diodes at SRAM pins"
+global_connect
+detailed_placement
+check_placement -verbose
+check_supply_pins
+
+# Route. A failed run leaves its database and congestion report for inspection.
+if {[catch {global_route -congestion_iterations 100 -congestion_report_file $report_dir/9_congestion.rpt -verbose} message]} {
+  write_db $build_dir/9_global_route_failed.odb
+  error $message
+}
+estimate_parasitics -global_routing
+report_clock_summary $report_dir/9_global_route_before_repair.txt
+
+# Repair slew, capacitance, setup and hold on the routed parasitics, then legalize and route the changed nets. This
+# comes before the antenna repair, because the resizer refuses the parasitics that the antenna repair leaves.
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+set setup [sta::worst_slack_cmd max]
+set hold [sta::worst_slack_cmd min]
+puts [format "before repair: %d slew and capacitance violations, worst setup slack %.3f ns, worst hold slack %.3f ns" \
+        $electrical [expr {$setup * 1e9}] [expr {$hold * 1e9}]]
+if {$electrical || $hold < 0 || $setup < 0} {
+  if {$electrical} { repair_design }
+  if {$setup < 0} { repair_timing -setup -setup_margin $setup_margin -skip_buffering }
+  if {$hold < 0} { repair_timing -hold -hold_margin $hold_margin }
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $report_dir/9_congestion_repair.rpt
+}
+
+# Repair antennas with diodes, and route the changed nets again
+repair_antennas $antenna_cell -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
+check_placement -verbose
+set antenna_nets [check_antennas -report_file $report_dir/9_antennas.txt]
+puts "antenna violations after global route: $antenna_nets nets"
+estimate_parasitics -global_routing
+global_connect
+check_supply_pins
+
+# Report
+report_clock_summary $report_dir/9_global_route_slack.txt
+report_clock_slack $report_dir/9_global_route_clock_slack.txt
+report_insertion $report_dir/9_global_route_insertion.txt
+report_design_area
+write_db $build_dir/9_global_route.odb

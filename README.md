@@ -45,6 +45,9 @@ The flow also needs Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog
 |---|---|
 | `make ci` | the test command: sign-off `lock`, `design`, `bench`, `coverage` and `mutants`, the flow through placement, the early sign-off run on the placed database, the floorplan and scan check and its self-test, the scan flush of the placed netlist and its self-test; ends with `N passed, N failed` |
 | `make place` | synthesis, floorplan, scan flop replacement, power grid, global placement, scan stitching, repair, detailed placement |
+| `make gds` | continues from placement: clock trees and post-tree repair, global routing with antenna repair, detailed routing, fill, extraction at both corners, the final database, netlist and SPEF, and the GDS |
+| `make views` | the hand-off views under `build/cmcu/views/`: Liberty timing models at the slow and fast corners, LEF abstract, netlist, SPEF, SDC and GDS |
+| `make signoff` | rebuilds to GDS, then runs `signoff run signoff/cmcu.toml` in full and the project's own checks (scan flush of the routed netlist, four-state reset run, clock report with routed parasitics); ends with `N passed, N failed` |
 | `make early` | `signoff run signoff/cmcu.toml --early` on the placed database |
 | `make check-floorplan` | holds the placed database to the floorplan targets |
 | `make fourstate` | four-state Icarus run from unknown memories: no control output unknown after reset |
