@@ -206,7 +206,7 @@ dict for {clock entry} $dividers {
     lassign [$inst getLocation] inst_x inst_y
     insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $side_loads \
       -location [list [ord::dbu_to_microns $inst_x] [ord::dbu_to_microns [expr {$inst_y + [dbu $row_height]}]]] \
-      -buffer_name clkside_[$inst getName] -net_name clkside_[$inst getName]
+      -buffer_name clkside_[$inst getName] -net_name clkside_net_[$inst getName]
   }
   foreach inst $cells {
     set master [[$inst getMaster] getName]
@@ -228,7 +228,7 @@ dict for {clock entry} $dividers {
       set loads [lmap load [$net getITerms] {expr {[$load getInst] in $cells ? [iterm_pin $load] : [continue]}}]
       insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads \
         -location [list [ord::dbu_to_microns $driver_x] [ord::dbu_to_microns [expr {$driver_y + [dbu $row_height]}]]] \
-        -buffer_name clkfeed_[$inst getName] -net_name clkfeed_[$inst getName]
+        -buffer_name clkfeed_[$inst getName] -net_name clkfeed_net_[$inst getName]
     }
   }
   lassign [$mux getLocation] mux_x mux_y

@@ -13,6 +13,15 @@ check_placement -verbose
 global_connect
 check_supply_pins
 
+# Stop on a net that shares its name with an instance, which no Verilog netlist can hold
+set instance_names {}
+foreach inst [[ord::get_db_block] getInsts] { dict set instance_names [$inst getName] 1 }
+foreach net [[ord::get_db_block] getNets] {
+  if {[dict exists $instance_names [$net getName]]} {
+    error "net [$net getName] has the name of an instance"
+  }
+}
+
 # Write the database, the DEF and the netlist before extraction, which drops the router's patches
 write_db $build_dir/final.odb
 write_def $build_dir/final.def
