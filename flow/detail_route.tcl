@@ -30,12 +30,13 @@ set markers [count_markers $report_dir/10_route_drc.rpt]
 puts "routing violations after detailed route: $markers"
 
 # Repair antennas that the routed wires show, and route again
-set antenna_nets [check_antennas]
-if {$antenna_nets} {
+set round 0
+while {[check_antennas] && $round < $antenna_rounds} {
+  incr round
   repair_antennas $antenna_cell -ratio_margin $antenna_ratio_margin
   detailed_route {*}$route_args
   set markers [count_markers $report_dir/10_route_drc.rpt]
-  puts "routing violations after antenna repair: $markers"
+  puts "routing violations after antenna repair round $round: $markers"
 }
 set antenna_nets [check_antennas -report_file $report_dir/10_antennas.txt]
 global_connect

@@ -106,7 +106,9 @@ set hold [sta::worst_slack_cmd min]
 puts [format "before repair: %d slew and capacitance violations, worst setup slack %.3f ns, worst hold slack %.3f ns" \
         $electrical [expr {$setup * 1e9}] [expr {$hold * 1e9}]]
 if {$electrical || $hold < 0 || $setup < 0} {
-  if {$electrical} { repair_design }
+  # Leave margin on slew and capacitance: the routed wires come out longer than their estimate here, and the slow
+  # corner's extraction adds 11% of RC
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
   if {$setup < 0} { repair_timing -setup -setup_margin $setup_margin -skip_buffering }
   if {$hold < 0} { repair_timing -hold -hold_margin $hold_margin }
   global_route -start_incremental

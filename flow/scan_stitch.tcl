@@ -234,16 +234,21 @@ foreach chain $chains index {0 1 2 3 4 5 6 7} {
     set previous $flop
   }
 
-  # Replace the tie on the scan_out port by an AND with test_mode
+  # Replace the tie on the scan_out port by an AND with test_mode and a port buffer. The repair stage's
+  # buffer_ports passes over this port, since case analysis holds it at 0 in the functional mode.
   set port [$block findBTerm "scan_out\[$index\]"]
   set tied [$port getNet]
   $port disconnect
   set gate [create_inst sg13g2_and2_1 scan_out_gate_$index [lindex $chain end 0]]
+  set buffer [create_inst sg13g2_buf_4 scan_out_buffer_$index [lindex $chain end 0]]
+  set gated [odb::dbNet_create $block "scan_out_gated_$index"]
   set out [odb::dbNet_create $block "scan_out\[$index\]"]
   $port connect $out
   [$gate findITerm A] connect $net
   [$gate findITerm B] connect $test_mode
-  [$gate findITerm X] connect $out
+  [$gate findITerm X] connect $gated
+  [$buffer findITerm A] connect $gated
+  [$buffer findITerm X] connect $out
   if {$tied ne "NULL" && [llength [$tied getBTerms]] == 0 && [llength [$tied getITerms]] == 1} {
     set tie [[lindex [$tied getITerms] 0] getInst]
     puts "removed [$tie getName], which drove only scan_out"

@@ -104,13 +104,10 @@ proc read_constraints {file} {
 # Free scan_en, which the functional constraints hold at 0, so that repair also sees the shift paths along the
 # chains and fixes their hold at the functional clocks
 proc free_scan_enable {} {
-  global mclk_period hclk_period
+  global mclk_period
   unset_case_analysis [get_ports scan_en]
-  set mclk_inputs [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-  set_input_delay -clock mclk -max [expr {0.4 * $mclk_period}] $mclk_inputs
-  set_input_delay -clock mclk -min 0.0 $mclk_inputs
-  set_input_delay -clock hclk -max [expr {0.4 * $hclk_period}] [get_ports {scan_in[7]}]
-  set_input_delay -clock hclk -min 0.0 [get_ports {scan_in[7]}]
+  set_input_delay -clock mclk -max [expr {0.4 * $mclk_period}] [get_ports scan_en]
+  set_input_delay -clock mclk -min 0.0 [get_ports scan_en]
 }
 
 # Stop on endpoints that no constraint reaches. Forwarded clock ports are no data endpoints, and scan data inputs

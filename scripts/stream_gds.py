@@ -14,6 +14,11 @@ VIA_LAYERS = {"Via1": (19, 0), "Via2": (29, 0), "Via3": (49, 0), "Via4": (66, 0)
 PIN_DATATYPE = 2
 LABEL_DATATYPE = 25
 
+# The kit's SRAM views name bit-cell kit cells whose GDS is empty by design
+ALLOWED_EMPTY = re.compile(
+    r"RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)$"
+)
+
 # The kit's SRAM layouts place these bit-kit cells, which its GDS ships without shapes
 KIT_EMPTY = re.compile(
     r"RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)$")
@@ -56,7 +61,11 @@ def merge_cells(layout):
 
 def check(layout):
     top_cell = layout.cell(TOP)
-    empty = [cell.name for cell in layout.each_cell() if cell.is_empty() and cell.name != TOP]
+    empty = [
+        cell.name
+        for cell in layout.each_cell()
+        if cell.is_empty() and cell.name != TOP and not ALLOWED_EMPTY.match(cell.name)
+    ]
     allowed = [name for name in empty if KIT_EMPTY.match(name)]
     if allowed:
         print(f"stream_gds: {len(allowed)} bit-kit cells of the SRAMs are empty in the kit's GDS: {', '.join(sorted(allowed))}")

@@ -51,8 +51,8 @@ reason = "test mode only: test_mode bypasses the reset synchronizers and the tes
 # Handshakes and divider holds between hclk and mclk
 [[crossing]]
 scheme = "synchroniser"
-from = ["test_hold", "u_cdc.commit_req_h", "u_cdc.commit_ack_m", "u_cdc.snap_req_m", "u_cdc.snap_ack_h",
-        "u_cdc.u_sync_win_req.d", "u_cdc.u_sync_win_ack.d"]
+from = ["u_ahb.test_hold", "u_cdc.commit_req_h", "u_cdc.commit_ack_m", "u_cdc.snap_req_m", "u_cdc.snap_ack_h",
+        "u_cdc.win_req_h", "u_cdc.win_ack_m"]
 to = ["u_cdc.u_sync_hold.meta_q", "u_cdc.u_sync_commit_req.meta_q", "u_cdc.u_sync_commit_ack.meta_q",
       "u_cdc.u_sync_snap_req.meta_q", "u_cdc.u_sync_snap_ack.meta_q", "u_cdc.u_sync_win_req.meta_q",
       "u_cdc.u_sync_win_ack.meta_q"]
@@ -61,8 +61,8 @@ reason = "each is a register output and a single level, taken by its own cmcu_sy
 # Staging bank into the active configuration
 [[crossing]]
 scheme = "qualified"
-from = ["stage_ch_enable", "stage_nco_ftw", "stage_servo_kp", "stage_servo_ki", "stage_dds_nominal", "stage_weight",
-        "stage_phase_offset", "stage_kparam"]
+from = ["u_ahb.stage_ch_enable", "u_ahb.stage_nco_ftw", "u_ahb.stage_servo_kp", "u_ahb.stage_servo_ki",
+        "u_ahb.stage_dds_nominal", "u_ahb.stage_weight", "u_ahb.stage_phase_offset", "u_ahb.stage_kparam"]
 gated_by = ["u_cdc.commit_req_m"]
 reason = "the active registers load the staging bank only with the commit load, which needs the synchronized commit request, and staging writes get ERROR from the COMMIT write until the handshake is idle again, so the bank is still while it is read"
 
@@ -85,7 +85,7 @@ reason = "the mclk side takes them only in its idle state when the synchronized 
 [[crossing]]
 scheme = "qualified"
 from = ["u_cdc.mwin_rdata_q"]
-to = ["u_ahb.win_rdata"]
+to = ["u_cdc.win_rdata"]
 gated_by = ["u_cdc.u_sync_win_ack.q"]
 reason = "the hclk side copies the word only when the synchronized window acknowledge is high, and the mclk side writes it only before it raises that acknowledge"
 
@@ -101,3 +101,9 @@ reason = "flops are replaced by scan flops before the power grid and stitched in
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches hold the last bit of a scan chain for half a cycle where the chain changes clock branch"
+
+# AHB transfer type
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "only htrans[1] tells an active transfer from IDLE and BUSY; NONSEQ and SEQ transfers are served alike"
