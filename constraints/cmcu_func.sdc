@@ -83,13 +83,9 @@ set_input_delay {*}[at_mean_arrival hclk] -min 0.0 $ahb_inputs
 set_output_delay {*}[at_mean_arrival hclk] -max $ahb_delay $ahb_outputs
 set_output_delay {*}[at_mean_arrival hclk] -min 0.0 $ahb_outputs
 
-# Scan inputs. scan_en holds the scan flops' data selects off in this mode, so these delays reach no endpoint here;
-# they keep every input under a delay, at the shift budget of 40% of each chain's clock.
-set scan_mclk_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_input_delay {*}[at_mean_arrival mclk] -max [expr {0.40 * $mclk_period}] $scan_mclk_inputs
-set_input_delay {*}[at_mean_arrival mclk] -min 0.0 $scan_mclk_inputs
-set_input_delay {*}[at_mean_arrival hclk] -max [expr {0.40 * $hclk_period}] [get_ports {scan_in[7]}]
-set_input_delay {*}[at_mean_arrival hclk] -min 0.0 [get_ports {scan_in[7]}]
+# Hold the scan inputs at 0. They feed only the scan flops' data inputs, which scan_en selects in the shift mode
+# alone, so their value does not matter here, and the shift constraints time them against the scan clocks.
+set_case_analysis 0 [get_ports {scan_in*}]
 
 # Asynchronous crossings and reset inputs
 set crossing_bound 8.0
