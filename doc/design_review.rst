@@ -93,13 +93,15 @@ First review
      - medium
      - Each SRAM is clocked 0.1 to 0.4 ns before its pin-edge registers, and the clock report gives that difference.
      - sign-off setup on every SRAM output and hold on every SRAM input at both corners; clock report
-     - not run: no clock tree yet
+     - run r06: leads 0.20 to 0.39 ns at the slow corner, but 0.09 to 0.15 ns at the fast corner on the Kalman RAMs
+       (open); the SRAM paths among the routed slack misses were not sorted out
    * - R12
      - The divided-clock insertion had no room for a clock gate and a long trunk.
      - medium
      - No clock gate on ``mclk_d2``; phasemeters and dividers at the south centre; Kalman RAMs at the north centre.
      - post-CTS clock report: insertion per domain and crossing skew at both corners
-     - not run: no clock tree yet
+     - run r06: ``mclk_d2`` insertion (mean 2.50 ns) and skew met; ``mclk_d4`` maximum 3.03 ns and crossing skews up to
+       0.88 ns at the slow corner (open)
 
 Second review
 =============
@@ -140,9 +142,10 @@ Second review
        repaired for it.
      - high
      - The ``shift`` constraints leave ``scan_en`` free, so shift and capture paths are both timed at 40 ns with the dividers bypassed,
-       and the flow repairs hold for both.
+       and the flow repairs with ``scan_en`` free, so the shift paths get hold repair at the functional clocks.
      - sign-off ``slack`` in mode ``shift`` at both corners
-     - constraints in place; shift-mode timing not run, and the flow repairs only the functional mode so far
+     - run r06: shift-mode hold is met at every corner on the routed layout; shift setup and removal still miss on paths from
+       ``mrst_n`` (listed as open)
    * - S5
      - Holding ``mclk_d2`` for a self-test stopped the NCO, so every measured phase moved by the NCO's missed advance.
      - medium

@@ -7,31 +7,41 @@ configuration and status, and a 64-bit baseband bus passes through in two regist
 (`cmcu`), with `CHANNELS` = 3 and six SRAM macros (one history SRAM per channel and three more), four clocks (`mclk`, `mclk_d2`, `mclk_d4`, `hclk`) and two
 modes (`func`, `shift`).
 
-![Placed CMCU](runs/figures/cmcu_placed.png)
+![Routed CMCU](runs/figures/cmcu_routed.png)
 
-Placed layout from run r05 (commit f2799c5): history SRAMs along the south edge, the Kalman RAMs at the north
-centre facing each other across the datapath, the steering log north-east.
+Routed layout from run r06 (netlist and placement of commit f2799c5): history SRAMs along the south edge, the Kalman
+RAMs at the north centre facing each other across the datapath, the steering log north-east. The placed picture of
+run r05 is runs/figures/cmcu_placed.png.
 
-The design is not signed off. It has reached a legal placed database; the clock tree, routing and GDS are not built
-yet, and placed setup timing misses at the slow corner (see Open items).
+The design is not signed off. Run r06 took it to GDS with no routing violation, and sign-off passes LVS, routing,
+antennas, the power grid, static IR drop, equivalence, gate-level simulation, crossings and the bench there, but setup
+timing misses at the slow corner by up to 2.0 ns, the clock report misses on the divided-clock skews, and slew and
+capacitance limits are broken on 148 pins (see Open items). DRC had not finished when run r06 was recorded.
+
+The RTL is frozen at commit a3d74fd: later changes need a reason from a report, a review or a failing test. At the
+routed utilization of r06 (standard cells and macros 1,893,969 um2), 52% gives a core of 2,706.72 x 1,353.24 um
+(358 rows) in a die of 2,751.84 x 1,375.92 um, twice as wide as high.
 
 ## Targets and results
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| placed standard cells | about 31,000 | 74,233 (66,705 after synthesis) | r04 |
-| channel update (`update_cycles`) | 320 cycles at most | 119 | bench `workload`, commit 85e53d7 |
-| setup WNS, slow corner, `mclk` (placed, ideal clocks) | 0, and -0.41 ns for the trial netlist | +0.002 ns | r05 |
-| setup WNS, slow corner, `mclk_d2` | 0 | +0.032 ns | r05 |
-| setup WNS, slow corner, `mclk_d4` | 0 | +0.049 ns | r05 |
-| setup WNS, slow corner, `hclk` | 0 | +0.590 ns | r05 |
-| hold WNS, slow and fast corners | 0 | +0.035 ns | r05 |
-| utilization at RTL freeze | 52% | 66% (planning core 2,300 x 1,150 um) | r05 |
+| routed standard cells | about 31,000 | 82,733 (66,705 after synthesis) | r06 |
+| channel update (`update_cycles`) | 320 cycles at most | 119 | sign-off `bench` at 1f73534 |
+| setup WNS, functional mode (routed, sign-off) | 0 at every corner | -2.02 ns slow (908 endpoints), +1.82 ns typical, +2.50 ns fast | r06 |
+| hold WNS, functional mode (routed, sign-off) | 0 at every corner | +0.186 ns slow, +0.050 ns typical, -0.012 ns fast (one scan input path, removed since) | r06 |
+| setup WNS, slow corner, placed with ideal clocks | 0, and -0.41 ns on `mclk` for the trial netlist | `mclk` +0.002, `mclk_d2` +0.032, `mclk_d4` +0.049, `hclk` +0.590 ns | r05 |
+| insertion delay from the `mclk` pin | 2.7 ns to `mclk` sinks, 3.0 ns to divided sinks | max 2.84 ns `mclk`, 2.57 ns `mclk_d2`, 3.03 ns `mclk_d4` (slow) | r06, clock report |
+| skew within a domain, and on crossings | 0.6 ns | `mclk` 0.93, `mclk_d2` 0.20, `mclk_d4` 0.68, `hclk` 0.15 ns; crossings up to 0.88 ns (slow) | r06, clock report |
+| SRAM clock lead over its pin-edge registers | 0.1 to 0.4 ns | 0.20 to 0.39 ns slow, 0.09 to 0.15 ns fast | r06, clock report |
+| static IR drop | 3% per rail | 0.32% (3.79 mV) | r06 |
+| routing violations, antennas, LVS | none | 0, 0, LVS passes | r06 |
+| utilization at RTL freeze | 52% | 71.7% (planning core 2,300 x 1,150 um); outline for 52% given above | r06 |
 | bench runs | 12 at most, under 40 s | 9, 6.1 s | sign-off `bench` at 1f73534 |
 | mutants caught | 85% of 30, 70% of 20 in control | 90%, 90% | sign-off `mutants` at 1f73534 |
-| control outputs known after reset (four-state Icarus run) | none unknown | none unknown in 6,157 samples over three epochs | `make fourstate` at bb2610b |
+| control outputs known after reset (four-state Icarus run) | none unknown | none unknown in 6,157 samples over three epochs | `make fourstate` on the RTL of a3d74fd |
 | RTL coverage | 90% of lines and branches | 97.9% lines, 97.3% branches | sign-off `coverage` at 1f73534 |
-| insertion delay, skew, IR drop, DRC, LVS | see the specification | not measured: no clock tree or routing yet | |
+| scan chains flushed | every chain | 8 chains, 0 bits wrong | `make scan-flush` on the placed netlist, f2799c5 |
 
 ## Tools
 
@@ -71,19 +81,31 @@ inputs changes.
 
 ## Open items
 
-Each miss stands in `signoff/pending` with its figure.
+Each miss stands in `signoff/pending` with its figure. Run r06 has the sign-off lines.
 
-- Size: the RTL synthesizes to about twice the planned 31,000 cells at three channels (r01).
-- Setup and hold timing are met at placement with ideal clocks (r05, commit f2799c5), but have not been judged with a
-  clock tree, routing and extracted parasitics yet.
-- Scan chains are stitched after global placement (eight chains, four lockup latches). Chain 7 holds every `hclk`
-  flop (1,457) and is half as long again as the `mclk` chains (994 each), since the chains keep to one tester clock.
-- Sign-off's crossings check passes in both modes on the placed database (r04). The bench has no case with `hresetn`
-  asserted at several points inside a window read; the interface specification says such a read is drained and dropped.
+- Size: three channels give 82,733 routed standard cells, about 2.7 times the planned 31,000 (r01, r06).
+- Setup at the slow corner misses by up to 2.02 ns on 908 endpoints, mostly divided-clock crossings, where the
+  `mclk_d4` tree and the `mclk` tree are up to 0.9 ns apart. The reset tree misses recovery by 0.62 ns and `hrdata`
+  its output budget by 0.80 ns. Post-tree repair resizes only, so these paths got no buffers after the tree.
+- In the shift mode, setup misses by 15.6 ns on paths from `mrst_n`, which the shift constraints time as a scan input
+  at 16 ns while the 8 ns bound between `mclk` and `hclk` also covers them, and removal misses by 0.19 ns at `mrst_n`.
+- The clock report misses the `mclk` insertion (2.84 ns) and skew (0.93 ns), the `mclk_d4` insertion (3.03 ns) and
+  skew, the crossing skews (up to 0.88 ns) and, at the fast corner, the SRAM lead on the Kalman RAMs (0.09 ns).
+- 112 pins break the slew limit and 36 the capacitance limit at the slow corner after routing; no repair runs after
+  detailed routing yet. Three clock pins have 301 ps of slew at the typical corner (limit 150 ps).
+- The numbers of run r06 come from the stage scripts run one by one on the r05 database, not from one `make gds`;
+  twelve net names of the final database were changed by a one-off script before the netlist checks (the clock tree
+  stage now names them apart), and the scan_out port buffers and the scan input case analysis came after the run.
+  A clean `make signoff` has not been run.
+- The hand-off views (`make views`) have not been written from a final database yet.
+- Chain 7 holds every `hclk` flop (1,457) and is half as long again as the `mclk` chains (998 to 999 each), since each
+  chain keeps to one tester clock. The scan flush has run on the placed netlist, not yet on the routed one.
+- The bench has no case with `hresetn` asserted at several points inside a window read; the interface specification
+  says such a read is drained and dropped.
 - The four-state reset check (`make fourstate`, with `make fourstate-selftest` showing it fail without resets) runs
   outside CI, since it takes three minutes.
 - The power grid has no Metal5 stripes over the standard-cell rows (the grid generator stopped on them), only over the
-  SRAMs; the drop has not been analysed.
+  SRAMs. The static drop is 0.32%.
 - The bench's `gaps` case ends one epoch before the model would flag a jump on every channel two epochs after a
   three-epoch gap; the filter's behaviour after long gaps is not tested beyond that.
 - Five mutants survive, each with no effect at the ports (doc/verification.rst, Limits): the two that hold a clock
