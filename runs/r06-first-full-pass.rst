@@ -133,6 +133,20 @@ Clock report
 The SRAMs lead their pin-edge registers by 0.20 to 0.39 ns at the slow corner, inside the window, but the lead shrinks
 to about 0.1 ns at the fast corner. ``mclk_d2`` insertion (mean 2.50 ns) and skew are met at both corners.
 
+Scan flush
+----------
+
+``scripts/scan_flush.sh`` on the netlist written from the renamed final database (fill left out) shifted 1,546 bits
+through each chain in 83 s:
+
+.. code-block:: text
+
+    chain 0: 999 flops expected, start word after 999 shifts, 0 of 1546 bits wrong
+    ...
+    chain 7: 1457 flops expected, start word after 1457 shifts, 0 of 1546 bits wrong
+    scan_out held low for 8 cycles in functional mode
+    SCAN FLUSH PASS
+
 DRC
 ---
 

@@ -41,7 +41,7 @@ routed utilization of r06 (standard cells and macros 1,893,969 um2), 52% gives a
 | mutants caught | 85% of 30, 70% of 20 in control | 90%, 90% | sign-off `mutants` at 1f73534 |
 | control outputs known after reset (four-state Icarus run) | none unknown | none unknown in 6,157 samples over three epochs | `make fourstate` on the RTL of a3d74fd |
 | RTL coverage | 90% of lines and branches | 97.9% lines, 97.3% branches | sign-off `coverage` at 1f73534 |
-| scan chains flushed | every chain | 8 chains, 0 bits wrong | `make scan-flush` on the placed netlist, f2799c5 |
+| scan chains flushed | every chain | 8 chains, 0 of 1,546 bits wrong in each | scan flush of the routed netlist of r06 |
 
 ## Tools
 
@@ -99,7 +99,7 @@ Each miss stands in `signoff/pending` with its figure. Run r06 has the sign-off 
   A clean `make signoff` has not been run.
 - The hand-off views (`make views`) have not been written from a final database yet.
 - Chain 7 holds every `hclk` flop (1,457) and is half as long again as the `mclk` chains (998 to 999 each), since each
-  chain keeps to one tester clock. The scan flush has run on the placed netlist, not yet on the routed one.
+  chain keeps to one tester clock.
 - The bench has no case with `hresetn` asserted at several points inside a window read; the interface specification
   says such a read is drained and dropped.
 - The four-state reset check (`make fourstate`, with `make fourstate-selftest` showing it fail without resets) runs
