@@ -118,7 +118,8 @@ from ``mrst_n``, which the shift constraints time as a scan input at 16 ns, into
 Clock report
 ------------
 
-``scripts/clock_report.sh`` on the renamed final database with the extracted SPEF of each corner:
+``scripts/clock_report.sh`` on the renamed final database with the extracted SPEF of each corner (its whole output is
+r06-clock-report.txt beside this record):
 
 .. code-block:: text
 
