@@ -9,15 +9,15 @@ specification.
 Hand-off views
 ==============
 
-The hand-off views below are to be written by ``make views`` under ``build/cmcu/views/`` from the final database. The
-block has not been routed yet, so neither the target nor any view exists so far.
+``make views`` writes the hand-off views below under ``build/cmcu/views/`` from the final database. They were written
+once from the routed database of run r06, which does not meet its timing yet, so they serve for trial integration only.
 
 ==================  ===============================================================================
 View                Content
 ==================  ===============================================================================
 GDS                 the routed block with fill, top cell ``cmcu``
 LEF                 abstract with pins, obstructions on Metal1 to Metal5, supply pins on TopMetal1
-Liberty             timing model at the slow, typical and fast corners, with the generated clocks
+Liberty             timing model at the slow and fast corners, with the forwarded clocks
                     and the pass-through timing of ``bb_in`` to ``bb_out``
 Verilog netlist     the final netlist, with scan stitched
 SPEF                extracted parasitics at the slow (maximum RC) and fast (minimum RC) corners

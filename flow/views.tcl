@@ -26,7 +26,7 @@ set_propagated_clock [all_clocks]
 set_drive 0 [all_inputs]
 
 # Liberty timing model of this corner
-write_timing_model -corner $corner -library_name cmcu_$corner $view_dir/cmcu_$corner.lib
+write_timing_model -scene $corner -library_name cmcu_$corner -cell_name cmcu $view_dir/cmcu_$corner.lib
 
 # Corner-independent views, once
 if {$corner eq "slow"} {
