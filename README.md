@@ -97,7 +97,8 @@ Each miss stands in `signoff/pending` with its figure. Run r06 has the sign-off 
   twelve net names of the final database were changed by a one-off script before the netlist checks (the clock tree
   stage now names them apart), and the scan_out port buffers and the scan input case analysis came after the run.
   A clean `make signoff` has not been run.
-- The hand-off views (`make views`) have not been written from a final database yet.
+- The hand-off views were written once by the script of `make views` from the r06 database (Liberty at the slow and
+  fast corners only, no typical view).
 - Chain 7 holds every `hclk` flop (1,457) and is half as long again as the `mclk` chains (998 to 999 each), since each
   chain keeps to one tester clock.
 - The bench has no case with `hresetn` asserted at several points inside a window read; the interface specification
