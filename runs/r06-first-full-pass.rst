@@ -85,7 +85,7 @@ macros, grid    pass
 antenna         pass
 routing         pass: no router marker, open, short or wire outside the die
 lvs             pass, 12 of 12 items
-drc             see below
+drc             pass (862 rules, density not checked), below
 corners         pass
 parasitics      pass on the renamed database (12 clock-root nets had none before the renaming)
 sdc             pass
@@ -151,6 +151,14 @@ through each chain in 83 s:
 DRC
 ---
 
-The kit's DRC deck runs in sign-off in several groups. When this record was written, the front-end, back-end and well
-groups and four of the six groups of extra rules had finished with no marker (their report databases hold no item),
-and two groups of extra rules were still running, so DRC is not judged here.
+The kit's DRC deck ran in the full sign-off run (3,858 s) and passes:
+
+.. code-block:: text
+
+    PASS  drc          3 of 3 items passed, 3858 s
+    gds/wires: 0 shapes of the database are missing from the GDS
+    gds/cells: 0 cells differ between the GDS and the database
+    deck: ran 862 KLayout rules
+
+The deck treats the kit's SRAMs as black boxes, and density was not checked. The run's figures were not written with
+``--record``, so sign-off's ``record`` check fails until a run is recorded.

@@ -16,7 +16,7 @@ r02     26fa4cc   placement   7 synthesis variants, see record    not kept   > 0
 r03     85e53d7   placement   -2.95 / -2.52 / -1.95 / -2.55       -1,700     +0.032   not routed  not run     1,709,730, 65%
 r04     a53d6b3   placement   -0.08 / +0.01 / +0.07 / +0.67       -0.275     +0.033   not routed  not run     1,728,173, 65%
 r05     f2799c5   placement   +0.00 / +0.03 / +0.05 / +0.59       0          +0.035   not routed  not run     1,741,453, 66%
-r06     f2799c5   routed      -2.02 at slow (all clocks)          -604       -0.012   0           see rec.    1,893,969, 72%
+r06     f2799c5   routed      -2.02 at slow (all clocks)          -604       -0.012   0           0           1,893,969, 72%
 ======  ========  ==========  ==================================  =========  =======  ==========  ==========  ===================
 
 Records: r01 First synthesis and channel count, r02 Adder mapping in synthesis, r03 Placement with the new synthesis,

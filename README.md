@@ -13,10 +13,10 @@ Routed layout from run r06 (netlist and placement of commit f2799c5): history SR
 RAMs at the north centre facing each other across the datapath, the steering log north-east. The placed picture of
 run r05 is runs/figures/cmcu_placed.png.
 
-The design is not signed off. Run r06 took it to GDS with no routing violation, and sign-off passes LVS, routing,
+The design is not signed off. Run r06 took it to GDS with no routing violation, and sign-off passes DRC (862 rules), LVS, routing,
 antennas, the power grid, static IR drop, equivalence, gate-level simulation, crossings and the bench there, but setup
 timing misses at the slow corner by up to 2.0 ns, the clock report misses on the divided-clock skews, and slew and
-capacitance limits are broken on 148 pins (see Open items). DRC had not finished when run r06 was recorded.
+capacitance limits are broken on 148 pins (see Open items).
 
 The RTL is frozen at commit a3d74fd: later changes need a reason from a report, a review or a failing test. At the
 routed utilization of r06 (standard cells and macros 1,893,969 um2), 52% gives a core of 2,706.72 x 1,353.24 um
@@ -35,7 +35,7 @@ routed utilization of r06 (standard cells and macros 1,893,969 um2), 52% gives a
 | skew within a domain, and on crossings | 0.6 ns | `mclk` 0.93, `mclk_d2` 0.20, `mclk_d4` 0.68, `hclk` 0.15 ns; crossings up to 0.88 ns (slow) | r06, clock report |
 | SRAM clock lead over its pin-edge registers | 0.1 to 0.4 ns | 0.20 to 0.39 ns slow, 0.09 to 0.15 ns fast | r06, clock report |
 | static IR drop | 3% per rail | 0.32% (3.79 mV) | r06 |
-| routing violations, antennas, LVS | none | 0, 0, LVS passes | r06 |
+| routing violations, antennas, DRC, LVS | none | 0, 0, DRC and LVS pass | r06 |
 | utilization at RTL freeze | 52% | 71.7% (planning core 2,300 x 1,150 um); outline for 52% given above | r06 |
 | bench runs | 12 at most, under 40 s | 9, 6.1 s | sign-off `bench` at 1f73534 |
 | mutants caught | 85% of 30, 70% of 20 in control | 90%, 90% | sign-off `mutants` at 1f73534 |
@@ -97,6 +97,7 @@ Each miss stands in `signoff/pending` with its figure. Run r06 has the sign-off 
   twelve net names of the final database were changed by a one-off script before the netlist checks (the clock tree
   stage now names them apart), and the scan_out port buffers and the scan input case analysis came after the run.
   A clean `make signoff` has not been run.
+- Sign-off's `record` check fails: no run has been written to runs/signoff.csv with `--record`.
 - The hand-off views were written once by the script of `make views` from the r06 database (Liberty at the slow and
   fast corners only, no typical view).
 - Chain 7 holds every `hclk` flop (1,457) and is half as long again as the `mclk` chains (998 to 999 each), since each
