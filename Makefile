@@ -38,6 +38,18 @@ define record_inputs
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(basename $(@F)) changed"; fi
 endef
 
+# Run each of a list of make targets, go on past a failure, and count them in the last line
+define run_steps
+	@passed=0; failed=0; \
+	for step in $(1); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "=== $$step passed"; \
+	  else failed=$$((failed + 1)); echo "=== $$step failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+endef
+
 # Run one stage with its log and its time
 define run_stage
 	@mkdir -p $(B)/logs $(B)/reports
@@ -149,14 +161,7 @@ signoff-bench:
 CI_STEPS := signoff-bench global-place place early check-floorplan check-floorplan-selftest scan-flush scan-flush-selftest
 
 ci:
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	  echo "=== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "=== $$step passed"; \
-	  else failed=$$((failed + 1)); echo "=== $$step failed"; fi; \
-	done; \
-	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	$(call run_steps,$(CI_STEPS))
 
 clean-flow:
 	rm -rf $(B)

@@ -54,21 +54,22 @@ set setup_margin 0.05
 set hold_margin 0.03
 set max_threads 4
 
-# Read the kit's views at both repair corners
-proc read_views {} {
+# Read the kit's views, at both repair corners unless told otherwise
+proc read_views {{corners {slow fast}}} {
   global tech_lef cell_lef sram_dir sram_masters cell_lib sram_corner platform_dir
   read_lef $tech_lef
   read_lef $cell_lef
   foreach master $sram_masters {
     read_lef $sram_dir/lef/$master.lef
   }
-  read_liberty_corners
+  read_liberty_corners $corners
 }
 
-proc read_liberty_corners {} {
+# Read the Liberty views of some corners, both repair corners unless told otherwise
+proc read_liberty_corners {{corners {slow fast}}} {
   global sram_dir sram_masters cell_lib sram_corner
-  define_corners slow fast
-  foreach corner {slow fast} {
+  define_corners {*}$corners
+  foreach corner $corners {
     read_liberty -corner $corner $cell_lib($corner)
     foreach master $sram_masters {
       read_liberty -corner $corner $sram_dir/lib/${master}_$sram_corner($corner).lib

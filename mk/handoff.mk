@@ -28,11 +28,4 @@ clock-report-routed: $(B)/final.odb
 	  CLOCK_SPEF_FAST=$(B)/final.fast.spef
 
 signoff: $(B)/final.gds
-	@passed=0; failed=0; \
-	for step in $(SIGNOFF_STEPS); do \
-	  echo "=== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "=== $$step passed"; \
-	  else failed=$$((failed + 1)); echo "=== $$step failed"; fi; \
-	done; \
-	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	$(call run_steps,$(SIGNOFF_STEPS))

@@ -53,11 +53,7 @@ proc ns {value} { format %.3f $value }
 
 # Load one corner only, because with several a generated clock's latency mixes them
 puts "reading $database at the $corner corner"
-define_corners $corner
-read_liberty -corner $corner $cell_lib($corner)
-foreach master $sram_masters {
-  read_liberty -corner $corner $sram_dir/lib/${master}_$sram_corner($corner).lib
-}
+read_liberty_corners [list $corner]
 read_db $database
 set_layer_rc_from_platform
 
