@@ -16,7 +16,7 @@ SIGNOFF ?= signoff
 export BUILD_DIR RTL_FILES CHANNELS
 
 B := $(BUILD_DIR)
-SETTINGS := flow/settings.tcl
+SETTINGS := flow/kit.tcl flow/settings.tcl
 SDC := constraints/cmcu_func.sdc constraints/cmcu_shift.sdc
 KIT_VIEWS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
   $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
@@ -62,7 +62,7 @@ endef
 
 # 1 synthesis
 $(B)/stamps/1_synth: FORCE
-	$(call record_inputs,$(RTL_FILES) flow/synth.tcl $(SETTINGS) $(KIT_VIEWS),CHANNELS=$(CHANNELS) RTL_FILES=$(RTL_FILES))
+	$(call record_inputs,$(RTL_FILES) flow/synth.tcl flow/kit.tcl $(KIT_VIEWS),CHANNELS=$(CHANNELS) RTL_FILES=$(RTL_FILES))
 $(B)/1_synth.v: $(B)/stamps/1_synth
 	$(call run_stage,1_synth,$(YOSYS) -c flow/synth.tcl)
 

@@ -41,10 +41,14 @@ set_input_delay {*}[at_mean_arrival hclk] -min 0.0 $hclk_inputs
 set_output_delay {*}[at_mean_arrival hclk] -max $port_delay $hclk_outputs
 set_output_delay {*}[at_mean_arrival hclk] -min 0.0 $hclk_outputs
 
-# hclk stays asynchronous to mclk in capture. Every path between them ends on a two-flop synchronizer or on held
-# data that a synchronized handshake qualifies, so bound the skew between bits and leave out hold.
+# hclk stays asynchronous to mclk in capture. Every register-to-register path between them ends on a two-flop
+# synchronizer or on held data that a synchronized handshake qualifies, so bound the skew between bits and leave out
+# hold. The bound names the registers, because with the clocks as its ends it would also take the port paths, which
+# keep their port budgets above.
 set crossing_bound 8.0
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks mclk]
-set_false_path -hold -from [get_clocks hclk] -to [get_clocks mclk]
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks mclk] -to [get_clocks hclk]
-set_false_path -hold -from [get_clocks mclk] -to [get_clocks hclk]
+set mclk_registers [all_registers -clock mclk]
+set hclk_registers [all_registers -clock hclk]
+set_max_delay $crossing_bound -ignore_clock_latency -from $hclk_registers -to $mclk_registers
+set_false_path -hold -from $hclk_registers -to $mclk_registers
+set_max_delay $crossing_bound -ignore_clock_latency -from $mclk_registers -to $hclk_registers
+set_false_path -hold -from $mclk_registers -to $hclk_registers

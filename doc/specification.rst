@@ -111,8 +111,10 @@ Dividers, monitor and resets are specified in section Clocks, resets and crossin
 Floorplan
 =========
 
-The die is twice as wide as high. The outline is fixed at RTL freeze so that standard cells and macros fill 52% of the
-core. Until then the core is 2,300 um by 1,150 um.
+The die is 2,751.84 um by 1,375.92 um, twice as wide as high, and the core inside it is 2,706.72 um by 1,353.24 um
+(5,639 sites by 358 rows of 3.78 um). The outline was fixed at RTL freeze from the first full pass (run r06), whose routed
+standard cells (1,312,174 um2) and macros (581,795 um2) fill 51.7% of this core. The margin between core and die is 21.6 um
+on the west and east and 11.34 um on the south and north.
 
 Macro sizes and areas come from the kit's LEF views:
 
@@ -124,7 +126,7 @@ Macro                                     Size (um)            Area (um2)    Ins
 ``RM_IHPSG13_1P_512x64_c2_bm_bist``       784.48 x 191.34      150,104       ``u_log``
 ========================================  ===================  ============  ==========================
 
-With three channels the macros take 581,798 um2, 22% of the planning core.
+With three channels the macros take 581,798 um2, 15.9% of the core.
 
 .. code-block:: text
 
@@ -139,20 +141,33 @@ With three channels the macros take 581,798 um2, 22% of the planning core.
     |              phasemeters, NCO, dividers, resets                      |
     | u_hist[0] u_hist[1]  MX, pins up | ADC, mclk |        u_hist[2] MX |
     +----------------------------------------------------------------------+
-    south:  adc_data, adc_valid, adc_clk, mclk, mrst_n, scan pins (x = 900 to 1,400)
+    south:  adc_data, adc_valid, adc_clk, mclk, mrst_n, scan pins (250 um either side of the core's centre line)
 
 Macros are placed R0 (pins south) or MX (pins north) only, because their Metal2 signal pins and Metal4 supply pins need
 vertical access. Every pin edge faces a standard-cell region at least 40 um deep, and channels between macros are at least
 40 um wide. The two Kalman RAMs face each other across the 200 um Kalman datapath at the north centre, so that both
 operand reads are short and the datapath lies above the ``mclk`` pin. The history macros sit in the south corners with their
-pins up, so that the history writer in the middle band reaches all of them. The south centre, 553 um wide between the inner
-history macros, holds the phasemeters, the NCO, the dividers and the reset synchronizers beside the ADC and ``mclk`` pins,
-so the divided trees stay small and start where the MCLK tree starts.
+pins up, so that the history writer in the middle band reaches all of them. The south centre between the inner history
+macros holds the phasemeters, the NCO and the CIC filters beside the ADC pins. The floorplan script derives every pin span,
+macro position and channel from the core, so the same script serves any outline.
+
+Placement regions are not used. The placer treats a region as a fence that no other cell may enter, and with fences around
+the clock cells and the bus registers it diverged (GPL-0304), so the few cells that must sit by a pin are moved there after
+global placement and legalized with the rest:
+
+* The divider registers and bypass multiplexers of ``mclk_d2`` and ``mclk_d4`` are placed beside the ``mclk`` pin, where
+  the divided trees start, so that the clock tree stage finds them there and moves no clock cell.
+* The first bus stage is placed at the west edge beside its ``bb_in`` pins and the second at the east edge beside its
+  ``bb_out`` pins, so the bus crosses the core once, between the stages.
+* Each reset synchronizer, with the test-mode reset multiplexer behind it, is placed at the centre of the reset pins that
+  it drives, so that the reset tree that repair builds from it reaches every sink within one clock period.
+
+The units find their pins by their wires. The phasemeters and the NCO settle under the ADC pins, the AHB slave, its staging
+bank and the crossings under the AHB pins in the north-west, and the ensemble in the east near the ``dds_ftw`` pins and its
+``mclk`` crossings. The unit picture of each routed run (``runs/figures``) shows where each unit went.
 
 A horizontal band about 480 um high across the middle of the core holds no macro. It carries the baseband bus and the
-phasemeter-to-Kalman traffic on Metal2 to Metal4, so that neither competes with the grid for Metal5 over a macro. The first
-bus stage is placed near ``bb_in`` on the west edge and the second near ``bb_out`` on the east edge. The ensemble and the
-``dds_ftw`` register are placed near the east edge.
+phasemeter-to-Kalman traffic on Metal2 to Metal4, so that neither competes with the grid for Metal5 over a macro.
 
 Power grid
 ==========

@@ -5,7 +5,10 @@ set backend_threads [expr {[info exists ::env(BACKEND_THREADS)] ? $::env(BACKEND
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer sg13g2_buf_16
 set cts_cluster_size 8
-set cts_buffer_distance 200
+set cts_buffer_distance 300
+set clock_layers Metal3-Metal5
+set clock_estimate_layers {Metal5 Metal4}
+set clock_trunk_ndr {width 2 spacing 2}
 set cts_delay_buffer sg13g2_buf_4
 set sram_lead_window {0.1 0.4}
 set sram_lead 0.25
@@ -53,24 +56,6 @@ proc clock_arrival_at {pin_name clock corner} {
     $paths finish
   }
   return $latest
-}
-
-# Find the bypass mux of each divided clock, the divider register behind it and the cells between, as
-# clock -> {mux divider cells}
-proc clock_dividers {} {
-  set dividers {}
-  foreach clock {mclk_d2 mclk_d4} {
-    set mux [[sta::sta_to_db_pin [get_property [get_clocks $clock] sources]] getInst]
-    set cells [list $mux]
-    set driver [[[$mux findITerm A0] getNet] getFirstOutput]
-    while {[regexp {^sg13g2_(buf|inv)_} [[[$driver getInst] getMaster] getName]]} {
-      lappend cells [$driver getInst]
-      set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
-    }
-    lappend cells [$driver getInst]
-    dict set dividers $clock [list $mux [$driver getInst] $cells]
-  }
-  return $dividers
 }
 
 # Write insertion and spread of every clock at both corners, registers and macros apart. The divider registers

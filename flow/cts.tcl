@@ -5,6 +5,10 @@ open_stage 7_place
 set_thread_count $backend_threads
 read_constraints $func_sdc
 set_dont_use $dont_use_cells
+
+# Estimate clock wires on Metal4 and Metal5, where global routing puts them, rather than at the platform's mean of
+# the lower layers, which has four times their resistance
+set_wire_rc -clock -layers $clock_estimate_layers
 estimate_parasitics -placement
 set block [ord::get_db_block]
 
@@ -158,16 +162,15 @@ foreach iterm $early_pins {
   $iterm disconnect
 }
 
-# Move the dividers and bypass muxes beside the mclk pin, where the divided trees start
+# Stop if placement left a divider or bypass mux away from the mclk pin, where the divided trees start
 set mclk_term [$block findBTerm mclk]
 set pin_box [[lindex [$mclk_term getBPins] 0] getBBox]
-set x [expr {[$pin_box xMin] + [dbu 6.0]}]
-set y [expr {[[$block getCoreArea] yMin] + [dbu [expr {2 * $row_height}]]}]
 dict for {clock entry} $dividers {
   foreach inst [lindex $entry 2] {
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    set x [expr {$x + [dbu 8.0]}]
+    lassign [$inst getLocation] x y
+    set distance [ord::dbu_to_microns [expr {abs($x - [$pin_box xMin]) + abs($y - [$pin_box yMin])}]]
+    puts [format "%s: %s %.0f um from the mclk pin" $clock [$inst getName] $distance]
+    if {$distance > 100} { error "[$inst getName] lies $distance um from the mclk pin" }
   }
 }
 
@@ -331,10 +334,11 @@ dict for {clock entry} $dividers {
 estimate_parasitics -placement
 report_clock_summary $report_dir/8_cts_slack_before_repair.txt
 
-# Repair setup and hold with the slow and fast views loaded
-# Setup repair resizes only: its buffering strung chains of dozens of buffers on side paths here, which cost up to
-# 4 ns once the hold buffers were in
-repair_timing -setup -setup_margin $setup_margin -skip_buffering
+# Repair setup and hold with the slow and fast views loaded. Chains of eight rebuffer cells or more, which setup
+# repair strings on side paths, are removed before the hold pass, and setup is repaired again around the gaps.
+repair_timing -setup -setup_margin $setup_margin
+remove_rebuffer_chains
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

@@ -23,7 +23,7 @@ proc count_markers {file} {
 }
 
 # Route
-set_routing_layers -signal $signal_layers -clock $signal_layers
+set_routing_layers -signal $signal_layers -clock $clock_layers
 set route_args [list -output_drc $report_dir/10_route_drc.rpt -output_maze $build_dir/10_maze.log -verbose 1]
 detailed_route {*}$route_args
 set markers [count_markers $report_dir/10_route_drc.rpt]

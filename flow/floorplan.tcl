@@ -26,6 +26,8 @@ set core_x [ord::dbu_to_microns [$core xMin]]
 set core_y [ord::dbu_to_microns [$core yMin]]
 set core_width [ord::dbu_to_microns [$core dx]]
 set core_height [ord::dbu_to_microns [$core dy]]
+set south_span [list [expr {$core_width / 2 - $south_half_span}] [expr {$core_width / 2 + $south_half_span}]]
+set side_span [list [expr {$core_height / 2 - $side_half_span}] [expr {$core_height / 2 + $side_half_span}]]
 set kram {}
 set hist {}
 set log {}

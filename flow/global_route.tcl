@@ -21,8 +21,35 @@ foreach layer_name {Metal1 Metal2 Metal3 Metal4 Metal5} {
   }
 }
 
+# Route the clock trunks, the clock nets that drive other clock buffers, at twice the width and spacing, so that
+# their delay is low and steady and no neighbour couples onto them. The leaf nets keep the default rule, because
+# they reach every register.
+lassign [dict values $clock_trunk_ndr] width_factor spacing_factor
+set rule_widths {}
+set rule_spacings {}
+foreach layer_name {Metal3 Metal4 Metal5} {
+  set layer [$tech findLayer $layer_name]
+  lappend rule_widths $layer_name [expr {$width_factor * [ord::dbu_to_microns [$layer getWidth]]}]
+  lappend rule_spacings $layer_name [expr {$spacing_factor * [ord::dbu_to_microns [$layer getSpacing]]}]
+}
+create_ndr -name clock_trunk -width $rule_widths -spacing $rule_spacings
+set trunks 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {![llength $loads]} continue
+  set buffered [lmap iterm $loads {expr {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]] ? $iterm : [continue]}}]
+  if {[llength $buffered] == [llength $loads]} {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+    incr trunks
+  }
+}
+puts "clock_trunk rule on $trunks clock trunk nets"
+
 # Signal layers and capacity
-set_routing_layers -signal $signal_layers -clock $signal_layers
+set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer_name adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer_name $adjustment
 }

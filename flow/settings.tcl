@@ -1,45 +1,21 @@
 # Flow settings
+source flow/kit.tcl
 
-# Kit views
-set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-set sram_masters {
-  RM_IHPSG13_1P_512x32_c2_bm_bist
-  RM_IHPSG13_1P_512x64_c2_bm_bist
-  RM_IHPSG13_2P_256x32_c2_bm_bist
-}
-set tech_lef $platform_dir/lef/sg13g2_tech.lef
-set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
-set cell_lib(slow) $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-set cell_lib(fast) $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-set sram_corner(slow) slow_1p08V_125C
-set sram_corner(fast) fast_1p32V_m55C
-
-# Build folder and design
-set design cmcu
-set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/cmcu"}]
-set report_dir $build_dir/reports
-set func_sdc constraints/cmcu_func.sdc
-set shift_sdc constraints/cmcu_shift.sdc
-
-# Synthesis
-set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
-set tie_high {sg13g2_tiehi L_HI}
-set tie_low {sg13g2_tielo L_LO}
-
-# Floorplan, in um; the die is exactly twice as wide as high
-set die_area {0 0 2343.6 1171.8}
-set core_area {21.6 11.34 2321.76 1160.46}
+# Floorplan, in um. The core holds the routed cells and macros of the first full pass at 52%, twice as wide as
+# high (5,639 sites by 358 rows), with the power ring's margin around it.
+set die_area {0 0 2751.84 1375.92}
+set core_area {21.6 11.34 2728.32 1364.58}
 set site_width 0.48
 set row_height 3.78
 set macro_halo 10.0
 set kalman_band 200.0
 set macro_channel 60.0
 
-# Pin regions, core-relative x or y ranges
+# Pin regions: the AHB span from the core's west end, the south and side spans as half widths about the core's
+# centre lines
 set ahb_span {0 700}
-set south_span {900 1400}
-set side_span {200 950}
+set south_half_span 250
+set side_half_span 375
 
 # Power grid
 set rail_width 0.44
@@ -197,6 +173,24 @@ proc remove_rebuffer_chains {} {
     remove_buffers {*}$names
     detailed_placement
   }
+}
+
+# Find the bypass mux of each divided clock, the divider register behind it and the cells between, as
+# clock -> {mux divider cells}
+proc clock_dividers {} {
+  set dividers {}
+  foreach clock {mclk_d2 mclk_d4} {
+    set mux [[sta::sta_to_db_pin [get_property [get_clocks $clock] sources]] getInst]
+    set cells [list $mux]
+    set driver [[[$mux findITerm A0] getNet] getFirstOutput]
+    while {[regexp {^sg13g2_(buf|inv)_} [[[$driver getInst] getMaster] getName]]} {
+      lappend cells [$driver getInst]
+      set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+    }
+    lappend cells [$driver getInst]
+    dict set dividers $clock [list $mux [$driver getInst] $cells]
+  }
+  return $dividers
 }
 
 # Stop on a supply pin that is on no net

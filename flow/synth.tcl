@@ -1,6 +1,6 @@
 # Synthesis
 yosys -import
-source flow/settings.tcl
+source flow/kit.tcl
 
 set rtl_files $::env(RTL_FILES)
 set channels $::env(CHANNELS)

@@ -9,17 +9,17 @@ import sys
 import odb
 
 # Targets of the plan, in um; x ranges are counted from the core's west edge
-MAX_UTILIZATION = 0.75
+MAX_UTILIZATION = 0.52
 MIN_CHANNEL = 40.0
 MIN_PIN_SIDE_DEPTH = 40.0
 MIN_HALO = 10.0
 KALMAN_BAND = 200.0
 MIDDLE_BAND = 150.0
-SOUTH_CENTRE = (900.0, 1400.0)
+SOUTH_HALF_SPAN = 250.0
 PIN_SIDES = [
     ("north", (0.0, 700.0), r"^(hclk|hresetn|hsel|haddr\[\d+\]|htrans\[\d+\]|hwrite|hsize\[\d+\]|hwdata\[\d+\]|hready|"
                             r"hrdata\[\d+\]|hreadyout|hresp|irq)$"),
-    ("south", SOUTH_CENTRE, r"^(mclk|mrst_n|adc_data\[\d+\]|adc_valid|adc_clk|test_mode|scan_en|scan_in\[\d+\]|"
+    ("south", "centre", r"^(mclk|mrst_n|adc_data\[\d+\]|adc_valid|adc_clk|test_mode|scan_en|scan_in\[\d+\]|"
                             r"scan_out\[\d+\])$"),
     ("west", None, r"^bb_in\[\d+\]$"),
     ("east", None, r"^(bb_out\[\d+\]|dds_ftw\[\d+\]|dds_clk)$"),
@@ -297,6 +297,7 @@ def check(path):
     # Regions of the plan
     width = core[2] - core[0]
     height = core[3] - core[1]
+    south_centre = (width / 2 - SOUTH_HALF_SPAN, width / 2 + SOUTH_HALF_SPAN)
     if expected <= set(macros) and histories:
         band = boxes["kram_a"][1] - boxes["kram_b"][3]
         centre = (boxes["kram_a"][0] + boxes["kram_a"][2]) / 2 - core[0]
@@ -311,11 +312,11 @@ def check(path):
             box = boxes[name]
             west = int(name[4:]) < 2
             in_south = box[3] - core[1] < height / 2
-            side_ok = box[2] - core[0] <= SOUTH_CENTRE[0] if west else box[0] - core[0] >= SOUTH_CENTRE[1]
+            side_ok = box[2] - core[0] <= south_centre[0] if west else box[0] - core[0] >= south_centre[1]
             if not (in_south and side_ok):
                 misplaced.append(name)
         report("history region", not misplaced, f"south-west 0..1, south-east 2.., clear of x = "
-               f"{SOUTH_CENTRE[0]:.0f}..{SOUTH_CENTRE[1]:.0f}; misplaced {misplaced}")
+               f"{south_centre[0]:.0f}..{south_centre[1]:.0f}; misplaced {misplaced}")
         top_of_south = max(box[3] for name, box in boxes.items() if box[3] - core[1] < height / 2)
         bottom_of_north = min(box[1] for name, box in boxes.items() if box[3] - core[1] >= height / 2)
         report("middle band", bottom_of_north - top_of_south >= MIDDLE_BAND,
@@ -349,6 +350,8 @@ def check(path):
         else:
             side, position = "east", y - core[1]
         for want, span, pattern in PIN_SIDES:
+            if span == "centre":
+                span = ((core[2] - core[0]) / 2 - SOUTH_HALF_SPAN, (core[2] - core[0]) / 2 + SOUTH_HALF_SPAN)
             if re.match(pattern, name):
                 if side != want or (span and not span[0] <= position <= span[1]):
                     wrong.append(f"{name} on the {side} edge at {position:.1f}")

@@ -108,3 +108,15 @@ load_ff = 10
 [[goal]]
 figure = "bench_max_update_cycles"
 max = 320
+
+# outline fixed at RTL freeze: 52% utilization, twice as wide as high
+[[goal]]
+figure = "die_area_um2"
+min = 3780000
+max = 3786400
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.99
+max = 2.01

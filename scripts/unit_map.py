@@ -1,0 +1,66 @@
+# Unit map of a placed database
+#
+# Run with: openroad -exit -no_init -python scripts/unit_map.py DATABASE OUT.csv
+
+import collections
+import re
+import sys
+
+import odb
+
+UNIT = re.compile(r"^\\?(u_[a-z_]+(?:\\?\[\d+\\?\])?)[.]")
+
+
+def unit_of_name(name):
+    match = UNIT.match(name)
+    return match.group(1).replace("\\", "") if match else None
+
+
+def main():
+    database, out = sys.argv[1:3]
+    db = odb.dbDatabase.create()
+    odb.read_db(db, database)
+    block = db.getChip().getBlock()
+    scale = block.getDbUnitsPerMicron()
+    insts = [inst for inst in block.getInsts()
+             if not inst.getMaster().getName().startswith(("sg13g2_fill", "sg13g2_decap", "sg13g2_antenna"))]
+
+    # Name registers and macros by their unit; give every other cell the unit that most of its loads have
+    unit = {inst.getName(): unit_of_name(inst.getName()) for inst in insts}
+    print(f"{sum(1 for value in unit.values() if value)} of {len(insts)} cells named by unit", flush=True)
+    for round_number in range(40):
+        changed = 0
+        for inst in insts:
+            name = inst.getName()
+            if unit[name]:
+                continue
+            votes = collections.Counter()
+            for iterm in inst.getITerms():
+                if not iterm.isOutputSignal() or iterm.getNet() is None:
+                    continue
+                for load in iterm.getNet().getITerms():
+                    other = unit.get(load.getInst().getName())
+                    if load.isInputSignal() and other:
+                        votes[other] += 1
+            if votes:
+                unit[name] = votes.most_common(1)[0][0]
+                changed += 1
+        if not changed:
+            break
+    print(f"{sum(1 for value in unit.values() if value)} of {len(insts)} cells given a unit after "
+          f"{round_number + 1} rounds", flush=True)
+
+    with open(out, "w") as file:
+        file.write("instance,unit,master,x0,y0,x1,y1\n")
+        for label, box in (("die", block.getDieArea()), ("core", block.getCoreArea())):
+            file.write(f"{label},{label},-,{box.xMin() / scale:.2f},{box.yMin() / scale:.2f},"
+                       f"{box.xMax() / scale:.2f},{box.yMax() / scale:.2f}\n")
+        for inst in insts:
+            box = inst.getBBox()
+            file.write(f"{inst.getName()},{unit[inst.getName()] or 'other'},{inst.getMaster().getName()},"
+                       f"{box.xMin() / scale:.2f},{box.yMin() / scale:.2f},{box.xMax() / scale:.2f},"
+                       f"{box.yMax() / scale:.2f}\n")
+    print(f"wrote {out}")
+
+
+main()
