@@ -50,7 +50,8 @@
       "+test=holds +seed=6",
       "+test=monitor +seed=7",
       "+test=resets +seed=8",
-      "+test=forwarded +seed=9"
+      "+test=forwarded +seed=9",
+      "+test=windows +seed=10"
     ]
   },
   "spec": "doc/specification.rst",

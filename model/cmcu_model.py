@@ -211,6 +211,34 @@ class Cmcu:
         self.staging = Config(self.channels)
         self.irq_status = 0
 
+    def window_word(self, address):
+        """Word that a window read of address returns between the log write (count 1,025) and the end of the epoch.
+
+        The Kalman RAMs then hold the words of the last engine run, and the history and the log hold the entries of
+        this epoch and of those before it. Entries not written since reset give None.
+        """
+        if KRAM_A <= address < KRAM_A + 0x400:
+            return self.engine.ram_a[(address - KRAM_A) >> 2]
+        if KRAM_B <= address < KRAM_B + 0x400:
+            return self.engine.ram_b[(address - KRAM_B) >> 2]
+        if LOG <= address < LOG + 0x1000:
+            return self.log.read_word((address - LOG) >> 2)
+        if HIST <= address < HIST + 0x800 * self.channels:
+            channel, index = divmod((address - HIST) >> 2, 0x200)
+            return self.history.get((channel, index))
+        raise ValueError("not a window address: %04x" % address)
+
+    def hreset_window_read(self, address):
+        """hresetn asserted while a window read of address is open.
+
+        The transfer is lost with the bus reset, so it gives no word. The MCLK side finishes the unit read and drops
+        its data, so the next read returns its own word (window_word), and the staging bank takes its reset values.
+        """
+        # reject an address outside the windows
+        self.window_word(address)
+        self.hreset()
+        return None
+
     # one epoch
     def run_epoch(self, samples, valids, disturbed=False, held_edges=()):
         """Run epoch self.epoch.

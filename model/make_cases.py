@@ -18,6 +18,7 @@ sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
 import cmcu_model as model  # noqa: E402
 import ensemble  # noqa: E402
+from kalman import KPARAM_DEFAULTS  # noqa: E402
 from cmcu_model import (CTRL, NCO_FTW, WEIGHT, PHASE_OFFSET, KPARAM, SERVO_KP, DDS_NOMINAL_LO, DDS_NOMINAL_HI,  # noqa: E402
                         COMMIT, IRQ_STATUS, IRQ_ENABLE, TEST, STATUS, EPOCH_NUMBER, HIST_PTR, LOG_PTR,
                         CHANNEL_STATUS, KRAM_A, KRAM_B, LOG, HIST, MASK32)
@@ -37,6 +38,8 @@ OP_IRQ = 0x07
 OP_FIGURE = 0x08
 OP_PRINT = 0x0A
 OP_STUCK = 0x0B
+OP_HRESET_READ = 0x0C
+OP_READ_TIMED = 0x0D
 
 # Margin before the epoch boundary inside which a commit may land at either of two boundaries: the write's own
 # transfer, the request synchronizer and the load decision at count 0 all fit in it.
@@ -224,13 +227,15 @@ def phase():
 
 # gaps: adc_valid low for 100 samples, then for three whole epochs
 class Gaps:
+    # A gap is no clock fault and the beat notes of this case never step, so IRQ_STATUS must never show a jump,
+    # whatever the model flags.
     def __call__(self, case, epoch, result):
         if epoch == 0:
             setup(case, NCO)
             return
         check_history(case, epoch, result)
         check_state(case, epoch, result, [epoch % CHANNELS])
-        case.read(epoch, 1950, IRQ_STATUS, case.irq_visible, 0x1F)
+        case.read(epoch, 1950, IRQ_STATUS, 0, 0x1F)
 
 
 def gaps():
@@ -241,8 +246,12 @@ def gaps():
         return not (s in short_gap or s in long_gap)
 
     notes = [note(0, 4000), note(1, -3000), note(2, 9000), note(3, -64 * 5)]
-    case = Case("gaps", 19, notes, valid)
+    case = Case("gaps", 22, notes, valid)
     case.run(Gaps())
+    for result in case.block.results:
+        if result.jump:
+            print("gaps: the model flags a jump in epoch %d (channels %s), the case expects none" % (
+                result.epoch, ", ".join(str(c) for c in range(CHANNELS) if result.jump >> c & 1)))
     return case
 
 
@@ -287,6 +296,69 @@ def enables():
         raise RuntimeError("enables: the disable does not meet a valid dump")
     if not any(result.kalman[1]["seeded"] for result in results[Enables.REJOIN + 1:]):
         raise RuntimeError("enables: channel 1 is not seeded again")
+    return case
+
+
+# windows: hresetn at every hclk cycle of a window read, from the address phase to the data phase
+class Windows:
+    FIRST_EPOCH = 6
+    # trials of an epoch, from count 1,100 to 1,940, clear of the log write and the snapshot
+    COUNTS = range(1100, 2000, 120)
+    # hclk cycles from the address phase: 0 is the address phase, 1 to 12 the wait states, then the data phase
+    POINTS = range(14)
+    # (window read that hresetn cuts, window read that follows)
+    PAIRS = [(KRAM_B + 4 * 17, KRAM_B + 4 * 42), (KRAM_A + 4 * 34, KRAM_A + 4 * 2),
+             (HIST + 0x800 * 2 + 4 * 5, HIST + 4 * 5), (LOG + 8 * 4 + 4, LOG + 8 * 5)]
+
+    def __init__(self):
+        self.trials = [(pair, point) for pair in self.PAIRS for point in self.POINTS]
+
+    def __call__(self, case, epoch, result):
+        if epoch == 0:
+            # A read during the RAM initialization stays open for about 250 cycles, so the MCLK side still waits for
+            # it when the bus is back and the next read starts.
+            self.trial(case, 0, 8, (KRAM_B + 4 * 3, KRAM_B + 4 * 4), 6, timed=False)
+            extra = [(KPARAM + 0x20 * c + 4 * k, KPARAM_DEFAULTS[k] + 16 * c + k) for c in range(CHANNELS)
+                     for k in (0, 1, 3)]
+            setup(case, NCO, extra=extra)
+            return
+        check_history(case, epoch, result)
+        if epoch < self.FIRST_EPOCH:
+            return
+        for trial, count in enumerate(self.COUNTS):
+            index = (epoch - self.FIRST_EPOCH) * len(self.COUNTS) + trial
+            if index < len(self.trials):
+                pair, point = self.trials[index]
+                self.trial(case, epoch, count, pair, point)
+
+    @staticmethod
+    def trial(case, epoch, count, pair, point, timed=True):
+        block = case.block
+        cut, follow = pair
+        cut_word = block.window_word(cut)
+        follow_word = block.window_word(follow)
+        if cut_word is None or follow_word is None or cut_word == follow_word:
+            raise RuntimeError("windows: %04x and %04x do not hold two different words" % (cut, follow))
+
+        # A trial takes about 100 mclk cycles, and its operations share one start count.
+        slack = 150 if timed else 400
+        case.write(epoch, count, WEIGHT, 0x1234_0000 + count, slack=slack)
+        case.op(OP_HRESET_READ, epoch, count, slack, cut, cut_word, point)
+        block.hreset_window_read(cut)
+        if timed:
+            case.op(OP_READ_TIMED, epoch, count, slack, follow, follow_word)
+        else:
+            case.read(epoch, count, follow, follow_word, slack=slack)
+        case.read(epoch, count, WEIGHT, block.staging.weight[0], slack=slack)
+        case.read(epoch, count, STATUS, 0, 0x2, slack=slack)
+
+
+def windows():
+    notes = [note(0, 2000), note(1, -4000), note(2, 6000), note(3, 0)]
+    scenario = Windows()
+    epochs = Windows.FIRST_EPOCH + -(-len(scenario.trials) // len(Windows.COUNTS))
+    case = Case("windows", epochs, notes)
+    case.run(scenario)
     return case
 
 
@@ -420,7 +492,7 @@ def main():
     started = time.time()
     CASES.mkdir(parents=True, exist_ok=True)
     staging_reset()
-    for build in (workload, phase, gaps, enables, config, forwarded, holds):
+    for build in (workload, phase, gaps, enables, config, forwarded, holds, windows):
         build().save()
     print("cases written in %.1f s" % (time.time() - started))
 

@@ -151,9 +151,15 @@ module cmcu_tb;
   end
 
   // report tasks
+  // Print the first errors only, because a watch that fails can fail in every cycle.
+  localparam int ERRORS_PRINTED = 200;
+
   function automatic void fail(string what);
     errors++;
-    $display("ERROR at %.1f ns: %s", $realtime, what);
+    if (errors <= ERRORS_PRINTED)
+      $display("ERROR at %.1f ns: %s", $realtime, what);
+    if (errors == ERRORS_PRINTED)
+      $display("ERROR: further errors are counted, not printed");
   endfunction
 
   function automatic void check32(string what, logic [31:0] got, logic [31:0] want, logic [31:0] mask = '1);
@@ -662,8 +668,9 @@ module cmcu_tb;
   endfunction
 
   // count the lines of data in a $readmemh array: the generator ends each file with an all-ones word
-  task automatic load_case(string name, input bit need_dds);
+  task automatic load_case(string name, input bit need_dds, output bit loaded);
     string path;
+    loaded = 1'b0;
     path = {"tests/cases/", name, ".adc.hex"};
     if (!file_exists(path)) begin
       fail($sformatf("case file %s missing", path));
@@ -701,6 +708,7 @@ module cmcu_tb;
         dds_length++;
     end
     $display("case %s: %0d samples, %0d DDS words from mclk_d4 cycle %0d", name, adc_length, dds_length, dds_first);
+    loaded = 1'b1;
   endtask
 
   task automatic load_staging_reset();
@@ -790,6 +798,8 @@ module cmcu_tb;
   localparam logic [7:0] OP_ADC_ON = 8'h09;
   localparam logic [7:0] OP_PRINT = 8'h0A;
   localparam logic [7:0] OP_STUCK = 8'h0B;
+  localparam logic [7:0] OP_HRESET_READ = 8'h0C;
+  localparam logic [7:0] OP_READ_TIMED = 8'h0D;
 
   int ops_done;
   int update_cycles_figure;
@@ -867,6 +877,10 @@ module cmcu_tb;
           adc_enable = data[0];
         OP_STUCK:
           check_stuck_flags();
+        OP_HRESET_READ:
+          hreset_in_window(addr, data, int'(mask));
+        OP_READ_TIMED:
+          window_check_timed($sformatf("operation %0d: first window read after hresetn", i), addr, data);
         OP_PRINT:
           $display("[%.1f ns] epoch %0d count %0d: step %0d", $realtime, epoch_index, epoch_count_ref, data);
         default:
@@ -937,16 +951,101 @@ module cmcu_tb;
     hsync();
   endtask
 
+  // hresetn inside a window read
+  // The reset asserts 10 ns into the hclk cycle that lies point cycles after the address phase, so it meets the
+  // address phase, a wait state or the data phase. A read that it meets is lost with the bus reset. One that had
+  // completed before must carry the model's word.
+  localparam int HRESET_POINTS = 16;
+  int hreset_address_hits = 0;
+  int hreset_wait_hits [HRESET_POINTS] = '{default: 0};
+  int hreset_data_hits = 0;
+  int hreset_late = 0;
+
+  task automatic hreset_in_window(logic [15:0] addr, logic [31:0] want, int point);
+    logic [31:0] data;
+    bit error;
+    int waits;
+    bit aborted;
+    bit completed;
+    string phase;
+    completed = 1'b0;
+    phase = "";
+    fork
+      begin
+        ahb_xfer(1'b0, addr, 32'h0, 3'b010, data, error, waits, aborted);
+        completed = !aborted;
+      end
+      begin
+        @(posedge hclk);
+        #(10.0 + point * hclk_period);
+        if (completed)
+          phase = "after the read";
+        else if (point == 0)
+          phase = "address phase";
+        else if (!hreadyout)
+          phase = $sformatf("wait state %0d", point);
+        else
+          phase = "data phase";
+        irq_enable_shadow = 32'h0;
+        hresetn = 1'b0;
+        #(HRST_MIN_NS / 2.0);
+        checks++;
+        if (hreadyout !== 1'b1 || hresp !== 1'b0 || hrdata !== 32'h0)
+          fail($sformatf("during hresetn hreadyout %b hresp %b hrdata %08h, expected 1, 0 and 0", hreadyout, hresp,
+                         hrdata));
+        #(HRST_MIN_NS / 2.0);
+        hresetn = 1'b1;
+        wait_hclk_release();
+      end
+    join
+
+    // the read that hresetn met is lost, one that ended before it must be right
+    checks++;
+    if (phase == "after the read") begin
+      hreset_late++;
+      if (error)
+        fail($sformatf("window read of %04h before hresetn gave ERROR", addr));
+      else
+        check32($sformatf("window read of %04h before hresetn", addr), data, want);
+    end
+    else begin
+      if (point == 0)
+        hreset_address_hits++;
+      else if (phase == "data phase")
+        hreset_data_hits++;
+      else if (point < HRESET_POINTS)
+        hreset_wait_hits[point]++;
+      if (!aborted)
+        fail($sformatf("window read of %04h went on through hresetn in the %s (%s %08h)", addr, phase,
+                       error ? "ERROR" : "OKAY", data));
+    end
+  endtask
+
+  // every part of a window read must have met hresetn at least once
+  task automatic report_hreset_points();
+    string line;
+    line = "";
+    for (int point = 1; point < HRESET_POINTS; point++)
+      line = {line, $sformatf(" %0d", hreset_wait_hits[point])};
+    $display("hresetn in a window read: address phase %0d, wait states 1 to %0d:%s, data phase %0d, after the read %0d",
+             hreset_address_hits, HRESET_POINTS - 1, line, hreset_data_hits, hreset_late);
+    check_true("hresetn never met the address phase of a window read", hreset_address_hits > 0);
+    check_true("hresetn never met the data phase of a window read", hreset_data_hits > 0);
+    for (int point = 1; point <= WINDOW_WAITS_MIN; point++)
+      check_true($sformatf("hresetn never met wait state %0d of a window read", point), hreset_wait_hits[point] > 0);
+  endtask
+
   // ------------------------------------------------------------------
   // model-driven runs
   task automatic run_case(string name, bit need_dds);
+    bit loaded;
     // Stop both models first, because a second case in the same run is loaded while the block still runs.
     adc_enable = 1'b0;
     dds_enable = 1'b0;
     dds_compared = 0;
     ops_done = 0;
-    load_case(name, need_dds);
-    if (errors != 0)
+    load_case(name, need_dds, loaded);
+    if (!loaded)
       return;
     adc_enable = 1'b1;
     dds_enable = need_dds;
@@ -1256,6 +1355,45 @@ module cmcu_tb;
     adc_random = 1'b0;
   endtask
 
+
+  // window reads with hclk locked to mclk
+  // With the clocks locked every window read that the unit serves at once takes the same number of wait states, so
+  // the first read after hresetn and the first after mrst_n must take no more than the reads before them.
+  task automatic test_locked_windows();
+    logic [31:0] data;
+    bit error;
+    int waits;
+    bit aborted;
+    int steady;
+    $display("window reads after resets with hclk locked to mclk");
+    wait_until(epoch_index + 1, 1100);
+    steady = -1;
+    for (int i = 0; i < 4; i++) begin
+      ahb_xfer(1'b0, A_KRAM_A + 16'h3FC, 32'h0, 3'b010, data, error, waits, aborted);
+      check_true("KRAM_A word 255 read gave ERROR", !error);
+      check32("KRAM_A word 255", data, 32'h0);
+      if (steady < 0)
+        steady = waits;
+      check_true($sformatf("window read %0d took %0d wait states, the first %0d", i, waits, steady), waits == steady);
+    end
+    $display("window read with locked clocks: %0d wait states", steady);
+
+    hreset(HRST_MIN_NS);
+    ahb_xfer(1'b0, A_KRAM_A + 16'h3FC, 32'h0, 3'b010, data, error, waits, aborted);
+    check_true("first window read after hresetn gave ERROR", !error);
+    check_true($sformatf("first window read after hresetn took %0d wait states, %0d before", waits, steady),
+               waits == steady);
+
+    mreset(MRST_MIN_NS);
+    poll("MCLK_IN_RESET falls", A_STATUS, 32'h1 << STATUS_MCLK_IN_RESET, 32'h0, 2);
+    wait_mclk(300);
+    ahb_xfer(1'b0, A_KRAM_A + 16'h3FC, 32'h0, 3'b010, data, error, waits, aborted);
+    check_true("first window read after mrst_n gave ERROR", !error);
+    check32("KRAM_A word 255 after mrst_n", data, 32'h0);
+    check_true($sformatf("first window read after mrst_n took %0d wait states, %0d before", waits, steady),
+               waits == steady);
+  endtask
+
   // ------------------------------------------------------------------
   // run: monitor
   task automatic test_monitor();
@@ -1561,8 +1699,9 @@ module cmcu_tb;
   // run: forwarded
   // The same case runs after mrst_n released in each of the four mclk phases.
   task automatic test_forwarded();
-    load_case("forwarded", 1'b1);
-    if (errors != 0)
+    bit loaded;
+    load_case("forwarded", 1'b1, loaded);
+    if (!loaded)
       return;
     adc_enable = 1'b1;
     dds_enable = 1'b1;
@@ -1583,6 +1722,32 @@ module cmcu_tb;
       run_ops();
       check_true($sformatf("no DDS word compared after release in phase %0d", phase), dds_compared > 0);
     end
+  endtask
+
+  // ------------------------------------------------------------------
+  // watches bound into the design
+  // The gate watches sit in the clock gate cells, which the RTL and flattened copies of it both contain. The other
+  // watches sit in RTL modules. A netlist with its cells written out as logic has none of them.
+  int gate_watches = 0;
+  int rtl_watches = 0;
+  longint gated_edges [string];
+  longint idle_cycles [string];
+  int gated_first [string];
+  int gated_last [string];
+
+  task automatic report_watches();
+    if (gate_watches == 0 && rtl_watches == 0) begin
+      $display("no clock gate cell and no RTL module to watch: gated clocks and internal records not checked");
+      return;
+    end
+    foreach (gated_edges[unit])
+      $display("%s gated clock: %0d edges at epoch counts %0d to %0d, stopped in %0d idle cycles", unit,
+               gated_edges[unit], gated_first[unit], gated_last[unit], idle_cycles[unit]);
+    $display("%0d gate watches, %0d RTL watches", gate_watches, rtl_watches);
+    check_true($sformatf("%0d clock gate watches, expected 2", gate_watches), gate_watches == 2);
+    check_true("no gated clock edge seen", gated_edges.size() == 2);
+    foreach (gated_edges[unit])
+      check_true($sformatf("%s gated clock never ran or never stopped", unit), gated_edges[unit] > 0 && idle_cycles[unit] > 0);
   endtask
 
   // ------------------------------------------------------------------
@@ -1625,14 +1790,169 @@ module cmcu_tb;
       "holds": begin
         run_case("holds", 1'b1);
         test_boundary_holds();
+        test_locked_windows();
       end
       "monitor": test_monitor();
       "resets": test_resets();
       "forwarded": test_forwarded();
+      "windows": begin
+        run_case("windows", 1'b1);
+        report_hreset_points();
+      end
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     $display("adc_clk longest period %.3f ns, dds_clk longest period %.3f ns", adc_gap_max, dds_gap_max);
+    report_watches();
     finish_run();
   end
 
 endmodule
+
+
+// Gated clock watch
+// The gated clock must not rise after a cycle in which the unit's enable was low, nor outside the epoch counts in
+// which the unit can run. The CORDIC runs from count 33 for 20 cycles a channel. The Kalman engine starts after
+// the CORDIC and is done well before count 1,024, also in the first epoch after a reset, where it waits for the
+// RAM initialization until count 257.
+module cmcu_gate_watch (
+  input wire clk,
+  input wire enable,
+  input wire gated_clk
+);
+
+  localparam int KALMAN_LAST = 1023;
+
+  string unit;
+  int first_count;
+  int last_count;
+  logic enable_seen;
+  int count;
+
+  function automatic bit contains(string text, string part);
+    for (int i = 0; i + part.len() <= text.len(); i++)
+      if (text.substr(i, i + part.len() - 1) == part)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // tell the unit from the cell's place
+  initial begin
+    string place;
+    place = $sformatf("%m");
+    unit = "";
+    if (contains(place, "u_cordic")) begin
+      unit = "CORDIC";
+      first_count = 33;
+      last_count = 33 + 20 * cmcu_tb.CHANNELS;
+    end
+    else if (contains(place, "u_kalman")) begin
+      unit = "Kalman";
+      first_count = 33 + 20 * cmcu_tb.CHANNELS;
+      last_count = KALMAN_LAST;
+    end
+    if (unit == "")
+      cmcu_tb.fail($sformatf("clock gate %s belongs to no known unit", place));
+    else begin
+      cmcu_tb.gate_watches++;
+      cmcu_tb.gated_edges[unit] = 0;
+      cmcu_tb.idle_cycles[unit] = 0;
+      cmcu_tb.gated_first[unit] = cmcu_tb.EPOCH;
+      cmcu_tb.gated_last[unit] = -1;
+    end
+  end
+
+  // The latch of the gate is open while clk is low, so the enable seen at the falling edge decides the next pulse.
+  always @(negedge clk)
+    enable_seen = enable;
+
+  always @(posedge clk) begin
+    if (unit != "" && cmcu_tb.mrst_n && cmcu_tb.rst_m_ref && enable_seen === 1'b0)
+      cmcu_tb.idle_cycles[unit]++;
+  end
+
+  always @(posedge gated_clk) begin
+    count = int'(cmcu_tb.abs_before_edge % cmcu_tb.EPOCH);
+    if (unit != "" && cmcu_tb.mrst_n && cmcu_tb.rst_m_ref) begin
+      cmcu_tb.gated_edges[unit]++;
+      if (count < cmcu_tb.gated_first[unit])
+        cmcu_tb.gated_first[unit] = count;
+      if (count > cmcu_tb.gated_last[unit])
+        cmcu_tb.gated_last[unit] = count;
+      if (enable_seen !== 1'b1)
+        cmcu_tb.fail($sformatf("%s gated clock runs while the unit is idle (enable %b, epoch count %0d)", unit,
+                               enable_seen, count));
+      else if (count < first_count || count > last_count)
+        cmcu_tb.fail($sformatf("%s gated clock runs at epoch count %0d, outside counts %0d to %0d", unit, count,
+                               first_count, last_count));
+    end
+  end
+
+endmodule
+
+// Ensemble seeded record watch
+// The ensemble's record of seeded channels must equal its record of valid ones, in the latest capture and in the
+// one before, since kf_seeded and kf_valid are equal at every capture.
+module cmcu_seeded_watch #(
+  parameter int CHANNELS = 4
+) (
+  input wire                clk,
+  input wire                rst_n,
+  input wire [CHANNELS-1:0] valid,
+  input wire [CHANNELS-1:0] previous_valid,
+  input wire [CHANNELS-1:0] seeded,
+  input wire [CHANNELS-1:0] previous_seeded
+);
+
+  initial
+    cmcu_tb.rtl_watches++;
+
+  always @(posedge clk) begin
+    if (rst_n && (seeded !== valid || previous_seeded !== previous_valid))
+      cmcu_tb.fail($sformatf("ensemble records seeded %b and %b before, valid %b and %b before", seeded,
+                             previous_seeded, valid, previous_valid));
+  end
+
+endmodule
+
+// Kalman window select watch
+// From one window read served on port B to the next, the select register must hold the RAM of the read served last.
+module cmcu_window_select_watch (
+  input wire clk,
+  input wire rst_n,
+  input wire serve,
+  input wire select_b,
+  input wire select_q
+);
+
+  logic served_b;
+  bit served;
+
+  initial begin
+    served = 1'b0;
+    cmcu_tb.rtl_watches++;
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      served = 1'b0;
+    else begin
+      if (served && select_q !== served_b)
+        cmcu_tb.fail($sformatf("Kalman window select %b, but the last read served was on %s", select_q,
+                               served_b ? "u_kram_b" : "u_kram_a"));
+      if (serve) begin
+        served_b = select_b;
+        served = 1'b1;
+      end
+    end
+  end
+
+endmodule
+
+bind sg13g2_slgcp_1 cmcu_gate_watch u_gate_watch (.clk(CLK), .enable(GATE), .gated_clk(GCLK));
+bind cmcu_ensemble cmcu_seeded_watch #(.CHANNELS(CHANNELS)) u_seeded_watch (
+  .clk(clk), .rst_n(rst_n), .valid(valid_q), .previous_valid(previous_valid_q), .seeded(seeded_q),
+  .previous_seeded(previous_seeded_q)
+);
+bind cmcu_kalman cmcu_window_select_watch u_window_select_watch (
+  .clk(clk), .rst_n(rst_n), .serve(window_serve), .select_b(ahb_sel_b), .select_q(window_sel_b_q)
+);
