@@ -73,15 +73,20 @@ First review
      - high
      - The AHB response logic is reset by ``hresetn`` only. Each reset reaches the other side through a synchronizer. An open
        MCLK-window transfer ends with ERROR when the MCLK reset is seen.
-     - bench run ``resets``: ``mrst_n`` at 24 points of a KRAM_B window read and 20 points of a commit, then an access right after release
-     - bench ``resets`` passes (bench at 5568000)
+     - bench run ``resets``: ``mrst_n`` at 24 points of a KRAM_B window read and 20 points of a commit, then an access right after
+       release; bench run ``windows``: ``hresetn`` in the address phase, each wait state and the data phase of reads of every
+       window, then a read of another word
+     - bench ``resets`` passes; bench ``windows`` fails (sign-off on branch tests from ea90cac): after ``hresetn`` in a read that
+       waits for the Kalman RAM initialization, the next read returns the word of the read that was cut
    * - R9
      - An invalid sample spoiled three CIC dumps, but only the first was marked.
      - medium
      - The invalid mark is carried into the next two dumps. The unwrap keeps its reference for an invalid dump, and the history
        word is marked.
-     - bench run ``gaps``: ``adc_valid`` low for 100 samples and for three whole epochs
-     - bench ``gaps`` passes (bench at 5568000); see the limit on long gaps in the verification plan
+     - bench run ``gaps``: ``adc_valid`` low for 100 samples and for three whole epochs, run on for five epochs after the
+       measurements return, no jump flag in any epoch
+     - bench ``gaps`` fails (sign-off on branch tests from ea90cac): every channel flags a jump in the third epoch of valid
+       measurements after the three-epoch gap, while the marked dumps, the unwrap and the history words are right
    * - R10
      - 24-bit multiplier operands could not carry 32-bit words, so a small innovation read as zero.
      - medium

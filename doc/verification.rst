@@ -3,10 +3,11 @@ Verification
 ============
 
 The block is verified at its ports by one self-checking testbench, ``cmcu_tb`` in ``tb/cmcu_tb.sv``. It instantiates
-``cmcu`` once as ``dut`` with its default parameters and reaches nothing inside it. Expected values come from the block
-model ``model/cmcu_model.py``, which strings the unit models together (``model/measure.py``, ``model/kalman.py`` and
-``model/ensemble.py``) and adds the staging bank, the commit timing and the status registers. ``model/make_cases.py``
-writes the stimulus and the expected values into ``tests/cases/``. Run it again whenever a unit model changes:
+``cmcu`` once as ``dut`` with its default parameters. Apart from three watches that are bound into the design (section
+Watches), it checks the block at its ports only. Expected values come from the block model ``model/cmcu_model.py``,
+which strings the unit models together (``model/measure.py``, ``model/kalman.py`` and ``model/ensemble.py``) and adds
+the staging bank, the commit timing, the status registers and the window reads. ``model/make_cases.py`` writes the
+stimulus and the expected values into ``tests/cases/``. Run it again whenever a unit model changes:
 
 .. code-block:: text
 
@@ -32,8 +33,10 @@ on RTL and netlists. Every transfer checks the two-cycle shape of an ERROR respo
 
 Model-driven runs execute an operation list from ``NAME.ops.hex``. Each operation (write, write expecting ERROR, read
 and compare, read expecting ERROR, a TEST pulse of a set number of ``hclk`` cycles, an ``irq`` check, a stuck-flag
-check, the ``update_cycles`` figure) starts at the first ``hclk`` edge after a given epoch and count. The model placed it
-there, so an operation that starts more than its slack late fails the run.
+check, the ``update_cycles`` figure, a window read cut by ``hresetn`` in a given ``hclk`` cycle, a window read that must
+take 10 to 12 wait states) starts at the first ``hclk`` edge after a given epoch and count. The model placed it there,
+so an operation that starts more than its slack late fails the run. The model gives the word of every window read
+(``window_word``) and the outcome of a read cut by ``hresetn`` (``hreset_window_read``).
 
 Case files
 ==========
@@ -63,8 +66,40 @@ forwarded clock periods           rising edge to rising edge never shorter than 
 forwarded clock phase             ``adc_clk`` rises at even counts, ``dds_clk`` at multiples of 4
 ``dds_ftw``                       changes only at a rising edge of ``dds_clk``
 ``scan_out``                      0 in functional mode
+gated clocks                      the CORDIC and Kalman gated clocks stop while their units are idle (section
+                                  Watches)
 watchdog                          the run ends after 4 ms of simulated time with BENCH FAIL
 ================================  ===============================================================================
+
+Every run ends with the count of gated clock edges of each unit and the epoch counts at which they came.
+
+Watches
+=======
+
+Three checks need signals that do not reach the ports. Each is a small module in ``tb/cmcu_tb.sv`` that is bound into
+a module of the design, so ``cmcu_tb`` itself still reaches nothing inside ``dut``.
+
+==============================  ====================  ================================================================
+Watch                           Bound into            Check
+==============================  ====================  ================================================================
+``cmcu_gate_watch``             ``sg13g2_slgcp_1``    The gated clock never rises after a cycle in which the gate's
+                                                      enable was low, and rises only in the epoch counts in which its
+                                                      unit can run: 33 to 93 for the CORDIC, 93 to 1,023 for the
+                                                      Kalman engine.
+``cmcu_seeded_watch``           ``cmcu_ensemble``     The ensemble's records of seeded channels, in the latest capture
+                                                      and the one before, equal its records of valid channels.
+``cmcu_window_select_watch``    ``cmcu_kalman``       From one window read served on port B to the next, the select
+                                                      register holds the RAM of the read served last.
+==============================  ====================  ================================================================
+
+The gate watch tells the CORDIC gate from the Kalman gate by the cell's place in the hierarchy. It is bound to the
+kit cell, so it also acts in a flattened copy of the RTL such as the sign-off mutant runs use, where the cells keep
+their instance names. The engine's window allows for the first epoch after a reset, where the engine waits for the RAM
+initialization until count 257. The sign-off bench runs on branch tests saw CORDIC edges at counts 33 to 92 and
+Kalman edges at counts 95 to 544.
+The two RTL watches act only where the RTL hierarchy is simulated. A netlist in which the cells are written out as logic
+contains none of the three, and the run then says so in its last lines. Otherwise the run fails unless both gate
+watches are bound and each gated clock has run and stopped.
 
 Runs
 ====
@@ -95,9 +130,11 @@ Run             What it drives and checks                                       
 ``phase``       channel 0 moves 1 LSB an epoch with no noise, so its innovations are a few     R7, R10, S1
                 LSB; channel 1 jumps by a tenth of a cycle (jump flag, reinflation,
                 IRQ_STATUS, ``irq``, W1C); channels 1 and 2 pass 2^31 through PHASE_OFFSET
-``gaps``        ``adc_valid`` low for 100 samples in epoch 6 and for epochs 10 to 12. The      R9
-                marked dumps skip their updates, no jump flag, no whole-cycle step. After
-                a reset the run continues with the ``enables`` case: channel 1 is enabled
+``gaps``        ``adc_valid`` low for 100 samples in epoch 6 and for epochs 10 to 12, over     R9
+                22 epochs. The marked dumps skip their updates and no whole-cycle step
+                appears. IRQ_STATUS must show no jump in any epoch, since a gap is no clock
+                fault, whatever the model flags. This fails (section Misses). After a
+                reset the run continues with the ``enables`` case: channel 1 is enabled
                 three epochs after the others, disabled by a commit while a valid dump is
                 pending, and enabled again. History words, CHANNEL_STATUS, Kalman state
                 and log entries of every epoch are compared with the model, so the
@@ -114,7 +151,9 @@ Run             What it drives and checks                                       
                 epoch. Where ``adc_clk`` loses its boundary edge, every history word of the
                 new epoch must be invalid. The run fails unless the sweep removes the edge
                 once with ``adc_clk`` held high and once held low, and each pulse must follow
-                a valid measurement.
+                a valid measurement. Last, with the clocks locked, four window reads at
+                rest, the first after ``hresetn`` and the first after ``mrst_n`` must all
+                take the same number of wait states (16).
 
 ``monitor``     ``mrst_n`` released in each ``mclk_d4`` phase and at a random point: no stuck  R4, S2
                 flag. HOLD_D2 and then HOLD_D4 set before ``mrst_n`` is released: stuck flag
@@ -134,10 +173,116 @@ Run             What it drives and checks                                       
 ``forwarded``   the same six-epoch case after ``mrst_n`` released in each of the four          R1
                 ``mclk`` phases, with the ADC launching 1 ns and 6.5 ns after ``adc_clk``;
                 history words and every captured ``dds_ftw`` word against the model
+``windows``     ``hresetn`` inside window reads of each window, 10 ns into the hclk cycle      R8
+                0 to 13 after the address phase, from epoch 6 on with the units at rest
+                (counts 1,100 to 1,940). The read must be lost, the bus idle during the
+                reset, the next read of another word must return the model's word in 10
+                to 12 wait states, and the staging bank must be back at its reset values.
+                A read that completed before the reset must carry the model's word. The
+                run fails unless the resets met the address phase, wait states 1 to 10
+                and the data phase. In epoch 0 one more read, which waits for the Kalman
+                RAM initialization, meets ``hresetn``, so that the MCLK side still holds
+                it when the next read starts. This fails (section Misses).
 ==============  =============================================================================  ================
 
 Reset lengths are the minimum of the Control section: 65.2 ns for ``mrst_n`` and both together, 60 ns for
 ``hresetn``.
+
+Misses
+======
+
+Two runs fail on the RTL of a3d74fd. Both stay in the bench until the design is fixed.
+
+=============  ===================================================================================================
+Run            Failure
+=============  ===================================================================================================
+``gaps``       IRQ_STATUS reads 0x7 in epochs 20 and 21. Every channel flags a jump in epoch 19, the third epoch
+               with valid measurements after the gap of epochs 10 to 12, although no beat note steps. The history
+               words, Kalman state words and ``dds_ftw`` words match the model, which flags the same jumps.
+``windows``    After ``hresetn`` in a KRAM_B read that waits for the Kalman RAM initialization (epoch 0, count 8),
+               the next read, of KRAM_B word 4, returns 0x00004000, the word of the read that was cut, instead of
+               0x00040000. The 56 reads cut with the units at rest all pass.
+=============  ===================================================================================================
+
+In the ``gaps`` case the filter's covariance saturates. After seeding and one update the frequency variance is still
+close to REINF_FREQ, so three epochs of prediction take P00 to the top of its range, and P00 is clamped at 2^31 - 1
+at the next update. P00 << 16 plus the rounding constant then wraps in the 48-bit accumulator, so n0 and K0 come out
+as -2^22 and -2 instead of about +2^22 and +1, and the covariance is clamped to 0. This happens after the 100-sample
+gap as well, which spoils three dumps. After the long gap the second innovation (about 106 LSB on channel 0) fails a
+gate of about 16 LSB. The section Kalman engine of the specification rules that a gap must not raise a jump flag.
+
+In the ``windows`` case the MCLK half of the window read drops the unit's data only if the HCLK side is still in reset
+when the unit acknowledges. A read held by the RAM initialization is acknowledged about 250 cycles later, after the
+bus has left reset and the next read has raised its request, so that read completes with the dropped word. The
+interface specification requires the data of a read cut by ``hresetn`` to be dropped. A KRAM_B read held by a
+parameter load can meet the same case.
+
+Sign-off results
+================
+
+Sign-off's ``coverage`` and ``mutants`` checks need every run to pass, so while the two misses stand they end with an
+error and give no figure. Their figures below come from a second run in which the ``gaps`` case expected the jump
+flags that the model gives and the ``windows`` case left out its read in epoch 0. Nothing else differed.
+
+==========================================  ==========================  ==========================  ====================
+Sign-off run (branch tests, from ea90cac)   bench                       coverage                    mutants
+==========================================  ==========================  ==========================  ====================
+as delivered                                12 of 14 items, 10 runs,    error (run ``gaps`` fails)  error (run ``gaps``
+                                            8.9 s of simulation                                     fails)
+                                            (``gaps`` and ``windows``
+                                            fail)
+without the two failing expectations        14 of 14 items, 10 runs,    98.2% of lines, 97.6% of    29 of 30 (96.7%),
+                                            5.9 s of simulation         branches                    19 of 20 in control
+                                                                                                    (95%)
+==========================================  ==========================  ==========================  ====================
+
+Before these changes sign-off at ea90cac gave 97.9% of lines and 97.3% of branches, and the mutants of the two clock gates' test
+enable (19 and 22 in sign-off's draw) and of the ensemble's seeded record (30) survived.
+
+===============================================================  ===========  ========================================
+Mutant                                                           Verdict      Caught by, or reason
+===============================================================  ===========  ========================================
+19: test enable inverted at the Kalman clock gate                caught       gate watch, run ``ahb``
+22: ``test_mode`` stuck at 1 in ``clk_test_en``                  caught       gate watch, run ``ahb``
+92: ``!win_req_m`` inverted where the MCLK half leaves its       caught       ``holds``, locked window reads
+settle state
+30: the ensemble's ``seeded_q[1]`` read inverted                 survived     equivalent at the outputs (section
+                                                                              Limits); the seeded watch is bound into
+                                                                              ``cmcu_ensemble``, which the flattened
+                                                                              mutant copy does not contain
+111: Kalman window select loaded in every cycle without a        survived     equivalent at the outputs (section
+serve                                                                         Limits); the window select watch is
+                                                                              bound into ``cmcu_kalman``, as above
+===============================================================  ===========  ========================================
+
+Sign-off proved mutant 10 of the whole draw and mutants 93 and 97 of the control draw equivalent and drew others.
+
+Checks seen to fail
+===================
+
+Each new check was run once on a bad input, with the bench built as the sign-off command builds it. The RTL copies were
+made outside the repository. The checks of the two misses fail on the RTL itself.
+
+=====================================================================  ============================================
+Bad input                                                              Check that failed
+=====================================================================  ============================================
+enables of the CORDIC and Kalman clock gates tied to 1                 gate watch in every run: the gated clocks run
+                                                                       outside their units' epoch counts
+``clk_test_en`` tied to 1                                              gate watch in every run: the gated clocks run
+                                                                       while their units are idle
+``!win_req_m`` inverted where the MCLK half leaves its settle state    ``holds``: the first window read after
+                                                                       ``hresetn`` and after ``mrst_n`` take 17 wait
+                                                                       states against 16
+the ensemble reading ``seeded_q[1]`` inverted                          seeded watch in every run
+the Kalman window select loaded in every cycle without a serve         window select watch in ``ahb``, ``config``
+                                                                       and ``windows``
+``hresetn`` not resetting the HCLK half of the window handshake        ``windows``: the next read returns a stale
+                                                                       word, then hangs (``resets`` passes)
+one bit of the model's word for a read after ``hresetn`` changed in    ``windows``: that read's comparison
+``windows.ops.hex``
+a ``windows`` case whose resets all fall into the address phase        ``windows``: the data phase and the wait
+                                                                       states were never met
+=====================================================================  ============================================
 
 Limits
 ======
@@ -146,20 +291,31 @@ The model covers a ``mclk_d4`` hold only in epochs before the first steering tar
 ensemble's steering phase by the running ramp. The exact ``mclk_d2`` edges that a short hold removes are not modelled,
 only their epoch, because those epochs are marked invalid and the CIC has forgotten them three dumps later.
 
-The ensemble rule that leaves out a channel that was just seeded cannot be seen at the ports. A channel's
-``kf_valid`` and ``kf_seeded`` are always equal, so a channel that was just seeded also had ``kf_valid`` at 0 in the
-previous capture and is left out by that rule already. The ``enables`` case seeds channel 1 at a different epoch from
-the others with the servo running, which is as close as the ports allow.
+The ensemble rule that leaves out a channel that was just seeded cannot be seen at the ports. ``kf_valid`` and
+``kf_seeded`` of a channel are always equal. Both are set when the channel's results are committed, and both are
+cleared together when a disabled channel is skipped, while an enabled channel that is skipped was not seeded before. A
+channel that was just seeded therefore also had ``kf_valid`` at 0 in the capture before and is left out by the rule on
+two valid captures already. The seeded watch checks the equality that this rests on. The ``enables`` case seeds
+channel 1 at a different epoch from the others with the servo running, which is as close as the ports allow.
 
-The clock gates of the CORDIC and of the Kalman datapath cannot be checked, because the gated clocks do not reach
-the ports and the bench reaches nothing inside the block. Behind the CORDIC gate every register loads only while the
-CORDIC runs. The Kalman engine goes idle only with its pipeline drained, and every accumulation starts with a load, so
-nothing that the datapath takes in while the engine is idle is used. A gate that stays open therefore changes no
-output.
+A change to the ensemble's seeded record that reads one channel's seeded bit inverted is equivalent at every output.
+The previous record then holds the inverted bit too, so the seeded term leaves the channel out only in the capture
+after its seeded bit has fallen. In that capture ``kf_valid`` is 0 as well, and the channel is left out anyway. Only
+the seeded watch sees the change.
 
-After a reset the MCLK half of a window read waits for an idle request line before it accepts a request. With resets
-of the minimum length the HCLK side withdraws an open request before the MCLK side leaves reset, so the wait can only
-move the first read after a reset by one ``mclk`` cycle, and that read still takes 10 to 12 wait states.
+The Kalman window select register is loaded with the select of each window read served on port B and used three
+cycles later, when the read data is taken. The select comes from the MCLK half of the window handshake, which keeps it
+from the request to the acknowledge, so a register that followed the select in other cycles too would give the same
+data. Such a change is equivalent at every output, and only the window select watch sees it.
+
+An open clock gate of the CORDIC or of the Kalman datapath changes no output. Behind the CORDIC gate every register
+loads only while the CORDIC runs. The Kalman engine goes idle only with its pipeline drained, and every accumulation
+starts with a load, so nothing that the datapath takes in while the engine is idle is used. Only the gate watch sees
+such a gate, in the RTL and in flattened copies of it, but not in a netlist whose cells are written out as logic.
+
+After a reset the MCLK half of a window read waits for an idle request line before it accepts a request. With
+``hclk`` at 20 ns a one-cycle delay there moves the first read after a reset by one ``mclk`` cycle, which stays within
+10 to 12 wait states, so the ``holds`` run checks it with the clocks locked, where it shows as one more wait state.
 
 A transfer in the two ``hclk`` cycles after ``hresetn`` rises gets OKAY and has no effect. The bench checks that, but
 software cannot tell such a transfer from a completed one.

@@ -139,6 +139,15 @@ which is y^2 > GATE * S with S truncated to 4 fraction bits. On a jump ``kf_jump
 covariance is replaced by diag(REINF_PHASE, REINF_FREQ, REINF_DRIFT) (the off-diagonal words become 0), and S is formed
 again from the new P00. The predicted state is kept, and the update below runs with the replaced covariance.
 
+A gap in the samples is no clock fault, and it must not set ``kf_jump``, neither in the epochs of the gap nor in those
+after it. An invalid measurement only skips the update, so the covariance keeps growing through the predictions by the
+uncertainty of carrying the phase, frequency and drift across the gap. S grows with it, and the gate, which is a
+multiple of the innovation sigma that the filter itself predicts, widens by the same amount. A standard that kept its
+trajectory within Q_PHASE, Q_FREQ and Q_DRIFT therefore stays inside the gate when its measurements return. A jump
+flag after a gap would reinflate the channel's covariance, leave the channel out of the ensemble and raise ``irq`` for
+a fault that did not happen. The rule holds as long as the beat note moves less than half a cycle across the gap,
+which the unwrap needs anyway (section Unwrap of the measurement path).
+
 Gain
 ----
 
