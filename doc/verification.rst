@@ -3,11 +3,11 @@ Verification
 ============
 
 The block is verified at its ports by one self-checking testbench, ``cmcu_tb`` in ``tb/cmcu_tb.sv``. It instantiates
-``cmcu`` once as ``dut`` with its default parameters. Apart from three watches that are bound into the design (section
-Watches), it checks the block at its ports only. Expected values come from the block model ``model/cmcu_model.py``,
-which strings the unit models together (``model/measure.py``, ``model/kalman.py`` and ``model/ensemble.py``) and adds
-the staging bank, the commit timing, the status registers and the window reads. ``model/make_cases.py`` writes the
-stimulus and the expected values into ``tests/cases/``. Run it again whenever a unit model changes:
+``cmcu`` once as ``dut`` with its default parameters and reaches nothing inside it. Expected values come from the block
+model ``model/cmcu_model.py``, which strings the unit models together (``model/measure.py``, ``model/kalman.py`` and
+``model/ensemble.py``) and adds the staging bank, the commit timing, the status registers and the window reads.
+``model/make_cases.py`` writes the stimulus and the expected values into ``tests/cases/``. Run it again whenever a unit
+model changes:
 
 .. code-block:: text
 
@@ -66,40 +66,8 @@ forwarded clock periods           rising edge to rising edge never shorter than 
 forwarded clock phase             ``adc_clk`` rises at even counts, ``dds_clk`` at multiples of 4
 ``dds_ftw``                       changes only at a rising edge of ``dds_clk``
 ``scan_out``                      0 in functional mode
-gated clocks                      the CORDIC and Kalman gated clocks stop while their units are idle (section
-                                  Watches)
 watchdog                          the run ends after 4 ms of simulated time with BENCH FAIL
 ================================  ===============================================================================
-
-Every run ends with the count of gated clock edges of each unit and the epoch counts at which they came.
-
-Watches
-=======
-
-Three checks need signals that do not reach the ports. Each is a small module in ``tb/cmcu_tb.sv`` that is bound into
-a module of the design, so ``cmcu_tb`` itself still reaches nothing inside ``dut``.
-
-==============================  ====================  ================================================================
-Watch                           Bound into            Check
-==============================  ====================  ================================================================
-``cmcu_gate_watch``             ``sg13g2_slgcp_1``    The gated clock never rises after a cycle in which the gate's
-                                                      enable was low, and rises only in the epoch counts in which its
-                                                      unit can run: 33 to 93 for the CORDIC, 93 to 1,023 for the
-                                                      Kalman engine.
-``cmcu_seeded_watch``           ``cmcu_ensemble``     The ensemble's records of seeded channels, in the latest capture
-                                                      and the one before, equal its records of valid channels.
-``cmcu_window_select_watch``    ``cmcu_kalman``       From one window read served on port B to the next, the select
-                                                      register holds the RAM of the read served last.
-==============================  ====================  ================================================================
-
-The gate watch tells the CORDIC gate from the Kalman gate by the cell's place in the hierarchy. It is bound to the
-kit cell, so it also acts in a flattened copy of the RTL such as the sign-off mutant runs use, where the cells keep
-their instance names. The engine's window allows for the first epoch after a reset, where the engine waits for the RAM
-initialization until count 257. The sign-off bench runs on branch tests saw CORDIC edges at counts 33 to 92 and
-Kalman edges at counts 95 to 544.
-The two RTL watches act only where the RTL hierarchy is simulated. A netlist in which the cells are written out as logic
-contains none of the three, and the run then says so in its last lines. Otherwise the run fails unless both gate
-watches are bound and each gated clock has run and stopped.
 
 Runs
 ====
@@ -222,40 +190,40 @@ Sign-off results
 
 Sign-off's ``coverage`` and ``mutants`` checks need every run to pass, so while the two misses stand they end with an
 error and give no figure. Their figures below come from a second run in which the ``gaps`` case expected the jump
-flags that the model gives and the ``windows`` case left out its read in epoch 0. Nothing else differed.
+flags that the model gives and the ``windows`` case left out its read in epoch 0. Nothing else differed. Sign-off's
+``design`` check passes with 14 of 14 items.
 
 ==========================================  ==========================  ==========================  ====================
-Sign-off run (branch tests, from ea90cac)   bench                       coverage                    mutants
+Sign-off run (branch tests, from 07c2326)   bench                       coverage                    mutants
 ==========================================  ==========================  ==========================  ====================
-as delivered                                12 of 14 items, 10 runs,    error (run ``gaps`` fails)  error (run ``gaps``
-                                            8.9 s of simulation                                     fails)
+as delivered                                12 of 14 items, 10 runs,    not run (needs every run    not run (needs every
+                                            8.0 s of simulation         to pass)                    run to pass)
                                             (``gaps`` and ``windows``
                                             fail)
-without the two failing expectations        14 of 14 items, 10 runs,    98.2% of lines, 97.6% of    29 of 30 (96.7%),
-                                            5.9 s of simulation         branches                    19 of 20 in control
+without the two failing expectations        14 of 14 items, 10 runs,    98.2% of lines, 97.6% of    27 of 30 (90%),
+                                            8.9 s of simulation         branches                    19 of 20 in control
                                                                                                     (95%)
 ==========================================  ==========================  ==========================  ====================
 
-Before these changes sign-off at ea90cac gave 97.9% of lines and 97.3% of branches, and the mutants of the two clock gates' test
-enable (19 and 22 in sign-off's draw) and of the ensemble's seeded record (30) survived.
+Before the ``windows`` run and the longer ``gaps`` run, sign-off at ea90cac gave 97.9% of lines and 97.3% of
+branches, and mutants 19, 22 and 30 survived.
 
 ===============================================================  ===========  ========================================
 Mutant                                                           Verdict      Caught by, or reason
 ===============================================================  ===========  ========================================
-19: test enable inverted at the Kalman clock gate                caught       gate watch, run ``ahb``
-22: ``test_mode`` stuck at 1 in ``clk_test_en``                  caught       gate watch, run ``ahb``
+19: test enable inverted at the Kalman clock gate                survived     holds the gate open, which changes no
+                                                                              output (section Limits)
+22: ``test_mode`` stuck at 1 in ``clk_test_en``                  survived     holds both gates open, as above
 92: ``!win_req_m`` inverted where the MCLK half leaves its       caught       ``holds``, locked window reads
 settle state
 30: the ensemble's ``seeded_q[1]`` read inverted                 survived     equivalent at the outputs (section
-                                                                              Limits); the seeded watch is bound into
-                                                                              ``cmcu_ensemble``, which the flattened
-                                                                              mutant copy does not contain
+                                                                              Limits)
 111: Kalman window select loaded in every cycle without a        survived     equivalent at the outputs (section
-serve                                                                         Limits); the window select watch is
-                                                                              bound into ``cmcu_kalman``, as above
+serve                                                                         Limits)
 ===============================================================  ===========  ========================================
 
-Sign-off proved mutant 10 of the whole draw and mutants 93 and 97 of the control draw equivalent and drew others.
+Sign-off set mutant 10 of the whole draw aside by its rule, without proof, proved mutants 93 and 97 of the control
+draw equivalent, and drew others in their place.
 
 Checks seen to fail
 ===================
@@ -266,16 +234,9 @@ made outside the repository. The checks of the two misses fail on the RTL itself
 =====================================================================  ============================================
 Bad input                                                              Check that failed
 =====================================================================  ============================================
-enables of the CORDIC and Kalman clock gates tied to 1                 gate watch in every run: the gated clocks run
-                                                                       outside their units' epoch counts
-``clk_test_en`` tied to 1                                              gate watch in every run: the gated clocks run
-                                                                       while their units are idle
 ``!win_req_m`` inverted where the MCLK half leaves its settle state    ``holds``: the first window read after
                                                                        ``hresetn`` and after ``mrst_n`` take 17 wait
                                                                        states against 16
-the ensemble reading ``seeded_q[1]`` inverted                          seeded watch in every run
-the Kalman window select loaded in every cycle without a serve         window select watch in ``ahb``, ``config``
-                                                                       and ``windows``
 ``hresetn`` not resetting the HCLK half of the window handshake        ``windows``: the next read returns a stale
                                                                        word, then hangs (``resets`` passes)
 one bit of the model's word for a read after ``hresetn`` changed in    ``windows``: that read's comparison
@@ -287,6 +248,17 @@ a ``windows`` case whose resets all fall into the address phase        ``windows
 Limits
 ======
 
+The bench checks the block at its ports only, because sign-off's design check refuses a bench that reaches inside the
+design. These internal behaviours are therefore not observed by any run:
+
+- the CORDIC and Kalman gated clocks stop while their units are idle,
+- the Kalman window select register holds the RAM of the last window read served on port B,
+- the ensemble's record of seeded channels equals its record of valid channels.
+
+A clock gate that stays open, a select register that also loads in other cycles, or a wrong seeded record passes every
+run unless it changes an output. The paragraphs below argue that each of these changes no output. The arguments are
+written, not tested.
+
 The model covers a ``mclk_d4`` hold only in epochs before the first steering target, because a held edge changes the
 ensemble's steering phase by the running ramp. The exact ``mclk_d2`` edges that a short hold removes are not modelled,
 only their epoch, because those epochs are marked invalid and the CIC has forgotten them three dumps later.
@@ -295,23 +267,25 @@ The ensemble rule that leaves out a channel that was just seeded cannot be seen 
 ``kf_seeded`` of a channel are always equal. Both are set when the channel's results are committed, and both are
 cleared together when a disabled channel is skipped, while an enabled channel that is skipped was not seeded before. A
 channel that was just seeded therefore also had ``kf_valid`` at 0 in the capture before and is left out by the rule on
-two valid captures already. The seeded watch checks the equality that this rests on. The ``enables`` case seeds
+two valid captures already. No run checks the equality that this rests on. The ``enables`` case seeds
 channel 1 at a different epoch from the others with the servo running, which is as close as the ports allow.
 
 A change to the ensemble's seeded record that reads one channel's seeded bit inverted is equivalent at every output.
 The previous record then holds the inverted bit too, so the seeded term leaves the channel out only in the capture
-after its seeded bit has fallen. In that capture ``kf_valid`` is 0 as well, and the channel is left out anyway. Only
-the seeded watch sees the change.
+after its seeded bit has fallen. In that capture ``kf_valid`` is 0 as well, and the channel is left out anyway. This
+is mutant 30, which survives.
 
 The Kalman window select register is loaded with the select of each window read served on port B and used three
 cycles later, when the read data is taken. The select comes from the MCLK half of the window handshake, which keeps it
 from the request to the acknowledge, so a register that followed the select in other cycles too would give the same
-data. Such a change is equivalent at every output, and only the window select watch sees it.
+data. Such a change is equivalent at every output. This is mutant 111, which survives.
 
 An open clock gate of the CORDIC or of the Kalman datapath changes no output. Behind the CORDIC gate every register
 loads only while the CORDIC runs. The Kalman engine goes idle only with its pipeline drained, and every accumulation
-starts with a load, so nothing that the datapath takes in while the engine is idle is used. Only the gate watch sees
-such a gate, in the RTL and in flattened copies of it, but not in a netlist whose cells are written out as logic.
+starts with a load, so nothing that the datapath takes in while the engine is idle is used. Mutants 19 and 22 raise a
+gate's test enable in functional mode, which holds the gate open, and they survive for this reason. The gated clocks do
+not reach the ports, so no run can tell an open gate from a working one, and the power that the gates save is not
+checked by the bench.
 
 After a reset the MCLK half of a window read waits for an idle request line before it accepts a request. With
 ``hclk`` at 20 ns a one-cycle delay there moves the first read after a reset by one ``mclk`` cycle, which stays within

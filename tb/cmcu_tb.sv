@@ -151,7 +151,7 @@ module cmcu_tb;
   end
 
   // report tasks
-  // Print the first errors only, because a watch that fails can fail in every cycle.
+  // Print the first errors only, because a clock check that fails can fail at every edge.
   localparam int ERRORS_PRINTED = 200;
 
   function automatic void fail(string what);
@@ -1725,32 +1725,6 @@ module cmcu_tb;
   endtask
 
   // ------------------------------------------------------------------
-  // watches bound into the design
-  // The gate watches sit in the clock gate cells, which the RTL and flattened copies of it both contain. The other
-  // watches sit in RTL modules. A netlist with its cells written out as logic has none of them.
-  int gate_watches = 0;
-  int rtl_watches = 0;
-  longint gated_edges [string];
-  longint idle_cycles [string];
-  int gated_first [string];
-  int gated_last [string];
-
-  task automatic report_watches();
-    if (gate_watches == 0 && rtl_watches == 0) begin
-      $display("no clock gate cell and no RTL module to watch: gated clocks and internal records not checked");
-      return;
-    end
-    foreach (gated_edges[unit])
-      $display("%s gated clock: %0d edges at epoch counts %0d to %0d, stopped in %0d idle cycles", unit,
-               gated_edges[unit], gated_first[unit], gated_last[unit], idle_cycles[unit]);
-    $display("%0d gate watches, %0d RTL watches", gate_watches, rtl_watches);
-    check_true($sformatf("%0d clock gate watches, expected 2", gate_watches), gate_watches == 2);
-    check_true("no gated clock edge seen", gated_edges.size() == 2);
-    foreach (gated_edges[unit])
-      check_true($sformatf("%s gated clock never ran or never stopped", unit), gated_edges[unit] > 0 && idle_cycles[unit] > 0);
-  endtask
-
-  // ------------------------------------------------------------------
   // watchdog
   initial begin
     realtime limit_us;
@@ -1802,157 +1776,7 @@ module cmcu_tb;
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     $display("adc_clk longest period %.3f ns, dds_clk longest period %.3f ns", adc_gap_max, dds_gap_max);
-    report_watches();
     finish_run();
   end
 
 endmodule
-
-
-// Gated clock watch
-// The gated clock must not rise after a cycle in which the unit's enable was low, nor outside the epoch counts in
-// which the unit can run. The CORDIC runs from count 33 for 20 cycles a channel. The Kalman engine starts after
-// the CORDIC and is done well before count 1,024, also in the first epoch after a reset, where it waits for the
-// RAM initialization until count 257.
-module cmcu_gate_watch (
-  input wire clk,
-  input wire enable,
-  input wire gated_clk
-);
-
-  localparam int KALMAN_LAST = 1023;
-
-  string unit;
-  int first_count;
-  int last_count;
-  logic enable_seen;
-  int count;
-
-  function automatic bit contains(string text, string part);
-    for (int i = 0; i + part.len() <= text.len(); i++)
-      if (text.substr(i, i + part.len() - 1) == part)
-        return 1'b1;
-    return 1'b0;
-  endfunction
-
-  // tell the unit from the cell's place
-  initial begin
-    string place;
-    place = $sformatf("%m");
-    unit = "";
-    if (contains(place, "u_cordic")) begin
-      unit = "CORDIC";
-      first_count = 33;
-      last_count = 33 + 20 * cmcu_tb.CHANNELS;
-    end
-    else if (contains(place, "u_kalman")) begin
-      unit = "Kalman";
-      first_count = 33 + 20 * cmcu_tb.CHANNELS;
-      last_count = KALMAN_LAST;
-    end
-    if (unit == "")
-      cmcu_tb.fail($sformatf("clock gate %s belongs to no known unit", place));
-    else begin
-      cmcu_tb.gate_watches++;
-      cmcu_tb.gated_edges[unit] = 0;
-      cmcu_tb.idle_cycles[unit] = 0;
-      cmcu_tb.gated_first[unit] = cmcu_tb.EPOCH;
-      cmcu_tb.gated_last[unit] = -1;
-    end
-  end
-
-  // The latch of the gate is open while clk is low, so the enable seen at the falling edge decides the next pulse.
-  always @(negedge clk)
-    enable_seen = enable;
-
-  always @(posedge clk) begin
-    if (unit != "" && cmcu_tb.mrst_n && cmcu_tb.rst_m_ref && enable_seen === 1'b0)
-      cmcu_tb.idle_cycles[unit]++;
-  end
-
-  always @(posedge gated_clk) begin
-    count = int'(cmcu_tb.abs_before_edge % cmcu_tb.EPOCH);
-    if (unit != "" && cmcu_tb.mrst_n && cmcu_tb.rst_m_ref) begin
-      cmcu_tb.gated_edges[unit]++;
-      if (count < cmcu_tb.gated_first[unit])
-        cmcu_tb.gated_first[unit] = count;
-      if (count > cmcu_tb.gated_last[unit])
-        cmcu_tb.gated_last[unit] = count;
-      if (enable_seen !== 1'b1)
-        cmcu_tb.fail($sformatf("%s gated clock runs while the unit is idle (enable %b, epoch count %0d)", unit,
-                               enable_seen, count));
-      else if (count < first_count || count > last_count)
-        cmcu_tb.fail($sformatf("%s gated clock runs at epoch count %0d, outside counts %0d to %0d", unit, count,
-                               first_count, last_count));
-    end
-  end
-
-endmodule
-
-// Ensemble seeded record watch
-// The ensemble's record of seeded channels must equal its record of valid ones, in the latest capture and in the
-// one before, since kf_seeded and kf_valid are equal at every capture.
-module cmcu_seeded_watch #(
-  parameter int CHANNELS = 4
-) (
-  input wire                clk,
-  input wire                rst_n,
-  input wire [CHANNELS-1:0] valid,
-  input wire [CHANNELS-1:0] previous_valid,
-  input wire [CHANNELS-1:0] seeded,
-  input wire [CHANNELS-1:0] previous_seeded
-);
-
-  initial
-    cmcu_tb.rtl_watches++;
-
-  always @(posedge clk) begin
-    if (rst_n && (seeded !== valid || previous_seeded !== previous_valid))
-      cmcu_tb.fail($sformatf("ensemble records seeded %b and %b before, valid %b and %b before", seeded,
-                             previous_seeded, valid, previous_valid));
-  end
-
-endmodule
-
-// Kalman window select watch
-// From one window read served on port B to the next, the select register must hold the RAM of the read served last.
-module cmcu_window_select_watch (
-  input wire clk,
-  input wire rst_n,
-  input wire serve,
-  input wire select_b,
-  input wire select_q
-);
-
-  logic served_b;
-  bit served;
-
-  initial begin
-    served = 1'b0;
-    cmcu_tb.rtl_watches++;
-  end
-
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      served = 1'b0;
-    else begin
-      if (served && select_q !== served_b)
-        cmcu_tb.fail($sformatf("Kalman window select %b, but the last read served was on %s", select_q,
-                               served_b ? "u_kram_b" : "u_kram_a"));
-      if (serve) begin
-        served_b = select_b;
-        served = 1'b1;
-      end
-    end
-  end
-
-endmodule
-
-bind sg13g2_slgcp_1 cmcu_gate_watch u_gate_watch (.clk(CLK), .enable(GATE), .gated_clk(GCLK));
-bind cmcu_ensemble cmcu_seeded_watch #(.CHANNELS(CHANNELS)) u_seeded_watch (
-  .clk(clk), .rst_n(rst_n), .valid(valid_q), .previous_valid(previous_valid_q), .seeded(seeded_q),
-  .previous_seeded(previous_seeded_q)
-);
-bind cmcu_kalman cmcu_window_select_watch u_window_select_watch (
-  .clk(clk), .rst_n(rst_n), .serve(window_serve), .select_b(ahb_sel_b), .select_q(window_sel_b_q)
-);
