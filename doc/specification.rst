@@ -108,6 +108,35 @@ constraints.
 
 Dividers, monitor and resets are specified in section Clocks, resets and crossings.
 
+Size
+====
+
+The statement of work estimated about 31,000 standard cells for four channels. With ``CHANNELS`` = 3 the first synthesis
+gave 66,705 cells (run r01), and the sizing parameter is set, so the plan is corrected to the synthesized size rather than
+cut to the estimate. The planned count of each unit below is that of the frozen RTL's synthesis (commit a3d74fd, 66,726
+cells with the six SRAM macros). The netlist is flat after mapping, so registers are counted by their names and every other
+cell is counted with the unit whose registers it drives (``scripts/unit_map.py``).
+
+==============================================  ======  =====
+Unit                                             Cells  Flops
+==============================================  ======  =====
+Ensemble (``u_ensemble``)                       20,474  1,603
+Phasemeters with CIC filters (3)                17,497  1,773
+Kalman filter (``u_kalman``)                    12,065  1,422
+Crossings and active configuration (``u_cdc``)   5,523  1,428
+CORDIC (``u_cordic``)                            3,610    377
+AHB slave and staging bank (``u_ahb``)           3,336  1,228
+NCO (``u_nco``)                                  2,034    107
+Steering log control (``u_steer_log``)             542    187
+History writer (``u_history``)                     289    114
+Clocks and resets (``u_clkrst``)                   286     80
+Baseband bus (``u_bus_pipe``)                      128    128
+Constants and cells driving no register            942      0
+==============================================  ======  =====
+
+Scan flops, the clock trees, the reset and port buffers and timing repair add about a quarter to the count. The routed count
+of each run is given in its run record.
+
 Floorplan
 =========
 
@@ -180,15 +209,41 @@ its Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins. Signals use Metal1 to Meta
 Clock tree
 ==========
 
-The MCLK tree, the two divided trees and the HCLK tree are built in one run. Insertion delay from the ``mclk`` pin is at most
-2.7 ns to MCLK sinks and 3.0 ns to divided-clock sinks. Skew is at most 0.6 ns within each domain and between the MCLK and
-divided-clock sinks of every crossing path. The divided trees are late by the divider and multiplexer delay, so the MCLK tree
-is built to meet them rather than as short as possible. There is no clock gate on ``mclk_d2``, because the CIC integrates in
-every cycle and a gate's delay would use up the divided insertion budget.
+The MCLK tree, the two divided trees and the HCLK tree are built in one run of the tree builder. Insertion delay from the
+``mclk`` pin is at most 2.7 ns to MCLK sinks and 3.0 ns to divided-clock sinks. Skew is at most 0.6 ns within each domain
+and between the MCLK and divided-clock sinks of every crossing path, at the slow and at the fast corner, because hold on
+the crossings at the fast corner depends on it. There is no clock gate on ``mclk_d2``, because the CIC integrates in every
+cycle and a gate's delay would use up the divided insertion budget.
 
-SRAM clock pins are part of the MCLK domain. Each SRAM is clocked 0.1 to 0.4 ns before its pin-edge registers, from the register
-tree, because its read data leaves less than 0.8 ns of the cycle at the slow corner. The forwarded clocks ``adc_clk`` and
-``dds_clk`` are branches of the divided trees, balanced against the port registers of their interfaces.
+The ``mclk`` pin is at the south centre. One root buffer (``sg13g2_buf_16``) a row above the pin drives the MCLK tree, the
+two divider registers and the MCLK inputs of the two bypass multiplexers. The dividers and multiplexers are placed within
+100 um of the pin after global placement and fixed there before the trees are built, because the tree builder otherwise
+moves each multiplexer to the centre of its sinks, up to 1,000 um away on unbuffered wires. Each divided root is an
+``sg13g2_buf_16`` beside its multiplexer, so the three trees start within a few tens of microns of each other.
+
+===========================  ===========================================================================
+Item                         Choice
+===========================  ===========================================================================
+Buffers                      ``sg13g2_buf_4``, ``sg13g2_buf_8``, ``sg13g2_buf_16``; ``sg13g2_buf_16`` at the roots
+Leaf clusters                at most 8 sinks, the kit's fanout limit
+Trunk buffer spacing         500 um
+Trunk nets                   clock nets that drive only clock buffers, routed at twice the width and twice
+                             the spacing (rule ``clock_trunk``) on Metal3 to Metal5
+Leaf nets                    default rule, Metal3 to Metal5
+Wire estimate while built    Metal5 horizontally and Metal4 vertically, where global routing puts the trunks
+===========================  ===========================================================================
+
+Each tree is built for its own sinks and then brought level. The ``mclk_d2`` and ``mclk_d4`` trees are late by the divider
+register's clock-to-output and the multiplexer, about 0.35 ns at the slow corner, and the ``mclk_d4`` sinks lie furthest
+from the pin, in the ensemble. Delay buffers (``sg13g2_buf_4``) are added at the roots of the earlier trees until each tree's
+mean arrival is within 0.1 ns of the latest, as far as the insertion limits allow. The target is thus equal mean insertion
+in the three MCLK-family domains, so that crossing skew is the spread of the two trees alone.
+
+SRAM clock pins are part of the MCLK domain. Each SRAM is clocked 0.1 to 0.4 ns before its pin-edge registers at both
+corners, because its read data leaves less than 0.8 ns of the cycle at the slow corner. The lead shrinks to about 0.45 of its
+slow-corner value at the fast corner, so the slow-corner target is 0.30 ns. Each SRAM clock pin is hung on a tree net
+somewhat earlier than that, and ``sg13g2_buf_1`` cells in front of the pin take up the difference. The forwarded clocks
+``adc_clk`` and ``dds_clk`` are branches of the divided trees, balanced against the port registers of their interfaces.
 
 Two coarse clock gates (``sg13g2_slgcp_1``) serve the Kalman datapath and the CORDIC. Each opens on its unit's activity and on
 ``scan_en`` or ``test_mode``.

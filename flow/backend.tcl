@@ -5,13 +5,15 @@ set backend_threads [expr {[info exists ::env(BACKEND_THREADS)] ? $::env(BACKEND
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer sg13g2_buf_16
 set cts_cluster_size 8
-set cts_buffer_distance 300
+set cts_buffer_distance 500
 set clock_layers Metal3-Metal5
 set clock_estimate_layers {Metal5 Metal4}
 set clock_trunk_ndr {width 2 spacing 2}
 set cts_delay_buffer sg13g2_buf_4
 set sram_lead_window {0.1 0.4}
-set sram_lead 0.25
+set sram_lead 0.30
+set sram_pad_range 0.2
+set sram_pad_buffer sg13g2_buf_1
 set port_clock_buffer sg13g2_buf_8
 set mclk_insertion_limit 2.7
 set divided_insertion_limit 3.0
@@ -138,6 +140,7 @@ set rcx_rules $platform_dir/rcx_patterns.rules
 # The platform has one set of extraction rules. Scale it to the maximum RC at the slow corner and the minimum at the
 # fast one, about 11% from nominal as in sign-off.
 set rc_scale(slow) 1.11
+set rc_scale(typ) 1.0
 set rc_scale(fast) 0.89
 
 # Extract the routed wires, and write and read a SPEF for each corner
@@ -145,7 +148,7 @@ proc extract_corners {prefix} {
   global rcx_rules rc_scale
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $rcx_rules
-  foreach corner {slow fast} {
+  foreach corner {slow typ fast} {
     # Each adjust_rc scales the extracted values afresh, not the previous adjustment
     adjust_rc -res_factor $rc_scale($corner) -cc_factor $rc_scale($corner) -gndc_factor $rc_scale($corner)
     write_spef $prefix.$corner.spef
@@ -154,3 +157,25 @@ proc extract_corners {prefix} {
     read_spef -corner $corner $prefix.$corner.spef
   }
 }
+
+# Nets from each divider register to its bypass mux, which the clock tree stage keeps from timing repair
+proc divider_nets {} {
+  set names {}
+  dict for {clock entry} [clock_dividers] {
+    foreach inst [lindex $entry 2] {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend names [[$iterm getNet] getName] }
+      }
+    }
+  }
+  return $names
+}
+
+# Repair antennas, with the divider nets opened for diodes and kept from timing repair again afterwards
+proc repair_antennas_with_dividers {args} {
+  set nets [get_nets [divider_nets]]
+  unset_dont_touch $nets
+  repair_antennas {*}$args
+  set_dont_touch $nets
+}
+

@@ -64,7 +64,7 @@ proc hang_on_tree {iterms clock pattern target} {
     if {[llength [$net getITerms]] - 1 + [llength $iterms] > 8} continue
     lassign [[$driver getInst] getLocation] driver_x driver_y
     set distance [ord::dbu_to_microns [expr {abs($driver_x - $x) + abs($driver_y - $y)}]]
-    if {$distance > 600} continue
+    if {$distance > 1000} continue
     set arrival [clock_arrival_at [iterm_name $driver] $clock slow]
     if {$arrival eq ""} continue
     set error [expr {abs($arrival + 0.0002 * $distance - $target)}]
@@ -174,6 +174,14 @@ dict for {clock entry} $dividers {
   }
 }
 
+# Fix the divider cells in place. The tree builder otherwise moves each bypass mux to the centre of its sinks, and
+# the unbuffered wires from the divider and the mclk pin to it then cost up to 1.4 ns.
+dict for {clock entry} $dividers {
+  foreach inst [lindex $entry 2] {
+    $inst setPlacementStatus FIRM
+  }
+}
+
 # Build the mclk, divided and hclk trees in one run. Clusters of 8 keep the leaves within the kit's fanout limit.
 # The divider registers are off mclk while the trees are built, so the latency balancer finds no path to the divided
 # sinks and says so for each (CTS-0179)
@@ -181,6 +189,15 @@ suppress_message CTS 179
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -sink_clustering_enable \
   -sink_clustering_size $cts_cluster_size -distance_between_buffers $cts_buffer_distance \
   -repair_clock_nets -apply_ndr none
+
+# Stop if the tree builder moved a divider cell all the same
+dict for {clock entry} $dividers {
+  foreach inst [lindex $entry 2] {
+    lassign [$inst getLocation] x y
+    set distance [ord::dbu_to_microns [expr {abs($x - [$pin_box xMin]) + abs($y - [$pin_box yMin])}]]
+    if {$distance > 100} { error "the tree builder moved [$inst getName] to $distance um from the mclk pin" }
+  }
+}
 
 # Drive the mclk trees and the dividers from one buffer at the pin
 set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
@@ -284,11 +301,28 @@ while {1} {
   estimate_parasitics -placement
 }
 
-# Clock each SRAM ahead of its pin-edge registers, from the register tree
+# Clock each SRAM ahead of its pin-edge registers, from the register tree. The tree's levels are too far apart to
+# give the lead by the choice of net alone, so the pins hang on a net somewhat earlier than wanted, and small
+# buffers in front of them take up the difference. At the fast corner the lead is about 0.45 of the slow one, so
+# the slow target sits high in the window.
+set pad 0
 dict for {name iterms} $sram_clocks {
   set registers [mean_arrival [dict get $pin_edge $name] mclk]
-  lassign [place_on_tree $iterms mclk $tree_pattern(mclk) [expr {$registers - $sram_lead}] \
+  lassign [place_on_tree $iterms mclk $tree_pattern(mclk) [expr {$registers - $sram_lead - $sram_pad_range}] \
              [iterm_name [lindex $iterms 0]]] net arrival
+  set box [[lindex $iterms 0] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  foreach step {1 2 3 4 5 6} {
+    sta::worst_slack_cmd max
+    set lead [expr {$registers - [clock_arrival_at [iterm_name [lindex $iterms 0]] mclk slow]}]
+    if {$lead <= $sram_lead + 0.04} break
+    incr pad
+    insert_buffer -buffer_cell $sram_pad_buffer -load_pins [lmap iterm $iterms {iterm_pin $iterm}] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name clkpad_$pad \
+      -net_name clkpad_net_$pad
+    estimate_parasitics -placement
+  }
   sta::worst_slack_cmd max
   foreach corner {slow fast} {
     set lead [expr {[mean [lmap pin [dict get $pin_edge $name] {clock_arrival_at $pin mclk $corner}]] -

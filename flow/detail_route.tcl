@@ -33,7 +33,7 @@ puts "routing violations after detailed route: $markers"
 set round 0
 while {[check_antennas] && $round < $antenna_rounds} {
   incr round
-  repair_antennas $antenna_cell -ratio_margin $antenna_ratio_margin
+  repair_antennas_with_dividers $antenna_cell -ratio_margin $antenna_ratio_margin
   detailed_route {*}$route_args
   set markers [count_markers $report_dir/10_route_drc.rpt]
   puts "routing violations after antenna repair round $round: $markers"

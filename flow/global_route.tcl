@@ -136,7 +136,10 @@ if {$electrical || $hold < 0 || $setup < 0} {
   # Leave margin on slew and capacitance: the routed wires come out longer than their estimate here, and the slow
   # corner's extraction adds 11% of RC
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-  if {$setup < 0} { repair_timing -setup -setup_margin $setup_margin -skip_buffering }
+  if {$setup < 0} {
+    repair_timing -setup -setup_margin $setup_margin
+    remove_rebuffer_chains
+  }
   if {$hold < 0} { repair_timing -hold -hold_margin $hold_margin }
   global_route -start_incremental
   detailed_placement
@@ -144,7 +147,7 @@ if {$electrical || $hold < 0 || $setup < 0} {
 }
 
 # Repair antennas with diodes, and route the changed nets again
-repair_antennas $antenna_cell -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
+repair_antennas_with_dividers $antenna_cell -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
 check_placement -verbose
 set antenna_nets [check_antennas -report_file $report_dir/9_antennas.txt]
 puts "antenna violations after global route: $antenna_nets nets"

@@ -35,7 +35,7 @@ $(B)/10_detail_route.odb: $(B)/stamps/10_detail_route
 # 11 fill, extraction, final views and the GDS
 $(B)/stamps/11_finish: $(B)/10_detail_route.odb FORCE
 	$(call record_inputs,$< flow/finish.tcl $(SETTINGS) flow/backend.tcl $(SDC) $(RCX_RULES))
-$(B)/final.odb $(B)/final.def $(B)/final.v $(B)/final.slow.spef $(B)/final.fast.spef &: $(B)/stamps/11_finish
+$(B)/final.odb $(B)/final.def $(B)/final.v $(B)/final.slow.spef $(B)/final.typ.spef $(B)/final.fast.spef &: $(B)/stamps/11_finish
 	$(call run_stage,11_finish,$(BACKEND_OPENROAD) flow/finish.tcl)
 
 $(B)/stamps/11_gds: $(B)/final.def FORCE

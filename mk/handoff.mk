@@ -18,7 +18,7 @@ SIGNOFF_JOBS ?= 4
 SIGNOFF_STEPS := signoff-run scan-flush-routed fourstate clock-report-routed
 
 signoff-run: $(B)/final.gds
-	$(PIN) $(SIGNOFF) run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS)
+	$(PIN) $(SIGNOFF) run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --record
 
 scan-flush-routed: $(B)/final.v
 	$(MAKE) --no-print-directory scan-flush SCAN_NETLIST=$(B)/final.v
