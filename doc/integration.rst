@@ -1,75 +1,296 @@
-=================
-Integration notes
-=================
+======================
+CMCU integration guide
+======================
 
-These notes are for the chip team that places the CMCU. The block is flat and has one level, ``cmcu``. Its ports and
-registers are specified in the CMCU interface specification, and its function, clocks and floorplan in the CMCU
-specification.
+The CMCU is a flat hard block, ``cmcu``, in IHP SG13G2 with six SRAM macros inside. You place it as one macro and
+connect it to the frequency generation unit (``mclk``), the ADC of the atomic standards' beat notes, the DDS, the AHB
+fabric and the baseband signal generator. Its function, clocks and floorplan are given in the CMCU specification and its
+ports and registers in the CMCU interface specification. This guide gives what you need at the chip level.
 
-Hand-off views
-==============
+Run r06 is the first routed database and does not meet its timing yet (see Open items). Its figures serve for trial
+integration only. Every figure that the final run fixes is marked as a placeholder named after that run, r07.
 
-``make views`` writes the hand-off views below under ``build/cmcu/views/`` from the final database. They were written
-once from the routed database of run r06, which does not meet its timing yet, so they serve for trial integration only.
+=====================  ====================================  ==========================
+Item                   r06                                   Final
+=====================  ====================================  ==========================
+Outline (um)           2,343.6 x 1,171.8                     [r07: outline]
+Core (um)              2,300.16 x 1,149.12 at (21.6, 11.34)  [r07: core]
+Standard cells         82,733                                [r07: standard cells]
+Top routing layer      Metal5 for signals, TopMetal1 supply  same
+=====================  ====================================  ==========================
 
-==================  ===============================================================================
-View                Content
-==================  ===============================================================================
-GDS                 the routed block with fill, top cell ``cmcu``
-LEF                 abstract with pins, obstructions on Metal1 to Metal5, supply pins on TopMetal1
-Liberty             timing model at the slow and fast corners, with the forwarded clocks
-                    and the pass-through timing of ``bb_in`` to ``bb_out``
-Verilog netlist     the final netlist, with scan stitched
-SPEF                extracted parasitics at the slow (maximum RC) and fast (minimum RC) corners
-SDC                 ``cmcu_func.sdc`` and ``cmcu_shift.sdc``
-==================  ===============================================================================
+Pins
+====
 
-Each Liberty view is written in a session with only its own corner loaded, from constraints without driving cells, so that
-the fast view does not carry the slow clock-to-output and the driving cell is not counted twice.
+Signal pins sit on the die edge, on Metal2 along the north and south edges and on Metal3 along the west and east edges.
+The floorplan fixes the side of each group and a range along it, and the pin placer chooses the positions within the
+range. The table gives the ranges of the floorplan and the positions of r06 (die coordinates, um).
+
+======  =======  ====================================================  ===================  ======================
+Side    Layer    Pins                                                  Floorplan range      r06 positions
+======  =======  ====================================================  ===================  ======================
+north   Metal2   ``hclk``, ``hresetn``, ``hsel``, ``haddr``,           x 21.6 to 721.6      x 632.6 to 721.0
+                 ``htrans``, ``hwrite``, ``hsize``, ``hwdata``,
+                 ``hready``, ``hrdata``, ``hreadyout``, ``hresp``,
+                 ``irq``
+south   Metal2   ``mclk``, ``mrst_n``, ``adc_data``, ``adc_valid``,    x 921.6 to 1,421.6   x 921.6 to 1,194.2
+                 ``adc_clk``, ``test_mode``, ``scan_en``,
+                 ``scan_in``, ``scan_out``
+west    Metal3   ``bb_in``                                             y 211.3 to 961.3     y 559.4 to 612.4
+east    Metal3   ``bb_out``, ``dds_ftw``, ``dds_clk``                  y 211.3 to 961.3     y 547.7 to 641.8
+======  =======  ====================================================  ===================  ======================
+
+In r06 the ``mclk`` pin is at x = 929.3 um and ``adc_clk`` at x = 1,194.2 um on the south edge, and ``dds_clk`` at
+y = 604.0 um on the east edge. Take the exact positions of the final run from its LEF abstract.
 
 Clocks
 ======
 
-Drive ``mclk`` from the frequency generation unit and ``hclk`` from the fabric clock tree. The block divides ``mclk`` by 2
-and 4 itself and forwards the divided clocks on ``adc_clk`` (south edge) and ``dds_clk`` (east edge). Route each forwarded
-clock to its device alongside that device's data, and time the ADC and the DDS against those pins: ``adc_data`` and
-``adc_valid`` are launched by the ADC on the rising edge of ``adc_clk``, and ``dds_ftw`` is captured by the DDS on the rising
-edge of ``dds_clk``. The clock insertion inside the block is about 3 ns, which the abstract's latencies state.
+=============  =========  ===========  ======================================================================
+Clock          Direction  Period       Use at the chip
+=============  =========  ===========  ======================================================================
+``mclk``       in         8.146 ns     from the frequency generation unit, 122.76 MHz
+``hclk``       in         20.0 ns      from the AHB fabric, asynchronous to ``mclk``
+``adc_clk``    out        16.292 ns    ``mclk`` divided by 2, clocks the ADC
+``dds_clk``    out        32.584 ns    ``mclk`` divided by 4, clocks the DDS
+=============  =========  ===========  ======================================================================
 
-``mclk`` and ``hclk`` are asynchronous to each other. No path between them needs a constraint at the chip level, because
-every crossing is inside the block.
+The block divides ``mclk`` itself and forwards the divided clocks. The ADC must launch ``adc_data`` and ``adc_valid`` on
+the rising edge of ``adc_clk``, and the DDS must capture ``dds_ftw`` on the rising edge of ``dds_clk``. Route each
+forwarded clock beside the data bus of its device, so that the clock and the data see the same delay outside the block.
+Both forwarded clocks rise together with ``mclk`` at every epoch boundary, and both are high while ``mrst_n`` holds the
+block in reset.
+
+At the chip level, define the forwarded clocks on the block's output pins as clocks generated from ``mclk``, and time
+the ADC and DDS interfaces against them:
+
+.. code-block:: tcl
+
+    create_generated_clock -name adc_clk -source [get_ports mclk] -divide_by 2 [get_pins u_cmcu/adc_clk]
+    create_generated_clock -name dds_clk -source [get_ports mclk] -divide_by 4 [get_pins u_cmcu/dds_clk]
+
+The latency of each forwarded clock from the ``mclk`` pin of the block is an arc of the timing model. With a 10 fF load
+on the pin it is:
+
+===========  ====  =========  ============  =========  ============================
+Clock        Edge  slow (ns)  typical (ns)  fast (ns)  Final
+===========  ====  =========  ============  =========  ============================
+``adc_clk``  rise  2.677      1.680         1.124      [r07: adc_clk rise latency]
+``adc_clk``  fall  2.653      1.689         1.126      [r07: adc_clk fall latency]
+``dds_clk``  rise  2.504      1.586         1.060      [r07: dds_clk rise latency]
+``dds_clk``  fall  2.565      1.637         1.096      [r07: dds_clk fall latency]
+===========  ====  =========  ============  =========  ============================
+
+The figures are those of the r06 views. The insertion delay from the ``mclk`` pin to the block's
+registers was 1.90 to 2.84 ns at the slow corner in r06, and the tree is specified to at most 2.7 ns to ``mclk`` sinks
+and 3.0 ns to divided-clock sinks. The timing model carries the earliest and latest arrival at the registers that ``mclk``
+and ``hclk`` clock directly as clock tree arcs, so that your tree can be balanced against them. The registers of the
+divided clocks are not in those arcs. Their latency is in the arcs of the forwarded clocks and of the ADC and DDS ports.
+
+``hclk`` is asynchronous to ``mclk``. Every path between the two clocks is inside the block and ends on a synchronizer
+or on data that a synchronized handshake holds still, so no path between them needs a constraint at the chip level.
+Declare the two clocks asynchronous to each other in your constraints.
 
 Port timing
 ===========
 
-The port budgets assume the external half of each path, counted from the mean clock arrival at the block's port registers:
+The block was closed against the port budgets below. Each budget is the share of the reference clock's period that
+is left outside the block, as an input or output delay counted from the mean clock arrival at the block's port
+registers for ``mclk`` and ``hclk``, and from the forwarded clock pin for the ADC and DDS. The minimum delays are 0,
+so the block meets hold for any external delay that is not negative.
 
-===========================  ========================  ==============================
-Ports                        Reference                 Budget left to the chip
-===========================  ========================  ==============================
-``bb_in``                    ``mclk``                  input delay 45% of 8.146 ns
-``bb_out``                   ``mclk``                  output delay 45% of 8.146 ns
-``adc_data``, ``adc_valid``  ``adc_clk``               input delay 40% of 16.292 ns
-``dds_ftw``                  ``dds_clk``               output delay 50% of 32.584 ns
-AHB inputs                   ``hclk``                  input delay 55% of 20 ns
-AHB outputs, ``irq``         ``hclk``                  output delay 55% of 20 ns
-===========================  ========================  ==============================
+=================================================  ===========  =======  =============  ==============
+Ports                                              Reference    Share    Maximum delay  Minimum delay
+=================================================  ===========  =======  =============  ==============
+``bb_in``                                          ``mclk``     45%      3.666 ns in    0
+``bb_out``                                         ``mclk``     45%      3.666 ns out   0
+``adc_data``, ``adc_valid``                        ``adc_clk``  40%      6.517 ns in    0
+``dds_ftw``                                        ``dds_clk``  50%      16.292 ns out  0
+``hsel``, ``haddr``, ``htrans``, ``hwrite``,       ``hclk``     55%      11.0 ns in     0
+``hsize``, ``hwdata``, ``hready``
+``hrdata``, ``hreadyout``, ``hresp``, ``irq``      ``hclk``     55%      11.0 ns out    0
+=================================================  ===========  =======  =============  ==============
 
-Every input is characterized with an ``sg13g2_buf_4`` driver and every output with a 10 fF load. The baseband bus is
-registered twice on ``mclk`` inside the block, which is the latency that the DAC path assumes.
+Every input was characterized with an ``sg13g2_buf_4`` driver and every output with a 10 fF load. Use the timing model
+for the real paths rather than the budgets, since the model carries the block's own delays at your loads.
 
-Resets and test
-===============
+The baseband bus passes through the block in exactly two ``mclk`` register stages: ``bb_out`` is ``bb_in`` two ``mclk``
+cycles later. Count those two cycles in the latency of the signal generator's path to the DAC. No timing arc holds this
+latency, because the bus is registered at both edges of the block.
 
-``mrst_n`` and ``hresetn`` are asynchronous, active low, and each must be held for the minimum length given in section
-Clocks, resets and crossings of the CMCU specification. ``test_mode`` and ``scan_en`` are static in functional mode and must be
-tied low there. In scan mode ``test_mode`` is 1, ``mclk`` and ``hclk`` run at 25 MHz, and eight scan chains run from
-``scan_in[7:0]`` to ``scan_out[7:0]``: chains 0 to 6 on ``mclk`` and chain 7 on ``hclk``.
+Resets
+======
+
+``mrst_n`` resets the ``mclk`` side and ``hresetn`` the ``hclk`` side. Both are active low and asserted asynchronously,
+and the block releases each clock domain through its own two-flop reset synchronizer, so the release needs no timing
+relation to any clock. Each reset must be held low for at least its minimum length:
+
+=================  =================================  =========
+Reset              Minimum low time                   Length
+=================  =================================  =========
+``mrst_n`` alone   8 ``mclk`` and 3 ``hclk`` periods  65.2 ns
+``hresetn`` alone  3 ``hclk`` periods                 60 ns
+both together      the longer of the two              65.2 ns
+=================  =================================  =========
+
+The order of the releases is free. While ``mrst_n`` is low, ``bb_out`` is 0, ``adc_clk`` and ``dds_clk`` are high and
+``dds_ftw`` holds its reset word (0x555555555555). Inside the block every path from a reset pin is bounded to 8 ns. The
+timing model gives the release (rising edge) of ``mrst_n`` a setup arc against ``mclk`` and that of ``hresetn`` one
+against ``hclk``, taken from the synchronizers' first stages. Since the block synchronizes the release itself, time
+both pins as asynchronous inputs and leave those arcs unconstrained.
+
+Test mode and scan
+==================
+
+In functional mode ``test_mode`` and ``scan_en`` must be tied low, or driven low and static. ``scan_in`` is then ignored
+and ``scan_out`` is 0.
+
+In scan mode ``test_mode`` is 1. The dividers are then bypassed, so every register of the ``mclk`` family is clocked
+from ``mclk``, the reset synchronizers are bypassed, so the reset pins control every register directly, and the two
+clock gates are held open. ``scan_en`` selects shift (1) or capture (0). Both run at 25 MHz (40 ns) on ``mclk`` and
+``hclk``, and every scan and data port is timed at 40% of the period against its scan clock. Each ``scan_out`` is the AND
+of its chain's last flop and ``test_mode``.
+
+=====  ============  ==========  ============  ================================
+Chain  Tester clock  Scan flops  Lockup latch  Clock branches
+=====  ============  ==========  ============  ================================
+0      ``mclk``      999         0             ``mclk_d2``
+1      ``mclk``      999         1             ``mclk_d2``, CORDIC gate
+2      ``mclk``      999         1             CORDIC gate, ``mclk``
+3      ``mclk``      999         0             ``mclk``
+4      ``mclk``      998         1             ``mclk``, Kalman gate
+5      ``mclk``      998         1             Kalman gate, ``mclk_d4``
+6      ``mclk``      998         0             ``mclk_d4``
+7      ``hclk``      1,457       0             ``hclk``
+=====  ============  ==========  ============  ================================
+
+Chain ``c`` runs from ``scan_in[c]`` to ``scan_out[c]``. The lengths are those of r06 ([r07: chain lengths]). Where a
+chain passes from one clock branch to the next, a lockup latch (``sg13g2_dllrq_1``, transparent while its clock is
+low) holds the last bit for half a cycle, so you can shift chains 0 to 6 on one tester clock. Chain 7 holds every
+``hclk`` register and is about half as long again as the others. Shift enough cycles for it, or shift all chains for
+1,457 cycles.
+
+SRAMs
+=====
+
+=================  ====================================  =========================
+Instances          Macro                                 Use
+=================  ====================================  =========================
+``u_hist[0..2]``   ``RM_IHPSG13_1P_512x32_c2_bm_bist``   phase history per channel
+``u_kram_a``,      ``RM_IHPSG13_2P_256x32_c2_bm_bist``   Kalman states and
+``u_kram_b``                                             parameters
+``u_log``          ``RM_IHPSG13_1P_512x64_c2_bm_bist``   steering log
+=================  ====================================  =========================
+
+Every BIST input of each SRAM port is tied inactive (``BIST_EN``, ``BIST_MEN``, ``BIST_WEN``, ``BIST_REN`` and
+``BIST_CLK`` to 0, ``BIST_ADDR``, ``BIST_DIN`` and ``BIST_BM`` to 0), ``A_DLY`` and ``B_DLY`` are tied to 1 as the
+macros' datasheet requires, and the bit masks of the functional ports are tied to all ones. No SRAM pin reaches a port
+of the block, and the SRAMs are in no scan chain. The memory windows of the interface specification read every SRAM, but
+they cannot write one, so the SRAMs have no production test from the chip's pins yet (see Open items).
 
 Power
 =====
 
-The supply pins are the vertical TopMetal1 stripes of ``VDD`` and ``VSS``. Cross them with the chip's TopMetal2 grid and
-connect at every crossing. The block uses no layer above TopMetal1, and no signal above Metal5. The static drop budget of
-3% per rail is used up inside the block, so the chip grid must deliver the supply at the TopMetal1 pins without further drop
-allowance from this block.
+The supply pins ``VDD`` and ``VSS`` are the block's vertical TopMetal1 stripes, 2.2 um wide. In r06 there are 62 of
+each, alternating, 18.9 um apart, from y = 11.12 to 1,160.68 um. Cross them with your TopMetal2 grid and connect at
+every crossing. The block has one supply, and the SRAMs' ``VDD!`` and ``VDDARRAY!`` pins are on ``VDD``. Signals use
+Metal1 to Metal5 only, the block has nothing on TopMetal2, and the abstract blocks Metal1 to Metal5 over the whole
+outline.
+
+The static IR drop limit of 3% on each rail (36 mV at 1.2 V) is the block's own, counted from its TopMetal1 pins to its
+cells. Your grid must deliver the supply at those pins with its own budget. Run r06 measured 0.32% (3.79 mV) inside the
+block.
+
+``make power-report`` gives the power at the typical corner (1.20 V, 25 C). No switching activity from the testbench
+is annotated yet, so every data input toggles in one of ten ``mclk`` cycles and the timer carries that through the
+logic. With that activity run r06 draws 269 mW from ``VDD`` (224 mA), of which the clock network takes 40 mW and the
+SRAMs 9 mW. The power of the sustained workload is [r07: power of the sustained workload at the typical corner].
+
+Hand-off views
+==============
+
+``make views`` writes the views below into ``views/`` of the build folder, from the database that ``make signoff``
+built. ``make slack-table`` writes the worst slack of every pair of clocks and port group in both modes to
+``reports/slack_table.txt``.
+
+=============================  ===========================================================================
+File                           Content
+=============================  ===========================================================================
+``cmcu.gds``                   the routed block with fill, top cell ``cmcu``
+``cmcu.lef``                   abstract with the signal pins on their layers and edges, ``VDD`` and ``VSS``
+                               on TopMetal1, Metal1 to Metal5 blocked and TopMetal2 free
+``cmcu.v``                     netlist for timing, without supply pins and fill cells
+``cmcu_pg.v``                  netlist for LVS, with supply pins and fill cells
+``cmcu.slow.spef``             parasitics at maximum RC (slow corner)
+``cmcu.typ.spef``              parasitics at nominal RC (typical corner)
+``cmcu.fast.spef``             parasitics at minimum RC (fast corner)
+``cmcu_func.sdc``              functional constraints, every name resolved
+``cmcu_shift.sdc``             scan constraints, every name resolved
+``cmcu_slow.lib``              timing model, 1.08 V and 125 C
+``cmcu_typ.lib``               timing model, 1.20 V and 25 C
+``cmcu_fast.lib``              timing model, 1.32 V and -40 C
+=============================  ===========================================================================
+
+The SDC files load in a plain OpenSTA or OpenROAD session on ``cmcu.v`` and need no script of the block's flow.
+
+What the timing model holds
+---------------------------
+
+Each timing model is written in an OpenROAD session with only its own corner loaded, from the functional constraints
+without driving cells, derates and clock uncertainty. Apply your own derates to the block instance as to any cell.
+
+* setup and hold of ``bb_in`` and the AHB inputs against ``mclk`` and ``hclk``
+* clock-to-output of ``bb_out`` and the AHB outputs from ``mclk`` and ``hclk``, over the output load
+* the earliest and latest clock arrival at the registers that ``mclk`` and ``hclk`` clock directly
+* ``adc_clk`` and ``dds_clk`` as clocks generated from ``mclk`` (divided by 2 and by 4), with their latency from the
+  ``mclk`` pin over the output load
+* setup and hold of ``adc_data`` and ``adc_valid`` against ``adc_clk``, and the clock-to-output of ``dds_ftw`` from
+  ``dds_clk`` over the output load, both counted from the forwarded clock pin with a 10 fF load on it. A heavier load
+  on a forwarded clock pin delays the clock at the pin but not the block's registers, so the model is then optimistic
+  for ADC setup and for DDS hold by the extra latency that the latency table gives. Keep that load near 10 fF or
+  allow for the difference.
+* a setup arc for the release of ``mrst_n`` and ``hresetn`` (see Resets)
+
+A script adds the arcs of the forwarded clocks and their interfaces, which OpenROAD's model writer leaves out, and
+removes the writer's arcs from each forwarded clock to itself. The file header says so. OpenSTA reads the arcs against
+``adc_clk`` and ``dds_clk`` with a warning (``timing group from output port``) and times them as intended.
+
+``make check-views`` holds each model to the routed database at its corner. For two pins of every port group, both
+data edges and both generated clocks, it compares the model's arc with the database timed under the same conditions,
+and it loads the model in OpenSTA under a top with the clocks of this guide and compares what that timer reports. The
+tolerance is 20 ps. For the r06 views, 122 checks passed at each corner, and the largest difference was 11 ps (the
+``dds_ftw[0]`` clock-to-output at the slow corner).
+
+The model leaves out:
+
+* every path inside the block, including the crossings between ``mclk`` and ``hclk``
+* the two-cycle latency of the baseband bus
+* the scan mode, since the functional constraints hold ``test_mode``, ``scan_en`` and ``scan_in`` constant and
+  ``scan_out`` has no arc. Time scan at the chip with the netlist and ``cmcu_shift.sdc``.
+* minimum delays, since each output arc holds the latest delay of its corner. Check hold with the fast model.
+* power tables
+
+Open items
+==========
+
+=============================================  ===========================  ======================================
+Item                                           r06                          Final
+=============================================  ===========================  ======================================
+setup WNS, functional mode, slow corner        -2.02 ns (908 endpoints)     [r07: setup WNS slow]
+hold WNS, functional mode, fast corner         -0.012 ns (one scan input)   [r07: hold WNS fast]
+``hrdata`` output budget, slow corner          missed by 0.80 ns            [r07: hrdata output slack]
+recovery of the reset tree, slow corner        -0.62 ns                     [r07: recovery WNS]
+setup in shift mode, from ``mrst_n`` and       -15.6 ns (1,459 endpoints)   [r07: shift setup WNS]
+``scan_en`` into ``hclk``
+removal in shift mode at ``mrst_n``, fast      -0.19 ns                     [r07: shift removal WNS]
+``mclk`` insertion delay (limit 2.7 ns)        2.84 ns                      [r07: mclk insertion]
+crossing skew (limit 0.6 ns)                   0.88 ns (slow)               [r07: crossing skew]
+slew and capacitance limits, slow corner       148 pins over                [r07: electrical]
+clock-pin slew at typical (limit 150 ps)       301 ps on 3 pins             [r07: clock slew]
+=============================================  ===========================  ======================================
+
+* The SRAMs have no production test from the chip's pins. BIST is tied off and the windows are read-only.
+* The timing model has no power tables and no minimum output delays.
+* Every ``dds_ftw`` pin is driven by a hold delay cell (``sg13g2_dlygate4sd3_1``) after its output buffer, so its
+  transition grows quickly with the load (1.27 ns at 0.19 pF at the slow corner in r06). Keep the wires to the DDS
+  short or buffer them near the pins.

@@ -46,7 +46,7 @@ routed utilization of r06 (standard cells and macros 1,893,969 um2), 52% gives a
 ## Tools
 
 The sign-off command `signoff` (installed on the machine) is the project's sign-off; only its SIGNOFF PASS counts.
-The flow also needs Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout and Python 3, with the IHP SG13G2 kit in
+The flow also needs Yosys with `read_slang`, OpenROAD, OpenSTA (`sta`), Verilator, Icarus Verilog, KLayout and Python 3, with the IHP SG13G2 kit in
 `$PDK_ROOT/ihp-sg13g2` and the OpenROAD flow platform files in `$FLOW_HOME/platforms/ihp-sg13g2`, both read at run time.
 
 ## Use
@@ -56,8 +56,13 @@ The flow also needs Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog
 | `make ci` | the test command: sign-off `lock`, `design`, `bench`, `coverage` and `mutants`, the flow through placement, the early sign-off run on the placed database, the floorplan and scan check and its self-test, the scan flush of the placed netlist and its self-test; ends with `N passed, N failed` |
 | `make place` | synthesis, floorplan, scan flop replacement, power grid, global placement, scan stitching, repair, detailed placement |
 | `make gds` | continues from placement: clock trees and post-tree repair, global routing with antenna repair, detailed routing, fill, extraction at both corners, the final database, netlist and SPEF, and the GDS |
-| `make views` | the hand-off views under `build/cmcu/views/`: Liberty timing models at the slow and fast corners, LEF abstract, netlist, SPEF, SDC and GDS |
-| `make signoff` | rebuilds to GDS, then runs `signoff run signoff/cmcu.toml` in full and the project's own checks (scan flush of the routed netlist, four-state reset run, clock report with routed parasitics); ends with `N passed, N failed` |
+| `make views` | the hand-off views under `build/cmcu/views/`: Liberty timing models at the slow, typical and fast corners with the forwarded clocks, LEF abstract, netlists with and without supply and fill cells, SPEF at each corner, the SDC of both modes with every name resolved, and the GDS |
+| `make check-views` | compares a sample of every port group's arcs of each timing model with the database at its corner, read and in use in OpenSTA |
+| `make check-views-selftest` | shows the view check failing on a copy of the slow model with one setup arc moved by 0.2 ns |
+| `make slack-table` | worst setup and hold slack, endpoint count and worst endpoint for each pair of clocks and port group, in both modes at every extracted corner, and the crossing skew, in `reports/slack_table.txt` |
+| `make slack-table-selftest` | shows the slack table failing when a false path cuts the `mclk_d2` to `mclk` paths |
+| `make power-report` | power at the typical corner with a stated input activity, in `reports/power_typ.txt` |
+| `make signoff` | rebuilds to GDS, then runs `signoff run signoff/cmcu.toml` in full and the project's own checks (scan flush of the routed netlist, four-state reset run, clock report with routed parasitics, view check, slack table and their self-tests); ends with `N passed, N failed` |
 | `make early` | `signoff run signoff/cmcu.toml --early` on the placed database |
 | `make check-floorplan` | holds the placed database to the floorplan targets |
 | `make fourstate` | four-state Icarus run from unknown memories: no control output unknown after reset |
@@ -74,7 +79,7 @@ inputs changes.
 
 - doc/specification.rst: the function, clocks, floorplan, power grid, clock tree and each unit
 - doc/interface.rst: ports, registers, windows and the outcome where requests meet
-- doc/integration.rst: notes for the chip team
+- doc/integration.rst: the integration guide for the chip team
 - doc/verification.rst: the testbench and its runs
 - doc/design_review.rst: review findings and the tests that cover them
 - runs/: the run table and a record of each run that decided something
@@ -98,8 +103,13 @@ Each miss stands in `signoff/pending` with its figure. Run r06 has the sign-off 
   stage now names them apart), and the scan_out port buffers and the scan input case analysis came after the run.
   A clean `make signoff` has not been run.
 - Sign-off's `record` check fails: no run has been written to runs/signoff.csv with `--record`.
-- The hand-off views were written once by the script of `make views` from the r06 database (Liberty at the slow and
-  fast corners only, no typical view).
+- The finish stage writes no typical SPEF yet (`final.typ.spef`, nominal RC), which `make views` needs for the
+  typical timing model and `make power-report` for its figure; `make slack-table` leaves out the typical rows without
+  it. The views of r06 were written from a typical SPEF extracted from the r06 database outside the flow.
+- The SRAMs have no production test from the chip's pins: their BIST ports are tied off, the scan chains hold flops
+  only, and the memory windows only read.
+- Every `dds_ftw` pin is driven by a hold delay cell after its output buffer, so its transition reaches 1.27 ns at
+  0.19 pF at the slow corner (r06 views).
 - Chain 7 holds every `hclk` flop (1,457) and is half as long again as the `mclk` chains (998 to 999 each), since each
   chain keeps to one tester clock.
 - The bench has no case with `hresetn` asserted at several points inside a window read; the interface specification
