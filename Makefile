@@ -50,6 +50,30 @@ define run_steps
 	test $$failed -eq 0
 endef
 
+# Run lanes of make targets side by side, the targets of a lane (joined by +) one after another; print each
+# target's log in order, go on past a failure, and count them in the last line
+define run_lanes
+	@mkdir -p $(B)/logs/steps; rm -f $(B)/logs/steps/*; \
+	for lane in $(1); do \
+	  ( for step in $${lane//+/ }; do \
+	      if $(MAKE) --no-print-directory $$step > $(B)/logs/steps/$$step.log 2>&1; then echo passed > $(B)/logs/steps/$$step.status; \
+	      else echo failed > $(B)/logs/steps/$$step.status; fi; \
+	    done ) & \
+	done; \
+	wait; \
+	passed=0; failed=0; \
+	for lane in $(1); do \
+	  for step in $${lane//+/ }; do \
+	    echo "=== $$step"; cat $(B)/logs/steps/$$step.log; \
+	    status=$$(cat $(B)/logs/steps/$$step.status 2>/dev/null || echo failed); \
+	    echo "=== $$step $$status"; \
+	    if [ "$$status" = passed ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	  done; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+endef
+
 # Run one stage with its log and its time
 define run_stage
 	@mkdir -p $(B)/logs $(B)/reports

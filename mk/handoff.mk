@@ -74,12 +74,12 @@ slack-table-selftest: $(B)/final.odb $(B)/final.slow.spef
 	  echo "FAIL: the slack table failed without naming mclk_d2 to mclk"; exit 1; \
 	else grep 'MISS' $(SLACK_SELFTEST)/slack_table.txt; echo "PASS: the slack table named the cut pair"; fi
 
-# Every check of the sign-off command, then the project's own: scan flush of the routed netlist, four-state reset
-# run, the clock report with the routed parasitics, the view check and the slack table. Each runs, and the last line
-# counts them.
+# Every check of the sign-off command and, beside it, the project's own: the view check, the slack table, the scan
+# flush of the routed netlist, the four-state reset run and the clock report with the routed parasitics. Each runs,
+# and the last line counts them.
 SIGNOFF_JOBS ?= 4
-SIGNOFF_STEPS := signoff-run scan-flush-routed fourstate clock-report-routed check-views check-views-selftest \
-  slack-table slack-table-selftest
+SIGNOFF_LANES := signoff-run check-views+check-views-selftest slack-table+slack-table-selftest \
+  scan-flush-routed+fourstate+clock-report-routed
 
 signoff-run: $(B)/final.gds
 	$(PIN) $(SIGNOFF) run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --record
@@ -91,8 +91,8 @@ clock-report-routed: $(B)/final.odb
 	$(MAKE) --no-print-directory clock-report CLOCK_DB=$(B)/final.odb CLOCK_SPEF_SLOW=$(B)/final.slow.spef \
 	  CLOCK_SPEF_FAST=$(B)/final.fast.spef
 
-signoff: $(B)/final.gds
-	$(call run_steps,$(SIGNOFF_STEPS))
+signoff: $(B)/final.gds $(B)/final.typ.spef
+	$(call run_lanes,$(SIGNOFF_LANES))
 
 # Power at the typical corner with the stated input activity
 POWER_REPORT := $(B)/reports/power_typ.txt
