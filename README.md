@@ -86,43 +86,26 @@ inputs changes.
 
 ## Open items
 
-Each miss stands in `signoff/pending` with its figure. Run r06 has the sign-off lines.
+Each miss stands in `signoff/pending` with its figure and cause.
 
-- Size: three channels give 82,733 routed standard cells, about 2.7 times the planned 31,000 (r01, r06).
-- Setup at the slow corner misses by up to 2.02 ns on 908 endpoints, mostly divided-clock crossings, where the
-  `mclk_d4` tree and the `mclk` tree are up to 0.9 ns apart. The reset tree misses recovery by 0.62 ns and `hrdata`
-  its output budget by 0.80 ns. Post-tree repair resizes only, so these paths got no buffers after the tree.
-- In the shift mode, setup misses by 15.6 ns on paths from `mrst_n`, which the shift constraints time as a scan input
-  at 16 ns while the 8 ns bound between `mclk` and `hclk` also covers them, and removal misses by 0.19 ns at `mrst_n`.
-- The clock report misses the `mclk` insertion (2.84 ns) and skew (0.93 ns), the `mclk_d4` insertion (3.03 ns) and
-  skew, the crossing skews (up to 0.88 ns) and, at the fast corner, the SRAM lead on the Kalman RAMs (0.09 ns).
-- 112 pins break the slew limit and 36 the capacitance limit at the slow corner after routing; no repair runs after
-  detailed routing yet. Three clock pins have 301 ps of slew at the typical corner (limit 150 ps).
-- The numbers of run r06 come from the stage scripts run one by one on the r05 database, not from one `make gds`;
-  twelve net names of the final database were changed by a one-off script before the netlist checks (the clock tree
-  stage now names them apart), and the scan_out port buffers and the scan input case analysis came after the run.
-  A clean `make signoff` has not been run.
-- Sign-off's `record` check fails: no run has been written to runs/signoff.csv with `--record`.
-- The finish stage writes no typical SPEF yet (`final.typ.spef`, nominal RC), which `make views` needs for the
-  typical timing model and `make power-report` for its figure; `make slack-table` leaves out the typical rows without
-  it. The views of r06 were written from a typical SPEF extracted from the r06 database outside the flow.
+- Run r07 (commit 4d958c7 onwards) rebuilds the block from a clean checkout on the 52% outline with `make signoff`;
+  until its record is in, the routed figures above are those of r06 on the old planning core.
+- Size: three channels give 82,733 routed standard cells in r06, about 2.7 times the 31,000 of the statement of work.
+  The specification's Size section gives the corrected plan per unit.
+- Bench runs `gaps` and `windows` fail on the frozen RTL (doc/verification.rst, Misses): every channel raises a jump
+  flag in the third epoch after a three-epoch `adc_valid` gap, because the Kalman covariance saturates in its 48-bit
+  accumulator, and a window read held by the Kalman RAM initialization and cut by `hresetn` returns its word to the
+  next read. Both stay in as listed misses; the fix is the first functional ECO. While they fail, sign-off cannot
+  judge coverage and mutants. Measured outside sign-off with the two runs expecting the RTL's present behaviour:
+  98.2% of lines, 97.6% of branches, 27 of 30 mutants (90%) and 19 of 20 in control.
+- Four mutants survive: two hold a clock gate open in functional mode, which changes no output, and the bench may not
+  look inside the block (sign-off's design check refuses it), so the gated clocks are not checked to stop; the Kalman
+  window select and the ensemble's seeded record mutants are equivalent at the outputs (doc/verification.rst, Limits).
 - The SRAMs have no production test from the chip's pins: their BIST ports are tied off, the scan chains hold flops
   only, and the memory windows only read.
-- Every `dds_ftw` pin is driven by a hold delay cell after its output buffer, so its transition reaches 1.27 ns at
-  0.19 pF at the slow corner (r06 views).
 - Chain 7 holds every `hclk` flop (1,457) and is half as long again as the `mclk` chains (998 to 999 each), since each
   chain keeps to one tester clock.
-- The bench has no case with `hresetn` asserted at several points inside a window read; the interface specification
-  says such a read is drained and dropped.
 - The four-state reset check (`make fourstate`, with `make fourstate-selftest` showing it fail without resets) runs
-  outside CI, since it takes three minutes.
-- The power grid has no Metal5 stripes over the standard-cell rows (the grid generator stopped on them), only over the
-  SRAMs. The static drop is 0.32%.
-- The bench's `gaps` case ends one epoch before the model would flag a jump on every channel two epochs after a
-  three-epoch gap; the filter's behaviour after long gaps is not tested beyond that.
-- Five mutants survive, each with no effect at the ports (doc/verification.rst, Limits): the two that hold a clock
-  gate open in functional mode, one that delays the first window read after a reset by one `mclk` cycle (still within
-  the specified wait states), one on the Kalman window select register, and one on the ensemble's record of a
-  channel's seeded state. The bench does not look inside the block, so the gated clocks are not checked to stop.
+  in `make signoff`, not in CI, since it takes three minutes.
 
 The block is flat, so no flat-timing script across a hierarchy is needed.
