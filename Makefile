@@ -27,7 +27,7 @@ KIT_VIEWS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
   $(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_*.lib)
 
 .PHONY: all synth floorplan scan power global-place stitch repair place early check-floorplan check-floorplan-selftest \
-  signoff-bench ci clean-flow picture fourstate fourstate-selftest FORCE
+  signoff-bench ci clean-flow picture unit-picture fourstate fourstate-selftest FORCE
 
 all: place
 
@@ -180,6 +180,14 @@ include mk/handoff.mk
 
 signoff-bench:
 	$(PIN) $(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants
+
+# Picture of the units in their own colours with the macros named, from the placed database or another one
+UNIT_PICTURE_PNG ?= runs/figures/cmcu_units.png
+
+unit-picture: $(PICTURE_DB)
+	@mkdir -p $(B)/reports
+	$(PIN) openroad -exit -no_init -python scripts/unit_map.py $(PICTURE_DB) $(B)/reports/unit_map.csv
+	$(PIN) klayout -zz -r scripts/unit_image.py -rd units=$(B)/reports/unit_map.csv -rd png=$(UNIT_PICTURE_PNG)
 
 # Continuous integration: every step runs, and the last line counts them
 CI_STEPS := signoff-bench global-place place early check-floorplan check-floorplan-selftest scan-flush scan-flush-selftest

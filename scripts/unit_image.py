@@ -32,10 +32,20 @@ with open(units) as file:
                                                        pya.DPoint(box.right, box.bottom), box.p1], 2.0))
         else:
             top.shapes(layers[kind]).insert(box)
+# Put a legend under the die: one square a unit in its colour, with the unit's name
+die = next(iter(top.shapes(layers["die"]).each())).dpath.bbox()
 text_layer = layout.layer(100, 0, "names")
+x = die.left
+for kind in COLOURS:
+    if kind not in layers:
+        continue
+    top.shapes(layers[kind]).insert(pya.DBox(x, die.bottom - 90, x + 40, die.bottom - 50))
+    labels.append((kind, pya.DBox(x + 50, die.bottom - 90, x + 200, die.bottom - 50)))
+    x += 215
 for name, box in labels:
-    text = pya.DText(name, box.center().x, box.center().y)
-    text.halign = pya.Text.HAlignCenter
+    legend = not name.startswith("u_") or "." not in name
+    text = pya.DText(name, box.left if legend and name in COLOURS else box.center().x, box.center().y)
+    text.halign = pya.Text.HAlignLeft if legend and name in COLOURS else pya.Text.HAlignCenter
     text.valign = pya.Text.VAlignCenter
     text.size = 25.0
     top.shapes(text_layer).insert(text)
