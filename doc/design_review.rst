@@ -77,7 +77,7 @@ First review
      - bench run ``resets``: ``mrst_n`` at 24 points of a KRAM_B window read and 20 points of a commit, then an access right after
        release; bench run ``windows``: ``hresetn`` in the address phase, each wait state and the data phase of reads of every
        window, then a read of another word
-     - bench ``resets`` passes; bench ``windows`` fails (sign-off ``bench`` on branch tests from 07c2326): after ``hresetn``
+     - bench ``resets`` passes; bench ``windows`` fails (sign-off ``bench`` at 8062142): after ``hresetn``
        in a read that waits for the Kalman RAM initialization, the next read returns the word of the read that was cut
    * - R9
      - An invalid sample spoiled three CIC dumps, but only the first was marked.
@@ -86,7 +86,7 @@ First review
        word is marked.
      - bench run ``gaps``: ``adc_valid`` low for 100 samples and for three whole epochs, run on for five epochs after the
        measurements return, no jump flag in any epoch
-     - bench ``gaps`` fails (sign-off ``bench`` on branch tests from 07c2326): every channel flags a jump in the third epoch
+     - bench ``gaps`` fails (sign-off ``bench`` at 8062142): every channel flags a jump in the third epoch
        of valid measurements after the three-epoch gap, while the marked dumps, the unwrap and the history words are right
    * - R10
      - 24-bit multiplier operands could not carry 32-bit words, so a small innovation read as zero.

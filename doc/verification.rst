@@ -194,7 +194,7 @@ flags that the model gives and the ``windows`` case left out its read in epoch 0
 ``design`` check passes with 14 of 14 items.
 
 ==========================================  ==========================  ==========================  ====================
-Sign-off run (branch tests, from 07c2326)   bench                       coverage                    mutants
+Sign-off run (8062142)                      bench                       coverage                    mutants
 ==========================================  ==========================  ==========================  ====================
 as delivered                                12 of 14 items, 10 runs,    not run (needs every run    not run (needs every
                                             8.0 s of simulation         to pass)                    run to pass)
