@@ -202,9 +202,12 @@ Power grid
 ==========
 
 The grid has Metal1 rails on every row, horizontal Metal5 stripes and vertical TopMetal1 stripes. The TopMetal1 stripes are
-the block's supply pins, which the chip's TopMetal2 grid crosses. Metal5 stripes run over every macro at a pitch that crosses
-its Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins. Signals use Metal1 to Metal5 and nothing above. The static drop limit is
-3% on each rail, all of it at this level.
+the block's supply pins, which the chip's TopMetal2 grid crosses. Over the rows the Metal5 stripes are 2.0 um wide, and VDD
+and VSS alternate every five rows (18.9 um). Each stripe lies in the middle of a row, clear of the rails, and joins every
+TopMetal1 stripe of its net that it crosses. The rails reach TopMetal1 through via stacks at each crossing, so a stripe over
+a rail would cut them. Metal5 stripes run over every macro at a pitch that crosses its Metal4 ``VDD!``, ``VDDARRAY!`` and
+``VSS!`` pins. Signals use Metal1 to Metal5 and nothing above. The static drop limit is 3% on each rail, all of it at this
+level.
 
 Clock tree
 ==========
