@@ -31,11 +31,12 @@ KIT_VIEWS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
 
 all: place
 
-# Record a stage's inputs by content, and touch the record only when it changes
+# Record a stage's inputs by content, and touch the record only when it changes. The record is written under a
+# name of its own first, because the lanes of make signoff evaluate the same records at the same time.
 define record_inputs
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); echo '$(2)'; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(basename $(@F)) changed"; fi
+	@new=$@.new.$$$$; { sha256sum $(1); echo '$(2)'; } > $$new; \
+	  if cmp -s $$new $@; then rm -f $$new; else mv -f $$new $@; echo "inputs of $(basename $(@F)) changed"; fi
 endef
 
 # Run each of a list of make targets, go on past a failure, and count them in the last line

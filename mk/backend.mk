@@ -14,7 +14,7 @@ STREAM_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
   $(foreach master,$(SRAM_MASTERS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/$(master).gds)
 STREAM_TECH := $(PLATFORM_DIR)/sg13g2.lyt $(PLATFORM_DIR)/sg13g2.map
 
-.PHONY: cts global-route detail-route finish gds
+.PHONY: cts global-route detail-route eco finish gds
 
 # 8 clock tree, 9 global routing, 10 detailed routing
 $(B)/stamps/8_cts: $(B)/7_place.odb FORCE
@@ -32,6 +32,14 @@ $(B)/stamps/10_detail_route: $(B)/9_global_route.odb FORCE
 $(B)/10_detail_route.odb: $(B)/stamps/10_detail_route
 	$(call run_stage,10_detail_route,$(BACKEND_OPENROAD) flow/detail_route.tcl)
 
+# ECO on the routed database, outside the chain to the GDS: repair, legalize the changed cells and route their nets
+# again. It has run on the r06 database only, and on the r07 database it stopped with GRT-0703.
+$(B)/stamps/10_eco: $(B)/10_detail_route.odb FORCE
+	$(call record_inputs,$< $(B)/10_detail_route.slow.spef $(B)/10_detail_route.fast.spef flow/eco.tcl $(SETTINGS) \
+	  flow/backend.tcl $(SDC) $(RCX_RULES))
+$(B)/10_eco.odb: $(B)/stamps/10_eco
+	$(call run_stage,10_eco,$(BACKEND_OPENROAD) flow/eco.tcl)
+
 # 11 fill, extraction, final views and the GDS
 $(B)/stamps/11_finish: $(B)/10_detail_route.odb FORCE
 	$(call record_inputs,$< flow/finish.tcl $(SETTINGS) flow/backend.tcl $(SDC) $(RCX_RULES))
@@ -48,5 +56,6 @@ $(B)/final.gds: $(B)/stamps/11_gds
 cts: $(B)/8_cts.odb
 global-route: $(B)/9_global_route.odb
 detail-route: $(B)/10_detail_route.odb
+eco: $(B)/10_eco.odb
 finish: $(B)/final.odb
 gds: $(B)/final.gds
