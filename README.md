@@ -7,41 +7,59 @@ configuration and status, and a 64-bit baseband bus passes through in two regist
 (`cmcu`), with `CHANNELS` = 3 and six SRAM macros (one history SRAM per channel and three more), four clocks (`mclk`, `mclk_d2`, `mclk_d4`, `hclk`) and two
 modes (`func`, `shift`).
 
-![Routed CMCU](runs/figures/cmcu_routed.png)
+![Routed CMCU](runs/figures/cmcu_routed_r07.png)
 
-Routed layout from run r06 (netlist and placement of commit f2799c5): history SRAMs along the south edge, the Kalman
-RAMs at the north centre facing each other across the datapath, the steering log north-east. The placed picture of
-run r05 is runs/figures/cmcu_placed.png.
+Routed layout of run r07, the clean rebuild of commit ae22ae9 on the 52% outline: history SRAMs along the south edge,
+the Kalman RAMs at the north centre facing each other across the datapath, the steering log north-east. The unit
+picture (runs/figures/cmcu_units_r07.png) draws each unit in its own colour with the macros named.
 
-The design is not signed off. Run r06 took it to GDS with no routing violation, and sign-off passes DRC (862 rules), LVS, routing,
-antennas, the power grid, static IR drop, equivalence, gate-level simulation, crossings and the bench there, but setup
-timing misses at the slow corner by up to 2.0 ns, the clock report misses on the divided-clock skews, and slew and
-capacitance limits are broken on 148 pins (see Open items).
+![CMCU units](runs/figures/cmcu_units_r07.png)
 
-The RTL is frozen at commit a3d74fd: later changes need a reason from a report, a review or a failing test. At the
-routed utilization of r06 (standard cells and macros 1,893,969 um2), 52% gives a core of 2,706.72 x 1,353.24 um
-(358 rows) in a die of 2,751.84 x 1,375.92 um, twice as wide as high.
+## Release 1.0
+
+Release 1.0 is this commit. Its figures come from run r07: `make signoff` from a clean checkout of ae22ae9 with an
+empty `build/`, which rebuilt the block to GDS in 2 h 22 min (detailed routing 92 min of it) and then ran
+`signoff run signoff/cmcu.toml --record` and the project's own checks. The commits after ae22ae9 change documents,
+records, the pending list's texts and pictures, add `make eco` outside the chain to the GDS, and give each stage's
+input record a temporary name of its own (four of the project's checks in r07 stopped on a shared one before they
+ran, and were run again one by one on the r07 build; see runs/r07-outline-and-clock-tree.rst).
+
+**The block is not signed off.** Sign-off ends SIGNOFF OPEN at best: every failing item is on the pending list, with
+its figure and cause. The misses are slow-corner setup after routing (-2.42 ns on 803 endpoints), the slew,
+capacitance and fanout limits on about 150 pins, shift-mode scan-input hold (-0.056 ns), the divider registers' port
+skew in the shift mode, two bench runs that fail on the frozen RTL (so coverage and mutants cannot be judged), and in
+the clock report the `mclk` skew and the SRAM clock lead of three SRAMs. The RTL is frozen at a3d74fd.
 
 ## Targets and results
 
+Run r07 unless named otherwise; sign-off figures are sign-off's own, with its extraction.
+
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| routed standard cells | about 31,000 | 82,733 (66,705 after synthesis) | r06 |
-| channel update (`update_cycles`) | 320 cycles at most | 119 | sign-off `bench` at 1f73534 |
-| setup WNS, functional mode (routed, sign-off) | 0 at every corner | -2.02 ns slow (908 endpoints), +1.82 ns typical, +2.50 ns fast | r06 |
-| hold WNS, functional mode (routed, sign-off) | 0 at every corner | +0.186 ns slow, +0.050 ns typical, -0.012 ns fast (one scan input path, removed since) | r06 |
-| setup WNS, slow corner, placed with ideal clocks | 0, and -0.41 ns on `mclk` for the trial netlist | `mclk` +0.002, `mclk_d2` +0.032, `mclk_d4` +0.049, `hclk` +0.590 ns | r05 |
-| insertion delay from the `mclk` pin | 2.7 ns to `mclk` sinks, 3.0 ns to divided sinks | max 2.84 ns `mclk`, 2.57 ns `mclk_d2`, 3.03 ns `mclk_d4` (slow) | r06, clock report |
-| skew within a domain, and on crossings | 0.6 ns | `mclk` 0.93, `mclk_d2` 0.20, `mclk_d4` 0.68, `hclk` 0.15 ns; crossings up to 0.88 ns (slow) | r06, clock report |
-| SRAM clock lead over its pin-edge registers | 0.1 to 0.4 ns | 0.20 to 0.39 ns slow, 0.09 to 0.15 ns fast | r06, clock report |
-| static IR drop | 3% per rail | 0.32% (3.79 mV) | r06 |
-| routing violations, antennas, DRC, LVS | none | 0, 0, DRC and LVS pass | r06 |
-| utilization at RTL freeze | 52% | 71.7% (planning core 2,300 x 1,150 um); outline for 52% given above | r06 |
-| bench runs | 12 at most, under 40 s | 9, 6.1 s | sign-off `bench` at 1f73534 |
-| mutants caught | 85% of 30, 70% of 20 in control | 90%, 90% | sign-off `mutants` at 1f73534 |
-| control outputs known after reset (four-state Icarus run) | none unknown | none unknown in 6,157 samples over three epochs | `make fourstate` on the RTL of a3d74fd |
-| RTL coverage | 90% of lines and branches | 97.9% lines, 97.3% branches | sign-off `coverage` at 1f73534 |
-| scan chains flushed | every chain | 8 chains, 0 of 1,546 bits wrong in each | scan flush of the routed netlist of r06 |
+| standard cells | about 31,000 planned at four channels; corrected plan 66,726 at three (Size section) | 66,726 after synthesis, 82,350 routed | r07 |
+| die and utilization | 3,780,000 to 3,786,400 um2, aspect 2.0, 52% | 2,751.84 x 1,375.92 um, 51.5% (cells 1,304,017 um2, macros 581,795 um2) | r07, clock report |
+| setup, functional mode | 0 at every corner | -2.42 ns slow (803 of 17,202 endpoints); typical and fast met | r07 sign-off `slack` |
+| hold, functional mode | 0 at every corner | -0.014 ns fast (1 endpoint); slow and typical met | r07 sign-off `slack` |
+| `hrdata` output budget | 0 | -0.45 ns slow (2 of 147 endpoints) | r07 sign-off `slack` |
+| recovery and removal | 0 | met in both modes at every corner | r07 sign-off `slack` |
+| setup, shift mode | 0 | met at every corner | r07 sign-off `slack` |
+| hold, shift mode | 0 | -0.033 / -0.049 / -0.056 ns slow / typical / fast, from `scan_in[4]` | r07 sign-off `slack` |
+| insertion delay from the `mclk` pin | 2.7 ns to `mclk`, 3.0 ns to divided sinks | max 2.13 `mclk`, 1.91 `mclk_d2`, 2.09 `mclk_d4` (slow); 0.95, 0.82, 0.93 (fast) | r07 clock report |
+| skew within a domain, and on crossings | 0.6 ns | `mclk` 0.649 (slow, miss), 0.347 (fast); divided 0.13 to 0.29; crossings at most 0.296 (slow) | r07 clock report |
+| SRAM clock lead over its pin-edge registers | 0.1 to 0.4 ns at both corners | pass on 5 of 8 pins; `u_kram_b` A_CLK 0.453 slow, `u_log` 0.435 slow, `u_hist[2]` 0.032 and `u_kram_b` 0.044 fast | r07 clock report |
+| clock-pin slew (sign-off `clocks`) | 150 ps at typical | met | r07 |
+| port skew in shift (sign-off `clocks`) | 1.2 ns | 1.54 ns at the divider registers | r07 |
+| slew, capacitance, fanout (slow) | Liberty limits | 114, 29 and 7 pins over | r07 sign-off `electrical` |
+| static IR drop | 3% per rail | pass | r07 sign-off `ir` |
+| routing, antennas, LVS, equivalence, crossings, grid | clean | pass | r07 sign-off |
+| DRC (kit deck) | clean | see the run record | r07 sign-off `drc` |
+| power, typical corner, stated activity | none given | 215 mW (179 mA at 1.20 V) | r07 `make power-report` |
+| bench runs | 12 at most, under 40 s | 10 runs; 12 of 14 items pass (`gaps`, `windows` listed misses) | r07 sign-off `bench` |
+| RTL coverage | 90% of lines and branches | not judged while two runs fail; 98.2% / 97.6% outside sign-off | 8062142 |
+| mutants caught | 85% of 30, 70% of 20 in control | not judged while two runs fail; 90% / 95% outside sign-off | 8062142 |
+| gate-level simulation | every run | 16 of 20 items (the two listed misses on both netlists) | r07 sign-off `gatesim` |
+| control outputs known after reset (four-state run) | none unknown | none unknown | r07 `make fourstate` |
+| scan chains flushed | every chain | see the run record | r07 scan flush of the routed netlist |
 
 ## Tools
 
@@ -56,6 +74,8 @@ The flow also needs Yosys with `read_slang`, OpenROAD, OpenSTA (`sta`), Verilato
 | `make ci` | the test command: sign-off `lock`, `design`, `bench`, `coverage` and `mutants`, the flow through placement, the early sign-off run on the placed database, the floorplan and scan check and its self-test, the scan flush of the placed netlist and its self-test; ends with `N passed, N failed` |
 | `make place` | synthesis, floorplan, scan flop replacement, power grid, global placement, scan stitching, repair, detailed placement |
 | `make gds` | continues from placement: clock trees and post-tree repair, global routing with antenna repair, detailed routing, fill, extraction at both corners, the final database, netlist and SPEF, and the GDS |
+| `make eco` | the post-route ECO stage on the routed database (repair, legalize the changed cells, route their nets again), outside the chain to the GDS; it stopped with GRT-0703 on the r07 database |
+| `make unit-picture` | the picture of the units in their own colours with the macros named, from the placed database or `PICTURE_DB` |
 | `make views` | the hand-off views under `build/cmcu/views/`: Liberty timing models at the slow, typical and fast corners with the forwarded clocks, LEF abstract, netlists with and without supply and fill cells, SPEF at each corner, the SDC of both modes with every name resolved, and the GDS |
 | `make check-views` | compares a sample of every port group's arcs of each timing model with the database at its corner, read and in use in OpenSTA |
 | `make check-views-selftest` | shows the view check failing on a copy of the slow model with one setup arc moved by 0.2 ns |
@@ -86,12 +106,22 @@ inputs changes.
 
 ## Open items
 
-Each miss stands in `signoff/pending` with its figure and cause.
+Each miss stands in `signoff/pending` with its figure, cause and attempts.
 
-- Run r07 (commit 4d958c7 onwards) rebuilds the block from a clean checkout on the 52% outline with `make signoff`;
-  until its record is in, the routed figures above are those of r06 on the old planning core.
-- Size: three channels give 82,733 routed standard cells in r06, about 2.7 times the 31,000 of the statement of work.
-  The specification's Size section gives the corrected plan per unit.
+- Slow-corner setup after routing misses by 2.42 ns on 803 endpoints, mostly the Kalman RAM read data into the MAC
+  partial products and the `hclk` reset synchronizer into the active parameter words. After detailed routing their
+  long wires load size-1 drivers (114 slew and 29 capacitance pins over), and nothing repairs after detailed routing:
+  global routing read -0.64 ns. The ECO stage (`make eco`) took r06 from -2.65 to -1.83 ns, but stopped on the r07
+  database with GRT-0703, so it is not in the chain to the GDS.
+- Seven clock buffers at the roots drive 16 loads (fanout limit 8).
+- The flow repairs hold in the functional mode only, so scan-input hold in the shift mode misses by up to 0.056 ns at
+  17 endpoints (review finding S4), and in the shift mode the divider registers, clocked from the root buffer, sit
+  1.54 ns before the port registers' mean (limit 1.2 ns).
+- The clock report misses the `mclk` skew at the slow corner (0.649 ns against 0.6), because the gated branches arrive
+  about 0.2 ns early and the east of the core late, and the SRAM lead on three SRAMs, whose pin-edge registers spread
+  over more than the 0.3 ns window.
+- Size: three channels give 82,350 routed standard cells, about 2.7 times the 31,000 of the statement of work. The
+  specification's Size section gives the corrected plan per unit.
 - Bench runs `gaps` and `windows` fail on the frozen RTL (doc/verification.rst, Misses): every channel raises a jump
   flag in the third epoch after a three-epoch `adc_valid` gap, because the Kalman covariance saturates in its 48-bit
   accumulator, and a window read held by the Kalman RAM initialization and cut by `hresetn` returns its word to the
