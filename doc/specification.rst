@@ -248,6 +248,22 @@ slow-corner value at the fast corner, so the slow-corner target is 0.30 ns. Each
 somewhat earlier than that, and ``sg13g2_buf_1`` cells in front of the pin take up the difference. The forwarded clocks
 ``adc_clk`` and ``dds_clk`` are branches of the divided trees, balanced against the port registers of their interfaces.
 
+The routed trees of run r07 (clock report, extracted parasitics, one corner a session):
+
+=======================================  ===========  ===========
+Figure (limit)                           Slow         Fast
+=======================================  ===========  ===========
+``mclk`` insertion min / max (2.7 ns)    1.48 / 2.13  0.61 / 0.95
+``mclk_d2`` insertion min / max (3.0)    1.70 / 1.91  0.70 / 0.82
+``mclk_d4`` insertion min / max (3.0)    1.79 / 2.09  0.78 / 0.93
+``mclk`` skew (0.6)                      0.649        0.347
+worst crossing skew (0.6)                0.296        0.176
+=======================================  ===========  ===========
+
+The ``mclk`` skew at the slow corner misses by 0.05 ns. The gated branches arrive about 0.2 ns before the free ones, and
+the sinks in the east fifth of the core last. Three SRAM clock pins miss the lead window at one corner, because their
+pin-edge registers spread over more than the window's 0.3 ns.
+
 Two coarse clock gates (``sg13g2_slgcp_1``) serve the Kalman datapath and the CORDIC. Each opens on its unit's activity and on
 ``scan_en`` or ``test_mode``.
 

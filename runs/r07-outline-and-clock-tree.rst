@@ -86,8 +86,73 @@ After repair, with global-route parasitics: ``mclk`` -0.376 ns (55 endpoints), `
 both corners, and no antenna violation after repair (the first attempt stopped on ``ODB-0373``, a diode for the
 ``dont_touch`` divider net, which antenna repair may now reach).
 
-Not done here
--------------
+Clean rebuild with sign-off
+---------------------------
 
-The shift mode was not timed in these trials, and no repair runs in the shift mode. The ECO stage after detailed
-routing was not part of this flow yet.
+``make signoff`` ran once from a clean clone of ae22ae9 with an empty ``build/`` (8 threads on eight cores). The flow to
+GDS took 8,541 s:
+
+=================  =======  =================  =======
+Stage              Seconds  Stage              Seconds
+=================  =======  =================  =======
+synthesis          95       clock trees        895
+floorplan to scan  23       global routing     962
+power grid         15       detailed routing   5,546
+global placement   81       finish             276
+placement repair   544      GDS                47
+detail placement   72
+=================  =======  =================  =======
+
+Global routing had no overflow and no antenna violation after repair, and setup with global-route parasitics was
+``mclk`` -0.638 ns (78 endpoints) and ``mclk_d2`` -0.707 ns (10), hold met. Detailed routing ended with 0 violations
+after three antenna rounds. With the extracted parasitics setup fell to -2.40 ns: the long wires of the Kalman RAM read
+data and of the ``hclk`` reset synchronizer's fanout into the active parameter words load size-1 drivers::
+
+     1    0.140    2.501    2.084    5.497 v _089830_/Y (sg13g2_nand4_1)
+     4    0.221    1.394    1.160    3.874 ^ fanout5671/X (sg13g2_buf_1)
+
+Sign-off's own lines (abridged)::
+
+    OPEN  slack        36 of 42 items passed
+            fail setup/func/slow_1p08V_125C: -2.4223 ns (at least 0), u_kalman.u_kram_b.a_rdata[22]$_DFFE_PN0P_/Q to
+                 u_kalman.u_mac.partial_q[92]$_DFF_PN0_/D; 803 of 17202 endpoints miss
+            fail output_setup/func/slow_1p08V_125C: -0.44917 ns, u_ahb.read_sel_q[14]$_DFF_PN0_/Q to hrdata[8]
+            fail hold/func/fast_1p32V_m40C: -0.013968 ns, u_cordic.hist_word[3]$_DFFE_PN0P_/Q to u_hist[2] A_DIN[3]
+            fail hold/shift/fast_1p32V_m40C: -0.05616 ns, scan_in[4] to u_kalman.instr_q[32]$_DFF_PN0_/SCD
+    OPEN  clocks       21 of 22 items passed
+            fail port_skew/shift/slow_1p08V_125C/mclk: 1.5393 ns (at most 1.2), u_clkrst.d2_q$_DFFE_PN1N_/CLK
+    OPEN  electrical   4 of 19 items passed (114 slew, 29 capacitance, 7 fanout pins at the slow corner)
+    PASS  routing, antenna, lvs, equiv, rtl, crossings, structure, grid, ir, power, parasitics, corners, macros,
+          placement, sdc, constrained, exceptions, size, design
+    OPEN  bench 12 of 14, gatesim 16 of 20 (the runs gaps and windows), coverage and mutants not judged
+
+Against r06, shift-mode setup (-15.6 ns) and recovery (-0.62 ns) now pass, as does the clock-pin slew.
+
+The routed clock report (one corner a session, extracted parasitics):
+
+=====================================  ===========  ===========
+Clock report, routed                   slow         fast
+=====================================  ===========  ===========
+``mclk`` insertion min / max (2.7)     1.48 / 2.13  0.61 / 0.95
+``mclk_d2`` insertion min / max (3.0)  1.70 / 1.91  0.70 / 0.82
+``mclk_d4`` insertion min / max (3.0)  1.79 / 2.09  0.78 / 0.93
+``mclk`` skew (0.6)                    0.649        0.347
+``mclk_d2`` / ``mclk_d4`` skew (0.6)   0.22 / 0.29  0.13 / 0.16
+worst crossing skew (0.6)              0.296        0.176
+SRAM lead misses (0.1 to 0.4)          2 of 8       3 of 8
+=====================================  ===========  ===========
+
+The project's steps beside the sign-off command ran in lanes side by side. Four of them (view check, slack table, scan
+flush and both self-tests but the slack table's) stopped before running, on the shared temporary input record of
+synthesis that the lanes wrote at the same time::
+
+    rm: cannot remove 'build/cmcu/stamps/1_synth.new': No such file or directory
+
+The records are now written under names of their own (bf7ecdb), and those steps were run again one by one on the r07
+build with the flow of ae22ae9. The four-state run and the clock report ran in the lanes.
+
+Not done
+--------
+
+No repair runs after detailed routing, and none in the shift mode. The ECO stage stopped on this database (record r06
+ECO).

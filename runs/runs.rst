@@ -4,8 +4,9 @@ Runs
 
 Each row is one run of the flow that decided something. WNS and TNS are setup figures at the slow corner, hold the worst
 hold slack at either corner, at placement with estimated parasitics and ideal clocks up to r05; r06 gives sign-off's
-figures on the routed layout in the functional mode. Area is the design area that
-detailed placement reports (standard cells and macros), utilization is over the 2,300 x 1,150 um planning core.
+figures on the routed layout in the functional mode, as does r07's routed row. Area is the design area that
+detailed placement reports (standard cells and macros); utilization is over the 2,300 x 1,150 um planning core up
+to r06 and over the 2,706.72 x 1,353.24 um core from r07.
 
 ======  ========  ==========  ==================================  =========  =======  ==========  ==========  ===================
 Run     Commit    Stage       WNS mclk / d2 / d4 / hclk (ns)      TNS (ns)   Hold     Overflow    DRC         Area (um2), util.
@@ -17,7 +18,10 @@ r03     85e53d7   placement   -2.95 / -2.52 / -1.95 / -2.55       -1,700     +0.
 r04     a53d6b3   placement   -0.08 / +0.01 / +0.07 / +0.67       -0.275     +0.033   not routed  not run     1,728,173, 65%
 r05     f2799c5   placement   +0.00 / +0.03 / +0.05 / +0.59       0          +0.035   not routed  not run     1,741,453, 66%
 r06     f2799c5   routed      -2.02 at slow (all clocks)          -604       -0.012   0           0           1,893,969, 72%
+r07     b8f7bc6   placement   -0.04 / +0.03 / +0.06 / +0.33       not kept   +0.031   not routed  not run     47.6% of the 52% core
+r07     ae22ae9   routed      -2.42 at slow (all clocks)          -437       -0.014   0           see record  1,885,812, 51.5%
 ======  ========  ==========  ==================================  =========  =======  ==========  ==========  ===================
 
 Records: r01 First synthesis and channel count, r02 Adder mapping in synthesis, r03 Placement with the new synthesis,
-r04 Synthesis by module, read select, placed repair, r05 Placement with stitched scan, r06 First full pass to GDS and sign-off.
+r04 Synthesis by module, read select, placed repair, r05 Placement with stitched scan, r06 First full pass to GDS and sign-off, r06 ECO trial of the post-route ECO stage, r07 The 52% outline, placement
+by the pins, clock tree, and the clean rebuild with sign-off.
