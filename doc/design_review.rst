@@ -26,7 +26,7 @@ First review
      - high
      - ``mclk_d2`` and ``mclk_d4`` are forwarded on ``adc_clk`` and ``dds_clk``; the ADC and DDS ports are timed against them.
      - bench run ``forwarded``; sign-off ``sdc`` and ``slack`` on those ports at both corners
-     - bench ``forwarded`` passes (bench at 5568000); sign-off timing not run, no routed layout
+     - bench ``forwarded`` passes (run r07, sign-off ``bench``); no ADC or DDS port is among the routed timing misses of sign-off ``slack`` (run r07)
    * - R2
      - Configuration could change outside the commit: software writes to the Kalman RAM landed mid-update, and staging writes
        after a commit joined a set they were not committed with.
@@ -34,19 +34,19 @@ First review
      - Software never writes the Kalman RAMs. Every parameter is a staging register copied by the MCLK side after a commit.
        Staging writes during a pending commit get ERROR. An assertion forbids a same-address port A read and port B write.
      - bench run ``config``: staging writes and commits in every epoch phase against the model
-     - bench ``config`` passes (bench at 5568000)
+     - bench ``config`` passes (run r07, sign-off ``bench``)
    * - R3
      - The Kalman RAMs were never initialized, so the states were unknown after reset and ``dds_ftw`` became unknown.
      - high
      - After ``mrst_n`` the MCLK side writes reset values to every word of both Kalman RAMs before the engine may run.
      - four-state Icarus run from unknown memories (``make fourstate``); sign-off ``gatesim``
-     - four-state run passes, 6,157 samples over three epochs with no unknown output (bb2610b); gate-level simulation not run
+     - four-state run passes, 6,157 samples over three epochs with no unknown output (bb2610b); gate-level simulation passes every run but the two listed misses (run r07, sign-off ``gatesim``)
    * - R4
      - The divider monitor flagged a healthy ``mclk_d4`` after reset, because its first toggle came after the 8-cycle window.
      - high
      - Each watch is armed a fixed 32 ``mclk`` cycles after the MCLK reset releases (see S2 below).
      - bench run ``monitor``: ``mrst_n`` released in each ``mclk_d4`` phase and from a random start, no flag
-     - bench ``monitor`` passes (bench at 5568000)
+     - bench ``monitor`` passes (run r07, sign-off ``bench``)
    * - R5
      - A self-test hold of 4k+1 cycles moved the divided phase against the epoch counter, so strobes were missed and
        ``dds_ftw`` froze.
@@ -54,13 +54,13 @@ First review
      - The dividers follow the epoch counter's low bits. A hold freezes the divider output level while the counter runs on.
        Strobes into a divided domain last a whole divided period. A touched epoch gives an invalid measurement.
      - bench run ``holds``: holds of 1, 2, 3, 5 and 9 cycles, flags set, later epochs match the model
-     - bench ``holds`` passes (bench at 5568000)
+     - bench ``holds`` passes (run r07, sign-off ``bench``)
    * - R6
      - The ensemble divider could not finish 24 quotient bits in one ``mclk_d4`` cycle.
      - high
      - The divider is sequential. Epoch n's result is computed during epoch n+1 and takes effect at a fixed boundary.
      - slow-corner timing of ``mclk_d4`` paths at placement; bench compares the DDS target with the model
-     - bench passes (bench at 5568000); placed ``mclk_d4`` WNS -1.95 ns (run r03), open
+     - bench passes (run r07, sign-off ``bench``); placed ``mclk_d4`` WNS +0.06 ns (run r07); after routing ``mclk_d4`` paths are among the 803 slow-corner setup misses, open
    * - R7
      - Saturating phase words made a false jump when the phase passed 2^31, and averaging absolute phases near the wrap gave a
        half-range step of the timescale.
@@ -68,7 +68,7 @@ First review
      - Phase words are modular 32-bit, the innovation is a modular difference, and the timescale advances by phase changes
        (see S1 below).
      - model run across the wrap; bench run ``phase`` starting near 2^31 through ``PHASE_OFFSET``
-     - bench ``phase`` passes (bench at 5568000); the Kalman model's own test across the wrap passes
+     - bench ``phase`` passes (run r07, sign-off ``bench``); the Kalman model's own test across the wrap passes
    * - R8
      - A reset of one side during an AHB memory access gave stale data or held ``hreadyout`` low until ``hresetn``.
      - high
@@ -93,21 +93,22 @@ First review
      - medium
      - A 32-bit addend enters the carry-propagate stage beside the product.
      - bench case with 1-LSB innovations, bit-exact against the model; ``update_cycles`` at most 320
-     - bench ``phase`` passes, ``update_cycles`` 119 (bench at 5568000)
+     - bench ``phase`` passes, ``update_cycles`` 119 (run r07, sign-off ``bench``)
    * - R11
      - The SRAM read margin at the slow corner was smaller than the permitted skew.
      - medium
      - Each SRAM is clocked 0.1 to 0.4 ns before its pin-edge registers, and the clock report gives that difference.
      - sign-off setup on every SRAM output and hold on every SRAM input at both corners; clock report
-     - run r06: leads 0.20 to 0.39 ns at the slow corner, but 0.09 to 0.15 ns at the fast corner on the Kalman RAMs
-       (open); the SRAM paths among the routed slack misses were not sorted out
+     - run r07: leads within the window on 6 of 8 SRAM clock pins at the slow corner and 5 of 8 at the fast corner;
+       ``u_kram_b`` A_CLK 0.453 ns and ``u_log`` 0.435 ns at the slow corner, ``u_hist[2]`` 0.032 ns and ``u_kram_b`` 0.044 ns
+       at the fast corner (open)
    * - R12
      - The divided-clock insertion had no room for a clock gate and a long trunk.
      - medium
      - No clock gate on ``mclk_d2``; phasemeters and dividers at the south centre; Kalman RAMs at the north centre.
      - post-CTS clock report: insertion per domain and crossing skew at both corners
-     - run r06: ``mclk_d2`` insertion (mean 2.50 ns) and skew met; ``mclk_d4`` maximum 3.03 ns and crossing skews up to
-       0.88 ns at the slow corner (open)
+     - run r07: insertion at most 2.13 ns (``mclk``), 1.91 ns and 2.09 ns (divided) and crossing skews at most 0.296 ns at
+       the slow corner, met; ``mclk`` skew 0.649 ns at the slow corner (open)
 
 Second review
 =============
@@ -129,20 +130,20 @@ Second review
      - The timescale advances each epoch by the weighted mean of the channels' wrapped phase changes since the previous epoch.
        A channel that is being seeded or has just jumped is left out.
      - bench run ``phase``: two channels pass 2^31, every ``dds_ftw`` word against the model
-     - bench ``phase`` passes (bench at 5568000): channels 1 and 2 pass 2^31 and every ``dds_ftw`` word matches the model
+     - bench ``phase`` passes (run r07, sign-off ``bench``): channels 1 and 2 pass 2^31 and every ``dds_ftw`` word matches the model
    * - S2
      - A divided clock that is dead from reset was never flagged, because its watch waited for a first toggle.
      - high
      - Each watch is armed 32 ``mclk`` cycles after the MCLK reset releases.
      - bench run ``monitor``: ``TEST.HOLD_D4`` set before ``mrst_n`` releases, flag and ``irq`` expected
-     - bench ``monitor`` passes (bench at 5568000)
+     - bench ``monitor`` passes (run r07, sign-off ``bench``)
    * - S3
      - ``hresetn`` during a commit load left a mixture of new, reset and old parameters active.
      - high
      - If the MCLK view of ``hresetn`` asserts during a load or within 4 ``mclk`` cycles after it, the reset values are loaded into
        the whole active configuration before the engine may start.
      - bench run ``resets``: ``hresetn`` during the load, reset values read back through the ``KRAM_B`` window
-     - bench ``resets`` passes (bench at 5568000)
+     - bench ``resets`` passes (run r07, sign-off ``bench``)
    * - S4
      - Scan capture with the dividers bypassed was timed in neither mode, so hold on short ``mclk_d2`` to ``mclk`` paths was not
        repaired for it.
@@ -150,17 +151,17 @@ Second review
      - The ``shift`` constraints leave ``scan_en`` free, so shift and capture paths are both timed at 40 ns with the dividers bypassed,
        and the flow repairs with ``scan_en`` free, so the shift paths get hold repair at the functional clocks.
      - sign-off ``slack`` in mode ``shift`` at both corners
-     - run r06: shift-mode hold is met at every corner on the routed layout; shift setup and removal still miss on paths from
-       ``mrst_n`` (listed as open)
+     - run r07: shift setup and removal met at every corner; shift hold misses by up to 0.056 ns from ``scan_in[4]``,
+       because the flow repairs hold in the functional mode only (open)
    * - S5
      - Holding ``mclk_d2`` for a self-test stopped the NCO, so every measured phase moved by the NCO's missed advance.
      - medium
      - The NCO phase accumulator runs on ``mclk`` and advances every second cycle by the epoch counter, also during a hold.
      - bench run ``holds``: ``mclk_d2`` held for one epoch, no false jump afterwards
-     - bench ``holds`` passes (bench at 5568000)
+     - bench ``holds`` passes (run r07, sign-off ``bench``)
    * - S6
      - Releasing the ``mclk_d4`` hold one cycle after the normal rising edge made a 24.4 ns period against 32.584 ns sign-off.
      - high
      - A hold releases only in an ``mclk`` cycle in which the counter gives the divider a low next value.
      - every bench run: ``dds_clk`` and ``adc_clk`` periods measured at the ports, around every release in ``holds``
-     - every bench run checks the forwarded clock periods at the ports, and ``holds`` passes (bench at 5568000)
+     - every bench run checks the forwarded clock periods at the ports, and ``holds`` passes (run r07, sign-off ``bench``)
