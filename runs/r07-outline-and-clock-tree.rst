@@ -149,7 +149,10 @@ synthesis that the lanes wrote at the same time::
     rm: cannot remove 'build/cmcu/stamps/1_synth.new': No such file or directory
 
 The records are now written under names of their own (bf7ecdb), and those steps were run again one by one on the r07
-build with the flow of ae22ae9. The four-state run and the clock report ran in the lanes.
+build with the flow of ae22ae9. The four-state run and the clock report ran in the lanes. Run again: the view check passed at the slow, typical and
+fast corners (122 arcs each, tolerance 20 ps) and its self-test rejected the moved ``bb_in[0]`` setup arc; the scan
+flush of the routed netlist passed with 0 of 1,546 bits wrong in each of the eight chains; the slack table's self-test
+named the cut ``mclk_d2`` to ``mclk`` pair.
 
 Not done
 --------

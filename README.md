@@ -59,7 +59,8 @@ Run r07 unless named otherwise; sign-off figures are sign-off's own, with its ex
 | mutants caught | 85% of 30, 70% of 20 in control | not judged while two runs fail; 90% / 95% outside sign-off | 8062142 |
 | gate-level simulation | every run | 16 of 20 items (the two listed misses on both netlists) | r07 sign-off `gatesim` |
 | control outputs known after reset (four-state run) | none unknown | none unknown | r07 `make fourstate` |
-| scan chains flushed | every chain | see the run record | r07 scan flush of the routed netlist |
+| scan chains flushed | every chain | 8 chains (998 to 1,457 flops), 0 of 1,546 bits wrong in each | r07 scan flush of the routed netlist |
+| timing models against the routed database | 20 ps | 122 arcs a corner within tolerance at slow, typical and fast; self-test rejects a moved arc | r07 `make check-views` |
 
 ## Tools
 
