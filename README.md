@@ -24,8 +24,9 @@ records, the pending list's texts and pictures, add `make eco` outside the chain
 input record a temporary name of its own (four of the project's checks in r07 stopped on a shared one before they
 ran, and were run again one by one on the r07 build; see runs/r07-outline-and-clock-tree.rst).
 
-**The block is not signed off.** Sign-off ends SIGNOFF OPEN at best: every failing item is on the pending list, with
-its figure and cause. The misses are slow-corner setup after routing (-2.42 ns on 803 endpoints), the slew,
+**The block is not signed off.** Sign-off ended SIGNOFF OPEN (21 checks passed; open: bench, coverage, mutants,
+gatesim, slack, clocks, electrical): every failing item is on the pending list, with its figure and cause, and
+runs/signoff.csv holds the recorded figures. The misses are slow-corner setup after routing (-2.42 ns on 803 endpoints), the slew,
 capacitance and fanout limits on about 150 pins, shift-mode scan-input hold (-0.056 ns), the divider registers' port
 skew in the shift mode, two bench runs that fail on the frozen RTL (so coverage and mutants cannot be judged), and in
 the clock report the `mclk` skew and the SRAM clock lead of three SRAMs. The RTL is frozen at a3d74fd.
@@ -52,8 +53,9 @@ Run r07 unless named otherwise; sign-off figures are sign-off's own, with its ex
 | slew, capacitance, fanout (slow) | Liberty limits | 114, 29 and 7 pins over | r07 sign-off `electrical` |
 | static IR drop | 3% per rail | pass | r07 sign-off `ir` |
 | routing, antennas, LVS, equivalence, crossings, grid | clean | pass | r07 sign-off |
-| DRC (kit deck) | clean | see the run record | r07 sign-off `drc` |
-| power, typical corner, stated activity | none given | 215 mW (179 mA at 1.20 V) | r07 `make power-report` |
+| DRC (kit deck) | clean | pass, 3 of 3 items (5,380 s) | r07 sign-off `drc` |
+| power of the sustained workload, typical corner | none given | 63.1 mW from `VDD` (52.6 mA at 1.20 V), of which clock 30.9 mW, on the bench run `workload` | r07 sign-off `power` |
+| power with the stated input activity (each input toggling once in ten `mclk` cycles) | none given | 215 mW (179 mA at 1.20 V) | r07 `make power-report` |
 | bench runs | 12 at most, under 40 s | 10 runs; 12 of 14 items pass (`gaps`, `windows` listed misses) | r07 sign-off `bench` |
 | RTL coverage | 90% of lines and branches | not judged while two runs fail; 98.2% / 97.6% outside sign-off | 8062142 |
 | mutants caught | 85% of 30, 70% of 20 in control | not judged while two runs fail; 90% / 95% outside sign-off | 8062142 |
