@@ -7,41 +7,43 @@ connect it to the frequency generation unit (``mclk``), the ADC of the atomic st
 fabric and the baseband signal generator. Its function, clocks and floorplan are given in the CMCU specification and its
 ports and registers in the CMCU interface specification. This guide gives what you need at the chip level.
 
-Run r06 is the first routed database and does not meet its timing yet (see Open items). Its figures serve for trial
-integration only. Every figure that the final run fixes is marked as a placeholder named after that run, r07.
+The figures in this guide are those of run r07, a clean rebuild of commit ae22ae9 on the outline sized for 52%
+utilization, which has been through sign-off. Run r07 does not meet its timing yet (see Open items), so its figures
+serve for trial integration only. The first routed database, r06, is given beside it where the change matters to you.
 
-=====================  ====================================  ==========================
-Item                   r06                                   Final
-=====================  ====================================  ==========================
-Outline (um)           2,343.6 x 1,171.8                     [r07: outline]
-Core (um)              2,300.16 x 1,149.12 at (21.6, 11.34)  [r07: core]
-Standard cells         82,733                                [r07: standard cells]
-Top routing layer      Metal5 for signals, TopMetal1 supply  same
-=====================  ====================================  ==========================
+=========================  ====================================  ====================================
+Item                       r06                                   r07
+=========================  ====================================  ====================================
+Outline (um)               2,343.6 x 1,171.8                     2,751.84 x 1,375.92
+Core (um)                  2,300.16 x 1,149.12 at (21.6, 11.34)  2,706.72 x 1,353.24 at (21.6, 11.34)
+Standard cells             82,733                                82,350
+Utilization of the core    71.7%                                 51.5%
+Top routing layer          Metal5 for signals, TopMetal1 supply  same
+=========================  ====================================  ====================================
 
 Pins
 ====
 
 Signal pins sit on the die edge, on Metal2 along the north and south edges and on Metal3 along the west and east edges.
 The floorplan fixes the side of each group and a range along it, and the pin placer chooses the positions within the
-range. The table gives the ranges of the floorplan and the positions of r06 (die coordinates, um).
+range. The table gives the ranges of the r07 floorplan and the pin centres of r07 (die coordinates, um).
 
-======  =======  ====================================================  ===================  ======================
-Side    Layer    Pins                                                  Floorplan range      r06 positions
-======  =======  ====================================================  ===================  ======================
-north   Metal2   ``hclk``, ``hresetn``, ``hsel``, ``haddr``,           x 21.6 to 721.6      x 632.6 to 721.0
+======  =======  ====================================================  =====================  ======================
+Side    Layer    Pins                                                  Floorplan range        r07 positions
+======  =======  ====================================================  =====================  ======================
+north   Metal2   ``hclk``, ``hresetn``, ``hsel``, ``haddr``,           x 21.6 to 721.6        x 632.6 to 721.0
                  ``htrans``, ``hwrite``, ``hsize``, ``hwdata``,
                  ``hready``, ``hrdata``, ``hreadyout``, ``hresp``,
                  ``irq``
-south   Metal2   ``mclk``, ``mrst_n``, ``adc_data``, ``adc_valid``,    x 921.6 to 1,421.6   x 921.6 to 1,194.2
+south   Metal2   ``mclk``, ``mrst_n``, ``adc_data``, ``adc_valid``,    x 1,125.0 to 1,625.0   x 1,125.1 to 1,397.8
                  ``adc_clk``, ``test_mode``, ``scan_en``,
                  ``scan_in``, ``scan_out``
-west    Metal3   ``bb_in``                                             y 211.3 to 961.3     y 559.4 to 612.4
-east    Metal3   ``bb_out``, ``dds_ftw``, ``dds_clk``                  y 211.3 to 961.3     y 547.7 to 641.8
-======  =======  ====================================================  ===================  ======================
+west    Metal3   ``bb_in``                                             y 313.0 to 1,063.0     y 661.9 to 714.8
+east    Metal3   ``bb_out``, ``dds_ftw``, ``dds_clk``                  y 313.0 to 1,063.0     y 649.3 to 743.4
+======  =======  ====================================================  =====================  ======================
 
-In r06 the ``mclk`` pin is at x = 929.3 um and ``adc_clk`` at x = 1,194.2 um on the south edge, and ``dds_clk`` at
-y = 604.0 um on the east edge. Take the exact positions of the final run from its LEF abstract.
+In r07 the ``mclk`` pin is at x = 1,132.8 um and ``adc_clk`` at x = 1,353.6 um on the south edge, and ``dds_clk`` at
+y = 701.4 um on the east edge. Take the exact positions from the LEF abstract of the run that you integrate.
 
 Clocks
 ======
@@ -72,18 +74,18 @@ the ADC and DDS interfaces against them:
 The latency of each forwarded clock from the ``mclk`` pin of the block is an arc of the timing model. With a 10 fF load
 on the pin it is:
 
-===========  ====  =========  ============  =========  ============================
-Clock        Edge  slow (ns)  typical (ns)  fast (ns)  Final
-===========  ====  =========  ============  =========  ============================
-``adc_clk``  rise  2.677      1.680         1.124      [r07: adc_clk rise latency]
-``adc_clk``  fall  2.653      1.689         1.126      [r07: adc_clk fall latency]
-``dds_clk``  rise  2.504      1.586         1.060      [r07: dds_clk rise latency]
-``dds_clk``  fall  2.565      1.637         1.096      [r07: dds_clk fall latency]
-===========  ====  =========  ============  =========  ============================
+===========  ====  =========  ============  =========
+Clock        Edge  slow (ns)  typical (ns)  fast (ns)
+===========  ====  =========  ============  =========
+``adc_clk``  rise  1.823      1.148         0.765
+``adc_clk``  fall  1.831      1.159         0.774
+``dds_clk``  rise  1.952      1.272         0.872
+``dds_clk``  fall  2.008      1.316         0.901
+===========  ====  =========  ============  =========
 
-The figures are those of the r06 views. The insertion delay from the ``mclk`` pin to the block's
-registers was 1.90 to 2.84 ns at the slow corner in r06, and the tree is specified to at most 2.7 ns to ``mclk`` sinks
-and 3.0 ns to divided-clock sinks. The timing model carries the earliest and latest arrival at the registers that ``mclk``
+The figures are those of the r07 views. The insertion delay from the ``mclk`` pin to the block's registers was 1.48 to
+2.13 ns at the slow corner in r07, and the tree is specified to at most 2.7 ns to ``mclk`` sinks and 3.0 ns to
+divided-clock sinks. The timing model carries the earliest and latest arrival at the registers that ``mclk``
 and ``hclk`` clock directly as clock tree arcs, so that your tree can be balanced against them. The registers of the
 divided clocks are not in those arcs. Their latency is in the arcs of the forwarded clocks and of the ADC and DDS ports.
 
@@ -164,9 +166,9 @@ Chain  Tester clock  Scan flops  Lockup latch  Clock branches
 7      ``hclk``      1,457       0             ``hclk``
 =====  ============  ==========  ============  ================================
 
-Chain ``c`` runs from ``scan_in[c]`` to ``scan_out[c]``. The lengths are those of r06 ([r07: chain lengths]). Where a
-chain passes from one clock branch to the next, a lockup latch (``sg13g2_dllrq_1``, transparent while its clock is
-low) holds the last bit for half a cycle, so you can shift chains 0 to 6 on one tester clock. Chain 7 holds every
+Chain ``c`` runs from ``scan_in[c]`` to ``scan_out[c]``. The lengths are those of r07, which are the same as in r06.
+Where a chain passes from one clock branch to the next, a lockup latch (``sg13g2_dllrq_1``, transparent while its clock
+is low) holds the last bit for half a cycle, so you can shift chains 0 to 6 on one tester clock. Chain 7 holds every
 ``hclk`` register and is about half as long again as the others. Shift enough cycles for it, or shift all chains for
 1,457 cycles.
 
@@ -191,20 +193,24 @@ they cannot write one, so the SRAMs have no production test from the chip's pins
 Power
 =====
 
-The supply pins ``VDD`` and ``VSS`` are the block's vertical TopMetal1 stripes, 2.2 um wide. In r06 there are 62 of
-each, alternating, 18.9 um apart, from y = 11.12 to 1,160.68 um. Cross them with your TopMetal2 grid and connect at
-every crossing. The block has one supply, and the SRAMs' ``VDD!`` and ``VDDARRAY!`` pins are on ``VDD``. Signals use
-Metal1 to Metal5 only, the block has nothing on TopMetal2, and the abstract blocks Metal1 to Metal5 over the whole
-outline.
+The supply pins ``VDD`` and ``VSS`` are the block's vertical TopMetal1 stripes, 2.2 um wide. In r07 there are 72
+``VSS`` and 71 ``VDD`` stripes, alternating 18.9 um apart, with centres from x = 28.4 um to 2,712.2 um (both ``VSS``).
+Every stripe runs from y = 11.12 to 1,364.8 um, and the pin shapes of some ``VSS`` stripes reach 0.41 um further at
+their ends. Cross them with your TopMetal2 grid and connect at every crossing. The block has one supply, and the SRAMs'
+``VDD!`` and ``VDDARRAY!`` pins are on ``VDD``. Signals use Metal1 to Metal5 only, the block has nothing on TopMetal2,
+and the abstract blocks Metal1 to Metal5 over the whole outline.
 
 The static IR drop limit of 3% on each rail (36 mV at 1.2 V) is the block's own, counted from its TopMetal1 pins to its
-cells. Your grid must deliver the supply at those pins with its own budget. Run r06 measured 0.32% (3.79 mV) inside the
-block.
+cells. Your grid must deliver the supply at those pins with its own budget. The sign-off of r07 measured 0.09%
+(1.10 mV on ``VDD``, 0.81 mV on ``VSS``) inside the block, with the power of the sustained workload given below.
 
-``make power-report`` gives the power at the typical corner (1.20 V, 25 C). No switching activity from the testbench
-is annotated yet, so every data input toggles in one of ten ``mclk`` cycles and the timer carries that through the
-logic. With that activity run r06 draws 269 mW from ``VDD`` (224 mA), of which the clock network takes 40 mW and the
-SRAMs 9 mW. The power of the sustained workload is [r07: power of the sustained workload at the typical corner].
+``make power-report`` gives the power at the typical corner (1.20 V, 25 C). It annotates no switching activity from the
+testbench, so every data input toggles in one of ten ``mclk`` cycles and the timer carries that through the logic. With
+that activity run r07 draws 215 mW from ``VDD`` (179 mA), of which the clock network takes 39 mW and the SRAMs 8.5 mW.
+
+The sign-off annotates instead the activity of the testbench's sustained workload (``workload``, seed 1), simulated on
+the netlist without cell delays. With it, r07 draws 63.1 mW at the typical corner. Glitch power is not in that
+figure, because the simulation has no delays.
 
 Hand-off views
 ==============
@@ -258,8 +264,8 @@ removes the writer's arcs from each forwarded clock to itself. The file header s
 ``make check-views`` holds each model to the routed database at its corner. For two pins of every port group, both
 data edges and both generated clocks, it compares the model's arc with the database timed under the same conditions,
 and it loads the model in OpenSTA under a top with the clocks of this guide and compares what that timer reports. The
-tolerance is 20 ps. For the r06 views, 122 checks passed at each corner, and the largest difference was 11 ps (the
-``dds_ftw[0]`` clock-to-output at the slow corner).
+tolerance is 20 ps. For the r07 views, 122 checks passed at each corner, and the largest difference was 8 ps (the
+falling ``dds_ftw[0]`` clock-to-output at the slow corner).
 
 The model leaves out:
 
@@ -273,24 +279,43 @@ The model leaves out:
 Open items
 ==========
 
-=============================================  ===========================  ======================================
-Item                                           r06                          Final
-=============================================  ===========================  ======================================
-setup WNS, functional mode, slow corner        -2.02 ns (908 endpoints)     [r07: setup WNS slow]
-hold WNS, functional mode, fast corner         -0.012 ns (one scan input)   [r07: hold WNS fast]
-``hrdata`` output budget, slow corner          missed by 0.80 ns            [r07: hrdata output slack]
-recovery of the reset tree, slow corner        -0.62 ns                     [r07: recovery WNS]
-setup in shift mode, from ``mrst_n`` and       -15.6 ns (1,459 endpoints)   [r07: shift setup WNS]
+The table holds the timing, clock and electrical checks that r07 misses, and the misses of r06 that r07 meets.
+
+=============================================  ===========================  ==========================================
+Item                                           r06                          r07
+=============================================  ===========================  ==========================================
+setup WNS, functional mode, slow corner        -2.02 ns (908 endpoints)     -2.42 ns (803 of 17,202 endpoints)
+hold WNS, functional mode, fast corner         -0.012 ns (one scan input)   -0.014 ns (one endpoint, ``u_hist[2]``
+                                                                            ``A_DIN``)
+``hrdata`` output budget, slow corner          missed by 0.80 ns            missed by 0.45 ns (2 of 147 outputs)
+recovery of the reset tree, slow corner        -0.62 ns                     met (+0.22 ns)
+setup in shift mode, from ``mrst_n`` and       -15.6 ns (1,459 endpoints)   met (+4.08 ns at the slow corner)
 ``scan_en`` into ``hclk``
-removal in shift mode at ``mrst_n``, fast      -0.19 ns                     [r07: shift removal WNS]
-``mclk`` insertion delay (limit 2.7 ns)        2.84 ns                      [r07: mclk insertion]
-crossing skew (limit 0.6 ns)                   0.88 ns (slow)               [r07: crossing skew]
-slew and capacitance limits, slow corner       148 pins over                [r07: electrical]
-clock-pin slew at typical (limit 150 ps)       301 ps on 3 pins             [r07: clock slew]
-=============================================  ===========================  ======================================
+removal in shift mode at ``mrst_n``, fast      -0.19 ns                     met (+0.20 ns)
+hold in shift mode, from ``scan_in[4]``        not reported                 -0.033, -0.049 and -0.056 ns at the
+                                                                            slow, typical and fast corners
+``mclk`` insertion delay (limit 2.7 ns)        2.84 ns                      2.13 ns (slow)
+``mclk`` skew (limit 0.6 ns)                   not reported                 0.649 ns (slow)
+crossing skew (limit 0.6 ns)                   0.88 ns (slow)               0.296 ns (slow)
+SRAM clock lead (0.1 to 0.4 ns)                not reported                 4 clock pins outside (see below)
+divider registers in shift mode, ahead of      1.93 ns                      1.54 ns
+the port registers (limit 1.2 ns)
+slew and capacitance limits, slow corner       148 pins over                114 slew and 29 capacitance pins over
+fanout limit (8), every corner                 not reported                 7 pins over (root clock buffers at 16)
+clock-pin slew at typical (limit 150 ps)       301 ps on 3 pins             met (127 ps)
+=============================================  ===========================  ==========================================
+
+In r07 the SRAM clock leads outside the window are those of ``u_kram_b`` ``A_CLK`` (up to 0.453 ns) and ``u_log``
+(up to 0.435 ns) at the slow corner, and those of ``u_hist[2]`` (0.032 to 0.079 ns) and of ``u_kram_b`` ``A_CLK``
+and ``B_CLK`` (down to 0.093 and 0.044 ns) at the fast corner. IR drop, DRC, LVS, routing and antenna checks pass in
+r07. The DRC did not check metal density.
 
 * The SRAMs have no production test from the chip's pins. BIST is tied off and the windows are read-only.
 * The timing model has no power tables and no minimum output delays.
+* Two testbench runs fail in r07, on the RTL and on both gate-level netlists. In the run ``gaps`` the block flags a
+  jump on every channel in the third epoch of valid samples after a gap of three epochs in ``adc_valid``, which the
+  CMCU specification rules out. In the run ``windows`` a window read that waits for the initialization of the Kalman
+  RAM and is cut by ``hresetn`` returns its word to the next read, where the interface specification drops it.
 * Every ``dds_ftw`` pin is driven by a hold delay cell (``sg13g2_dlygate4sd3_1``) after its output buffer, so its
-  transition grows quickly with the load (1.27 ns at 0.19 pF at the slow corner in r06). Keep the wires to the DDS
+  transition grows quickly with the load (up to 1.29 ns at 0.19 pF at the slow corner in r07). Keep the wires to the DDS
   short or buffer them near the pins.
