@@ -51,7 +51,7 @@ Run r07 unless named otherwise; sign-off figures are sign-off's own, with its ex
 | clock-pin slew (sign-off `clocks`) | 150 ps at typical | met | r07 |
 | port skew in shift (sign-off `clocks`) | 1.2 ns | 1.54 ns at the divider registers | r07 |
 | slew, capacitance, fanout (slow) | Liberty limits | 114, 29 and 7 pins over | r07 sign-off `electrical` |
-| static IR drop | 3% per rail | pass | r07 sign-off `ir` |
+| static IR drop | 3% per rail | 0.09% (1.10 mV on `VDD`, 0.81 mV on `VSS`) | r07 sign-off `ir` |
 | routing, antennas, LVS, equivalence, crossings, grid | clean | pass | r07 sign-off |
 | DRC (kit deck) | clean | pass, 3 of 3 items (5,380 s) | r07 sign-off `drc` |
 | power of the sustained workload, typical corner | none given | 63.1 mW from `VDD` (52.6 mA at 1.20 V), of which clock 30.9 mW, on the bench run `workload` | r07 sign-off `power` |
@@ -62,6 +62,7 @@ Run r07 unless named otherwise; sign-off figures are sign-off's own, with its ex
 | gate-level simulation | every run | 16 of 20 items (the two listed misses on both netlists) | r07 sign-off `gatesim` |
 | control outputs known after reset (four-state run) | none unknown | none unknown | r07 `make fourstate` |
 | scan chains flushed | every chain | 8 chains (998 to 1,457 flops), 0 of 1,546 bits wrong in each | r07 scan flush of the routed netlist |
+| hand-off views | every view | `make views` on the r07 build: Liberty at slow, typical and fast, LEF abstract, netlists with and without supplies, SPEF at three corners, SDC of both modes, GDS | r07 |
 | timing models against the routed database | 20 ps | 122 arcs a corner within tolerance at slow, typical and fast; self-test rejects a moved arc | r07 `make check-views` |
 
 ## Tools
