@@ -22,7 +22,7 @@ empty `build/`, which rebuilt the block to GDS in 2 h 22 min (detailed routing 9
 `signoff run signoff/cmcu.toml --record` and the project's own checks. The commits after ae22ae9 change documents,
 records, the pending list's texts and pictures, add `make eco` outside the chain to the GDS, and give each stage's
 input record a temporary name of its own (four of the project's checks in r07 stopped on a shared one before they
-ran, and were run again one by one on the r07 build; see runs/r07-outline-and-clock-tree.rst).
+ran, and were run again one by one on the r07 build; see the run record r07, Clean rebuild with sign-off).
 
 **The block is not signed off.** Sign-off ended SIGNOFF OPEN (21 checks passed; open: bench, coverage, mutants,
 gatesim, slack, clocks, electrical): every failing item is on the pending list, with its figure and cause, and
