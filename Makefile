@@ -27,7 +27,7 @@ KIT_VIEWS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
   $(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_*.lib)
 
 .PHONY: all synth floorplan scan power global-place stitch repair place early check-floorplan check-floorplan-selftest \
-  signoff-bench ci clean-flow picture unit-picture fourstate fourstate-selftest FORCE
+  signoff-bench ci clean-flow macro-reach macro-reach-selftest picture unit-picture fourstate fourstate-selftest FORCE
 
 all: place
 
@@ -153,6 +153,25 @@ check-floorplan-selftest: $(PLACED)
 	  echo "FAIL: the floorplan check passed a spoiled database"; exit 1; \
 	else echo "PASS: the floorplan check rejected the spoiled database"; fi
 
+# Reach of the SRAMs' read data: pin to capture register, and for the Kalman RAMs capture register to the MAC and
+# datapath registers (the band's width plus its height, so every such register lies in the band)
+MACRO_CAPTURE_UM := 100
+MACRO_DATAPATH_UM := 1200
+
+macro-reach: $(PLACED)
+	@mkdir -p $(B)/reports
+	$(PIN) openroad -exit -no_init -python scripts/macro_reach.py $(PLACED) $(MACRO_CAPTURE_UM) $(MACRO_DATAPATH_UM) \
+	  u_kalman $(B)/reports/macro_reach.txt
+
+# Show the reach check failing with one Kalman read data register moved to the core's corner
+macro-reach-selftest: $(PLACED)
+	@mkdir -p $(B)/selftest
+	$(PIN) openroad -exit -no_init -python scripts/macro_reach.py --spoil $(PLACED) $(B)/selftest/far_register.odb
+	@if $(PIN) openroad -exit -no_init -python scripts/macro_reach.py $(B)/selftest/far_register.odb \
+	  $(MACRO_CAPTURE_UM) $(MACRO_DATAPATH_UM) u_kalman; then \
+	  echo "FAIL: the reach check passed a register far from its SRAM"; exit 1; \
+	else echo "PASS: the reach check rejected a register far from its SRAM"; fi
+
 # Four-state reset check, and the same check seen to fail when the resets are never applied
 fourstate:
 	$(PIN) scripts/fourstate.sh $(B)/fourstate
@@ -191,7 +210,8 @@ unit-picture: $(PICTURE_DB)
 	$(PIN) klayout -zz -r scripts/unit_image.py -rd units=$(B)/reports/unit_map.csv -rd png=$(UNIT_PICTURE_PNG)
 
 # Continuous integration: every step runs, and the last line counts them
-CI_STEPS := signoff-bench global-place place early check-floorplan check-floorplan-selftest scan-flush scan-flush-selftest
+CI_STEPS := signoff-bench global-place place early check-floorplan check-floorplan-selftest macro-reach macro-reach-selftest \
+  scan-flush scan-flush-selftest
 
 ci:
 	$(call run_steps,$(CI_STEPS))

@@ -127,8 +127,6 @@ set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set antenna_cell sg13g2_antennanp
 set antenna_iterations 5
 set antenna_ratio_margin 30
-set slew_margin 30
-set cap_margin 30
 
 # Detailed route (10_detail_route)
 set antenna_rounds 3

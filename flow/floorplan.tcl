@@ -75,11 +75,15 @@ proc height {inst} { ord::dbu_to_microns [[$inst getMaster] getHeight] }
 set log [lindex $log 0]
 set log_x [place_on_grid $log [expr {$core_width - [width $log]}] [expr {$core_height - [height $log]}] R0]
 
-# Kalman RAMs at the north centre, facing each other across the Kalman datapath band
+# Kalman RAMs at the north centre, facing each other across a band that holds the whole Kalman unit at the
+# placement density, with the placer's padding of one site each side of a cell, between the two halos
 set kram_a [dict get $kram a]
 set kram_b [dict get $kram b]
 set kram_x [expr {$log_x - $macro_channel - [width $kram_a]}]
 set kram_a_y [expr {floor(($core_height - [height $kram_a]) / $row_height) * $row_height}]
+set kalman_area [expr {$kalman_cell_area + $kalman_cells * 2 * $site_width * $row_height}]
+set kalman_band [expr {ceil(($kalman_area / $place_density / [width $kram_a] + 2 * $macro_halo) / $row_height) * $row_height}]
+puts [format "Kalman band %.2f um high for %.0f um2 of padded cells" $kalman_band $kalman_area]
 place_on_grid $kram_a $kram_x $kram_a_y R0
 place_on_grid $kram_b $kram_x [expr {$kram_a_y - $kalman_band - [height $kram_b]}] MX
 

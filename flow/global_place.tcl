@@ -37,4 +37,52 @@ foreach {pattern port_format edge} {u_bus_pipe.stage1_q* bb_in west u_bus_pipe.b
   }
 }
 puts "moved $moved baseband bus registers to their pins"
+
+# Move each SRAM's pin-edge registers (those that drive or take its pins directly or through one gate) beside
+# their pins, just outside the halo, so that their clock arrivals stay inside the SRAM's lead window and the read
+# data start next to the macro
+proc is_register {inst} {
+  set master [$inst getMaster]
+  expr {![$master isBlock] && [$master isSequential]}
+}
+proc pin_neighbours {iterm} {
+  set found {}
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] > 8} { return $found }
+  foreach other [$net getITerms] {
+    set inst [$other getInst]
+    if {[[$inst getMaster] isBlock]} continue
+    if {[is_register $inst]} { lappend found $inst; continue }
+    if {[llength [$net getITerms]] > 3} continue
+    foreach next [$inst getITerms] {
+      if {[$next getNet] eq "NULL" || [$next getNet] eq $net || [[$next getNet] getSigType] ne "SIGNAL"} continue
+      foreach far [[$next getNet] getITerms] {
+        if {[is_register [$far getInst]]} { lappend found [$far getInst] }
+      }
+    }
+    lappend found $inst
+  }
+  return $found
+}
+set moved 0
+set halo [dbu [expr {$macro_halo + $row_height}]]
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} continue
+  set box [$macro getBBox]
+  foreach iterm [$macro getITerms] {
+    if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} continue
+    if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} continue
+    if {[string match *CLK* [[$iterm getMTerm] getName]]} continue
+    set pin [$iterm getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set below [expr {[$pin yMin] - [$box yMin] < [$box yMax] - [$pin yMax]}]
+    set y [expr {$below ? [$box yMin] - $halo - [dbu $row_height] : [$box yMax] + $halo}]
+    foreach inst [lsort -unique [pin_neighbours $iterm]] {
+      if {[$inst isFixed]} continue
+      $inst setLocation $x $y
+      incr moved
+    }
+  }
+}
+puts "moved $moved cells to the SRAM pins they serve"
 write_db $build_dir/5_global_place.odb

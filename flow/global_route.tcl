@@ -71,7 +71,7 @@ foreach {cell port} [concat $tie_high $tie_low] {
 }
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
-repair_design
+repair_design -max_wire_length $max_wire_length
 set_case_analysis 0 [get_ports scan_en]
 puts "nets with more than 8 loads after repair: [count_wide_nets]"
 
@@ -135,7 +135,7 @@ puts [format "before repair: %d slew and capacitance violations, worst setup sla
 if {$electrical || $hold < 0 || $setup < 0} {
   # Leave margin on slew and capacitance: the routed wires come out longer than their estimate here, and the slow
   # corner's extraction adds 11% of RC
-  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length
   if {$setup < 0} {
     repair_timing -setup -setup_margin $setup_margin
     remove_rebuffer_chains

@@ -39,9 +39,10 @@ foreach name {u_clkrst.u_rst_m u_cdc.u_rst_h} {
           [llength $roots] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [llength $xs]]
 }
 
-# Buffer the ports, then fix slew, capacitance and fanout
+# Buffer the ports, then fix slew, capacitance, fanout and long wires. The slew and capacitance margins and the
+# wire length keep size-1 drivers off long wires, which routing otherwise leaves over the slew limit.
 buffer_ports
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length
 
 # Repair setup and hold with the slow and fast views loaded
 repair_timing -setup -setup_margin $setup_margin

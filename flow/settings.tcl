@@ -8,7 +8,10 @@ set core_area {21.6 11.34 2728.32 1364.58}
 set site_width 0.48
 set row_height 3.78
 set macro_halo 10.0
-set kalman_band 200.0
+# Kalman unit's cell area and count on the placed database of run r07 (scripts/unit_area.py), which sizes the band
+# between the two Kalman RAMs
+set kalman_cell_area 193856.0
+set kalman_cells 12364
 set macro_channel 60.0
 
 # Pin regions: the AHB span from the core's west end, the south and side spans as half widths about the core's
@@ -27,6 +30,9 @@ set sram_stripe_pitch 15.0
 # Placement and repair
 set place_density 0.70
 set setup_margin 0.05
+set max_wire_length 400
+set slew_margin 30
+set cap_margin 30
 set hold_margin 0.03
 set max_threads 4
 
