@@ -219,7 +219,9 @@ Window read while MCLK in reset    ERROR
                                    MCLK_IN_RESET is 0.
 ``mrst_n`` during a snapshot       The snapshot is discarded, no IRQ_STATUS bit is set by it.
 ``hresetn`` during a window read   The transfer is lost with the bus reset. The MCLK side finishes the unit read
-                                   and drops the data.
+                                   and drops the data, also when the unit answers after the bus has left reset.
+                                   A window read started after the reset waits until then and returns its own
+                                   word.
 ``hresetn`` before the commit      The request is withdrawn and the staging bank returns to its reset values. The
 is loaded                          active configuration keeps its previous contents.
 ``hresetn`` during a commit load   When the MCLK view of ``hresetn`` asserts while the load runs (epoch cycles 0 to

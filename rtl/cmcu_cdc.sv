@@ -448,6 +448,7 @@ module cmcu_cdc #(
   logic [1:0]         mwin_sel_q;
   logic [11:0]        mwin_addr_q;
   logic               mwin_req_q;
+  logic               mwin_cut_q;
   logic [31:0]        mwin_rdata_q;
   logic               unit_ack;
   logic [31:0]        unit_rdata;
@@ -546,11 +547,14 @@ module cmcu_cdc #(
   end
 
   // Run the MCLK half. After any reset it first waits for an idle request line, and a unit request already made is always drained.
+  // A request that falls before the unit answers was cut by hresetn, so its word is dropped whenever the unit answers. A
+  // request seen high after that fall is a new read, which is served next.
   always_ff @(posedge mclk or negedge rst_m_n) begin
     if (!rst_m_n) begin
       mwin_state_q <= MWIN_SETTLE;
       win_ack_m    <= 1'b0;
       mwin_req_q   <= 1'b0;
+      mwin_cut_q   <= 1'b0;
       mwin_sel_q   <= '0;
       mwin_addr_q  <= '0;
       mwin_rdata_q <= '0;
@@ -570,17 +574,23 @@ module cmcu_cdc #(
             mwin_sel_q   <= win_sel_h;
             mwin_addr_q  <= win_addr_h;
             mwin_req_q   <= 1'b1;
+            mwin_cut_q   <= 1'b0;
             mwin_state_q <= MWIN_WAIT;
           end
         end
         MWIN_WAIT: begin
+          if (!win_req_m) begin
+            mwin_cut_q <= 1'b1;
+          end
           if (unit_ack) begin
-            if (hclk_run_m) begin
+            if (!hclk_run_m) begin
+              mwin_state_q <= MWIN_SETTLE;
+            end else if (mwin_cut_q || !win_req_m) begin
+              mwin_state_q <= MWIN_IDLE;
+            end else begin
               mwin_rdata_q <= unit_rdata;
               win_ack_m    <= 1'b1;
               mwin_state_q <= MWIN_DONE;
-            end else begin
-              mwin_state_q <= MWIN_SETTLE;
             end
           end
         end
