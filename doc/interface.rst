@@ -38,7 +38,7 @@ Name                Dir    Width           Clock         Budget            Descr
 ``hsize``           in     3               ``hclk``      input 55%         must be 3'b010
 ``hwdata``          in     32              ``hclk``      input 55%         write data, in the data phase
 ``hready``          in     1               ``hclk``      input 55%         bus ready
-``hrdata``          out    32              ``hclk``      output 55%        read data, 0 outside a read data phase
+``hrdata``          out    32              ``hclk``      output 55%        read data, registered, 0 outside a read data phase
 ``hreadyout``       out    1               ``hclk``      output 55%        slave ready
 ``hresp``           out    1               ``hclk``      output 55%        1 for ERROR
 ``irq``             out    1               ``hclk``      output 55%        OR of IRQ_STATUS and IRQ_ENABLE, registered
@@ -53,9 +53,11 @@ release is short.
 AHB-Lite transfers
 ==================
 
-Only 32-bit, word-aligned transfers are supported. Register reads and writes have no wait states. Reads of a memory
-window insert wait states until the data has crossed from ``mclk``. ``htrans`` BUSY and IDLE are answered with a
-zero-wait OKAY.
+Only 32-bit, word-aligned transfers are supported. Register writes have no wait states. A register read takes exactly
+one wait state, because the read multiplexer spans the register file and cannot meet the ``hrdata`` output budget in
+the cycle after the address phase. Its output is registered in the wait state, and ``hrdata`` is driven straight from
+that register. Reads of a memory window insert wait states until the data has crossed from ``mclk``. ``htrans`` BUSY
+and IDLE are answered with a zero-wait OKAY.
 
 An ERROR response takes two cycles: ``hreadyout`` = 0 with ``hresp`` = 1, then ``hreadyout`` = 1 with ``hresp`` = 1. A
 transfer that gets ERROR changes nothing. ERROR is given for:

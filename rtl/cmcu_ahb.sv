@@ -85,6 +85,7 @@ module cmcu_ahb #(
   typedef enum logic [2:0] {
     RESP_IDLE,
     RESP_DATA,
+    RESP_READ,
     RESP_WINDOW,
     RESP_WINDOW_DONE,
     RESP_ERROR1,
@@ -94,7 +95,7 @@ module cmcu_ahb #(
   response_state_t state_q;
   logic [6:0]      data_addr_q;
   logic            data_write_q;
-  logic [31:0]     window_data_q;
+  logic [31:0]     hrdata_q;
 
   logic            transfer;
   logic            addr_direct;
@@ -205,7 +206,7 @@ module cmcu_ahb #(
       state_q       <= RESP_IDLE;
       data_addr_q   <= '0;
       data_write_q  <= 1'b0;
-      window_data_q <= '0;
+      hrdata_q      <= '0;
       win_start     <= 1'b0;
       win_sel       <= '0;
       win_addr      <= '0;
@@ -213,13 +214,18 @@ module cmcu_ahb #(
     end else begin
       win_start  <= 1'b0;
       read_sel_q <= '0;
+      hrdata_q   <= '0;
       case (state_q)
+        RESP_READ: begin
+          hrdata_q <= read_data;
+          state_q  <= RESP_DATA;
+        end
         RESP_WINDOW: begin
           if (win_error) begin
             state_q <= RESP_ERROR1;
           end else if (win_done) begin
-            window_data_q <= win_rdata;
-            state_q       <= RESP_WINDOW_DONE;
+            hrdata_q <= win_rdata;
+            state_q  <= RESP_WINDOW_DONE;
           end
         end
         RESP_ERROR1: begin
@@ -236,11 +242,11 @@ module cmcu_ahb #(
               win_sel   <= addr_window_sel;
               win_addr  <= addr_window_index;
               state_q   <= RESP_WINDOW;
-            end else begin
+            end else if (hwrite) begin
               state_q <= RESP_DATA;
-              if (!hwrite) begin
-                read_sel_q <= read_sel;
-              end
+            end else begin
+              read_sel_q <= read_sel;
+              state_q    <= RESP_READ;
             end
           end else begin
             state_q <= RESP_IDLE;
@@ -250,7 +256,7 @@ module cmcu_ahb #(
     end
   end
 
-  assign hreadyout = (state_q != RESP_WINDOW) & (state_q != RESP_ERROR1);
+  assign hreadyout = (state_q != RESP_READ) & (state_q != RESP_WINDOW) & (state_q != RESP_ERROR1);
   assign hresp     = (state_q == RESP_ERROR1) | (state_q == RESP_ERROR2);
 
   // Write in the last cycle of a data phase
@@ -345,7 +351,7 @@ module cmcu_ahb #(
   assign irq       = irq_q;
   assign test_hold = test_q;
 
-  // Decode the register to read in the address phase, so that the data phase holds only an AND-OR tree
+  // Decode the register to read in the address phase, so that the wait state holds only an AND-OR tree
   always_comb begin
     for (int i = 0; i < NumDirect; i++) begin
       read_sel[i] = haddr[8:2] == DirectAddr[i];
@@ -386,7 +392,7 @@ module cmcu_ahb #(
     end
   end
 
-  // Read multiplexer
+  // Read multiplexer, registered in the wait state of a register read
   always_comb begin
     for (int b = 0; b < 32; b++) begin
       logic [NumRead-1:0] column;
@@ -397,6 +403,8 @@ module cmcu_ahb #(
     end
   end
 
-  assign hrdata = (state_q == RESP_WINDOW_DONE) ? window_data_q : read_data;
+  // Drive hrdata straight from its register. The multiplexer spans the register file and cannot meet the hrdata
+  // output budget in the same cycle, so every register read takes one wait state.
+  assign hrdata = hrdata_q;
 
 endmodule
