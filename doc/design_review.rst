@@ -77,8 +77,8 @@ First review
      - bench run ``resets``: ``mrst_n`` at 24 points of a KRAM_B window read and 20 points of a commit, then an access right after
        release; bench run ``windows``: ``hresetn`` in the address phase, each wait state and the data phase of reads of every
        window, then a read of another word
-     - bench ``resets`` passes; bench ``windows`` fails (sign-off ``bench`` at 8062142): after ``hresetn``
-       in a read that waits for the Kalman RAM initialization, the next read returns the word of the read that was cut
+     - bench ``resets`` and ``windows`` pass on the RTL (sign-off ``bench`` at b13d994, after change C1); the r07 gate-level
+       netlists carry the frozen RTL and still fail ``windows`` (run r07, sign-off ``gatesim``)
    * - R9
      - An invalid sample spoiled three CIC dumps, but only the first was marked.
      - medium
@@ -165,3 +165,37 @@ Second review
      - A hold releases only in an ``mclk`` cycle in which the counter gives the divider a low next value.
      - every bench run: ``dds_clk`` and ``adc_clk`` periods measured at the ports, around every release in ``holds``
      - every bench run checks the forwarded clock periods at the ports, and ``holds`` passes (run r07, sign-off ``bench``)
+
+Changes after the freeze
+========================
+
+Each row is an RTL change made after the freeze at a3d74fd, with the failing run or timing miss that called for it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 18 10
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - State
+   * - C1
+     - A window read held by the Kalman RAM initialization or a parameter load and cut by ``hresetn`` was answered after
+       the bus had left reset, and the next read returned its word (bench ``windows`` at 8062142).
+     - high
+     - The MCLK half marks a read whose request falls before the unit answers, drops its word whenever the answer comes,
+       and then serves the request raised since. No crossing register is added.
+     - bench run ``windows``: ``hresetn`` in a KRAM_B read during the RAM initialization in epoch 0, then a read of
+       another word
+     - bench ``windows`` passes (sign-off ``bench`` at 81408e2 and b13d994); not yet run on a netlist
+   * - C2
+     - ``hrdata`` missed its output budget by 0.45 ns at the slow corner (run r07, sign-off ``slack``), from the read
+       select register through the register read multiplexer (about 8.8 ns) to the port.
+     - high
+     - The multiplexer output is registered in a wait state, and that register drives ``hrdata`` with no logic after
+       it, so a register read takes exactly one wait state. Window reads and ERROR responses keep their form.
+     - sign-off ``slack`` on ``hrdata`` after routing; every bench run reads registers through the new wait state
+     - bench passes but the listed miss ``gaps`` (sign-off ``bench`` at b13d994); each ``hrdata`` bit is a flop
+       output in the synthesized netlist; no layout yet, so the routed figure is open

@@ -150,7 +150,7 @@ Run             What it drives and checks                                       
                 run fails unless the resets met the address phase, wait states 1 to 10
                 and the data phase. In epoch 0 one more read, which waits for the Kalman
                 RAM initialization, meets ``hresetn``, so that the MCLK side still holds
-                it when the next read starts. This fails (section Misses).
+                it when the next read starts. That next read must return its own word.
 ==============  =============================================================================  ================
 
 Reset lengths are the minimum of the Control section: 65.2 ns for ``mrst_n`` and both together, 60 ns for
@@ -159,7 +159,7 @@ Reset lengths are the minimum of the Control section: 65.2 ns for ``mrst_n`` and
 Misses
 ======
 
-Two runs fail on the RTL of a3d74fd. Both stay in the bench until the design is fixed.
+One run fails on the RTL. It stays in the bench until the design is fixed.
 
 =============  ===================================================================================================
 Run            Failure
@@ -167,9 +167,6 @@ Run            Failure
 ``gaps``       IRQ_STATUS reads 0x7 in epochs 20 and 21. Every channel flags a jump in epoch 19, the third epoch
                with valid measurements after the gap of epochs 10 to 12, although no beat note steps. The history
                words, Kalman state words and ``dds_ftw`` words match the model, which flags the same jumps.
-``windows``    After ``hresetn`` in a KRAM_B read that waits for the Kalman RAM initialization (epoch 0, count 8),
-               the next read, of KRAM_B word 4, returns 0x00004000, the word of the read that was cut, instead of
-               0x00040000. The 56 reads cut with the units at rest all pass.
 =============  ===================================================================================================
 
 In the ``gaps`` case the filter's covariance saturates. After seeding and one update the frequency variance is still
@@ -179,17 +176,20 @@ as -2^22 and -2 instead of about +2^22 and +1, and the covariance is clamped to 
 gap as well, which spoils three dumps. After the long gap the second innovation (about 106 LSB on channel 0) fails a
 gate of about 16 LSB. The section Kalman engine of the specification rules that a gap must not raise a jump flag.
 
-In the ``windows`` case the MCLK half of the window read drops the unit's data only if the HCLK side is still in reset
-when the unit acknowledges. A read held by the RAM initialization is acknowledged about 250 cycles later, after the
-bus has left reset and the next read has raised its request, so that read completes with the dropped word. The
-interface specification requires the data of a read cut by ``hresetn`` to be dropped. A KRAM_B read held by a
-parameter load can meet the same case.
+The ``windows`` run failed on the frozen RTL of a3d74fd. After ``hresetn`` in a KRAM_B read that waits for the Kalman
+RAM initialization (epoch 0, count 8), the next read, of KRAM_B word 4, returned 0x00004000, the word of the read that
+was cut, instead of 0x00040000. The MCLK half dropped the unit's data only if the HCLK side was still in reset when
+the unit answered, but a read held by the RAM initialization is answered about 250 cycles later, after the bus has
+left reset and the next read has raised its request. The MCLK half now marks a read whose request falls before the
+unit answers and drops its word whenever the answer comes, and it serves the next request only after that. The run
+passes since this change (design review, finding R8). The gate-level netlists of run r07 still carry the frozen RTL,
+so the run stays a miss of sign-off ``gatesim`` until a netlist is built from the corrected RTL.
 
 Sign-off results
 ================
 
-Sign-off's ``coverage`` and ``mutants`` checks need every run to pass, so while the two misses stand they end with an
-error and give no figure. Their figures below come from a second run in which the ``gaps`` case expected the jump
+Sign-off's ``coverage`` and ``mutants`` checks need every run to pass, so while a miss stands they end with an error
+and give no figure. Their figures below come from a second run in which the ``gaps`` case expected the jump
 flags that the model gives and the ``windows`` case left out its read in epoch 0. Nothing else differed. Sign-off's
 ``design`` check passes with 14 of 14 items.
 
@@ -229,7 +229,8 @@ Checks seen to fail
 ===================
 
 Each new check was run once on a bad input, with the bench built as the sign-off command builds it. The RTL copies were
-made outside the repository. The checks of the two misses fail on the RTL itself.
+made outside the repository. The check of the ``gaps`` miss fails on the RTL itself, and the ``windows`` check failed
+on the frozen RTL.
 
 =====================================================================  ============================================
 Bad input                                                              Check that failed

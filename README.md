@@ -29,7 +29,10 @@ gatesim, slack, clocks, electrical): every failing item is on the pending list, 
 runs/signoff.csv holds the recorded figures. The misses are slow-corner setup after routing (-2.42 ns on 803 endpoints), the slew,
 capacitance and fanout limits on about 150 pins, shift-mode scan-input hold (-0.056 ns), the divider registers' port
 skew in the shift mode, two bench runs that fail on the frozen RTL (so coverage and mutants cannot be judged), and in
-the clock report the `mclk` skew and the SRAM clock lead of three SRAMs. The RTL is frozen at a3d74fd.
+the clock report the `mclk` skew and the SRAM clock lead of three SRAMs. The RTL was frozen at a3d74fd for this
+release. Two RTL changes came after the freeze, each for a failing run or a timing miss of r07: the window read
+handshake now drops the word of a read cut by `hresetn` (bench run `windows`), and `hrdata` comes straight from a
+register, with one wait state on register reads (the `hrdata` output budget). No layout has been built from them yet.
 
 ## Targets and results
 
@@ -126,12 +129,14 @@ Each miss stands in `signoff/pending` with its figure, cause and attempts.
   over more than the 0.3 ns window.
 - Size: three channels give 82,350 routed standard cells, about 2.7 times the 31,000 of the statement of work. The
   specification's Size section gives the corrected plan per unit.
-- Bench runs `gaps` and `windows` fail on the frozen RTL (doc/verification.rst, Misses): every channel raises a jump
-  flag in the third epoch after a three-epoch `adc_valid` gap, because the Kalman covariance saturates in its 48-bit
-  accumulator, and a window read held by the Kalman RAM initialization and cut by `hresetn` returns its word to the
-  next read. Both stay in as listed misses; the fix is the first functional ECO. While they fail, sign-off cannot
-  judge coverage and mutants. Measured outside sign-off with the two runs expecting the RTL's present behaviour:
-  98.2% of lines, 97.6% of branches, 27 of 30 mutants (90%) and 19 of 20 in control.
+- Bench run `gaps` fails (Verification, section Misses): every channel raises a jump flag in the third epoch after a
+  three-epoch `adc_valid` gap, because the Kalman covariance saturates in its 48-bit accumulator. It stays in as a
+  listed miss. While it fails, sign-off cannot judge coverage and mutants. Measured outside sign-off at 8062142 with
+  the runs `gaps` and `windows` expecting the frozen RTL's behaviour: 98.2% of lines, 97.6% of branches, 27 of 30
+  mutants (90%) and 19 of 20 in control.
+- Bench run `windows` failed on the frozen RTL, where a window read held by the Kalman RAM initialization and cut by
+  `hresetn` returned its word to the next read. It passes since the window handshake was corrected after the freeze,
+  but the r07 gate-level netlists still carry the frozen RTL and fail it (sign-off `gatesim`).
 - Four mutants survive: two hold a clock gate open in functional mode, which changes no output, and the bench may not
   look inside the block (sign-off's design check refuses it), so the gated clocks are not checked to stop; the Kalman
   window select and the ensemble's seeded record mutants are equivalent at the outputs (doc/verification.rst, Limits).
