@@ -16,7 +16,7 @@ SIGNOFF ?= signoff
 export BUILD_DIR RTL_FILES CHANNELS
 
 B := $(BUILD_DIR)
-SETTINGS := flow/kit.tcl flow/settings.tcl
+SETTINGS := flow/kit.tcl flow/settings.tcl flow/layer_rc.tcl
 SDC := constraints/cmcu_func.sdc constraints/cmcu_shift.sdc
 KIT_VIEWS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
   $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \

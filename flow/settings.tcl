@@ -68,9 +68,11 @@ proc open_stage {name} {
   set_layer_rc_from_platform
 }
 
+# Wire RC of the estimates: the platform's values, then the per-layer and per-corner values fitted to the extraction
 proc set_layer_rc_from_platform {} {
   global platform_dir
   source $platform_dir/setRC.tcl
+  source flow/layer_rc.tcl
 }
 
 # Read an SDC and stop on any object that matches nothing
