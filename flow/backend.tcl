@@ -1,6 +1,29 @@
 # Back-end settings
 set backend_threads [expr {[info exists ::env(BACKEND_THREADS)] ? $::env(BACKEND_THREADS) : 8}]
 
+# Open the previous stage's database with the back-end threads, the constraints on the built clock tree and the
+# cells that repair must not use. Options: -constraints (the functional SDC by default), -spef (a prefix whose slow
+# and fast SPEF are read ahead of the constraints, as sign-off does, so that the port budgets take the same reference
+# register) and -clocks ideal (before the tree is built).
+proc open_backend_stage {name args} {
+  global backend_threads func_sdc dont_use_cells
+  array set option [list -constraints $func_sdc -spef "" -clocks propagated]
+  array set option $args
+  open_stage $name
+  set_thread_count $backend_threads
+  if {$option(-spef) ne ""} {
+    foreach corner {slow fast} {
+      read_spef -corner $corner $option(-spef).$corner.spef
+    }
+  }
+  set ::clock_tree_built [expr {$option(-clocks) eq "propagated"}]
+  read_constraints $option(-constraints)
+  if {$::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
+  set_dont_use $dont_use_cells
+}
+
 # Clock tree (8_cts)
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer sg13g2_buf_16
@@ -119,6 +142,53 @@ proc report_clock_summary {file} {
   set in [open $file]
   puts [read $in]
   close $in
+}
+
+# Count the pins that break a slew, capacitance or fanout limit at one corner
+proc count_violators {check corner} {
+  sta::redirect_string_begin
+  report_check_types -scenes $corner -$check -violators
+  set text [sta::redirect_string_end]
+  return [regexp -all {\(VIOLATED\)} $text]
+}
+
+# Write the limit violations and the worst and total negative slack of each corner, and return them as
+# corner -> column -> value
+proc report_limits_and_slack {file} {
+  suppress_message STA 1010
+  set columns {slew cap fanout setup_wns setup_tns setup_failing hold_wns hold_tns hold_failing}
+  set figures {}
+  set out [open $file w]
+  puts $out [format "%-5s %6s %6s %6s %9s %10s %8s %9s %10s %8s" corner {*}$columns]
+  foreach corner {slow fast} {
+    set row {}
+    foreach check {max_slew max_capacitance max_fanout} {
+      lappend row [count_violators $check $corner]
+    }
+    foreach side {max min} {
+      set worst 0.0
+      foreach path [find_timing_paths -path_delay $side -corner $corner -group_path_count 1] {
+        set worst [expr {min($worst, [get_property $path slack])}]
+      }
+      set total 0.0
+      set failing 0
+      foreach path [find_timing_paths -path_delay $side -corner $corner -slack_max 0 -group_path_count 100000 \
+                      -endpoint_path_count 1] {
+        set total [expr {$total + [get_property $path slack]}]
+        incr failing
+      }
+      lappend row $worst $total $failing
+    }
+    puts $out [format "%-5s %6d %6d %6d %9.3f %10.3f %8d %9.3f %10.3f %8d" $corner {*}$row]
+    foreach column $columns value $row {
+      dict set figures $corner $column $value
+    }
+  }
+  close $out
+  set in [open $file]
+  puts [read $in]
+  close $in
+  return $figures
 }
 
 # Global route (9_global_route)

@@ -1,10 +1,7 @@
 # Clock tree
 source flow/settings.tcl
 source flow/backend.tcl
-open_stage 7_place
-set_thread_count $backend_threads
-read_constraints $func_sdc
-set_dont_use $dont_use_cells
+open_backend_stage 7_place -clocks ideal
 
 # Estimate clock wires on Metal4 and Metal5, where global routing puts them, rather than at the platform's mean of
 # the lower layers, which has four times their resistance

@@ -1,11 +1,7 @@
 # Detailed routing
 source flow/settings.tcl
 source flow/backend.tcl
-open_stage 9_global_route
-set_thread_count $backend_threads
-set ::clock_tree_built 1
-read_constraints $func_sdc
-set_propagated_clock [all_clocks]
+open_backend_stage 9_global_route
 set block [ord::get_db_block]
 
 if {![grt::have_routes]} {

@@ -1,12 +1,7 @@
 # Global routing
 source flow/settings.tcl
 source flow/backend.tcl
-open_stage 8_cts
-set_thread_count $backend_threads
-set ::clock_tree_built 1
-read_constraints $func_sdc
-set_propagated_clock [all_clocks]
-set_dont_use $dont_use_cells
+open_backend_stage 8_cts
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 
