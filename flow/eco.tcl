@@ -1,62 +1,44 @@
-# Post-route ECO
+# Post-route ECO pass
 source flow/settings.tcl
 source flow/backend.tcl
+set eco_input $::env(ECO_INPUT)
+set eco_output $::env(ECO_OUTPUT)
+set eco_mode $::env(ECO_MODE)
+set eco_repairs $::env(ECO_REPAIRS)
 set eco_tns_percent 20
 set eco_slew_buffer sg13g2_buf_4
-open_stage 10_detail_route
-set_thread_count $backend_threads
-set ::clock_tree_built 1
-read_constraints $func_sdc
-set_propagated_clock [all_clocks]
-set_dont_use $dont_use_cells
+set started [clock seconds]
+
+proc elapsed {} {
+  global started
+  return "[expr {[clock seconds] - $started}] s"
+}
+
+# Time the input on its own extraction
+open_backend_stage $eco_input -spef $build_dir/$eco_input -constraints [expr {$eco_mode eq "func" ? $func_sdc : $shift_sdc}]
 set block [ord::get_db_block]
+puts "$eco_mode mode on $eco_input:"
+set before [report_limits_and_slack $report_dir/10_eco_${eco_mode}_$eco_input.txt]
 
-# Count the pins that break a slew, capacitance or fanout limit at one corner
-proc count_violators {check corner} {
-  sta::redirect_string_begin
-  report_check_types -scenes $corner -$check -violators
-  set text [sta::redirect_string_end]
-  return [regexp -all {\(VIOLATED\)} $text]
-}
-
-# Write the limit violations and the worst and total negative slack of each corner
-proc report_eco {file} {
-  set out [open $file w]
-  puts $out [format "%-5s %6s %6s %6s %9s %10s %8s %9s %10s %8s" corner slew cap fanout setup_wns setup_tns failing \
-               hold_wns hold_tns failing]
-  foreach corner {slow fast} {
-    set row [list $corner]
-    foreach check {max_slew max_capacitance max_fanout} {
-      lappend row [count_violators $check $corner]
-    }
-    foreach side {max min} {
-      set worst 0.0
-      foreach path [find_timing_paths -path_delay $side -corner $corner -group_path_count 1] {
-        set worst [expr {min($worst, [get_property $path slack])}]
-      }
-      set total 0.0
-      set failing 0
-      foreach path [find_timing_paths -path_delay $side -corner $corner -slack_max 0 -group_path_count 100000 \
-                      -endpoint_path_count 1] {
-        set total [expr {$total + [get_property $path slack]}]
-        incr failing
-      }
-      lappend row $worst $total $failing
-    }
-    puts $out [format "%-5s %6d %6d %6d %9.3f %10.3f %8d %9.3f %10.3f %8d" {*}$row]
+# Pick the repairs that have work, and pass the input through if none has
+set work {}
+set electrical [expr {[dict get $before slow slew] + [dict get $before slow cap] + [dict get $before fast cap]}]
+if {"design" in $eco_repairs && $electrical} { lappend work design }
+if {"setup" in $eco_repairs && [dict get $before slow setup_wns] < 0} { lappend work setup }
+if {"hold" in $eco_repairs && [dict get $before fast hold_wns] < 0} { lappend work hold }
+if {![llength $work]} {
+  puts "nothing to repair among $eco_repairs, $eco_input passes through as $eco_output"
+  write_db $build_dir/$eco_output.odb
+  foreach corner {slow typ fast} {
+    file copy -force $build_dir/$eco_input.$corner.spef $build_dir/$eco_output.$corner.spef
   }
+  file copy -force $report_dir/10_eco_${eco_mode}_$eco_input.txt $report_dir/10_eco_${eco_mode}_$eco_output.txt
+  set out [open $report_dir/$eco_output.txt w]
+  puts $out "repairs none"
   close $out
-  set in [open $file]
-  puts [read $in]
-  close $in
+  exit
 }
-
-# Time the routed database on its own extraction
-foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/10_detail_route.$corner.spef
-}
-puts "before the ECO:"
-report_eco $report_dir/10_eco_before.txt
+puts "repairs: $work"
 
 # Take out the filler cells, which a finished database holds
 remove_fillers
@@ -80,32 +62,42 @@ foreach {layer_name adjustment} $layer_adjustments {
 }
 global_route -start_incremental
 
-# Repair slew, capacitance and fanout, then setup and hold
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -repair_tns $eco_tns_percent
-repair_timing -hold -hold_margin $hold_margin
+# Repair. Setup repair must not remove buffers: the incremental router reroutes the nets that repair touches only
+# when the increment ends, so a removal merges two stale routes and stops with GRT-0703.
+if {"design" in $work} {
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+}
+if {"setup" in $work} {
+  repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_buffer_removal -repair_tns $eco_tns_percent
+}
+if {"hold" in $work} {
+  repair_timing -hold -hold_margin $hold_margin
+}
+puts "repair done after [elapsed]"
 
 # Buffer each net that still breaks the slew limit right at its driver. The resizer leaves such a net alone when
 # the placement estimate of its wire is below the routed one. The cell is made in the database, because
 # insert_buffer crashes on this flat block.
 set slow_nets {}
-sta::redirect_string_begin
-report_check_types -max_slew -violators
-set text [sta::redirect_string_end]
-foreach {line pin_name} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $text] {
-  set pin [sta::find_pin $pin_name]
-  if {$pin in {"" NULL} || [sta::sta_to_db_pin $pin] eq "NULL"} continue
-  set net [[sta::sta_to_db_pin $pin] getNet]
-  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch] || [$net getFirstOutput] eq "NULL"} continue
-  dict set slow_nets [$net getName] $net
+if {"design" in $work} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  foreach {line pin_name} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $text] {
+    set pin [sta::find_pin $pin_name]
+    if {$pin in {"" NULL} || [sta::sta_to_db_pin $pin] eq "NULL"} continue
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch] || [$net getFirstOutput] eq "NULL"} continue
+    dict set slow_nets [$net getName] $net
+  }
 }
 set buffer_master [[ord::get_db] findMaster $eco_slew_buffer]
 set count 0
 foreach net [dict values $slow_nets] {
   set driver [$net getFirstOutput]
   set box [$driver getBBox]
-  set buffer [odb::dbInst_create $block $buffer_master eco_slew_$count]
-  set output [odb::dbNet_create $block eco_slew_net_$count]
+  set buffer [odb::dbInst_create $block $buffer_master ${eco_output}_slew_$count]
+  set output [odb::dbNet_create $block ${eco_output}_slew_net_$count]
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     $iterm disconnect
@@ -169,11 +161,13 @@ proc destroy_wires {nets} {
   }
 }
 destroy_wires [dict values $changed_nets]
-global_route -end_incremental -congestion_report_file $report_dir/10_eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $report_dir/${eco_output}_congestion.rpt
+puts "global route done after [elapsed]"
 
 # An ECO route can stop on a pin without access (DRT-1231) of a net that was not touched. Drop that net's wires
 # too and route again.
-set route_args [list -output_drc $report_dir/10_eco_drc.rpt -output_maze $build_dir/10_eco_maze.log -verbose 1]
+set route_args [list -output_drc $report_dir/${eco_output}_drc.rpt -output_maze $build_dir/${eco_output}_maze.log \
+                  -verbose 1]
 proc route_eco {} {
   global route_args block
   for {set attempt 1} {$attempt <= 3} {incr attempt} {
@@ -200,39 +194,49 @@ proc route_eco {} {
   }
   error "detailed route still stops on pins without access after three attempts"
 }
+set route_started [clock seconds]
 route_eco
 set markers [drt::detailed_route_num_drvs]
-puts "routing violations after the ECO route: $markers"
+puts "routing violations after the ECO route: $markers, detailed route took [expr {[clock seconds] - $route_started}] s"
 
 # Repair antennas that the new wires show, and route again
 set round 0
 while {[check_antennas] && $round < $antenna_rounds} {
   incr round
   repair_antennas_with_dividers $antenna_cell -ratio_margin $antenna_ratio_margin
+  set route_started [clock seconds]
   route_eco
   set markers [drt::detailed_route_num_drvs]
-  puts "routing violations after antenna repair round $round: $markers"
+  puts "routing violations after antenna repair round $round: $markers, detailed route took\
+        [expr {[clock seconds] - $route_started}] s"
 }
-set antenna_nets [check_antennas -report_file $report_dir/10_eco_antennas.txt]
+set antenna_nets [check_antennas -report_file $report_dir/${eco_output}_antennas.txt]
 global_connect
 check_supply_pins
-if {$markers || ![design_is_routed]} {
-  write_db $build_dir/10_eco_failed.odb
-  error "the ECO route left $markers violations or open nets"
+set routed [design_is_routed]
+if {$markers || !$routed} {
+  write_db $build_dir/${eco_output}_failed.odb
+  error "the ECO route left $markers violations, open nets: [expr {!$routed}]"
 }
+puts "routing done after [elapsed]"
 
 # Write the database before extraction, which drops the router's patches
-write_db $build_dir/10_eco.odb
+write_db $build_dir/$eco_output.odb
 
 # Report on fresh extraction
-extract_corners $build_dir/10_eco
-puts "after the ECO:"
-report_eco $report_dir/10_eco_after.txt
-report_clock_summary $report_dir/10_eco_slack.txt
+extract_corners $build_dir/$eco_output
+puts "$eco_mode mode on $eco_output:"
+report_limits_and_slack $report_dir/10_eco_${eco_mode}_$eco_output.txt
+report_clock_summary $report_dir/${eco_output}_slack.txt
 report_design_area
-set out [open $report_dir/10_eco.txt w]
+set out [open $report_dir/$eco_output.txt w]
+puts $out "repairs $work"
 puts $out "new or resized cells [dict size $changed_insts]"
+puts $out "buffered slow nets $count"
 puts $out "rerouted nets [dict size $changed_nets]"
+puts $out "antenna repair rounds $round"
 puts $out "routing violations $markers"
 puts $out "antenna violations $antenna_nets"
+puts $out "run time [elapsed]"
 close $out
+puts "pass done after [elapsed]"

@@ -1,11 +1,7 @@
 # Finish
 source flow/settings.tcl
 source flow/backend.tcl
-open_stage 10_detail_route
-set_thread_count $backend_threads
-set ::clock_tree_built 1
-read_constraints $func_sdc
-set_propagated_clock [all_clocks]
+open_backend_stage 10_eco
 
 # Fill the rows with filler cells alone. Decap cells placed after routing break the kit's Metal1 spacing.
 filler_placement $fill_cells

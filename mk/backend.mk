@@ -32,16 +32,21 @@ $(B)/stamps/10_detail_route: $(B)/9_global_route.odb FORCE
 $(B)/10_detail_route.odb: $(B)/stamps/10_detail_route
 	$(call run_stage,10_detail_route,$(BACKEND_OPENROAD) flow/detail_route.tcl)
 
-# ECO on the routed database, outside the chain to the GDS: repair, legalize the changed cells and route their nets
-# again. It has run on the r06 database only, and on the r07 database it stopped with GRT-0703.
+# 10 ECO on the routed database: a functional pass, a second one where the first leaves slew, capacitance or hold
+# violations, and a hold pass in the shift mode. Each pass that has nothing to repair hands its input on.
+ECO_PASS = $(BACKEND_OPENROAD) flow/eco.tcl
 $(B)/stamps/10_eco: $(B)/10_detail_route.odb FORCE
-	$(call record_inputs,$< $(B)/10_detail_route.slow.spef $(B)/10_detail_route.fast.spef flow/eco.tcl $(SETTINGS) \
-	  flow/backend.tcl $(SDC) $(RCX_RULES))
+	$(call record_inputs,$< $(foreach corner,slow typ fast,$(B)/10_detail_route.$(corner).spef) flow/eco.tcl \
+	  flow/eco_report.tcl $(SETTINGS) flow/backend.tcl $(SDC) $(RCX_RULES))
 $(B)/10_eco.odb: $(B)/stamps/10_eco
-	$(call run_stage,10_eco,$(BACKEND_OPENROAD) flow/eco.tcl)
+	$(call run_stage,10_eco_shift_before,ECO_MODE=shift ECO_INPUT=10_detail_route $(BACKEND_OPENROAD) flow/eco_report.tcl)
+	$(call run_stage,10_eco_1,ECO_MODE=func ECO_REPAIRS="design setup hold" ECO_INPUT=10_detail_route ECO_OUTPUT=10_eco_1 $(ECO_PASS))
+	$(call run_stage,10_eco_2,ECO_MODE=func ECO_REPAIRS="design hold" ECO_INPUT=10_eco_1 ECO_OUTPUT=10_eco_2 $(ECO_PASS))
+	$(call run_stage,10_eco_3,ECO_MODE=shift ECO_REPAIRS=hold ECO_INPUT=10_eco_2 ECO_OUTPUT=10_eco $(ECO_PASS))
+	$(call run_stage,10_eco_report,ECO_MODE=func ECO_INPUT=10_eco $(BACKEND_OPENROAD) flow/eco_report.tcl)
 
 # 11 fill, extraction, final views and the GDS
-$(B)/stamps/11_finish: $(B)/10_detail_route.odb FORCE
+$(B)/stamps/11_finish: $(B)/10_eco.odb FORCE
 	$(call record_inputs,$< flow/finish.tcl $(SETTINGS) flow/backend.tcl $(SDC) $(RCX_RULES))
 $(B)/final.odb $(B)/final.def $(B)/final.v $(B)/final.slow.spef $(B)/final.typ.spef $(B)/final.fast.spef &: $(B)/stamps/11_finish
 	$(call run_stage,11_finish,$(BACKEND_OPENROAD) flow/finish.tcl)
