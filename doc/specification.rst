@@ -174,9 +174,45 @@ With three channels the macros take 581,798 um2, 15.9% of the core.
 
 Macros are placed R0 (pins south) or MX (pins north) only, because their Metal2 signal pins and Metal4 supply pins need
 vertical access. Every pin edge faces a standard-cell region at least 40 um deep, and channels between macros are at least
-40 um wide. The two Kalman RAMs face each other across the 200 um Kalman datapath at the north centre, so that both
-operand reads are short and the datapath lies above the ``mclk`` pin. The history macros sit in the south corners with their
-pins up, so that the history writer in the middle band reaches all of them. The south centre between the inner history
+40 um wide. The history macros sit in the south corners with their pins up, so that the history writer in the middle band
+reaches all of them.
+
+The two Kalman RAMs share one x-span at the north centre and face each other across a band that holds the whole Kalman
+unit, because the MAC multiplies a word of each RAM and the engine writes its results back into both. The band is sized
+from the unit's placed cells, measured by ``scripts/unit_area.py`` on the placed database of run r07, at the placement
+density of 0.70:
+
+=============================================  ==============
+Item                                           Value
+=============================================  ==============
+Kalman cells (12,364) after placement repair   193,856 um2
+with the placer's padding of two sites a cell  238,722 um2
+rows needed at density 0.70 over 702.83 um     486.5 um
+band between the RAMs, with both 10 um halos   506.5 um
+=============================================  ==============
+
+The band therefore offers 342,000 um2 of rows for 238,722 um2 of padded cells. The placer keeps most of the unit there,
+because its operands and results connect only to the two RAMs, and the unit's inputs from the phasemeters and its
+outputs to the ensemble are narrow. About a quarter of the MAC registers (124 of 447 in the placement of 3ac42ef) still settle south of ``u_kram_b``,
+towards the phasemeters. A placement region for the band made the placer diverge (GPL-0302 gave a negative target
+density, then GPL-0305), and folding those cells back into the band after placement cost 1.4 ns of setup at the slow
+corner, so neither is used.
+
+Both the macro pins and the read data paths have length limits, checked on the placed database by ``make
+macro-reach``:
+
+* Every register that takes an SRAM's read data lies within 100 um of its pin (Manhattan distance between the pin and
+  the cell's centre). The registers that drive or take an SRAM's pins directly or through one gate are placed beside
+  their pins after global placement, so the SRAM's access time is not followed by a long wire.
+* Every MAC or datapath register that a Kalman RAM's read data reaches lies within 1,200 um of the register that took
+  the word. This is the band's width plus its height, so such a register lies inside the band's reach of the pin row.
+  A read word spans the whole 700 um pin row and every partial product combines all its bits, so the cone of a MAC
+  register is inherently about as wide as the RAM.
+* No net is longer than 400 um after repair (``repair_design -max_wire_length``), so no size-1 driver is left on a
+  long wire.
+
+The history SRAMs and the steering log are checked for the first limit only. Their read data go to the AHB window path
+(``u_cdc.mwin_rdata_q``), up to 2,400 um away, which has a full ``mclk`` cycle with no logic of its own. The south centre between the inner history
 macros holds the phasemeters, the NCO and the CIC filters beside the ADC pins. The floorplan script derives every pin span,
 macro position and channel from the core, so the same script serves any outline.
 
