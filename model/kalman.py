@@ -25,9 +25,11 @@ words of the channel.
 ram_init(channels) gives the reset contents of both RAMs. The microprogram is
 PROGRAM, and "python3 model/kalman.py rom" writes the RTL ROM
 (rtl/cmcu_kalman_rom.sv) from it. "python3 model/kalman.py selftest" runs the
-convergence checks.
+convergence checks. "python3 model/kalman.py gaps 1 2 18" prints
+carried_gap() and clamp_gap() for 1, 2 and 18 updates since seeding.
 """
 
+import copy
 import sys
 
 MASK32 = (1 << 32) - 1
@@ -86,6 +88,10 @@ KPARAM_DEFAULTS = [
 
 RECIP_MAX = (1 << 23) - 1
 
+# Normalizing operations hold their addend at this limit, so that (ADDEND_LIMIT << 16) plus the largest rounding
+# constant 2^25 stays below 2^47 and the 48-bit accumulator cannot wrap
+ADDEND_LIMIT = (1 << 31) - (1 << 9) - 1
+
 # Micro-instruction field codes
 CONTROL = {"op": 0, "drain": 1, "waitdiv": 2, "branch_nomeas": 3, "branch_nojump": 4, "end": 5}
 A_SELECT = {None: 0, "ra": 1, "rb": 2}
@@ -106,7 +112,7 @@ FIELDS = [
     ("product_shift", 2), ("product_negate", 1), ("load", 1), ("round", 1),
     ("shift", 6), ("lz_mode", 2), ("saturation", 3), ("write", 1),
     ("write_ram", 1), ("write_address", 5), ("div_start", 1), ("test", 1),
-    ("output", 2),
+    ("output", 2), ("clamp", 1),
 ]
 WORD_BITS = sum(width for _, width in FIELDS)
 
@@ -119,9 +125,9 @@ def signed(value, bits):
 def op(ra=None, rb=None, a=None, a_mode="lo24", b="one", add=None, add_shift=0,
        add_negate=False, product_shift=0, product_negate=False, load=False,
        round=False, shift=0, lz=None, sat="sat32", write=None, div_start=False,
-       test=False, out=None, note=""):
+       test=False, out=None, clamp=False, note=""):
     return dict(control="op", ra=ra, rb=rb, a=a, a_mode=a_mode, b=b, add=add,
-                add_shift=add_shift, add_negate=add_negate,
+                add_shift=add_shift, add_negate=add_negate, clamp=clamp,
                 product_shift=product_shift, product_negate=product_negate,
                 load=load, round=round, shift=shift, lz=lz, sat=sat,
                 write=write, div_start=div_start, test=test, out=out, note=note)
@@ -153,7 +159,7 @@ def _covariance_sum(target, terms, qparam=None, sat="sat32", out=None):
 
 # Normalized column 0: P_i0 * 2^(lz-10), rounded, 24 bits
 def _normalize(source, target):
-    return op(ra=source, add="ra", add_shift=16, load=True, round=True,
+    return op(ra=source, add="ra", add_shift=16, clamp=True, load=True, round=True,
               shift=26, lz="sub", sat="sat24", write=("a", target))
 
 
@@ -318,6 +324,7 @@ def encode(instruction, labels=LABELS):
         values["add_select"] = ADD_SELECT[instruction["add"]]
         values["add_shift"] = ADD_SHIFT[instruction["add_shift"]]
         values["add_negate"] = int(instruction["add_negate"])
+        values["clamp"] = int(instruction["clamp"])
         values["product_shift"] = PRODUCT_SHIFT[instruction["product_shift"]]
         values["product_negate"] = int(instruction["product_negate"])
         # The MAC has one carry-in for negation
@@ -375,6 +382,8 @@ def describe(instruction):
     if instruction["add"] is not None:
         word = {"ra": names_a.get(instruction["ra"]), "rb": names_b.get(instruction["rb"]),
                 "meas": "z"}[instruction["add"]]
+        if instruction["clamp"]:
+            word += ".lim"
         if instruction["add_shift"]:
             word = "%s<<%d" % (word, instruction["add_shift"])
         terms.append(("-" if instruction["add_negate"] else "+") + word)
@@ -519,7 +528,10 @@ class KalmanEngine:
 
         addend = {None: 0, "ra": ra, "rb": rb, "meas": measurement}[instruction["add"]]
         assert addend is not None
-        addend = signed(addend, 32) << instruction["add_shift"]
+        addend = signed(addend, 32)
+        if instruction["clamp"]:
+            addend = min(addend, ADDEND_LIMIT)
+        addend <<= instruction["add_shift"]
         if instruction["add_negate"]:
             addend = -addend
 
@@ -616,6 +628,39 @@ def kalman_epoch(state, z, z_ok, params):
     return state, outputs
 
 
+def _seeded_state(updates, params):
+    state = ChannelState()
+    for epoch in range(updates + 1):
+        state, _ = kalman_epoch(state, 0, 1, params)
+    return state
+
+
+def clamp_gap(updates, params=KPARAM_DEFAULTS):
+    """Shortest gap, in epochs without a valid measurement, that takes P00 to its clamp when it begins after
+    the given number of updates since seeding. The covariance does not depend on the measured phases."""
+    state = _seeded_state(updates, params)
+    for prediction in range(1, 1 << 16):
+        state, _ = kalman_epoch(state, 0, 0, params)
+        if state.words_a[P00] >= (1 << 31) - 1:
+            return prediction - 1
+    return None
+
+
+def carried_gap(updates, params=KPARAM_DEFAULTS, settle=400):
+    """Longest gap that the covariance carries: shorter than clamp_gap(), and after it the drift gain K2 does
+    not settle below zero within the given number of updates. A negative K2 drives a away and ends in a jump."""
+    limit = clamp_gap(updates, params)
+    state = _seeded_state(updates, params)
+    for gap in range(limit):
+        trial = copy.deepcopy(state)
+        for epoch in range(settle):
+            trial, _ = kalman_epoch(trial, 0, 1, params)
+        if signed(trial.words_b[GAIN2], 32) < 0:
+            return gap - 1
+        state, _ = kalman_epoch(state, 0, 0, params)
+    return limit - 1
+
+
 def _selftest():
     """Convergence on clean and noisy inputs, wrap crossing, jump response."""
     import random
@@ -671,11 +716,16 @@ def main(arguments):
         return 0
     if arguments[:1] == ["selftest"]:
         return 1 if _selftest() else 0
+    if arguments[:1] == ["gaps"] and len(arguments) > 1:
+        for updates in (int(word) for word in arguments[1:]):
+            print("%2d updates since seeding: gaps up to %d epochs carried, P00 clamped from %d epochs"
+                  % (updates, carried_gap(updates), clamp_gap(updates)), flush=True)
+        return 0
     if arguments[:1] == ["listing"]:
         for index, instruction in enumerate(INSTRUCTIONS):
             print("%3d  %s" % (index, describe(instruction)))
         return 0
-    sys.stderr.write("usage: kalman.py rom | selftest | listing\n")
+    sys.stderr.write("usage: kalman.py rom | selftest | listing | gaps UPDATES...\n")
     return 2
 
 
