@@ -139,15 +139,6 @@ which is y^2 > GATE * S with S truncated to 4 fraction bits. On a jump ``kf_jump
 covariance is replaced by diag(REINF_PHASE, REINF_FREQ, REINF_DRIFT) (the off-diagonal words become 0), and S is formed
 again from the new P00. The predicted state is kept, and the update below runs with the replaced covariance.
 
-A gap in the samples is no clock fault, and it must not set ``kf_jump``, neither in the epochs of the gap nor in those
-after it. An invalid measurement only skips the update, so the covariance keeps growing through the predictions by the
-uncertainty of carrying the phase, frequency and drift across the gap. S grows with it, and the gate, which is a
-multiple of the innovation sigma that the filter itself predicts, widens by the same amount. A standard that kept its
-trajectory within Q_PHASE, Q_FREQ and Q_DRIFT therefore stays inside the gate when its measurements return. A jump
-flag after a gap would reinflate the channel's covariance, leave the channel out of the ensemble and raise ``irq`` for
-a fault that did not happen. The rule holds as long as the beat note moves less than half a cycle across the gap,
-which the unwrap needs anyway (section Unwrap of the measurement path).
-
 Gain
 ----
 
@@ -156,10 +147,12 @@ recip = min(floor(2^54 / (S << lz)), 2^23 - 1). The gain of state i is
 
 .. code-block:: text
 
-    n_i = sat24(round(P_i0 * 2^(lz - 10)))
+    n_i = sat24(round(min(P_i0, 2^31 - 2^9 - 1) * 2^(lz - 10)))
     K_i = sat24(round(n_i * recip / 2^22))
 
-so K_i = P_i0 / S with 22 fraction bits. If S is below 64 the divider gives lz = 25 and recip = 2^23 - 1.
+so K_i = P_i0 / S with 22 fraction bits. If S is below 64 the divider gives lz = 25 and recip = 2^23 - 1. The limit on
+P_i0 keeps the normalizing operation inside the accumulator (section Accumulator range). It moves n_i by at most one
+LSB, because a word that large comes with lz of 0 or 1 or saturates n_i anyway.
 
 Update
 ------
@@ -175,6 +168,68 @@ Update
 The products K y are truncated (arithmetic shift), the corrections t_ij are rounded. Since y saturates at half a cycle,
 a phase step larger than 32,768 LSB is absorbed over several epochs, each of which is flagged as a jump.
 
+Gaps
+----
+
+A gap in the samples is no clock fault. An invalid measurement only skips the update, so the covariance keeps growing
+through the predictions by the uncertainty of carrying the phase, frequency and drift across the gap. S grows with it,
+and the gate, which is a multiple of the innovation sigma that the filter itself predicts, widens by the same amount. A
+standard that kept its trajectory within Q_PHASE, Q_FREQ and Q_DRIFT therefore stays inside the gate when its
+measurements return. A jump flag after a gap would reinflate the channel's covariance, leave the channel out of the
+ensemble and raise ``irq`` for a fault that did not happen.
+
+The filter carries a gap only as far as the covariance formats allow, so the longest gap depends on the number of
+updates that the channel has had since it was seeded. With the reset parameters a channel carries a gap of up to 9
+epochs without a jump flag once it has had two updates, and of up to 2 epochs after its first update. A gap is counted
+in consecutive epochs with ``meas_ok`` = 0. An ``adc_valid`` gap of any length makes at least three measurements
+invalid (section Invalid marks of the measurement path), so a channel with one update since seeding carries no
+``adc_valid`` gap. The beat note must also move less than half a cycle across the gap, which the unwrap needs anyway
+(section Unwrap of the measurement path).
+
+======================  ===========================  ===============================
+Updates since seeding   Longest gap carried          Gap that takes P00 to its clamp
+======================  ===========================  ===============================
+1                       2                            3
+2                       16                           52
+3                       42                           52
+4                       37                           53
+5                       41                           55
+6                       41                           58
+7                       51                           64
+8                       48                           71
+9                       51                           80
+10                      54                           89
+11                      70                           99
+12                      70                           110
+13                      75                           121
+14                      80                           131
+15                      82                           144
+16                      90                           155
+17                      99                           171
+18                      9                            200
+19                      125                          203
+20                      125                          205
+21                      126                          206
+22                      127                          207
+23, 24                  127                          208
+25 or more              128                          208
+======================  ===========================  ===============================
+
+A longer gap ends in a jump flag in one of two ways:
+
+* A gap as long as the last column takes P00 to its clamp of 2^31 - 1 (524,288 LSB^2, 724 LSB rms) in a prediction.
+  S is then smaller than the true uncertainty, the update after the gap overcorrects the frequency and clamps P11 at 0,
+  and a jump is flagged within 20 epochs after the gap.
+* At some lengths between the two columns the update after the gap rounds P22 to 0 and leaves P02 negative. With
+  Q_DRIFT at 0 the words stay there, so the drift gain K2 settles below zero and the estimate of a runs away. A jump is
+  then flagged between about 20 and 600 epochs after the gap.
+
+The jump reinflates the covariance as after a phase step, and the channel is tracked again from the next epochs on.
+Both columns come from the model, which follows the covariance alone because the covariance does not depend on the
+measured phases (``python3 model/kalman.py gaps 1 2 18`` prints the rows for 1, 2 and 18 updates). In runs of the model
+with 2 LSB rms of noise on several trajectories, no gap within the second column was flagged up to 1,200 epochs after
+it, and every gap that reached the last column was flagged.
+
 Multiply-accumulate pipeline
 ============================
 
@@ -182,13 +237,14 @@ Every operation of the microprogram reads at most one word of each RAM on port A
 
 .. code-block:: text
 
-    sum = (+-(A * B) >> product_shift) + (+-(addend << addend_shift))
+    sum = (+-(A * B) >> product_shift) + (+-(addend' << addend_shift))
     acc = sum + (2^(shift - 1) if rounding else 0)       for the first operation of a chain
     acc = acc + sum                                       for the following operations
     result = saturate(acc >> shift)
 
 and can write the result to one RAM word on port B. Products and sums are 48-bit two's complement and wrap. A and B are
-24-bit operands and the addend is a 32-bit word. The sources and options are:
+24-bit operands and the addend is a 32-bit word. addend' is the addend, or min(addend, 2^31 - 2^9 - 1) in an operation
+with the clamp bit. The sources and options are:
 
 ===================  ===============================================================================================
 Field                Choices
@@ -198,6 +254,7 @@ A                    0, the u_kram_a word or the u_kram_b word, taken as bits 23
 B                    1, the u_kram_a word as bits 23..0 or bits 31..8, or the divider's reciprocal
 addend               0, the u_kram_a word, the u_kram_b word or the measurement z
 addend_shift         0, 1, 2, 8, 16 (left)
+clamp                the addend held at 2^31 - 2^9 - 1 (0x7FFF_FDFF) before its shift
 product_shift        0, 6, 14 (arithmetic right)
 negate               the product or the addend, never both
 shift                0 to 47, optionally plus or minus lz
@@ -212,7 +269,8 @@ Cycle  Stage
 t      issue: the sequencer drives the port A addresses of both RAMs
 t+1    SRAM read, captured in the wrapper's pin-edge register
 t+2    operand select, multiplier stage 1 (four 24 x 6 partial products)
-t+3    multiplier stage 2 (sum of the partial products), product and addend aligned and inverted for negation
+t+3    multiplier stage 2 (sum of the partial products), addend clamped, product and addend aligned and inverted for
+       negation
 t+4    48-bit carry-propagate add of product and addend
 t+5    48-bit accumulate; the feedback select chooses the accumulator or the rounding constant
 t+6    shift and saturate; the result drives port B and is written at the end of the cycle
@@ -223,6 +281,38 @@ the end of cycle t+6), and an operation may issue in every cycle. An operation t
 operation must issue at least 7 cycles after it. The microprogram meets this by ordering and by drain instructions, and
 two assertions in ``cmcu_kalman`` check it: no port A read of a word with a write still in the pipeline, and no port A
 read of the address that port B writes in the same cycle.
+
+The clamp compares bits 31 to 9 of the addend in cycle t+3, beside the sum of the partial products, which is the longer
+path of that stage. The accumulate and feedback select of cycle t+5 are unchanged.
+
+Accumulator range
+-----------------
+
+The accumulator holds -2^47 to 2^47 - 1. Only the phase and innovation chains may wrap, because they are modular by
+design. Every other chain must stay inside this range for every value that the formats allow.
+
+The normalizing operations come closest. Each loads a covariance word shifted left by 16 together with the rounding
+constant of its shift:
+
+.. code-block:: text
+
+    P_i0                      32-bit word, at most 2^31 - 1 (P00 nonneg, P01 and P02 sat32)
+    P_i0 << 16                at most 2^47 - 2^16, at least -2^47
+    shift                     26 - lz, lz from 0 to 25, so 1 to 26
+    rounding constant         2^(shift - 1), at most 2^25
+    without the clamp         (2^31 - 1) * 2^16 + 2^25 = 2^47 + 2^25 - 2^16 > 2^47 - 1
+    with the clamp            (2^31 - 2^9 - 1) * 2^16 + 2^25 = 2^47 - 2^16 <= 2^47 - 1
+
+Without the clamp a word of 2^31 - 2^9 or more wraps the accumulator to about -2^47, so n_i comes out near -2^22 instead
+of +2^22 and the gain and the covariance update change sign. With the clamp the largest sum is 2^16 below the top of the
+range. At the negative end the smallest word gives exactly -2^47, and the rounding constant only raises it. The bound
+needs the clamp to act on every value from 2^31 - 2^9 up, which is exactly the set in which bits 30 to 9 are all ones
+and bit 31 is zero.
+
+The other chains keep a wide margin. A product of two 24-bit operands is at most 2^46 in magnitude, so a gain (rounding
+constant at most 2^21), a correction (at most 2^36) and the innovation test y^2 - GATE * S.hi24 (two terms of at most
+2^46 and opposite sign) stay below 2^47. A predicted covariance word adds at most nine stored words and a 23-bit Q, which
+is below 2^35, and the frequency chains stay below 2^40.
 
 Microprogram
 ============
@@ -240,7 +330,7 @@ end               wait until the pipeline is empty, then commit the channel's re
 ================  ===================================================================================================
 
 A channel starts at ``seed`` or at ``predict``. In the table, ``X.hi24`` is bits 31 to 8 and ``X.u23`` bits 22 to 0 of
-word X. A write of the form ``W = sat(acc>>s)`` happens in the same operation.
+word X, and ``X.lim`` is word X held at 2^31 - 2^9 - 1 by the clamp bit. A write of the form ``W = sat(acc>>s)`` happens in the same operation.
 
 =======  =======  =========================================================
 Address  Label    Operation
@@ -303,9 +393,9 @@ Address  Label    Operation
 55                drain
 56                acc = +R_MEAS.u23 +P00; S = nonneg(acc>>0); start divider
 57       gain     waitdiv
-58                acc = +P00<<16; n0 = sat24(acc>>26-lz, rounded)
-59                acc = +P01<<16; n1 = sat24(acc>>26-lz, rounded)
-60                acc = +P02<<16; n2 = sat24(acc>>26-lz, rounded)
+58                acc = +P00.lim<<16; n0 = sat24(acc>>26-lz, rounded)
+59                acc = +P01.lim<<16; n1 = sat24(acc>>26-lz, rounded)
+60                acc = +P02.lim<<16; n2 = sat24(acc>>26-lz, rounded)
 61                drain
 62                acc = +n0*recip; K0 = sat24(acc>>22, rounded)
 63                acc = +n1*recip; K1 = sat24(acc>>22, rounded)
