@@ -76,6 +76,7 @@ module cmcu_kalman #(
   localparam int F_DIV_START = 56;
   localparam int F_TEST = 57;
   localparam int F_OUTPUT = 58;
+  localparam int F_CLAMP = 60;
 
   // Operand controls travel as instr_q[48:10]
   localparam int F_BASE = 10;
@@ -202,8 +203,8 @@ module cmcu_kalman #(
   assign param_busy = param_request_q;
 
   // Micro-instruction register and fields
-  logic [59:0] rom_word;
-  logic [59:0] instr_q;
+  logic [60:0] rom_word;
+  logic [60:0] instr_q;
   logic [6:0]  pc_q;
   logic [6:0]  rom_address;
   logic [6:0]  seed_entry;
@@ -244,6 +245,7 @@ module cmcu_kalman #(
   logic [1:0]  stage_output_q [6:1];
   logic [38:0] stage_control_q [2:1];
   logic [5:0]  stage_shift_q [2:1];
+  logic [2:1]  stage_clamp_q;
 
   logic in_flight;
   logic div_start_in_flight;
@@ -435,6 +437,7 @@ module cmcu_kalman #(
       stage_control_q[2] <= '0;
       stage_shift_q[1] <= '0;
       stage_shift_q[2] <= '0;
+      stage_clamp_q <= '0;
     end else begin
       stage_valid_q <= {stage_valid_q[5:1], issue};
       stage_write_q <= {stage_write_q[5:1], issue && instr_q[F_WRITE]};
@@ -451,6 +454,7 @@ module cmcu_kalman #(
       stage_control_q[2] <= stage_control_q[1];
       stage_shift_q[1] <= shift_effective;
       stage_shift_q[2] <= stage_shift_q[1];
+      stage_clamp_q <= {stage_clamp_q[1], instr_q[F_CLAMP]};
     end
   end
 
@@ -536,6 +540,7 @@ module cmcu_kalman #(
     .addend         (addend),
     .addend_shift   (operand_control[F_ADD_SHIFT-F_BASE +: 3]),
     .addend_negate  (operand_control[F_ADD_NEGATE-F_BASE]),
+    .addend_clamp   (stage_clamp_q[2]),
     .product_shift  (operand_control[F_PRODUCT_SHIFT-F_BASE +: 2]),
     .product_negate (operand_control[F_PRODUCT_NEGATE-F_BASE]),
     .load           (operand_control[F_LOAD-F_BASE]),

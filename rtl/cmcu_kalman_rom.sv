@@ -3,7 +3,7 @@
 
 module cmcu_kalman_rom (
   input  logic [6:0]  address,
-  output logic [59:0] word,
+  output logic [60:0] word,
   output logic [6:0]  seed_entry,
   output logic [6:0]  predict_entry
 );
@@ -13,100 +13,100 @@ module cmcu_kalman_rom (
 
   always_comb begin
     case (address)
-      7'd0: word = 60'h402c01018000000;  // acc = +z; p = wrap(acc>>0)
-      7'd1: word = 60'h00b001000000000;  // acc = +0; p_frac = low16(acc>>0)
-      7'd2: word = 60'h812000000000000;  // acc += +0; f = sat32(acc>>0)
-      7'd3: word = 60'h01a000000000000;  // acc += +0; a = sat32(acc>>0)
-      7'd4: word = 60'hc224010100b0000;  // acc = +REINF_PHASE; P00 = nonneg(acc>>0)
-      7'd5: word = 60'h03a4010100d0000;  // acc = +REINF_FREQ; P11 = nonneg(acc>>0)
-      7'd6: word = 60'h04a4010100f0000;  // acc = +REINF_DRIFT; P22 = nonneg(acc>>0)
-      7'd7: word = 60'h02a001000000000;  // acc = +0; P01 = sat32(acc>>0)
-      7'd8: word = 60'h032000000000000;  // acc += +0; P02 = sat32(acc>>0)
-      7'd9: word = 60'h042000000000000;  // acc += +0; P12 = sat32(acc>>0)
-      7'd10: word = 60'h000000000000005;  // end
-      7'd11: word = 60'h000001088000400;  // acc = +p<<16
-      7'd12: word = 60'h000000008000c00;  // acc += +p_frac
-      7'd13: word = 60'h000000008001400;  // acc += +f
-      7'd14: word = 60'h402c40000a01c00;  // acc += +a.hi24; p = wrap(acc>>16)
-      7'd15: word = 60'h00b000000000000;  // acc += +0; p_frac = low16(acc>>0)
-      7'd16: word = 60'h000023068001400;  // acc = +f<<8
-      7'd17: word = 60'h812020028001c00;  // acc += +a<<1; f = sat32(acc>>8)
-      7'd18: word = 60'h000401009412400;  // acc = +Q_PHASE.u23 +P00
-      7'd19: word = 60'h000400029002c00;  // acc += +P01<<1
-      7'd20: word = 60'h000400029003400;  // acc += +P02<<1
-      7'd21: word = 60'h000400009003c00;  // acc += +P11
-      7'd22: word = 60'h000400029004400;  // acc += +P12<<1
-      7'd23: word = 60'hc22400009004c00;  // acc += +P22; P00 = nonneg(acc>>0)
-      7'd24: word = 60'h000001009002c00;  // acc = +P01
-      7'd25: word = 60'h000000029003400;  // acc += +P02<<1
-      7'd26: word = 60'h000000009003c00;  // acc += +P11
-      7'd27: word = 60'h000000029004400;  // acc += +P12<<1
-      7'd28: word = 60'h000000009004400;  // acc += +P12
-      7'd29: word = 60'h02a000029004c00;  // acc += +P22<<1; P01 = sat32(acc>>0)
-      7'd30: word = 60'h000001009003400;  // acc = +P02
-      7'd31: word = 60'h000000009004400;  // acc += +P12
-      7'd32: word = 60'h032000009004c00;  // acc += +P22; P02 = sat32(acc>>0)
-      7'd33: word = 60'h000401009433c00;  // acc = +Q_FREQ.u23 +P11
-      7'd34: word = 60'h000400049004400;  // acc += +P12<<2
-      7'd35: word = 60'h03a400049004c00;  // acc += +P22<<2; P11 = nonneg(acc>>0)
-      7'd36: word = 60'h000001009004400;  // acc = +P12
-      7'd37: word = 60'h042000029004c00;  // acc += +P22<<1; P12 = sat32(acc>>0)
-      7'd38: word = 60'h04a401009454c00;  // acc = +Q_DRIFT.u23 +P22; P22 = nonneg(acc>>0)
-      7'd39: word = 60'h0000000000002e3;  // branch_nomeas done
-      7'd40: word = 60'h000023098000000;  // acc = +z<<16
-      7'd41: word = 60'h000020188000400;  // acc += -p<<16
-      7'd42: word = 60'h052820108000c00;  // acc += -p_frac; y = sat24(acc>>8)
-      7'd43: word = 60'h15a401009472400;  // acc = +R_MEAS.u23 +P00; S = nonneg(acc>>0); start divider
-      7'd44: word = 60'h000000000000001;  // drain
-      7'd45: word = 60'h000001002205400;  // acc = +y*y
-      7'd46: word = 60'h200000805495c00;  // acc += -GATE.u23*S.hi24; jump = acc > 0
-      7'd47: word = 60'h000000000000001;  // drain
-      7'd48: word = 60'h0000000000001cc;  // branch_nojump gain
-      7'd49: word = 60'h0224010100b0000;  // acc = +REINF_PHASE; P00 = nonneg(acc>>0)
-      7'd50: word = 60'h03a4010100d0000;  // acc = +REINF_FREQ; P11 = nonneg(acc>>0)
-      7'd51: word = 60'h04a4010100f0000;  // acc = +REINF_DRIFT; P22 = nonneg(acc>>0)
-      7'd52: word = 60'h02a001000000000;  // acc = +0; P01 = sat32(acc>>0)
-      7'd53: word = 60'h032000000000000;  // acc += +0; P02 = sat32(acc>>0)
-      7'd54: word = 60'h042000000000000;  // acc += +0; P12 = sat32(acc>>0)
-      7'd55: word = 60'h000000000000001;  // drain
-      7'd56: word = 60'h15a401009472400;  // acc = +R_MEAS.u23 +P00; S = nonneg(acc>>0); start divider
-      7'd57: word = 60'h000000000000002;  // waitdiv
-      7'd58: word = 60'h062a6b088002400;  // acc = +P00<<16; n0 = sat24(acc>>26-lz, rounded)
-      7'd59: word = 60'h06aa6b088002c00;  // acc = +P01<<16; n1 = sat24(acc>>26-lz, rounded)
-      7'd60: word = 60'h072a6b088003400;  // acc = +P02<<16; n2 = sat24(acc>>26-lz, rounded)
-      7'd61: word = 60'h000000000000001;  // drain
-      7'd62: word = 60'h04685b006206400;  // acc = +n0*recip; K0 = sat24(acc>>22, rounded)
-      7'd63: word = 60'h04e85b006206c00;  // acc = +n1*recip; K1 = sat24(acc>>22, rounded)
-      7'd64: word = 60'h05685b006207400;  // acc = +n2*recip; K2 = sat24(acc>>22, rounded)
-      7'd65: word = 60'h000000000000001;  // drain
-      7'd66: word = 60'h07a133002516400;  // acc = +K0*n0; t00 = sat32(acc>>12+lz, rounded)
-      7'd67: word = 60'h082133002516c00;  // acc = +K0*n1; t01 = sat32(acc>>12+lz, rounded)
-      7'd68: word = 60'h08a133002517400;  // acc = +K0*n2; t02 = sat32(acc>>12+lz, rounded)
-      7'd69: word = 60'h092133002536c00;  // acc = +K1*n1; t11 = sat32(acc>>12+lz, rounded)
-      7'd70: word = 60'h09a133002537400;  // acc = +K1*n2; t12 = sat32(acc>>12+lz, rounded)
-      7'd71: word = 60'h0a2133002557400;  // acc = +K2*n2; t22 = sat32(acc>>12+lz, rounded)
-      7'd72: word = 60'h000001402515400;  // acc = +(K0*y)>>14
-      7'd73: word = 60'h000000088000400;  // acc += +p<<16
-      7'd74: word = 60'h402c40008000c00;  // acc += +p_frac; p = wrap(acc>>16)
-      7'd75: word = 60'h00b000000000000;  // acc += +0; p_frac = low16(acc>>0)
-      7'd76: word = 60'h000001402535400;  // acc = +(K1*y)>>14
-      7'd77: word = 60'h812000008001400;  // acc += +f; f = sat32(acc>>0)
-      7'd78: word = 60'h000001202555400;  // acc = +(K2*y)>>6
-      7'd79: word = 60'h01a000008001c00;  // acc += +a; a = sat32(acc>>0)
-      7'd80: word = 60'h000001008002400;  // acc = +P00
-      7'd81: word = 60'hc22400108007c00;  // acc += -t00; P00 = nonneg(acc>>0)
-      7'd82: word = 60'h000001008002c00;  // acc = +P01
-      7'd83: word = 60'h02a000108008400;  // acc += -t01; P01 = sat32(acc>>0)
-      7'd84: word = 60'h000001008003400;  // acc = +P02
-      7'd85: word = 60'h032000108008c00;  // acc += -t02; P02 = sat32(acc>>0)
-      7'd86: word = 60'h000001008003c00;  // acc = +P11
-      7'd87: word = 60'h03a400108009400;  // acc += -t11; P11 = nonneg(acc>>0)
-      7'd88: word = 60'h000001008004400;  // acc = +P12
-      7'd89: word = 60'h042000108009c00;  // acc += -t12; P12 = sat32(acc>>0)
-      7'd90: word = 60'h000001008004c00;  // acc = +P22
-      7'd91: word = 60'h04a40010800a400;  // acc += -t22; P22 = nonneg(acc>>0)
-      7'd92: word = 60'h000000000000005;  // end
-      default: word = 60'h000000000000005;
+      7'd0: word = 61'h0402c01018000000;  // acc = +z; p = wrap(acc>>0)
+      7'd1: word = 61'h000b001000000000;  // acc = +0; p_frac = low16(acc>>0)
+      7'd2: word = 61'h0812000000000000;  // acc += +0; f = sat32(acc>>0)
+      7'd3: word = 61'h001a000000000000;  // acc += +0; a = sat32(acc>>0)
+      7'd4: word = 61'h0c224010100b0000;  // acc = +REINF_PHASE; P00 = nonneg(acc>>0)
+      7'd5: word = 61'h003a4010100d0000;  // acc = +REINF_FREQ; P11 = nonneg(acc>>0)
+      7'd6: word = 61'h004a4010100f0000;  // acc = +REINF_DRIFT; P22 = nonneg(acc>>0)
+      7'd7: word = 61'h002a001000000000;  // acc = +0; P01 = sat32(acc>>0)
+      7'd8: word = 61'h0032000000000000;  // acc += +0; P02 = sat32(acc>>0)
+      7'd9: word = 61'h0042000000000000;  // acc += +0; P12 = sat32(acc>>0)
+      7'd10: word = 61'h0000000000000005;  // end
+      7'd11: word = 61'h0000001088000400;  // acc = +p<<16
+      7'd12: word = 61'h0000000008000c00;  // acc += +p_frac
+      7'd13: word = 61'h0000000008001400;  // acc += +f
+      7'd14: word = 61'h0402c40000a01c00;  // acc += +a.hi24; p = wrap(acc>>16)
+      7'd15: word = 61'h000b000000000000;  // acc += +0; p_frac = low16(acc>>0)
+      7'd16: word = 61'h0000023068001400;  // acc = +f<<8
+      7'd17: word = 61'h0812020028001c00;  // acc += +a<<1; f = sat32(acc>>8)
+      7'd18: word = 61'h0000401009412400;  // acc = +Q_PHASE.u23 +P00
+      7'd19: word = 61'h0000400029002c00;  // acc += +P01<<1
+      7'd20: word = 61'h0000400029003400;  // acc += +P02<<1
+      7'd21: word = 61'h0000400009003c00;  // acc += +P11
+      7'd22: word = 61'h0000400029004400;  // acc += +P12<<1
+      7'd23: word = 61'h0c22400009004c00;  // acc += +P22; P00 = nonneg(acc>>0)
+      7'd24: word = 61'h0000001009002c00;  // acc = +P01
+      7'd25: word = 61'h0000000029003400;  // acc += +P02<<1
+      7'd26: word = 61'h0000000009003c00;  // acc += +P11
+      7'd27: word = 61'h0000000029004400;  // acc += +P12<<1
+      7'd28: word = 61'h0000000009004400;  // acc += +P12
+      7'd29: word = 61'h002a000029004c00;  // acc += +P22<<1; P01 = sat32(acc>>0)
+      7'd30: word = 61'h0000001009003400;  // acc = +P02
+      7'd31: word = 61'h0000000009004400;  // acc += +P12
+      7'd32: word = 61'h0032000009004c00;  // acc += +P22; P02 = sat32(acc>>0)
+      7'd33: word = 61'h0000401009433c00;  // acc = +Q_FREQ.u23 +P11
+      7'd34: word = 61'h0000400049004400;  // acc += +P12<<2
+      7'd35: word = 61'h003a400049004c00;  // acc += +P22<<2; P11 = nonneg(acc>>0)
+      7'd36: word = 61'h0000001009004400;  // acc = +P12
+      7'd37: word = 61'h0042000029004c00;  // acc += +P22<<1; P12 = sat32(acc>>0)
+      7'd38: word = 61'h004a401009454c00;  // acc = +Q_DRIFT.u23 +P22; P22 = nonneg(acc>>0)
+      7'd39: word = 61'h00000000000002e3;  // branch_nomeas done
+      7'd40: word = 61'h0000023098000000;  // acc = +z<<16
+      7'd41: word = 61'h0000020188000400;  // acc += -p<<16
+      7'd42: word = 61'h0052820108000c00;  // acc += -p_frac; y = sat24(acc>>8)
+      7'd43: word = 61'h015a401009472400;  // acc = +R_MEAS.u23 +P00; S = nonneg(acc>>0); start divider
+      7'd44: word = 61'h0000000000000001;  // drain
+      7'd45: word = 61'h0000001002205400;  // acc = +y*y
+      7'd46: word = 61'h0200000805495c00;  // acc += -GATE.u23*S.hi24; jump = acc > 0
+      7'd47: word = 61'h0000000000000001;  // drain
+      7'd48: word = 61'h00000000000001cc;  // branch_nojump gain
+      7'd49: word = 61'h00224010100b0000;  // acc = +REINF_PHASE; P00 = nonneg(acc>>0)
+      7'd50: word = 61'h003a4010100d0000;  // acc = +REINF_FREQ; P11 = nonneg(acc>>0)
+      7'd51: word = 61'h004a4010100f0000;  // acc = +REINF_DRIFT; P22 = nonneg(acc>>0)
+      7'd52: word = 61'h002a001000000000;  // acc = +0; P01 = sat32(acc>>0)
+      7'd53: word = 61'h0032000000000000;  // acc += +0; P02 = sat32(acc>>0)
+      7'd54: word = 61'h0042000000000000;  // acc += +0; P12 = sat32(acc>>0)
+      7'd55: word = 61'h0000000000000001;  // drain
+      7'd56: word = 61'h015a401009472400;  // acc = +R_MEAS.u23 +P00; S = nonneg(acc>>0); start divider
+      7'd57: word = 61'h0000000000000002;  // waitdiv
+      7'd58: word = 61'h1062a6b088002400;  // acc = +P00.lim<<16; n0 = sat24(acc>>26-lz, rounded)
+      7'd59: word = 61'h106aa6b088002c00;  // acc = +P01.lim<<16; n1 = sat24(acc>>26-lz, rounded)
+      7'd60: word = 61'h1072a6b088003400;  // acc = +P02.lim<<16; n2 = sat24(acc>>26-lz, rounded)
+      7'd61: word = 61'h0000000000000001;  // drain
+      7'd62: word = 61'h004685b006206400;  // acc = +n0*recip; K0 = sat24(acc>>22, rounded)
+      7'd63: word = 61'h004e85b006206c00;  // acc = +n1*recip; K1 = sat24(acc>>22, rounded)
+      7'd64: word = 61'h005685b006207400;  // acc = +n2*recip; K2 = sat24(acc>>22, rounded)
+      7'd65: word = 61'h0000000000000001;  // drain
+      7'd66: word = 61'h007a133002516400;  // acc = +K0*n0; t00 = sat32(acc>>12+lz, rounded)
+      7'd67: word = 61'h0082133002516c00;  // acc = +K0*n1; t01 = sat32(acc>>12+lz, rounded)
+      7'd68: word = 61'h008a133002517400;  // acc = +K0*n2; t02 = sat32(acc>>12+lz, rounded)
+      7'd69: word = 61'h0092133002536c00;  // acc = +K1*n1; t11 = sat32(acc>>12+lz, rounded)
+      7'd70: word = 61'h009a133002537400;  // acc = +K1*n2; t12 = sat32(acc>>12+lz, rounded)
+      7'd71: word = 61'h00a2133002557400;  // acc = +K2*n2; t22 = sat32(acc>>12+lz, rounded)
+      7'd72: word = 61'h0000001402515400;  // acc = +(K0*y)>>14
+      7'd73: word = 61'h0000000088000400;  // acc += +p<<16
+      7'd74: word = 61'h0402c40008000c00;  // acc += +p_frac; p = wrap(acc>>16)
+      7'd75: word = 61'h000b000000000000;  // acc += +0; p_frac = low16(acc>>0)
+      7'd76: word = 61'h0000001402535400;  // acc = +(K1*y)>>14
+      7'd77: word = 61'h0812000008001400;  // acc += +f; f = sat32(acc>>0)
+      7'd78: word = 61'h0000001202555400;  // acc = +(K2*y)>>6
+      7'd79: word = 61'h001a000008001c00;  // acc += +a; a = sat32(acc>>0)
+      7'd80: word = 61'h0000001008002400;  // acc = +P00
+      7'd81: word = 61'h0c22400108007c00;  // acc += -t00; P00 = nonneg(acc>>0)
+      7'd82: word = 61'h0000001008002c00;  // acc = +P01
+      7'd83: word = 61'h002a000108008400;  // acc += -t01; P01 = sat32(acc>>0)
+      7'd84: word = 61'h0000001008003400;  // acc = +P02
+      7'd85: word = 61'h0032000108008c00;  // acc += -t02; P02 = sat32(acc>>0)
+      7'd86: word = 61'h0000001008003c00;  // acc = +P11
+      7'd87: word = 61'h003a400108009400;  // acc += -t11; P11 = nonneg(acc>>0)
+      7'd88: word = 61'h0000001008004400;  // acc = +P12
+      7'd89: word = 61'h0042000108009c00;  // acc += -t12; P12 = sat32(acc>>0)
+      7'd90: word = 61'h0000001008004c00;  // acc = +P22
+      7'd91: word = 61'h004a40010800a400;  // acc += -t22; P22 = nonneg(acc>>0)
+      7'd92: word = 61'h0000000000000005;  // end
+      default: word = 61'h0000000000000005;
     endcase
   end
 

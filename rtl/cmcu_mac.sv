@@ -9,6 +9,7 @@ module cmcu_mac (
   input  logic [31:0] addend,
   input  logic [2:0]  addend_shift,
   input  logic        addend_negate,
+  input  logic        addend_clamp,
   input  logic [1:0]  product_shift,
   input  logic        product_negate,
   input  logic        load,
@@ -24,6 +25,9 @@ module cmcu_mac (
   localparam logic [2:0] SAT24 = 3'd2;
   localparam logic [2:0] WRAP = 3'd3;
 
+  // Highest addend of a normalizing operation, 2^31 - 2^9 - 1
+  localparam logic [31:0] ADDEND_LIMIT = 32'h7FFF_FDFF;
+
   // Multiplier stage 1: four 24x6 partial products
   logic signed [30:0] partial [4];
 
@@ -36,6 +40,7 @@ module cmcu_mac (
   logic [31:0]        addend_m1_q;
   logic [2:0]         addend_shift_m1_q;
   logic               addend_negate_m1_q;
+  logic               addend_clamp_m1_q;
   logic [1:0]         product_shift_m1_q;
   logic               product_negate_m1_q;
   logic               load_m1_q;
@@ -52,6 +57,7 @@ module cmcu_mac (
       addend_m1_q <= '0;
       addend_shift_m1_q <= '0;
       addend_negate_m1_q <= 1'b0;
+      addend_clamp_m1_q <= 1'b0;
       product_shift_m1_q <= '0;
       product_negate_m1_q <= 1'b0;
       load_m1_q <= 1'b0;
@@ -66,6 +72,7 @@ module cmcu_mac (
       addend_m1_q <= addend;
       addend_shift_m1_q <= addend_shift;
       addend_negate_m1_q <= addend_negate;
+      addend_clamp_m1_q <= addend_clamp;
       product_shift_m1_q <= product_shift;
       product_negate_m1_q <= product_negate;
       load_m1_q <= load;
@@ -92,7 +99,14 @@ module cmcu_mac (
     endcase
   end
 
-  assign addend_wide = 48'($signed(addend_m1_q));
+  // Hold the addend of a normalizing operation at ADDEND_LIMIT, so that (addend << 16) plus the largest rounding
+  // constant 2^25 stays below 2^47. The compare sees only bits 31 to 9 and lies beside the partial product sum.
+  logic        addend_high;
+  logic [31:0] addend_limited;
+
+  assign addend_high = !addend_m1_q[31] && (&addend_m1_q[30:9]);
+  assign addend_limited = (addend_clamp_m1_q && addend_high) ? ADDEND_LIMIT : addend_m1_q;
+  assign addend_wide = 48'($signed(addend_limited));
 
   always_comb begin
     case (addend_shift_m1_q)
