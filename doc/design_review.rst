@@ -86,8 +86,9 @@ First review
        word is marked.
      - bench run ``gaps``: ``adc_valid`` low for 100 samples and for three whole epochs, run on for five epochs after the
        measurements return, no jump flag in any epoch
-     - bench ``gaps`` fails (sign-off ``bench`` at 8062142): every channel flags a jump in the third epoch
-       of valid measurements after the three-epoch gap, while the marked dumps, the unwrap and the history words are right
+     - bench ``gaps`` fails (sign-off ``bench`` at ca3a3d7): channel 2 flags a jump in the third epoch of valid
+       measurements after the three-epoch gap, because the case's first gap is longer than the Kalman filter carries (see
+       A1 below), while the marked dumps, the unwrap and the history words are right
    * - R10
      - 24-bit multiplier operands could not carry 32-bit words, so a small innovation read as zero.
      - medium
@@ -165,3 +166,31 @@ Second review
      - A hold releases only in an ``mclk`` cycle in which the counter gives the divider a low next value.
      - every bench run: ``dds_clk`` and ``adc_clk`` periods measured at the ports, around every release in ``holds``
      - every bench run checks the forwarded clock periods at the ports, and ``holds`` passes (run r07, sign-off ``bench``)
+
+Changes after the RTL freeze
+============================
+
+The RTL is changed after the freeze only for a failing bench run, which is given as the reason in each row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 18 10
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - State
+   * - A1
+     - Bench run ``gaps``: a normalizing operation loads P_i0 << 16 with a rounding constant of up to 2^25, which wraps the
+       48-bit accumulator for a word of 2^31 - 2^9 or more. After a gap P00 reaches its clamp, n0 and K0 come out near
+       -2^22 and -2, and the covariance is cleared, so every channel flagged a jump in epoch 19.
+     - high
+     - The MAC holds the addend of the normalizing operations at 2^31 - 2^9 - 1 before the shift (ROM bit ``clamp``, a
+       compare on bits 31 to 9 in multiplier stage 2), so the largest sum is 2^47 - 2^16. The recurrence stays at 6 cycles.
+       The specification derives the bound and gives the longest gap carried per update count.
+     - bench run ``gaps``, bit-exact against the model; ``python3 model/kalman.py gaps``
+     - the accumulator no longer wraps, and every word of the ``gaps`` case matches the model (sign-off ``bench`` at
+       ca3a3d7); the run still fails on channel 2, whose first gap is longer than the 2 epochs carried one update after
+       seeding (open); synthesis 12,094 cells in ``u_kalman`` against 12,065

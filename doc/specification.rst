@@ -134,8 +134,10 @@ Baseband bus (``u_bus_pipe``)                      128    128
 Constants and cells driving no register            942      0
 ==============================================  ======  =====
 
-Scan flops, the clock trees, the reset and port buffers and timing repair add about a quarter to the count. The routed count
-of each run is given in its run record.
+The clamp of the Kalman normalizing addend, an RTL change after the freeze, adds 29 cells and 4 flops to the Kalman
+filter (12,094 cells, 1,426 flops, 66,757 cells in all at commit 7f6ca34). Scan flops, the clock trees, the reset and
+port buffers and timing repair add about a quarter to the count. The routed count of each run is given in its run
+record.
 
 Floorplan
 =========

@@ -159,25 +159,29 @@ Reset lengths are the minimum of the Control section: 65.2 ns for ``mrst_n`` and
 Misses
 ======
 
-Two runs fail on the RTL of a3d74fd. Both stay in the bench until the design is fixed.
+Two runs fail. Both stay in the bench until the design is fixed.
 
 =============  ===================================================================================================
 Run            Failure
 =============  ===================================================================================================
-``gaps``       IRQ_STATUS reads 0x7 in epochs 20 and 21. Every channel flags a jump in epoch 19, the third epoch
-               with valid measurements after the gap of epochs 10 to 12, although no beat note steps. The history
-               words, Kalman state words and ``dds_ftw`` words match the model, which flags the same jumps.
+``gaps``       IRQ_STATUS reads 0x4 in epochs 20 and 21. Channel 2 flags a jump in epoch 19, the third epoch with
+               valid measurements after the gap of epochs 10 to 12, although no beat note steps. The history words,
+               Kalman state words and ``dds_ftw`` words match the model, which flags the same jump.
 ``windows``    After ``hresetn`` in a KRAM_B read that waits for the Kalman RAM initialization (epoch 0, count 8),
                the next read, of KRAM_B word 4, returns 0x00004000, the word of the read that was cut, instead of
                0x00040000. The 56 reads cut with the units at rest all pass.
 =============  ===================================================================================================
 
-In the ``gaps`` case the filter's covariance saturates. After seeding and one update the frequency variance is still
-close to REINF_FREQ, so three epochs of prediction take P00 to the top of its range, and P00 is clamped at 2^31 - 1
-at the next update. P00 << 16 plus the rounding constant then wraps in the 48-bit accumulator, so n0 and K0 come out
-as -2^22 and -2 instead of about +2^22 and +1, and the covariance is clamped to 0. This happens after the 100-sample
-gap as well, which spoils three dumps. After the long gap the second innovation (about 106 LSB on channel 0) fails a
-gate of about 16 LSB. The section Kalman engine of the specification rules that a gap must not raise a jump flag.
+In the ``gaps`` case the normalizing operations no longer wrap the accumulator, because the MAC holds their addend at
+2^31 - 2^9 - 1 (specification, Kalman engine, section Accumulator range). The run fails because its first gap is longer
+than the filter carries. The 100-sample gap makes the measurements of epochs 7 to 9 invalid one update after seeding,
+while the frequency variance is still close to REINF_FREQ, and after one update the filter carries a gap of 2 epochs
+only (specification, Kalman engine, section Gaps). The prediction for epoch 10 takes P00 to its clamp of 2^31 - 1, and
+the update clamps P11 at 0 and leaves the frequency of channel 2 at 158 LSB per epoch against about 137. After the long
+gap the first innovation of channel 2 (about -122 LSB) passes a gate of about 125 LSB, the drift estimate takes up the
+error, and in epoch 19 an innovation of 23 LSB fails a gate of 22 LSB. Channels 0 and 1 take the same path but stay
+inside the gate within the 22 epochs of the case. An ``adc_valid`` gap always makes at least three measurements invalid,
+so the case cannot pass with a gap that begins one update after seeding.
 
 In the ``windows`` case the MCLK half of the window read drops the unit's data only if the HCLK side is still in reset
 when the unit acknowledges. A read held by the RAM initialization is acknowledged about 250 cycles later, after the
@@ -189,7 +193,8 @@ Sign-off results
 ================
 
 Sign-off's ``coverage`` and ``mutants`` checks need every run to pass, so while the two misses stand they end with an
-error and give no figure. Their figures below come from a second run in which the ``gaps`` case expected the jump
+error and give no figure. With the clamp of the normalizing addend (commit ca3a3d7) ``bench`` again passes 12 of 14
+items in 10 runs, ``gaps`` and ``windows`` failing as listed above. Their figures below come from a second run in which the ``gaps`` case expected the jump
 flags that the model gives and the ``windows`` case left out its read in epoch 0. Nothing else differed. Sign-off's
 ``design`` check passes with 14 of 14 items.
 
