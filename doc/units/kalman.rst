@@ -71,7 +71,7 @@ k    Name            Format                    Unit                         Rese
 3    R_MEAS          as Q_PHASE                LSB^2                        0x0000_4000    4 (2 LSB rms)
 4    GATE            as Q_PHASE                none (squared multiple of    0x0004_0000    64 (8 sigma)
                                                the innovation sigma)
-5    REINF_PHASE     signed Q20.12             LSB^2                        0x1000_0000    65,536
+5    REINF_PHASE     signed Q20.12             LSB^2                        0x0100_0000    4,096
 6    REINF_FREQ      signed Q20.12             (LSB/epoch)^2                0x4000_0000    262,144
 7    REINF_DRIFT     signed Q20.12             (LSB/epoch^2)^2 of a         0x0000_0100    1/16
 ===  ==============  ========================  ===========================  =============  ======================
@@ -80,11 +80,14 @@ The engine reads only bits 22 to 0 of words 0 to 4, so their range is 0 to 2,047
 seeds a variance of 0. R_MEAS must be at least 0x40 (1/64 LSB^2), because a smaller innovation variance gives the
 largest reciprocal instead of the true one.
 
-The reset values track a standard with a few LSB of phase noise and a frequency offset up to about +-4,600 LSB per epoch
-from its first measurements without a jump flag. After seeding, S is about 327,680 LSB^2, so an offset f passes the gate
-while f^2 < 64 S. With them the model estimates a clean frequency of 4,096 LSB/epoch to within 1e-6 after 30 epochs.
-Q_FREQ sets the tracking bandwidth. With the reset values and 2 LSB rms of noise the gains settle near K0 = 0.31 and
-K1 = 0.05 per epoch.
+The reset values track a standard with a few LSB of phase noise and a frequency offset up to about +-4,100 LSB per epoch
+from its first measurements without a jump flag. After seeding, S is about 266,240 LSB^2, so an offset f passes the gate
+while f^2 < 64 S. REINF_PHASE is kept well below REINF_FREQ because the frequency variance that the first update leaves
+is about REINF_PHASE * REINF_FREQ / (REINF_PHASE + REINF_FREQ), which is 4,037 (LSB/epoch)^2 with the reset values. A
+gap that begins one update after seeding then stays clear of the P00 clamp (section Gaps). A REINF_PHASE of
+0x1000_0000 would leave 52,432 (LSB/epoch)^2, and a three-epoch gap would take P00 to its clamp. With the reset values
+the model estimates a clean frequency of 4,096 LSB/epoch to within 1e-6 after 30 epochs. Q_FREQ sets the tracking
+bandwidth. With the reset values and 2 LSB rms of noise the gains settle near K0 = 0.31 and K1 = 0.05 per epoch.
 
 Algorithm
 =========
@@ -180,26 +183,26 @@ ensemble and raise ``irq`` for a fault that did not happen.
 
 The filter carries a gap only as far as the covariance formats allow, so the longest gap depends on the number of
 updates that the channel has had since it was seeded. With the reset parameters a channel carries a gap of up to 9
-epochs without a jump flag once it has had two updates, and of up to 2 epochs after its first update. A gap is counted
-in consecutive epochs with ``meas_ok`` = 0. An ``adc_valid`` gap of any length makes at least three measurements
-invalid (section Invalid marks of the measurement path), so a channel with one update since seeding carries no
-``adc_valid`` gap. The beat note must also move less than half a cycle across the gap, which the unwrap needs anyway
-(section Unwrap of the measurement path).
+epochs without a jump flag at every update count from the first on, and of up to 10 epochs after its first update. A
+gap is counted in consecutive epochs with ``meas_ok`` = 0. An ``adc_valid`` gap of any length makes at least three
+measurements invalid (section Invalid marks of the measurement path), and a channel carries that from its first update
+on. The beat note must also move less than half a cycle across the gap, which the unwrap needs anyway (section Unwrap of
+the measurement path).
 
 ======================  ===========================  ===============================
 Updates since seeding   Longest gap carried          Gap that takes P00 to its clamp
 ======================  ===========================  ===============================
-1                       2                            3
+1                       10                           11
 2                       16                           52
-3                       42                           52
-4                       37                           53
-5                       41                           55
-6                       41                           58
-7                       51                           64
+3                       37                           52
+4                       41                           53
+5                       39                           55
+6                       40                           58
+7                       44                           64
 8                       48                           71
 9                       51                           80
 10                      54                           89
-11                      70                           99
+11                      66                           99
 12                      70                           110
 13                      75                           121
 14                      80                           131
@@ -227,8 +230,10 @@ A longer gap ends in a jump flag in one of two ways:
 The jump reinflates the covariance as after a phase step, and the channel is tracked again from the next epochs on.
 Both columns come from the model, which follows the covariance alone because the covariance does not depend on the
 measured phases (``python3 model/kalman.py gaps 1 2 18`` prints the rows for 1, 2 and 18 updates). In runs of the model
-with 2 LSB rms of noise on several trajectories, no gap within the second column was flagged up to 1,200 epochs after
-it, and every gap that reached the last column was flagged.
+with 2 LSB rms of noise on three trajectories, a gap of 3, 6 or 10 epochs after the first update was not flagged within
+500 epochs, and a gap of 11 epochs was flagged every time. The rows from 2 updates on were checked in the same way up
+to 1,200 epochs after the gap with REINF_PHASE at 0x1000_0000. Rows 3 to 11 have changed with the reset value since and
+were not checked again with noise.
 
 Multiply-accumulate pipeline
 ============================
