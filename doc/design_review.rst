@@ -86,9 +86,8 @@ First review
        word is marked.
      - bench run ``gaps``: ``adc_valid`` low for 100 samples and for three whole epochs, run on for five epochs after the
        measurements return, no jump flag in any epoch
-     - bench ``gaps`` fails (sign-off ``bench`` at ca3a3d7): channel 2 flags a jump in the third epoch of valid
-       measurements after the three-epoch gap, because the case's first gap is longer than the Kalman filter carries (see
-       A1 below), while the marked dumps, the unwrap and the history words are right
+     - bench ``gaps`` passes (sign-off ``bench`` at ccc8721) with the two changes of A1 below: no jump flag in any
+       epoch, and the marked dumps, the unwrap and the history words are right
    * - R10
      - 24-bit multiplier operands could not carry 32-bit words, so a small innovation read as zero.
      - medium
@@ -189,8 +188,11 @@ The RTL is changed after the freeze only for a failing bench run, which is given
      - high
      - The MAC holds the addend of the normalizing operations at 2^31 - 2^9 - 1 before the shift (ROM bit ``clamp``, a
        compare on bits 31 to 9 in multiplier stage 2), so the largest sum is 2^47 - 2^16. The recurrence stays at 6 cycles.
-       The specification derives the bound and gives the longest gap carried per update count.
-     - bench run ``gaps``, bit-exact against the model; ``python3 model/kalman.py gaps``
-     - the accumulator no longer wraps, and every word of the ``gaps`` case matches the model (sign-off ``bench`` at
-       ca3a3d7); the run still fails on channel 2, whose first gap is longer than the 2 epochs carried one update after
-       seeding (open); synthesis 12,094 cells in ``u_kalman`` against 12,065
+       The specification derives the bound and gives the longest gap carried per update count. REINF_PHASE resets to
+       0x0100_0000 instead of 0x1000_0000 (staging and Kalman RAM reset constants), so the frequency variance after the
+       first update is about 4,037 instead of 52,432 (LSB/epoch)^2 and a channel carries a gap of 10 epochs instead of 2
+       from its first update on. The acquisition range after seeding narrows from about 4,600 to 4,100 LSB per epoch.
+     - bench run ``gaps``, bit-exact against the model; ``python3 model/kalman.py gaps`` and ``selftest``
+     - closed: the accumulator no longer wraps (sign-off ``bench`` at ca3a3d7), and with the new REINF_PHASE reset value
+       ``gaps`` passes with no jump flag (sign-off ``bench`` at ccc8721, 13 of 14 items, only ``windows`` failing);
+       synthesis 12,094 cells in ``u_kalman`` against 12,065 with the clamp, not repeated for the reset value

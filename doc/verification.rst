@@ -101,7 +101,7 @@ Run             What it drives and checks                                       
 ``gaps``        ``adc_valid`` low for 100 samples in epoch 6 and for epochs 10 to 12, over     R9
                 22 epochs. The marked dumps skip their updates and no whole-cycle step
                 appears. IRQ_STATUS must show no jump in any epoch, since a gap is no clock
-                fault, whatever the model flags. This fails (section Misses). After a
+                fault, whatever the model flags. After a
                 reset the run continues with the ``enables`` case: channel 1 is enabled
                 three epochs after the others, disabled by a commit while a valid dump is
                 pending, and enabled again. History words, CHANNEL_STATUS, Kalman state
@@ -159,29 +159,23 @@ Reset lengths are the minimum of the Control section: 65.2 ns for ``mrst_n`` and
 Misses
 ======
 
-Two runs fail. Both stay in the bench until the design is fixed.
+One run fails. It stays in the bench until the design is fixed.
 
 =============  ===================================================================================================
 Run            Failure
 =============  ===================================================================================================
-``gaps``       IRQ_STATUS reads 0x4 in epochs 20 and 21. Channel 2 flags a jump in epoch 19, the third epoch with
-               valid measurements after the gap of epochs 10 to 12, although no beat note steps. The history words,
-               Kalman state words and ``dds_ftw`` words match the model, which flags the same jump.
 ``windows``    After ``hresetn`` in a KRAM_B read that waits for the Kalman RAM initialization (epoch 0, count 8),
                the next read, of KRAM_B word 4, returns 0x00004000, the word of the read that was cut, instead of
                0x00040000. The 56 reads cut with the units at rest all pass.
 =============  ===================================================================================================
 
-In the ``gaps`` case the normalizing operations no longer wrap the accumulator, because the MAC holds their addend at
-2^31 - 2^9 - 1 (specification, Kalman engine, section Accumulator range). The run fails because its first gap is longer
-than the filter carries. The 100-sample gap makes the measurements of epochs 7 to 9 invalid one update after seeding,
-while the frequency variance is still close to REINF_FREQ, and after one update the filter carries a gap of 2 epochs
-only (specification, Kalman engine, section Gaps). The prediction for epoch 10 takes P00 to its clamp of 2^31 - 1, and
-the update clamps P11 at 0 and leaves the frequency of channel 2 at 158 LSB per epoch against about 137. After the long
-gap the first innovation of channel 2 (about -122 LSB) passes a gate of about 125 LSB, the drift estimate takes up the
-error, and in epoch 19 an innovation of 23 LSB fails a gate of 22 LSB. Channels 0 and 1 take the same path but stay
-inside the gate within the 22 epochs of the case. An ``adc_valid`` gap always makes at least three measurements invalid,
-so the case cannot pass with a gap that begins one update after seeding.
+The ``gaps`` run failed until two changes after the RTL freeze. The MAC holds the addend of the normalizing operations
+at 2^31 - 2^9 - 1, so they no longer wrap the accumulator (specification, Kalman engine, section Accumulator range).
+The case's first gap still made the measurements of epochs 7 to 9 invalid one update after seeding, when the filter
+carried a gap of 2 epochs only. The prediction for epoch 10 took P00 to its clamp, and channel 2 flagged a jump in epoch
+19. REINF_PHASE now resets to 0x0100_0000, which leaves a frequency variance of about 4,037 instead of 52,432
+(LSB/epoch)^2 after the first update, so a channel carries a gap of 10 epochs from then on (specification, Kalman
+engine, section Gaps). The run passes, and the model flags no jump in the case.
 
 In the ``windows`` case the MCLK half of the window read drops the unit's data only if the HCLK side is still in reset
 when the unit acknowledges. A read held by the RAM initialization is acknowledged about 250 cycles later, after the
@@ -192,9 +186,10 @@ parameter load can meet the same case.
 Sign-off results
 ================
 
-Sign-off's ``coverage`` and ``mutants`` checks need every run to pass, so while the two misses stand they end with an
-error and give no figure. With the clamp of the normalizing addend (commit ca3a3d7) ``bench`` again passes 12 of 14
-items in 10 runs, ``gaps`` and ``windows`` failing as listed above. Their figures below come from a second run in which the ``gaps`` case expected the jump
+Sign-off's ``coverage`` and ``mutants`` checks need every run to pass, so while the miss stands they end with an
+error and give no figure. With the clamp of the normalizing addend and REINF_PHASE at 0x0100_0000 (commit ccc8721)
+``bench`` passes 13 of 14 items in 10 runs, only ``windows`` failing. The figures below come from an earlier run, at
+8062142, in which the ``gaps`` case expected the jump
 flags that the model gives and the ``windows`` case left out its read in epoch 0. Nothing else differed. Sign-off's
 ``design`` check passes with 14 of 14 items.
 
@@ -234,7 +229,8 @@ Checks seen to fail
 ===================
 
 Each new check was run once on a bad input, with the bench built as the sign-off command builds it. The RTL copies were
-made outside the repository. The checks of the two misses fail on the RTL itself.
+made outside the repository. The check of the ``windows`` miss fails on the RTL itself, and the ``gaps`` check failed on
+the RTL until REINF_PHASE was lowered.
 
 =====================================================================  ============================================
 Bad input                                                              Check that failed

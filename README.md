@@ -29,8 +29,9 @@ gatesim, slack, clocks, electrical): every failing item is on the pending list, 
 runs/signoff.csv holds the recorded figures. The misses are slow-corner setup after routing (-2.42 ns on 803 endpoints), the slew,
 capacitance and fanout limits on about 150 pins, shift-mode scan-input hold (-0.056 ns), the divider registers' port
 skew in the shift mode, two bench runs that fail on the frozen RTL (so coverage and mutants cannot be judged), and in
-the clock report the `mclk` skew and the SRAM clock lead of three SRAMs. The RTL is frozen at a3d74fd, and the clamp of the Kalman
-normalizing addend (7f6ca34) is an RTL change after the freeze, not in r07.
+the clock report the `mclk` skew and the SRAM clock lead of three SRAMs. The RTL is frozen at a3d74fd. The clamp of the Kalman
+normalizing addend (7f6ca34) and the REINF_PHASE reset value of 0x0100_0000 (b06e245) are RTL changes after the freeze,
+not in r07.
 
 ## Targets and results
 
@@ -127,13 +128,13 @@ Each miss stands in `signoff/pending` with its figure, cause and attempts.
   over more than the 0.3 ns window.
 - Size: three channels give 82,350 routed standard cells, about 2.7 times the 31,000 of the statement of work. The
   specification's Size section gives the corrected plan per unit.
-- Bench runs `gaps` and `windows` fail (Verification, section Misses). In `gaps` channel 2 raises a jump flag in the
-  third epoch after a three-epoch `adc_valid` gap, because the case's first gap begins one update after seeding and is
-  longer than the Kalman filter carries then (specification, Kalman engine, section Gaps). The accumulator wrap that
-  made every channel jump in r07 is removed by the clamp of the normalizing addend, an RTL change after the freeze
-  (7f6ca34) that is not in r07. In `windows` a window read held by the Kalman RAM initialization and cut by `hresetn`
-  returns its word to the next read; its fix is the first functional ECO. Both stay in as listed misses. While they
-  fail, sign-off cannot judge coverage and mutants. Measured outside sign-off with the two runs expecting the RTL's present behaviour:
+- Bench runs `gaps` and `windows` fail on the frozen RTL in r07 (Verification, section Misses). `gaps` passes with the
+  two Kalman changes after the freeze (sign-off `bench` at ccc8721, 13 of 14 items). The clamp of the normalizing addend
+  removes the accumulator wrap that made every channel jump, and REINF_PHASE at 0x0100_0000 lets a channel carry a gap
+  of 10 epochs from its first update on (specification, Kalman engine, section Gaps). In `windows` a window read held
+  by the Kalman RAM initialization and cut by `hresetn` returns its word to the next read. Its fix is the first
+  functional ECO, and it stays in as a listed miss. While it fails, sign-off cannot judge coverage and mutants. Measured
+  earlier outside sign-off with both runs expecting the RTL's behaviour of then:
   98.2% of lines, 97.6% of branches, 27 of 30 mutants (90%) and 19 of 20 in control.
 - Four mutants survive: two hold a clock gate open in functional mode, which changes no output, and the bench may not
   look inside the block (sign-off's design check refuses it), so the gated clocks are not checked to stop; the Kalman
