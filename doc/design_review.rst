@@ -86,8 +86,8 @@ First review
        word is marked.
      - bench run ``gaps``: ``adc_valid`` low for 100 samples and for three whole epochs, run on for five epochs after the
        measurements return, no jump flag in any epoch
-     - bench ``gaps`` fails (sign-off ``bench`` at 8062142): every channel flags a jump in the third epoch
-       of valid measurements after the three-epoch gap, while the marked dumps, the unwrap and the history words are right
+     - bench ``gaps`` passes (sign-off ``bench`` at ccc8721) with the two changes of A1 below: no jump flag in any
+       epoch, and the marked dumps, the unwrap and the history words are right
    * - R10
      - 24-bit multiplier operands could not carry 32-bit words, so a small innovation read as zero.
      - medium
@@ -199,3 +199,18 @@ Each row is an RTL change made after the freeze at a3d74fd, with the failing run
      - sign-off ``slack`` on ``hrdata`` after routing; every bench run reads registers through the new wait state
      - bench passes but the listed miss ``gaps`` (sign-off ``bench`` at b13d994); each ``hrdata`` bit is a flop
        output in the synthesized netlist; no layout yet, so the routed figure is open
+   * - A1
+     - Bench run ``gaps``: a normalizing operation loads P_i0 << 16 with a rounding constant of up to 2^25, which wraps the
+       48-bit accumulator for a word of 2^31 - 2^9 or more. After a gap P00 reaches its clamp, n0 and K0 come out near
+       -2^22 and -2, and the covariance is cleared, so every channel flagged a jump in epoch 19.
+     - high
+     - The MAC holds the addend of the normalizing operations at 2^31 - 2^9 - 1 before the shift (ROM bit ``clamp``, a
+       compare on bits 31 to 9 in multiplier stage 2), so the largest sum is 2^47 - 2^16. The recurrence stays at 6 cycles.
+       The specification derives the bound and gives the longest gap carried per update count. REINF_PHASE resets to
+       0x0100_0000 instead of 0x1000_0000 (staging and Kalman RAM reset constants), so the frequency variance after the
+       first update is about 4,037 instead of 52,432 (LSB/epoch)^2 and a channel carries a gap of 10 epochs instead of 2
+       from its first update on. The acquisition range after seeding narrows from about 4,600 to 4,100 LSB per epoch.
+     - bench run ``gaps``, bit-exact against the model; ``python3 model/kalman.py gaps`` and ``selftest``
+     - closed: the accumulator no longer wraps (sign-off ``bench`` at ca3a3d7), and with the new REINF_PHASE reset value
+       ``gaps`` passes with no jump flag (sign-off ``bench`` at ccc8721, 13 of 14 items, only ``windows`` failing);
+       synthesis 12,094 cells in ``u_kalman`` against 12,065 with the clamp, not repeated for the reset value

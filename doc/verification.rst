@@ -101,7 +101,7 @@ Run             What it drives and checks                                       
 ``gaps``        ``adc_valid`` low for 100 samples in epoch 6 and for epochs 10 to 12, over     R9
                 22 epochs. The marked dumps skip their updates and no whole-cycle step
                 appears. IRQ_STATUS must show no jump in any epoch, since a gap is no clock
-                fault, whatever the model flags. This fails (section Misses). After a
+                fault, whatever the model flags. After a
                 reset the run continues with the ``enables`` case: channel 1 is enabled
                 three epochs after the others, disabled by a commit while a valid dump is
                 pending, and enabled again. History words, CHANNEL_STATUS, Kalman state
@@ -159,22 +159,15 @@ Reset lengths are the minimum of the Control section: 65.2 ns for ``mrst_n`` and
 Misses
 ======
 
-One run fails on the RTL. It stays in the bench until the design is fixed.
+No run fails on the RTL. Two runs failed after the RTL freeze and were fixed in the RTL.
 
-=============  ===================================================================================================
-Run            Failure
-=============  ===================================================================================================
-``gaps``       IRQ_STATUS reads 0x7 in epochs 20 and 21. Every channel flags a jump in epoch 19, the third epoch
-               with valid measurements after the gap of epochs 10 to 12, although no beat note steps. The history
-               words, Kalman state words and ``dds_ftw`` words match the model, which flags the same jumps.
-=============  ===================================================================================================
-
-In the ``gaps`` case the filter's covariance saturates. After seeding and one update the frequency variance is still
-close to REINF_FREQ, so three epochs of prediction take P00 to the top of its range, and P00 is clamped at 2^31 - 1
-at the next update. P00 << 16 plus the rounding constant then wraps in the 48-bit accumulator, so n0 and K0 come out
-as -2^22 and -2 instead of about +2^22 and +1, and the covariance is clamped to 0. This happens after the 100-sample
-gap as well, which spoils three dumps. After the long gap the second innovation (about 106 LSB on channel 0) fails a
-gate of about 16 LSB. The section Kalman engine of the specification rules that a gap must not raise a jump flag.
+The ``gaps`` run failed until two changes after the RTL freeze. The MAC holds the addend of the normalizing operations
+at 2^31 - 2^9 - 1, so they no longer wrap the accumulator (specification, Kalman engine, section Accumulator range).
+The case's first gap still made the measurements of epochs 7 to 9 invalid one update after seeding, when the filter
+carried a gap of 2 epochs only. The prediction for epoch 10 took P00 to its clamp, and channel 2 flagged a jump in epoch
+19. REINF_PHASE now resets to 0x0100_0000, which leaves a frequency variance of about 4,037 instead of 52,432
+(LSB/epoch)^2 after the first update, so a channel carries a gap of 10 epochs from then on (specification, Kalman
+engine, section Gaps). The run passes, and the model flags no jump in the case.
 
 The ``windows`` run failed on the frozen RTL of a3d74fd. After ``hresetn`` in a KRAM_B read that waits for the Kalman
 RAM initialization (epoch 0, count 8), the next read, of KRAM_B word 4, returned 0x00004000, the word of the read that
@@ -188,8 +181,8 @@ so the run stays a miss of sign-off ``gatesim`` until a netlist is built from th
 Sign-off results
 ================
 
-Sign-off's ``coverage`` and ``mutants`` checks need every run to pass, so while a miss stands they end with an error
-and give no figure. Their figures below come from a second run in which the ``gaps`` case expected the jump
+Sign-off's ``coverage`` and ``mutants`` checks need every run to pass. The figures below come from an earlier run, at
+8062142, in which the ``gaps`` case expected the jump
 flags that the model gives and the ``windows`` case left out its read in epoch 0. Nothing else differed. Sign-off's
 ``design`` check passes with 14 of 14 items.
 
@@ -229,8 +222,8 @@ Checks seen to fail
 ===================
 
 Each new check was run once on a bad input, with the bench built as the sign-off command builds it. The RTL copies were
-made outside the repository. The check of the ``gaps`` miss fails on the RTL itself, and the ``windows`` check failed
-on the frozen RTL.
+made outside the repository. The ``gaps`` check failed on the RTL until REINF_PHASE was lowered, and the ``windows``
+check failed on the frozen RTL.
 
 =====================================================================  ============================================
 Bad input                                                              Check that failed
