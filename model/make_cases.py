@@ -146,15 +146,15 @@ def check_log(case, epoch, result, count=1030):
     case.read(epoch, count, LOG + 8 * (epoch % 512) + 4, result.log_entry >> 32)
 
 
-def setup(case, ftw, enable=0xF, offsets=None, extra=None):
-    case.print_step(0, 40, "setup")
-    case.write(0, 40, NCO_FTW, ftw)
-    case.write(0, 40, CTRL, enable)
+def setup(case, ftw, enable=0xF, offsets=None, extra=None, epoch=0):
+    case.print_step(epoch, 40, "setup")
+    case.write(epoch, 40, NCO_FTW, ftw)
+    case.write(epoch, 40, CTRL, enable)
     for c in range(CHANNELS):
-        case.write(0, 40, PHASE_OFFSET + 4 * c, offsets[c] if offsets else 0)
+        case.write(epoch, 40, PHASE_OFFSET + 4 * c, offsets[c] if offsets else 0)
     for address, value in (extra or []):
-        case.write(0, 40, address, value)
-    case.commit(0, 400)
+        case.write(epoch, 40, address, value)
+    case.commit(epoch, 400)
 
 
 NCO = 0x1000_0000
@@ -308,7 +308,11 @@ class Windows:
     POINTS = range(14)
     # (window read that hresetn cuts, window read that follows)
     PAIRS = [(KRAM_B + 4 * 17, KRAM_B + 4 * 42), (KRAM_A + 4 * 34, KRAM_A + 4 * 2),
-             (HIST + 0x800 * 2 + 4 * 5, HIST + 4 * 5), (LOG + 8 * 4 + 4, LOG + 8 * 5)]
+             (HIST + 0x800 * 2 + 4 * 6, HIST + 4 * 6), (LOG + 8 * 5 + 4, LOG + 8 * 6)]
+    # KRAM_B read held by the parameter load at the start of epoch 1, and the hclk cycle of its reset
+    LOAD_PAIR = (KRAM_B + 4 * 22, KRAM_B + 4 * 37)
+    LOAD_READ_COUNT = 2040
+    LOAD_POINT = 5
 
     def __init__(self):
         self.trials = [(pair, point) for pair in self.PAIRS for point in self.POINTS]
@@ -318,10 +322,12 @@ class Windows:
             # A read during the RAM initialization stays open for about 250 cycles, so the MCLK side still waits for
             # it when the bus is back and the next read starts.
             self.trial(case, 0, 8, (KRAM_B + 4 * 3, KRAM_B + 4 * 4), 6, timed=False)
+            self.load_trial(case)
+            return
+        if epoch == 1:
             extra = [(KPARAM + 0x20 * c + 4 * k, KPARAM_DEFAULTS[k] + 16 * c + k) for c in range(CHANNELS)
                      for k in (0, 1, 3)]
-            setup(case, NCO, extra=extra)
-            return
+            setup(case, NCO, extra=extra, epoch=1)
         check_history(case, epoch, result)
         if epoch < self.FIRST_EPOCH:
             return
@@ -351,6 +357,22 @@ class Windows:
             case.read(epoch, count, follow, follow_word, slack=slack)
         case.read(epoch, count, WEIGHT, block.staging.weight[0], slack=slack)
         case.read(epoch, count, STATUS, 0, 0x2, slack=slack)
+
+    def load_trial(self, case):
+        # Commit the staging bank at its reset values, so that the load, and the second load of reset values that
+        # hresetn starts, change nothing. This is why the case sets up in epoch 1.
+        block = case.block
+        cut, follow = self.LOAD_PAIR
+        if block.window_word(cut) == block.window_word(follow) or block.staging.registers() != block.active.registers():
+            raise RuntimeError("windows: the load trial needs two different words and an unchanged set")
+        case.print_step(0, 1000, "window read held by a parameter load")
+        case.commit(0, 1000)
+
+        # the read reaches the unit at count 3 to 6 of epoch 1, and the MCLK view of hresetn arrives within the load
+        case.op(OP_HRESET_READ, 0, self.LOAD_READ_COUNT, 2, cut, block.window_word(cut), self.LOAD_POINT)
+        block.hreset_window_read(cut)
+        case.read(0, self.LOAD_READ_COUNT, follow, block.window_word(follow))
+        case.read(0, self.LOAD_READ_COUNT, STATUS, 0, 0x2)
 
 
 def windows():
