@@ -49,6 +49,8 @@ module cmcu_tb;
   localparam real HRST_MIN_NS = 60.0;
   localparam int RST_SYNC_STAGES = 2;
   localparam int WINDOW_TIMEOUT_HCLK = 400;
+  localparam int REGISTER_READ_WAITS = 1;
+  localparam int WRITE_WAITS = 0;
 
   // ports
   logic mclk;
@@ -329,7 +331,32 @@ module cmcu_tb;
       if (!done)
         hsync();
     end
+
+    if (!error)
+      check_waits(write, addr, waits);
   endtask
+
+  // wait states of an OKAY register read or write
+  int register_reads_timed;
+  int writes_timed;
+
+  function automatic bit is_window_address(logic [15:0] addr);
+    return addr >= A_KRAM_A;
+  endfunction
+
+  function automatic void check_waits(bit write, logic [15:0] addr, int waits);
+    checks++;
+    if (write) begin
+      writes_timed++;
+      if (waits != WRITE_WAITS)
+        fail($sformatf("write to %04h took %0d wait states, expected %0d", addr, waits, WRITE_WAITS));
+    end
+    else if (!is_window_address(addr)) begin
+      register_reads_timed++;
+      if (waits != REGISTER_READ_WAITS)
+        fail($sformatf("register read of %04h took %0d wait states, expected %0d", addr, waits, REGISTER_READ_WAITS));
+    end
+  endfunction
 
   task automatic ahb_read(input logic [15:0] addr, output logic [31:0] rdata, output bit error);
     int waits;
@@ -1234,8 +1261,104 @@ module cmcu_tb;
     reg_check("COMMIT with bit 0 clear starts nothing", A_STATUS, 32'h0, 32'h1 << STATUS_COMMIT_PENDING);
 
     test_irq();
+    test_back_to_back();
     test_window_after_hreset();
     report_window_waits();
+  endtask
+
+  // back-to-back transfers
+  // Each address phase is driven in the data phase of the transfer before and held while hreadyout is low, so a
+  // read follows a write to the same register at once and a write waits out a read's wait states.
+  typedef struct {
+    bit write;
+    logic [15:0] addr;
+    logic [31:0] data;
+  } transfer_t;
+
+  task automatic ahb_back_to_back(transfer_t list [$]);
+    int presented;
+    int active;
+    int waits;
+    bit ready;
+    presented = 0;
+    active = -1;
+    waits = 0;
+    hsync();
+    drive_address(list[0]);
+    while (active >= 0 || presented < list.size()) begin
+      hsample();
+      ready = hreadyout;
+      if (active >= 0 && !ready) begin
+        if (hresp)
+          fail($sformatf("back-to-back transfer to %04h gave ERROR", list[active].addr));
+        waits++;
+        if (waits > WINDOW_TIMEOUT_HCLK) begin
+          fail($sformatf("back-to-back transfer to %04h hangs", list[active].addr));
+          ahb_idle();
+          return;
+        end
+      end
+      else if (active >= 0) begin
+        checks++;
+        if (hresp)
+          fail($sformatf("back-to-back transfer to %04h gave ERROR without its first cycle", list[active].addr));
+        else if (list[active].write)
+          check_waits(1'b1, list[active].addr, waits);
+        else if (is_window_address(list[active].addr)) begin
+          check32($sformatf("back-to-back window read of %04h", list[active].addr), hrdata, list[active].data);
+          check_true($sformatf("back-to-back window read of %04h took %0d wait states", list[active].addr, waits),
+                     waits >= WINDOW_WAITS_MIN && waits <= WINDOW_WAITS_MAX);
+        end
+        else begin
+          check32($sformatf("back-to-back read of %04h", list[active].addr), hrdata, list[active].data);
+          check_waits(1'b0, list[active].addr, waits);
+        end
+      end
+
+      // the address phase in flight moves to the data phase
+      hsync();
+      if (ready) begin
+        active = (presented < list.size()) ? presented : -1;
+        presented++;
+        waits = 0;
+        if (active >= 0)
+          hwdata = list[active].write ? list[active].data : 32'hDEAD_BEEF;
+        if (presented < list.size())
+          drive_address(list[presented]);
+        else
+          ahb_idle();
+      end
+    end
+  endtask
+
+  task automatic drive_address(transfer_t transfer);
+    hsel = 1'b1;
+    haddr = transfer.addr;
+    htrans = 2'b10;
+    hwrite = transfer.write;
+    hsize = 3'b010;
+  endtask
+
+  task automatic test_back_to_back();
+    transfer_t list [$];
+    $display("back-to-back transfers");
+    list = '{
+      '{1'b1, A_NCO_FTW, 32'h600D_0001},
+      '{1'b0, A_NCO_FTW, 32'h600D_0001},
+      '{1'b0, A_ID, ID_VALUE},
+      '{1'b1, A_SERVO_KP, 32'h600D_0002},
+      '{1'b1, A_SERVO_KI, 32'h600D_0003},
+      '{1'b0, A_SERVO_KP, 32'h600D_0002},
+      '{1'b0, A_SERVO_KI, 32'h600D_0003},
+      '{1'b0, A_KRAM_B + 16'h4, 32'h1000_0000},
+      '{1'b1, A_NCO_FTW, 32'h600D_0004},
+      '{1'b0, A_NCO_FTW, 32'h600D_0004},
+      '{1'b0, A_CONFIG, CONFIG_VALUE},
+      '{1'b1, A_IRQ_ENABLE, 32'h0000_0000}
+    };
+    ahb_back_to_back(list);
+    reg_check("NCO_FTW after back-to-back transfers", A_NCO_FTW, 32'h600D_0004);
+    reg_check("SERVO_KP after back-to-back transfers", A_SERVO_KP, 32'h600D_0002);
   endtask
 
   // A window read as the first transfer after hresetn, at 16 phases of hclk against mclk. The MCLK side has been idle
@@ -1775,6 +1898,7 @@ module cmcu_tb;
       end
       default: fail($sformatf("unknown run %s", test_name));
     endcase
+    $display("%0d register reads and %0d writes timed", register_reads_timed, writes_timed);
     $display("adc_clk longest period %.3f ns, dds_clk longest period %.3f ns", adc_gap_max, dds_gap_max);
     finish_run();
   end
