@@ -29,7 +29,10 @@ that the block captures at the ``adc_clk`` edge where the absolute count reaches
 at each rising edge of ``dds_clk`` and compares it with the model's word for that ``mclk_d4`` cycle.
 
 The AHB master changes its inputs 1 ns after an ``hclk`` edge and samples 1 ns before the next, so it behaves the same
-on RTL and netlists. Every transfer checks the two-cycle shape of an ERROR response and fails after 400 wait states.
+on RTL and netlists. It holds every address phase until ``hreadyout`` is high. Every transfer checks the two-cycle
+shape of an ERROR response and fails after 400 wait states. Every register read that ends with OKAY must take exactly
+one wait state and every OKAY write none, as the interface specification states (AHB-Lite transfers). Each run prints
+how many register reads and writes it timed.
 
 Model-driven runs execute an operation list from ``NAME.ops.hex``. Each operation (write, write expecting ERROR, read
 and compare, read expecting ERROR, a TEST pulse of a set number of ``hclk`` cycles, an ``irq`` check, a stuck-flag
@@ -89,7 +92,11 @@ Run             What it drives and checks                                       
                 pending, ``irq`` and W1C of IRQ_STATUS. Every KRAM_B read while the engine
                 and the loads leave port B free must take 10 to 12 wait states, also as the
                 first transfer after ``hresetn`` at 16 ``hclk`` phases. The run prints how
-                often each count was seen.
+                often each count was seen. Twelve back-to-back transfers, each address
+                phase driven in the data phase before it: a read right after a write to
+                the same register must return the new word, and writes queued behind a
+                register read and a KRAM_B read are taken once, with the wait states of
+                every transfer checked.
 
 ``config``      staging writes and commits at counts 10, 200, 800, 1500, 1900 and 1980, and    R2
                 commits of an unchanged set at 1990, 2030, 2047, 0 and 3. Writes while
@@ -151,6 +158,15 @@ Run             What it drives and checks                                       
                 and the data phase. In epoch 0 one more read, which waits for the Kalman
                 RAM initialization, meets ``hresetn``, so that the MCLK side still holds
                 it when the next read starts. That next read must return its own word.
+                At the end of epoch 0 a KRAM_B read reaches the unit at count 3 to 6 of
+                the parameter load that a commit of the reset values starts, and
+                ``hresetn`` meets it 5 ``hclk`` cycles after its address phase. The MCLK
+                view of the reset arrives while the load runs and starts a second load of
+                the reset values. The unit answers the read near count 30, after the bus
+                has left reset and the next read, of KRAM_B word 37, has raised its
+                request. That read must return the default word 0x10000000 and not word
+                22. The case commits its working set only in epoch 1, so the two loads
+                change nothing.
 ==============  =============================================================================  ================
 
 Reset lengths are the minimum of the Control section: 65.2 ns for ``mrst_n`` and both together, 60 ns for
@@ -240,6 +256,16 @@ Bad input                                                              Check tha
                                                                        states against 16
 ``hresetn`` not resetting the HCLK half of the window handshake        ``windows``: the next read returns a stale
                                                                        word, then hangs (``resets`` passes)
+the window handshake of a3d74fd, which drops a cut read's word only    ``windows``: after the read held by the
+while the HCLK side is still in reset                                  parameter load, the read of KRAM_B word 37
+                                                                       returns 0x40000000 (word 22), besides the
+                                                                       read after the RAM initialization
+the AHB slave of a3d74fd, whose register reads have no wait state      every run except ``forwarded``: register
+                                                                       reads take 0 wait states
+register writes with one wait state                                    every run: writes take 1 wait state
+read data register loaded at the end of the address phase, one wait    ``ahb``: the back-to-back reads of NCO_FTW
+state kept                                                             right after its writes return the previous
+                                                                       word (single transfers pass)
 one bit of the model's word for a read after ``hresetn`` changed in    ``windows``: that read's comparison
 ``windows.ops.hex``
 a ``windows`` case whose resets all fall into the address phase        ``windows``: the data phase and the wait
