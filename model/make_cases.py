@@ -10,6 +10,7 @@ Each case NAME gets three files:
 staging_reset.hex holds {address, reset value} of every staging register.
 """
 
+import functools
 import pathlib
 import sys
 import time
@@ -18,6 +19,7 @@ sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
 import cmcu_model as model  # noqa: E402
 import ensemble  # noqa: E402
+import kalman  # noqa: E402
 from kalman import KPARAM_DEFAULTS  # noqa: E402
 from cmcu_model import (CTRL, NCO_FTW, WEIGHT, PHASE_OFFSET, KPARAM, SERVO_KP, DDS_NOMINAL_LO, DDS_NOMINAL_HI,  # noqa: E402
                         COMMIT, IRQ_STATUS, IRQ_ENABLE, TEST, STATUS, EPOCH_NUMBER, HIST_PTR, LOG_PTR,
@@ -227,14 +229,19 @@ def phase():
 
 # gaps: adc_valid low for 100 samples, then for three whole epochs
 class Gaps:
-    # A gap is no clock fault and the beat notes of this case never step, so IRQ_STATUS must never show a jump,
-    # whatever the model flags.
+    # The beat notes of this case never step, so a jump flag may only follow a gap longer than the channel carries
+    # (Kalman engine section, Gaps). The first gap comes one update after seeding, which carries no gap, so IRQ_STATUS
+    # is compared with the model and gaps() checks that every flag the model gives follows that gap.
     def __call__(self, case, epoch, result):
         if epoch == 0:
             setup(case, NCO)
             return
         check_history(case, epoch, result)
         check_state(case, epoch, result, [epoch % CHANNELS])
+        if case.irq_visible:
+            case.read(epoch, 250, IRQ_STATUS, case.irq_visible, 0x1F)
+            case.write(epoch, 400, IRQ_STATUS, case.irq_visible)
+            case.irq_visible = 0
         case.read(epoch, 1950, IRQ_STATUS, 0, 0x1F)
 
 
@@ -248,9 +255,13 @@ def gaps():
     notes = [note(0, 4000), note(1, -3000), note(2, 9000), note(3, -64 * 5)]
     case = Case("gaps", 22, notes, valid)
     case.run(Gaps())
+    unexplained = unexplained_jumps(case.block.results)
+    if unexplained:
+        raise RuntimeError("gaps: the model flags jumps (epoch, channel) %s that no gap past its limit explains"
+                           % unexplained)
     for result in case.block.results:
         if result.jump:
-            print("gaps: the model flags a jump in epoch %d (channels %s), the case expects none" % (
+            print("gaps: the model flags a jump in epoch %d (channels %s) after a gap past the carried limit" % (
                 result.epoch, ", ".join(str(c) for c in range(CHANNELS) if result.jump >> c & 1)))
     return case
 
@@ -296,6 +307,110 @@ def enables():
         raise RuntimeError("enables: the disable does not meet a valid dump")
     if not any(result.kalman[1]["seeded"] for result in results[Enables.REJOIN + 1:]):
         raise RuntimeError("enables: channel 1 is not seeded again")
+    return case
+
+
+# gap_limits: the longest gap that a channel carries without a jump flag, and a gap just past the limit
+class GapLimits:
+    # Limits of the Kalman engine section (Gaps) with the reset parameters: 9 epochs after 18 updates since seeding,
+    # 2 epochs after one update, and from 3 epochs after one update P00 reaches its clamp and a jump follows within
+    # 20 epochs.
+    LONGEST = (18, 9)
+    PAST = (1, 3)
+    JUMP_WITHIN = 20
+
+    # epochs of the commits that enable channels 2 and 1, each seeded five epochs later
+    COMMITS = {16: 0b101, 33: 0b111}
+    # adc_valid low for epochs 23 to 28, which invalidates the measurements of epochs 24 to 32, and for 100 samples
+    # of epoch 39, which invalidates those of epochs 40 to 42
+    LONG_GAP = range(23 * model.SAMPLES + 1, 29 * model.SAMPLES + 1)
+    SHORT_GAP = range(39 * model.SAMPLES + 400, 39 * model.SAMPLES + 500)
+
+    def __call__(self, case, epoch, result):
+        if epoch == 0:
+            setup(case, NCO, enable=0b001)
+            case.write(0, 500, IRQ_ENABLE, 0x1F)
+            return
+        check_history(case, epoch, result)
+        check_state(case, epoch, result, [epoch % CHANNELS])
+        if case.irq_visible:
+            case.op(OP_IRQ, epoch, 200, 100, 0, 1)
+            case.read(epoch, 250, IRQ_STATUS, case.irq_visible, 0x1F)
+            case.write(epoch, 400, IRQ_STATUS, case.irq_visible)
+            case.irq_visible = 0
+            case.op(OP_IRQ, epoch, 600, 1000, 0, 0)
+        case.read(epoch, 1950, IRQ_STATUS, 0, 0x1F)
+        if epoch in self.COMMITS:
+            case.print_step(epoch, 1800, "enable channels %s" % bin(self.COMMITS[epoch]))
+            case.write(epoch, 1800, CTRL, self.COMMITS[epoch], slack=100)
+            case.commit(epoch, 1850)
+
+
+def gap_runs(results, channel):
+    """(updates since seeding, epochs without a valid measurement, epoch of the next update) of every gap."""
+    runs = []
+    updates = None
+    length = 0
+    for result in results:
+        if not result.kalman[channel]["seeded"]:
+            updates = None
+            length = 0
+        elif updates is None:
+            updates = 0
+        elif not result.meas_ok[channel]:
+            length += 1
+        else:
+            if length:
+                runs.append((updates, length, result.epoch))
+                length = 0
+            updates += 1
+    return runs
+
+
+@functools.lru_cache(maxsize=None)
+def carried_gap(updates):
+    return kalman.carried_gap(updates)
+
+
+def unexplained_jumps(results):
+    """(epoch, channel) of every jump flag that comes before the end of the channel's first gap past its limit."""
+    unexplained = []
+    for c in range(CHANNELS):
+        ends = [end for updates, length, end in gap_runs(results, c) if length > carried_gap(updates)]
+        for result in results:
+            if result.jump >> c & 1 and (not ends or result.epoch < ends[0]):
+                unexplained.append((result.epoch, c))
+    return unexplained
+
+
+def gap_limits():
+    def valid(s):
+        return not (s in GapLimits.LONG_GAP or s in GapLimits.SHORT_GAP)
+
+    notes = [note(0, 4000), note(1, -3000), note(2, 9000), note(3, 0)]
+    case = Case("gap_limits", 56, notes, valid)
+    case.run(GapLimits())
+
+    # check that the case reaches the conditions it was written for, and that the model agrees with the limits
+    if (kalman.carried_gap(GapLimits.LONGEST[0]), kalman.clamp_gap(GapLimits.PAST[0])) != \
+            (GapLimits.LONGEST[1], GapLimits.PAST[1]):
+        raise RuntimeError("gap_limits: the model's carried and clamp gaps differ from the specification")
+    results = case.block.results
+    runs = [gap_runs(results, c) for c in range(CHANNELS)]
+    if GapLimits.LONGEST not in [run[:2] for run in runs[0]]:
+        raise RuntimeError("gap_limits: channel 0 meets no gap of %d epochs after %d updates, only %s"
+                           % (GapLimits.LONGEST[1], GapLimits.LONGEST[0], runs[0]))
+    past = [run for run in runs[1] if run[:2] == GapLimits.PAST]
+    if not past:
+        raise RuntimeError("gap_limits: channel 1 meets no gap of %d epochs after %d update, only %s"
+                           % (GapLimits.PAST[1], GapLimits.PAST[0], runs[1]))
+    jumps = [[result.epoch for result in results if result.jump >> c & 1] for c in range(CHANNELS)]
+    end = past[0][2]
+    if jumps[0] or jumps[2] or not jumps[1] or not end <= jumps[1][0] < end + GapLimits.JUMP_WITHIN \
+            or jumps[1][0] + 4 > case.epochs:
+        raise RuntimeError("gap_limits: the model flags jumps in epochs %s, expected only channel 1 within %d epochs "
+                           "after epoch %d" % (jumps, GapLimits.JUMP_WITHIN, end))
+    print("gap_limits: gaps (updates, epochs, end) %s; channel 1 flags a jump in epoch %d" % (runs, jumps[1][0]))
     return case
 
 
@@ -514,7 +629,7 @@ def main():
     started = time.time()
     CASES.mkdir(parents=True, exist_ok=True)
     staging_reset()
-    for build in (workload, phase, gaps, enables, config, forwarded, holds, windows):
+    for build in (workload, phase, gaps, enables, gap_limits, config, forwarded, holds, windows):
         build().save()
     print("cases written in %.1f s" % (time.time() - started))
 

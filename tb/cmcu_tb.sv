@@ -671,7 +671,7 @@ module cmcu_tb;
   // case files
   // Every case file is written by model/make_cases.py. A run that needs a missing file fails.
   localparam int ADC_MAX = 65536;
-  localparam int DDS_MAX = 16384;
+  localparam int DDS_MAX = 32768;
   localparam int OPS_MAX = 4096;
 
   logic [63:0] adc_stream [ADC_MAX];
@@ -1883,6 +1883,7 @@ module cmcu_tb;
       "gaps": begin
         run_case("gaps", 1'b1);
         run_case("enables", 1'b1);
+        run_case("gap_limits", 1'b1);
       end
       "holds": begin
         run_case("holds", 1'b1);
