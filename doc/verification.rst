@@ -107,15 +107,29 @@ Run             What it drives and checks                                       
                 IRQ_STATUS, ``irq``, W1C); channels 1 and 2 pass 2^31 through PHASE_OFFSET
 ``gaps``        ``adc_valid`` low for 100 samples in epoch 6 and for epochs 10 to 12, over     R9
                 22 epochs. The marked dumps skip their updates and no whole-cycle step
-                appears. IRQ_STATUS must show no jump in any epoch, since a gap is no clock
-                fault, whatever the model flags. This fails (section Misses). After a
+                appears. The first gap comes one update after seeding, which the Kalman
+                engine section does not carry, so IRQ_STATUS is compared with the model.
+                The generator fails unless every flag that the model gives follows a gap
+                past the limit of its channel (channel 2 in epoch 19). After a
                 reset the run continues with the ``enables`` case: channel 1 is enabled
                 three epochs after the others, disabled by a commit while a valid dump is
                 pending, and enabled again. History words, CHANNEL_STATUS, Kalman state
                 and log entries of every epoch are compared with the model, so the
                 pending dump must be marked invalid and the channel must be seeded
                 again. DDS_NOMINAL is 2^20 below the reset word, so the first ramp falls
-                with a step of exactly -2^11.
+                with a step of exactly -2^11. Last comes the ``gap_limits`` case over 56
+                epochs. Channel 0, seeded in epoch 5, has had exactly 18 updates when
+                ``adc_valid`` falls for epochs 23 to 28, which makes exactly 9
+                measurements invalid. That is the longest gap carried after 18 updates
+                and the shortest limit for any count from 2 on, so channel 0 must flag no
+                jump to the end of the case. Channel 2 meets the same gap after 2
+                updates. Channel 1, enabled by a commit in epoch 33, has had one update
+                when 100 invalid samples in epoch 39 make 3 measurements invalid, one
+                more than it carries, and P00 reaches its clamp. Its jump flag must
+                appear in epoch 52, where the model gives it, and the generator checks
+                that this is within the 20 epochs after the gap that the specification
+                allows. IRQ_STATUS and ``irq`` in every epoch, history and Kalman state
+                against the model.
 ``holds``       TEST pulses of 1, 2, 3, 5 and 9 ``mclk`` cycles on each divider, then          R5, S5, S6
                 ``mclk_d2`` held for 2,048 cycles across a boundary. ``hclk`` runs at the
                 ``mclk`` period, a quarter period late, so a pulse lasts a whole number of
@@ -175,22 +189,17 @@ Reset lengths are the minimum of the Control section: 65.2 ns for ``mrst_n`` and
 Misses
 ======
 
-One run fails on the RTL. It stays in the bench until the design is fixed.
+No run fails on the RTL. The two runs below failed on the frozen RTL of a3d74fd and pass since the RTL was changed.
 
-=============  ===================================================================================================
-Run            Failure
-=============  ===================================================================================================
-``gaps``       IRQ_STATUS reads 0x7 in epochs 20 and 21. Every channel flags a jump in epoch 19, the third epoch
-               with valid measurements after the gap of epochs 10 to 12, although no beat note steps. The history
-               words, Kalman state words and ``dds_ftw`` words match the model, which flags the same jumps.
-=============  ===================================================================================================
-
-In the ``gaps`` case the filter's covariance saturates. After seeding and one update the frequency variance is still
-close to REINF_FREQ, so three epochs of prediction take P00 to the top of its range, and P00 is clamped at 2^31 - 1
-at the next update. P00 << 16 plus the rounding constant then wraps in the 48-bit accumulator, so n0 and K0 come out
-as -2^22 and -2 instead of about +2^22 and +1, and the covariance is clamped to 0. This happens after the 100-sample
-gap as well, which spoils three dumps. After the long gap the second innovation (about 106 LSB on channel 0) fails a
-gate of about 16 LSB. The section Kalman engine of the specification rules that a gap must not raise a jump flag.
+The ``gaps`` run failed with IRQ_STATUS at 0x7 in epochs 20 and 21. Every channel flagged a jump in epoch 19, the third
+epoch with valid measurements after the gap of epochs 10 to 12, although no beat note steps. After seeding and one
+update the frequency variance is still close to REINF_FREQ, so three epochs of prediction take P00 to the top of its
+range, and P00 is clamped at 2^31 - 1 at the next update. P00 << 16 plus the rounding constant then wrapped in the
+48-bit accumulator, so n0 and K0 came out as -2^22 and -2 instead of about +2^22 and +1, and the covariance was
+clamped to 0. The normalizing operations now hold their addend at 2^31 - 2^9 - 1 (Kalman engine section, Accumulator
+range). The revised section also limits the gap that a channel carries by its updates since seeding, and the case's
+first gap, after one update, lies past that limit. The case therefore compares IRQ_STATUS with the model, which now
+flags channel 2 alone in epoch 19, and the run passes. The gate-level netlists of run r07 still carry the frozen RTL.
 
 The ``windows`` run failed on the frozen RTL of a3d74fd. After ``hresetn`` in a KRAM_B read that waits for the Kalman
 RAM initialization (epoch 0, count 8), the next read, of KRAM_B word 4, returned 0x00004000, the word of the read that
@@ -245,8 +254,7 @@ Checks seen to fail
 ===================
 
 Each new check was run once on a bad input, with the bench built as the sign-off command builds it. The RTL copies were
-made outside the repository. The check of the ``gaps`` miss fails on the RTL itself, and the ``windows`` check failed
-on the frozen RTL.
+made outside the repository. The checks of the two former misses failed on the frozen RTL itself.
 
 =====================================================================  ============================================
 Bad input                                                              Check that failed
@@ -266,11 +274,23 @@ register writes with one wait state                                    every run
 read data register loaded at the end of the address phase, one wait    ``ahb``: the back-to-back reads of NCO_FTW
 state kept                                                             right after its writes return the previous
                                                                        word (single transfers pass)
+the Kalman engine of a3d74fd, without the clamp of the normalizing     ``gaps``: in ``gap_limits`` the Kalman state
+addend                                                                 of channel 1 differs from epoch 43 on, and
+                                                                       its jump shows in IRQ_STATUS from epoch 47
+                                                                       instead of 53 (the ``gaps`` case fails as
+                                                                       before)
+the model's IRQ_STATUS word of epoch 53 in ``gap_limits.ops.hex`` set  ``gaps``: that read, 0x2 against 0
+to 0
 one bit of the model's word for a read after ``hresetn`` changed in    ``windows``: that read's comparison
 ``windows.ops.hex``
 a ``windows`` case whose resets all fall into the address phase        ``windows``: the data phase and the wait
                                                                        states were never met
 =====================================================================  ============================================
+
+On the frozen Kalman engine the ``gaps`` case fills the 200 error messages that the bench prints, so the messages of
+``gap_limits`` were read from a copy of the bench with that limit raised. No bad input was found that flags the
+9-epoch gap of ``gap_limits``, because the frozen Kalman engine carries it as well. That check has only been seen to
+pass.
 
 Limits
 ======
