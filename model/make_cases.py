@@ -392,7 +392,7 @@ def gap_limits():
     case.run(GapLimits())
 
     # check that the case reaches the conditions it was written for, and that the model agrees with the limits
-    if (kalman.carried_gap(GapLimits.LONGEST[0]), kalman.clamp_gap(GapLimits.PAST[0])) != \
+    if (carried_gap(GapLimits.LONGEST[0]), kalman.clamp_gap(GapLimits.PAST[0])) != \
             (GapLimits.LONGEST[1], GapLimits.PAST[1]):
         raise RuntimeError("gap_limits: the model's carried and clamp gaps differ from the specification")
     results = case.block.results
