@@ -10,6 +10,7 @@ Each case NAME gets three files:
 staging_reset.hex holds {address, reset value} of every staging register.
 """
 
+import functools
 import pathlib
 import sys
 import time
@@ -18,6 +19,7 @@ sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
 import cmcu_model as model  # noqa: E402
 import ensemble  # noqa: E402
+import kalman  # noqa: E402
 from kalman import KPARAM_DEFAULTS  # noqa: E402
 from cmcu_model import (CTRL, NCO_FTW, WEIGHT, PHASE_OFFSET, KPARAM, SERVO_KP, DDS_NOMINAL_LO, DDS_NOMINAL_HI,  # noqa: E402
                         COMMIT, IRQ_STATUS, IRQ_ENABLE, TEST, STATUS, EPOCH_NUMBER, HIST_PTR, LOG_PTR,
@@ -146,15 +148,15 @@ def check_log(case, epoch, result, count=1030):
     case.read(epoch, count, LOG + 8 * (epoch % 512) + 4, result.log_entry >> 32)
 
 
-def setup(case, ftw, enable=0xF, offsets=None, extra=None):
-    case.print_step(0, 40, "setup")
-    case.write(0, 40, NCO_FTW, ftw)
-    case.write(0, 40, CTRL, enable)
+def setup(case, ftw, enable=0xF, offsets=None, extra=None, epoch=0):
+    case.print_step(epoch, 40, "setup")
+    case.write(epoch, 40, NCO_FTW, ftw)
+    case.write(epoch, 40, CTRL, enable)
     for c in range(CHANNELS):
-        case.write(0, 40, PHASE_OFFSET + 4 * c, offsets[c] if offsets else 0)
+        case.write(epoch, 40, PHASE_OFFSET + 4 * c, offsets[c] if offsets else 0)
     for address, value in (extra or []):
-        case.write(0, 40, address, value)
-    case.commit(0, 400)
+        case.write(epoch, 40, address, value)
+    case.commit(epoch, 400)
 
 
 NCO = 0x1000_0000
@@ -248,10 +250,6 @@ def gaps():
     notes = [note(0, 4000), note(1, -3000), note(2, 9000), note(3, -64 * 5)]
     case = Case("gaps", 22, notes, valid)
     case.run(Gaps())
-    for result in case.block.results:
-        if result.jump:
-            print("gaps: the model flags a jump in epoch %d (channels %s), the case expects none" % (
-                result.epoch, ", ".join(str(c) for c in range(CHANNELS) if result.jump >> c & 1)))
     return case
 
 
@@ -299,6 +297,99 @@ def enables():
     return case
 
 
+# gap_limits: the longest gap that a channel carries without a jump flag, and a gap just past the limit
+class GapLimits:
+    # Limits of the Kalman engine section (Gaps) with the reset parameters: 9 epochs after 18 updates since seeding,
+    # 10 epochs after one update, and from 11 epochs after one update P00 reaches its clamp and a jump follows within
+    # 20 epochs.
+    LONGEST = (18, 9)
+    PAST = (1, 11)
+    JUMP_WITHIN = 20
+
+    # epochs of the commits that enable channels 2 and 1, each seeded five epochs later
+    COMMITS = {16: 0b101, 33: 0b111}
+    # adc_valid low for epochs 23 to 28, which invalidates the measurements of epochs 24 to 32, and for epochs 39 to
+    # 46, which invalidates those of epochs 40 to 50
+    LONG_GAP = range(23 * model.SAMPLES + 1, 29 * model.SAMPLES + 1)
+    SHORT_GAP = range(39 * model.SAMPLES + 1, 47 * model.SAMPLES + 1)
+
+    def __call__(self, case, epoch, result):
+        if epoch == 0:
+            setup(case, NCO, enable=0b001)
+            case.write(0, 500, IRQ_ENABLE, 0x1F)
+            return
+        check_history(case, epoch, result)
+        check_state(case, epoch, result, [epoch % CHANNELS])
+        if case.irq_visible:
+            case.op(OP_IRQ, epoch, 200, 100, 0, 1)
+            case.read(epoch, 250, IRQ_STATUS, case.irq_visible, 0x1F)
+            case.write(epoch, 400, IRQ_STATUS, case.irq_visible)
+            case.irq_visible = 0
+            case.op(OP_IRQ, epoch, 600, 1000, 0, 0)
+        case.read(epoch, 1950, IRQ_STATUS, 0, 0x1F)
+        if epoch in self.COMMITS:
+            case.print_step(epoch, 1800, "enable channels %s" % bin(self.COMMITS[epoch]))
+            case.write(epoch, 1800, CTRL, self.COMMITS[epoch], slack=100)
+            case.commit(epoch, 1850)
+
+
+def gap_runs(results, channel):
+    """(updates since seeding, epochs without a valid measurement, epoch of the next update) of every gap."""
+    runs = []
+    updates = None
+    length = 0
+    for result in results:
+        if not result.kalman[channel]["seeded"]:
+            updates = None
+            length = 0
+        elif updates is None:
+            updates = 0
+        elif not result.meas_ok[channel]:
+            length += 1
+        else:
+            if length:
+                runs.append((updates, length, result.epoch))
+                length = 0
+            updates += 1
+    return runs
+
+
+@functools.lru_cache(maxsize=None)
+def carried_gap(updates):
+    return kalman.carried_gap(updates)
+
+
+def gap_limits():
+    def valid(s):
+        return not (s in GapLimits.LONG_GAP or s in GapLimits.SHORT_GAP)
+
+    notes = [note(0, 4000), note(1, -3000), note(2, 9000), note(3, 0)]
+    case = Case("gap_limits", 75, notes, valid)
+    case.run(GapLimits())
+
+    # check that the case reaches the conditions it was written for, and that the model agrees with the limits
+    if (carried_gap(GapLimits.LONGEST[0]), kalman.clamp_gap(GapLimits.PAST[0])) != \
+            (GapLimits.LONGEST[1], GapLimits.PAST[1]):
+        raise RuntimeError("gap_limits: the model's carried and clamp gaps differ from the specification")
+    results = case.block.results
+    runs = [gap_runs(results, c) for c in range(CHANNELS)]
+    if GapLimits.LONGEST not in [run[:2] for run in runs[0]]:
+        raise RuntimeError("gap_limits: channel 0 meets no gap of %d epochs after %d updates, only %s"
+                           % (GapLimits.LONGEST[1], GapLimits.LONGEST[0], runs[0]))
+    past = [run for run in runs[1] if run[:2] == GapLimits.PAST]
+    if not past:
+        raise RuntimeError("gap_limits: channel 1 meets no gap of %d epochs after %d update, only %s"
+                           % (GapLimits.PAST[1], GapLimits.PAST[0], runs[1]))
+    jumps = [[result.epoch for result in results if result.jump >> c & 1] for c in range(CHANNELS)]
+    end = past[0][2]
+    if jumps[0] or jumps[2] or not jumps[1] or not end <= jumps[1][0] < end + GapLimits.JUMP_WITHIN \
+            or jumps[1][0] + 4 > case.epochs:
+        raise RuntimeError("gap_limits: the model flags jumps in epochs %s, expected only channel 1 within %d epochs "
+                           "after epoch %d" % (jumps, GapLimits.JUMP_WITHIN, end))
+    print("gap_limits: gaps (updates, epochs, end) %s; channel 1 flags a jump in epoch %d" % (runs, jumps[1][0]))
+    return case
+
+
 # windows: hresetn at every hclk cycle of a window read, from the address phase to the data phase
 class Windows:
     FIRST_EPOCH = 6
@@ -308,7 +399,11 @@ class Windows:
     POINTS = range(14)
     # (window read that hresetn cuts, window read that follows)
     PAIRS = [(KRAM_B + 4 * 17, KRAM_B + 4 * 42), (KRAM_A + 4 * 34, KRAM_A + 4 * 2),
-             (HIST + 0x800 * 2 + 4 * 5, HIST + 4 * 5), (LOG + 8 * 4 + 4, LOG + 8 * 5)]
+             (HIST + 0x800 * 2 + 4 * 6, HIST + 4 * 6), (LOG + 8 * 5 + 4, LOG + 8 * 6)]
+    # KRAM_B read held by the parameter load at the start of epoch 1, and the hclk cycle of its reset
+    LOAD_PAIR = (KRAM_B + 4 * 22, KRAM_B + 4 * 37)
+    LOAD_READ_COUNT = 2040
+    LOAD_POINT = 5
 
     def __init__(self):
         self.trials = [(pair, point) for pair in self.PAIRS for point in self.POINTS]
@@ -318,10 +413,12 @@ class Windows:
             # A read during the RAM initialization stays open for about 250 cycles, so the MCLK side still waits for
             # it when the bus is back and the next read starts.
             self.trial(case, 0, 8, (KRAM_B + 4 * 3, KRAM_B + 4 * 4), 6, timed=False)
+            self.load_trial(case)
+            return
+        if epoch == 1:
             extra = [(KPARAM + 0x20 * c + 4 * k, KPARAM_DEFAULTS[k] + 16 * c + k) for c in range(CHANNELS)
                      for k in (0, 1, 3)]
-            setup(case, NCO, extra=extra)
-            return
+            setup(case, NCO, extra=extra, epoch=1)
         check_history(case, epoch, result)
         if epoch < self.FIRST_EPOCH:
             return
@@ -351,6 +448,22 @@ class Windows:
             case.read(epoch, count, follow, follow_word, slack=slack)
         case.read(epoch, count, WEIGHT, block.staging.weight[0], slack=slack)
         case.read(epoch, count, STATUS, 0, 0x2, slack=slack)
+
+    def load_trial(self, case):
+        # Commit the staging bank at its reset values, so that the load, and the second load of reset values that
+        # hresetn starts, change nothing. This is why the case sets up in epoch 1.
+        block = case.block
+        cut, follow = self.LOAD_PAIR
+        if block.window_word(cut) == block.window_word(follow) or block.staging.registers() != block.active.registers():
+            raise RuntimeError("windows: the load trial needs two different words and an unchanged set")
+        case.print_step(0, 1000, "window read held by a parameter load")
+        case.commit(0, 1000)
+
+        # the read reaches the unit at count 3 to 6 of epoch 1, and the MCLK view of hresetn arrives within the load
+        case.op(OP_HRESET_READ, 0, self.LOAD_READ_COUNT, 2, cut, block.window_word(cut), self.LOAD_POINT)
+        block.hreset_window_read(cut)
+        case.read(0, self.LOAD_READ_COUNT, follow, block.window_word(follow))
+        case.read(0, self.LOAD_READ_COUNT, STATUS, 0, 0x2)
 
 
 def windows():
@@ -492,7 +605,7 @@ def main():
     started = time.time()
     CASES.mkdir(parents=True, exist_ok=True)
     staging_reset()
-    for build in (workload, phase, gaps, enables, config, forwarded, holds, windows):
+    for build in (workload, phase, gaps, enables, gap_limits, config, forwarded, holds, windows):
         build().save()
     print("cases written in %.1f s" % (time.time() - started))
 
