@@ -670,8 +670,8 @@ module cmcu_tb;
   // ------------------------------------------------------------------
   // case files
   // Every case file is written by model/make_cases.py. A run that needs a missing file fails.
-  localparam int ADC_MAX = 65536;
-  localparam int DDS_MAX = 32768;
+  localparam int ADC_MAX = 131072;
+  localparam int DDS_MAX = 65536;
   localparam int OPS_MAX = 4096;
 
   logic [63:0] adc_stream [ADC_MAX];
