@@ -195,10 +195,10 @@ band between the RAMs, with both 10 um halos   506.5 um
 
 The band therefore offers 342,000 um2 of rows for 238,722 um2 of padded cells. The placer keeps most of the unit there,
 because its operands and results connect only to the two RAMs, and the unit's inputs from the phasemeters and its
-outputs to the ensemble are narrow. About a quarter of the MAC registers (124 of 447 in the placement of 3ac42ef) still settle south of ``u_kram_b``,
-towards the phasemeters. A placement region for the band made the placer diverge (GPL-0302 gave a negative target
-density, then GPL-0305), and folding those cells back into the band after placement cost 1.4 ns of setup at the slow
-corner, so neither is used.
+outputs to the ensemble are narrow. About a quarter of the MAC registers (124 of 447 in the placement of 3ac42ef) still
+settle south of ``u_kram_b``, towards the phasemeters. A placement region for the band made the placer diverge (GPL-0302
+gave a negative target density, then GPL-0305), and folding those cells back into the band after placement cost 1.4 ns
+of setup at the slow corner, so neither is used.
 
 Both the macro pins and the read data paths have length limits, checked on the placed database by ``make
 macro-reach``:
@@ -214,9 +214,11 @@ macro-reach``:
   long wire.
 
 The history SRAMs and the steering log are checked for the first limit only. Their read data go to the AHB window path
-(``u_cdc.mwin_rdata_q``), up to 2,400 um away, which has a full ``mclk`` cycle with no logic of its own. The south centre between the inner history
-macros holds the phasemeters, the NCO and the CIC filters beside the ADC pins. The floorplan script derives every pin span,
-macro position and channel from the core, so the same script serves any outline.
+(``u_cdc.mwin_rdata_q``), up to 2,400 um away, which has a full ``mclk`` cycle with no logic of its own.
+
+The south centre between the inner history macros holds the phasemeters, the NCO and the CIC filters beside the ADC pins. The
+floorplan script derives every pin span, macro position and channel from the core, so the same script serves any
+outline.
 
 Placement regions are not used. The placer treats a region as a fence that no other cell may enter, and with fences around
 the clock cells and the bus registers it diverged (GPL-0304), so the few cells that must sit by a pin are moved there after
@@ -226,6 +228,7 @@ global placement and legalized with the rest:
   the divided trees start, so that the clock tree stage finds them there and moves no clock cell.
 * The first bus stage is placed at the west edge beside its ``bb_in`` pins and the second at the east edge beside its
   ``bb_out`` pins, so the bus crosses the core once, between the stages.
+* The registers at each SRAM's pins are placed beside their pins, just outside the halo.
 * Each reset synchronizer, with the test-mode reset multiplexer behind it, is placed at the centre of the reset pins that
   it drives, so that the reset tree that repair builds from it reaches every sink within one clock period.
 
@@ -246,6 +249,66 @@ TopMetal1 stripe of its net that it crosses. The rails reach TopMetal1 through v
 a rail would cut them. Metal5 stripes run over every macro at a pitch that crosses its Metal4 ``VDD!``, ``VDDARRAY!`` and
 ``VSS!`` pins. Signals use Metal1 to Metal5 and nothing above. The static drop limit is 3% on each rail, all of it at this
 level.
+
+Wire parasitics
+===============
+
+Placement, the clock tree and global routing repair the block on estimated wires, and the finish stage and sign-off
+time it on the OpenRCX extraction of the routed wires. The estimates take their wire resistance and capacitance from
+``flow/layer_rc.tcl``. The global-route estimate uses one value for each routing layer and a resistance for each via,
+and the Steiner estimate of placement uses one value for signal nets and one for clock nets. The values are nominal,
+and each corner scales them by the factor that the extraction takes (1.11 at slow, 1.0 at typical, 0.89 at fast).
+
+The nominal values come from the routed block of run r07. The extracted capacitance and resistance of its 79,064
+routed signal nets were fitted by least squares to each net's routed length on every layer, its vias and its pins.
+The resistance fit is exact and gives the extraction rules' 0.44 ohm/um on every layer and the tech LEF's 20 ohm on
+every via. The capacitance fit explains 97% of the spread. Coupling capacitance is counted in full, as in sign-off,
+and the estimate puts it to ground. The Steiner values are fitted to the Steiner length, for signals on the nets of 100 um
+or more and for clocks on the nets of the default rule, so they take in the detours round the macros and the vias,
+which the Steiner tree does not see.
+
+====================  ===================  ===================  =====================  ========================
+Layer or net type     Resistance (ohm/um)  Capacitance (fF/um)  Coupling part (fF/um)  Platform (ohm/um, fF/um)
+====================  ===================  ===================  =====================  ========================
+Metal2                0.44                 0.140                0.034                  2.54, 0.169
+Metal3                0.44                 0.150                0.056                  1.54, 0.183
+Metal4                0.44                 0.165                0.056                  0.63, 0.166
+Metal5                0.44                 0.182                0.109                  0.68, 0.086
+Via1 to Via4          20 ohm a via         none                 none                   2 ohm a via
+Steiner, signal nets  1.84                 0.181                not split              2.07, 0.173
+Steiner, clock nets   3.47                 0.134                not split              2.49, 0.145
+====================  ===================  ===================  =====================  ========================
+
+The platform values are those of the kit's ``setRC.tcl``, fitted on other designs and applied at every corner
+unscaled. They put half the capacitance on Metal5, where a quarter of the signal wire runs, and a tenth of the via
+resistance, which the high layer resistances partly made up for. Metal1 carries no estimated wire, because the
+estimate reaches every pin through Via1 and a Metal2 stub.
+
+Re-estimated on the r07 databases, the new values bring the estimates much closer to the extraction. The table gives
+setup at the slow corner and hold at the fast corner in the functional mode, with the extraction that the finish stage
+reads.
+
+===================================  =================  ==========================  =====================
+Parasitics                           ``mclk`` WNS (ns)  Setup TNS, all clocks (ns)  Hold WNS at fast (ns)
+===================================  =================  ==========================  =====================
+Extraction (final.odb)               -2.404             -412.1 (818 endpoints)      -0.135
+Global route, platform values        -0.570             -17.5 (76 endpoints)        +0.013
+Global route, ``flow/layer_rc.tcl``  -1.562             -284.4 (764 endpoints)      -0.121
+Placement, platform values           -0.036             -0.1 (3 endpoints)          +0.031
+Placement, ``flow/layer_rc.tcl``     -0.833             -159.4 (914 endpoints)      +0.024
+===================================  =================  ==========================  =====================
+
+The estimate still reads the worst paths about 0.8 ns better than the extraction. They run from the Kalman RAMs
+through the multiply-accumulate datapath, where long nets run side by side on Metal5. On the nets of the 200 worst
+paths Metal5 carries 0.211 fF/um, of which 0.145 fF/um is coupling. Taken for the whole block, that value brings ``mclk`` to
+-2.152 ns but overstates the total negative slack by a third and that of ``mclk_d4`` elevenfold, so the file keeps the
+value of the whole block. Nets shorter than 20 um carry about a quarter more estimated than extracted capacitance,
+because of the estimate's pin stubs, which matters little since their delay is mostly the driver's. The clock trunks
+of the ``clock_trunk`` rule extract at 0.44 ohm/um, the minimum-width value, although the rule doubles their width.
+The rules hold a single width for each layer.
+
+The values hold for the kit's extraction rules, the r07 floorplan and the global-route layer adjustments. After a change
+to any of them, you should run ``scripts/rc_correlation.sh`` on the routed build and fit the values again.
 
 Clock tree
 ==========
@@ -301,6 +364,13 @@ worst crossing skew (0.6)                0.296        0.176
 The ``mclk`` skew at the slow corner misses by 0.05 ns. The gated branches arrive about 0.2 ns before the free ones, and
 the sinks in the east fifth of the core last. Three SRAM clock pins miss the lead window at one corner, because their
 pin-edge registers spread over more than the window's 0.3 ns.
+
+In the shift mode every register is on a port path, through ``scan_en`` and the raw resets, so the port skew window
+of 1.2 ns (3% of the 40 ns scan period) holds for the divider registers too. They sit at the ``mclk`` root, about
+1.5 ns before the mean of the other registers, because their outputs start the divided trees. A later tap would close
+that gap by only about half of its delay, since about half of the family's registers are divided sinks, and 1.2 ns
+would need about 0.7 ns more, which breaks the ``mclk`` insertion limit or the crossing skew. The divider registers are
+therefore listed in the sign-off configuration as registers clocked apart for pin timing (``[[timing.offset]]``).
 
 Two coarse clock gates (``sg13g2_slgcp_1``) serve the Kalman datapath and the CORDIC. Each opens on its unit's activity and on
 ``scan_en`` or ``test_mode``.
