@@ -20,8 +20,9 @@ r05     f2799c5   placement   +0.00 / +0.03 / +0.05 / +0.59       0          +0.
 r06     f2799c5   routed      -2.02 at slow (all clocks)          -604       -0.012   0           0           1,893,969, 72%
 r07     b8f7bc6   placement   -0.04 / +0.03 / +0.06 / +0.33       not kept   +0.031   not routed  not run     47.6% of the 52% core
 r07     ae22ae9   routed      -2.42 at slow (all clocks)          -437       -0.014   0           see record  1,885,812, 51.5%
+r08     3ac42ef   global rt.  -1.14 / -0.52 / -0.11 / +0.50       -55.1      -0.131   0           not run     1,940,973, 53%
 ======  ========  ==========  ==================================  =========  =======  ==========  ==========  ===================
 
 Records: r01 First synthesis and channel count, r02 Adder mapping in synthesis, r03 Placement with the new synthesis,
 r04 Synthesis by module, read select, placed repair, r05 Placement with stitched scan, r06 First full pass to GDS and sign-off, r06 ECO trial of the post-route ECO stage, r07 The 52% outline, placement
-by the pins, clock tree, and the clean rebuild with sign-off.
+by the pins, clock tree, and the clean rebuild with sign-off, r08 trials: the Kalman band and the SRAM pin cells.
