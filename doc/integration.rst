@@ -11,6 +11,11 @@ The figures in this guide are those of run r07, a clean rebuild of commit ae22ae
 utilization, which has been through sign-off. Run r07 does not meet its timing yet (see Open items), so its figures
 serve for trial integration only. The first routed database, r06, is given beside it where the change matters to you.
 
+The r07 netlists and views carry the RTL of release 1.0. The RTL after it differs at the ports in one respect: a
+register read takes one wait state (``hreadyout`` low for one ``hclk`` cycle), and ``hrdata`` leaves a flop straight
+for the port. The window reads, the Kalman arithmetic and the REINF_PHASE reset value changed as well (interface and
+Kalman engine specifications). No layout of that RTL has been through sign-off yet.
+
 =========================  ====================================  ====================================
 Item                       r06                                   r07
 =========================  ====================================  ====================================

@@ -178,8 +178,9 @@ HIST[c]   0x4000 + 0x800c + 4i, i = 0..511   history word i of channel c, {phase
 
 A window read takes 10 to 12 wait states when the unit serves it at once. The unit can add its own delay: one ``mclk``
 cycle for the history, up to 11 ``mclk`` cycles while the Kalman engine runs, 8 x ``CHANNELS`` during a parameter load
-(KRAM_B), and up to 257 while the Kalman RAMs are initialized after ``mrst_n`` (about 3 us in total). History and log
-entries not written since reset return whatever the SRAM holds.
+(KRAM_B), and up to 257 while the Kalman RAMs are initialized after ``mrst_n`` (about 3 us in total). A read that
+follows a read cut by ``hresetn`` also waits until the unit has answered the cut read, and one ``mclk`` cycle more
+(see Resets during a handshake). History and log entries not written since reset return whatever the SRAM holds.
 
 Where requests meet
 ===================
