@@ -214,3 +214,14 @@ Each row is an RTL change made after the freeze at a3d74fd, with the failing run
      - closed: the accumulator no longer wraps (sign-off ``bench`` at ca3a3d7), and with the new REINF_PHASE reset value
        ``gaps`` passes with no jump flag (sign-off ``bench`` at ccc8721, 13 of 14 items, only ``windows`` failing);
        synthesis 12,094 cells in ``u_kalman`` against 12,065 with the clamp, not repeated for the reset value
+
+Each change was read once against the specification by a reader who had no part in it.
+
+C1 and C2 were read against the interface specification with directed Verilator simulations of the AHB slave and the
+crossing unit. ``hresetn`` was applied in every ``hclk`` cycle of a window read, at unit delays of 0 to 257 ``mclk``
+cycles and at eight ``mclk`` phase offsets, and with one extra flop on either synchronizer of the window handshake.
+No functional error and no AHB-Lite violation was found. Register reads took exactly one wait state and writes none,
+ERROR responses kept two cycles, and ``hrdata`` was 0 outside a read data phase. The reading found that the bench did
+not yet count wait states, which every run now does, and that the interface specification did not say that a read
+after a cut read waits for the cut one, which it now does. The same harness on the frozen RTL returned the cut read's
+word, so it can tell the two apart.
