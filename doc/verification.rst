@@ -53,7 +53,9 @@ File                   Content
 ``staging_reset.hex``  address and reset value of every staging register
 =====================  =========================================================================================
 
-Every file starts with a comment line that names its generator. Each list ends with an all-ones word.
+Every file starts with a comment line that names its generator. Each list ends with an all-ones word. The bench
+holds up to 131,072 samples, 65,536 DDS words and 4,096 operations of a case, which is room for 128 epochs. The
+longest case, ``gap_limits``, takes 75 epochs (76,801 samples).
 
 Checks in every run
 ===================
@@ -107,27 +109,31 @@ Run             What it drives and checks                                       
                 IRQ_STATUS, ``irq``, W1C); channels 1 and 2 pass 2^31 through PHASE_OFFSET
 ``gaps``        ``adc_valid`` low for 100 samples in epoch 6 and for epochs 10 to 12, over     R9
                 22 epochs. The marked dumps skip their updates and no whole-cycle step
-                appears. IRQ_STATUS must show no jump in any epoch, since a gap is no clock
-                fault, whatever the model flags. After a
-                reset the run continues with the ``enables`` case: channel 1 is enabled
-                three epochs after the others, disabled by a commit while a valid dump is
-                pending, and enabled again. History words, CHANNEL_STATUS, Kalman state
-                and log entries of every epoch are compared with the model, so the
-                pending dump must be marked invalid and the channel must be seeded
-                again. DDS_NOMINAL is 2^20 below the reset word, so the first ramp falls
-                with a step of exactly -2^11. Last comes the ``gap_limits`` case over 75
-                epochs. Channel 0, seeded in epoch 5, has had exactly 18 updates when
-                ``adc_valid`` falls for epochs 23 to 28, which makes exactly 9
-                measurements invalid. That is the longest gap carried after 18 updates
-                and the shortest limit for any count from 2 on, so channel 0 must flag no
-                jump to the end of the case. Channel 2 meets the same gap after 2
-                updates. Channel 1, enabled by a commit in epoch 33, has had one update
-                when 100 invalid samples in epoch 39 make 3 measurements invalid, one
-                more than it carries, and P00 reaches its clamp. Its jump flag must
-                appear in epoch 52, where the model gives it, and the generator checks
-                that this is within the 20 epochs after the gap that the specification
-                allows. IRQ_STATUS and ``irq`` in every epoch, history and Kalman state
-                against the model.
+                appears. IRQ_STATUS is read in every epoch and must never show a jump,
+                because a gap is no clock fault. The model flags no jump in the case
+                either. After a reset the run continues with the ``enables`` case:
+                channel 1 is enabled three epochs after the others, disabled by a commit
+                while a valid dump is pending, and enabled again. History words,
+                CHANNEL_STATUS, Kalman state and log entries of every epoch are compared
+                with the model, so the pending dump must be marked invalid and the
+                channel must be seeded again. DDS_NOMINAL is 2^20 below the reset word,
+                so the first ramp falls with a step of exactly -2^11. Last comes the
+                ``gap_limits`` case over 75 epochs. Channel 0, seeded in epoch 5, has
+                had exactly 18 updates when ``adc_valid`` falls for epochs 23 to 28,
+                which makes the 9 measurements of epochs 24 to 32 invalid. That is the
+                longest gap carried after 18 updates and the shortest limit for any
+                count from 2 on, so channel 0 must flag no jump to the end of the case.
+                Channel 2, enabled in epoch 16, meets the same gap after 2 updates.
+                Channel 1 is enabled by a commit in epoch 33 and seeded 5 epochs later.
+                It has had exactly one update when ``adc_valid`` falls for epochs 39 to
+                46, which makes the 11 measurements of epochs 40 to 50 invalid. That is
+                one epoch more than it carries, and P00 reaches its clamp. Its jump must
+                be flagged within 20 epochs of the end of the gap, as the specification
+                allows. The model flags it in epoch 63 and again in epochs 68 and 73.
+                Channels 0 and 2 meet the second gap after 25 and 9 updates and must
+                flag no jump. The generator refuses to write the case unless the model
+                meets these counts and flags no other channel. IRQ_STATUS and ``irq`` in
+                every epoch, history and Kalman state are compared with the model.
 ``holds``       TEST pulses of 1, 2, 3, 5 and 9 ``mclk`` cycles on each divider, then          R5, S5, S6
                 ``mclk_d2`` held for 2,048 cycles across a boundary. ``hclk`` runs at the
                 ``mclk`` period, a quarter period late, so a pulse lasts a whole number of
@@ -191,11 +197,12 @@ No run fails on the RTL. Two runs failed after the RTL freeze and were fixed in 
 
 The ``gaps`` run failed until two changes after the RTL freeze. The MAC holds the addend of the normalizing operations
 at 2^31 - 2^9 - 1, so they no longer wrap the accumulator (specification, Kalman engine, section Accumulator range).
-The case's first gap still made the measurements of epochs 7 to 9 invalid one update after seeding, when the filter
-carried a gap of 2 epochs only. The prediction for epoch 10 took P00 to its clamp, and channel 2 flagged a jump in epoch
-19. REINF_PHASE now resets to 0x0100_0000, which leaves a frequency variance of about 4,037 instead of 52,432
-(LSB/epoch)^2 after the first update, so a channel carries a gap of 10 epochs from then on (specification, Kalman
-engine, section Gaps). The run passes, and the model flags no jump in the case.
+REINF_PHASE then still reset to 0x1000_0000, which left a frequency variance of about 52,432 (LSB/epoch)^2 after the
+first update, and a channel carried a gap of only 2 epochs at that point. The case's first gap made the measurements of
+epochs 7 to 9 invalid one update after seeding, the prediction for epoch 10 took P00 to its clamp, and channel 2
+flagged a jump in epoch 19. REINF_PHASE now resets to 0x0100_0000, which leaves about 4,037 (LSB/epoch)^2, so a
+channel carries a gap of 10 epochs from the first update on (specification, Kalman engine, section Gaps). The run
+passes, and the model flags no jump in the ``gaps`` case.
 
 The ``windows`` run failed on the frozen RTL of a3d74fd. After ``hresetn`` in a KRAM_B read that waits for the Kalman
 RAM initialization (epoch 0, count 8), the next read, of KRAM_B word 4, returned 0x00004000, the word of the read that
@@ -209,10 +216,13 @@ so the run stays a miss of sign-off ``gatesim`` until a netlist is built from th
 Sign-off results
 ================
 
+At 105ef93 sign-off's ``bench`` check passes 14 of 14 items, and all ten runs pass. Its ``design`` check passes with
+14 of 14 items.
+
 Sign-off's ``coverage`` and ``mutants`` checks need every run to pass. The figures below come from an earlier run, at
-8062142, in which the ``gaps`` case expected the jump
-flags that the model gives and the ``windows`` case left out its read in epoch 0. Nothing else differed. Sign-off's
-``design`` check passes with 14 of 14 items.
+8062142, in which the ``gaps`` case expected the jump flags that the model gave then and the ``windows`` case left out
+its read in epoch 0. Nothing else differed between the two rows of that run. Every RTL change after the freeze came
+later, and no coverage or mutants figures are given here for 105ef93.
 
 ==========================================  ==========================  ==========================  ====================
 Sign-off run (8062142)                      bench                       coverage                    mutants
@@ -249,9 +259,9 @@ draw equivalent, and drew others in their place.
 Checks seen to fail
 ===================
 
-Each new check was run once on a bad input, with the bench built as the sign-off command builds it. The RTL copies were
-made outside the repository. The ``gaps`` check failed on the RTL until REINF_PHASE was lowered, and the ``windows``
-check failed on the frozen RTL.
+Each new check was run once on a bad input, with the bench built as the sign-off command builds it. The copies of the
+RTL and of the case files were made outside the repository. The ``gaps`` check failed on the RTL until REINF_PHASE was
+lowered, and the ``windows`` check failed on the frozen RTL.
 
 =====================================================================  ============================================
 Bad input                                                              Check that failed
@@ -271,23 +281,29 @@ register writes with one wait state                                    every run
 read data register loaded at the end of the address phase, one wait    ``ahb``: the back-to-back reads of NCO_FTW
 state kept                                                             right after its writes return the previous
                                                                        word (single transfers pass)
-the Kalman engine of a3d74fd, without the clamp of the normalizing     ``gaps``: in ``gap_limits`` the Kalman state
-addend                                                                 of channel 1 differs from epoch 43 on, and
-                                                                       its jump shows in IRQ_STATUS from epoch 47
-                                                                       instead of 53 (the ``gaps`` case fails as
-                                                                       before)
-the model's IRQ_STATUS word of epoch 53 in ``gap_limits.ops.hex`` set  ``gaps``: that read, 0x2 against 0
-to 0
+the MAC and microcode ROM of a3d74fd, without the clamp of the         ``gaps``: in ``gap_limits`` the Kalman state
+normalizing addend, with REINF_PHASE at 0x0100_0000                    of channel 1 differs from epoch 52 on and the
+                                                                       ``dds_ftw`` words from epoch 53, and IRQ_STATUS
+                                                                       shows its jump from the read of epoch 55
+                                                                       (``gaps`` and ``enables`` pass)
+REINF_PHASE reset value 0x1000_0000 in the staging and Kalman RAM      ``gaps``: in the ``gaps`` case IRQ_STATUS
+constants of the RTL                                                   reads 0x4 (channel 2) in epochs 20 and 21,
+                                                                       against 0. Every run except ``monitor`` and
+                                                                       ``forwarded`` also fails on the REINF_PHASE
+                                                                       words (0x10000000 against 0x01000000) or on
+                                                                       the Kalman state that follows from them
+the model's IRQ_STATUS word that carries the jump of epoch 63 (read    ``gaps``: that read, 0x2 against 0
+in epoch 64) in ``gap_limits.ops.hex`` set to 0
 one bit of the model's word for a read after ``hresetn`` changed in    ``windows``: that read's comparison
 ``windows.ops.hex``
 a ``windows`` case whose resets all fall into the address phase        ``windows``: the data phase and the wait
                                                                        states were never met
 =====================================================================  ============================================
 
-On the frozen Kalman engine the ``gaps`` case fills the 200 error messages that the bench prints, so the messages of
-``gap_limits`` were read from a copy of the bench with that limit raised. No bad input was found that flags the
-9-epoch gap of ``gap_limits``, because the frozen Kalman engine carries it as well. That check has only been seen to
-pass.
+The bench prints only the first 200 errors. With either Kalman bad input the IRQ_STATUS reads come after that
+limit, so they were read from a copy of the bench with the limit raised, which gave the same error count. No bad input
+was found that flags the 9-epoch gap of ``gap_limits``. With REINF_PHASE at 0x1000_0000 channels 0 and 2 carry it
+too, and the frozen engine carries it as well. That check has only been seen to pass.
 
 Limits
 ======
@@ -334,6 +350,12 @@ checked by the bench.
 After a reset the MCLK half of a window read waits for an idle request line before it accepts a request. With
 ``hclk`` at 20 ns a one-cycle delay there moves the first read after a reset by one ``mclk`` cycle, which stays within
 10 to 12 wait states, so the ``holds`` run checks it with the clocks locked, where it shows as one more wait state.
+
+The gap limits of the Kalman engine are checked only at the five points that ``gap_limits`` meets with the reset
+parameters (9 epochs after 2 and 18 updates, 11 epochs after 1, 9 and 25 updates). Every other count of updates and
+every other parameter set rests on the model (specification, Kalman engine, section Gaps). The bench requires the jump of channel
+1 in the epoch where the model flags it. The 20-epoch bound of the specification is checked by the generator on the
+model only.
 
 A transfer in the two ``hclk`` cycles after ``hresetn`` rises gets OKAY and has no effect. The bench checks that, but
 software cannot tell such a transfer from a completed one.
