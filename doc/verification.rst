@@ -219,42 +219,42 @@ Sign-off results
 At 105ef93 sign-off's ``bench`` check passes 14 of 14 items, and all ten runs pass. Its ``design`` check passes with
 14 of 14 items.
 
-Sign-off's ``coverage`` and ``mutants`` checks need every run to pass. The figures below come from an earlier run, at
-8062142, in which the ``gaps`` case expected the jump flags that the model gave then and the ``windows`` case left out
-its read in epoch 0. Nothing else differed between the two rows of that run. Every RTL change after the freeze came
-later, and no coverage or mutants figures are given here for 105ef93.
+With every run passing, sign-off judges coverage and mutants on the RTL again. The earlier row, at 8062142, came from a
+run in which the ``gaps`` case expected the jump flags that the model gave then and the ``windows`` case left out its
+read in epoch 0.
 
 ==========================================  ==========================  ==========================  ====================
-Sign-off run (8062142)                      bench                       coverage                    mutants
+Sign-off run                                bench                       coverage                    mutants
 ==========================================  ==========================  ==========================  ====================
-as delivered                                12 of 14 items, 10 runs,    not run (needs every run    not run (needs every
-                                            8.0 s of simulation         to pass)                    run to pass)
-                                            (``gaps`` and ``windows``
+8062142, as delivered                       12 of 14 items, 10 runs     not run (needs every run    not run (needs every
+                                            (``gaps`` and ``windows``   to pass)                    run to pass)
                                             fail)
-without the two failing expectations        14 of 14 items, 10 runs,    98.2% of lines, 97.6% of    27 of 30 (90%),
-                                            8.9 s of simulation         branches                    19 of 20 in control
-                                                                                                    (95%)
+8062142, without the two failing            14 of 14 items, 10 runs     98.2% of lines, 97.6% of    27 of 30 (90%),
+expectations                                                            branches                    19 of 20 in control
+105ef93, corrected RTL                      14 of 14 items, 10 runs,    98.4% of lines (1,586 of    26 of 30 (86.7%, bar
+                                            11.1 s of simulation        1,612), 97.7% of branches   85%), 19 of 20 in
+                                                                        (651 of 666)                control (95%, bar 70%)
 ==========================================  ==========================  ==========================  ====================
 
-Before the ``windows`` run and the longer ``gaps`` run, sign-off at ea90cac gave 97.9% of lines and 97.3% of
-branches, and mutants 19, 22 and 30 survived.
+The draw follows the RTL's text, so the RTL changes after the freeze moved some numbers. The survivors of 105ef93:
 
 ===============================================================  ===========  ========================================
-Mutant                                                           Verdict      Caught by, or reason
+Mutant (number at 105ef93)                                       Verdict      Caught by, or reason
 ===============================================================  ===========  ========================================
+10: ``dump_missed_q`` inverted where it holds at count 2047      survived     equivalent at the outputs (section
+                                                                              Limits)
 19: test enable inverted at the Kalman clock gate                survived     holds the gate open, which changes no
                                                                               output (section Limits)
 22: ``test_mode`` stuck at 1 in ``clk_test_en``                  survived     holds both gates open, as above
-92: ``!win_req_m`` inverted where the MCLK half leaves its       caught       ``holds``, locked window reads
-settle state
-30: the ensemble's ``seeded_q[1]`` read inverted                 survived     equivalent at the outputs (section
+29: the ensemble's ``seeded_q[1]`` read inverted                 survived     equivalent at the outputs (section
                                                                               Limits)
-111: Kalman window select loaded in every cycle without a        survived     equivalent at the outputs (section
-serve                                                                         Limits)
+112 (control): Kalman window select loaded in every cycle        survived     equivalent at the outputs (section
+without a serve                                                               Limits)
 ===============================================================  ===========  ========================================
 
-Sign-off set mutant 10 of the whole draw aside by its rule, without proof, proved mutants 93 and 97 of the control
-draw equivalent, and drew others in their place.
+At 8062142 sign-off set mutant 10 aside by its rule, without proof. At 105ef93 it counts as a survivor, which leaves
+the whole draw at 26 of 30, one mutant above the bar. Sign-off proved three mutants of the control draw equivalent and
+drew others in their place.
 
 Checks seen to fail
 ===================
@@ -333,12 +333,16 @@ channel 1 at a different epoch from the others with the servo running, which is 
 A change to the ensemble's seeded record that reads one channel's seeded bit inverted is equivalent at every output.
 The previous record then holds the inverted bit too, so the seeded term leaves the channel out only in the capture
 after its seeded bit has fallen. In that capture ``kf_valid`` is 0 as well, and the channel is left out anyway. This
-is mutant 30, which survives.
+is mutant 29, which survives.
 
 The Kalman window select register is loaded with the select of each window read served on port B and used three
 cycles later, when the read data is taken. The select comes from the MCLK half of the window handshake, which keeps it
 from the request to the acknowledge, so a register that followed the select in other cycles too would give the same
-data. Such a change is equivalent at every output. This is mutant 111, which survives.
+data. Such a change is equivalent at every output. This is mutant 112, which survives.
+
+The missed-dump flag of the divider unit (``dump_missed``) is loaded at count 0 and read by the CORDIC only while it
+runs, from count 32 on. A change that inverts the flag only in the cycle with count 0 is therefore equivalent at every
+output. This is mutant 10, which survives.
 
 An open clock gate of the CORDIC or of the Kalman datapath changes no output. Behind the CORDIC gate every register
 loads only while the CORDIC runs. The Kalman engine goes idle only with its pipeline drained, and every accumulation
