@@ -15,29 +15,44 @@ picture (runs/figures/cmcu_units_r07.png) draws each unit in its own colour with
 
 ![CMCU units](runs/figures/cmcu_units_r07.png)
 
-## Release 1.0
+## Release 1.0 and the work after it
 
-Release 1.0 is this commit. Its figures come from run r07: `make signoff` from a clean checkout of ae22ae9 with an
+Release 1.0 is commit 9d528c9. Its figures come from run r07: `make signoff` from a clean checkout of ae22ae9 with an
 empty `build/`, which rebuilt the block to GDS in 2 h 22 min (detailed routing 92 min of it) and then ran
-`signoff run signoff/cmcu.toml --record` and the project's own checks. The commits after ae22ae9 change documents,
-records, the pending list's texts and pictures, add `make eco` outside the chain to the GDS, and give each stage's
-input record a temporary name of its own (four of the project's checks in r07 stopped on a shared one before they
-ran, and were run again one by one on the r07 build; see the run record r07, Clean rebuild with sign-off).
+`signoff run signoff/cmcu.toml --record` and the project's own checks. Release 1.0 stays buildable from its commit.
 
-**The block is not signed off.** Sign-off ended SIGNOFF OPEN (21 checks passed; open: bench, coverage, mutants,
-gatesim, slack, clocks, electrical): every failing item is on the pending list, with its figure and cause, and
-runs/signoff.csv holds the recorded figures. The misses are slow-corner setup after routing (-2.42 ns on 803 endpoints), the slew,
-capacitance and fanout limits on about 150 pins, shift-mode scan-input hold (-0.056 ns), the divider registers' port
-skew in the shift mode, two bench runs that fail on the frozen RTL (so coverage and mutants cannot be judged), and in
-the clock report the `mclk` skew and the SRAM clock lead of three SRAMs. The RTL was frozen at a3d74fd for this
-release. Four RTL changes came after the freeze, each for a failing run or a timing miss of r07: the window read
-handshake drops the word of a read cut by `hresetn` (bench run `windows`), `hrdata` comes straight from a register
-with one wait state on register reads (the `hrdata` output budget), the Kalman MAC clamps the addend of its
-normalizing operations, and REINF_PHASE resets to 0x0100_0000 (bench run `gaps`).
+**The block is not signed off.** Sign-off of r07 ended SIGNOFF OPEN (22 checks passed, `goals` among them; open:
+bench, coverage, mutants, gatesim, slack, clocks, electrical), and runs/signoff.csv holds its figures. The misses were
+slow-corner setup after routing (-2.42 ns on 803 endpoints), the slew, capacitance and fanout limits on about 150
+pins, shift-mode scan-input hold (-0.056 ns), the divider registers' port skew in the shift mode, two bench runs that
+failed on the frozen RTL, and in the clock report the `mclk` skew and the SRAM clock lead of three SRAMs.
+
+The commits after release 1.0 change the RTL and the flow, and no routed layout of them has been through sign-off:
+
+- RTL, each change for a failing run or a timing miss of r07 (design review, Changes after the freeze): the window
+  read handshake drops the word of a read cut by `hresetn` (run `windows`); `hrdata` comes straight from a register,
+  with one wait state on register reads (the `hrdata` output budget); the Kalman MAC clamps the addend of its
+  normalizing operations, so the 48-bit accumulator cannot wrap; and REINF_PHASE resets to 0x0100_0000, so a channel
+  carries a gap of 10 epochs after its first update (run `gaps`). Sign-off on the RTL at 105ef93 passes `bench` (14 of
+  14 items, all ten runs), `coverage` and `mutants`.
+- Floorplan: the band between the Kalman RAMs is sized from the Kalman unit's placed area (506.5 um instead of
+  200 um), and the registers at each SRAM's pins are placed beside them (read data capture within 43 um, was 441 um);
+  `make macro-reach` holds both, in CI.
+- Estimates: the per-layer wire RC is fitted to r07's extraction and scaled per corner (runs/r07-rc-correlation.txt,
+  specification section Wire parasitics); on r07's global-route database it reads -1.56 ns where the platform's values
+  read -0.57 ns and the extraction -2.40 ns. Repair takes a 400 um wire limit and 30% slew and capacitance margins.
+- Back end: the ECO stage is in the chain between detailed routing and finish, with one functional pass and one
+  shift-mode hold pass; its GRT-0703 stop on r07's database was traced to buffer removal inside the incremental route.
+- Sign-off configuration: the divider registers are listed as clocked apart for pin timing in the shift mode, with the
+  reason written in the specification's clock tree section.
+
+Run r08, a clean `make signoff` of 105ef93, was started to judge all of this; see the run table for the stage it
+reached. The trials before it are in the run record r08 trials.
 
 ## Targets and results
 
-Run r07 unless named otherwise; sign-off figures are sign-off's own, with its extraction.
+Run r07 (release 1.0) unless named otherwise; sign-off figures are sign-off's own, with its extraction. The bench,
+coverage and mutant rows are those of the RTL at 105ef93.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
@@ -60,10 +75,10 @@ Run r07 unless named otherwise; sign-off figures are sign-off's own, with its ex
 | DRC (kit deck) | clean | pass, 3 of 3 items (5,380 s) | r07 sign-off `drc` |
 | power of the sustained workload, typical corner | none given | 63.1 mW from `VDD` (52.6 mA at 1.20 V), of which clock 30.9 mW, on the bench run `workload` | r07 sign-off `power` |
 | power with the stated input activity (each input toggling once in ten `mclk` cycles) | none given | 215 mW (179 mA at 1.20 V) | r07 `make power-report` |
-| bench runs | 12 at most, under 40 s | 10 runs; 12 of 14 items pass (`gaps`, `windows` listed misses) | r07 sign-off `bench` |
-| RTL coverage | 90% of lines and branches | not judged while two runs fail; 98.2% / 97.6% outside sign-off | 8062142 |
-| mutants caught | 85% of 30, 70% of 20 in control | not judged while two runs fail; 90% / 95% outside sign-off | 8062142 |
-| gate-level simulation | every run | 16 of 20 items (the two listed misses on both netlists) | r07 sign-off `gatesim` |
+| bench runs | 12 at most, under 40 s | 10 runs, 11.1 s of simulation; 14 of 14 items pass | sign-off `bench` at 105ef93 |
+| RTL coverage | 90% of lines and branches | 98.4% of lines, 97.7% of branches | sign-off `coverage` at 105ef93 |
+| mutants caught | 85% of 30, 70% of 20 in control | 26 of 30 (86.7%), 19 of 20 in control (95%); survivors 10, 19, 22, 29 and 112 argued equivalent | sign-off `mutants` at 105ef93 |
+| gate-level simulation | every run | 16 of 20 items on the r07 netlists of the release 1.0 RTL; not run on a netlist of the corrected RTL | r07 sign-off `gatesim` |
 | control outputs known after reset (four-state run) | none unknown | none unknown | r07 `make fourstate` |
 | scan chains flushed | every chain | 8 chains (998 to 1,457 flops), 0 of 1,546 bits wrong in each | r07 scan flush of the routed netlist |
 | hand-off views | every view | `make views` on the r07 build: Liberty at slow, typical and fast, LEF abstract, netlists with and without supplies, SPEF at three corners, SDC of both modes, GDS | r07 |
@@ -79,10 +94,11 @@ The flow also needs Yosys with `read_slang`, OpenROAD, OpenSTA (`sta`), Verilato
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off `lock`, `design`, `bench`, `coverage` and `mutants`, the flow through placement, the early sign-off run on the placed database, the floorplan and scan check and its self-test, the scan flush of the placed netlist and its self-test; ends with `N passed, N failed` |
+| `make ci` | the test command: sign-off `lock`, `design`, `bench`, `coverage` and `mutants`, the flow through placement, the early sign-off run on the placed database, the floorplan and scan check and its self-test, the SRAM read data reach check and its self-test, the scan flush of the placed netlist and its self-test; ends with `N passed, N failed` |
 | `make place` | synthesis, floorplan, scan flop replacement, power grid, global placement, scan stitching, repair, detailed placement |
-| `make gds` | continues from placement: clock trees and post-tree repair, global routing with antenna repair, detailed routing, fill, extraction at both corners, the final database, netlist and SPEF, and the GDS |
-| `make eco` | the post-route ECO stage on the routed database (repair, legalize the changed cells, route their nets again), outside the chain to the GDS; it stopped with GRT-0703 on the r07 database |
+| `make gds` | continues from placement: clock trees and post-tree repair, global routing with antenna repair, detailed routing, the ECO stage, fill, extraction at both corners, the final database, netlist and SPEF, and the GDS |
+| `make eco` | the post-route ECO stage on the routed database: a functional pass (slew, capacitance, fanout, setup at slow, hold at fast) and a shift-mode hold pass, each legalizing the changed cells, routing again and extracting; part of `make gds` |
+| `make macro-reach` | holds the placed database to the SRAM read data limits (pin to capture register 100 um, Kalman capture register to MAC register 1,200 um); `make macro-reach-selftest` shows it fail with one register moved away |
 | `make unit-picture` | the picture of the units in their own colours with the macros named, from the placed database or `PICTURE_DB` |
 | `make views` | the hand-off views under `build/cmcu/views/`: Liberty timing models at the slow, typical and fast corners with the forwarded clocks, LEF abstract, netlists with and without supply and fill cells, SPEF at each corner, the SDC of both modes with every name resolved, and the GDS |
 | `make check-views` | compares a sample of every port group's arcs of each timing model with the database at its corner, read and in use in OpenSTA |
@@ -114,27 +130,29 @@ inputs changes.
 
 ## Open items
 
-Each miss stands in `signoff/pending` with its figure, cause and attempts.
+Each miss of r07 stands in `signoff/pending` with its figure, cause and attempts. The changes after release 1.0 are
+meant to close the first four; none of them is closed until a routed run of them passes sign-off.
 
-- Slow-corner setup after routing misses by 2.42 ns on 803 endpoints, mostly the Kalman RAM read data into the MAC
-  partial products and the `hclk` reset synchronizer into the active parameter words. After detailed routing their
-  long wires load size-1 drivers (114 slew and 29 capacitance pins over), and nothing repairs after detailed routing:
-  global routing read -0.64 ns. The ECO stage (`make eco`) took r06 from -2.65 to -1.83 ns, but stopped on the r07
-  database with GRT-0703, so it is not in the chain to the GDS.
-- Seven clock buffers at the roots drive 16 loads (fanout limit 8).
-- The flow repairs hold in the functional mode only, so scan-input hold in the shift mode misses by up to 0.056 ns at
-  17 endpoints (review finding S4), and in the shift mode the divider registers, clocked from the root buffer, sit
-  1.54 ns before the port registers' mean (limit 1.2 ns).
-- The clock report misses the `mclk` skew at the slow corner (0.649 ns against 0.6), because the gated branches arrive
-  about 0.2 ns early and the east of the core late, and the SRAM lead on three SRAMs, whose pin-edge registers spread
-  over more than the 0.3 ns window.
+- Slow-corner setup after routing missed by 2.42 ns on 803 endpoints in r07, mostly the Kalman RAM read data into the
+  MAC partial products. Their long wires on Metal5 carried twice the capacitance that the estimates gave (wire RC
+  correlation of r07), so repair saw too little of it, and nothing repaired after detailed routing. The fitted RC,
+  the wire limit and the ECO stage in the chain answer these causes.
+- Seven clock buffers at the roots drove 16 loads (fanout limit 8); not yet changed.
+- Scan-input hold in the shift mode missed by up to 0.056 ns (review finding S4); the ECO stage now repairs hold with
+  the shift constraints. The divider registers' port skew in the shift mode (1.54 ns against 1.2) is listed as an
+  offset with its reason.
+- The clock report missed the `mclk` skew at the slow corner (0.649 ns against 0.6) and the SRAM lead on three SRAMs.
+  The registers at the SRAM pins now sit beside them; the gated branches, about 0.2 ns early, are not yet balanced.
+- The Kalman unit does not fit the band wholly: 124 of the 447 MAC registers settle south of `u_kram_b`, towards the
+  phasemeters, and a placement region for the band made the placer diverge (run record r08 trials).
+- The ECO stage reroutes the whole block incrementally in each pass (about 40 minutes with its antenna round on four
+  threads, on r07's database), which makes `make signoff` last longer than the 2 h 22 min of r07.
 - Size: three channels give 82,350 routed standard cells, about 2.7 times the 31,000 of the statement of work. The
   specification's Size section gives the corrected plan per unit.
-- Bench runs `gaps` and `windows` fail on the frozen RTL of r07 and pass on the corrected RTL (Verification, section
-  Misses).
-- Four mutants survive: two hold a clock gate open in functional mode, which changes no output, and the bench may not
-  look inside the block (sign-off's design check refuses it), so the gated clocks are not checked to stop; the Kalman
-  window select and the ensemble's seeded record mutants are equivalent at the outputs (doc/verification.rst, Limits).
+- Five mutants survive at 105ef93, one above the bar: two hold a clock gate open in functional mode, which changes no
+  output, and the bench may not look inside the block (sign-off's design check refuses it), so the gated clocks are
+  not checked to stop; the Kalman window select, the ensemble's seeded record and the missed-dump flag mutants are
+  argued equivalent at the outputs (doc/verification.rst, Limits), in writing, not by proof.
 - The SRAMs have no production test from the chip's pins: their BIST ports are tied off, the scan chains hold flops
   only, and the memory windows only read.
 - Chain 7 holds every `hclk` flop (1,457) and is half as long again as the `mclk` chains (998 to 999 each), since each
