@@ -86,8 +86,10 @@ First review
        word is marked.
      - bench run ``gaps``: ``adc_valid`` low for 100 samples and for three whole epochs, run on for five epochs after the
        measurements return, no jump flag in any epoch
-     - bench ``gaps`` passes (sign-off ``bench`` at ccc8721) with the two changes of A1 below: no jump flag in any
-       epoch, and the marked dumps, the unwrap and the history words are right
+     - open: bench ``gaps`` passes (sign-off ``bench`` at ccc8721) with the two changes of A1 below, with no jump flag in
+       any epoch and the marked dumps, the unwrap and the history words right; but a gap that starts in the epoch after
+       seeding or after a jump is not carried (Kalman engine, section Gaps), so an ``adc_valid`` dropout there still
+       raises a jump flag, and the run watches only five epochs after the measurements return
    * - R10
      - 24-bit multiplier operands could not carry 32-bit words, so a small innovation read as zero.
      - medium
@@ -213,7 +215,7 @@ Each row is an RTL change made after the freeze at a3d74fd, with the failing run
      - bench run ``gaps``, bit-exact against the model; ``python3 model/kalman.py gaps`` and ``selftest``
      - closed: the accumulator no longer wraps (sign-off ``bench`` at ca3a3d7), and with the new REINF_PHASE reset value
        ``gaps`` passes with no jump flag (sign-off ``bench`` at ccc8721, 13 of 14 items, only ``windows`` failing);
-       synthesis 12,094 cells in ``u_kalman`` against 12,065 with the clamp, not repeated for the reset value
+       synthesis 12,094 cells in ``u_kalman`` with the clamp against 12,065 before, not repeated for the reset value
 
 Each change was read once against the specification by a reader who had no part in it.
 

@@ -182,7 +182,7 @@ Run             What it drives and checks                                       
                 view of the reset arrives while the load runs and starts a second load of
                 the reset values. The unit answers the read near count 30, after the bus
                 has left reset and the next read, of KRAM_B word 37, has raised its
-                request. That read must return the default word 0x10000000 and not word
+                request. That read must return the default word 0x01000000 and not word
                 22. The case commits its working set only in epoch 1, so the two loads
                 change nothing.
 ==============  =============================================================================  ================

@@ -81,7 +81,8 @@ seeds a variance of 0. R_MEAS must be at least 0x40 (1/64 LSB^2), because a smal
 largest reciprocal instead of the true one.
 
 The reset values track a standard with a few LSB of phase noise and a frequency offset up to about +-4,100 LSB per epoch
-from its first measurements without a jump flag. After seeding, S is about 266,240 LSB^2, so an offset f passes the gate
+from its first measurements without a jump flag. A standard further off is flagged in every epoch and never acquired,
+because each jump clears P01, so the frequency gain is 0 in the next update. After seeding, S is about 266,240 LSB^2, so an offset f passes the gate
 while f^2 < 64 S. REINF_PHASE is kept well below REINF_FREQ because the frequency variance that the first update leaves
 is about REINF_PHASE * REINF_FREQ / (REINF_PHASE + REINF_FREQ), which is 4,037 (LSB/epoch)^2 with the reset values. A
 gap that begins one update after seeding then stays clear of the P00 clamp (section Gaps). A REINF_PHASE of
@@ -183,7 +184,11 @@ ensemble and raise ``irq`` for a fault that did not happen.
 
 The filter carries a gap only as far as the covariance formats allow, so the longest gap depends on the number of
 updates that the channel has had since it was seeded. With the reset parameters a channel carries a gap of up to 9
-epochs without a jump flag at every update count from the first on, and of up to 10 epochs after its first update. A
+epochs without a jump flag at every update count from the first on, and of up to 10 epochs after its first update.
+A gap that starts in the epoch after seeding, or after a jump, whose reinflation leaves the same covariance, is not
+carried at all: P00 reaches its clamp in the first prediction, and the channel flags a jump when the measurements
+return. An ``adc_valid`` dropout in that epoch therefore raises a jump flag, which the design review's finding R9 rules
+out, and this is an open fault of the filter's tuning. A
 gap is counted in consecutive epochs with ``meas_ok`` = 0. An ``adc_valid`` gap of any length makes at least three
 measurements invalid (section Invalid marks of the measurement path), and a channel carries that from its first update
 on. The beat note must also move less than half a cycle across the gap, which the unwrap needs anyway (section Unwrap of
@@ -538,7 +543,7 @@ Limits
 
 A phase step larger than 32,768 LSB needs several epochs, each flagged as a jump, because the innovation saturates.
 Gains are limited to +-2 and the normalized words to 24 bits, so a covariance column with abs(P_i0) above S saturates
-its gain. A reinflation after a jump also reinflates the frequency variance, so the first update after a phase step J
-moves the frequency by about REINF_FREQ / (REINF_FREQ + REINF_PHASE) times J. The following epochs correct this, and
-because the variances stay large for those epochs they are not flagged again. In the model with the reset values, steps
+its gain. A reinflation after a jump clears P01, so the update of the jump epoch leaves the frequency where it was, and
+the next one moves it by about a thousandth of the step (in the model, 19.5 LSB/epoch for a step of 20,000 LSB).
+Because the variances stay large for the following epochs, they are not flagged again. In the model with the reset values, steps
 of 500 to 20,000 LSB on a channel with 2 LSB rms of noise are each flagged in exactly one epoch.
