@@ -227,3 +227,12 @@ ERROR responses kept two cycles, and ``hrdata`` was 0 outside a read data phase.
 not yet count wait states, which every run now does, and that the interface specification did not say that a read
 after a cut read waits for the cut one, which it now does. The same harness on the frozen RTL returned the cut read's
 word, so it can tell the two apart.
+
+A1 was read against the Kalman engine specification, with the model and an Icarus simulation of the Kalman unit with
+the kit's SRAM models over 80 epochs, which matched the model bit for bit and exercised the clamp. The clamp compare,
+its ROM bit, its timing through the pipeline and the bound were found correct, and the recurrence unchanged. The
+reading found three faults of the tuning that stay open: a gap that starts in the epoch after seeding or after a jump
+is not carried, so R9 is not met there; a standard more than about 4,100 LSB per epoch off is flagged in every epoch
+and never acquired, where the old REINF_PHASE acquired up to about 4,500; and the bench's ``gaps`` run ends five epochs
+after the measurements return, too soon to show the late jumps that the Gaps section describes. The clamp's timing
+has not been measured on a layout.
