@@ -143,6 +143,10 @@ meant to close the first four; none of them is closed until a routed run of them
   offset with its reason.
 - The clock report missed the `mclk` skew at the slow corner (0.649 ns against 0.6) and the SRAM lead on three SRAMs.
   The registers at the SRAM pins now sit beside them; the gated branches, about 0.2 ns early, are not yet balanced.
+- The Kalman filter's tuning (Kalman engine specification, Gaps and reset values): a gap that starts in the epoch after
+  seeding or after a jump is not carried, so an `adc_valid` dropout there raises a jump flag, which review finding R9
+  rules out; a standard more than about 4,100 LSB per epoch off is never acquired; and the `gaps` run watches only five
+  epochs after the measurements return.
 - The Kalman unit does not fit the band wholly: 124 of the 447 MAC registers settle south of `u_kram_b`, towards the
   phasemeters, and a placement region for the band made the placer diverge (run record r08 trials).
 - The ECO stage reroutes the whole block incrementally in each pass (about 40 minutes with its antenna round on four
