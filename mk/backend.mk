@@ -32,8 +32,9 @@ $(B)/stamps/10_detail_route: $(B)/9_global_route.odb FORCE
 $(B)/10_detail_route.odb: $(B)/stamps/10_detail_route
 	$(call run_stage,10_detail_route,$(BACKEND_OPENROAD) flow/detail_route.tcl)
 
-# 10 ECO on the routed database: a functional pass, a second one where the first leaves slew, capacitance or hold
-# violations, and a hold pass in the shift mode. Each pass that has nothing to repair hands its input on.
+# 10 ECO on the routed database: two functional passes and a hold pass in the shift mode. The second pass repairs
+# on the first one's extraction, which shows the wires of the buffers that the first pass added on estimates. Each
+# pass that has nothing to repair hands its input on.
 ECO_PASS = $(BACKEND_OPENROAD) flow/eco.tcl
 $(B)/stamps/10_eco: $(B)/10_detail_route.odb FORCE
 	$(call record_inputs,$< $(foreach corner,slow typ fast,$(B)/10_detail_route.$(corner).spef) flow/eco.tcl \
@@ -41,7 +42,7 @@ $(B)/stamps/10_eco: $(B)/10_detail_route.odb FORCE
 $(B)/10_eco.odb: $(B)/stamps/10_eco
 	$(call run_stage,10_eco_shift_before,ECO_MODE=shift ECO_INPUT=10_detail_route $(BACKEND_OPENROAD) flow/eco_report.tcl)
 	$(call run_stage,10_eco_1,ECO_MODE=func ECO_REPAIRS="design setup hold" ECO_INPUT=10_detail_route ECO_OUTPUT=10_eco_1 $(ECO_PASS))
-	$(call run_stage,10_eco_2,ECO_MODE=func ECO_REPAIRS="design hold" ECO_INPUT=10_eco_1 ECO_OUTPUT=10_eco_2 $(ECO_PASS))
+	$(call run_stage,10_eco_2,ECO_MODE=func ECO_REPAIRS="design setup hold" ECO_INPUT=10_eco_1 ECO_OUTPUT=10_eco_2 $(ECO_PASS))
 	$(call run_stage,10_eco_3,ECO_MODE=shift ECO_REPAIRS=hold ECO_INPUT=10_eco_2 ECO_OUTPUT=10_eco $(ECO_PASS))
 	$(call run_stage,10_eco_report,ECO_MODE=func ECO_INPUT=10_eco $(BACKEND_OPENROAD) flow/eco_report.tcl)
 
