@@ -4,7 +4,8 @@ Runs
 
 Each row is one run of the flow that decided something. WNS and TNS are setup figures at the slow corner, hold the worst
 hold slack at either corner, at placement with estimated parasitics and ideal clocks up to r05; r06 gives sign-off's
-figures on the routed layout in the functional mode, as does r07's routed row. Area is the design area that
+figures on the routed layout in the functional mode, as does r07's routed row. The r07 ECO row gives the flow's own
+figures on its extraction, with both corners loaded. Area is the design area that
 detailed placement reports (standard cells and macros); utilization is over the 2,300 x 1,150 um planning core up
 to r06 and over the 2,706.72 x 1,353.24 um core from r07.
 
@@ -20,8 +21,9 @@ r05     f2799c5   placement   +0.00 / +0.03 / +0.05 / +0.59       0          +0.
 r06     f2799c5   routed      -2.02 at slow (all clocks)          -604       -0.012   0           0           1,893,969, 72%
 r07     b8f7bc6   placement   -0.04 / +0.03 / +0.06 / +0.33       not kept   +0.031   not routed  not run     47.6% of the 52% core
 r07     ae22ae9   routed      -2.42 at slow (all clocks)          -437       -0.014   0           see record  1,885,812, 51.5%
+r07     cf00329   ECO pass 1  -1.90 at slow (all clocks)          -523       -0.002   not shown   0           1,891,934, 52%
 ======  ========  ==========  ==================================  =========  =======  ==========  ==========  ===================
 
 Records: r01 First synthesis and channel count, r02 Adder mapping in synthesis, r03 Placement with the new synthesis,
 r04 Synthesis by module, read select, placed repair, r05 Placement with stitched scan, r06 First full pass to GDS and sign-off, r06 ECO trial of the post-route ECO stage, r07 The 52% outline, placement
-by the pins, clock tree, and the clean rebuild with sign-off.
+by the pins, clock tree, and the clean rebuild with sign-off, r07 ECO the ECO stage on the r07 database.

@@ -20,8 +20,8 @@ picture (runs/figures/cmcu_units_r07.png) draws each unit in its own colour with
 Release 1.0 is this commit. Its figures come from run r07: `make signoff` from a clean checkout of ae22ae9 with an
 empty `build/`, which rebuilt the block to GDS in 2 h 22 min (detailed routing 92 min of it) and then ran
 `signoff run signoff/cmcu.toml --record` and the project's own checks. The commits after ae22ae9 change documents,
-records, the pending list's texts and pictures, add `make eco` outside the chain to the GDS, and give each stage's
-input record a temporary name of its own (four of the project's checks in r07 stopped on a shared one before they
+records, the pending list's texts and pictures, put the post-route ECO stage into the chain between detailed routing
+and finish (not yet part of a rebuild), and give each stage's input record a temporary name of its own (four of the project's checks in r07 stopped on a shared one before they
 ran, and were run again one by one on the r07 build; see the run record r07, Clean rebuild with sign-off).
 
 **The block is not signed off.** Sign-off ended SIGNOFF OPEN (21 checks passed; open: bench, coverage, mutants,
@@ -77,8 +77,8 @@ The flow also needs Yosys with `read_slang`, OpenROAD, OpenSTA (`sta`), Verilato
 |---|---|
 | `make ci` | the test command: sign-off `lock`, `design`, `bench`, `coverage` and `mutants`, the flow through placement, the early sign-off run on the placed database, the floorplan and scan check and its self-test, the scan flush of the placed netlist and its self-test; ends with `N passed, N failed` |
 | `make place` | synthesis, floorplan, scan flop replacement, power grid, global placement, scan stitching, repair, detailed placement |
-| `make gds` | continues from placement: clock trees and post-tree repair, global routing with antenna repair, detailed routing, fill, extraction at both corners, the final database, netlist and SPEF, and the GDS |
-| `make eco` | the post-route ECO stage on the routed database (repair, legalize the changed cells, route their nets again), outside the chain to the GDS; it stopped with GRT-0703 on the r07 database |
+| `make gds` | continues from placement: clock trees and post-tree repair, global routing with antenna repair, detailed routing, the post-route ECO, fill, extraction at both corners, the final database, netlist and SPEF, and the GDS |
+| `make eco` | the post-route ECO stage on the routed database: two functional passes (slew, capacitance, fanout, setup at the slow corner, hold at the fast corner) and a hold pass in the shift mode, each legalizing the changed cells, routing their nets again and stopping on routing violations or open nets; both modes before and after in `reports/10_eco.txt` |
 | `make unit-picture` | the picture of the units in their own colours with the macros named, from the placed database or `PICTURE_DB` |
 | `make views` | the hand-off views under `build/cmcu/views/`: Liberty timing models at the slow, typical and fast corners with the forwarded clocks, LEF abstract, netlists with and without supply and fill cells, SPEF at each corner, the SDC of both modes with every name resolved, and the GDS |
 | `make check-views` | compares a sample of every port group's arcs of each timing model with the database at its corner, read and in use in OpenSTA |
@@ -114,13 +114,16 @@ Each miss stands in `signoff/pending` with its figure, cause and attempts.
 
 - Slow-corner setup after routing misses by 2.42 ns on 803 endpoints, mostly the Kalman RAM read data into the MAC
   partial products and the `hclk` reset synchronizer into the active parameter words. After detailed routing their
-  long wires load size-1 drivers (114 slew and 29 capacitance pins over), and nothing repairs after detailed routing:
-  global routing read -0.64 ns. The ECO stage (`make eco`) took r06 from -2.65 to -1.83 ns, but stopped on the r07
-  database with GRT-0703, so it is not in the chain to the GDS.
+  long wires load size-1 drivers (114 slew and 29 capacitance pins over), which the repairs before detailed routing
+  could not see: global routing read -0.64 ns. The ECO stage (`make eco`), now between detailed routing and finish, took the r07
+  database in its first pass from 111 slew pins to 3 and from -2.40 to -1.90 ns in the flow's own timing, but left
+  937 failing endpoints against 818, and its second and shift-mode passes have not run on it (see the run record
+  r07 ECO).
 - Seven clock buffers at the roots drive 16 loads (fanout limit 8).
-- The flow repairs hold in the functional mode only, so scan-input hold in the shift mode misses by up to 0.056 ns at
-  17 endpoints (review finding S4), and in the shift mode the divider registers, clocked from the root buffer, sit
-  1.54 ns before the port registers' mean (limit 1.2 ns).
+- Up to r07 the flow repaired hold in the functional mode only, so scan-input hold in the shift mode misses by up to
+  0.056 ns at 17 endpoints (review finding S4). The ECO stage's shift-mode pass repairs it, but has not yet run
+  through routing. In the shift mode the divider registers, clocked from the root buffer, also sit 1.54 ns before the
+  port registers' mean (limit 1.2 ns).
 - The clock report misses the `mclk` skew at the slow corner (0.649 ns against 0.6), because the gated branches arrive
   about 0.2 ns early and the east of the core late, and the SRAM lead on three SRAMs, whose pin-edge registers spread
   over more than the 0.3 ns window.
