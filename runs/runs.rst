@@ -5,7 +5,8 @@ Runs
 Each row is one run of the flow that decided something. WNS and TNS are setup figures at the slow corner, hold the worst
 hold slack at either corner, at placement with estimated parasitics and ideal clocks up to r05; r06 gives sign-off's
 figures on the routed layout in the functional mode, as does r07's routed row. The r07 ECO row gives the flow's own
-figures on its extraction, with both corners loaded. Area is the design area that
+figures on its extraction, with both corners loaded. The r08 rows give global routing's own estimate (the trial with
+the platform's wire RC, the clean run with the fitted one) after its repair. Area is the design area that
 detailed placement reports (standard cells and macros); utilization is over the 2,300 x 1,150 um planning core up
 to r06 and over the 2,706.72 x 1,353.24 um core from r07.
 
@@ -23,9 +24,10 @@ r07     b8f7bc6   placement   -0.04 / +0.03 / +0.06 / +0.33       not kept   +0.
 r07     ae22ae9   routed      -2.42 at slow (all clocks)          -437       -0.014   0           see record  1,885,812, 51.5%
 r07     cf00329   ECO pass 1  -1.90 at slow (all clocks)          -523       -0.002   not shown   0           1,891,934, 52%
 r08     3ac42ef   global rt.  -1.14 / -0.52 / -0.11 / +0.50       -55.1      -0.131   0           not run     1,940,973, 53%
+r08     105ef93   global rt.  -3.87 / -1.12 / +0.05 / +2.65       -204.8     +0.033   0           not run     1,950,336, 53%
 ======  ========  ==========  ==================================  =========  =======  ==========  ==========  ===================
 
 Records: r01 First synthesis and channel count, r02 Adder mapping in synthesis, r03 Placement with the new synthesis,
 r04 Synthesis by module, read select, placed repair, r05 Placement with stitched scan, r06 First full pass to GDS and sign-off, r06 ECO trial of the post-route ECO stage, r07 The 52% outline, placement
 by the pins, clock tree, and the clean rebuild with sign-off, r07 ECO the ECO stage on the r07 database, r08 trials:
-the Kalman band and the SRAM pin cells.
+the Kalman band and the SRAM pin cells, r08 clean run of 105ef93, stopped in detailed routing.
