@@ -46,8 +46,12 @@ The commits after release 1.0 change the RTL and the flow, and no routed layout 
 - Sign-off configuration: the divider registers are listed as clocked apart for pin timing in the shift mode, with the
   reason written in the specification's clock tree section.
 
-Run r08, a clean `make signoff` of 105ef93, was started to judge all of this; see the run table for the stage it
-reached. The trials before it are in the run record r08 trials.
+Run r08, a clean `make signoff` of 105ef93, judged all of this up to global routing, then stopped in detailed
+routing with the session (run record r08 clean run). On the fitted estimates global routing read `mclk` setup at
+-3.87 ns (102 endpoints), `mclk_d2` -1.12 ns, `mclk_d4` +0.05 ns and `hclk` +2.65 ns (the `hrdata` miss is gone),
+with no overflow and hold met. The worst paths run from the Kalman operand select through size-1 gates with 1.1 to
+1.6 ns slews into the MAC partial products, and the 400 um wire limit, below the resizer's 1,372 um, added repeater
+chains. The trials before it are in the run record r08 trials.
 
 ## Targets and results
 
@@ -149,6 +153,8 @@ meant to close the first four; none of them is closed until a routed run of them
   epochs after the measurements return.
 - The Kalman unit does not fit the band wholly: 124 of the 447 MAC registers settle south of `u_kram_b`, towards the
   phasemeters, and a placement region for the band made the placer diverge (run record r08 trials).
+- Run r08 missed `mclk` setup by 3.87 ns at global routing on the fitted estimates, and the `mclk` insertion delay
+  reached 2.815 ns at the slow corner (limit 2.7); no detailed routing has started from a global route within 0.1 ns.
 - The ECO stage reroutes the whole block incrementally in each pass (about 40 minutes with its antenna round on four
   threads, on r07's database), which makes `make signoff` last longer than the 2 h 22 min of r07.
 - Size: three channels give 82,350 routed standard cells, about 2.7 times the 31,000 of the statement of work. The
