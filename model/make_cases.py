@@ -143,6 +143,17 @@ def check_state(case, epoch, result, channels, count=1040):
         case.read(epoch, count, KRAM_A + 4 * address, result.ram_a[address], slack=80 * (index + 1))
 
 
+# Check irq and clear the jump flags that the last update raised
+def acknowledge_jumps(case, epoch):
+    if case.irq_visible:
+        case.op(OP_IRQ, epoch, 200, 100, 0, 1)
+        case.read(epoch, 250, IRQ_STATUS, case.irq_visible, 0x1F)
+        case.write(epoch, 400, IRQ_STATUS, case.irq_visible)
+        case.irq_visible = 0
+        case.op(OP_IRQ, epoch, 600, 1000, 0, 0)
+    case.read(epoch, 1950, IRQ_STATUS, 0, 0x1F)
+
+
 def check_log(case, epoch, result, count=1030):
     case.read(epoch, count, LOG + 8 * (epoch % 512), result.log_entry & MASK32)
     case.read(epoch, count, LOG + 8 * (epoch % 512) + 4, result.log_entry >> 32)
@@ -201,13 +212,7 @@ class Phase:
             return
         check_history(case, epoch, result)
         check_state(case, epoch, result, sorted({1, epoch % CHANNELS}))
-        if case.irq_visible:
-            case.op(OP_IRQ, epoch, 200, 100, 0, 1)
-            case.read(epoch, 250, IRQ_STATUS, case.irq_visible, 0x1F)
-            case.write(epoch, 400, IRQ_STATUS, case.irq_visible)
-            case.irq_visible = 0
-            case.op(OP_IRQ, epoch, 600, 1000, 0, 0)
-        case.read(epoch, 1950, IRQ_STATUS, 0, 0x1F)
+        acknowledge_jumps(case, epoch)
 
 
 def phase():
@@ -320,13 +325,7 @@ class GapLimits:
             return
         check_history(case, epoch, result)
         check_state(case, epoch, result, [epoch % CHANNELS])
-        if case.irq_visible:
-            case.op(OP_IRQ, epoch, 200, 100, 0, 1)
-            case.read(epoch, 250, IRQ_STATUS, case.irq_visible, 0x1F)
-            case.write(epoch, 400, IRQ_STATUS, case.irq_visible)
-            case.irq_visible = 0
-            case.op(OP_IRQ, epoch, 600, 1000, 0, 0)
-        case.read(epoch, 1950, IRQ_STATUS, 0, 0x1F)
+        acknowledge_jumps(case, epoch)
         if epoch in self.COMMITS:
             case.print_step(epoch, 1800, "enable channels %s" % bin(self.COMMITS[epoch]))
             case.write(epoch, 1800, CTRL, self.COMMITS[epoch], slack=100)
