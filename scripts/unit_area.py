@@ -3,10 +3,14 @@
 # Run with: openroad -exit -no_init -python scripts/unit_area.py DATABASE [OUT.txt]
 
 import collections
+import os
 import re
 import sys
 
 import odb
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from unit_votes import give_units_by_loads  # noqa: E402
 
 UNIT = re.compile(r"^\\?(u_[a-z_]+(?:\\?\[\d+\\?\])?)(?:[.](u_[a-z_]+(?:\\?\[\d+\\?\])?))?[.]")
 SKIP = ("sg13g2_fill", "sg13g2_decap", "sg13g2_antenna")
@@ -34,25 +38,8 @@ def main():
 
     # Name registers by their unit, then give every other cell the unit that most of its loads have
     unit = {inst.getName(): name_units(inst.getName()) for inst in insts}
-    for round_number in range(40):
-        changed = 0
-        for inst in insts:
-            if unit[inst.getName()]:
-                continue
-            votes = collections.Counter()
-            for iterm in inst.getITerms():
-                if not iterm.isOutputSignal() or iterm.getNet() is None:
-                    continue
-                for load in iterm.getNet().getITerms():
-                    other = unit.get(load.getInst().getName())
-                    if load.isInputSignal() and other:
-                        votes[other] += 1
-            if votes:
-                unit[inst.getName()] = votes.most_common(1)[0][0]
-                changed += 1
-        if not changed:
-            break
-    print(f"units given after {round_number + 1} rounds", flush=True)
+    rounds = give_units_by_loads(insts, unit)
+    print(f"units given after {rounds} rounds", flush=True)
 
     # Sum cell area and count by unit and by its top-level unit
     area = collections.Counter()

@@ -2,11 +2,14 @@
 #
 # Run with: openroad -exit -no_init -python scripts/unit_map.py DATABASE OUT.csv
 
-import collections
+import os
 import re
 import sys
 
 import odb
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from unit_votes import give_units_by_loads  # noqa: E402
 
 UNIT = re.compile(r"^\\?(u_[a-z_]+(?:\\?\[\d+\\?\])?)[.]")
 
@@ -28,27 +31,9 @@ def main():
     # Name registers and macros by their unit; give every other cell the unit that most of its loads have
     unit = {inst.getName(): unit_of_name(inst.getName()) for inst in insts}
     print(f"{sum(1 for value in unit.values() if value)} of {len(insts)} cells named by unit", flush=True)
-    for round_number in range(40):
-        changed = 0
-        for inst in insts:
-            name = inst.getName()
-            if unit[name]:
-                continue
-            votes = collections.Counter()
-            for iterm in inst.getITerms():
-                if not iterm.isOutputSignal() or iterm.getNet() is None:
-                    continue
-                for load in iterm.getNet().getITerms():
-                    other = unit.get(load.getInst().getName())
-                    if load.isInputSignal() and other:
-                        votes[other] += 1
-            if votes:
-                unit[name] = votes.most_common(1)[0][0]
-                changed += 1
-        if not changed:
-            break
+    rounds = give_units_by_loads(insts, unit)
     print(f"{sum(1 for value in unit.values() if value)} of {len(insts)} cells given a unit after "
-          f"{round_number + 1} rounds", flush=True)
+          f"{rounds} rounds", flush=True)
 
     with open(out, "w") as file:
         file.write("instance,unit,master,x0,y0,x1,y1\n")
