@@ -21,19 +21,24 @@ set via_res_nominal {Via1 20e-3 Via2 20e-3 Via3 20e-3 Via4 20e-3 TopVia1 4e-3 To
 set signal_rc_nominal {1.84e-3 0.181e-3}
 set clock_rc_nominal {3.47e-3 0.134e-3}
 
-# Scale to each corner that the session defines, as extract_corners does
-set layer_rc_scale {slow 1.11 typ 1.0 fast 0.89}
-foreach {corner scale} $layer_rc_scale {
-  if {[sta::find_scene $corner] eq "NULL"} continue
-  foreach {layer values} $layer_rc_nominal {
-    lassign $values res cap
-    set_layer_rc -corner $corner -layer $layer -resistance [expr {$scale * $res}] -capacitance [expr {$scale * $cap}]
+# Set layer, via and Steiner wire RC at each corner that the session defines, scaled as extract_corners scales
+# the extraction
+proc apply_wire_rc {layers vias signal clock scales} {
+  foreach {corner scale} $scales {
+    if {[sta::find_scene $corner] eq "NULL"} continue
+    foreach {layer values} $layers {
+      lassign $values res cap
+      set_layer_rc -corner $corner -layer $layer -resistance [expr {$scale * $res}] -capacitance [expr {$scale * $cap}]
+    }
+    foreach {via res} $vias {
+      set_layer_rc -corner $corner -via $via -resistance [expr {$scale * $res}]
+    }
+    lassign $signal res cap
+    set_wire_rc -corner $corner -signal -resistance [expr {$scale * $res}] -capacitance [expr {$scale * $cap}]
+    lassign $clock res cap
+    set_wire_rc -corner $corner -clock -resistance [expr {$scale * $res}] -capacitance [expr {$scale * $cap}]
   }
-  foreach {via res} $via_res_nominal {
-    set_layer_rc -corner $corner -via $via -resistance [expr {$scale * $res}]
-  }
-  lassign $signal_rc_nominal res cap
-  set_wire_rc -corner $corner -signal -resistance [expr {$scale * $res}] -capacitance [expr {$scale * $cap}]
-  lassign $clock_rc_nominal res cap
-  set_wire_rc -corner $corner -clock -resistance [expr {$scale * $res}] -capacitance [expr {$scale * $cap}]
 }
+
+set layer_rc_scale {slow 1.11 typ 1.0 fast 0.89}
+apply_wire_rc $layer_rc_nominal $via_res_nominal $signal_rc_nominal $clock_rc_nominal $layer_rc_scale

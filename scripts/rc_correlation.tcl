@@ -51,44 +51,28 @@ proc platform_rc {} {
   return [list $layers $vias $wire(signal) $wire(clock)]
 }
 
-proc apply_rc {layers vias signal clock scales} {
-  foreach {corner scale} $scales {
-    if {[sta::find_scene $corner] eq "NULL"} continue
-    foreach {layer values} $layers {
-      lassign $values res cap
-      set_layer_rc -corner $corner -layer $layer -resistance [expr {$scale * $res}] -capacitance [expr {$scale * $cap}]
-    }
-    foreach {via res} $vias {
-      set_layer_rc -corner $corner -via $via -resistance [expr {$scale * $res}]
-    }
-    set_wire_rc -corner $corner -signal -resistance [expr {$scale * [lindex $signal 0]}] \
-      -capacitance [expr {$scale * [lindex $signal 1]}]
-    set_wire_rc -corner $corner -clock -resistance [expr {$scale * [lindex $clock 0]}] \
-      -capacitance [expr {$scale * [lindex $clock 1]}]
+# The stage opening has set the fitted values of flow/layer_rc.tcl
+lassign [platform_rc] platform_layers platform_vias platform_signal platform_clock
+switch $variant {
+  fitted {}
+  platform {
+    apply_wire_rc $platform_layers $platform_vias $platform_signal $platform_clock {slow 1.0 typ 1.0 fast 1.0}
   }
-}
-
-if {$variant ne "platform"} {
-  source flow/layer_rc.tcl
-  lassign [platform_rc] platform_layers platform_vias platform_signal platform_clock
-  switch $variant {
-    fitted {}
-    unscaled {
-      apply_rc $layer_rc_nominal $via_res_nominal $signal_rc_nominal $clock_rc_nominal {slow 1.0 typ 1.0 fast 1.0}
-    }
-    scaled {
-      apply_rc $platform_layers $platform_vias $platform_signal $platform_clock $layer_rc_scale
-    }
-    metal5 {
-      dict set platform_layers Metal5 [dict get $layer_rc_nominal Metal5]
-      apply_rc $platform_layers $platform_vias $platform_signal $platform_clock $layer_rc_scale
-    }
-    bundled {
-      dict set layer_rc_nominal Metal5 [list [lindex [dict get $layer_rc_nominal Metal5] 0] $::env(RC_BUNDLED_METAL5)]
-      apply_rc $layer_rc_nominal $via_res_nominal $signal_rc_nominal $clock_rc_nominal $layer_rc_scale
-    }
-    default { error "unknown wire RC variant $variant" }
+  unscaled {
+    apply_wire_rc $layer_rc_nominal $via_res_nominal $signal_rc_nominal $clock_rc_nominal {slow 1.0 typ 1.0 fast 1.0}
   }
+  scaled {
+    apply_wire_rc $platform_layers $platform_vias $platform_signal $platform_clock $layer_rc_scale
+  }
+  metal5 {
+    dict set platform_layers Metal5 [dict get $layer_rc_nominal Metal5]
+    apply_wire_rc $platform_layers $platform_vias $platform_signal $platform_clock $layer_rc_scale
+  }
+  bundled {
+    dict set layer_rc_nominal Metal5 [list [lindex [dict get $layer_rc_nominal Metal5] 0] $::env(RC_BUNDLED_METAL5)]
+    apply_wire_rc $layer_rc_nominal $via_res_nominal $signal_rc_nominal $clock_rc_nominal $layer_rc_scale
+  }
+  default { error "unknown wire RC variant $variant" }
 }
 
 # Load the parasitics. The reloaded guides miss some pins, whose EST-0026 warnings are silenced here; the report
