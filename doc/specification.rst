@@ -210,8 +210,10 @@ macro-reach``:
   the word. This is the band's width plus its height, so such a register lies inside the band's reach of the pin row.
   A read word spans the whole 700 um pin row and every partial product combines all its bits, so the cone of a MAC
   register is inherently about as wide as the RAM.
-* No net is longer than 400 um after repair (``repair_design -max_wire_length``), so no size-1 driver is left on a
-  long wire.
+* No net is longer than 1,400 um after repair (``repair_design -max_wire_length``), just above the resizer's optimum
+  repeater spacing on this kit (1,372 um, its warning RSZ-0065). A shorter limit adds repeaters where one strong
+  driver serves: run r08 with 400 um put chains of them into the Kalman operand nets. The 30% slew and capacitance
+  margins of repair keep size-1 drivers off long wires.
 
 The history SRAMs and the steering log are checked for the first limit only. Their read data go to the AHB window path
 (``u_cdc.mwin_rdata_q``), up to 2,400 um away, which has a full ``mclk`` cycle with no logic of its own.

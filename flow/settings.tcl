@@ -30,7 +30,9 @@ set sram_stripe_pitch 15.0
 # Placement and repair
 set place_density 0.70
 set setup_margin 0.05
-set max_wire_length 400
+# Longest wire that repair leaves unbuffered. The resizer's optimum repeater spacing on this kit is 1,372 um
+# (RSZ-0065); run r08's 400 um put repeater chains into nets that one strong driver serves.
+set max_wire_length 1400
 set slew_margin 30
 set cap_margin 30
 set hold_margin 0.03
