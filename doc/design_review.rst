@@ -217,6 +217,20 @@ Each row is an RTL change made after the freeze at a3d74fd, with the failing run
        ``gaps`` passes with no jump flag (sign-off ``bench`` at ccc8721, 13 of 14 items, only ``windows`` failing);
        synthesis 12,094 cells in ``u_kalman`` with the clamp against 12,065 before, not repeated for the reset value
 
+   * - T1
+     - The worst setup paths after routing run from the Kalman operand select through multiplier stage 1 into its
+       partial product registers: about 10.7 ns of data path in the 8.146 ns cycle at global routing of run r08
+       (-3.87 ns), where the 24 x 6 products each end in a carry-propagate adder after the SRAM read and the operand
+       multiplexer.
+     - high
+     - Stage 1 keeps each partial product as a sum and a carry vector from three levels of 3:2 compressors on
+       offset-binary rows, and stage 2 adds the eight vectors and one constant (Kalman engine specification, MAC
+       pipeline). The product word, the pipeline depth and the recurrence are unchanged.
+     - 20,000,000 random and corner-value cycles of the new ``cmcu_mac`` against the previous one in Verilator, with
+       the result, the positive flag and the stage 2 product register compared in every cycle (a one-off run, not
+       kept as a project check); the bench; placed and routed timing of run r09
+     - the comparison found no difference; bench 14 of 14 (sign-off ``bench``); routed figure in run r09
+
 Each change was read once against the specification by a reader who had no part in it.
 
 C1 and C2 were read against the interface specification with directed Verilator simulations of the AHB slave and the

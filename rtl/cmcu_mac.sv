@@ -28,15 +28,59 @@ module cmcu_mac (
   // Highest addend of a normalizing operation, 2^31 - 2^9 - 1
   localparam logic [31:0] ADDEND_LIMIT = 32'h7FFF_FDFF;
 
-  // Multiplier stage 1: four 24x6 partial products
-  logic signed [30:0] partial [4];
+  // Multiplier stage 1: four 24x6 partial products, each left in carry-save form (a sum and a carry vector), so
+  // that no carry-propagate adder follows the SRAM read and the operand multiplexer in this cycle.
+  //
+  // With a' = a + 2^23 (operand_a with its top bit inverted, 0 to 2^24 - 1), row j of a chunk is
+  // a * b_j = U_j - 2^23 * b_j, where U_j = b_j ? a' : 2^23 is unsigned. An unsigned chunk c (bits b_0 to b_5) is
+  // then sum_j 2^j U_j - 2^23 * 63, since every unused row stands at 2^23 too. The top chunk is signed: its row 5
+  // weighs -2^5, and -U_5 = ~U_5 + 1 - 2^24 in 24 bits, so that row enters as ~U_5 and the rest as a constant. Every
+  // row is unsigned, the sum of a chunk's six rows is below 2^30, and three levels of 3:2 compressors give two
+  // 30-bit vectors whose sum equals it exactly. Stage 2 adds the eight vectors and the constants of all four chunks,
+  // modulo 2^48.
+  localparam int ROW_BITS = 24;
+  localparam int CHUNK_BITS = 30;
 
-  assign partial[0] = $signed(operand_a) * $signed({1'b0, operand_b[5:0]});
-  assign partial[1] = $signed(operand_a) * $signed({1'b0, operand_b[11:6]});
-  assign partial[2] = $signed(operand_a) * $signed({1'b0, operand_b[17:12]});
-  assign partial[3] = 31'($signed(operand_a) * $signed(operand_b[23:18]));
+  logic [ROW_BITS-1:0]   a_offset;
+  logic [CHUNK_BITS-1:0] chunk_sum [4];
+  logic [CHUNK_BITS-1:0] chunk_carry [4];
 
-  logic signed [30:0] partial_q [4];
+  assign a_offset = {~operand_a[23], operand_a[22:0]};
+
+  function automatic logic [2*CHUNK_BITS-1:0] compress3(input logic [CHUNK_BITS-1:0] x, input logic [CHUNK_BITS-1:0] y,
+                                                         input logic [CHUNK_BITS-1:0] z);
+    logic [CHUNK_BITS-1:0] s;
+    logic [CHUNK_BITS-1:0] c;
+    s = x ^ y ^ z;
+    c = CHUNK_BITS'({(x & y) | (x & z) | (y & z), 1'b0});
+    return {s, c};
+  endfunction
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      logic [CHUNK_BITS-1:0] row [6];
+      logic [CHUNK_BITS-1:0] s1, c1, s2, c2, s3, c3;
+      for (int j = 0; j < 6; j++) begin
+        logic [ROW_BITS-1:0] u;
+        u = operand_b[6*k+j] ? a_offset : ROW_BITS'(24'h80_0000);
+        if (k == 3 && j == 5) begin
+          u = ~u;
+        end
+        row[j] = CHUNK_BITS'(u) << j;
+      end
+      {s1, c1} = compress3(row[0], row[1], row[2]);
+      {s2, c2} = compress3(row[3], row[4], row[5]);
+      {s3, c3} = compress3(s1, c1, s2);
+      {chunk_sum[k], chunk_carry[k]} = compress3(s3, c3, c2);
+    end
+  end
+
+  logic [CHUNK_BITS-1:0] chunk_sum_q [4];
+  logic [CHUNK_BITS-1:0] chunk_carry_q [4];
+
+  // Reset values: each chunk's row sum with both operands zero, so that stage 2 gives a zero product after reset
+  localparam logic [CHUNK_BITS-1:0] ZERO_CHUNK = CHUNK_BITS'(63 * 2 ** 23);
+  localparam logic [CHUNK_BITS-1:0] ZERO_TOP_CHUNK = CHUNK_BITS'(63 * 2 ** 23 - 32);
   logic [31:0]        addend_m1_q;
   logic [2:0]         addend_shift_m1_q;
   logic               addend_negate_m1_q;
@@ -52,7 +96,8 @@ module cmcu_mac (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int k = 0; k < 4; k++) begin
-        partial_q[k] <= '0;
+        chunk_sum_q[k] <= (k == 3) ? ZERO_TOP_CHUNK : ZERO_CHUNK;
+        chunk_carry_q[k] <= '0;
       end
       addend_m1_q <= '0;
       addend_shift_m1_q <= '0;
@@ -67,7 +112,8 @@ module cmcu_mac (
       valid_m1_q <= 1'b0;
     end else begin
       for (int k = 0; k < 4; k++) begin
-        partial_q[k] <= partial[k];
+        chunk_sum_q[k] <= chunk_sum[k];
+        chunk_carry_q[k] <= chunk_carry[k];
       end
       addend_m1_q <= addend;
       addend_shift_m1_q <= addend_shift;
@@ -89,7 +135,16 @@ module cmcu_mac (
   logic signed [47:0] addend_wide;
   logic signed [47:0] addend_aligned;
 
-  assign product = 48'(partial_q[0]) + (48'(partial_q[1]) <<< 6) + (48'(partial_q[2]) <<< 12) + (48'(partial_q[3]) <<< 18);
+  // The constants of stage 1: -2^23 * 63 for each of chunks 0 to 2 at its weight 2^(6k), and for chunk 3
+  // -2^23 * 31 for rows 0 to 4 plus 2^5 * (1 - 2^24 + 2^23) for row 5, at 2^18. Modulo 2^48.
+  localparam logic [47:0] CHUNK_CONSTANT = 48'(-(64'sd8388608 * 63) * (64'sd1 + 64'sd64 + 64'sd4096)
+                                               + (-(64'sd8388608 * 31) + 64'sd32 * (64'sd1 - 64'sd8388608)) * 64'sd262144);
+
+  assign product = 48'(chunk_sum_q[0]) + 48'(chunk_carry_q[0])
+                 + (48'(chunk_sum_q[1]) << 6) + (48'(chunk_carry_q[1]) << 6)
+                 + (48'(chunk_sum_q[2]) << 12) + (48'(chunk_carry_q[2]) << 12)
+                 + (48'(chunk_sum_q[3]) << 18) + (48'(chunk_carry_q[3]) << 18)
+                 + CHUNK_CONSTANT;
 
   always_comb begin
     case (product_shift_m1_q)

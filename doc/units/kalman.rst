@@ -278,9 +278,9 @@ Cycle  Stage
 =====  ===========================================================================================================
 t      issue: the sequencer drives the port A addresses of both RAMs
 t+1    SRAM read, captured in the wrapper's pin-edge register
-t+2    operand select, multiplier stage 1 (four 24 x 6 partial products)
-t+3    multiplier stage 2 (sum of the partial products), addend clamped, product and addend aligned and inverted for
-       negation
+t+2    operand select, multiplier stage 1 (four 24 x 6 partial products, each kept as a sum and a carry vector)
+t+3    multiplier stage 2 (sum of the eight vectors and a constant), addend clamped, product and addend aligned and
+       inverted for negation
 t+4    48-bit carry-propagate add of product and addend
 t+5    48-bit accumulate; the feedback select chooses the accumulator or the rounding constant
 t+6    shift and saturate; the result drives port B and is written at the end of the cycle
@@ -294,6 +294,18 @@ read of the address that port B writes in the same cycle.
 
 The clamp compares bits 31 to 9 of the addend in cycle t+3, beside the sum of the partial products, which is the longer
 path of that stage. The accumulate and feedback select of cycle t+5 are unchanged.
+
+Multiplier stage 1 follows the SRAM read and the operand select in one cycle, so it ends without a carry-propagate
+adder. With a' = a + 2^23 (operand A with its top bit inverted), row j of a 6-bit chunk of operand B is
+a * b_j = U_j - 2^23 * b_j, where U_j = a' if b_j is set and 2^23 if not, so that every row is unsigned and a chunk is
+sum_j 2^j U_j - 2^23 * 63. The top chunk is signed: its row 5 weighs -2^5 and enters as the 24-bit complement of U_5,
+the rest of it as a constant. A chunk's six rows sum to less than 2^30, and three levels of 3:2 compressors reduce them
+to a sum and a carry vector of 30 bits whose sum is exact. Stage 2 adds the eight vectors, each at its chunk's weight,
+and one constant that collects the offsets of all four chunks, modulo 2^48; the product is the same 48-bit word as
+before. After reset the vectors hold each chunk's value for zero operands, so the product register reads zero as
+before. Synthesized alone at the slow corner without wires, stage 1 takes 1.79 ns where the four carry-propagated
+partial products took 4.31 ns, and stage 2 takes 5.07 ns where it took 4.09 ns (ideal-wire timing of ``cmcu_mac``
+alone; run r09 in the run table gives the placed and routed figures).
 
 Accumulator range
 -----------------
