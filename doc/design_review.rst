@@ -229,7 +229,8 @@ Each row is an RTL change made after the freeze at a3d74fd, with the failing run
      - 20,000,000 random and corner-value cycles of the new ``cmcu_mac`` against the previous one in Verilator, with
        the result, the positive flag and the stage 2 product register compared in every cycle (a one-off run, not
        kept as a project check); the bench; placed and routed timing of run r09
-     - the comparison found no difference; bench 14 of 14 (sign-off ``bench``); routed figure in run r09
+     - the comparison found no difference; bench 14 of 14, coverage and mutants pass (sign-off at 4a9a8c4); routed
+       figure in run r09
 
 Each change was read once against the specification by a reader who had no part in it.
 
@@ -241,6 +242,15 @@ ERROR responses kept two cycles, and ``hrdata`` was 0 outside a read data phase.
 not yet count wait states, which every run now does, and that the interface specification did not say that a read
 after a cut read waits for the cut one, which it now does. The same harness on the frozen RTL returned the cut read's
 word, so it can tell the two apart.
+
+T1 was read against the Kalman engine specification (MAC pipeline). Each chunk's sum and carry vectors were compared
+with a * c plus the chunk's offset for every 24-bit a and 6-bit c in all four chunk positions (2^32 checks in Verilator,
+on the RTL and on the netlist that Yosys elaborates), stage 2 was proved by Yosys ``sat`` to give the eight vectors'
+weighted sum plus the constant modulo 2^48 for any register contents, and 300,000 cycles in Icarus compared the new and
+previous pipelines. No difference was found, and the reset values and the constant were confirmed. A formal proof of
+stage 1 against a multiplier did not finish in 60 s and was left to the exhaustive comparison. The reading found the
+row identity written wrongly in the specification and the RTL comment (a * b_j = U_j - 2^23, corrected) and that stage
+1 now holds 220 registers where it held 123, so the unit's flop count in Size and the chain lengths in Scan change.
 
 A1 was read against the Kalman engine specification, with the model and an Icarus simulation of the Kalman unit with
 the kit's SRAM models over 80 epochs, which matched the model bit for bit and exercised the clamp. The clamp compare,

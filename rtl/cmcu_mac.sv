@@ -32,12 +32,11 @@ module cmcu_mac (
   // that no carry-propagate adder follows the SRAM read and the operand multiplexer in this cycle.
   //
   // With a' = a + 2^23 (operand_a with its top bit inverted, 0 to 2^24 - 1), row j of a chunk is
-  // a * b_j = U_j - 2^23 * b_j, where U_j = b_j ? a' : 2^23 is unsigned. An unsigned chunk c (bits b_0 to b_5) is
-  // then sum_j 2^j U_j - 2^23 * 63, since every unused row stands at 2^23 too. The top chunk is signed: its row 5
-  // weighs -2^5, and -U_5 = ~U_5 + 1 - 2^24 in 24 bits, so that row enters as ~U_5 and the rest as a constant. Every
-  // row is unsigned, the sum of a chunk's six rows is below 2^30, and three levels of 3:2 compressors give two
-  // 30-bit vectors whose sum equals it exactly. Stage 2 adds the eight vectors and the constants of all four chunks,
-  // modulo 2^48.
+  // a * b_j = U_j - 2^23, where U_j = b_j ? a' : 2^23 is unsigned, and an unsigned chunk (bits b_0 to b_5) is
+  // sum_j 2^j U_j - 2^23 * 63. The top chunk is signed: its row 5 weighs -2^5, and -U_5 = ~U_5 + 1 - 2^24 in 24
+  // bits, so that row enters as ~U_5 and the rest as a constant. Every row is unsigned, the sum of a chunk's six rows
+  // is below 2^30, and three levels of 3:2 compressors give two 30-bit vectors whose sum equals it exactly. Stage 2
+  // adds the eight vectors and the constants of all four chunks, modulo 2^48.
   localparam int ROW_BITS = 24;
   localparam int CHUNK_BITS = 30;
 

@@ -297,7 +297,7 @@ path of that stage. The accumulate and feedback select of cycle t+5 are unchange
 
 Multiplier stage 1 follows the SRAM read and the operand select in one cycle, so it ends without a carry-propagate
 adder. With a' = a + 2^23 (operand A with its top bit inverted), row j of a 6-bit chunk of operand B is
-a * b_j = U_j - 2^23 * b_j, where U_j = a' if b_j is set and 2^23 if not, so that every row is unsigned and a chunk is
+a * b_j = U_j - 2^23, where U_j = a' if b_j is set and 2^23 if not, so that every row is unsigned and a chunk is
 sum_j 2^j U_j - 2^23 * 63. The top chunk is signed: its row 5 weighs -2^5 and enters as the 24-bit complement of U_5,
 the rest of it as a constant. A chunk's six rows sum to less than 2^30, and three levels of 3:2 compressors reduce them
 to a sum and a carry vector of 30 bits whose sum is exact. Stage 2 adds the eight vectors, each at its chunk's weight,
