@@ -8,12 +8,14 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
-# Repair the setup that legalization lost, and legalize the changed cells again
+# Repair the setup that legalization lost, and legalize the changed cells again. The rebuffer chains of the
+# placement repair go first, so that setup repair rebuilds only the buffering that the paths still need: removed after
+# it, with no repair behind, they cost run r09 0.9 ns.
+remove_rebuffer_chains
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
-remove_rebuffer_chains
 check_placement -verbose
 global_connect
 check_supply_pins

@@ -38,9 +38,10 @@ foreach {pattern port_format edge} {u_bus_pipe.stage1_q* bb_in west u_bus_pipe.b
 }
 puts "moved $moved baseband bus registers to their pins"
 
-# Move each SRAM's pin-edge registers (those that drive or take its pins directly or through one gate) beside
-# their pins, just outside the halo, so that their clock arrivals stay inside the SRAM's lead window and the read
-# data start next to the macro
+# Move the registers that take each SRAM's read data (directly or through one gate) beside their pins, just outside
+# the halo, so that their clock arrivals stay inside the SRAM's lead window and the read data start next to the
+# macro. Registers that drive the SRAM's inputs stay with the logic that feeds them: moved to the pins, they put the
+# whole wire into their own input paths (u_cordic.hist_word in run r09), while the path on to the pin has a full cycle.
 proc is_register {inst} {
   set master [$inst getMaster]
   expr {![$master isBlock] && [$master isSequential]}
@@ -70,7 +71,7 @@ foreach macro [$block getInsts] {
   if {![[$macro getMaster] isBlock]} continue
   set box [$macro getBBox]
   foreach iterm [$macro getITerms] {
-    if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} continue
+    if {![$iterm isOutputSignal]} continue
     if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} continue
     if {[string match *CLK* [[$iterm getMTerm] getName]]} continue
     set pin [$iterm getBBox]
