@@ -204,8 +204,11 @@ Both the macro pins and the read data paths have length limits, checked on the p
 macro-reach``:
 
 * Every register that takes an SRAM's read data lies within 100 um of its pin (Manhattan distance between the pin and
-  the cell's centre). The registers that drive or take an SRAM's pins directly or through one gate are placed beside
-  their pins after global placement, so the SRAM's access time is not followed by a long wire.
+  the cell's centre). The registers that take an SRAM's read data directly or through one gate are placed beside
+  their pins after global placement, so the SRAM's access time is not followed by a long wire. The registers that
+  drive an SRAM's inputs stay with the logic that feeds them, because the path from such a register to the pin has a
+  full cycle and no logic, while its own input path may not (``u_cordic.hist_word`` of the history SRAMs missed
+  setup by 1.1 ns when placed at the pins).
 * Every MAC or datapath register that a Kalman RAM's read data reaches lies within 1,200 um of the register that took
   the word. This is the band's width plus its height, so such a register lies inside the band's reach of the pin row.
   A read word spans the whole 700 um pin row and every partial product combines all its bits, so the cone of a MAC
