@@ -365,12 +365,13 @@ dict for {clock entry} $dividers {
 estimate_parasitics -placement
 report_clock_summary $report_dir/8_cts_slack_before_repair.txt
 
-# Repair setup and hold with the slow and fast views loaded. Chains of eight rebuffer cells or more, which setup
-# repair strings on side paths, are removed before the hold pass, and setup is repaired again around the gaps.
-repair_timing -setup -setup_margin $setup_margin
-remove_rebuffer_chains
+# Repair setup and hold with the slow and fast views loaded, then setup again by sizing alone on the legalized cells,
+# because legalizing the hold and setup buffers moves the critical cells (about 1 ns in trial r10t)
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin -skip_buffering
 detailed_placement
 check_placement -verbose
 global_connect

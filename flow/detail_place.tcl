@@ -8,13 +8,16 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
-# Repair the setup that legalization lost, and legalize the changed cells again. The rebuffer chains of the
-# placement repair go first, so that setup repair rebuilds only the buffering that the paths still need: removed after
-# it, with no repair behind, they cost run r09 0.9 ns.
-remove_rebuffer_chains
+# Repair the setup that legalization lost, and legalize the changed cells again
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+
+# Repair setup once more by sizing alone. Buffers that setup repair inserts land on top of each other, and
+# legalization spreads them over the wires they were meant to shorten, which cost up to 1 ns in trial r10t.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin -skip_buffering
 detailed_placement
 check_placement -verbose
 global_connect

@@ -132,8 +132,7 @@ if {$electrical || $hold < 0 || $setup < 0} {
   # corner's extraction adds 11% of RC
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length
   if {$setup < 0} {
-    remove_rebuffer_chains
-    repair_timing -setup -setup_margin $setup_margin
+    repair_timing -setup -setup_margin $setup_margin -skip_buffering
   }
   if {$hold < 0} { repair_timing -hold -hold_margin $hold_margin }
   global_route -start_incremental

@@ -128,63 +128,6 @@ proc check_constraints {} {
   puts "timing setup is complete"
 }
 
-# Names of the rebuffer cells in chains of at least min_length, each driving only the next. Setup repair strings
-# such chains on side paths, and they cost about 0.11 ns a cell once a later pass makes the path critical.
-proc rebuffer_chains {min_length} {
-  set names {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match rebuffer* [$inst getName]] || [rebuffer_driver $inst] ne ""} continue
-    set chain [list [$inst getName]]
-    set current $inst
-    while {1} {
-      set next [rebuffer_loads $current]
-      if {[llength $next] != 1} break
-      set current [lindex $next 0]
-      lappend chain [$current getName]
-    }
-    if {[llength $chain] >= $min_length} {
-      puts "rebuffer chain of [llength $chain] cells from [lindex $chain 0]"
-      lappend names {*}$chain
-    }
-  }
-  return $names
-}
-
-proc rebuffer_driver {inst} {
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
-    foreach other [[$iterm getNet] getITerms] {
-      if {[$other isOutputSignal] && [string match rebuffer* [[$other getInst] getName]]} {
-        return [$other getInst]
-      }
-    }
-  }
-  return ""
-}
-
-proc rebuffer_loads {inst} {
-  set loads {}
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
-    foreach load [[$iterm getNet] getITerms] {
-      if {[$load isInputSignal] && [string match rebuffer* [[$load getInst] getName]]} {
-        lappend loads [$load getInst]
-      }
-    }
-  }
-  return $loads
-}
-
-# Remove rebuffer chains of eight cells or more, and legalize the cells around them again
-proc remove_rebuffer_chains {} {
-  set names [rebuffer_chains 8]
-  puts "removing [llength $names] rebuffer cells in chains"
-  if {[llength $names]} {
-    remove_buffers {*}$names
-    detailed_placement
-  }
-}
-
 # Find the bypass mux of each divided clock, the divider register behind it and the cells between, as
 # clock -> {mux divider cells}
 proc clock_dividers {} {
