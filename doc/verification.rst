@@ -234,6 +234,8 @@ expectations                                                            branches
 105ef93, corrected RTL                      14 of 14 items, 10 runs,    98.4% of lines (1,586 of    26 of 30 (86.7%, bar
                                             11.1 s of simulation        1,612), 97.7% of branches   85%), 19 of 20 in
                                                                         (651 of 666)                control (95%, bar 70%)
+4a9a8c4, carry-save multiplier stage 1      14 of 14 items, 10 runs,    98.4% of lines, 97.8% of    27 of 30 (90%), 19 of
+                                            10.2 s of simulation        branches                    20 in control (95%)
 ==========================================  ==========================  ==========================  ====================
 
 The draw follows the RTL's text, so the RTL changes after the freeze moved some numbers. The survivors of 105ef93:
@@ -251,6 +253,9 @@ Mutant (number at 105ef93)                                       Verdict      Ca
 112 (control): Kalman window select loaded in every cycle        survived     equivalent at the outputs (section
 without a serve                                                               Limits)
 ===============================================================  ===========  ========================================
+
+At 4a9a8c4 the draw moved again with the multiplier's text. Mutants 19, 22 and 112 survive as above, and the
+ensemble's ``seeded_q[1]`` inversion survives as number 30. The ``dump_missed_q`` mutant is no longer drawn.
 
 At 8062142 sign-off set mutant 10 aside by its rule, without proof. At 105ef93 it counts as a survivor, which leaves
 the whole draw at 26 of 30, one mutant above the bar. Sign-off proved three mutants of the control draw equivalent and
