@@ -135,7 +135,9 @@ Constants and cells driving no register            942      0
 ==============================================  ======  =====
 
 The clamp of the Kalman normalizing addend, an RTL change after the freeze, adds 29 cells and 4 flops to the Kalman
-filter (12,094 cells, 1,426 flops, 66,757 cells in all at commit 7f6ca34). Scan flops, the clock trees, the reset and
+filter (12,094 cells, 1,426 flops, 66,757 cells in all at commit 7f6ca34). The carry-save multiplier stage 1
+(commit 4a9a8c4) keeps 240 stage 1 register bits where the carry-propagated partial products kept 124, and synthesis
+gives 66,679 cells with 8,550 flops in all. Scan flops, the clock trees, the reset and
 port buffers and timing repair add about a quarter to the count. The routed count of each run is given in its run
 record.
 
