@@ -63,12 +63,14 @@ foreach {layer_name adjustment} $layer_adjustments {
 global_route -start_incremental
 
 # Repair. Setup repair must not remove buffers: the incremental router reroutes the nets that repair touches only
-# when the increment ends, so a removal merges two stale routes and stops with GRT-0703.
+# when the increment ends, so a removal merges two stale routes and stops with GRT-0703. It sizes only, because its
+# buffering strung 61 sg13g2_buf_1 cells into u_cordic.hist_word[1] on run r09 and took setup from -0.64 to -2.11 ns.
 if {"design" in $work} {
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 }
 if {"setup" in $work} {
-  repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_buffer_removal -repair_tns $eco_tns_percent
+  repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_buffering -skip_buffer_removal \
+    -repair_tns $eco_tns_percent
 }
 if {"hold" in $work} {
   repair_timing -hold -hold_margin $hold_margin
