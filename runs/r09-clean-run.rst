@@ -49,3 +49,33 @@ the SRAM pins after global placement, so the whole wire sat inside their input p
 The fitted estimate of global routing (-2.06 ns) is 1.4 ns more pessimistic than the routed extraction (-0.64 ns)
 on this block, where on r07 the platform's estimate was 1.8 ns optimistic. The correlation of r07 has not been
 repeated on r09's routed database.
+
+ECO stage
+---------
+
+The shift-mode report on the routed database took 120 s. The functional pass (2,628 s on 8 threads: repair 232 s,
+the ECO route 1,145 s, one antenna round and its route 1,031 s) changed 191 cells and 239 nets and ended with 0
+routing and 0 antenna violations. On its own extraction:
+
+=====================  ====================================  =====================  ==================
+Database               setup WNS mclk / mclk_d2 / mclk_d4    failing setup (slow)   slew / cap / fanout
+=====================  ====================================  =====================  ==================
+10_detail_route        -0.639 / +0.490 / +0.391              32                     1 / 0 / 9
+10_eco_1               -2.112 / -0.596 / +0.359              98                     0 / 0 / 7
+=====================  ====================================  =====================  ==================
+
+Hold at the fast corner went from -0.025 ns to +0.003 ns. Setup got worse. The worst path after the pass runs from
+``u_cordic.channel_q[0]`` into ``u_cordic.hist_word[1]`` through 61 ``sg13g2_buf_1`` rebuffer cells, each driving only
+the next, which the pass's setup repair inserted (``rebuffer14273`` to ``rebuffer14384``, 6.3 ns between them). The
+ECO's setup repair sizes only from commit 64b988d on.
+
+The shift-mode hold pass repaired 3 endpoints with 3 hold buffers and then stopped in detailed routing::
+
+    Error: clknet_4_1_0_mclk_regs 2 pin not visited #guides = 61
+    Error: checkConnectivity break, net clknet_2_3_0_mclk_regs
+    [ERROR DRT-0206] checkConnectivity error.
+
+Fifteen clock nets of ``mclk``, ``hclk`` and the gated branch have pins outside their stored guides, none of them
+touched by the pass. The r07 ECO trace found 723 such pins on r07's routed database. The first pass routes over them
+without complaint, and the second pass, which reads the first pass's database, does not. The cause is not traced, so
+``make signoff`` stopped here: finish, the GDS and sign-off did not run on r09.

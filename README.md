@@ -29,34 +29,35 @@ failed on the frozen RTL, and in the clock report the `mclk` skew and the SRAM c
 
 The commits after release 1.0 change the RTL and the flow, and no routed layout of them has been through sign-off:
 
-- RTL, each change for a failing run or a timing miss of r07 (design review, Changes after the freeze): the window
-  read handshake drops the word of a read cut by `hresetn` (run `windows`); `hrdata` comes straight from a register,
-  with one wait state on register reads (the `hrdata` output budget); the Kalman MAC clamps the addend of its
-  normalizing operations, so the 48-bit accumulator cannot wrap; and REINF_PHASE resets to 0x0100_0000, so a channel
-  carries a gap of 10 epochs after its first update (run `gaps`). Sign-off on the RTL at 105ef93 passes `bench` (14 of
-  14 items, all ten runs), `coverage` and `mutants`.
+- RTL, each change for a failing run or a timing miss (design review, Changes after the freeze): the window read
+  handshake drops the word of a read cut by `hresetn` (run `windows`); `hrdata` comes straight from a register, with
+  one wait state on register reads (the `hrdata` output budget); the Kalman MAC clamps the addend of its normalizing
+  operations, so the 48-bit accumulator cannot wrap, and REINF_PHASE resets to 0x0100_0000, so a channel carries a gap
+  of 10 epochs after its first update (run `gaps`); and multiplier stage 1 keeps its partial products in carry-save
+  form, so no carry-propagate adder follows the Kalman RAM read in that cycle (review row T1, 4a9a8c4). Sign-off on
+  the RTL at 4a9a8c4 passes `bench` (14 of 14 items), `coverage` (98.4% of lines, 97.8% of branches) and `mutants`
+  (27 of 30, 19 of 20 in control).
 - Floorplan: the band between the Kalman RAMs is sized from the Kalman unit's placed area (506.5 um instead of
-  200 um), and the registers at each SRAM's pins are placed beside them (read data capture within 43 um, was 441 um);
-  `make macro-reach` holds both, in CI.
+  200 um), and the registers that take each SRAM's read data are placed beside its pins (within 43 um, was 441 um);
+  the registers that drive an SRAM's inputs stay with their logic. `make macro-reach` holds the read data limits, in CI.
 - Estimates: the per-layer wire RC is fitted to r07's extraction and scaled per corner (runs/r07-rc-correlation.txt,
-  specification section Wire parasitics); on r07's global-route database it reads -1.56 ns where the platform's values
-  read -0.57 ns and the extraction -2.40 ns. Repair takes a 400 um wire limit and 30% slew and capacitance margins.
+  specification section Wire parasitics). On r07 it read -1.56 ns at global routing where the extraction read -2.40 ns;
+  on r09 it reads -2.06 ns where the extraction reads -0.64 ns, so it now errs the other way.
+- Repair: a 1,400 um wire limit (the resizer's optimum repeater spacing is 1,372 um) with 30% slew and capacitance
+  margins. After the last legalization of placement and of the clock tree stage, setup is repaired by sizing alone,
+  and global routing and the ECO stage size only: the resizer's buffering strings chains of `sg13g2_buf_1` cells that
+  legalization spreads, or that stay on the paths they were meant to speed (run records r09 and r10).
 - Back end: the ECO stage is in the chain between detailed routing and finish, with one functional pass and one
   shift-mode hold pass; its GRT-0703 stop on r07's database was traced to buffer removal inside the incremental route.
 - Sign-off configuration: the divider registers are listed as clocked apart for pin timing in the shift mode, with the
   reason written in the specification's clock tree section.
 
-Run r08, a clean `make signoff` of 105ef93, judged all of this up to global routing, then stopped in detailed
-routing with the session (run record r08 clean run). On the fitted estimates global routing read `mclk` setup at
--3.87 ns (102 endpoints), `mclk_d2` -1.12 ns, `mclk_d4` +0.05 ns and `hclk` +2.65 ns (the `hrdata` miss is gone),
-with no overflow and hold met. The worst paths run from the Kalman operand select through size-1 gates with 1.1 to
-1.6 ns slews into the MAC partial products, and the 400 um wire limit, below the resizer's 1,372 um, added repeater
-chains. The trials before it are in the run record r08 trials.
+RUNS_PARAGRAPH
 
 ## Targets and results
 
 Run r07 (release 1.0) unless named otherwise; sign-off figures are sign-off's own, with its extraction. The bench,
-coverage and mutant rows are those of the RTL at 105ef93.
+coverage and mutant rows are those of the RTL at 4a9a8c4.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
@@ -79,9 +80,9 @@ coverage and mutant rows are those of the RTL at 105ef93.
 | DRC (kit deck) | clean | pass, 3 of 3 items (5,380 s) | r07 sign-off `drc` |
 | power of the sustained workload, typical corner | none given | 63.1 mW from `VDD` (52.6 mA at 1.20 V), of which clock 30.9 mW, on the bench run `workload` | r07 sign-off `power` |
 | power with the stated input activity (each input toggling once in ten `mclk` cycles) | none given | 215 mW (179 mA at 1.20 V) | r07 `make power-report` |
-| bench runs | 12 at most, under 40 s | 10 runs, 11.1 s of simulation; 14 of 14 items pass | sign-off `bench` at 105ef93 |
-| RTL coverage | 90% of lines and branches | 98.4% of lines, 97.7% of branches | sign-off `coverage` at 105ef93 |
-| mutants caught | 85% of 30, 70% of 20 in control | 26 of 30 (86.7%), 19 of 20 in control (95%); survivors 10, 19, 22, 29 and 112 argued equivalent | sign-off `mutants` at 105ef93 |
+| bench runs | 12 at most, under 40 s | 10 runs, 10.2 s of simulation; 14 of 14 items pass | sign-off `bench` at 4a9a8c4 |
+| RTL coverage | 90% of lines and branches | 98.4% of lines, 97.8% of branches | sign-off `coverage` at 4a9a8c4 |
+| mutants caught | 85% of 30, 70% of 20 in control | 27 of 30 (90%), 19 of 20 in control (95%); survivors 19, 22, 30 and 112 argued equivalent | sign-off `mutants` at 4a9a8c4 |
 | gate-level simulation | every run | 16 of 20 items on the r07 netlists of the release 1.0 RTL; not run on a netlist of the corrected RTL | r07 sign-off `gatesim` |
 | control outputs known after reset (four-state run) | none unknown | none unknown | r07 `make fourstate` |
 | scan chains flushed | every chain | 8 chains (998 to 1,457 flops), 0 of 1,546 bits wrong in each | r07 scan flush of the routed netlist |
