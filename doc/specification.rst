@@ -317,6 +317,10 @@ The rules hold a single width for each layer.
 The values hold for the kit's extraction rules, the r07 floorplan and the global-route layer adjustments. After a change
 to any of them, you should run ``scripts/rc_correlation.sh`` on the routed build and fit the values again.
 
+On the later floorplan and RTL the estimate errs the other way. Run r09 read ``mclk`` at -2.06 ns at global routing and
+-0.64 ns on the extraction of the same routed block, and trial r10u -0.30 ns and -0.05 ns. The correlation has not been
+repeated on those blocks, so the values above stand, and repair at global routing works against a pessimistic figure.
+
 Clock tree
 ==========
 
