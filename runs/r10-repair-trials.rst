@@ -64,9 +64,20 @@ Stage                 Run         setup WNS mclk / mclk_d2 / mclk_d4 / hclk     
 ====================  ==========  ============================================  ========  ===========  =================
 
 Global routing of r10u had no overflow (28.6% of the resources used, 6.02 m of wire), and the ``mclk`` insertion
-reached 2.411 ns at the slow corner (limit 2.7) with a spread of 0.467 ns. The fitted estimate of global routing read
-1.4 ns more pessimistic than the routed extraction on r09, so r10u's -0.30 ns does not yet say how the routed block
-times.
+reached 2.411 ns at the slow corner (limit 2.7) with a spread of 0.467 ns.
+
+Trial r10u was then routed with the flow's detailed routing stage (7 threads, 0 violations and 0 antenna violations
+after two antenna rounds, about 90 minutes) and timed on the flow's OpenRCX extraction with both corners loaded:
+
+===========  ============================================  ==============================  =======================
+Run          setup WNS mclk / mclk_d2 / mclk_d4 / hclk     failing setup (slow)            hold WNS at fast
+===========  ============================================  ==============================  =======================
+r09          -0.639 / +0.490 / +0.391 / +1.934             32 endpoints, -7.6 ns           -0.025 (8 endpoints)
+r10u         -0.052 / +0.450 / +0.332 / +1.889             1 endpoint, -0.05 ns            -0.034 (16 endpoints)
+===========  ============================================  ==============================  =======================
+
+Hold at the slow corner misses by 0.028 ns on one ``mclk`` endpoint. The routed ``mclk`` insertion is 2.264 ns at the
+slow corner (limit 2.7), with a spread of 0.440 ns over the registers. Sign-off has not timed this database.
 
 Not run
 -------

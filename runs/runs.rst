@@ -25,9 +25,18 @@ r07     ae22ae9   routed      -2.42 at slow (all clocks)          -437       -0.
 r07     cf00329   ECO pass 1  -1.90 at slow (all clocks)          -523       -0.002   not shown   0           1,891,934, 52%
 r08     3ac42ef   global rt.  -1.14 / -0.52 / -0.11 / +0.50       -55.1      -0.131   0           not run     1,940,973, 53%
 r08     105ef93   global rt.  -3.87 / -1.12 / +0.05 / +2.65       -204.8     +0.033   0           not run     1,950,336, 53%
+r09     4a9a8c4   placement   -1.13 / +0.01 / +0.04 / +0.16       not kept   +0.040   not routed  not run     1,751,956, 48%
+r09     4a9a8c4   global rt.  -2.06 / -0.19 / +0.15 / +1.94       -47.9      +0.029   0           not run     1,894,673, 52%
+r09     4a9a8c4   routed      -0.64 / +0.49 / +0.39 / +1.93       -7.6       -0.025   0           0           not reported
+r09     4a9a8c4   ECO pass 1  -2.11 / -0.60 / +0.36 / +1.96       -41.0      +0.003   0           0           1,896,537, 52%
+r10u    ceb3359   placement   +0.05 / +0.06 / +0.05 / +0.19       0          +0.034   not routed  not run     1,748,600, 48%
+r10u    ceb3359   global rt.  -0.30 / -0.10 / +0.24 / +1.87       -3.1       +0.029   0           not run     1,888,334, 52%
+r10u    ceb3359   routed      -0.05 / +0.45 / +0.33 / +1.89       -0.05      -0.034   0           0           1,888,503, 52%
 ======  ========  ==========  ==================================  =========  =======  ==========  ==========  ===================
 
 Records: r01 First synthesis and channel count, r02 Adder mapping in synthesis, r03 Placement with the new synthesis,
 r04 Synthesis by module, read select, placed repair, r05 Placement with stitched scan, r06 First full pass to GDS and sign-off, r06 ECO trial of the post-route ECO stage, r07 The 52% outline, placement
 by the pins, clock tree, and the clean rebuild with sign-off, r07 ECO the ECO stage on the r07 database, r08 trials:
-the Kalman band and the SRAM pin cells, r08 clean run of 105ef93, stopped in detailed routing.
+the Kalman band and the SRAM pin cells, r08 clean run of 105ef93, stopped in detailed routing, r09 clean run of
+4a9a8c4, stopped in the ECO stage, r10 repair trials (r10u from r09's synthesis with the flow of ceb3359; its routed row
+is the flow's own extraction, with both corners loaded).
