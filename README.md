@@ -52,7 +52,14 @@ The commits after release 1.0 change the RTL and the flow, and no routed layout 
 - Sign-off configuration: the divider registers are listed as clocked apart for pin timing in the shift mode, with the
   reason written in the specification's clock tree section.
 
-RUNS_PARAGRAPH
+Run r09, a clean `make signoff` of 4a9a8c4, rebuilt the block through detailed routing: the flow's extraction of the
+routed block read `mclk` setup at -0.64 ns on 32 endpoints (r07: -2.42 ns), every other clock met, and fast hold
+-0.025 ns. The Kalman MAC is off the critical paths. The ECO stage's functional pass then made setup worse (-2.11 ns)
+with a 61-cell buffer chain of its own repair, and its shift-mode pass stopped with DRT-0206 on clock nets whose pins
+lie outside their stored guides, so r09 has no GDS and no sign-off (run record r09). The r10 trials traced the
+placement losses of r09 to the resizer's buffering and to legalization (run record r10). With the repair of ceb3359,
+trial r10u, from r09's synthesis, routed with `mclk` setup at -0.05 ns on one endpoint and hold at -0.034 ns at the
+fast corner, on the flow's extraction. Sign-off has not timed it, and no clean run of the later commits has been made.
 
 ## Targets and results
 
@@ -135,16 +142,21 @@ inputs changes.
 
 ## Open items
 
-Each miss of r07 stands in `signoff/pending` with its figure, cause and attempts. The changes after release 1.0 are
-meant to close the first four; none of them is closed until a routed run of them passes sign-off.
+Each miss of r07 stands in `signoff/pending` with its figure, cause and attempts. None of the changes after release 1.0
+is closed until a clean run of them passes sign-off.
 
-- Slow-corner setup after routing missed by 2.42 ns on 803 endpoints in r07, mostly the Kalman RAM read data into the
-  MAC partial products. Their long wires on Metal5 carried twice the capacitance that the estimates gave (wire RC
-  correlation of r07), so repair saw too little of it, and nothing repaired after detailed routing. The fitted RC,
-  the wire limit and the ECO stage in the chain answer these causes.
+- No clean run of the current flow has been made. Run r09 (4a9a8c4) stopped in the ECO stage; trial r10u, built from
+  r09's synthesis with the current repair, routed with `mclk` setup at -0.052 ns on one endpoint and fast hold at
+  -0.034 ns on 16 endpoints, on the flow's extraction, without sign-off.
+- The ECO stage: its shift-mode pass stopped on r09 with DRT-0206 (fifteen clock nets with pins outside their stored
+  guides, untouched by the pass), not traced. Its functional pass now sizes only; that form ran on r10u only (run
+  record r10). Each pass reroutes the whole block incrementally (about 20 minutes a route on 8 threads, two routes with
+  the antenna round).
+- The fitted wire estimate reads pessimistic at global routing on the current floorplan (-2.06 ns against -0.64 ns
+  extracted on r09); the correlation has not been repeated.
 - Seven clock buffers at the roots drove 16 loads (fanout limit 8); not yet changed.
-- Scan-input hold in the shift mode missed by up to 0.056 ns (review finding S4); the ECO stage now repairs hold with
-  the shift constraints. The divider registers' port skew in the shift mode (1.54 ns against 1.2) is listed as an
+- Scan-input hold in the shift mode missed by up to 0.056 ns (review finding S4); the ECO stage repairs hold with the
+  shift constraints in a second pass, which stopped on r09 (above). The divider registers' port skew in the shift mode (1.54 ns against 1.2) is listed as an
   offset with its reason.
 - The clock report missed the `mclk` skew at the slow corner (0.649 ns against 0.6) and the SRAM lead on three SRAMs.
   The registers at the SRAM pins now sit beside them; the gated branches, about 0.2 ns early, are not yet balanced.
@@ -154,16 +166,12 @@ meant to close the first four; none of them is closed until a routed run of them
   epochs after the measurements return.
 - The Kalman unit does not fit the band wholly: 124 of the 447 MAC registers settle south of `u_kram_b`, towards the
   phasemeters, and a placement region for the band made the placer diverge (run record r08 trials).
-- Run r08 missed `mclk` setup by 3.87 ns at global routing on the fitted estimates, and the `mclk` insertion delay
-  reached 2.815 ns at the slow corner (limit 2.7); no detailed routing has started from a global route within 0.1 ns.
-- The ECO stage reroutes the whole block incrementally in each pass (about 40 minutes with its antenna round on four
-  threads, on r07's database), which makes `make signoff` last longer than the 2 h 22 min of r07.
 - Size: three channels give 82,350 routed standard cells, about 2.7 times the 31,000 of the statement of work. The
   specification's Size section gives the corrected plan per unit.
-- Five mutants survive at 105ef93, one above the bar: two hold a clock gate open in functional mode, which changes no
-  output, and the bench may not look inside the block (sign-off's design check refuses it), so the gated clocks are
-  not checked to stop; the Kalman window select, the ensemble's seeded record and the missed-dump flag mutants are
-  argued equivalent at the outputs (doc/verification.rst, Limits), in writing, not by proof.
+- Four mutants survive at 4a9a8c4: two hold a clock gate open in functional mode, which changes no output, and the
+  bench may not look inside the block (sign-off's design check refuses it), so the gated clocks are not checked to
+  stop; the Kalman window select and the ensemble's seeded record mutants are argued equivalent at the outputs
+  (doc/verification.rst, Limits), in writing, not by proof.
 - The SRAMs have no production test from the chip's pins: their BIST ports are tied off, the scan chains hold flops
   only, and the memory windows only read.
 - Chain 7 holds every `hclk` flop (1,457) and is half as long again as the `mclk` chains (998 to 999 each), since each
