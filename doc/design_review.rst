@@ -229,8 +229,9 @@ Each row is an RTL change made after the freeze at a3d74fd, with the failing run
      - 20,000,000 random and corner-value cycles of the new ``cmcu_mac`` against the previous one in Verilator, with
        the result, the positive flag and the stage 2 product register compared in every cycle (a one-off run, not
        kept as a project check); the bench; placed and routed timing of run r09
-     - the comparison found no difference; bench 14 of 14, coverage and mutants pass (sign-off at 4a9a8c4); routed
-       figure in run r09
+     - closed at placement and routing: no MAC register among the 40 worst endpoints of r09's placement, and r09's
+       routed block at -0.64 ns (r07 -2.42 ns) on other paths; bench 14 of 14, coverage and mutants pass (sign-off at
+       4a9a8c4); sign-off has not timed a layout of it
 
 Each change was read once against the specification by a reader who had no part in it.
 

@@ -305,7 +305,7 @@ and one constant that collects the offsets of all four chunks, modulo 2^48; the 
 before. After reset the vectors hold each chunk's value for zero operands, so the product register reads zero as
 before. Synthesized alone at the slow corner without wires, stage 1 takes 1.79 ns where the four carry-propagated
 partial products took 4.31 ns, and stage 2 takes 5.07 ns where it took 4.09 ns (ideal-wire timing of ``cmcu_mac``
-alone; run r09 in the run table gives the placed and routed figures).
+alone). In run r09 no MAC register is among the 40 worst endpoints at placement.
 
 Accumulator range
 -----------------
