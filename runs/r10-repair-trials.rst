@@ -84,3 +84,7 @@ Not run
 
 Trial r10t was stopped in global routing once the cause above was found. Neither trial ran the ECO stage, finish or
 sign-off, and neither is a clean run of one commit.
+
+Pictures of r10u's routed database (``10_detail_route.odb``): runs/figures/cmcu_routed_r10u.png, and the units in
+their own colours with the macros named, runs/figures/cmcu_units_r10u.png (80,044 of 81,378 cells given a unit). The
+Kalman unit fills the band between ``u_kram_a`` and ``u_kram_b``, with a part of it south of ``u_kram_b``.

@@ -15,6 +15,9 @@ picture (runs/figures/cmcu_units_r07.png) draws each unit in its own colour with
 
 ![CMCU units](runs/figures/cmcu_units_r07.png)
 
+The routed trial r10u of the current flow (run record r10) is drawn in runs/figures/cmcu_routed_r10u.png and, by unit,
+in runs/figures/cmcu_units_r10u.png.
+
 ## Release 1.0 and the work after it
 
 Release 1.0 is commit 9d528c9. Its figures come from run r07: `make signoff` from a clean checkout of ae22ae9 with an
