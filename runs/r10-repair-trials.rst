@@ -85,6 +85,24 @@ Not run
 Trial r10t was stopped in global routing once the cause above was found. Neither trial ran the ECO stage, finish or
 sign-off, and neither is a clean run of one commit.
 
+The ECO stage's functional pass of ceb3359 and 64b988d (setup repair by sizing alone) then ran on r10u's routed
+database (10 threads, 2,014 s: repair 191 s, the ECO route 813 s, one antenna round and its route 822 s). It changed 43
+cells and 85 nets and ended with 0 routing and 0 antenna violations. On its own extraction, both corners loaded:
+
+=====================  ============================================  ==================  ==========================
+Database               setup WNS mclk / mclk_d2 / mclk_d4 / hclk     hold WNS at slow    hold WNS at fast
+=====================  ============================================  ==================  ==========================
+10_detail_route        -0.052 / +0.450 / +0.332 / +1.889             -0.028 (1)          -0.034 (16 endpoints)
+10_eco_1               +0.117 / +0.176 / +0.469 / +1.917             met                 -0.041 (37 endpoints)
+=====================  ============================================  ==================  ==========================
+
+Setup is met at the slow corner on every clock for the first time after routing. Hold at the fast corner misses by up
+to 0.041 ns on 8 ``mclk_d2`` and 29 ``mclk_d4`` endpoints: the pass's hold repair estimated +0.031 ns, and the routed
+wires of its 8 hold buffers and 43 changed cells took it back. With both corners loaded, a divided clock takes the
+slow corner's latency up to its divider at the fast one too, so these figures may differ from sign-off's, which loads
+one corner at a time. The slow corner shows no slew or capacitance violation and 15 fanout violations, the clock root
+buffers among them. The shift-mode pass, finish, the GDS and sign-off were not run on r10u.
+
 Pictures of r10u's routed database (``10_detail_route.odb``): runs/figures/cmcu_routed_r10u.png, and the units in
 their own colours with the macros named, runs/figures/cmcu_units_r10u.png (80,044 of 81,378 cells given a unit). The
 Kalman unit fills the band between ``u_kram_a`` and ``u_kram_b``, with a part of it south of ``u_kram_b``.

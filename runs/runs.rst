@@ -32,6 +32,7 @@ r09     4a9a8c4   ECO pass 1  -2.11 / -0.60 / +0.36 / +1.96       -41.0      +0.
 r10u    ceb3359   placement   +0.05 / +0.06 / +0.05 / +0.19       0          +0.034   not routed  not run     1,748,600, 48%
 r10u    ceb3359   global rt.  -0.30 / -0.10 / +0.24 / +1.87       -3.1       +0.029   0           not run     1,888,334, 52%
 r10u    ceb3359   routed      -0.05 / +0.45 / +0.33 / +1.89       -0.05      -0.034   0           0           1,888,503, 52%
+r10u    64b988d   ECO pass 1  +0.12 / +0.18 / +0.47 / +1.92       0          -0.041   0           0           1,889,228, 52%
 ======  ========  ==========  ==================================  =========  =======  ==========  ==========  ===================
 
 Records: r01 First synthesis and channel count, r02 Adder mapping in synthesis, r03 Placement with the new synthesis,

@@ -62,7 +62,9 @@ with a 61-cell buffer chain of its own repair, and its shift-mode pass stopped w
 lie outside their stored guides, so r09 has no GDS and no sign-off (run record r09). The r10 trials traced the
 placement losses of r09 to the resizer's buffering and to legalization (run record r10). With the repair of ceb3359,
 trial r10u, from r09's synthesis, routed with `mclk` setup at -0.05 ns on one endpoint and hold at -0.034 ns at the
-fast corner, on the flow's extraction. Sign-off has not timed it, and no clean run of the later commits has been made.
+fast corner, on the flow's extraction. After the ECO stage's functional pass of 64b988d, setup is met on every clock at
+the slow corner (`mclk` +0.12 ns) and fast hold misses by up to 0.041 ns on 37 divided-clock endpoints, with both
+corners loaded. Sign-off has not timed it, and no clean run of the later commits has been made.
 
 ## Targets and results
 
@@ -148,9 +150,10 @@ inputs changes.
 Each miss of r07 stands in `signoff/pending` with its figure, cause and attempts. None of the changes after release 1.0
 is closed until a clean run of them passes sign-off.
 
-- No clean run of the current flow has been made. Run r09 (4a9a8c4) stopped in the ECO stage; trial r10u, built from
-  r09's synthesis with the current repair, routed with `mclk` setup at -0.052 ns on one endpoint and fast hold at
-  -0.034 ns on 16 endpoints, on the flow's extraction, without sign-off.
+- No clean run of the current flow has been made. Run r09 (4a9a8c4) stopped in the ECO stage. Trial r10u, built from
+  r09's synthesis with the current repair, met setup on every clock after the ECO's functional pass and missed fast
+  hold by up to 0.041 ns on 37 divided-clock endpoints, on the flow's extraction with both corners loaded, without
+  sign-off, the shift-mode pass, the GDS or the clock report.
 - The ECO stage: its shift-mode pass stopped on r09 with DRT-0206 (fifteen clock nets with pins outside their stored
   guides, untouched by the pass), not traced. Its functional pass now sizes only; that form ran on r10u only (run
   record r10). Each pass reroutes the whole block incrementally (about 20 minutes a route on 8 threads, two routes with
