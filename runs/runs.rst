@@ -29,6 +29,8 @@ r09     4a9a8c4   placement   -1.13 / +0.01 / +0.04 / +0.16       not kept   +0.
 r09     4a9a8c4   global rt.  -2.06 / -0.19 / +0.15 / +1.94       -47.9      +0.029   0           not run     1,894,673, 52%
 r09     4a9a8c4   routed      -0.64 / +0.49 / +0.39 / +1.93       -7.6       -0.025   0           0           not reported
 r09     4a9a8c4   ECO pass 1  -2.11 / -0.60 / +0.36 / +1.96       -41.0      +0.003   0           0           1,896,537, 52%
+r10t    0685fe7   placement   -0.07 / +0.01 / +0.05 / +0.19       not kept   +0.034   not routed  not run     1,748,523, 48%
+r10t    0685fe7   clock tree  -0.93 / +0.04 / +0.05 / +1.77       -13.9      +0.030   not routed  not run     1,872,572, 51%
 r10u    ceb3359   placement   +0.05 / +0.06 / +0.05 / +0.19       0          +0.034   not routed  not run     1,748,600, 48%
 r10u    ceb3359   global rt.  -0.30 / -0.10 / +0.24 / +1.87       -3.1       +0.029   0           not run     1,888,334, 52%
 r10u    ceb3359   routed      -0.05 / +0.45 / +0.33 / +1.89       -0.05      -0.034   0           0           1,888,503, 52%
