@@ -20,7 +20,12 @@ proc count_markers {file} {
 
 # Route
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set route_args [list -output_drc $report_dir/10_route_drc.rpt -output_maze $build_dir/10_maze.log -verbose 1]
+# The router writes the guides of the routes it made back to the database (-save_guide_updates). Without them the
+# stored guides stay those of global routing while the routes differ, and the ECO's incremental route reroutes clock
+# nets that no repair touched (135 clock nets of trial r10u changed in the functional pass) and stopped the shift-mode
+# pass of run r09 with DRT-0206 on 15 such nets. Stale guides are the suspected cause; run r12 is the test.
+set route_args [list -output_drc $report_dir/10_route_drc.rpt -output_maze $build_dir/10_maze.log -verbose 1 \
+                  -save_guide_updates]
 detailed_route {*}$route_args
 set markers [count_markers $report_dir/10_route_drc.rpt]
 puts "routing violations after detailed route: $markers"

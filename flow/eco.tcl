@@ -168,8 +168,10 @@ puts "global route done after [elapsed]"
 
 # An ECO route can stop on a pin without access (DRT-1231) of a net that was not touched. Drop that net's wires
 # too and route again.
+# The router writes the guides of its routes back (-save_guide_updates), so that the next pass starts from guides
+# that match the routes (see flow/detail_route.tcl).
 set route_args [list -output_drc $report_dir/${eco_output}_drc.rpt -output_maze $build_dir/${eco_output}_maze.log \
-                  -verbose 1]
+                  -verbose 1 -save_guide_updates]
 proc route_eco {} {
   global route_args block
   for {set attempt 1} {$attempt <= 3} {incr attempt} {

@@ -32,9 +32,10 @@ $(B)/stamps/10_detail_route: $(B)/9_global_route.odb FORCE
 $(B)/10_detail_route.odb: $(B)/stamps/10_detail_route
 	$(call run_stage,10_detail_route,$(BACKEND_OPENROAD) flow/detail_route.tcl)
 
-# 10 ECO on the routed database: a functional pass and a hold pass in the shift mode. Each pass that has nothing to
-# repair hands its input on. Every pass reroutes the whole block incrementally (about 40 minutes each on 4 threads
-# at this size), so a second functional pass is left out.
+# 10 ECO on the routed database: a functional pass, a hold pass in the shift mode, and a second functional pass for
+# what the first two leave (the incremental route of a pass changes wires next to the ones it was given, and the
+# shift pass adds buffers). Each pass that has nothing to repair hands its input on. A pass that repairs reroutes
+# the whole block incrementally (about 35 minutes on 8 threads at this size).
 ECO_PASS = $(BACKEND_OPENROAD) flow/eco.tcl
 $(B)/stamps/10_eco: $(B)/10_detail_route.odb FORCE
 	$(call record_inputs,$< $(foreach corner,slow typ fast,$(B)/10_detail_route.$(corner).spef) flow/eco.tcl \
@@ -42,8 +43,9 @@ $(B)/stamps/10_eco: $(B)/10_detail_route.odb FORCE
 $(B)/10_eco.odb: $(B)/stamps/10_eco
 	$(call run_stage,10_eco_shift_before,ECO_MODE=shift ECO_INPUT=10_detail_route $(BACKEND_OPENROAD) flow/eco_report.tcl)
 	$(call run_stage,10_eco_1,ECO_MODE=func ECO_REPAIRS="design setup hold" ECO_INPUT=10_detail_route ECO_OUTPUT=10_eco_1 $(ECO_PASS))
-	$(call run_stage,10_eco_2,ECO_MODE=shift ECO_REPAIRS=hold ECO_INPUT=10_eco_1 ECO_OUTPUT=10_eco $(ECO_PASS))
-	$(call run_stage,10_eco_report,ECO_MODE=func ECO_INPUT=10_eco $(BACKEND_OPENROAD) flow/eco_report.tcl)
+	$(call run_stage,10_eco_2,ECO_MODE=shift ECO_REPAIRS=hold ECO_INPUT=10_eco_1 ECO_OUTPUT=10_eco_2 $(ECO_PASS))
+	$(call run_stage,10_eco_3,ECO_MODE=func ECO_REPAIRS="design setup hold" ECO_INPUT=10_eco_2 ECO_OUTPUT=10_eco $(ECO_PASS))
+	$(call run_stage,10_eco_report,ECO_MODE=shift ECO_INPUT=10_eco $(BACKEND_OPENROAD) flow/eco_report.tcl)
 
 # 11 fill, extraction, final views and the GDS
 $(B)/stamps/11_finish: $(B)/10_eco.odb FORCE
