@@ -32,6 +32,57 @@ proc path_registers {clock args} {
 
 proc mean {values} { expr {[tcl::mathop::+ {*}$values] / double([llength $values])} }
 
+# Split a list of {iterm x y} into groups of at most size items, halving along the wider spread each time
+proc split_groups {items size} {
+  if {[llength $items] <= $size} { return [list $items] }
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  set x_spread [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set y_spread [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$x_spread >= $y_spread ? 1 : 2}] $items]
+  set half [expr {([llength $sorted] + 1) / 2}]
+  return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $size] \
+            [split_groups [lrange $sorted $half end] $size]]
+}
+
+# Keep every clock driver within the fanout limit. The tree builder leaves some of its top buffers driving 16 or 32
+# branch buffers (seven of them in trial r10u, the electrical miss of release 1.0). Their loads go, in groups of at
+# most the limit by position, behind a buffer of the driver's size at each group's centre: one level more on those
+# branches, which the root delays and the SRAM taps that follow then see.
+proc split_clock_fanout {limit tag} {
+  global block
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] <= $limit} continue
+    set master [[$driver getInst] getMaster]
+    if {![string match sg13g2_buf_* [$master getName]]} {
+      puts "clock net [$net getName] keeps its [llength $loads] loads: its driver [iterm_name $driver] is no buffer"
+      continue
+    }
+    set items [lmap iterm $loads {
+      set box [$iterm getBBox]
+      list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    }]
+    set groups [split_groups $items $limit]
+    puts "[iterm_name $driver] drives [llength $loads] clock loads on [$net getName]: [llength $groups] groups"
+    foreach group $groups {
+      set x [mean [lmap item $group {lindex $item 1}]]
+      set y [mean [lmap item $group {lindex $item 2}]]
+      incr count
+      set name clksplit_${tag}_$count
+      insert_buffer -buffer_cell [$master getName] -load_pins [lmap item $group {iterm_pin [lindex $item 0]}] \
+        -location [list [ord::dbu_to_microns [expr {round($x)}]] [ord::dbu_to_microns [expr {round($y)}]]] \
+        -buffer_name $name -net_name ${name}_net
+      [[lindex $group 0 0] getNet] setSigType CLOCK
+    }
+  }
+  puts "$count clock split buffers ($tag)"
+}
+
 # Return the mean arrival of a clock at some pins, at the slow corner
 proc mean_arrival {pins clock} {
   sta::worst_slack_cmd max
@@ -196,6 +247,8 @@ dict for {clock entry} $dividers {
   }
 }
 
+split_clock_fanout $cts_cluster_size tree
+
 # Drive the mclk trees and the dividers from one buffer at the pin
 set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
 set root_location [list [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns [expr {[[$block getCoreArea] yMin] + [dbu $row_height]}]]]
@@ -340,6 +393,8 @@ dict for {port entry} $forwarded {
              [iterm_name [$buffer findITerm X]]] net arrival
   puts [format "%s on %s: %.3f ns, interface registers %.3f ns" $port $net $arrival $target]
 }
+# The SRAM and port taps add loads to tree nets; split any that this takes over the limit
+split_clock_fanout $cts_cluster_size taps
 report_insertion $report_dir/8_cts_tree.txt
 
 # Legalize the tree and the moved cells

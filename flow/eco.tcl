@@ -22,7 +22,8 @@ set before [report_limits_and_slack $report_dir/10_eco_${eco_mode}_$eco_input.tx
 
 # Pick the repairs that have work, and pass the input through if none has
 set work {}
-set electrical [expr {[dict get $before slow slew] + [dict get $before slow cap] + [dict get $before fast cap]}]
+set electrical [expr {[dict get $before slow slew] + [dict get $before slow cap] + [dict get $before fast cap] +
+                      [dict get $before slow fanout]}]
 if {"design" in $eco_repairs && $electrical} { lappend work design }
 if {"setup" in $eco_repairs && [dict get $before slow setup_wns] < 0} { lappend work setup }
 if {"hold" in $eco_repairs && [dict get $before fast hold_wns] < 0} { lappend work hold }
