@@ -341,6 +341,9 @@ Item                         Choice
 ===========================  ===========================================================================
 Buffers                      ``sg13g2_buf_4``, ``sg13g2_buf_8``, ``sg13g2_buf_16``; ``sg13g2_buf_16`` at the roots
 Leaf clusters                at most 8 sinks, the kit's fanout limit
+Clock driver fanout          at most 8: a tree buffer left with more loads hands them, in groups of at
+                             most 8 by position, to buffers of its own size at each group's centre,
+                             before the root delays and SRAM taps are set
 Trunk buffer spacing         500 um
 Trunk nets                   clock nets that drive only clock buffers, routed at twice the width and twice
                              the spacing (rule ``clock_trunk``) on Metal3 to Metal5
