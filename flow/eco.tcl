@@ -7,6 +7,13 @@ set eco_mode $::env(ECO_MODE)
 set eco_repairs $::env(ECO_REPAIRS)
 set eco_tns_percent 20
 set eco_slew_buffer sg13g2_buf_4
+# Hold margin of the ECO's hold repair. The ECO route changes clock wires next to the nets it reroutes, and on run
+# r12's functional pass this moved the launch clock of mclk to mclk_d4 crossings by up to 0.10 ns at the fast corner
+# (u_cdc.dds_nominal[35] to u_ensemble.nominal_q[35], +0.035 ns before the pass, -0.049 ns after), so the repair
+# leaves that much room.
+set eco_hold_margin 0.10
+# Rounds of routing again, whole, the clock nets that the pass's routes changed without being given them
+set clock_refresh_rounds 2
 set started [clock seconds]
 
 proc elapsed {} {
@@ -74,7 +81,7 @@ if {"setup" in $work} {
     -repair_tns $eco_tns_percent
 }
 if {"hold" in $work} {
-  repair_timing -hold -hold_margin $hold_margin
+  repair_timing -hold -hold_margin $eco_hold_margin
 }
 puts "repair done after [elapsed]"
 
@@ -180,6 +187,16 @@ proc route_eco {} {
     set failed [catch {detailed_route {*}$route_args} message]
     set text [utl::teeStringEnd]
     if {!$failed} return
+    if {[string match *DRT-0206* $message]} {
+      # The router found clock nets whose stored wires do not reach all their pins (run r09 and trial r10u, on
+      # clock nets that the previous pass had rerouted in place). Drop every clock net's wires and route them again
+      # from their guides, which routed such a pass without violations on r10u's database.
+      set clock_nets [lmap net [$block getNets] {expr {[$net getSigType] eq "CLOCK" ? $net : [continue]}}]
+      puts "route attempt $attempt stopped with DRT-0206: routing all [llength $clock_nets] clock nets again"
+      destroy_wires $clock_nets
+      set ::clock_rerouted_all 1
+      continue
+    }
     if {![string match *DRT-1231* $message]} { error $message }
     set stuck {}
     foreach line [split $text "\n"] {
@@ -199,21 +216,82 @@ proc route_eco {} {
   }
   error "detailed route still stops on pins without access after three attempts"
 }
+
+# The incremental route also reroutes, in place, clock nets next to the nets it was given (145 clock nets in run
+# r12's functional pass, none of whose cells changed), and the next pass's router then finds those nets with pins
+# that their wires do not reach (DRT-0206: 76 of the 78 nets it named on trial r10u were among them). So once the
+# pass is routed, the clock nets that its routes changed without being given them are routed again whole, from
+# their guides; a second round takes the clock nets that this route changed in turn.
+proc clock_wire_counts {} {
+  global block
+  set counts {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set wire [$net getWire]
+    dict set counts [$net getName] [expr {$wire eq "NULL" ? 0 : [$wire count]}]
+  }
+  return $counts
+}
+proc changed_clock_nets {before skip} {
+  set moved {}
+  dict for {name count} [clock_wire_counts] {
+    if {$name ni $skip && (![dict exists $before $name] || [dict get $before $name] != $count)} { lappend moved $name }
+  }
+  return $moved
+}
+set pass_clock_counts [clock_wire_counts]
+set clock_rerouted_all 0
 set route_started [clock seconds]
 route_eco
 set markers [drt::detailed_route_num_drvs]
 puts "routing violations after the ECO route: $markers, detailed route took [expr {[clock seconds] - $route_started}] s"
+if {$clock_rerouted_all} {
+  set pass_clock_counts [clock_wire_counts]
+  set clock_rerouted_all 0
+}
+
+# Repair antennas with the nets kept from repair (the divider nets, marked in the clock tree stage) opened for
+# diodes. flow/backend.tcl finds the divider nets through the divided clocks, which the shift constraints do not
+# define (a shift-mode pass stopped there with STA-0351 on trial r10u), so this pass takes them by their mark.
+proc repair_antennas_on_kept_nets {args} {
+  global block
+  set kept [lmap net [$block getNets] {expr {[$net isDoNotTouch] ? $net : [continue]}}]
+  foreach net $kept { $net setDoNotTouch 0 }
+  repair_antennas {*}$args
+  foreach net $kept { $net setDoNotTouch 1 }
+}
 
 # Repair antennas that the new wires show, and route again
 set round 0
 while {[check_antennas] && $round < $antenna_rounds} {
   incr round
-  repair_antennas_with_dividers $antenna_cell -ratio_margin $antenna_ratio_margin
+  repair_antennas_on_kept_nets $antenna_cell -ratio_margin $antenna_ratio_margin
   set route_started [clock seconds]
   route_eco
   set markers [drt::detailed_route_num_drvs]
   puts "routing violations after antenna repair round $round: $markers, detailed route took\
         [expr {[clock seconds] - $route_started}] s"
+}
+
+# Route again whole the clock nets rerouted in place
+set clock_nets_refreshed 0
+set moved [expr {$clock_rerouted_all ? {} : [changed_clock_nets $pass_clock_counts {}]}]
+for {set refresh 1} {[llength $moved] && $refresh <= $clock_refresh_rounds} {incr refresh} {
+  puts "the routes changed [llength $moved] clock nets in place; routing them again whole (round $refresh)"
+  incr clock_nets_refreshed [llength $moved]
+  set before [clock_wire_counts]
+  destroy_wires [lmap name $moved {$block findNet $name}]
+  set clock_rerouted_all 0
+  set route_started [clock seconds]
+  route_eco
+  set markers [drt::detailed_route_num_drvs]
+  puts "routing violations after clock route round $refresh: $markers, detailed route took\
+        [expr {[clock seconds] - $route_started}] s"
+  set moved [expr {$clock_rerouted_all ? {} : [changed_clock_nets $before $moved]}]
+}
+set clock_nets_left [llength $moved]
+if {$clock_nets_left} {
+  puts "WARNING: $clock_nets_left clock nets stay rerouted in place after $clock_refresh_rounds rounds: $moved"
 }
 set antenna_nets [check_antennas -report_file $report_dir/${eco_output}_antennas.txt]
 global_connect
@@ -240,6 +318,8 @@ puts $out "new or resized cells [dict size $changed_insts]"
 puts $out "buffered slow nets $count"
 puts $out "rerouted nets [dict size $changed_nets]"
 puts $out "antenna repair rounds $round"
+puts $out "clock nets routed again whole $clock_nets_refreshed"
+puts $out "clock nets left rerouted in place $clock_nets_left"
 puts $out "routing violations $markers"
 puts $out "antenna violations $antenna_nets"
 puts $out "run time [elapsed]"
