@@ -5,6 +5,10 @@ set eco_input $::env(ECO_INPUT)
 set eco_output $::env(ECO_OUTPUT)
 set eco_mode $::env(ECO_MODE)
 set eco_repairs $::env(ECO_REPAIRS)
+# Optional, for a pass run by hand: nets whose wires are dropped and routed again whole, and input ports that get a
+# buffer between the port and the logic
+set eco_reroute_nets [expr {[info exists ::env(ECO_REROUTE_NETS)] ? $::env(ECO_REROUTE_NETS) : ""}]
+set eco_port_buffers [expr {[info exists ::env(ECO_PORT_BUFFERS)] ? $::env(ECO_PORT_BUFFERS) : ""}]
 set eco_tns_percent 20
 set eco_slew_buffer sg13g2_buf_4
 # Hold margin of the ECO's hold repair. The ECO route changes clock wires next to the nets it reroutes, and on run
@@ -34,6 +38,7 @@ set electrical [expr {[dict get $before slow slew] + [dict get $before slow cap]
 if {"design" in $eco_repairs && $electrical} { lappend work design }
 if {"setup" in $eco_repairs && [dict get $before slow setup_wns] < 0} { lappend work setup }
 if {"hold" in $eco_repairs && [dict get $before fast hold_wns] < 0} { lappend work hold }
+if {[llength $eco_reroute_nets] || [llength $eco_port_buffers]} { lappend work nets }
 if {![llength $work]} {
   puts "nothing to repair among $eco_repairs, $eco_input passes through as $eco_output"
   write_db $build_dir/$eco_output.odb
@@ -123,8 +128,32 @@ foreach net [dict values $slow_nets] {
   $buffer setPlacementStatus PLACED
   incr count
 }
+
+# Buffer the named input ports: the port's loads move to a new net behind a buffer at the port
+set core [$block getCoreArea]
+set port_count 0
+foreach port_name $eco_port_buffers {
+  set bterm [$block findBTerm $port_name]
+  if {$bterm eq "NULL"} { error "no port $port_name" }
+  set net [$bterm getNet]
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 2000)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 4000)}]
+  set buffer [odb::dbInst_create $block $buffer_master ${eco_output}_port_$port_count]
+  set output [odb::dbNet_create $block ${eco_output}_port_net_$port_count]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $output
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr port_count
+}
 global_connect
-puts "buffered $count nets over the slew limit at their drivers"
+puts "buffered $count nets over the slew limit at their drivers, and $port_count input ports"
 
 # Find new and resized cells and the nets whose pins changed
 set changed_insts {}
@@ -171,6 +200,14 @@ proc destroy_wires {nets} {
   }
 }
 destroy_wires [dict values $changed_nets]
+set reroute {}
+foreach name $eco_reroute_nets {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} { error "no net $name" }
+  lappend reroute $net
+}
+destroy_wires $reroute
+puts "[llength $reroute] named nets to be routed again whole"
 global_route -end_incremental -congestion_report_file $report_dir/${eco_output}_congestion.rpt
 puts "global route done after [elapsed]"
 
@@ -235,7 +272,8 @@ proc clock_wire_counts {} {
 proc changed_clock_nets {before skip} {
   set moved {}
   dict for {name count} [clock_wire_counts] {
-    if {$name ni $skip && (![dict exists $before $name] || [dict get $before $name] != $count)} { lappend moved $name }
+    if {$name in $skip || ([dict exists $before $name] && [dict get $before $name] == 0)} continue
+    if {![dict exists $before $name] || [dict get $before $name] != $count} { lappend moved $name }
   }
   return $moved
 }
