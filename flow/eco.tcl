@@ -111,8 +111,8 @@ set count 0
 foreach net [dict values $slow_nets] {
   set driver [$net getFirstOutput]
   set box [$driver getBBox]
-  set buffer [odb::dbInst_create $block $buffer_master ${eco_output}_slew_$count]
-  set output [odb::dbNet_create $block ${eco_output}_slew_net_$count]
+  set buffer [odb::dbInst_create $block $buffer_master eco_${eco_output}_slew_$count]
+  set output [odb::dbNet_create $block eco_${eco_output}_slew_net_$count]
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     $iterm disconnect
@@ -139,8 +139,8 @@ foreach port_name $eco_port_buffers {
   set box [[lindex [$bterm getBPins] 0] getBBox]
   set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 2000)}]
   set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 4000)}]
-  set buffer [odb::dbInst_create $block $buffer_master ${eco_output}_port_$port_count]
-  set output [odb::dbNet_create $block ${eco_output}_port_net_$port_count]
+  set buffer [odb::dbInst_create $block $buffer_master eco_${eco_output}_port_$port_count]
+  set output [odb::dbNet_create $block eco_${eco_output}_port_net_$port_count]
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     $iterm disconnect
