@@ -35,6 +35,11 @@ r10u    ceb3359   placement   +0.05 / +0.06 / +0.05 / +0.19       0          +0.
 r10u    ceb3359   global rt.  -0.30 / -0.10 / +0.24 / +1.87       -3.1       +0.029   0           not run     1,888,334, 52%
 r10u    ceb3359   routed      -0.05 / +0.45 / +0.33 / +1.89       -0.05      -0.034   0           0           1,888,503, 52%
 r10u    64b988d   ECO pass 1  +0.12 / +0.18 / +0.47 / +1.92       0          -0.041   0           0           1,889,228, 52%
+r12     1765a10   placement   +0.05 / +0.06 / +0.05 / +0.19       0          +0.034   not routed  not run     1,748,600, 48%
+r12     1765a10   clock tree  -0.03 / +0.07 / +0.06 / +1.77       -0.03      +0.032   not routed  not run     1,873,251, 51%
+r12     1765a10   global rt.  -0.23 / -0.16 / +0.19 / +1.91       -4.6       +0.029   0           not run     1,889,343, 52%
+r12     1765a10   routed      +0.06 / +0.42 / +0.47 / +1.90       0          -0.054   0           0           1,889,517, 52%
+r12     bc98221   ECO pass 1  +0.06 / +0.10 / +0.46 / +1.90       0          +0.007   0           0           1,892,632, 52%
 ======  ========  ==========  ==================================  =========  =======  ==========  ==========  ===================
 
 Records: r01 First synthesis and channel count, r02 Adder mapping in synthesis, r03 Placement with the new synthesis,
@@ -42,4 +47,5 @@ r04 Synthesis by module, read select, placed repair, r05 Placement with stitched
 by the pins, clock tree, and the clean rebuild with sign-off, r07 ECO the ECO stage on the r07 database, r08 trials:
 the Kalman band and the SRAM pin cells, r08 clean run of 105ef93, stopped in detailed routing, r09 clean run of
 4a9a8c4, stopped in the ECO stage, r10 repair trials (r10u from r09's synthesis with the flow of ceb3359; its routed row
-is the flow's own extraction, with both corners loaded).
+is the flow's own extraction, with both corners loaded), r12 release run of 1765a10 and bc98221 with its ECO and
+sign-off steps (rows up to ECO pass 1 give the flow's own figures, the routed ones on its extraction).

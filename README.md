@@ -7,69 +7,72 @@ configuration and status, and a 64-bit baseband bus passes through in two regist
 (`cmcu`), with `CHANNELS` = 3 and six SRAM macros (one history SRAM per channel and three more), four clocks (`mclk`, `mclk_d2`, `mclk_d4`, `hclk`) and two
 modes (`func`, `shift`).
 
-![Routed CMCU](runs/figures/cmcu_routed_r07.png)
+![Routed CMCU](runs/figures/cmcu_routed_r12.png)
 
-Routed layout of run r07, the clean rebuild of commit ae22ae9 on the 52% outline: history SRAMs along the south edge,
-the Kalman RAMs at the north centre facing each other across the datapath, the steering log north-east. The unit
-picture (runs/figures/cmcu_units_r07.png) draws each unit in its own colour with the macros named.
+Routed layout of run r12, the current design: history SRAMs along the south edge, the Kalman RAMs at the north centre
+facing each other across the Kalman band, the steering log north-east. The unit picture
+(runs/figures/cmcu_units_r12.png) draws each unit in its own colour with the macros named. Release 1.0's layout, run
+r07, is in runs/figures/cmcu_routed_r07.png and runs/figures/cmcu_units_r07.png.
 
-![CMCU units](runs/figures/cmcu_units_r07.png)
+![CMCU units](runs/figures/cmcu_units_r12.png)
 
-The routed trial r10u of the current flow (run record r10) is drawn in runs/figures/cmcu_routed_r10u.png and, by unit,
-in runs/figures/cmcu_units_r10u.png.
+## State: run r12, no release 1.1
 
-## Release 1.0 and the work after it
+**The block is not signed off, and release 1.1 is not declared.** The figures below come from run r12 (run record
+r12), which took the current design through sign-off but not as the single clean `make signoff` from an empty
+`build/` that a release needs:
 
-Release 1.0 is commit 9d528c9. Its figures come from run r07: `make signoff` from a clean checkout of ae22ae9 with an
-empty `build/`, which rebuilt the block to GDS in 2 h 22 min (detailed routing 92 min of it) and then ran
-`signoff run signoff/cmcu.toml --record` and the project's own checks. Release 1.0 stays buildable from its commit.
+- `make signoff` from a clean clone of 1765a10 with an empty `build/` (12 back-end threads) rebuilt the block
+  through detailed routing in 1 h 19 min and stopped in the ECO stage's shift-mode pass (DRT-0206).
+- After bc98221 (flow/eco.tcl only), `make signoff` ran again in the same clone and `build/`: the stages through
+  detailed routing kept their databases (their inputs were unchanged) and the ECO stage ran again. Its functional pass
+  met every functional limit on the flow's extraction; its shift-mode pass stopped on one routing violation.
+- By hand, the functional pass's database was taken as the ECO result and signed off; sign-off found four clock nets
+  open and the eight `scan_in` ports driving the first scan flops with no buffer, and was stopped.
+- By hand, flow/eco.tcl of 520c910 ran a shift-mode pass on the functional pass's database with those four clock nets
+  routed again whole and a buffer at each `scan_in` port. Sign-off on its output passed every timing check of
+  `slack` in both modes at the three corners, and found one clock net open; it was stopped to rename eight cells and
+  nets whose names start with a digit, and `make signoff` then ran finish, the GDS and sign-off from it.
 
-**The block is not signed off.** Sign-off of r07 ended SIGNOFF OPEN (22 checks passed, `goals` among them; open:
-bench, coverage, mutants, gatesim, slack, clocks, electrical), and runs/signoff.csv holds its figures. The misses were
-slow-corner setup after routing (-2.42 ns on 803 endpoints), the slew, capacitance and fanout limits on about 150
-pins, shift-mode scan-input hold (-0.056 ns), the divider registers' port skew in the shift mode, two bench runs that
-failed on the frozen RTL, and in the clock report the `mclk` skew and the SRAM clock lead of three SRAMs.
+The sign-off of the final database (the by-hand pass's output after the renaming) was running when this README was
+written; the sign-off run stopped before it, on the same layout with the eight names that start with a digit,
+passed every timing check of `slack` (setup, hold, recovery and removal in both modes at the slow, typical and fast
+corners, the `hrdata` budget) and every electrical item, and failed `parasitics` on one open clock net
+(`clknet_4_1_0_mclk_regs`). The targets table below still gives release 1.0's figures where r12 has none yet.
 
-The commits after release 1.0 change the RTL and the flow, and no routed layout of them has been through sign-off:
+Release 1.0 (commit 9d528c9, run r07) stays buildable from its commit; it ended SIGNOFF OPEN with slow-corner setup at
+-2.42 ns after routing, about 150 slew, capacitance and fanout pins, and two failing bench runs.
+
+Changes since release 1.0, all in run r12:
 
 - RTL, each change for a failing run or a timing miss (design review, Changes after the freeze): the window read
   handshake drops the word of a read cut by `hresetn` (run `windows`); `hrdata` comes straight from a register, with
   one wait state on register reads (the `hrdata` output budget); the Kalman MAC clamps the addend of its normalizing
   operations, so the 48-bit accumulator cannot wrap, and REINF_PHASE resets to 0x0100_0000, so a channel carries a gap
   of 10 epochs after its first update (run `gaps`); and multiplier stage 1 keeps its partial products in carry-save
-  form, so no carry-propagate adder follows the Kalman RAM read in that cycle (review row T1, 4a9a8c4). Sign-off on
-  the RTL at 4a9a8c4 passes `bench` (14 of 14 items), `coverage` (98.4% of lines, 97.8% of branches) and `mutants`
-  (27 of 30, 19 of 20 in control).
+  form, so no carry-propagate adder follows the Kalman RAM read in that cycle (review row T1, 4a9a8c4).
 - Floorplan: the band between the Kalman RAMs is sized from the Kalman unit's placed area (506.5 um instead of
-  200 um), and the registers that take each SRAM's read data are placed beside its pins (within 43 um, was 441 um);
-  the registers that drive an SRAM's inputs stay with their logic. `make macro-reach` holds the read data limits, in CI.
+  200 um), and the registers that take each SRAM's read data are placed beside its pins (within 43 um, was 441 um).
+  `make macro-reach` holds the read data limits, in CI.
 - Estimates: the per-layer wire RC is fitted to r07's extraction and scaled per corner (runs/r07-rc-correlation.txt,
-  specification section Wire parasitics). On r07 it read -1.56 ns at global routing where the extraction read -2.40 ns;
-  on r09 it reads -2.06 ns where the extraction reads -0.64 ns, so it now errs the other way.
-- Repair: a 1,400 um wire limit (the resizer's optimum repeater spacing is 1,372 um) with 30% slew and capacitance
-  margins. After the last legalization of placement and of the clock tree stage, setup is repaired by sizing alone,
-  and global routing and the ECO stage size only: the resizer's buffering strings chains of `sg13g2_buf_1` cells that
-  legalization spreads, or that stay on the paths they were meant to speed (run records r09 and r10).
-- Back end: the ECO stage is in the chain between detailed routing and finish, with one functional pass and one
-  shift-mode hold pass; its GRT-0703 stop on r07's database was traced to buffer removal inside the incremental route.
+  specification section Wire parasitics). It now errs pessimistic: r12 read -0.23 ns at global routing and +0.06 ns
+  on the routed extraction.
+- Repair: a 1,400 um wire limit with 30% slew and capacitance margins; after the last legalization of placement and of
+  the clock tree stage, setup is repaired by sizing alone, and global routing and the ECO stage size only (run records
+  r09 and r10).
+- Clock tree: every clock driver keeps within the fanout limit of 8 (seven drivers of 16 and 32 loads split into 16
+  added buffers in r12).
+- Back end: the ECO stage between detailed routing and finish has a functional pass, a shift-mode hold pass and a
+  second functional pass; it counts fanout among the electrical repairs, keeps 0.10 ns of hold margin, and routes
+  again whole the clock nets that a pass's routes change in place (run record r12). An ECO pass run by hand can name
+  nets to route again whole and input ports to buffer.
 - Sign-off configuration: the divider registers are listed as clocked apart for pin timing in the shift mode, with the
   reason written in the specification's clock tree section.
-
-Run r09, a clean `make signoff` of 4a9a8c4, rebuilt the block through detailed routing: the flow's extraction of the
-routed block read `mclk` setup at -0.64 ns on 32 endpoints (r07: -2.42 ns), every other clock met, and fast hold
--0.025 ns. The Kalman MAC is off the critical paths. The ECO stage's functional pass then made setup worse (-2.11 ns)
-with a 61-cell buffer chain of its own repair, and its shift-mode pass stopped with DRT-0206 on clock nets whose pins
-lie outside their stored guides, so r09 has no GDS and no sign-off (run record r09). The r10 trials traced the
-placement losses of r09 to the resizer's buffering and to legalization (run record r10). With the repair of ceb3359,
-trial r10u, from r09's synthesis, routed with `mclk` setup at -0.05 ns on one endpoint and hold at -0.034 ns at the
-fast corner, on the flow's extraction. After the ECO stage's functional pass of 64b988d, setup is met on every clock at
-the slow corner (`mclk` +0.12 ns) and fast hold misses by up to 0.041 ns on 37 divided-clock endpoints, with both
-corners loaded. Sign-off has not timed it, and no clean run of the later commits has been made.
 
 ## Targets and results
 
 Run r07 (release 1.0) unless named otherwise; sign-off figures are sign-off's own, with its extraction. The bench,
-coverage and mutant rows are those of the RTL at 4a9a8c4.
+coverage and mutant rows are those of the RTL at 4a9a8c4, which r12 carries unchanged.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
