@@ -7,22 +7,23 @@ connect it to the frequency generation unit (``mclk``), the ADC of the atomic st
 fabric and the baseband signal generator. Its function, clocks and floorplan are given in the CMCU specification and its
 ports and registers in the CMCU interface specification. This guide gives what you need at the chip level.
 
-The figures in this guide are those of run r07, a clean rebuild of commit ae22ae9 on the outline sized for 52%
-utilization, which has been through sign-off. Run r07 does not meet its timing yet (see Open items), so its figures
-serve for trial integration only. The first routed database, r06, is given beside it where the change matters to you.
+The figures in this guide are those of run r12, the current design taken through routing, an ECO stage and sign-off,
+unless a section names run r07, the clean rebuild of release 1.0 (commit ae22ae9). Run r12 is not signed off: it
+reached sign-off through a continuation after a flow change and two ECO steps run by hand, and its final database
+keeps one open clock net (see Open items). Its figures serve for trial integration only.
 
-The r07 netlists and views carry the RTL of release 1.0. The RTL after it differs at the ports in one respect: a
-register read takes one wait state (``hreadyout`` low for one ``hclk`` cycle), and ``hrdata`` leaves a flop straight
+The r12 netlists and views carry the RTL after release 1.0. It differs from release 1.0 at the ports in one respect:
+a register read takes one wait state (``hreadyout`` low for one ``hclk`` cycle), and ``hrdata`` leaves a flop straight
 for the port. The window reads, the Kalman arithmetic and the REINF_PHASE reset value changed as well (interface and
-Kalman engine specifications). No layout of that RTL has been through sign-off yet.
+Kalman engine specifications).
 
 =========================  ====================================  ====================================
-Item                       r06                                   r07
+Item                       r07                                   r12
 =========================  ====================================  ====================================
-Outline (um)               2,343.6 x 1,171.8                     2,751.84 x 1,375.92
-Core (um)                  2,300.16 x 1,149.12 at (21.6, 11.34)  2,706.72 x 1,353.24 at (21.6, 11.34)
-Standard cells             82,733                                82,350
-Utilization of the core    71.7%                                 51.5%
+Outline (um)               2,751.84 x 1,375.92                   same
+Core (um)                  2,706.72 x 1,353.24 at (21.6, 11.34)  same
+Standard cells             82,350                                82,495
+Utilization of the core    51.5%                                 51.7%
 Top routing layer          Metal5 for signals, TopMetal1 supply  same
 =========================  ====================================  ====================================
 
@@ -161,21 +162,22 @@ of its chain's last flop and ``test_mode``.
 =====  ============  ==========  ============  ================================
 Chain  Tester clock  Scan flops  Lockup latch  Clock branches
 =====  ============  ==========  ============  ================================
-0      ``mclk``      999         0             ``mclk_d2``
-1      ``mclk``      999         1             ``mclk_d2``, CORDIC gate
-2      ``mclk``      999         1             CORDIC gate, ``mclk``
-3      ``mclk``      999         0             ``mclk``
-4      ``mclk``      998         1             ``mclk``, Kalman gate
-5      ``mclk``      998         1             Kalman gate, ``mclk_d4``
-6      ``mclk``      998         0             ``mclk_d4``
-7      ``hclk``      1,457       0             ``hclk``
+0      ``mclk``      1,014       0             ``mclk_d2``
+1      ``mclk``      1,013       1             ``mclk_d2``, CORDIC gate
+2      ``mclk``      1,013       1             CORDIC gate, ``mclk``
+3      ``mclk``      1,013       0             ``mclk``
+4      ``mclk``      1,013       1             ``mclk``, Kalman gate
+5      ``mclk``      1,013       1             Kalman gate, ``mclk_d4``
+6      ``mclk``      1,013       0             ``mclk_d4``
+7      ``hclk``      1,458       0             ``hclk``
 =====  ============  ==========  ============  ================================
 
-Chain ``c`` runs from ``scan_in[c]`` to ``scan_out[c]``. The lengths are those of r07, which are the same as in r06.
+Chain ``c`` runs from ``scan_in[c]`` to ``scan_out[c]``. The lengths are those of r12, whose scan flush of the routed
+netlist shifted every chain with no bit wrong before the renaming of the port buffers (run record r12).
 Where a chain passes from one clock branch to the next, a lockup latch (``sg13g2_dllrq_1``, transparent while its clock
 is low) holds the last bit for half a cycle, so you can shift chains 0 to 6 on one tester clock. Chain 7 holds every
-``hclk`` register and is about half as long again as the others. Shift enough cycles for it, or shift all chains for
-1,457 cycles.
+``hclk`` register and is about 44% longer than the others. Shift enough cycles for it, or shift all chains for
+1,458 cycles.
 
 SRAMs
 =====

@@ -150,32 +150,36 @@ inputs changes.
 
 ## Open items
 
-Each miss of r07 stands in `signoff/pending` with its figure, cause and attempts. None of the changes after release 1.0
-is closed until a clean run of them passes sign-off.
+Each miss stands in `signoff/pending` with its figure, cause and attempts. None of the changes after release 1.0 is
+closed until one clean `make signoff` of them passes sign-off.
 
-- No clean run of the current flow has been made. Run r09 (4a9a8c4) stopped in the ECO stage. Trial r10u, built from
-  r09's synthesis with the current repair, met setup on every clock after the ECO's functional pass and missed fast
-  hold by up to 0.041 ns on 37 divided-clock endpoints, on the flow's extraction with both corners loaded, without
-  sign-off, the shift-mode pass, the GDS or the clock report.
-- The ECO stage: its shift-mode pass stopped on r09 with DRT-0206 (fifteen clock nets with pins outside their stored
-  guides, untouched by the pass), not traced. Its functional pass now sizes only; that form ran on r10u only (run
-  record r10). Each pass reroutes the whole block incrementally (about 20 minutes a route on 8 threads, two routes with
-  the antenna round).
-- The fitted wire estimate reads pessimistic at global routing on the current floorplan (-2.06 ns against -0.64 ns
-  extracted on r09); the correlation has not been repeated.
-- Seven clock buffers at the roots drove 16 loads (fanout limit 8); not yet changed.
-- Scan-input hold in the shift mode missed by up to 0.056 ns (review finding S4); the ECO stage repairs hold with the
-  shift constraints in a second pass, which stopped on r09 (above). The divider registers' port skew in the shift mode (1.54 ns against 1.2) is listed as an
-  offset with its reason.
-- The clock report missed the `mclk` skew at the slow corner (0.649 ns against 0.6) and the SRAM lead on three SRAMs.
-  The registers at the SRAM pins now sit beside them; the gated branches, about 0.2 ns early, are not yet balanced.
+- No clean run of the current flow has reached sign-off. Run r12 did so only with a continuation after a flow change
+  and two by-hand ECO steps (run record r12).
+- Open clock nets after the ECO stage: the ECO's incremental route reroutes in place clock nets next to the nets it
+  is given (about 100 to 145 a pass), and a few of these reroutes leave the net open with no routing violation
+  (four after r12's functional pass, one after its by-hand pass; the next pass's router stops on them with DRT-0206).
+  The pass routes again whole the clock nets whose wire element count changed, which misses some. OpenSTA's
+  `report_parasitic_annotation -report_unannotated` on the pass's extraction names the open nets; the flow does not
+  run it yet, and the final database of r12 keeps one open clock net (`clknet_4_1_0_mclk_regs`, sign-off
+  `parasitics`).
+- The ECO stage's shift-mode pass on r12 stopped with one Metal3 spacing violation inside a clock net after routing
+  every clock net again; the same pass run by hand, with only the open nets routed again, routed clean.
+- The fitted wire estimate reads pessimistic at global routing (r12: -0.23 ns against +0.06 ns extracted for
+  `mclk`); the correlation has not been repeated on the current floorplan.
+- The clock report misses the SRAM clock lead on the three history SRAMs (r12: least lead down to -0.007 ns at the
+  slow and -0.008 ns at the fast corner against 0.1 to 0.4 ns); the Kalman RAMs and the steering log pass.
+- Scan chains' input ports were buffered by the by-hand ECO pass only; the scan stitching connects each `scan_in`
+  straight to its first flop, which sign-off's `port_buffers` item rejects, so a clean rebuild of the current flow
+  would fail that item until the stitching adds the buffer.
+- The divider registers' port skew in the shift mode is listed in the sign-off configuration as an offset with its
+  reason (specification, clock tree section).
 - The Kalman filter's tuning (Kalman engine specification, Gaps and reset values): a gap that starts in the epoch after
   seeding or after a jump is not carried, so an `adc_valid` dropout there raises a jump flag, which review finding R9
   rules out; a standard more than about 4,100 LSB per epoch off is never acquired; and the `gaps` run watches only five
   epochs after the measurements return.
 - The Kalman unit does not fit the band wholly: 124 of the 447 MAC registers settle south of `u_kram_b`, towards the
   phasemeters, and a placement region for the band made the placer diverge (run record r08 trials).
-- Size: three channels give 82,350 routed standard cells, about 2.7 times the 31,000 of the statement of work. The
+- Size: three channels give 82,495 standard cells in r12's final database (clock report), about 2.7 times the 31,000 of the statement of work. The
   specification's Size section gives the corrected plan per unit.
 - Four mutants survive at 4a9a8c4: two hold a clock gate open in functional mode, which changes no output, and the
   bench may not look inside the block (sign-off's design check refuses it), so the gated clocks are not checked to
@@ -183,8 +187,8 @@ is closed until a clean run of them passes sign-off.
   (doc/verification.rst, Limits), in writing, not by proof.
 - The SRAMs have no production test from the chip's pins: their BIST ports are tied off, the scan chains hold flops
   only, and the memory windows only read.
-- Chain 7 holds every `hclk` flop (1,457) and is half as long again as the `mclk` chains (998 to 999 each), since each
-  chain keeps to one tester clock.
+- Chain 7 holds every `hclk` flop (1,458 in r12) and is about 44% longer than the `mclk` chains (1,013 to 1,014 each),
+  since each chain keeps to one tester clock.
 - The four-state reset check (`make fourstate`, with `make fourstate-selftest` showing it fail without resets) runs
   in `make signoff`, not in CI, since it takes three minutes.
 
