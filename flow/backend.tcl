@@ -226,6 +226,38 @@ proc extract_corners {prefix} {
   }
 }
 
+# Return the nets whose drivers the loaded parasitics annotate only in part: nets whose wires do not reach all their
+# pins. Run r12's ECO passes left such clock nets open with no routing violation, and sign-off's parasitics check
+# found them; OpenSTA names them the same way on the flow's own extraction.
+proc partly_annotated_nets {} {
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set text [sta::redirect_string_end]
+  set nets {}
+  set in_section 0
+  foreach line [split $text "\n"] {
+    if {[regexp {^Found \d+ partially unannotated drivers} $line]} {
+      set in_section 1
+      continue
+    }
+    if {[regexp {^Found } $line]} {
+      set in_section 0
+      continue
+    }
+    if {!$in_section || ![regexp {^ (\S+)$} $line -> driver]} continue
+    set pin [sta::find_pin $driver]
+    if {$pin eq "NULL" || $pin eq ""} {
+      set port [sta::find_port $driver]
+      if {$port eq "NULL" || $port eq ""} { error "no pin or port $driver in the parasitic annotation report" }
+      set net [get_nets -of_objects [get_ports $driver]]
+    } else {
+      set net [get_nets -of_objects $pin]
+    }
+    lappend nets [get_full_name $net]
+  }
+  return [lsort -unique $nets]
+}
+
 # Nets from each divider register to its bypass mux, which the clock tree stage keeps from timing repair
 proc divider_nets {} {
   set names {}

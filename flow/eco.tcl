@@ -344,8 +344,15 @@ puts "routing done after [elapsed]"
 # Write the database before extraction, which drops the router's patches
 write_db $build_dir/$eco_output.odb
 
-# Report on fresh extraction
+# Report on fresh extraction, and stop on a net that the extraction finds open
 extract_corners $build_dir/$eco_output
+set open_nets [partly_annotated_nets]
+if {[llength $open_nets]} {
+  set out [open $report_dir/${eco_output}_open_nets.txt w]
+  puts $out [join $open_nets "\n"]
+  close $out
+  error "the extraction of $eco_output finds [llength $open_nets] nets open: $open_nets"
+}
 puts "$eco_mode mode on $eco_output:"
 report_limits_and_slack $report_dir/10_eco_${eco_mode}_$eco_output.txt
 report_clock_summary $report_dir/${eco_output}_slack.txt
