@@ -183,8 +183,8 @@ more), ``electrical`` passed all its items but the same pending-row item, ``benc
 
 an open left by that pass's own in-place reroutes, again with its wire element count unchanged. OpenSTA's
 ``report_parasitic_annotation -report_unannotated`` on the pass's extraction names the same net ("1 partially
-unannotated drivers: clkbuf_4_1_0_mclk_regs/X"), so the flow can find such opens itself after extraction; it does
-not yet. The scan flush of the routed netlist stopped on syntax errors: the pass had named its port buffers
+unannotated drivers: clkbuf_4_1_0_mclk_regs/X"), so the flow can find such opens itself after extraction; since
+commit 62dd6ec each ECO pass stops on one (it names this net on r12's final database and none on the routed one). The scan flush of the routed netlist stopped on syntax errors: the pass had named its port buffers
 ``10_eco_fix_port_N`` after its output, and Verilog refuses identifiers that start with a digit. Sign-off was
 stopped at 11:40 UTC, the eight cells and eight nets were renamed ``eco_10_eco_fix_port_*`` in ``10_eco.odb`` by a
 short OpenROAD script (no other name starts with a digit), and ``make signoff`` was started again at 11:42 UTC;

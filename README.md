@@ -159,9 +159,9 @@ closed until one clean `make signoff` of them passes sign-off.
   is given (about 100 to 145 a pass), and a few of these reroutes leave the net open with no routing violation
   (four after r12's functional pass, one after its by-hand pass; the next pass's router stops on them with DRT-0206).
   The pass routes again whole the clock nets whose wire element count changed, which misses some. OpenSTA's
-  `report_parasitic_annotation -report_unannotated` on the pass's extraction names the open nets; the flow does not
-  run it yet, and the final database of r12 keeps one open clock net (`clknet_4_1_0_mclk_regs`, sign-off
-  `parasitics`).
+  `report_parasitic_annotation -report_unannotated` on the pass's extraction names the open nets; since 62dd6ec each
+  ECO pass stops on such a net, but does not yet route it again. The final database of r12 keeps one open clock net
+  (`clknet_4_1_0_mclk_regs`, sign-off `parasitics`).
 - The ECO stage's shift-mode pass on r12 stopped with one Metal3 spacing violation inside a clock net after routing
   every clock net again; the same pass run by hand, with only the open nets routed again, routed clean.
 - The fitted wire estimate reads pessimistic at global routing (r12: -0.23 ns against +0.06 ns extracted for
