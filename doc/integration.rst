@@ -32,7 +32,8 @@ Pins
 
 Signal pins sit on the die edge, on Metal2 along the north and south edges and on Metal3 along the west and east edges.
 The floorplan fixes the side of each group and a range along it, and the pin placer chooses the positions within the
-range. The table gives the ranges of the r07 floorplan and the pin centres of r07 (die coordinates, um).
+range. The table gives the ranges of the floorplan and the pin centres of r07 (die coordinates, um); r12 places all
+336 pins at the same positions (its final DEF compared pin by pin with r07's).
 
 ======  =======  ====================================================  =====================  ======================
 Side    Layer    Pins                                                  Floorplan range        r07 positions
@@ -48,7 +49,7 @@ west    Metal3   ``bb_in``                                             y 313.0 t
 east    Metal3   ``bb_out``, ``dds_ftw``, ``dds_clk``                  y 313.0 to 1,063.0     y 649.3 to 743.4
 ======  =======  ====================================================  =====================  ======================
 
-In r07 the ``mclk`` pin is at x = 1,132.8 um and ``adc_clk`` at x = 1,353.6 um on the south edge, and ``dds_clk`` at
+In r07 and r12 the ``mclk`` pin is at x = 1,132.8 um and ``adc_clk`` at x = 1,353.6 um on the south edge, and ``dds_clk`` at
 y = 701.4 um on the east edge. Take the exact positions from the LEF abstract of the run that you integrate.
 
 Clocks
@@ -83,14 +84,16 @@ on the pin it is:
 ===========  ====  =========  ============  =========
 Clock        Edge  slow (ns)  typical (ns)  fast (ns)
 ===========  ====  =========  ============  =========
-``adc_clk``  rise  1.823      1.148         0.765
-``adc_clk``  fall  1.831      1.159         0.774
-``dds_clk``  rise  1.952      1.272         0.872
-``dds_clk``  fall  2.008      1.316         0.901
+``adc_clk``  rise  1.892      1.189         0.789
+``adc_clk``  fall  1.916      1.213         0.805
+``dds_clk``  rise  2.059      1.327         0.896
+``dds_clk``  fall  2.112      1.371         0.926
 ===========  ====  =========  ============  =========
 
-The figures are those of the r07 views. The insertion delay from the ``mclk`` pin to the block's registers was 1.48 to
-2.13 ns at the slow corner in r07, and the tree is specified to at most 2.7 ns to ``mclk`` sinks and 3.0 ns to
+The figures are those of the r12 views (r07: 1.823 / 1.148 / 0.765 ns for ``adc_clk`` rising, 1.952 / 1.272 / 0.872 ns
+for ``dds_clk`` rising). The insertion delay from the ``mclk`` pin to the block's ``mclk`` registers is 1.66 to 2.12 ns
+at the slow corner and 0.69 to 0.90 ns at the fast corner in r12 (clock report on the final database), and the tree is
+specified to at most 2.7 ns to ``mclk`` sinks and 3.0 ns to
 divided-clock sinks. The timing model carries the earliest and latest arrival at the registers that ``mclk``
 and ``hclk`` clock directly as clock tree arcs, so that your tree can be balanced against them. The registers of the
 divided clocks are not in those arcs. Their latency is in the arcs of the forwarded clocks and of the ADC and DDS ports.
