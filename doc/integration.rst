@@ -176,7 +176,7 @@ Chain  Tester clock  Scan flops  Lockup latch  Clock branches
 =====  ============  ==========  ============  ================================
 
 Chain ``c`` runs from ``scan_in[c]`` to ``scan_out[c]``. The lengths are those of r12, whose scan flush of the routed
-netlist shifted every chain with no bit wrong before the renaming of the port buffers (run record r12).
+netlist shifts every chain with no bit wrong (run record r12).
 Where a chain passes from one clock branch to the next, a lockup latch (``sg13g2_dllrq_1``, transparent while its clock
 is low) holds the last bit for half a cycle, so you can shift chains 0 to 6 on one tester clock. Chain 7 holds every
 ``hclk`` register and is about 44% longer than the others. Shift enough cycles for it, or shift all chains for

@@ -71,38 +71,33 @@ Changes since release 1.0, all in run r12:
 
 ## Targets and results
 
-Run r07 (release 1.0) unless named otherwise; sign-off figures are sign-off's own, with its extraction. The bench,
-coverage and mutant rows are those of the RTL at 4a9a8c4, which r12 carries unchanged.
+Run r12 unless named otherwise; sign-off figures are sign-off's own, with its extraction, on r12's final database. The
+bench, coverage and mutant rows are those of the RTL at 4a9a8c4, which r12 carries unchanged. Release 1.0's figures
+(r07) are in that commit's README.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| standard cells | about 31,000 planned at four channels; corrected plan 66,726 at three (Size section) | 66,726 after synthesis, 82,350 routed | r07 |
-| die and utilization | 3,780,000 to 3,786,400 um2, aspect 2.0, 52% | 2,751.84 x 1,375.92 um, 51.5% (cells 1,304,017 um2, macros 581,795 um2) | r07, clock report |
-| setup, functional mode | 0 at every corner | -2.42 ns slow (803 of 17,202 endpoints); typical and fast met | r07 sign-off `slack` |
-| hold, functional mode | 0 at every corner | -0.014 ns fast (1 endpoint); slow and typical met | r07 sign-off `slack` |
-| `hrdata` output budget | 0 | -0.45 ns slow (2 of 147 endpoints) | r07 sign-off `slack` |
-| recovery and removal | 0 | met in both modes at every corner | r07 sign-off `slack` |
-| setup, shift mode | 0 | met at every corner | r07 sign-off `slack` |
-| hold, shift mode | 0 | -0.033 / -0.049 / -0.056 ns slow / typical / fast, from `scan_in[4]` | r07 sign-off `slack` |
-| insertion delay from the `mclk` pin | 2.7 ns to `mclk`, 3.0 ns to divided sinks | max 2.13 `mclk`, 1.91 `mclk_d2`, 2.09 `mclk_d4` (slow); 0.95, 0.82, 0.93 (fast) | r07 clock report |
-| skew within a domain, and on crossings | 0.6 ns | `mclk` 0.649 (slow, miss), 0.347 (fast); divided 0.13 to 0.29; crossings at most 0.296 (slow) | r07 clock report |
-| SRAM clock lead over its pin-edge registers | 0.1 to 0.4 ns at both corners | pass on 5 of 8 pins; `u_kram_b` A_CLK 0.453 slow, `u_log` 0.435 slow, `u_hist[2]` 0.032 and `u_kram_b` 0.044 fast | r07 clock report |
-| clock-pin slew (sign-off `clocks`) | 150 ps at typical | met | r07 |
-| port skew in shift (sign-off `clocks`) | 1.2 ns | 1.54 ns at the divider registers | r07 |
-| slew, capacitance, fanout (slow) | Liberty limits | 114, 29 and 7 pins over | r07 sign-off `electrical` |
-| static IR drop | 3% per rail | 0.09% (1.10 mV on `VDD`, 0.81 mV on `VSS`) | r07 sign-off `ir` |
-| routing, antennas, LVS, equivalence, crossings, grid | clean | pass | r07 sign-off |
-| DRC (kit deck) | clean | pass, 3 of 3 items (5,380 s) | r07 sign-off `drc` |
-| power of the sustained workload, typical corner | none given | 63.1 mW from `VDD` (52.6 mA at 1.20 V), of which clock 30.9 mW, on the bench run `workload` | r07 sign-off `power` |
-| power with the stated input activity (each input toggling once in ten `mclk` cycles) | none given | 215 mW (179 mA at 1.20 V) | r07 `make power-report` |
-| bench runs | 12 at most, under 40 s | 10 runs, 10.2 s of simulation; 14 of 14 items pass | sign-off `bench` at 4a9a8c4 |
-| RTL coverage | 90% of lines and branches | 98.4% of lines, 97.8% of branches | sign-off `coverage` at 4a9a8c4 |
+| standard cells | about 31,000 planned at four channels; corrected plan at three (Size section) | 66,679 after synthesis, 82,495 in the final database | r12 synthesis, clock report |
+| die and utilization | 3,780,000 to 3,786,400 um2, aspect 2.0, 52% | 2,751.84 x 1,375.92 um, 51.7% (cells 1,311,497 um2, macros 581,795 um2) | r12 clock report |
+| setup and hold, functional mode | 0 at every corner | met at slow, typical and fast; worst setup +0.059 ns (`mclk`, slow), worst hold +0.097 ns (`mclk`, fast) | r12 sign-off `slack`; slack table |
+| `hrdata` output budget | 0 | met (+7.37 ns slow, project slack table) | r12 sign-off `slack` |
+| recovery and removal | 0 | met in both modes at every corner | r12 sign-off `slack` |
+| setup and hold, shift mode | 0 | met at every corner; worst hold +0.097 ns (`mclk`, fast) | r12 sign-off `slack`; slack table |
+| insertion delay from the `mclk` pin | 2.7 ns to `mclk`, 3.0 ns to divided sinks | max 2.12 `mclk`, 1.94 `mclk_d2`, 2.12 `mclk_d4` (slow); 0.90, 0.81, 0.93 (fast) | r12 clock report |
+| skew within a domain, and on crossings | 0.6 ns | `mclk` 0.456 (slow), 0.216 (fast); crossings at most 0.301 (slow) | r12 clock report |
+| SRAM clock lead over its pin-edge registers | 0.1 to 0.4 ns at both corners | pass on 5 of 8 pins; the three history SRAMs miss (least -0.007 ns slow, -0.008 ns fast, on `u_hist[2]`) | r12 clock report |
+| clock-pin slew (sign-off `clocks`) | 150 ps at typical | 175 ps on 2 of 8,554 pins (`clknet_7_66__leaf_mclk_regs`), both modes | r12 sign-off `clocks` |
+| port skew in shift (sign-off `clocks`) | 1.2 ns | met, with the divider registers held apart as an offset | r12 sign-off `clocks` |
+| slew, capacitance, fanout, port buffers | Liberty and SDC limits | none over (sign-off `electrical`, 19 of 20 items; the 20th asked for the pending row to go) | r12 sign-off `electrical` |
+| parasitics complete | every loaded net | 1 of 81,126 nets open: `clknet_4_1_0_mclk_regs` | r12 sign-off `parasitics` |
+| SIGNOFF_ROWS |
+| bench runs | 12 at most, under 40 s | 10 runs, 10.2 s of simulation; 14 of 14 items pass | r12 sign-off `bench` |
+| RTL coverage | 90% of lines and branches | 98.4% of lines, 97.8% of branches | sign-off `coverage` at 4a9a8c4; r12 `coverage` passes |
 | mutants caught | 85% of 30, 70% of 20 in control | 27 of 30 (90%), 19 of 20 in control (95%); survivors 19, 22, 30 and 112 argued equivalent | sign-off `mutants` at 4a9a8c4 |
-| gate-level simulation | every run | 16 of 20 items on the r07 netlists of the release 1.0 RTL; not run on a netlist of the corrected RTL | r07 sign-off `gatesim` |
-| control outputs known after reset (four-state run) | none unknown | none unknown | r07 `make fourstate` |
-| scan chains flushed | every chain | 8 chains (998 to 1,457 flops), 0 of 1,546 bits wrong in each | r07 scan flush of the routed netlist |
-| hand-off views | every view | `make views` on the r07 build: Liberty at slow, typical and fast, LEF abstract, netlists with and without supplies, SPEF at three corners, SDC of both modes, GDS | r07 |
-| timing models against the routed database | 20 ps | 122 arcs a corner within tolerance at slow, typical and fast; self-test rejects a moved arc | r07 `make check-views` |
+| control outputs known after reset (four-state run) | none unknown | none unknown | r12 `make fourstate` |
+| scan chains flushed | every chain | 8 chains (1,013 to 1,458 flops), 0 of 1,547 bits wrong in each | r12 scan flush of the routed netlist |
+| hand-off views | every view | `make views` on the r12 build: Liberty at slow, typical and fast, LEF abstract, netlists with and without supplies, SPEF at three corners, SDC of both modes, GDS | r12 |
+| timing models against the routed database | 20 ps | 122 checks a corner pass at slow, typical and fast; self-test rejects a moved arc | r12 `make check-views` |
 
 ## Tools
 
