@@ -90,7 +90,7 @@ bench, coverage and mutant rows are those of the RTL at 4a9a8c4, which r12 carri
 | port skew in shift (sign-off `clocks`) | 1.2 ns | met, with the divider registers held apart as an offset | r12 sign-off `clocks` |
 | slew, capacitance, fanout, port buffers | Liberty and SDC limits | none over (sign-off `electrical`, 19 of 20 items; the 20th asked for the pending row to go) | r12 sign-off `electrical` |
 | parasitics complete | every loaded net | 1 of 81,126 nets open: `clknet_4_1_0_mclk_regs` | r12 sign-off `parasitics` |
-| SIGNOFF_ROWS |
+| DRC, LVS, routing, static IR drop, gate-level simulation, mutants, power | clean; 3% IR per rail | not yet read from r12's sign-off, which was still running when this table was written (r07: DRC, LVS, routing and IR pass, 0.09% IR, 63.1 mW at typical) | r12 sign-off |
 | bench runs | 12 at most, under 40 s | 10 runs, 10.2 s of simulation; 14 of 14 items pass | r12 sign-off `bench` |
 | RTL coverage | 90% of lines and branches | 98.4% of lines, 97.8% of branches | sign-off `coverage` at 4a9a8c4; r12 `coverage` passes |
 | mutants caught | 85% of 30, 70% of 20 in control | 27 of 30 (90%), 19 of 20 in control (95%); survivors 19, 22, 30 and 112 argued equivalent | sign-off `mutants` at 4a9a8c4 |
