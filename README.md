@@ -89,7 +89,8 @@ bench, coverage and mutant rows are those of the RTL at 4a9a8c4, which r12 carri
 | clock-pin slew (sign-off `clocks`) | 150 ps at typical | 175 ps on 2 of 8,554 pins (`clknet_7_66__leaf_mclk_regs`), both modes | r12 sign-off `clocks` |
 | port skew in shift (sign-off `clocks`) | 1.2 ns | met, with the divider registers held apart as an offset | r12 sign-off `clocks` |
 | slew, capacitance, fanout, port buffers | Liberty and SDC limits | none over (sign-off `electrical`, 19 of 20 items; the 20th asked for the pending row to go) | r12 sign-off `electrical` |
-| parasitics complete | every loaded net | 1 of 81,126 nets open: `clknet_4_1_0_mclk_regs` | r12 sign-off `parasitics` |
+| parasitics complete, LVS, routing | every loaded net; clean | 1 of 81,126 nets open: `clknet_4_1_0_mclk_regs`, in three pieces (LVS) with three Metal3 minimum-area violations (routing); every other item of the three checks passes | r12 sign-off `parasitics`, `lvs`, `routing` |
+| static IR drop, power | 3% per rail | pass (2 of 2 and 4 of 4 items) | r12 sign-off `ir`, `power` |
 | DRC, LVS, routing, static IR drop, gate-level simulation, mutants, power | clean; 3% IR per rail | not yet read from r12's sign-off, which was still running when this table was written (r07: DRC, LVS, routing and IR pass, 0.09% IR, 63.1 mW at typical) | r12 sign-off |
 | bench runs | 12 at most, under 40 s | 10 runs, 10.2 s of simulation; 14 of 14 items pass | r12 sign-off `bench` |
 | RTL coverage | 90% of lines and branches | 98.4% of lines, 97.8% of branches | sign-off `coverage` at 4a9a8c4; r12 `coverage` passes |
@@ -156,7 +157,8 @@ closed until one clean `make signoff` of them passes sign-off.
   The pass routes again whole the clock nets whose wire element count changed, which misses some. OpenSTA's
   `report_parasitic_annotation -report_unannotated` on the pass's extraction names the open nets; since 62dd6ec each
   ECO pass stops on such a net, but does not yet route it again. The final database of r12 keeps one open clock net
-  (`clknet_4_1_0_mclk_regs`, sign-off `parasitics`).
+  (`clknet_4_1_0_mclk_regs`, in three pieces with three Metal3 minimum-area violations), which sign-off's
+  `parasitics`, `lvs` and `routing` checks fail.
 - The ECO stage's shift-mode pass on r12 stopped with one Metal3 spacing violation inside a clock net after routing
   every clock net again; the same pass run by hand, with only the open nets routed again, routed clean.
 - The fitted wire estimate reads pessimistic at global routing (r12: -0.23 ns against +0.06 ns extracted for
