@@ -90,11 +90,13 @@ bench, coverage and mutant rows are those of the RTL at 4a9a8c4, which r12 carri
 | port skew in shift (sign-off `clocks`) | 1.2 ns | met, with the divider registers held apart as an offset | r12 sign-off `clocks` |
 | slew, capacitance, fanout, port buffers | Liberty and SDC limits | none over (sign-off `electrical`, 19 of 20 items; the 20th asked for the pending row to go) | r12 sign-off `electrical` |
 | parasitics complete, LVS, routing | every loaded net; clean | 1 of 81,126 nets open: `clknet_4_1_0_mclk_regs`, in three pieces (LVS) with three Metal3 minimum-area violations (routing); every other item of the three checks passes | r12 sign-off `parasitics`, `lvs`, `routing` |
-| static IR drop, power | 3% per rail | pass (2 of 2 and 4 of 4 items) | r12 sign-off `ir`, `power` |
-| DRC, LVS, routing, static IR drop, gate-level simulation, mutants, power | clean; 3% IR per rail | not yet read from r12's sign-off, which was still running when this table was written (r07: DRC, LVS, routing and IR pass, 0.09% IR, 63.1 mW at typical) | r12 sign-off |
+| static IR drop | 3% per rail | 0.11% (1.28 mV on `VDD`), 0.07% (0.86 mV on `VSS`) | r12 sign-off `ir` |
+| power of the sustained workload, typical corner | none given | 63.3 mW, the sum of sign-off's instance power table on the bench run `workload` (r07: 63.1 mW) | r12 sign-off `power` |
+| gate-level simulation | every run | 20 of 20 items on r12's netlists | r12 sign-off `gatesim` |
+| DRC (kit deck) | clean | still running when this table was written (r07: pass, 3 of 3 items) | r12 sign-off `drc` |
 | bench runs | 12 at most, under 40 s | 10 runs, 10.2 s of simulation; 14 of 14 items pass | r12 sign-off `bench` |
 | RTL coverage | 90% of lines and branches | 98.4% of lines, 97.8% of branches | sign-off `coverage` at 4a9a8c4; r12 `coverage` passes |
-| mutants caught | 85% of 30, 70% of 20 in control | 27 of 30 (90%), 19 of 20 in control (95%); survivors 19, 22, 30 and 112 argued equivalent | sign-off `mutants` at 4a9a8c4 |
+| mutants caught | 85% of 30, 70% of 20 in control | 27 of 30 (90%), 19 of 20 in control (95%); survivors 19, 22, 30 and 112, argued equivalent in doc/verification.rst | r12 sign-off `mutants` (the same at 4a9a8c4) |
 | control outputs known after reset (four-state run) | none unknown | none unknown | r12 `make fourstate` |
 | scan chains flushed | every chain | 8 chains (1,013 to 1,458 flops), 0 of 1,547 bits wrong in each | r12 scan flush of the routed netlist |
 | hand-off views | every view | `make views` on the r12 build: Liberty at slow, typical and fast, LEF abstract, netlists with and without supplies, SPEF at three corners, SDC of both modes, GDS | r12 |
