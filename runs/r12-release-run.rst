@@ -203,3 +203,50 @@ Combined ECO report of the released database (flow/eco_report.tcl, the flow's ex
     shift 10_detail_route fast       0      0      8     0.000      0.000        0    -0.046     -0.153        5
     shift 10_eco          slow       0      0      0     0.000      0.000        0     0.000      0.000        0
     shift 10_eco          fast       0      0      0     0.000      0.000        0     0.000      0.000        0
+
+Sign-off of the final database
+------------------------------
+
+``signoff run signoff/cmcu.toml -j 6 --record`` on the final database (started by ``make signoff`` at about 11:46
+UTC), with the project's lanes beside it:
+
+.. code-block:: text
+
+    PASS  design       14 of 14 items passed, 3 s
+    PASS  size         2 of 2 items passed, 39 s
+    PASS  structure    7 of 7 items passed, 96 s
+    PASS  placement    3 of 3 items passed, 192 s
+    PASS  antenna      1 of 1 items passed, 268 s
+    PASS  equiv        6 of 6 items passed, 360 s
+    PASS  bench        14 of 14 items passed, 378 s
+    PASS  grid         7 of 7 items passed, 463 s
+    FAIL  parasitics   0 of 3 items passed, 729 s
+    FAIL  electrical   19 of 20 items passed, 730 s
+    FAIL  slack        42 of 43 items passed, 775 s
+    PASS  corners      12 of 12 items passed, 781 s
+    PASS  crossings    12 of 12 items passed, 951 s
+    PASS  coverage     3 of 3 items passed, 987 s
+    PASS  exceptions   3 of 3 items passed, 1144 s
+    OPEN  clocks       20 of 22 items passed, 1145 s
+    PASS  constrained  19 of 19 items passed, 1145 s
+    PASS  sdc          21 of 21 items passed, 1146 s
+    PASS  macros       15 of 15 items passed, 1391 s
+    PASS  power        4 of 4 items passed, 1714 s
+    PASS  ir           2 of 2 items passed, 1940 s
+    FAIL  lvs          11 of 12 items passed, 1984 s
+    FAIL  routing      4 of 6 items passed, 2460 s
+    PASS  gatesim      20 of 20 items passed, 3118 s
+    PASS  rtl          6 of 6 items passed, 3395 s
+    PASS  mutants      2 of 2 items passed, 3784 s
+    drc          still running at the time of writing (the kit deck and extra decks on the GDS)
+
+The project's own checks in the same ``make signoff``: the view check and its self-test, the slack table and its
+self-test, the scan flush of the routed netlist (8 chains, 0 of 1,547 bits wrong in each) and the four-state reset run
+(6,157 samples, none unknown) pass; the clock report fails on the SRAM lead of the three history SRAMs (2 of 23
+checks missed at the slow corner, 3 of 23 at the fast corner; runs/r12-clock-report.txt). The slack table
+(runs/r12-slack-table.txt) misses no pair of clocks in either mode at any corner.
+
+The ``slack`` and ``electrical`` items that fail ask only for their pending rows to go, since nothing fails under them
+any more; the rows were removed after the run. ``parasitics``, ``lvs`` and ``routing`` fail on one clock net,
+``clknet_4_1_0_mclk_regs``, open in three pieces with three Metal3 minimum-area violations, left by the by-hand pass's
+in-place clock reroutes. ``clocks`` misses the clock-pin slew at the typical corner on two pins.

@@ -34,11 +34,14 @@ r12), which took the current design through sign-off but not as the single clean
   `slack` in both modes at the three corners, and found one clock net open; it was stopped to rename eight cells and
   nets whose names start with a digit, and `make signoff` then ran finish, the GDS and sign-off from it.
 
-The sign-off of the final database (the by-hand pass's output after the renaming) was running when this README was
-written; the sign-off run stopped before it, on the same layout with the eight names that start with a digit,
-passed every timing check of `slack` (setup, hold, recovery and removal in both modes at the slow, typical and fast
-corners, the `hrdata` budget) and every electrical item, and failed `parasitics` on one open clock net
-(`clknet_4_1_0_mclk_regs`). The targets table below still gives release 1.0's figures where r12 has none yet.
+Sign-off of the final database (run record r12, section Sign-off of the final database): every timing check of
+`slack` passes (setup, hold, recovery and removal in both modes at the slow, typical and fast corners, the `hrdata`
+budget), every `electrical` item passes (slew, capacitance, fanout, port buffers), and `bench` (14 of 14), `gatesim`
+(20 of 20), `coverage`, `mutants`, `equiv`, `crossings`, `ir`, `power`, `macros`, `sdc`, `exceptions` and the rest
+pass. It fails on one open clock net, `clknet_4_1_0_mclk_regs` (`parasitics`, `lvs`, `routing`), on the clock-pin
+slew at the typical corner on two pins (`clocks`, 175 ps against 150 ps), and on the `slack` and `electrical` pending
+rows, under which nothing failed any more (removed after the run). The kit's DRC deck was still running when this
+README was written. The project's clock report misses the SRAM lead of the three history SRAMs.
 
 Release 1.0 (commit 9d528c9, run r07) stays buildable from its commit; it ended SIGNOFF OPEN with slow-corner setup at
 -2.42 ns after routing, about 150 slew, capacitance and fanout pins, and two failing bench runs.
