@@ -37,7 +37,7 @@ r12), which took the current design through sign-off but not as the single clean
 Sign-off of the final database (run record r12, section Sign-off of the final database): every timing check of
 `slack` passes (setup, hold, recovery and removal in both modes at the slow, typical and fast corners, the `hrdata`
 budget), every `electrical` item passes (slew, capacitance, fanout, port buffers), and `bench` (14 of 14), `gatesim`
-(20 of 20), `coverage`, `mutants`, `equiv`, `crossings`, `ir`, `power`, `macros`, `sdc`, `exceptions` and the rest
+(20 of 20), `coverage`, `mutants`, `equiv`, `crossings`, `ir`, `power`, `macros`, `sdc`, `exceptions` and the other checks reported so far
 pass. It fails on one open clock net, `clknet_4_1_0_mclk_regs` (`parasitics`, `lvs`, `routing`), on the clock-pin
 slew at the typical corner on two pins (`clocks`, 175 ps against 150 ps), and on the `slack` and `electrical` pending
 rows, under which nothing failed any more (removed after the run). The kit's DRC deck was still running when this
