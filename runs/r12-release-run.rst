@@ -240,6 +240,9 @@ UTC), with the project's lanes beside it:
     PASS  mutants      2 of 2 items passed, 3784 s
     drc          still running at the time of writing (the kit deck and extra decks on the GDS)
 
+The run's record (``--record``) is written when it ends; runs/signoff.csv in this repository still holds r07's
+figures.
+
 The project's own checks in the same ``make signoff``: the view check and its self-test, the slack table and its
 self-test, the scan flush of the routed netlist (8 chains, 0 of 1,547 bits wrong in each) and the four-state reset run
 (6,157 samples, none unknown) pass; the clock report fails on the SRAM lead of the three history SRAMs (2 of 23
