@@ -238,10 +238,14 @@ UTC), with the project's lanes beside it:
     PASS  gatesim      20 of 20 items passed, 3118 s
     PASS  rtl          6 of 6 items passed, 3395 s
     PASS  mutants      2 of 2 items passed, 3784 s
-    drc          still running at the time of writing (the kit deck and extra decks on the GDS)
+    FAIL  drc          3 of 4 items passed, 5816 s
+            fail rule/M3.d: 3 of 'Min. Metal3 area (um2) = 0.144' at (540.48, 875.70), (653.76, 745.50), (540.48, 745.50)
+    PASS  goals        5 of 5 items passed, 0 s
+    SIGNOFF FAIL cmcu (not signed off): 21 passed; failed: routing, drc, lvs, parasitics, slack, electrical;
+    open: clocks; not applicable: lock, frozen, rebuilt, levels, faults, record
 
-The run's record (``--record``) is written when it ends; runs/signoff.csv in this repository still holds r07's
-figures.
+The run ended at 13:25 UTC; runs/signoff.csv holds its record. The three DRC markers are the minimum-area
+violations of the open clock net that the routing check names.
 
 The project's own checks in the same ``make signoff``: the view check and its self-test, the slack table and its
 self-test, the scan flush of the routed netlist (8 chains, 0 of 1,547 bits wrong in each) and the four-state reset run

@@ -37,11 +37,13 @@ r12), which took the current design through sign-off but not as the single clean
 Sign-off of the final database (run record r12, section Sign-off of the final database): every timing check of
 `slack` passes (setup, hold, recovery and removal in both modes at the slow, typical and fast corners, the `hrdata`
 budget), every `electrical` item passes (slew, capacitance, fanout, port buffers), and `bench` (14 of 14), `gatesim`
-(20 of 20), `coverage`, `mutants`, `equiv`, `crossings`, `ir`, `power`, `macros`, `sdc`, `exceptions` and the other checks reported so far
+(20 of 20), `coverage`, `mutants`, `equiv`, `crossings`, `ir`, `power`, `macros`, `sdc`, `exceptions`, `goals` and the other checks
 pass. It fails on one open clock net, `clknet_4_1_0_mclk_regs` (`parasitics`, `lvs`, `routing`), on the clock-pin
 slew at the typical corner on two pins (`clocks`, 175 ps against 150 ps), and on the `slack` and `electrical` pending
-rows, under which nothing failed any more (removed after the run). The kit's DRC deck was still running when this
-README was written. The project's clock report misses the SRAM lead of the three history SRAMs.
+rows, under which nothing failed any more (removed after the run). The kit's DRC deck finds three Metal3
+minimum-area violations, all on that open net. Sign-off ended SIGNOFF FAIL (21 passed; failed: routing, drc, lvs,
+parasitics, slack, electrical; open: clocks), and runs/signoff.csv holds its record. The project's clock report
+misses the SRAM lead of the three history SRAMs.
 
 Release 1.0 (commit 9d528c9, run r07) stays buildable from its commit; it ended SIGNOFF OPEN with slow-corner setup at
 -2.42 ns after routing, about 150 slew, capacitance and fanout pins, and two failing bench runs.
@@ -82,10 +84,9 @@ bench, coverage and mutant rows are those of the RTL at 4a9a8c4, which r12 carri
 |---|---|---|---|
 | standard cells | about 31,000 planned at four channels; corrected plan at three (Size section) | 66,679 after synthesis, 82,495 in the final database | r12 synthesis, clock report |
 | die and utilization | 3,780,000 to 3,786,400 um2, aspect 2.0, 52% | 2,751.84 x 1,375.92 um, 51.7% (cells 1,311,497 um2, macros 581,795 um2) | r12 clock report |
-| setup and hold, functional mode | 0 at every corner | met at slow, typical and fast; worst setup +0.059 ns (`mclk`, slow), worst hold +0.097 ns (`mclk`, fast) | r12 sign-off `slack`; slack table |
+| setup and hold, both modes | 0 at every corner | met at slow, typical and fast; worst setup +0.025 ns, worst hold +0.091 ns (sign-off); +0.059 ns (`mclk`, slow) and +0.097 ns (`mclk`, fast) in the project slack table on the flow's extraction | r12 sign-off `slack`; slack table |
 | `hrdata` output budget | 0 | met (+7.37 ns slow, project slack table) | r12 sign-off `slack` |
 | recovery and removal | 0 | met in both modes at every corner | r12 sign-off `slack` |
-| setup and hold, shift mode | 0 | met at every corner; worst hold +0.097 ns (`mclk`, fast) | r12 sign-off `slack`; slack table |
 | insertion delay from the `mclk` pin | 2.7 ns to `mclk`, 3.0 ns to divided sinks | max 2.12 `mclk`, 1.94 `mclk_d2`, 2.12 `mclk_d4` (slow); 0.90, 0.81, 0.93 (fast) | r12 clock report |
 | skew within a domain, and on crossings | 0.6 ns | `mclk` 0.456 (slow), 0.216 (fast); crossings at most 0.301 (slow) | r12 clock report |
 | SRAM clock lead over its pin-edge registers | 0.1 to 0.4 ns at both corners | pass on 5 of 8 pins; the three history SRAMs miss (least -0.007 ns slow, -0.008 ns fast, on `u_hist[2]`) | r12 clock report |
@@ -94,9 +95,9 @@ bench, coverage and mutant rows are those of the RTL at 4a9a8c4, which r12 carri
 | slew, capacitance, fanout, port buffers | Liberty and SDC limits | none over (sign-off `electrical`, 19 of 20 items; the 20th asked for the pending row to go) | r12 sign-off `electrical` |
 | parasitics complete, LVS, routing | every loaded net; clean | 1 of 81,126 nets open: `clknet_4_1_0_mclk_regs`, in three pieces (LVS) with three Metal3 minimum-area violations (routing); every other item of the three checks passes | r12 sign-off `parasitics`, `lvs`, `routing` |
 | static IR drop | 3% per rail | 0.11% (1.28 mV on `VDD`), 0.07% (0.86 mV on `VSS`) | r12 sign-off `ir` |
-| power of the sustained workload, typical corner | none given | 63.3 mW, the sum of sign-off's instance power table on the bench run `workload` (r07: 63.1 mW) | r12 sign-off `power` |
+| power of the sustained workload, typical corner | none given | 63.3 mW on the bench run `workload` (r07: 63.1 mW) | r12 sign-off `power` |
 | gate-level simulation | every run | 20 of 20 items on r12's netlists | r12 sign-off `gatesim` |
-| DRC (kit deck) | clean | still running when this table was written (r07: pass, 3 of 3 items) | r12 sign-off `drc` |
+| DRC (kit deck) | clean | 3 Metal3 minimum-area violations, on the open clock net; 3 of 4 items pass (5,816 s; density not checked) | r12 sign-off `drc` |
 | bench runs | 12 at most, under 40 s | 10 runs, 10.2 s of simulation; 14 of 14 items pass | r12 sign-off `bench` |
 | RTL coverage | 90% of lines and branches | 98.4% of lines, 97.8% of branches | sign-off `coverage` at 4a9a8c4; r12 `coverage` passes |
 | mutants caught | 85% of 30, 70% of 20 in control | 27 of 30 (90%), 19 of 20 in control (95%); survivors 19, 22, 30 and 112, argued equivalent in doc/verification.rst | r12 sign-off `mutants` (the same at 4a9a8c4) |
