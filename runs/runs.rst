@@ -40,6 +40,7 @@ r12     1765a10   clock tree  -0.03 / +0.07 / +0.06 / +1.77       -0.03      +0.
 r12     1765a10   global rt.  -0.23 / -0.16 / +0.19 / +1.91       -4.6       +0.029   0           not run     1,889,343, 52%
 r12     1765a10   routed      +0.06 / +0.42 / +0.47 / +1.90       0          -0.054   0           0           1,889,517, 52%
 r12     bc98221   ECO pass 1  +0.06 / +0.10 / +0.46 / +1.90       0          +0.007   0           0           1,892,632, 52%
+r12     520c910   final       +0.06 / +0.53 / +0.90 / +1.90       0          +0.091   0           3 (1 net)   1,893,293, 52%
 ======  ========  ==========  ==================================  =========  =======  ==========  ==========  ===================
 
 Records: r01 First synthesis and channel count, r02 Adder mapping in synthesis, r03 Placement with the new synthesis,
@@ -48,4 +49,5 @@ by the pins, clock tree, and the clean rebuild with sign-off, r07 ECO the ECO st
 the Kalman band and the SRAM pin cells, r08 clean run of 105ef93, stopped in detailed routing, r09 clean run of
 4a9a8c4, stopped in the ECO stage, r10 repair trials (r10u from r09's synthesis with the flow of ceb3359; its routed row
 is the flow's own extraction, with both corners loaded), r12 release run of 1765a10 and bc98221 with its ECO and
-sign-off steps (rows up to ECO pass 1 give the flow's own figures, the routed ones on its extraction).
+sign-off steps (rows up to ECO pass 1 give the flow's own figures, the routed ones on its extraction; the final row gives
+the project slack table's WNS on the final database, sign-off's worst hold and sign-off's DRC markers).
