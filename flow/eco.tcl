@@ -107,49 +107,47 @@ if {"design" in $work} {
   }
 }
 set buffer_master [[ord::get_db] findMaster $eco_slew_buffer]
-set count 0
-foreach net [dict values $slow_nets] {
-  set driver [$net getFirstOutput]
-  set box [$driver getBBox]
-  set buffer [odb::dbInst_create $block $buffer_master eco_${eco_output}_slew_$count]
-  set output [odb::dbNet_create $block eco_${eco_output}_slew_net_$count]
+
+# Put a buffer at (x, y) in dbu between a net's driver and its loads: the input pins and the ports that the net drives
+# move to a new net behind the buffer. An input port that drives the net stays on it.
+proc buffer_net_loads {net name x y} {
+  global block buffer_master
+  set buffer [odb::dbInst_create $block $buffer_master $name]
+  set output [odb::dbNet_create $block ${name}_net]
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     $iterm disconnect
     $iterm connect $output
   }
   foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} continue
     $bterm disconnect
     $bterm connect $output
   }
   [$buffer findITerm A] connect $net
   [$buffer findITerm X] connect $output
-  $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
+}
+
+set count 0
+foreach net [dict values $slow_nets] {
+  set box [[$net getFirstOutput] getBBox]
+  buffer_net_loads $net eco_${eco_output}_slew_$count [expr {([$box xMin] + [$box xMax]) / 2}] \
+    [expr {([$box yMin] + [$box yMax]) / 2}]
   incr count
 }
 
-# Buffer the named input ports: the port's loads move to a new net behind a buffer at the port
+# Buffer the named input ports, with the buffer at the port pin, moved into the core
 set core [$block getCoreArea]
 set port_count 0
 foreach port_name $eco_port_buffers {
   set bterm [$block findBTerm $port_name]
   if {$bterm eq "NULL"} { error "no port $port_name" }
-  set net [$bterm getNet]
   set box [[lindex [$bterm getBPins] 0] getBBox]
   set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 2000)}]
   set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 4000)}]
-  set buffer [odb::dbInst_create $block $buffer_master eco_${eco_output}_port_$port_count]
-  set output [odb::dbNet_create $block eco_${eco_output}_port_net_$port_count]
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    $iterm disconnect
-    $iterm connect $output
-  }
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm X] connect $output
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
+  buffer_net_loads [$bterm getNet] eco_${eco_output}_port_$port_count $x $y
   incr port_count
 }
 global_connect
