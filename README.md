@@ -76,7 +76,9 @@ Changes since release 1.0, all in run r12:
 
 ## Targets and results
 
-Run r12 unless named otherwise; sign-off figures are sign-off's own, with its extraction, on r12's final database. The
+Run r12 unless named otherwise: its final database, built by 1765a10 through detailed routing, bc98221's ECO
+functional pass and 520c910's ECO pass run by hand (run record r12). Sign-off figures are sign-off's own, with its
+extraction. The
 bench, coverage and mutant rows are those of the RTL at 4a9a8c4, which r12 carries unchanged. Release 1.0's figures
 (r07) are in that commit's README.
 
