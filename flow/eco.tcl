@@ -9,6 +9,16 @@ set eco_repairs $::env(ECO_REPAIRS)
 # buffer between the port and the logic
 set eco_reroute_nets [expr {[info exists ::env(ECO_REROUTE_NETS)] ? $::env(ECO_REROUTE_NETS) : ""}]
 set eco_port_buffers [expr {[info exists ::env(ECO_PORT_BUFFERS)] ? $::env(ECO_PORT_BUFFERS) : ""}]
+# A mending pass (see mk/backend.mk): ECO_REROUTE_FILE names a file of nets to route again whole, as a pass writes
+# them when its extraction finds them open; ECO_RECORD names the pass's record; ECO_STOP_ON_OPEN=1 makes an open net
+# that the extraction still finds an error.
+if {[info exists ::env(ECO_REROUTE_FILE)] && $::env(ECO_REROUTE_FILE) ne ""} {
+  set in [open $::env(ECO_REROUTE_FILE)]
+  lappend eco_reroute_nets {*}[split [string trim [read $in]]]
+  close $in
+}
+set eco_record [expr {[info exists ::env(ECO_RECORD)] && $::env(ECO_RECORD) ne "" ? $::env(ECO_RECORD) : $eco_output}]
+set eco_stop_on_open [expr {[info exists ::env(ECO_STOP_ON_OPEN)] && $::env(ECO_STOP_ON_OPEN) eq "1"}]
 set eco_tns_percent 20
 set eco_slew_buffer sg13g2_buf_4
 # Hold margin of the ECO's hold repair. The ECO route changes clock wires next to the nets it reroutes, and on run
@@ -39,8 +49,13 @@ if {"design" in $eco_repairs && $electrical} { lappend work design }
 if {"setup" in $eco_repairs && [dict get $before slow setup_wns] < 0} { lappend work setup }
 if {"hold" in $eco_repairs && [dict get $before fast hold_wns] < 0} { lappend work hold }
 if {[llength $eco_reroute_nets] || [llength $eco_port_buffers]} { lappend work nets }
+if {![llength $work] && $eco_input eq $eco_output} {
+  puts "nothing to repair among {$eco_repairs} and no net to route again: $eco_output stays as it is"
+  exit
+}
 if {![llength $work]} {
   puts "nothing to repair among $eco_repairs, $eco_input passes through as $eco_output"
+  close [open $report_dir/${eco_output}_open_nets.txt w]
   write_db $build_dir/$eco_output.odb
   foreach corner {slow typ fast} {
     file copy -force $build_dir/$eco_input.$corner.spef $build_dir/$eco_output.$corner.spef
@@ -342,20 +357,25 @@ puts "routing done after [elapsed]"
 # Write the database before extraction, which drops the router's patches
 write_db $build_dir/$eco_output.odb
 
-# Report on fresh extraction, and stop on a net that the extraction finds open
+# Report on fresh extraction, and list the nets that the extraction finds open, for the mending pass that follows
+# (mk/backend.mk) to route again whole. The last mending pass stops on an open net.
 extract_corners $build_dir/$eco_output
 set open_nets [partly_annotated_nets]
+set out [open $report_dir/${eco_output}_open_nets.txt w]
+puts $out [join $open_nets "\n"]
+close $out
 if {[llength $open_nets]} {
-  set out [open $report_dir/${eco_output}_open_nets.txt w]
-  puts $out [join $open_nets "\n"]
-  close $out
-  error "the extraction of $eco_output finds [llength $open_nets] nets open: $open_nets"
+  if {$eco_stop_on_open} {
+    error "the extraction of $eco_output finds [llength $open_nets] nets open: $open_nets"
+  }
+  puts "WARNING: the extraction of $eco_output finds [llength $open_nets] nets open, listed for the mending pass:\
+        $open_nets"
 }
 puts "$eco_mode mode on $eco_output:"
 report_limits_and_slack $report_dir/10_eco_${eco_mode}_$eco_output.txt
 report_clock_summary $report_dir/${eco_output}_slack.txt
 report_design_area
-set out [open $report_dir/$eco_output.txt w]
+set out [open $report_dir/$eco_record.txt w]
 puts $out "repairs $work"
 puts $out "new or resized cells [dict size $changed_insts]"
 puts $out "buffered slow nets $count"
@@ -365,6 +385,8 @@ puts $out "clock nets routed again whole $clock_nets_refreshed"
 puts $out "clock nets left rerouted in place $clock_nets_left"
 puts $out "routing violations $markers"
 puts $out "antenna violations $antenna_nets"
+puts $out "nets routed again whole by name [llength $reroute]"
+puts $out "open nets after extraction [llength $open_nets]"
 puts $out "run time [elapsed]"
 close $out
 puts "pass done after [elapsed]"

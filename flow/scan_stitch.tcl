@@ -202,8 +202,20 @@ proc q_net {inst} {
 set test_mode [[$block findBTerm test_mode] getNet]
 set summary {}
 set lockup_total 0
+set core [$block getCoreArea]
 foreach chain $chains index {0 1 2 3 4 5 6 7} {
-  set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+  # A buffer at the scan_in port, inside the core, drives the chain. The repair stage's buffer_ports passes over
+  # these ports, since case analysis holds them at 0 in the functional mode, and sign-off wants a buffer between
+  # each input port and the logic.
+  set port [$block findBTerm "scan_in\[$index\]"]
+  set box [$port getBBox]
+  set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_2] scan_in_buffer_$index]
+  $buffer setLocation [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 4000)}] \
+    [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 4000)}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect [$port getNet]
+  set net [odb::dbNet_create $block "scan_in_buffered_$index"]
+  [$buffer findITerm X] connect $net
   set previous {}
   set lockups 0
   set wire 0.0

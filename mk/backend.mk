@@ -36,15 +36,27 @@ $(B)/10_detail_route.odb: $(B)/stamps/10_detail_route
 # what the first two leave (the incremental route of a pass changes wires next to the ones it was given, and the
 # shift pass adds buffers). Each pass that has nothing to repair hands its input on. A pass that repairs reroutes
 # the whole block incrementally (about 35 minutes on 8 threads at this size).
+# The incremental route also reroutes clock nets in place next to the nets it was given, and run r12 found such nets
+# left open with no routing violation. So each pass lists the nets that its extraction finds open, and up to two
+# mending passes route those nets again whole; the second stops if any is still open. A mending pass with nothing
+# listed ends at once.
 ECO_PASS = $(BACKEND_OPENROAD) flow/eco.tcl
+# $(1) name, $(2) mode, $(3) repairs, $(4) input, $(5) output
+define eco_pass
+	$(call run_stage,$(1),ECO_MODE=$(2) ECO_REPAIRS="$(3)" ECO_INPUT=$(4) ECO_OUTPUT=$(5) $(ECO_PASS))
+	$(call run_stage,$(1)_mend_1,ECO_MODE=$(2) ECO_REPAIRS= ECO_INPUT=$(5) ECO_OUTPUT=$(5) ECO_RECORD=$(5)_mend_1 \
+	  ECO_REROUTE_FILE=$(B)/reports/$(5)_open_nets.txt $(ECO_PASS))
+	$(call run_stage,$(1)_mend_2,ECO_MODE=$(2) ECO_REPAIRS= ECO_INPUT=$(5) ECO_OUTPUT=$(5) ECO_RECORD=$(5)_mend_2 \
+	  ECO_REROUTE_FILE=$(B)/reports/$(5)_open_nets.txt ECO_STOP_ON_OPEN=1 $(ECO_PASS))
+endef
 $(B)/stamps/10_eco: $(B)/10_detail_route.odb FORCE
 	$(call record_inputs,$< $(foreach corner,slow typ fast,$(B)/10_detail_route.$(corner).spef) flow/eco.tcl \
 	  flow/eco_report.tcl $(SETTINGS) flow/backend.tcl $(SDC) $(RCX_RULES))
 $(B)/10_eco.odb: $(B)/stamps/10_eco
 	$(call run_stage,10_eco_shift_before,ECO_MODE=shift ECO_INPUT=10_detail_route $(BACKEND_OPENROAD) flow/eco_report.tcl)
-	$(call run_stage,10_eco_1,ECO_MODE=func ECO_REPAIRS="design setup hold" ECO_INPUT=10_detail_route ECO_OUTPUT=10_eco_1 $(ECO_PASS))
-	$(call run_stage,10_eco_2,ECO_MODE=shift ECO_REPAIRS=hold ECO_INPUT=10_eco_1 ECO_OUTPUT=10_eco_2 $(ECO_PASS))
-	$(call run_stage,10_eco_3,ECO_MODE=func ECO_REPAIRS="design setup hold" ECO_INPUT=10_eco_2 ECO_OUTPUT=10_eco $(ECO_PASS))
+	$(call eco_pass,10_eco_1,func,design setup hold,10_detail_route,10_eco_1)
+	$(call eco_pass,10_eco_2,shift,hold,10_eco_1,10_eco_2)
+	$(call eco_pass,10_eco_3,func,design setup hold,10_eco_2,10_eco)
 	$(call run_stage,10_eco_report,ECO_MODE=shift ECO_INPUT=10_eco $(BACKEND_OPENROAD) flow/eco_report.tcl)
 
 # 11 fill, extraction, final views and the GDS
