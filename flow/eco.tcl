@@ -21,6 +21,12 @@ set eco_record [expr {[info exists ::env(ECO_RECORD)] && $::env(ECO_RECORD) ne "
 set eco_stop_on_open [expr {[info exists ::env(ECO_STOP_ON_OPEN)] && $::env(ECO_STOP_ON_OPEN) eq "1"}]
 set eco_tns_percent 20
 set eco_slew_buffer sg13g2_buf_4
+# Register clock pins over the clock slew limit get a buffer of their own beside the register. Sign-off holds clock
+# pins to 150 ps at the typical corner; the pass reads slews at the slow corner, where they are higher (run r12:
+# 175 ps typical, 210 ps slow on u_kalman.pc_q[3], whose clock comes over 350 um of leaf wire), so the same figure
+# there leaves margin.
+set eco_clock_slew_limit 0.150
+set eco_clock_buffer sg13g2_buf_4
 # Hold margin of the ECO's hold repair. The ECO route changes clock wires next to the nets it reroutes, and on run
 # r12's functional pass this moved the launch clock of mclk to mclk_d4 crossings by up to 0.10 ns at the fast corner
 # (u_cdc.dds_nominal[35] to u_ensemble.nominal_q[35], +0.035 ns before the pass, -0.049 ns after), so the repair
@@ -41,8 +47,27 @@ set block [ord::get_db_block]
 puts "$eco_mode mode on $eco_input:"
 set before [report_limits_and_slack $report_dir/10_eco_${eco_mode}_$eco_input.txt]
 
+# Register clock pins, SRAM clock pins left out, whose slew at the slow corner is over the clock slew limit
+proc slow_clock_pins {} {
+  global eco_clock_slew_limit
+  set pins {}
+  foreach pin [all_registers -clock_pins] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[[$inst getMaster] isBlock]} continue
+    if {[get_property $pin slew_max_rise] > $eco_clock_slew_limit ||
+        [get_property $pin slew_max_fall] > $eco_clock_slew_limit} {
+      dict set pins [get_full_name $pin] [sta::sta_to_db_pin $pin]
+    }
+  }
+  return $pins
+}
+set clock_pins [expr {"design" in $eco_repairs ? [slow_clock_pins] : {}}]
+puts "[dict size $clock_pins] register clock pins over [expr {$eco_clock_slew_limit * 1000}] ps at the slow corner:\
+      [dict keys $clock_pins]"
+
 # Pick the repairs that have work, and pass the input through if none has
 set work {}
+if {[dict size $clock_pins]} { lappend work clock }
 set electrical [expr {[dict get $before slow slew] + [dict get $before slow cap] + [dict get $before fast cap] +
                       [dict get $before slow fanout]}]
 if {"design" in $eco_repairs && $electrical} { lappend work design }
@@ -89,6 +114,30 @@ foreach {layer_name adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer_name $adjustment
 }
 global_route -start_incremental
+
+# Buffer the register clock pins over the clock slew limit, beside their registers, ahead of the timing repairs,
+# which then see the clock arrive through the buffer
+set clock_buffer_master [[ord::get_db] findMaster $eco_clock_buffer]
+set clock_count 0
+set clock_buffer_nets {}
+foreach iterm [dict values $clock_pins] {
+  set inst [$iterm getInst]
+  set name eco_${eco_output}_clock_$clock_count
+  set buffer [odb::dbInst_create $block $clock_buffer_master $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $output
+  [$buffer findITerm X] connect $output
+  set box [$inst getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  dict set clock_buffer_nets [[$iterm getNet] getName] [$iterm getNet]
+  dict set clock_buffer_nets [[[$buffer findITerm A] getNet] getName] [[$buffer findITerm A] getNet]
+  incr clock_count
+}
+puts "buffered $clock_count register clock pins"
 
 # Repair. Setup repair must not remove buffers: the incremental router reroutes the nets that repair touches only
 # when the increment ends, so a removal merges two stale routes and stops with GRT-0703. It sizes only, because its
@@ -189,6 +238,8 @@ foreach inst [dict values $changed_insts] {
     if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set changed_nets [$net getName] $net }
   }
 }
+# The clock nets of the clock pin buffers, whose pin counts do not change
+set changed_nets [dict merge $changed_nets $clock_buffer_nets]
 puts "[dict size $changed_insts] new or resized cells, [dict size $changed_nets] changed nets"
 
 # Legalize only the new and resized cells, with every other cell locked where it is
@@ -379,6 +430,7 @@ set out [open $report_dir/$eco_record.txt w]
 puts $out "repairs $work"
 puts $out "new or resized cells [dict size $changed_insts]"
 puts $out "buffered slow nets $count"
+puts $out "buffered register clock pins $clock_count"
 puts $out "rerouted nets [dict size $changed_nets]"
 puts $out "antenna repair rounds $round"
 puts $out "clock nets routed again whole $clock_nets_refreshed"
