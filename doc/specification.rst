@@ -349,7 +349,16 @@ Trunk nets                   clock nets that drive only clock buffers, routed at
                              the spacing (rule ``clock_trunk``) on Metal3 to Metal5
 Leaf nets                    default rule, Metal3 to Metal5
 Wire estimate while built    Metal5 horizontally and Metal4 vertically, where global routing puts the trunks
+Register clock pin slew      150 ps, the sign-off limit at the typical corner, read at the slow corner after
+                             routing: the ECO stage's functional pass gives a register clock pin over it a
+                             ``sg13g2_buf_4`` of its own beside the register, ahead of its timing repair
 ===========================  ===========================================================================
+
+The clock pin buffer serves registers that the tree builder hangs on an upper-level net far from that net's driver. In
+run r12, ``u_kalman.pc_q[3]`` sat on ``clknet_7_66__leaf_mclk_regs`` about 350 um from its ``sg13g2_buf_16`` driver,
+beside three leaf buffers, and its clock pin slew was 175 ps at the typical corner and 210 ps at the slow corner on the
+routed extraction; ``u_kalman.u_mac.addend_shift_m1_q[0]`` had 164 ps and 202 ps. Reading the typical-corner limit at the
+slow corner leaves margin, since the slow slew is the larger by about a fifth.
 
 Each tree is built for its own sinks and then brought level. The ``mclk_d2`` and ``mclk_d4`` trees are late by the divider
 register's clock-to-output and the multiplexer, about 0.35 ns at the slow corner, and the ``mclk_d4`` sinks lie furthest

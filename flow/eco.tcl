@@ -72,7 +72,11 @@ set electrical [expr {[dict get $before slow slew] + [dict get $before slow cap]
                       [dict get $before slow fanout]}]
 if {"design" in $eco_repairs && $electrical} { lappend work design }
 if {"setup" in $eco_repairs && [dict get $before slow setup_wns] < 0} { lappend work setup }
-if {"hold" in $eco_repairs && [dict get $before fast hold_wns] < 0} { lappend work hold }
+# Hold at either corner: run r13's first pass left the slow corner alone missing, by 0.004 ns on a crossing from
+# mclk_d2 into mclk, whose launch and capture clocks differ by 0.7 ns at the slow corner
+if {"hold" in $eco_repairs && min([dict get $before slow hold_wns], [dict get $before fast hold_wns]) < 0} {
+  lappend work hold
+}
 if {[llength $eco_reroute_nets] || [llength $eco_port_buffers]} { lappend work nets }
 if {![llength $work] && $eco_input eq $eco_output} {
   puts "nothing to repair among {$eco_repairs} and no net to route again: $eco_output stays as it is"
