@@ -1,0 +1,94 @@
+=========================================
+r13: release run of f89b8be and 2d869ee
+=========================================
+
+Run r13 is ``make signoff`` from a clean clone of f89b8be with an empty ``build/`` (``BACKEND_THREADS=12``,
+``BACKEND_CPUS=0-11``, ``CPUS=0-11``, ``SIGNOFF_JOBS=6``, an empty ``HOME``), started at 14:10 UTC. Commit f89b8be buffers
+the ``scan_in`` ports at scan stitching and lets the ECO stage mend the nets that a pass's extraction finds open
+(below). Detailed routing ended at 15:44 UTC. Two minutes into the ECO stage, the run was stopped to take 2d869ee, which
+changes flow/eco.tcl (a buffer for each register clock pin over the clock slew limit, below) and removes the pending rows
+of r12's open clock net and clock-pin slew; the clone was brought to 2d869ee with ``git pull`` and ``make signoff``
+was started again in the same ``build/`` at 15:48 UTC. Every stage up to detailed routing kept its database, since
+none of its inputs changed between the two commits (make compares the inputs' content), and the ECO stage and
+everything after it ran from 2d869ee. A clean rebuild of 2d869ee repeats the kept stages from the same inputs with the
+same thread count.
+
+Why the clock pin buffer
+------------------------
+
+Run r12's sign-off failed ``clocks`` on the clock-pin slew at the typical corner (175 ps, limit 150 ps) on two pins.
+The slew is already there on r12's routed database, before any ECO pass, so it comes from the clock tree, not from
+the ECO's reroutes (OpenSTA at the typical corner on r12's databases, flow extraction)::
+
+    database          u_kalman.pc_q[3]/CLK   wire cap of clknet_7_66__leaf_mclk_regs
+    10_detail_route   175.7 ps               0.172 pF
+    10_eco_1          175.2 ps               0.171 pF
+    final             175.2 ps               0.171 pF
+
+The net's driver ``clkbuf_7_66__f_mclk_regs`` (``sg13g2_buf_16``, output slew 48 ps) is at (1,597, 726) um; its loads
+are three leaf buffers and the register ``u_kalman.pc_q[3]`` at (1,465 to 1,533, 499 to 559) um, about 350 um of
+wire away, and a dummy load beside the driver. In r13's global-routed database the net has the same driver, loads and positions.
+On r12's final database, register clock pins over 100 ps at the typical corner (sign-off's extraction)::
+
+    pin                                        typ (ps)  slow (ps)
+    u_kalman.pc_q[3]/CLK                         175.2      210.0
+    u_kalman.u_mac.addend_shift_m1_q[0]/CLK      163.6      201.9
+    u_kalman.stage_shift_q[9]/CLK                116.3      145.3
+
+(the SRAM clock pins, which sign-off does not count here, are left out). The fix is local: the ECO stage's functional
+pass gives each register clock pin whose slew at the slow corner is over 150 ps an ``sg13g2_buf_4`` of its own beside
+the register, ahead of its timing repairs, which then see the clock arrive through it. Reading the typical-corner
+limit at the slow corner leaves about a fifth of margin. The routed trees otherwise stay as the clock tree stage built
+them.
+
+Stage figures
+-------------
+
+Setup at the slow corner and hold at the fast corner in the functional mode, from the stages' own reports (fitted
+wire RC up to global routing, the flow's OpenRCX extraction after detailed routing):
+
+=================  ============================================  ========  ===========  ==========
+Stage              setup WNS mclk / mclk_d2 / mclk_d4 / hclk     TNS (ns)  hold (fast)  time (s)
+=================  ============================================  ========  ===========  ==========
+1 synthesis        66,679 cells                                  -         -            96
+6 repair           +0.050 / -0.045 / +0.051 / +0.200             -         +0.031       646
+7 place            +0.054 / +0.063 / +0.052 / +0.186             -         +0.034       119
+8 clock tree       -0.025 / +0.065 / +0.055 / +1.765             -0.025    +0.032       1,071
+9 global route     -0.232 / -0.102 / +0.138 / +1.913             -4.1      +0.033       458
+10 detailed route  +0.126 / +0.459 / +0.247 / +1.842             0         -0.036       2,915
+=================  ============================================  ========  ===========  ==========
+
+The stage times are longer than r12's (repair 646 s against 357 s, detailed routing 2,915 s against 2,637 s) with the
+same thread count, while other work ran on the machine's three other cores. Global routing had no overflow. Design
+area 1,748,672 um2 (48%) after placement, 1,889,531 um2 (52%) after detailed routing. On the routed database, hold at
+the fast corner misses on 9 endpoints (worst -0.036 ns) in the functional mode and on 2 (worst -0.036 ns) in the shift
+mode, and 9 signal pins are over the fanout limit; no pin is over the slew or capacitance limit.
+
+ECO stage
+---------
+
+The functional pass (2,592 s) found three register clock pins over 150 ps at the slow corner (``u_kalman.pc_q[3]``,
+``u_kalman.stage_shift_q[9]``, ``u_kalman.u_mac.addend_shift_m1_q[0]``) and buffered them, repaired the 9 fanout pins
+and hold under the 0.10 ns margin (163 new or resized cells, 325 rerouted nets), routed with 0 violations (888 s),
+repaired antennas once (672 s), and routed again whole the 151 clock nets that these routes had changed in place
+(631 s), after which none was left. Its extraction found 5 nets open, all clock nets rerouted in place
+(``clknet_4_3__leaf_u_cordic.gclk``, ``clknet_5_20_0_u_kalman.gated_clk``, ``clknet_6_1__leaf_net166``,
+``clknet_6_48__leaf_net166``, ``clknet_7_34__leaf_mclk_regs``), which the pass listed for its mending pass.
+
+The mending pass (1,333 s) routed those 5 nets again whole (550 s, 0 violations), routed again whole the 98 clock nets
+that this route changed in place (536 s), and its extraction found 2 other clock nets open
+(``clknet_4_13_0_mclk_regs``, ``clknet_6_25__leaf_net231``): the mending pass's own route leaves opens of the same kind,
+on fewer nets. On its extraction, setup met every clock at the slow corner (``mclk`` +0.121, ``mclk_d2`` +0.007,
+``mclk_d4`` +0.248, ``hclk`` +1.848 ns) and hold met at the fast corner (``mclk`` +0.009 ns), but at the slow corner
+hold missed by 0.004 ns on one endpoint::
+
+    Startpoint: u_clkrst.toggle_d2_q (mclk_d2)   clock network delay 1.394
+    Endpoint:   u_clkrst.u_sync_toggle.meta_q[0] (mclk)   clock network delay 2.090
+    data arrival 1.840, required 1.844 (library hold 0.297), slack -0.004 (slow corner)
+
+The pass's hold repair is started by a miss at the fast corner alone, so a later functional pass would have left this
+one. Commit 26d9b9d starts it on a miss at either corner. It was put into the clone's flow/eco.tcl at 17:15 UTC, while
+the second mending pass of the first pass ran and before the shift-mode pass started (each pass is a process of its
+own that reads the script when it starts); the clone was then brought to 26d9b9d. The passes that ran before it took
+the same decisions under either trigger (the functional pass's input missed hold at the fast corner, and the mending
+passes repair nothing), so a clean rebuild of 26d9b9d repeats this run.

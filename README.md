@@ -18,6 +18,12 @@ r07, is in runs/figures/cmcu_routed_r07.png and runs/figures/cmcu_units_r07.png.
 
 ## State: run r12, no release 1.1
 
+Since r12, the flow buffers the `scan_in` ports at scan stitching (f89b8be), the ECO stage mends the nets that a pass's
+extraction finds open with up to two mending passes that route them again whole (f89b8be), buffers register clock
+pins over the 150 ps clock slew limit beside their registers (2d869ee), and repairs hold when either corner misses
+(26d9b9d). Run r13 (run record r13) takes these through `make signoff`; until its record says otherwise, the figures
+below are r12's.
+
 **The block is not signed off, and release 1.1 is not declared.** The figures below come from run r12 (run record
 r12), which took the current design through sign-off but not as the single clean `make signoff` from an empty
 `build/` that a release needs:
