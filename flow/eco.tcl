@@ -285,13 +285,74 @@ puts "global route done after [elapsed]"
 # that match the routes (see flow/detail_route.tcl).
 set route_args [list -output_drc $report_dir/${eco_output}_drc.rpt -output_maze $build_dir/${eco_output}_maze.log \
                   -verbose 1 -save_guide_updates]
+# Clock nets whose wires hold a segment reduced to a single point. On run r13's first ECO pass the router wrote a
+# Metal4 segment of clknet_6_1__leaf_net166 (rule clock_trunk) as one point, between the two vias that it should
+# have joined, and so left the net open with no routing violation; the open clock nets of r12's final database and of
+# r13's ECO passes are each such a net, with the point where sign-off's DRC found a minimum-area violation, and the
+# routed databases of detailed routing hold none. A wire path that starts with newPath and holds one point and no via
+# is such a segment.
+proc degenerate_clock_nets {} {
+  global block
+  set path $odb::dbWireDecoder_PATH
+  set starts [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+                $odb::dbWireDecoder_VWIRE]
+  set points [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]
+  set vias [list $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA $odb::dbWireDecoder_RECT]
+  set end $odb::dbWireDecoder_END_DECODE
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set kind -1
+    set count 0
+    set via 0
+    while 1 {
+      set op [$decoder next]
+      if {$op == $end || $op in $starts} {
+        if {$kind == $path && $count == 1 && !$via} {
+          lappend nets $net
+          break
+        }
+        if {$op == $end} break
+        set kind $op
+        set count 0
+        set via 0
+      } elseif {$op in $points} {
+        incr count
+      } elseif {$op in $vias} {
+        set via 1
+      }
+    }
+  }
+  return $nets
+}
+
+# Route, and route again whole any clock net that the route leaves with a segment reduced to a point (at most four
+# more rounds)
 proc route_eco {} {
   global route_args block
+  set rounds 0
   for {set attempt 1} {$attempt <= 3} {incr attempt} {
     utl::teeStringBegin
     set failed [catch {detailed_route {*}$route_args} message]
     set text [utl::teeStringEnd]
-    if {!$failed} return
+    if {!$failed} {
+      set broken [degenerate_clock_nets]
+      if {![llength $broken]} return
+      incr rounds
+      if {$rounds > 4} {
+        error "[llength $broken] clock nets still hold a segment reduced to a point: [lmap net $broken {$net getName}]"
+      }
+      puts "the route left [llength $broken] clock nets with a segment reduced to a point, routing them again whole\
+            (round $rounds): [lmap net $broken {$net getName}]"
+      incr ::degenerate_reroutes [llength $broken]
+      destroy_wires $broken
+      incr attempt -1
+      continue
+    }
     if {[string match *DRT-0206* $message]} {
       # The router found clock nets whose stored wires do not reach all their pins (run r09 and trial r10u, on
       # clock nets that the previous pass had rerouted in place). Drop every clock net's wires and route them again
@@ -347,6 +408,7 @@ proc changed_clock_nets {before skip} {
 }
 set pass_clock_counts [clock_wire_counts]
 set clock_rerouted_all 0
+set degenerate_reroutes 0
 set route_started [clock seconds]
 route_eco
 set markers [drt::detailed_route_num_drvs]
@@ -403,6 +465,11 @@ set antenna_nets [check_antennas -report_file $report_dir/${eco_output}_antennas
 global_connect
 check_supply_pins
 set routed [design_is_routed]
+set broken [degenerate_clock_nets]
+if {[llength $broken]} {
+  write_db $build_dir/${eco_output}_failed.odb
+  error "[llength $broken] clock nets hold a segment reduced to a point: [lmap net $broken {$net getName}]"
+}
 if {$markers || !$routed} {
   write_db $build_dir/${eco_output}_failed.odb
   error "the ECO route left $markers violations, open nets: [expr {!$routed}]"
@@ -443,6 +510,7 @@ puts $out "routing violations $markers"
 puts $out "antenna violations $antenna_nets"
 puts $out "nets routed again whole by name [llength $reroute]"
 puts $out "open nets after extraction [llength $open_nets]"
+puts $out "clock nets routed again for a segment reduced to a point $degenerate_reroutes"
 puts $out "run time [elapsed]"
 close $out
 puts "pass done after [elapsed]"
