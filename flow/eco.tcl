@@ -17,6 +17,12 @@ if {[info exists ::env(ECO_REROUTE_FILE)] && $::env(ECO_REROUTE_FILE) ne ""} {
   lappend eco_reroute_nets {*}[split [string trim [read $in]]]
   close $in
 }
+# A mending pass with no net listed ends before it reads the database
+if {[info exists ::env(ECO_REROUTE_FILE)] && $::env(ECO_REROUTE_FILE) ne "" && ![llength $eco_reroute_nets] &&
+    $eco_repairs eq "" && ![llength $eco_port_buffers] && $eco_input eq $eco_output} {
+  puts "no net to route again and nothing to repair: $eco_output stays as it is"
+  exit
+}
 set eco_record [expr {[info exists ::env(ECO_RECORD)] && $::env(ECO_RECORD) ne "" ? $::env(ECO_RECORD) : $eco_output}]
 set eco_stop_on_open [expr {[info exists ::env(ECO_STOP_ON_OPEN)] && $::env(ECO_STOP_ON_OPEN) eq "1"}]
 set eco_tns_percent 20
