@@ -1,17 +1,22 @@
-=========================================
-r13: release run of f89b8be and 2d869ee
-=========================================
+=================================================
+r13: release run of f89b8be, continued at ce8a145
+=================================================
 
 Run r13 is ``make signoff`` from a clean clone of f89b8be with an empty ``build/`` (``BACKEND_THREADS=12``,
 ``BACKEND_CPUS=0-11``, ``CPUS=0-11``, ``SIGNOFF_JOBS=6``, an empty ``HOME``), started at 14:10 UTC. Commit f89b8be buffers
 the ``scan_in`` ports at scan stitching and lets the ECO stage mend the nets that a pass's extraction finds open
-(below). Detailed routing ended at 15:44 UTC. Two minutes into the ECO stage, the run was stopped to take 2d869ee, which
-changes flow/eco.tcl (a buffer for each register clock pin over the clock slew limit, below) and removes the pending rows
-of r12's open clock net and clock-pin slew; the clone was brought to 2d869ee with ``git pull`` and ``make signoff``
-was started again in the same ``build/`` at 15:48 UTC. Every stage up to detailed routing kept its database, since
-none of its inputs changed between the two commits (make compares the inputs' content), and the ECO stage and
-everything after it ran from 2d869ee. A clean rebuild of 2d869ee repeats the kept stages from the same inputs with the
-same thread count.
+(below). Detailed routing ended at 15:44 UTC. The run was then started again twice in the same clone and ``build/``,
+each time after ``git pull``, and each time every stage up to detailed routing kept its database, since none of its
+inputs changed (make compares the inputs' content), while the ECO stage and everything after it ran again:
+
+- at 15:48 UTC at 2d869ee (a buffer for each register clock pin over the clock slew limit; the pending rows of r12's
+  open clock net and clock-pin slew removed), two minutes into the ECO stage; this attempt stopped at 17:25 UTC in
+  the first ECO pass's second mending pass on an open clock net (below);
+- at 17:28 UTC at ce8a145, once the cause of the open clock nets was found (below).
+
+The final database comes from ce8a145's ECO stage on f89b8be's routed database. This is not the single clean run from
+an empty ``build/`` that a release asks for; a clean rebuild of ce8a145 repeats the kept stages from the same inputs
+with the same thread count.
 
 Why the clock pin buffer
 ------------------------
@@ -87,8 +92,46 @@ hold missed by 0.004 ns on one endpoint::
     data arrival 1.840, required 1.844 (library hold 0.297), slack -0.004 (slow corner)
 
 The pass's hold repair is started by a miss at the fast corner alone, so a later functional pass would have left this
-one. Commit 26d9b9d starts it on a miss at either corner. It was put into the clone's flow/eco.tcl at 17:15 UTC, while
-the second mending pass of the first pass ran and before the shift-mode pass started (each pass is a process of its
-own that reads the script when it starts); the clone was then brought to 26d9b9d. The passes that ran before it took
-the same decisions under either trigger (the functional pass's input missed hold at the fast corner, and the mending
-passes repair nothing), so a clean rebuild of 26d9b9d repeats this run.
+one. Commit 26d9b9d starts it on a miss at either corner. (It was also copied into the clone's flow/eco.tcl at
+17:15 UTC, while the second mending pass ran; that attempt stopped before any later pass started, below, and the ECO
+stage that the final database comes from ran whole at ce8a145.)
+
+The second mending pass (1,259 s to its extraction) routed those 2 nets again whole (564 s), routed again whole the
+102 clock nets that this route changed in place (565 s), and its extraction found 1 clock net open,
+``clknet_6_1__leaf_net166``, one of the 5 that the first mending pass had routed whole. The pass stopped as the recipe
+asks (``the extraction of 10_eco_1 finds 1 nets open``), and with it ``make signoff``, at 17:25 UTC. Mending by
+whole reroutes did not converge (5, 2, 1 open nets), because each route changes about 100 other clock nets in place.
+
+Cause of the open clock nets
+----------------------------
+
+The wire of ``clknet_6_1__leaf_net166`` in the database that the pass wrote (decoded with ``odb.dbWireDecoder``) holds
+a Metal4 path (rule ``clock_trunk``) with a single point, (432.96, 335.58) um, between a Via3 at that point and a Via3
+at (432.96, 357.42) um: the 21.8 um Metal4 segment that joins them was written as one point, and a Metal3 path at
+(453.60, 331.38) um likewise. A wire path that starts a new path and holds one point and no via is such a segment.
+Counted on whole databases:
+
+================================================  ===============================================================
+Database                                          Clock nets with a segment reduced to a point
+================================================  ===============================================================
+r13 routed (``10_detail_route``)                  none
+r13 first ECO pass after its second mending pass  ``clknet_6_1__leaf_net166``, the net open in its extraction
+r12 functional pass (``10_eco_1``)                the 4 nets that sign-off found open on it
+r12 final database                                ``clknet_4_1_0_mclk_regs``, at (540.48, 745.50) and (540.48,
+                                                  875.70) um, where sign-off's DRC found two of its three Metal3
+                                                  minimum-area violations
+================================================  ===============================================================
+
+Every open net of r12 and r13 is such a net, and all are trunk nets (rule ``clock_trunk``). The router's own
+connectivity check passes within the route that writes them (no violation and no DRT-0206 in that pass), and the
+next pass's router finds them (DRT-0206). Commit b5f7cbe checks every clock net's wire after each ECO route, routes
+again whole those with a segment reduced to a point (four rounds at most), and stops before writing the database if
+one is left; the check finds the nets above on those databases and none on the routed one. Commit ce8a145 ends a
+mending pass with nothing listed before it reads the database. The extraction check and the mending passes stay, as
+a second net.
+
+A by-hand continuation of the ECO stage from the first pass's output (a third mending pass, started at 17:25 UTC) was
+stopped after two minutes, and ``make signoff`` was started again in the same clone at ce8a145 at 17:28 UTC: the
+stages through detailed routing kept their databases (inputs unchanged since f89b8be), and the ECO stage ran again
+from the routed database. The first pass's logs and reports at 2d869ee are not kept in the repository; the figures
+above are from them.
