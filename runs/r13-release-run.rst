@@ -69,8 +69,8 @@ area 1,748,672 um2 (48%) after placement, 1,889,531 um2 (52%) after detailed rou
 the fast corner misses on 9 endpoints (worst -0.036 ns) in the functional mode and on 2 (worst -0.036 ns) in the shift
 mode, and 9 signal pins are over the fanout limit; no pin is over the slew or capacitance limit.
 
-ECO stage
----------
+First ECO attempt, at 2d869ee
+-----------------------------
 
 The functional pass (2,592 s) found three register clock pins over 150 ps at the slow corner (``u_kalman.pc_q[3]``,
 ``u_kalman.stage_shift_q[9]``, ``u_kalman.u_mac.addend_shift_m1_q[0]``) and buffered them, repaired the 9 fanout pins
