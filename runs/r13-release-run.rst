@@ -135,3 +135,26 @@ stopped after two minutes, and ``make signoff`` was started again in the same cl
 stages through detailed routing kept their databases (inputs unchanged since f89b8be), and the ECO stage ran again
 from the routed database. The first pass's logs and reports at 2d869ee are not kept in the repository; the figures
 above are from them.
+
+ECO stage at ce8a145
+--------------------
+
+The shift-mode report of the routed database took 107 s. The functional pass (3,222 s) found the same three register
+clock pins over 150 ps at the slow corner and buffered them, repaired the 9 fanout pins and hold under the margin at
+either corner (163 new or resized cells, 325 rerouted nets; repair 194 s). Its first route left 125 clock nets with a
+segment reduced to a point; they were routed again whole in one round, which left none (1,183 s for both routes). Two
+antenna rounds (559 s and 534 s) and the routing again whole of the 140 clock nets that the routes had changed in
+place (566 s) left no such net and 0 routing and 0 antenna violations. Its extraction found no open net, so both
+mending passes ended at once. On that extraction:
+
+=======  ================  ================  ===============
+Clock    setup (slow, ns)  hold (slow, ns)   hold (fast, ns)
+=======  ================  ================  ===============
+mclk     +0.119            +0.029            +0.010
+mclk_d2  +0.018            +0.367            +0.089
+mclk_d4  +0.250            +0.410            +0.093
+hclk     +1.848            +0.417            +0.135
+=======  ================  ================  ===============
+
+with 0 slew and 0 capacitance violations and 2 fanout pins at 9 loads (``fanout11915/X``, ``fanout11923/X``, buffers
+that the pass's own electrical repair made, to which its hold repair then added a load).

@@ -74,9 +74,14 @@ Changes since release 1.0, all in run r12:
 - Clock tree: every clock driver keeps within the fanout limit of 8 (seven drivers of 16 and 32 loads split into 16
   added buffers in r12).
 - Back end: the ECO stage between detailed routing and finish has a functional pass, a shift-mode hold pass and a
-  second functional pass; it counts fanout among the electrical repairs, keeps 0.10 ns of hold margin, and routes
-  again whole the clock nets that a pass's routes change in place (run record r12). An ECO pass run by hand can name
-  nets to route again whole and input ports to buffer.
+  second functional pass; it counts fanout among the electrical repairs, keeps 0.10 ns of hold margin, repairs hold
+  when either corner misses, and routes again whole the clock nets that a pass's routes change in place (run record
+  r12). After each route it finds the clock nets whose wires hold a segment reduced to a single point, the cause of
+  every open clock net of r12 and r13, and routes them again whole; a pass stops before writing if one is left, and
+  nets that a pass's extraction still finds open are routed again by up to two mending passes (run record r13). The
+  functional pass gives each register clock pin over the 150 ps clock slew limit (read at the slow corner) a buffer
+  of its own. An ECO pass run by hand can name nets to route again whole and input ports to buffer.
+- Scan: each `scan_in` port drives its chain through a buffer placed at the port (f89b8be).
 - Sign-off configuration: the divider registers are listed as clocked apart for pin timing in the shift mode, with the
   reason written in the specification's clock tree section.
 
