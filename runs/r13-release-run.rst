@@ -156,5 +156,6 @@ mclk_d4  +0.250            +0.410            +0.093
 hclk     +1.848            +0.417            +0.135
 =======  ================  ================  ===============
 
-with 0 slew and 0 capacitance violations and 2 fanout pins at 9 loads (``fanout11915/X``, ``fanout11923/X``, buffers
-that the pass's own electrical repair made, to which its hold repair then added a load).
+with 0 slew and 0 capacitance violations and 2 fanout pins at 9 loads (``fanout11915/X``, ``fanout11923/X``, ``sg13g2_buf_1``
+buffers that the pass's own electrical repair made for 8 loads, to which its antenna repair then added diodes: the
+first drives ``ANTENNA_249`` and ``ANTENNA_182`` beside seven gates, the second ``ANTENNA_251`` beside eight).
