@@ -159,3 +159,10 @@ hclk     +1.848            +0.417            +0.135
 with 0 slew and 0 capacitance violations and 2 fanout pins at 9 loads (``fanout11915/X``, ``fanout11923/X``, ``sg13g2_buf_1``
 buffers that the pass's own electrical repair made for 8 loads, to which its antenna repair then added diodes: the
 first drives ``ANTENNA_249`` and ``ANTENNA_182`` beside seven gates, the second ``ANTENNA_251`` beside eight).
+
+The shift-mode pass (2,408 s) repaired hold on the one shift-mode endpoint that missed at the fast corner (-0.021 ns)
+and those under the margin (29 new or resized cells, 60 rerouted nets; repair 117 s). Its first route left 83 clock
+nets with a segment reduced to a point, routed again whole in one round (1,086 s for both routes); one antenna round
+(542 s) and the routing again whole of 32 clock nets changed in place (529 s) followed, with 0 routing and 0 antenna
+violations, and its extraction found no open net. On it both modes meet setup and hold at both corners; the 2 fanout
+pins remain. The second functional pass therefore had only the electrical repair to do.
