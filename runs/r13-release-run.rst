@@ -166,3 +166,29 @@ nets with a segment reduced to a point, routed again whole in one round (1,086 s
 (542 s) and the routing again whole of 32 clock nets changed in place (529 s) followed, with 0 routing and 0 antenna
 violations, and its extraction found no open net. On it both modes meet setup and hold at both corners; the 2 fanout
 pins remain. The second functional pass therefore had only the electrical repair to do.
+
+The second functional pass (2,538 s) repaired the 2 fanout pins (2 new or resized cells, 6 changed nets). Even so
+small a route left 84 clock nets with a segment reduced to a point, mostly the same trunk nets as in the earlier
+passes, routed again whole in one round (1,186 s for both routes); one antenna round (551 s) and the routing again
+whole of 25 clock nets changed in place (519 s) followed, with 0 routing and 0 antenna violations, and its extraction
+found no open net. (This pass's own record, ``reports/10_eco.txt``, is overwritten by the stage's combined report,
+which has the same name; the figures here are from its log.) The stage's combined report (flow/eco_report.tcl, the
+flow's extraction):
+
+.. code-block:: text
+
+    mode  database        corner   slew    cap fanout setup_wns  setup_tns setup_failing  hold_wns   hold_tns hold_failing
+    func  10_detail_route slow       0      0      9     0.000      0.000        0    -0.028     -0.028        1
+    func  10_detail_route fast       0      0      9     0.000      0.000        0    -0.036     -0.104        6
+    func  10_eco          slow       0      0      0     0.000      0.000        0     0.000      0.000        0
+    func  10_eco          fast       0      0      0     0.000      0.000        0     0.000      0.000        0
+    shift 10_detail_route slow       0      0      9     0.000      0.000        0    -0.028     -0.028        1
+    shift 10_detail_route fast       0      0      9     0.000      0.000        0    -0.036     -0.058        2
+    shift 10_eco          slow       0      0      0     0.000      0.000        0     0.000      0.000        0
+    shift 10_eco          fast       0      0      0     0.000      0.000        0     0.000      0.000        0
+
+Worst slack of the ECO stage's output on its extraction: setup at the slow corner ``mclk`` +0.126, ``mclk_d2``
++0.008, ``mclk_d4`` +0.251, ``hclk`` +1.454 ns; hold at the fast corner ``mclk`` +0.099, ``mclk_d2`` +0.087,
+``mclk_d4`` +0.092, ``hclk`` +0.135 ns; design area 1,892,763 um2 (52%). The ECO stage took 8,316 s in all (passes
+3,226, 2,411 and 2,538 s; the six mending passes ended at once; reports 210 s). Finish took 202 s and the GDS 39 s;
+the sign-off lanes started at 19:51 UTC.
