@@ -372,23 +372,24 @@ slow-corner value at the fast corner, so the slow-corner target is 0.30 ns. Each
 somewhat earlier than that, and ``sg13g2_buf_1`` cells in front of the pin take up the difference. The forwarded clocks
 ``adc_clk`` and ``dds_clk`` are branches of the divided trees, balanced against the port registers of their interfaces.
 
-The routed trees of run r12 (clock report on the final database, extracted parasitics; run r07 in brackets):
+The routed trees of run r13 (clock report on the final database, extracted parasitics; run r07 in brackets):
 
 =======================================  ==========================  ==========================
 Figure (limit)                           Slow                        Fast
 =======================================  ==========================  ==========================
-``mclk`` insertion min / max (2.7 ns)    1.66 / 2.12 (1.48 / 2.13)   0.69 / 0.90 (0.61 / 0.95)
-``mclk_d2`` insertion min / max (3.0)    1.79 / 1.94 (1.70 / 1.91)   0.74 / 0.81 (0.70 / 0.82)
-``mclk_d4`` insertion min / max (3.0)    1.88 / 2.12 (1.79 / 2.09)   0.80 / 0.93 (0.78 / 0.93)
-``mclk`` skew (0.6)                      0.456 (0.649)               0.216 (0.347)
-worst crossing skew (0.6)                0.301 (0.296)               0.159 (0.176)
+``mclk`` insertion min / max (2.7 ns)    1.67 / 2.14 (1.48 / 2.13)   0.69 / 0.91 (0.61 / 0.95)
+``mclk_d2`` insertion min / max (3.0)    1.76 / 1.92 (1.70 / 1.91)   0.73 / 0.80 (0.70 / 0.82)
+``mclk_d4`` insertion min / max (3.0)    1.81 / 2.05 (1.79 / 2.09)   0.77 / 0.89 (0.78 / 0.93)
+``mclk`` skew (0.6)                      0.469 (0.649)               0.224 (0.347)
+worst crossing skew (0.6)                0.236 (0.296)               0.127 (0.176)
 =======================================  ==========================  ==========================
 
-Every figure meets its limit in r12. The SRAM clock lead misses on the three history SRAMs only: their routed lead
-is about 0.15 ns below the 0.30 ns that the clock tree stage sets on estimated wires, and one pin-edge register of
-``u_hist[2]`` is clocked 0.007 ns before its SRAM. In r07 the ``mclk`` skew missed at the slow corner, from the gated
-branches arriving about 0.2 ns early; in r12 the split of the gated branches' 16- and 32-load drivers adds a level
-there and the skew meets its limit, though no trial separated the split from the other changes.
+Every figure meets its limit in r13. The SRAM clock lead misses on the history SRAMs only: their routed lead is about
+0.15 ns below the 0.30 ns that the clock tree stage sets on estimated wires, and one pin-edge register of
+``u_hist[2]`` is clocked 0.008 ns before its SRAM at the slow corner. In r07 the ``mclk`` skew missed at the slow
+corner, from the gated branches arriving about 0.2 ns early; since r12 the split of the gated branches' 16- and
+32-load drivers adds a level there and the skew meets its limit, though no trial separated the split from the other
+changes.
 
 In the shift mode every register is on a port path, through ``scan_en`` and the raw resets, so the port skew window
 of 1.2 ns (3% of the 40 ns scan period) holds for the divider registers too. They sit at the ``mclk`` root, about
