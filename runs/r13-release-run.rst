@@ -192,3 +192,59 @@ Worst slack of the ECO stage's output on its extraction: setup at the slow corne
 ``mclk_d4`` +0.092, ``hclk`` +0.135 ns; design area 1,892,763 um2 (52%). The ECO stage took 8,316 s in all (passes
 3,226, 2,411 and 2,538 s; the six mending passes ended at once; reports 210 s). Finish took 202 s and the GDS 39 s;
 the sign-off lanes started at 19:51 UTC.
+
+Sign-off
+--------
+
+``signoff run signoff/cmcu.toml -j 6 --record`` on the final database, started by ``make signoff`` at 19:51 UTC, with
+the project's lanes beside it:
+
+.. code-block:: text
+
+    PASS  design       14 of 14 items passed, 3 s
+    PASS  size         2 of 2 items passed, 27 s
+    PASS  structure    7 of 7 items passed, 72 s
+    PASS  placement    3 of 3 items passed, 135 s
+    PASS  bench        14 of 14 items passed, 201 s
+    PASS  grid         7 of 7 items passed, 246 s
+    PASS  antenna      1 of 1 items passed, 274 s
+    PASS  equiv        6 of 6 items passed, 276 s
+    PASS  crossings    12 of 12 items passed, 619 s
+    PASS  parasitics   3 of 3 items passed, 700 s
+    PASS  electrical   19 of 19 items passed, 704 s
+    PASS  coverage     3 of 3 items passed, 704 s
+    PASS  slack        42 of 42 items passed, 726 s
+    PASS  corners      12 of 12 items passed, 750 s
+    PASS  power        4 of 4 items passed, 878 s
+    PASS  lvs          12 of 12 items passed, 1326 s
+    PASS  exceptions   3 of 3 items passed, 1560 s
+    PASS  clocks       22 of 22 items passed, 1560 s
+    PASS  constrained  19 of 19 items passed, 1561 s
+    PASS  sdc          21 of 21 items passed, 1561 s
+    PASS  ir           2 of 2 items passed, 1659 s
+    PASS  routing      6 of 6 items passed, 1847 s
+    PASS  macros       15 of 15 items passed, 1847 s
+    PASS  gatesim      20 of 20 items passed, 1943 s
+    PASS  rtl          6 of 6 items passed, 2155 s
+    PASS  mutants      2 of 2 items passed, 2953 s
+    PASS  drc          3 of 3 items passed, 4221 s
+    PASS  goals        5 of 5 items passed, 0 s
+    SIGNOFF PASS cmcu: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+The run ended at 21:01 UTC (``drc`` notes that density was not checked and the SRAMs are black boxes; ``lock`` is
+not applicable in the run's clone, which has no lock folder beside it). runs/signoff.csv holds its record: worst setup
++0.122 ns, worst hold +0.093 ns, power 63.3 mW, 66,673 cells after synthesis in sign-off's count, wire length
+4,446,850 um. ``make signoff`` ended with 7 lanes passed and 1 failed, the clock report below.
+
+Every check that r12 failed passes: ``parasitics`` (every loaded net annotated at the three corners), ``lvs`` (12 of
+12 items), ``routing`` (6 of 6), ``clocks`` (22 of 22, the clock-pin slew now within 150 ps at the typical corner),
+``electrical`` (19 of 19, the ``scan_in`` port buffers from scan stitching) and ``slack`` (42 of 42, no pending row
+left). Mutants: 27 of 30 caught in the full draw and 19 of 20 in control (sign-off's mutants.csv: 1 and 3 more judged
+equivalent); the survivors are 19, 22, 30 and 112, as at r12. Static IR drop 1.21 mV (0.10%) on ``VDD`` and 0.84 mV (0.07%) on ``VSS``.
+
+The project's own checks in the same ``make signoff``: the scan flush of the routed netlist (8 chains, 0 of 1,547 bits
+wrong in each), the four-state reset run (6,157 samples, none unknown), the view check (122 checks a corner at slow,
+typical and fast) and its self-test, and the slack table (no pair of clocks missed in either mode at any corner) and
+its self-test pass; the clock report fails on the SRAM lead of the history SRAMs (1 of 23 checks missed at the slow
+corner, 3 of 23 at the fast corner; runs/r13-clock-report.txt), which stays in signoff/pending. The slack table is
+runs/r13-slack-table.txt.

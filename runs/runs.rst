@@ -41,6 +41,12 @@ r12     1765a10   global rt.  -0.23 / -0.16 / +0.19 / +1.91       -4.6       +0.
 r12     1765a10   routed      +0.06 / +0.42 / +0.47 / +1.90       0          -0.054   0           0           1,889,517, 52%
 r12     bc98221   ECO pass 1  +0.06 / +0.10 / +0.46 / +1.90       0          +0.007   0           0           1,892,632, 52%
 r12     520c910   final       +0.06 / +0.53 / +0.90 / +1.90       0          +0.091   0           3 (1 net)   1,893,293, 52%
+r13     f89b8be   placement   +0.05 / +0.06 / +0.05 / +0.19       0          +0.034   not routed  not run     1,748,672, 48%
+r13     f89b8be   clock tree  -0.03 / +0.07 / +0.06 / +1.77       -0.03      +0.032   not routed  not run     1,873,323, 51%
+r13     f89b8be   global rt.  -0.23 / -0.10 / +0.14 / +1.91       -4.1       +0.033   0           not run     1,889,341, 52%
+r13     f89b8be   routed      +0.13 / +0.46 / +0.25 / +1.84       0          -0.036   0           0           1,889,531, 52%
+r13     ce8a145   ECO pass 1  +0.12 / +0.02 / +0.25 / +1.85       0          +0.010   0           0           1,892,242, 52%
+r13     ce8a145   final       +0.13 / +0.45 / +0.69 / +1.45       0          +0.093   0           0           1,892,763, 52%
 ======  ========  ==========  ==================================  =========  =======  ==========  ==========  ===================
 
 Records: r01 First synthesis and channel count, r02 Adder mapping in synthesis, r03 Placement with the new synthesis,
@@ -50,4 +56,6 @@ the Kalman band and the SRAM pin cells, r08 clean run of 105ef93, stopped in det
 4a9a8c4, stopped in the ECO stage, r10 repair trials (r10u from r09's synthesis with the flow of ceb3359; its routed row
 is the flow's own extraction, with both corners loaded), r12 release run of 1765a10 and bc98221 with its ECO and
 sign-off steps (rows up to ECO pass 1 give the flow's own figures, the routed ones on its extraction; the final row gives
-the project slack table's WNS on the final database, sign-off's worst hold and sign-off's DRC markers).
+the project slack table's WNS on the final database, sign-off's worst hold and sign-off's DRC markers), r13 release
+run of f89b8be continued at ce8a145 (rows up to routed are f89b8be's stages, kept by the continuation; the ECO row
+gives the flow's own figures on its extraction with both corners loaded; the final row as for r12).
