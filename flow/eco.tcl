@@ -306,11 +306,11 @@ proc degenerate_clock_nets {} {
   set vias [list $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA $odb::dbWireDecoder_RECT]
   set end $odb::dbWireDecoder_END_DECODE
   set nets {}
+  set decoder [odb::dbWireDecoder]
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
-    set decoder [odb::dbWireDecoder]
     $decoder begin $wire
     set kind -1
     set count 0
