@@ -7,18 +7,17 @@ connect it to the frequency generation unit (``mclk``), the ADC of the atomic st
 fabric and the baseband signal generator. Its function, clocks and floorplan are given in the CMCU specification and its
 ports and registers in the CMCU interface specification. This guide gives what you need at the chip level.
 
-The figures in this guide are those of run r13, the current design taken through routing, an ECO stage and sign-off,
-unless a section names run r07, the clean rebuild of release 1.0 (commit ae22ae9). Run r13 is not a release: its
-stages through detailed routing were built by f89b8be and its ECO stage, finish and sign-off by ce8a145, in one build
-(run record r13), not by one clean run. Its figures serve for trial integration only until release 1.1.
+The figures in this guide are those of release 1.1 (commit a011405), built and signed off by run r14, one clean
+``make signoff`` from an empty ``build/`` (run record r14), unless a section names run r07, the clean rebuild of
+release 1.0 (commit ae22ae9). The views that the chip team takes are ``make views`` of that build.
 
-The r13 netlists and views carry the RTL after release 1.0. It differs from release 1.0 at the ports in one respect:
+The release 1.1 netlists and views carry the RTL after release 1.0. It differs from release 1.0 at the ports in one respect:
 a register read takes one wait state (``hreadyout`` low for one ``hclk`` cycle), and ``hrdata`` leaves a flop straight
 for the port. The window reads, the Kalman arithmetic and the REINF_PHASE reset value changed as well (interface and
 Kalman engine specifications).
 
 =========================  ====================================  ====================================
-Item                       r07                                   r13
+Item                       r07                                   r14 (release 1.1)
 =========================  ====================================  ====================================
 Outline (um)               2,751.84 x 1,375.92                   same
 Core (um)                  2,706.72 x 1,353.24 at (21.6, 11.34)  same
@@ -32,9 +31,9 @@ Pins
 
 Signal pins sit on the die edge, on Metal2 along the north and south edges and on Metal3 along the west and east edges.
 The floorplan fixes the side of each group and a range along it, and the pin placer chooses the positions within the
-range. The table gives the ranges of the floorplan and the pin centres of r07 (die coordinates, um); r12 and r13 place all
-336 pins at the same positions (r12's final DEF compared pin by pin with r07's, and r13's PINS section is the same
-text as r12's).
+range. The table gives the ranges of the floorplan and the pin centres of r07 (die coordinates, um); r12, r13 and r14
+place all 336 pins at the same positions (r12's final DEF compared pin by pin with r07's; the PINS sections of r13's
+and r14's final DEFs are the same text as r12's).
 
 ======  =======  ====================================================  =====================  ======================
 Side    Layer    Pins                                                  Floorplan range        r07 positions
@@ -50,7 +49,7 @@ west    Metal3   ``bb_in``                                             y 313.0 t
 east    Metal3   ``bb_out``, ``dds_ftw``, ``dds_clk``                  y 313.0 to 1,063.0     y 649.3 to 743.4
 ======  =======  ====================================================  =====================  ======================
 
-In r07, r12 and r13 the ``mclk`` pin is at x = 1,132.8 um and ``adc_clk`` at x = 1,353.6 um on the south edge, and ``dds_clk`` at
+In r07, r12, r13 and r14 the ``mclk`` pin is at x = 1,132.8 um and ``adc_clk`` at x = 1,353.6 um on the south edge, and ``dds_clk`` at
 y = 701.4 um on the east edge. Take the exact positions from the LEF abstract of the run that you integrate.
 
 Clocks
@@ -91,9 +90,9 @@ Clock        Edge  slow (ns)  typical (ns)  fast (ns)
 ``dds_clk``  fall  2.046      1.326         0.893
 ===========  ====  =========  ============  =========
 
-The figures are those of the r13 views, at a 10 fF load (r07: 1.823 / 1.148 / 0.765 ns for ``adc_clk`` rising, 1.952 / 1.272 / 0.872 ns
+The figures are those of the r14 views (release 1.1), at a 10 fF load (r07: 1.823 / 1.148 / 0.765 ns for ``adc_clk`` rising, 1.952 / 1.272 / 0.872 ns
 for ``dds_clk`` rising). The insertion delay from the ``mclk`` pin to the block's ``mclk`` registers is 1.67 to 2.14 ns
-at the slow corner and 0.69 to 0.91 ns at the fast corner in r13 (clock report on the final database), and the tree is
+at the slow corner and 0.69 to 0.91 ns at the fast corner in r14 (clock report on the final database), and the tree is
 specified to at most 2.7 ns to ``mclk`` sinks and 3.0 ns to
 divided-clock sinks. The timing model carries the earliest and latest arrival at the registers that ``mclk``
 and ``hclk`` clock directly as clock tree arcs, so that your tree can be balanced against them. The registers of the
@@ -176,8 +175,8 @@ Chain  Tester clock  Scan flops  Lockup latch  Clock branches
 7      ``hclk``      1,458       0             ``hclk``
 =====  ============  ==========  ============  ================================
 
-Chain ``c`` runs from ``scan_in[c]`` to ``scan_out[c]``. The lengths are those of r13, whose scan flush of the routed
-netlist shifts every chain with no bit wrong (run record r13).
+Chain ``c`` runs from ``scan_in[c]`` to ``scan_out[c]``. The lengths are those of r14, whose scan flush of the routed
+netlist shifts every chain with no bit wrong (run record r14).
 Where a chain passes from one clock branch to the next, a lockup latch (``sg13g2_dllrq_1``, transparent while its clock
 is low) holds the last bit for half a cycle, so you can shift chains 0 to 6 on one tester clock. Chain 7 holds every
 ``hclk`` register and is about 44% longer than the others. Shift enough cycles for it, or shift all chains for
@@ -290,7 +289,7 @@ The model leaves out:
 Open items
 ==========
 
-In r13 every item of the table below is met at sign-off (timing in both modes at the three corners, clocks,
+In r14 (release 1.1) every item of the table below is met at sign-off (timing in both modes at the three corners, clocks,
 electrical limits), except the SRAM clock lead of the history SRAMs in the project's clock report: ``u_hist[2]`` least
 -0.008 ns at the slow corner, and all three at the fast corner (least -0.009 ns), against 0.1 to 0.4 ns.
 

@@ -372,7 +372,7 @@ slow-corner value at the fast corner, so the slow-corner target is 0.30 ns. Each
 somewhat earlier than that, and ``sg13g2_buf_1`` cells in front of the pin take up the difference. The forwarded clocks
 ``adc_clk`` and ``dds_clk`` are branches of the divided trees, balanced against the port registers of their interfaces.
 
-The routed trees of run r13 (clock report on the final database, extracted parasitics; run r07 in brackets):
+The routed trees of release 1.1, run r14 (clock report on the final database, extracted parasitics; run r07 in brackets):
 
 =======================================  ==========================  ==========================
 Figure (limit)                           Slow                        Fast
@@ -384,7 +384,7 @@ Figure (limit)                           Slow                        Fast
 worst crossing skew (0.6)                0.236 (0.296)               0.127 (0.176)
 =======================================  ==========================  ==========================
 
-Every figure meets its limit in r13. The SRAM clock lead misses on the history SRAMs only: their routed lead is about
+Every figure meets its limit in r14. The SRAM clock lead misses on the history SRAMs only: their routed lead is about
 0.15 ns below the 0.30 ns that the clock tree stage sets on estimated wires, and one pin-edge register of
 ``u_hist[2]`` is clocked 0.008 ns before its SRAM at the slow corner. In r07 the ``mclk`` skew missed at the slow
 corner, from the gated branches arriving about 0.2 ns early; since r12 the split of the gated branches' 16- and

@@ -47,6 +47,12 @@ r13     f89b8be   global rt.  -0.23 / -0.10 / +0.14 / +1.91       -4.1       +0.
 r13     f89b8be   routed      +0.13 / +0.46 / +0.25 / +1.84       0          -0.036   0           0           1,889,531, 52%
 r13     ce8a145   ECO pass 1  +0.12 / +0.02 / +0.25 / +1.85       0          +0.010   0           0           1,892,242, 52%
 r13     ce8a145   final       +0.13 / +0.45 / +0.69 / +1.45       0          +0.093   0           0           1,892,763, 52%
+r14     a011405   placement   +0.05 / +0.06 / +0.05 / +0.19       0          +0.034   not routed  not run     1,748,672, 48%
+r14     a011405   clock tree  -0.03 / +0.07 / +0.06 / +1.77       -0.03      +0.032   not routed  not run     1,873,323, 51%
+r14     a011405   global rt.  -0.23 / -0.10 / +0.14 / +1.91       -4.1       +0.033   0           not run     1,889,341, 52%
+r14     a011405   routed      +0.13 / +0.46 / +0.25 / +1.84       0          -0.036   0           0           1,889,531, 52%
+r14     a011405   ECO pass 1  +0.12 / +0.02 / +0.25 / +1.85       0          +0.010   0           0           1,892,242, 52%
+r14     a011405   final       +0.13 / +0.45 / +0.69 / +1.45       0          +0.093   0           0           1,892,763, 52%
 ======  ========  ==========  ==================================  =========  =======  ==========  ==========  ===================
 
 Records: r01 First synthesis and channel count, r02 Adder mapping in synthesis, r03 Placement with the new synthesis,
@@ -58,4 +64,5 @@ is the flow's own extraction, with both corners loaded), r12 release run of 1765
 sign-off steps (rows up to ECO pass 1 give the flow's own figures, the routed ones on its extraction; the final row gives
 the project slack table's WNS on the final database, sign-off's worst hold and sign-off's DRC markers), r13 release
 run of f89b8be continued at ce8a145 (rows up to routed are f89b8be's stages, kept by the continuation; the ECO row
-gives the flow's own figures on its extraction with both corners loaded; the final row as for r12).
+gives the flow's own figures on its extraction with both corners loaded; the final row as for r12), r14 release run of
+a011405, release 1.1 (one clean ``make signoff``; rows as for r13).

@@ -7,46 +7,40 @@ configuration and status, and a 64-bit baseband bus passes through in two regist
 (`cmcu`), with `CHANNELS` = 3 and six SRAM macros (one history SRAM per channel and three more), four clocks (`mclk`, `mclk_d2`, `mclk_d4`, `hclk`) and two
 modes (`func`, `shift`).
 
-![Routed CMCU](runs/figures/cmcu_routed_r13.png)
+![Routed CMCU](runs/figures/cmcu_routed_r14.png)
 
-Routed layout of run r13 (final database of ce8a145's ECO stage on f89b8be's routed database), the current design: history SRAMs along the south edge, the Kalman RAMs at the north centre
-facing each other across the Kalman band, the steering log north-east. The unit picture
-(runs/figures/cmcu_units_r13.png) draws each unit in its own colour with the macros named. Release 1.0's layout, run
-r07, is in runs/figures/cmcu_routed_r07.png and runs/figures/cmcu_units_r07.png.
+Routed layout of release 1.1 (run r14, one clean `make signoff` of a011405): history SRAMs along the south edge, the
+Kalman RAMs at the north centre facing each other across the Kalman band, the steering log north-east. The unit
+picture (runs/figures/cmcu_units_r14.png) draws each unit in its own colour with the macros named. Release 1.0's
+layout, run r07, is in runs/figures/cmcu_routed_r07.png and runs/figures/cmcu_units_r07.png.
 
-![CMCU units](runs/figures/cmcu_units_r13.png)
+![CMCU units](runs/figures/cmcu_units_r14.png)
 
-## State: run r13, no release 1.1
+## State: release 1.1 (commit a011405, run r14)
 
-**Release 1.1 is not declared.** Run r13 (run record r13) took the current design through `make signoff`, but not as
-the single clean run from an empty `build/` that a release needs:
+**Release 1.1 is commit a011405, signed off by run r14** (run record r14): one `make signoff` from a clean clone with
+an empty `build/` (12 back-end threads, an empty `HOME`), started at 22:00 UTC on 25 December and run to its end
+without a restart, through synthesis, placement, clock trees, routing, the ECO stage, finish, the GDS, sign-off and
+the project's own checks (4 h 44 min: 1 h 15 min to detailed routing, 2 h 18 min of ECO stage, 67 min of sign-off).
 
-- `make signoff` from a clean clone of f89b8be with an empty `build/` (12 back-end threads) rebuilt the block through
-  detailed routing (setup met at every clock on the flow's extraction) and was stopped two minutes into the ECO stage
-  to take 2d869ee (a buffer for each register clock pin over the clock slew limit).
-- Started again in the same clone and `build/` at 2d869ee, it kept every stage through detailed routing (inputs
-  unchanged) and stopped in the ECO stage's first pass on one open clock net that two mending passes had not closed.
-- The open clock nets of r12 and r13 were traced to wires with a segment reduced to a single point, all on trunk
-  clock nets; ce8a145 routes such nets again whole after each ECO route. Started again at ce8a145, `make signoff` kept
-  the stages through detailed routing, ran the whole ECO stage (three passes, no open net, no routing violation),
-  finish, the GDS, sign-off and the project's checks.
+Sign-off of r14's final database ended **SIGNOFF PASS** (28 passed; not applicable: lock, frozen, rebuilt, levels,
+faults, record), with no pending sign-off row: every timing check of `slack` in both modes at the three corners,
+`clocks`, `electrical`, `parasitics`, `lvs`, `routing`, `drc` (kit deck, density not checked), `antenna`, `ir`,
+`power`, `bench` (14 of 14), `gatesim` (20 of 20), `coverage`, `mutants`, `equiv`, `crossings`, `goals` and the other
+checks pass; runs/signoff.csv holds its record. Of the project's own checks in `make signoff`, the scan flush, the
+four-state reset run, the view check, the slack table and their self-tests pass, and the clock report fails on the
+SRAM clock lead of the history SRAMs (7 passed, 1 failed; signoff/pending, row clock-report). The hand-off views
+(`make views`, `make check-views`, `make slack-table`) come from r14's build.
 
-A clean rebuild of ce8a145 repeats the kept stages from the same inputs with the same thread count, so r13 is the
-block's current state; the release still asks for that one clean run.
-
-Sign-off of r13's final database (run record r13, section Sign-off) ended **SIGNOFF PASS** (28 passed; not
-applicable: lock, frozen, rebuilt, levels, faults, record), with no pending sign-off row: every timing check of
-`slack` in both modes at the three corners, `clocks`, `electrical`, `parasitics`, `lvs`, `routing`, `drc` (kit deck,
-density not checked), `antenna`, `ir`, `power`, `bench` (14 of 14), `gatesim` (20 of 20), `coverage`, `mutants`,
-`equiv`, `crossings`, `goals` and the other checks pass; runs/signoff.csv holds its record. Of the project's own checks
-in `make signoff`, the scan flush, the four-state reset run, the view check, the slack table and their self-tests pass,
-and the clock report fails on the SRAM clock lead of the history SRAMs (7 passed, 1 failed; signoff/pending, row
-clock-report).
+Every stage report of r14 up to the ECO stage's output (slack, insertion, antenna, routing and ECO reports) is the
+same text as run r13's, which built the same inputs in one build across three commits (f89b8be to ce8a145; run record
+r13): r14's final DEF and netlist are r13's byte for byte, its GDS and SPEF differ only in time stamps, and its
+sign-off figures equal r13's.
 
 Release 1.0 (commit 9d528c9, run r07) stays buildable from its commit; it ended SIGNOFF OPEN with slow-corner setup at
 -2.42 ns after routing, about 150 slew, capacitance and fanout pins, and two failing bench runs.
 
-Changes since release 1.0, all in run r13:
+Changes in release 1.1 since release 1.0:
 
 - RTL, each change for a failing run or a timing miss (design review, Changes after the freeze): the window read
   handshake drops the word of a read cut by `hresetn` (run `windows`); `hrdata` comes straight from a register, with
@@ -58,7 +52,7 @@ Changes since release 1.0, all in run r13:
   200 um), and the registers that take each SRAM's read data are placed beside its pins (within 43 um, was 441 um).
   `make macro-reach` holds the read data limits, in CI.
 - Estimates: the per-layer wire RC is fitted to r07's extraction and scaled per corner (runs/r07-rc-correlation.txt,
-  specification section Wire parasitics). It now errs pessimistic: r13 read -0.23 ns at global routing and +0.13 ns
+  specification section Wire parasitics). It now errs pessimistic: r14 read -0.23 ns at global routing and +0.13 ns
   on the routed extraction (`mclk`, slow corner).
 - Repair: a 1,400 um wire limit with 30% slew and capacitance margins; after the last legalization of placement and of
   the clock tree stage, setup is repaired by sizing alone, and global routing and the ECO stage size only (run records
@@ -79,35 +73,34 @@ Changes since release 1.0, all in run r13:
 
 ## Targets and results
 
-Run r13 unless named otherwise: its final database, built by f89b8be through detailed routing and by ce8a145's ECO
-stage, finish and GDS (run record r13). Sign-off figures are sign-off's own, with its extraction. The bench, coverage
-and mutant rows are sign-off's on the RTL at 4a9a8c4, which r13 carries unchanged. Release 1.0's figures (r07) are in
-that commit's README.
+Run r14 (release 1.1, commit a011405) unless named otherwise: its final database and its sign-off (run record r14).
+Sign-off figures are sign-off's own, with its extraction. The bench, coverage and mutant rows are sign-off's on the RTL
+at 4a9a8c4, which a011405 carries unchanged. Release 1.0's figures (r07) are in that commit's README.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| standard cells | about 31,000 planned at four channels; corrected plan at three (Size section) | 66,679 after synthesis, 82,469 in the final database | r13 synthesis, clock report |
-| die and utilization | 3,780,000 to 3,786,400 um2, aspect 2.0, 52% | 2,751.84 x 1,375.92 um, 51.7% (cells 1,310,968 um2, macros 581,795 um2) | r13 clock report |
-| setup and hold, both modes | 0 at every corner | met at slow, typical and fast (sign-off `slack`, 42 of 42 items); worst setup +0.122 ns and worst hold +0.093 ns (sign-off); project slack table on the flow's extraction: setup `mclk` +0.126 ns (slow), hold `mclk` +0.099 ns (fast) | r13 sign-off `slack`; slack table |
-| `hrdata` output budget | 0 | met | r13 sign-off `slack` |
-| recovery and removal | 0 | met in both modes at every corner | r13 sign-off `slack` |
-| insertion delay from the `mclk` pin | 2.7 ns to `mclk`, 3.0 ns to divided sinks | max 2.14 `mclk`, 1.92 `mclk_d2`, 2.05 `mclk_d4` (slow); 0.91, 0.80, 0.89 (fast) | r13 clock report |
-| skew within a domain, and on crossings | 0.6 ns | `mclk` 0.469 (slow), 0.224 (fast); crossings at most 0.236 (slow) | r13 clock report |
-| SRAM clock lead over its pin-edge registers | 0.1 to 0.4 ns at both corners | the Kalman RAMs and the steering log pass; the history SRAMs miss (`u_hist[2]` least -0.008 ns slow, -0.009 ns fast; at the fast corner `u_hist[0]` and `u_hist[1]` too) | r13 clock report |
-| clock pins (sign-off `clocks`): slew, port skew in shift | 150 ps at typical; 1.2 ns | met (22 of 22 items), the three register clock pins over 150 ps at the slow corner buffered by the ECO stage, the divider registers held apart as an offset | r13 sign-off `clocks` |
-| slew, capacitance, fanout, port buffers | Liberty and SDC limits | none over (sign-off `electrical`, 19 of 19 items) | r13 sign-off `electrical` |
-| parasitics complete, LVS, routing | every loaded net; clean | every net annotated at every corner; LVS 12 of 12 items; routing 6 of 6 items | r13 sign-off `parasitics`, `lvs`, `routing` |
-| static IR drop | 3% per rail | 0.10% (1.21 mV on `VDD`), 0.07% (0.84 mV on `VSS`) | r13 sign-off `ir` |
-| power of the sustained workload, typical corner | none given | 63.3 mW on the bench run `workload` (r07: 63.1 mW) | r13 sign-off `power` |
-| gate-level simulation | every run | 20 of 20 items on r13's netlists | r13 sign-off `gatesim` |
-| DRC (kit deck) | clean | clean: 3 of 3 items pass (4,221 s; density not checked; the SRAMs are black boxes) | r13 sign-off `drc` |
-| bench runs | 12 at most, under 40 s | 10 runs; 14 of 14 items pass | r13 sign-off `bench` |
-| RTL coverage | 90% of lines and branches | 98.4% of lines, 97.8% of branches | sign-off `coverage` at 4a9a8c4; r13 `coverage` passes |
-| mutants caught | 85% of 30, 70% of 20 in control | 27 of 30 (90%), 19 of 20 in control (95%); survivors 19, 22, 30 and 112, argued equivalent in doc/verification.rst | r13 sign-off `mutants` |
-| control outputs known after reset (four-state run) | none unknown | 6,157 samples, none unknown | r13 `make fourstate` |
-| scan chains flushed | every chain | 8 chains (1,013 to 1,458 flops), 0 of 1,547 bits wrong in each | r13 scan flush of the routed netlist |
-| hand-off views | every view | `make views` on the r13 build: Liberty at slow, typical and fast, LEF abstract, netlists with and without supplies, SPEF at three corners, SDC of both modes, GDS | r13 |
-| timing models against the routed database | 20 ps | 122 checks a corner pass at slow, typical and fast; self-test rejects a moved arc | r13 `make check-views` |
+| standard cells | about 31,000 planned at four channels; corrected plan at three (Size section) | 66,679 after synthesis, 82,469 in the final database | r14 synthesis, clock report |
+| die and utilization | 3,780,000 to 3,786,400 um2, aspect 2.0, 52% | 2,751.84 x 1,375.92 um, 51.7% (cells 1,310,968 um2, macros 581,795 um2) | r14 clock report |
+| setup and hold, both modes | 0 at every corner | met at slow, typical and fast (sign-off `slack`, 42 of 42 items); worst setup +0.122 ns and worst hold +0.093 ns (sign-off); project slack table on the flow's extraction: setup `mclk` +0.126 ns (slow), hold `mclk` +0.099 ns (fast) | r14 sign-off `slack`; slack table |
+| `hrdata` output budget | 0 | met | r14 sign-off `slack` |
+| recovery and removal | 0 | met in both modes at every corner | r14 sign-off `slack` |
+| insertion delay from the `mclk` pin | 2.7 ns to `mclk`, 3.0 ns to divided sinks | max 2.14 `mclk`, 1.92 `mclk_d2`, 2.05 `mclk_d4` (slow); 0.91, 0.80, 0.89 (fast) | r14 clock report |
+| skew within a domain, and on crossings | 0.6 ns | `mclk` 0.469 (slow), 0.224 (fast); crossings at most 0.236 (slow) | r14 clock report |
+| SRAM clock lead over its pin-edge registers | 0.1 to 0.4 ns at both corners | the Kalman RAMs and the steering log pass; the history SRAMs miss (`u_hist[2]` least -0.008 ns slow, -0.009 ns fast; at the fast corner `u_hist[0]` and `u_hist[1]` too) | r14 clock report |
+| clock pins (sign-off `clocks`): slew, port skew in shift | 150 ps at typical; 1.2 ns | met (22 of 22 items), the three register clock pins over 150 ps at the slow corner buffered by the ECO stage, the divider registers held apart as an offset | r14 sign-off `clocks` |
+| slew, capacitance, fanout, port buffers | Liberty and SDC limits | none over (sign-off `electrical`, 19 of 19 items) | r14 sign-off `electrical` |
+| parasitics complete, LVS, routing | every loaded net; clean | every net annotated at every corner; LVS 12 of 12 items; routing 6 of 6 items | r14 sign-off `parasitics`, `lvs`, `routing` |
+| static IR drop | 3% per rail | 0.10% (1.21 mV on `VDD`), 0.07% (0.84 mV on `VSS`) | r14 sign-off `ir` |
+| power of the sustained workload, typical corner | none given | 63.3 mW on the bench run `workload` (r07: 63.1 mW) | r14 sign-off `power` |
+| gate-level simulation | every run | 20 of 20 items on r14's netlists | r14 sign-off `gatesim` |
+| DRC (kit deck) | clean | clean: 3 of 3 items pass (4,221 s; density not checked; the SRAMs are black boxes) | r14 sign-off `drc` |
+| bench runs | 12 at most, under 40 s | 10 runs; 14 of 14 items pass | r14 sign-off `bench` |
+| RTL coverage | 90% of lines and branches | 98.4% of lines, 97.8% of branches | sign-off `coverage` at 4a9a8c4; r14 `coverage` passes |
+| mutants caught | 85% of 30, 70% of 20 in control | 27 of 30 (90%), 19 of 20 in control (95%); survivors 19, 22, 30 and 112, argued equivalent in doc/verification.rst | r14 sign-off `mutants` |
+| control outputs known after reset (four-state run) | none unknown | 6,157 samples, none unknown | r14 `make fourstate` |
+| scan chains flushed | every chain | 8 chains (1,013 to 1,458 flops), 0 of 1,547 bits wrong in each | r14 scan flush of the routed netlist |
+| hand-off views | every view | `make views` on the r14 build: Liberty at slow, typical and fast, LEF abstract, netlists with and without supplies, SPEF at three corners, SDC of both modes, GDS | r14 |
+| timing models against the routed database | 20 ps | 122 checks a corner pass at slow, typical and fast; self-test rejects a moved arc | r14 `make check-views` |
 
 ## Tools
 
@@ -155,21 +148,16 @@ inputs changes.
 
 ## Open items
 
-Each miss stands in `signoff/pending` with its figure, cause and attempts. None of the changes after release 1.0 is
-closed until one clean `make signoff` of them passes sign-off.
+Each miss stands in `signoff/pending` with its figure, cause and attempts. Figures are run r14's (release 1.1).
 
-- No single clean `make signoff` of the current flow from an empty `build/` has run to its end: r13 kept f89b8be's
-  stages through detailed routing and ran the ECO stage onwards at ce8a145 (run record r13), so release 1.1 is not
-  declared. The next step is that run, started early (about 5 h on 12 threads: 1.5 h to detailed
-  routing, 2.3 h of ECO passes, 1.6 h of sign-off with its DRC).
 - The router writes, in every ECO route's first round, some segments of trunk clock nets (rule `clock_trunk`) as a
-  single point (125, 83 and 84 nets in r13's three passes); the ECO stage finds them and routes those nets again
+  single point (125, 83 and 84 nets in the three passes of r13 and of r14); the ECO stage finds them and routes those nets again
   whole, after which none was left and no net was open. The cause inside the router is not traced.
-- Each ECO pass takes 40 to 55 minutes on 12 threads, mostly in whole-block incremental routes (first route,
+- Each ECO pass takes 38 to 57 minutes on 12 threads (r14), mostly in whole-block incremental routes (first route,
   antenna rounds, clock nets changed in place), even when only a few nets change.
-- The fitted wire estimate reads pessimistic at global routing (r13: -0.23 ns against +0.13 ns extracted for
+- The fitted wire estimate reads pessimistic at global routing (r14: -0.23 ns against +0.13 ns extracted for
   `mclk`); the correlation has not been repeated on the current floorplan.
-- The clock report misses the SRAM clock lead on the history SRAMs (r13: `u_hist[2]` least -0.008 ns at the slow
+- The clock report misses the SRAM clock lead on the history SRAMs (r14: `u_hist[2]` least -0.008 ns at the slow
   corner, and at the fast corner all three, least -0.009 ns, against 0.1 to 0.4 ns); the Kalman RAMs and the steering
   log pass. The clock tree stage sets the lead on estimated wires with a 0.30 ns target; the routed lead comes out about
   0.15 ns lower (signoff/pending, row clock-report).
@@ -183,7 +171,7 @@ closed until one clean `make signoff` of them passes sign-off.
   epochs after the measurements return.
 - The Kalman unit does not fit the band wholly: 124 of the 447 MAC registers settle south of `u_kram_b`, towards the
   phasemeters, and a placement region for the band made the placer diverge (run record r08 trials).
-- Size: three channels give 82,469 standard cells in r13's final database (clock report), about 2.7 times the 31,000 of the statement of work. The
+- Size: three channels give 82,469 standard cells in r14's final database (clock report), about 2.7 times the 31,000 of the statement of work. The
   specification's Size section gives the corrected plan per unit.
 - Four mutants survive at 4a9a8c4: two hold a clock gate open in functional mode, which changes no output, and the
   bench may not look inside the block (sign-off's design check refuses it), so the gated clocks are not checked to
@@ -191,7 +179,7 @@ closed until one clean `make signoff` of them passes sign-off.
   (doc/verification.rst, Limits), in writing, not by proof.
 - The SRAMs have no production test from the chip's pins: their BIST ports are tied off, the scan chains hold flops
   only, and the memory windows only read.
-- Chain 7 holds every `hclk` flop (1,458 in r13) and is about 44% longer than the `mclk` chains (1,013 to 1,014 each),
+- Chain 7 holds every `hclk` flop (1,458 in r14) and is about 44% longer than the `mclk` chains (1,013 to 1,014 each),
   since each chain keeps to one tester clock.
 - The four-state reset check (`make fourstate`, with `make fourstate-selftest` showing it fail without resets) runs
   in `make signoff`, not in CI, since it takes three minutes.
