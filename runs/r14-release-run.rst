@@ -6,7 +6,8 @@ Run r14 is one ``make signoff`` from a clean clone of a011405 with an empty ``bu
 ``BACKEND_CPUS=0-11``, ``CPUS=0-11``, ``SIGNOFF_JOBS=6``, an empty ``HOME``), started at 22:00 UTC on 25 December and
 run to its end without a restart or a by-hand step: synthesis, floorplan, scan, power grid, placement, repair, clock
 trees, global and detailed routing, the ECO stage, finish, the GDS, sign-off and the project's own checks. Nothing else
-ran on the machine's other three cores while it ran. Commit a011405 differs from ce8a145, whose ECO stage made r13's
+ran on the machine until the GDS was written; during sign-off the pictures and the comparisons with r13 below ran on
+the other three cores. Commit a011405 differs from ce8a145, whose ECO stage made r13's
 final database, only in how the ECO stage's single-point segment check decodes the wires (one decoder for all clock
 nets); the flow's inputs up to detailed routing are those of f89b8be.
 
@@ -74,7 +75,8 @@ combined report (flow/eco_report.tcl, the flow's extraction):
     shift 10_eco          fast       0      0      0     0.000      0.000        0     0.000      0.000        0
 
 The final DEF (``build/cmcu/final.def``) and netlist (``final.v``) are byte for byte r13's; the GDS and SPEF files
-differ from r13's only in their time stamps. r14's layout is therefore r13's, and r13's pictures and r14's show the
+differ from r13's only in their time stamps (the SPEF files in their ``*DATE`` line; the GDS read record by record,
+10,715,692 records in each, equal once the library and structure dates are masked). r14's layout is therefore r13's, and r13's pictures and r14's show the
 same block.
 
 Sign-off
