@@ -140,6 +140,20 @@ The project's own checks in the same ``make signoff`` (7 passed, 1 failed):
 
 The slack table, the clock report and the view check reports are the same text as r13's.
 
+Release bars
+------------
+
+``signoff run signoff/cmcu.toml -j 6 --release --out`` (a folder of its own beside the clone) on the same build, started
+by hand after ``make signoff`` ended, 02:45:30 to 03:15:30 UTC:
+
+.. code-block:: text
+
+    SIGNOFF PASS cmcu: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+Every check of the ``make signoff`` run passed again; ``record`` passed too (17 of 17 items: the run's figures equal
+those in runs/signoff.csv), and ``drc`` notes that the kit's extra rules were not run, since a release of over 10,000
+cells leaves them out (it ran 590 KLayout rules; the ``make signoff`` run ran 862 with the extra ones, 3 of 3 items passed). Its report carries ``"release": true``.
+
 Time
 ----
 

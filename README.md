@@ -32,6 +32,12 @@ four-state reset run, the view check, the slack table and their self-tests pass,
 SRAM clock lead of the history SRAMs (7 passed, 1 failed; signoff/pending, row clock-report). The hand-off views
 (`make views`, `make check-views`, `make slack-table`) come from r14's build.
 
+The same final database also passes sign-off's release bars: `signoff run signoff/cmcu.toml --release` in r14's
+clone, with its own output folder, 02:45 to 03:15 UTC, ended **SIGNOFF PASS** (29 passed, `record` among them: the
+run's figures equal runs/signoff.csv in 17 of 17 items; not applicable: lock, frozen, rebuilt, levels, faults). At a
+release of over 10,000 cells sign-off leaves out the kit's extra DRC rules, which the `make signoff` run above did run
+and pass.
+
 Every stage report of r14 up to the ECO stage's output (slack, insertion, antenna, routing and ECO reports) is the
 same text as run r13's, which built the same inputs in one build across three commits (f89b8be to ce8a145; run record
 r13): r14's final DEF and netlist are r13's byte for byte, its GDS and SPEF differ only in time stamps, and its
