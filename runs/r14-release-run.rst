@@ -58,8 +58,8 @@ combined report               -           -                        -            
 
 Each pass routed with 0 routing and 0 antenna violations, and its extraction found no open net, so the six mending
 passes ended at once (1 s in all). The first route of each pass took 1,050 to 1,164 s, each antenna round 486 to
-672 s, and the routing again whole of the clock nets that the routes had changed in place 483 to 629 s: 90% of each
-pass is whole-block incremental routing. The stage took 8,290 s in all; finish took 179 s and the GDS 37 s. The stage's
+672 s, and the routing again whole of the clock nets that the routes had changed in place 483 to 629 s: 88 to 90% of
+each pass is whole-block incremental routing. The stage took 8,290 s in all; finish took 179 s and the GDS 37 s. The stage's
 combined report (flow/eco_report.tcl, the flow's extraction):
 
 .. code-block:: text
@@ -76,8 +76,8 @@ combined report (flow/eco_report.tcl, the flow's extraction):
 
 The final DEF (``build/cmcu/final.def``) and netlist (``final.v``) are byte for byte r13's; the GDS and SPEF files
 differ from r13's only in their time stamps (the SPEF files in their ``*DATE`` line; the GDS read record by record,
-10,715,692 records in each, equal once the library and structure dates are masked). r14's layout is therefore r13's, and r13's pictures and r14's show the
-same block.
+10,715,692 records in each, equal once the library and structure dates are masked).
+r14's layout is therefore r13's, and r13's pictures and r14's show the same block.
 
 Sign-off
 --------

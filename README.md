@@ -99,7 +99,7 @@ at 4a9a8c4, which a011405 carries unchanged. Release 1.0's figures (r07) are in 
 | static IR drop | 3% per rail | 0.10% (1.21 mV on `VDD`), 0.07% (0.84 mV on `VSS`) | r14 sign-off `ir` |
 | power of the sustained workload, typical corner | none given | 63.3 mW on the bench run `workload` (r07: 63.1 mW) | r14 sign-off `power` |
 | gate-level simulation | every run | 20 of 20 items on r14's netlists | r14 sign-off `gatesim` |
-| DRC (kit deck) | clean | clean: 3 of 3 items pass (4,221 s; density not checked; the SRAMs are black boxes) | r14 sign-off `drc` |
+| DRC (kit deck) | clean | clean: 3 of 3 items pass (4,029 s; density not checked; the SRAMs are black boxes) | r14 sign-off `drc` |
 | bench runs | 12 at most, under 40 s | 10 runs; 14 of 14 items pass | r14 sign-off `bench` |
 | RTL coverage | 90% of lines and branches | 98.4% of lines, 97.8% of branches | sign-off `coverage` at 4a9a8c4; r14 `coverage` passes |
 | mutants caught | 85% of 30, 70% of 20 in control | 27 of 30 (90%), 19 of 20 in control (95%); survivors 19, 22, 30 and 112, argued equivalent in doc/verification.rst | r14 sign-off `mutants` |
