@@ -7,9 +7,10 @@ connect it to the frequency generation unit (``mclk``), the ADC of the atomic st
 fabric and the baseband signal generator. Its function, clocks and floorplan are given in the CMCU specification and its
 ports and registers in the CMCU interface specification. This guide gives what you need at the chip level.
 
-The figures in this guide are those of release 1.1 (commit a011405), built and signed off by run r14, one clean
-``make signoff`` from an empty ``build/`` (run record r14), unless a section names run r07, the clean rebuild of
-release 1.0 (commit ae22ae9). The views that the chip team takes are ``make views`` of that build.
+The figures in this guide are those of release 1.1 (commit a011405), built by run r14, one clean ``make signoff``
+from an empty ``build/`` (run record r14), unless a section names run r07, the clean rebuild of release 1.0 (commit
+ae22ae9). r14 ended SIGNOFF PASS, but the project's clock report failed on the SRAM clock lead of the history SRAMs,
+so release 1.1 is not signed off in full. The views that the chip team takes are ``make views`` of that build.
 
 The release 1.1 netlists and views carry the RTL after release 1.0. It differs from release 1.0 at the ports in one respect:
 a register read takes one wait state (``hreadyout`` low for one ``hclk`` cycle), and ``hrdata`` leaves a flop straight

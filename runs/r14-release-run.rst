@@ -163,6 +163,7 @@ min of ECO stage (8,290 s), 4 min of finish and GDS, and 67 min of sign-off with
 Release
 -------
 
-The run signs the block off (SIGNOFF PASS, no pending sign-off row) from one clean ``make signoff`` of a011405 with an
-empty ``build/``, the one miss of the project's own checks (clock report, SRAM lead of the history SRAMs) listed in
-signoff/pending after three attempts. The README declares release 1.1 at a011405 from it.
+The run ends SIGNOFF PASS (no pending sign-off row) from one clean ``make signoff`` of a011405 with an empty
+``build/``, but the project's own checks end 7 passed, 1 failed: the clock report misses the SRAM clock lead of the
+history SRAMs (listed in signoff/pending after three attempts). Sign-off passed and the clock report failed, so the
+run does not sign the block off in full. The README declares release 1.1 at a011405 from it with that state.

@@ -16,9 +16,12 @@ layout, run r07, is in runs/figures/cmcu_routed_r07.png and runs/figures/cmcu_un
 
 ![CMCU units](runs/figures/cmcu_units_r14.png)
 
-## State: release 1.1 (commit a011405, run r14)
+## State: release 1.1 (commit a011405, run r14), not signed off in full
 
-**Release 1.1 is commit a011405, signed off by run r14** (run record r14): one `make signoff` from a clean clone with
+**Release 1.1 is commit a011405, built by run r14** (run record r14). Sign-off passed and the project's clock report
+failed, so the block is **not signed off in full**: the specification signs the block off when one clean run gives
+SIGNOFF PASS and the project's own scripts pass, and r14's `make signoff` ended 7 passed, 1 failed (the SRAM clock
+lead of the history SRAMs, below). r14 was one `make signoff` from a clean clone with
 an empty `build/` (12 back-end threads, an empty `HOME`), started at 22:00 UTC on 25 December and run to its end
 without a restart, through synthesis, placement, clock trees, routing, the ECO stage, finish, the GDS, sign-off and
 the project's own checks (4 h 44 min: 1 h 15 min to detailed routing, 2 h 18 min of ECO stage, 67 min of sign-off).
