@@ -2,7 +2,7 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# planned size is about 31,000 cells; the bar is twice that
+# twice the estimate of about 31,000 cells at four channels in the statement of work
 cells = 62000
 
 [limits]
