@@ -108,7 +108,7 @@ $(B)/4_power.odb: $(B)/stamps/4_power
 	$(call run_stage,4_power,$(OPENROAD) flow/power.tcl)
 
 $(B)/stamps/5_global_place: $(B)/4_power.odb FORCE
-	$(call record_inputs,$< flow/global_place.tcl $(SETTINGS) $(SDC))
+	$(call record_inputs,$< flow/global_place.tcl flow/spares.tcl $(SETTINGS) $(SDC))
 $(B)/5_global_place.odb: $(B)/stamps/5_global_place
 	$(call run_stage,5_global_place,$(OPENROAD) flow/global_place.tcl)
 
@@ -192,11 +192,12 @@ picture: $(PICTURE_DB)
 	$(PIN) klayout -zz -r scripts/layout_image.py -rd def_file=$(B)/picture.def -rd png=$(PICTURE_PNG) \
 	  -rd lefs="$(filter %.lef,$(KIT_VIEWS))"
 
-# Scan flush, clock tree report, back end, hand-off views and the full sign-off
+# Scan flush, clock tree report, back end, hand-off views, the full sign-off and the spare cells
 include mk/scan.mk
 include mk/clock.mk
 include mk/backend.mk
 include mk/handoff.mk
+include mk/spares.mk
 
 signoff-bench:
 	$(PIN) $(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants

@@ -201,6 +201,40 @@ macros' datasheet requires, and the bit masks of the functional ports are tied t
 of the block, and the SRAMs are in no scan chain. The memory windows of the interface specification read every SRAM, but
 they cannot write one, so the SRAMs have no production test from the chip's pins yet (see Open items).
 
+Spare cells
+===========
+
+The block holds 147 clusters of spare cells for metal-only changes. The core is divided into tiles 150.4 um square,
+18 columns by 9 rows, and each tile has one cluster on the row nearest its centre, except the 15 tiles under the
+history SRAMs, ``u_kram_a`` and the steering log. Every standard cell lies within about 150 um (Manhattan) of a
+cluster. A cluster contains two ``sg13g2_inv_2``, two ``sg13g2_nand2_1``, two ``sg13g2_nor2_1``, one ``sg13g2_mux2_1``
+and two ``sg13g2_buf_2`` in one row, with two ``sg13g2_tielo`` cells that hold every input low. The outputs are open.
+
+=========  ====================================  ===================================================
+Object     Name                                  Fields
+=========  ====================================  ===================================================
+cell       ``spare_<column>_<row>_<type>_<n>``   type ``inv``, ``nand2``, ``nor2``, ``mux2``, ``buf``
+                                                 or ``tielo``
+tie net    ``spare_<column>_<row>_low_<n>``      ``n`` is 0 or 1
+=========  ====================================  ===================================================
+
+Columns count from 0 at the west edge of the core and rows from 0 at the south edge, so cluster ``spare_<c>_<r>`` lies
+near x = 21.6 + 150.4 (c + 0.5) um and y = 11.34 + 150.4 (r + 0.5) um in die coordinates. Take the exact positions
+from the final DEF.
+
+The spares are in both netlists with their outputs unconnected. They are in no scan chain and on no timing path, so the
+timing model, equivalence checking and gate-level simulation see them as dead cells. The cells and their tie nets are
+dont_touch in the database, so repair never sizes or removes them and the tie repair of global routing leaves their tie
+cells as built. ``make spare-report`` lists the spares of the final database by type and by region of a 6 by 3 grid of
+the core in ``reports/spare_report.txt``. It fails if it finds no spares, a spare with a connected output or an input
+that is not tied.
+
+To use a spare, pick a cluster near the logic that you change, take the inputs that you need off the tie net, and
+connect them and the output to the new logic on Metal1 to Metal5. Inputs that you do not use stay on the tie net. In
+an OpenROAD session, clear dont_touch on the spare and its tie net first (``unset_dont_touch``), because the database
+refuses to change the connections of a dont_touch cell or net. Then name the spares that you have used in
+``SPARE_USED`` (names or glob patterns), so that ``make spare-report`` lists them as in use and checks the rest.
+
 Power
 =====
 

@@ -246,6 +246,52 @@ bank and the crossings under the AHB pins in the north-west, and the ensemble in
 A horizontal band about 480 um high across the middle of the core holds no macro. It carries the baseband bus and the
 phasemeter-to-Kalman traffic on Metal2 to Metal4, so that neither competes with the grid for Metal5 over a macro.
 
+Spare cells
+-----------
+
+Spare cells let you change the logic after tape-out in the metal layers alone. They are placed in clusters over the
+core after global placement, and detailed placement legalizes them with the other cells. Each cluster holds the cells
+below in one row, with every input tied low and every output open.
+
+==================  =====  ==========  ==========
+Cell                Count  Width (um)  Area (um2)
+==================  =====  ==========  ==========
+``sg13g2_inv_2``    2      1.92        14.5
+``sg13g2_nand2_1``  2      1.92        14.5
+``sg13g2_nor2_1``   2      1.92        14.5
+``sg13g2_mux2_1``   1      4.80        18.1
+``sg13g2_buf_2``    2      2.40        18.1
+``sg13g2_tielo``    2      1.92        14.5
+cluster             11     24.96       94.3
+==================  =====  ==========  ==========
+
+The inverters and buffers correct a polarity, a slow edge or a hold miss, the NAND and NOR gates build small functions
+with the inverters, and the multiplexer adds a select or a bypass. The cluster holds no flop, because a flop that is
+kept from repair stops the clock tree builder. A tie cell drives at most 8 inputs, the kit's fanout limit, so the 15
+inputs of a cluster take two.
+
+The pitch is chosen so that every cell has a cluster within about 150 um of Manhattan wire. A cluster at the centre of
+a square tile lies within one side length of every point of the tile, so the core is divided into 18 columns and 9 rows
+of tiles 150.4 um square. Each cluster is placed on the row nearest its tile's centre that lies in the tile and has room
+for it. Fifteen tiles have no such row. Six of them lie under the history SRAMs in the south row of tiles, and nine
+under ``u_kram_a`` and the steering log in the north row.
+
+===================================================  ==============================
+Item                                                 Value
+===================================================  ==============================
+tiles, 18 by 9 of 150.4 um                           162
+tiles under the SRAMs and their halos                15
+clusters                                             147
+spare cells                                          1,617
+spare cell area                                      13,869 um2
+share of the standard cell area (1,310,968 um2)      1.06%
+utilization added to the core                        0.38%
+farthest standard cell from a cluster (placed)       151 um
+===================================================  ==============================
+
+The spares take the utilization of release 1.1 from 51.7% to about 52.1%. A cluster fills 0.4% of its tile, so the
+local placement density hardly changes. The clock report counts the spares in a row of their own, apart from the logic.
+
 Power grid
 ==========
 

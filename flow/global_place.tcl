@@ -86,4 +86,5 @@ foreach macro [$block getInsts] {
   }
 }
 puts "moved $moved cells to the SRAM pins they serve"
+source flow/spares.tcl
 write_db $build_dir/5_global_place.odb

@@ -38,6 +38,13 @@ set cap_margin 30
 set hold_margin 0.03
 set max_threads 4
 
+# Spare cells
+set spare_prefix spare
+set spare_pitch 150.0
+set spare_cells {sg13g2_inv_2 2 sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_mux2_1 1 sg13g2_buf_2 2}
+# Keep each tie net within the kit's fanout limit of 8
+set spare_tie_loads 8
+
 # Read the kit's views, at both repair corners unless told otherwise
 proc read_views {{corners {slow fast}}} {
   global tech_lef cell_lef sram_dir sram_masters cell_lib sram_corner platform_dir

@@ -79,7 +79,7 @@ slack-table-selftest: $(B)/final.odb $(B)/final.slow.spef
 # and the last line counts them.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_LANES := signoff-run check-views+check-views-selftest slack-table+slack-table-selftest \
-  scan-flush-routed+fourstate+clock-report-routed
+  scan-flush-routed+fourstate+clock-report-routed spare-report+spare-report-selftest
 
 signoff-run: $(B)/final.gds
 	$(PIN) $(SIGNOFF) run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --record

@@ -417,8 +417,8 @@ dict for {pin clock} $root_pins {
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set kinds {flops "flops" clock_buffers "clock buffers and inverters" clock_gates "clock gates and muxes"
-  buffers "buffers" inverters "inverters" ties "tie cells" antennas "antenna diodes" logic "other logic"
-  macros "SRAM macros" fill "fill and decap" taps "well taps"}
+  buffers "buffers" inverters "inverters" ties "tie cells" antennas "antenna diodes" spares "spare cells"
+  logic "other logic" macros "SRAM macros" fill "fill and decap" taps "well taps"}
 foreach {kind label} $kinds {
   set count($kind) 0
   set area($kind) 0.0
@@ -451,6 +451,9 @@ foreach inst [$block getInsts] {
     }
   }
   set kind $master_kind($master_name)
+  if {[string match ${spare_prefix}_* [$inst getName]]} {
+    set kind spares
+  }
   if {[dict exists $clock_cells [$inst getName]]} {
     set kind [expr {[dict get $clock_cells [$inst getName]] eq "gate" ? "clock_gates" : "clock_buffers"}]
   }

@@ -133,6 +133,7 @@ The flow also needs Yosys with `read_slang`, OpenROAD, OpenSTA (`sta`), Verilato
 | `make slack-table` | worst setup and hold slack, endpoint count and worst endpoint for each pair of clocks and port group, in both modes at every extracted corner, and the crossing skew, in `reports/slack_table.txt` |
 | `make slack-table-selftest` | shows the slack table failing when a false path cuts the `mclk_d2` to `mclk` paths |
 | `make power-report` | power at the typical corner with a stated input activity, in `reports/power_typ.txt` |
+| `make spare-report` | lists the spare cells of the final database (or `SPARE_DB`) by type and by region in `reports/spare_report.txt`, and fails if it finds no spares, a spare with a connected output or an input that is not tied. `make spare-report-selftest` shows it failing on the power grid database, which has no spares, and on a spare whose output drives its own input |
 | `make signoff` | rebuilds to GDS, then runs `signoff run signoff/cmcu.toml` in full and the project's own checks (scan flush of the routed netlist, four-state reset run, clock report with routed parasitics, view check, slack table and their self-tests); ends with `N passed, N failed` |
 | `make early` | `signoff run signoff/cmcu.toml --early` on the placed database |
 | `make check-floorplan` | holds the placed database to the floorplan targets |
