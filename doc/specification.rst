@@ -395,16 +395,27 @@ Trunk nets                   clock nets that drive only clock buffers, routed at
                              the spacing (rule ``clock_trunk``) on Metal3 to Metal5
 Leaf nets                    default rule, Metal3 to Metal5
 Wire estimate while built    Metal5 horizontally and Metal4 vertically, where global routing puts the trunks
-Register clock pin slew      150 ps, the sign-off limit at the typical corner, read at the slow corner after
-                             routing: the ECO stage's functional pass gives a register clock pin over it a
-                             ``sg13g2_buf_4`` of its own beside the register, ahead of its timing repair
+Register clock pin slew      150 ps, the sign-off limit at the typical corner, read at the slow corner. The
+                             clock tree stage gives every register clock pin over 95 ps on its estimate a
+                             ``sg13g2_buf_4`` of its own beside the register, and the ECO stage's functional
+                             pass does the same for a pin still over 150 ps after routing
+Hold margin after the tree   0.10 ns in the repairs of the clock tree stage and of global routing, against
+                             0.03 ns in placement
 ===========================  ===========================================================================
 
 The clock pin buffer serves registers that the tree builder hangs on an upper-level net far from that net's driver. In
 run r12, ``u_kalman.pc_q[3]`` sat on ``clknet_7_66__leaf_mclk_regs`` about 350 um from its ``sg13g2_buf_16`` driver,
 beside three leaf buffers, and its clock pin slew was 175 ps at the typical corner and 210 ps at the slow corner on the
 routed extraction; ``u_kalman.u_mac.addend_shift_m1_q[0]`` had 164 ps and 202 ps. Reading the typical-corner limit at the
-slow corner leaves margin, since the slow slew is the larger by about a fifth.
+slow corner leaves margin, since the slow slew is the larger by about a fifth. Across the 8,554 register clock pins of
+r14 the routed slew was within 5% of the tree stage's estimate at the 99th percentile, but the three pins that broke
+the limit after routing read 0.099 to 0.119 ns on the estimate and 0.179 to 0.290 ns routed. The tree stage's 95 ps
+threshold takes them in, with about a dozen pins in all.
+
+The hold margin after the tree comes from the same comparison. Between the tree stage and the routed database of r13
+and r14, fast-corner hold fell by 0.077 ns at the 99th percentile of the endpoints under 0.25 ns, and by 0.066 to
+0.11 ns at the six endpoints that failed after routing with the old margin of 0.03 ns. From global routing to the
+routed database it fell by 0.049 ns at the 99th percentile and by 0.05 to 0.07 ns at those six.
 
 Each tree is built for its own sinks and then brought level. The ``mclk_d2`` and ``mclk_d4`` trees are late by the divider
 register's clock-to-output and the multiplexer, about 0.35 ns at the slow corner, and the ``mclk_d4`` sinks lie furthest
@@ -413,10 +424,40 @@ mean arrival is within 0.1 ns of the latest, as far as the insertion limits allo
 in the three MCLK-family domains, so that crossing skew is the spread of the two trees alone.
 
 SRAM clock pins are part of the MCLK domain. Each SRAM is clocked 0.1 to 0.4 ns before its pin-edge registers at both
-corners, because its read data leaves less than 0.8 ns of the cycle at the slow corner. The lead shrinks to about 0.45 of its
-slow-corner value at the fast corner, so the slow-corner target is 0.30 ns. Each SRAM clock pin is hung on a tree net
-somewhat earlier than that, and ``sg13g2_buf_1`` cells in front of the pin take up the difference. The forwarded clocks
-``adc_clk`` and ``dds_clk`` are branches of the divided trees, balanced against the port registers of their interfaces.
+corners, because its read data leaves less than 0.8 ns of the cycle at the slow corner. The clock report holds the
+lead over the earliest pin-edge register. The lead shrinks to about 0.45 of its slow-corner value at the fast corner,
+so the window leaves 0.22 to 0.40 ns at the slow corner for every pin-edge register, and the routed target is 0.31 ns.
+
+Each SRAM and its pin-edge registers form a branch of their own. The registers are taken off the tree before it is
+built. Afterwards they are grouped by position, at most 8 to a leaf buffer (``sg13g2_buf_4``), and a branch buffer at
+their centre drives the leaf buffers. A root buffer between the branch buffer and the macro drives both the branch
+buffer and the SRAM clock pins, and it hangs on the register tree net whose arrival brings the branch registers to the
+mean arrival of the other MCLK registers. The two buffer levels give the lead, and the registers of one branch arrive
+within a few picoseconds of each other on the estimate.
+
+The clock tree stage predicts the routed lead as its estimate plus an offset for each SRAM, and trims the lead when
+the prediction falls outside 0.25 to 0.37 ns: a ``sg13g2_buf_8`` in front of the SRAM shortens it by about 0.1 ns, and
+one in front of the branch buffer lengthens it by as much. A step that brings the prediction no nearer 0.31 ns is
+taken out again. The offsets come from trial r15t, the branch structure built from the placement of this release: the
+lead at global routing less the tree stage's estimate, less the 0.015 ns by which global routing overstated the routed
+lead in r14.
+
+===============  ===================  ======================  ==========================
+SRAM             Offset, r15t (ns)    Earlier tap, r13/r14    Trim in r15
+===============  ===================  ======================  ==========================
+``u_hist[0]``    +0.024               -0.004                  none
+``u_hist[1]``    +0.028               -0.069                  none
+``u_hist[2]``    +0.021               -0.042                  none
+``u_kram_a``     +0.048               -0.045                  pad in front of the SRAM
+``u_kram_b``     +0.061               -0.058                  pad in front of the SRAM
+``u_log``        +0.060               -0.057                  pad in front of the SRAM
+===============  ===================  ======================  ==========================
+
+The earlier taps hung each SRAM on a distant tree net, whose wire the estimate overstated, so their routed lead came
+out below the estimate. On a branch of its own the SRAM's wire is short, while the branch and leaf nets of the
+registers route longer than estimated, most on the 700 to 780 um pin edges of the Kalman RAMs and the steering log.
+The forwarded clocks ``adc_clk`` and ``dds_clk`` are branches of the divided trees, balanced against the port
+registers of their interfaces.
 
 The routed trees of release 1.1, run r14 (clock report on the final database, extracted parasitics; run r07 in brackets):
 

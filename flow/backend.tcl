@@ -34,11 +34,39 @@ set clock_estimate_layers {Metal5 Metal4}
 set clock_trunk_ndr {width 2 spacing 2}
 set cts_delay_buffer sg13g2_buf_4
 set sram_lead_window {0.1 0.4}
-set sram_lead 0.30
-set sram_pad_range 0.2
-set sram_pad_buffer sg13g2_buf_1
+# Routed lead of each SRAM clock over its earliest pin-edge register at the slow corner. The fast corner's lead is
+# about 0.45 of the slow one, so the window leaves 0.22 to 0.40 ns here, and the band of 0.25 to 0.37 ns keeps
+# 0.03 ns inside it.
+set sram_lead 0.31
+set sram_lead_tolerance 0.06
+# Routed minus estimated lead of each SRAM's branch, added to the estimate to predict the routed lead: the lead at
+# global routing less the estimate in trial r15t, less the 0.015 ns by which global routing overstated the routed
+# lead in r14. The earlier taps of r13 and r14 had offsets of the other sign (-0.004 to -0.069 ns), because their
+# SRAMs hung on distant tree nets.
+set sram_lead_offset {
+  u_history.u_hist[0].u_macro 0.024
+  u_history.u_hist[1].u_macro 0.028
+  u_history.u_hist[2].u_macro 0.021
+  u_kalman.u_kram_a.u_macro 0.048
+  u_kalman.u_kram_b.u_macro 0.061
+  u_steer_log.u_log.u_macro 0.060
+}
+set sram_root_buffer sg13g2_buf_8
+set sram_branch_buffer sg13g2_buf_8
+set sram_leaf_buffer sg13g2_buf_4
+set sram_trim_buffer sg13g2_buf_8
 set port_clock_buffer sg13g2_buf_8
 set mclk_insertion_limit 2.7
+# Register clock pins over 0.095 ns on the tree's estimate get a buffer of their own. The three pins that broke the
+# ECO stage's 0.150 ns limit after routing in runs r13 and r14 read 0.099 to 0.119 ns here, while the median pin
+# routed within 2% of its estimate.
+set cts_clock_slew_limit 0.095
+set cts_slew_buffer sg13g2_buf_4
+# Hold margin of the repairs after the tree and at global routing. From the tree to the routed database of r13 and
+# r14, fast-corner hold fell by 0.077 ns at the 99th percentile of the 9,388 endpoints under 0.25 ns, and by 0.066 to
+# 0.11 ns on the six that failed; from global routing it fell by 0.049 ns at the 99th percentile and by 0.05 to 0.07 ns
+# on those six. The routed repair in the ECO stage uses 0.10 ns too.
+set route_hold_margin 0.10
 set divided_insertion_limit 3.0
 
 # Collect the latest rising arrival at every register and macro clock pin, as {clock corner} -> {pin ns ...}
@@ -197,6 +225,7 @@ set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set antenna_cell sg13g2_antennanp
 set antenna_iterations 5
 set antenna_ratio_margin 30
+set antenna_split_buffer sg13g2_buf_4
 
 # Detailed route (10_detail_route)
 set antenna_rounds 3

@@ -184,6 +184,22 @@ foreach inst [$block getInsts] {
   puts "[$inst getName]: [llength $clock_pins] clock pins, [llength $registers] pin-edge registers"
 }
 
+# Give each register to one SRAM's branch only
+set branch_registers {}
+set taken {}
+dict for {name registers} $pin_edge {
+  set iterms {}
+  foreach pin $registers {
+    if {$pin in $taken} {
+      puts "$pin takes read data of more than one SRAM and stays on the branch of the first"
+      continue
+    }
+    lappend taken $pin
+    lappend iterms [sta::sta_to_db_pin [sta::find_pin $pin]]
+  }
+  dict set branch_registers $name $iterms
+}
+
 set forwarded {}
 foreach {port clock registers} [list \
     adc_clk mclk_d2 [path_registers mclk_d2 -from [get_ports {adc_data* adc_valid}]] \
@@ -193,9 +209,16 @@ foreach {port clock registers} [list \
   puts "$port: port buffer [$buffer getName], [llength $registers] interface registers"
 }
 
-# Take the SRAM clocks, the port buffers, the dividers and the bypass mux test inputs off the clock nets, so that
-# each can be hung at its own depth once the trees exist
-foreach iterm [concat {*}[dict values $sram_clocks]] {
+# Take the SRAM clocks with their pin-edge registers, the port buffers, the dividers and the bypass mux test inputs
+# off the clock nets, so that each can be hung at its own depth once the trees exist
+set register_nets {}
+foreach iterm [concat {*}[dict values $branch_registers]] {
+  dict set register_nets [[$iterm getNet] getName] 1
+}
+if {[dict size $register_nets] != 1} {
+  error "the SRAM pin-edge registers sit on [dict size $register_nets] clock nets: [dict keys $register_nets]"
+}
+foreach iterm [concat {*}[dict values $sram_clocks] {*}[dict values $branch_registers]] {
   $iterm disconnect
 }
 dict for {port entry} $forwarded {
@@ -351,36 +374,149 @@ while {1} {
   estimate_parasitics -placement
 }
 
-# Clock each SRAM ahead of its pin-edge registers, from the register tree. The tree's levels are too far apart to
-# give the lead by the choice of net alone, so the pins hang on a net somewhat earlier than wanted, and small
-# buffers in front of them take up the difference. At the fast corner the lead is about 0.45 of the slow one, so
-# the slow target sits high in the window.
+# Give each SRAM a branch of its own: a root buffer beside the macro drives the SRAM clock pins directly and its
+# pin-edge registers through a branch buffer and leaf buffers of at most 8 registers each. The registers then
+# arrive within a few ps of each other, and the two buffer levels set the lead over the earliest register, the
+# figure that the clock report judges. The root is hung on the register tree so that the branch registers arrive at
+# the mean of the other mclk registers.
+proc mean_position {iterms} {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    set box [$iterm getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list [ord::dbu_to_microns [expr {round([mean $xs])}]] [ord::dbu_to_microns [expr {round([mean $ys])}]]]
+}
+
+proc new_clock_buffer {master name location} {
+  global block
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $inst setLocation [dbu [lindex $location 0]] [dbu [lindex $location 1]]
+  $inst setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$inst findITerm X] connect $net
+  return $inst
+}
+
+proc earliest_lead {sram_pin registers corner} {
+  foreach iterm $registers {
+    get_property [iterm_pin $iterm] arrival_max_rise
+  }
+  get_property [sta::find_pin $sram_pin] arrival_max_rise
+  set earliest [tcl::mathfunc::min {*}[lmap iterm $registers {clock_arrival_at [iterm_name $iterm] mclk $corner}]]
+  return [expr {$earliest - [clock_arrival_at $sram_pin mclk $corner]}]
+}
+
+set register_mean {}
+dict for {key values} [clock_sink_arrivals] {
+  lassign $key clock corner
+  if {$clock ne "mclk" || $corner ne "slow"} continue
+  set times {}
+  foreach {pin time} $values {
+    if {[file dirname $pin] ni $skip} { lappend times $time }
+  }
+  set register_mean [mean $times]
+}
+puts [format "mclk registers: mean arrival %.3f ns at the slow corner" $register_mean]
+
+set branch 0
 set pad 0
 dict for {name iterms} $sram_clocks {
-  set registers [mean_arrival [dict get $pin_edge $name] mclk]
-  lassign [place_on_tree $iterms mclk $tree_pattern(mclk) [expr {$registers - $sram_lead - $sram_pad_range}] \
-             [iterm_name [lindex $iterms 0]]] net arrival
-  set box [[lindex $iterms 0] getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  foreach step {1 2 3 4 5 6} {
-    sta::worst_slack_cmd max
-    set lead [expr {$registers - [clock_arrival_at [iterm_name [lindex $iterms 0]] mclk slow]}]
-    if {$lead <= $sram_lead + 0.04} break
-    incr pad
-    insert_buffer -buffer_cell $sram_pad_buffer -load_pins [lmap iterm $iterms {iterm_pin $iterm}] \
-      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name clkpad_$pad \
-      -net_name clkpad_net_$pad
-    estimate_parasitics -placement
+  incr branch
+  set registers [dict get $branch_registers $name]
+  set sram_pin [iterm_name [lindex $iterms 0]]
+
+  # Build leaf buffers over groups of 8 registers by position, and the branch buffer at their centre
+  set mid [new_clock_buffer $sram_branch_buffer clksram_${branch}_branch [mean_position $registers]]
+  foreach iterm $registers {
+    $iterm connect [[$mid findITerm X] getNet]
   }
+  set items [lmap iterm $registers {
+    set box [$iterm getBBox]
+    list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  }]
+  estimate_parasitics -placement
+  set leaf 0
+  foreach group [split_groups $items $cts_cluster_size] {
+    incr leaf
+    set group_iterms [lmap item $group {lindex $item 0}]
+    insert_buffer -buffer_cell $sram_leaf_buffer -load_pins [lmap iterm $group_iterms {iterm_pin $iterm}] \
+      -location [mean_position $group_iterms] -buffer_name clksram_${branch}_leaf_$leaf \
+      -net_name clksram_${branch}_leaf_${leaf}_net
+    [[lindex $group_iterms 0] getNet] setSigType CLOCK
+  }
+
+  # Drive the SRAM clock pins and the branch buffer from a root between them
+  set root [new_clock_buffer $sram_root_buffer clksram_${branch}_root \
+              [mean_position [list {*}$iterms [$mid findITerm A]]]]
+  foreach iterm [list {*}$iterms [$mid findITerm A]] {
+    $iterm connect [[$root findITerm X] getNet]
+  }
+  lassign [place_on_tree [list [$root findITerm A]] mclk $tree_pattern(mclk) $register_mean \
+             [iterm_name [lindex $registers 0]]] net arrival
+
+  # Trim the lead at the slow corner when the routed lead that it predicts lies outside the target band: a buffer in
+  # front of the SRAM shortens the lead by about 0.1 ns, and one in front of the branch buffer lengthens it. The
+  # prediction adds the offset of this SRAM's branch from global routing. A step stays only if it brings the
+  # prediction nearer the target.
+  set offset [dict get $sram_lead_offset [string map {\\ ""} $name]]
+  set lead [earliest_lead $sram_pin $registers slow]
+  puts [format "%s: branch of %d registers in %d leaves on %s, lead %.3f ns, %.3f ns predicted after routing" \
+          $name [llength $registers] $leaf $net $lead [expr {$lead + $offset}]]
+  set delay_input [$mid findITerm A]
+  foreach step {1 2} {
+    set error [expr {$lead + $offset - $sram_lead}]
+    if {abs($error) <= $sram_lead_tolerance} break
+    incr pad
+    if {$error > 0} {
+      set kind "SRAM pad"
+      set pins [lmap iterm $iterms {iterm_pin $iterm}]
+      set spot [mean_position $iterms]
+    } else {
+      set kind "branch delay"
+      set pins [list [iterm_pin $delay_input]]
+      set spot [mean_position [list $delay_input]]
+    }
+    insert_buffer -buffer_cell $sram_trim_buffer -load_pins $pins -location $spot -buffer_name clkpad_$pad \
+      -net_name clkpad_net_$pad
+    set trim [[[[sta::sta_to_db_pin [lindex $pins 0]] getNet] getFirstOutput] getInst]
+    [[sta::sta_to_db_pin [lindex $pins 0]] getNet] setSigType CLOCK
+    estimate_parasitics -placement
+    set new_lead [earliest_lead $sram_pin $registers slow]
+    puts [format "%s: %s, lead %.3f ns, %.3f ns predicted" $name $kind $new_lead [expr {$new_lead + $offset}]]
+    if {abs($new_lead + $offset - $sram_lead) >= abs($error)} {
+      puts "$name: the step brings the lead no nearer its target and is taken out"
+      set input [[$trim findITerm A] getNet]
+      set output [[$trim findITerm X] getNet]
+      foreach iterm [lmap iterm [$output getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] {
+        $iterm disconnect
+        $iterm connect $input
+      }
+      odb::dbInst_destroy $trim
+      odb::dbNet_destroy $output
+      estimate_parasitics -placement
+      break
+    }
+    set lead $new_lead
+    if {$kind eq "branch delay"} { set delay_input [$trim findITerm A] }
+  }
+
+  # Hang the root again, now that the branch is complete, so that the registers meet the tree's mean
+  lassign [place_on_tree [list [$root findITerm A]] mclk $tree_pattern(mclk) $register_mean \
+             [iterm_name [lindex $registers 0]]] net arrival
   sta::worst_slack_cmd max
   foreach corner {slow fast} {
-    set lead [expr {[mean [lmap pin [dict get $pin_edge $name] {clock_arrival_at $pin mclk $corner}]] -
-                    [clock_arrival_at [iterm_name [lindex $iterms 0]] mclk $corner]}]
+    set times [lmap iterm $registers {clock_arrival_at [iterm_name $iterm] mclk $corner}]
+    set sram [clock_arrival_at $sram_pin mclk $corner]
+    set least [expr {[tcl::mathfunc::min {*}$times] - $sram}]
+    set greatest [expr {[tcl::mathfunc::max {*}$times] - $sram}]
     lassign $sram_lead_window earliest latest
-    set verdict [expr {$lead >= $earliest && $lead <= $latest ? "within" : "OUTSIDE"}]
-    puts [format "%s on %s: %.3f ns before its pin-edge registers at the %s corner, %s %.1f to %.1f ns" \
-            $name $net $lead $corner $verdict $earliest $latest]
+    set verdict [expr {$least >= $earliest && $greatest <= $latest ? "within" : "OUTSIDE"}]
+    puts [format "%s on %s: %.3f to %.3f ns before its pin-edge registers at the %s corner, %s %.1f to %.1f ns" \
+            $name $net $least $greatest $corner $verdict $earliest $latest]
   }
 }
 
@@ -395,11 +531,35 @@ dict for {port entry} $forwarded {
 }
 # The SRAM and port taps add loads to tree nets; split any that this takes over the limit
 split_clock_fanout $cts_cluster_size taps
+
 report_insertion $report_dir/8_cts_tree.txt
 
 # Legalize the tree and the moved cells
 detailed_placement
 check_placement -verbose
+
+# Buffer the register clock pins whose estimated slew on the legal tree would break the clock slew limit once
+# routed, beside their registers, and legalize the buffers. The SRAM branches' short leaves are left alone, since a
+# buffer there would spread the lead.
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+set slew_buffers 0
+set branch_pins [concat {*}[dict values $branch_registers]]
+foreach pin [all_registers -clock_pins] {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {[[[$iterm getInst] getMaster] isBlock] || $iterm in $branch_pins} continue
+  if {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) <= $cts_clock_slew_limit} continue
+  incr slew_buffers
+  lassign [[$iterm getInst] getLocation] x y
+  puts [format "%s: slew %.3f ns, buffered" [get_full_name $pin] \
+          [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]]
+  insert_buffer -buffer_cell $cts_slew_buffer -load_pins [list $pin] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name clkslew_$slew_buffers \
+    -net_name clkslew_net_$slew_buffers
+  [$iterm getNet] setSigType CLOCK
+}
+puts "$slew_buffers register clock pins buffered for slew"
+detailed_placement
 
 # Time the built tree: the SDC's port budgets now count from the mean register arrival
 set ::clock_tree_built 1
@@ -423,7 +583,7 @@ report_clock_summary $report_dir/8_cts_slack_before_repair.txt
 # Repair setup and hold with the slow and fast views loaded, then setup again by sizing alone on the legalized cells,
 # because legalizing the hold and setup buffers moves the critical cells (about 1 ns in trial r10t)
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $route_hold_margin
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin -skip_buffering

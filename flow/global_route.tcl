@@ -127,14 +127,14 @@ set setup [sta::worst_slack_cmd max]
 set hold [sta::worst_slack_cmd min]
 puts [format "before repair: %d slew and capacitance violations, worst setup slack %.3f ns, worst hold slack %.3f ns" \
         $electrical [expr {$setup * 1e9}] [expr {$hold * 1e9}]]
-if {$electrical || $hold < 0 || $setup < 0} {
+if {$electrical || $hold < $route_hold_margin * 1e-9 || $setup < 0} {
   # Leave margin on slew and capacitance: the routed wires come out longer than their estimate here, and the slow
   # corner's extraction adds 11% of RC
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length
   if {$setup < 0} {
     repair_timing -setup -setup_margin $setup_margin -skip_buffering
   }
-  if {$hold < 0} { repair_timing -hold -hold_margin $hold_margin }
+  if {$hold < $route_hold_margin * 1e-9} { repair_timing -hold -hold_margin $route_hold_margin }
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $report_dir/9_congestion_repair.rpt
@@ -145,6 +145,62 @@ repair_antennas_with_dividers $antenna_cell -iterations $antenna_iterations -rat
 check_placement -verbose
 set antenna_nets [check_antennas -report_file $report_dir/9_antennas.txt]
 puts "antenna violations after global route: $antenna_nets nets"
+
+# Make room for the diodes on the nets that they take over the fanout limit. The half of such a net's gates and
+# diodes farther from the driver goes behind a buffer, and antenna repair runs again on the two smaller nets. The
+# detailed router's own antenna rounds can still load a net in the same way.
+proc fanout_violator_nets {} {
+  sta::redirect_string_begin
+  report_check_types -max_fanout -violators
+  set text [sta::redirect_string_end]
+  set nets {}
+  foreach {line pin_name} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $text] {
+    set pin [sta::find_pin $pin_name]
+    if {$pin in {"" NULL} || [sta::sta_to_db_pin $pin] eq "NULL"} continue
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net ne "NULL"} { dict set nets [$net getId] $net }
+  }
+  return [dict values $nets]
+}
+estimate_parasitics -global_routing
+set crowded {}
+foreach net [fanout_violator_nets] {
+  set diodes [lmap iterm [$net getITerms] {
+    expr {[[[$iterm getInst] getMaster] getName] eq $antenna_cell ? [$iterm getInst] : [continue]}
+  }]
+  if {![llength $diodes] || [$net isDoNotTouch] || [$net getFirstOutput] eq "NULL"} continue
+  lappend crowded $net
+}
+puts "nets over the fanout limit with antenna diodes: [llength $crowded]"
+if {[llength $crowded]} {
+  global_route -start_incremental
+  set split 0
+  foreach net $crowded {
+    lassign [[[$net getFirstOutput] getInst] getLocation] driver_x driver_y
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    set loads [lsort -integer -index 1 [lmap iterm $loads {
+      lassign [[$iterm getInst] getLocation] x y
+      list $iterm [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y
+    }]]
+    set far [lrange $loads [expr {[llength $loads] / 2}] end]
+    set x [expr {round([tcl::mathop::+ {*}[lmap item $far {lindex $item 2}]] / double([llength $far]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap item $far {lindex $item 3}]] / double([llength $far]))}]
+    incr split
+    puts "[$net getName]: [llength $loads] gates and diodes, the [llength $far] farthest behind a buffer"
+    insert_buffer -buffer_cell $antenna_split_buffer \
+      -load_pins [lmap item $far {sta::find_pin "[[[lindex $item 0] getInst] getName]/[[[lindex $item 0] getMTerm] getName]"}] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name antsplit_$split \
+      -net_name antsplit_net_$split
+  }
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $report_dir/9_congestion_split.rpt
+  repair_antennas_with_dividers $antenna_cell -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
+  check_placement -verbose
+  set antenna_nets [check_antennas -report_file $report_dir/9_antennas.txt]
+  puts "antenna violations after the split: $antenna_nets nets"
+  estimate_parasitics -global_routing
+  puts "nets over the fanout limit after the split: [llength [fanout_violator_nets]]"
+}
 estimate_parasitics -global_routing
 global_connect
 check_supply_pins
