@@ -289,7 +289,8 @@ utilization added to the core                        0.38%
 farthest standard cell from a cluster (placed)       151 um
 ===================================================  ==============================
 
-The spares take the utilization of release 1.1 from 51.7% to about 52.1%. A cluster fills 0.4% of its tile, so the
+In r15's final database the standard cells, spares included, and the macros fill 52.0% of the core (release 1.1:
+51.7% without spares). A cluster fills 0.4% of its tile, so the
 local placement density hardly changes. The clock report counts the spares in a row of their own, apart from the logic.
 
 Power grid
@@ -459,24 +460,29 @@ registers route longer than estimated, most on the 700 to 780 um pin edges of th
 The forwarded clocks ``adc_clk`` and ``dds_clk`` are branches of the divided trees, balanced against the port
 registers of their interfaces.
 
-The routed trees of release 1.1, run r14 (clock report on the final database, extracted parasitics; run r07 in brackets):
+The routed trees of release 1.2, run r15 (clock report on the final database, extracted parasitics; run r14 in
+brackets):
 
 =======================================  ==========================  ==========================
 Figure (limit)                           Slow                        Fast
 =======================================  ==========================  ==========================
-``mclk`` insertion min / max (2.7 ns)    1.67 / 2.14 (1.48 / 2.13)   0.69 / 0.91 (0.61 / 0.95)
-``mclk_d2`` insertion min / max (3.0)    1.76 / 1.92 (1.70 / 1.91)   0.73 / 0.80 (0.70 / 0.82)
-``mclk_d4`` insertion min / max (3.0)    1.81 / 2.05 (1.79 / 2.09)   0.77 / 0.89 (0.78 / 0.93)
-``mclk`` skew (0.6)                      0.469 (0.649)               0.224 (0.347)
-worst crossing skew (0.6)                0.236 (0.296)               0.127 (0.176)
+``mclk`` insertion min / max (2.7 ns)    1.50 / 2.22 (1.67 / 2.14)   0.62 / 0.94 (0.69 / 0.91)
+``mclk_d2`` insertion min / max (3.0)    1.78 / 1.93 (1.76 / 1.92)   0.74 / 0.81 (0.73 / 0.80)
+``mclk_d4`` insertion min / max (3.0)    1.83 / 2.06 (1.81 / 2.05)   0.78 / 0.90 (0.77 / 0.89)
+``mclk`` skew (0.6)                      0.721 (0.469)               0.320 (0.224)
+worst crossing skew (0.6)                0.334 (0.236)               0.149 (0.127)
+SRAM clock lead, least (0.1 to 0.4)      0.264 to 0.319 (-0.008)     0.103 to 0.130 (-0.009)
 =======================================  ==========================  ==========================
 
-Every figure meets its limit in r14. The SRAM clock lead misses on the history SRAMs only: their routed lead is about
-0.15 ns below the 0.30 ns that the clock tree stage sets on estimated wires, and one pin-edge register of
-``u_hist[2]`` is clocked 0.008 ns before its SRAM at the slow corner. In r07 the ``mclk`` skew missed at the slow
-corner, from the gated branches arriving about 0.2 ns early; since r12 the split of the gated branches' 16- and
-32-load drivers adds a level there and the skew meets its limit, though no trial separated the split from the other
-changes.
+In r15 every SRAM's lead is inside the window at both corners, but the ``mclk`` skew misses at the slow corner. The
+domain's earliest sinks are now the SRAM clock pins themselves (``u_hist[1]`` at 1.527 ns), which lead their branch
+registers by design, and its latest are the branch registers of ``u_hist[0]`` and a register whose clock pin was
+buffered for slew (2.249 ns). The branches are hung where their registers meet the mean register arrival on the
+estimate, and after routing ``u_hist[0]``'s registers came out about 0.3 ns late and ``u_hist[1]``'s about 0.1 ns
+early. Since the skew counts the SRAM clock pins, each branch's registers must arrive within about 0.3 ns of the
+latest register for the skew to meet 0.6 ns. In r07 the ``mclk`` skew missed at the slow corner, from the gated
+branches arriving about 0.2 ns early; from r12 to r14 the split of the gated branches' 16- and 32-load drivers added
+a level there and the skew met its limit, though no trial separated the split from the other changes.
 
 In the shift mode every register is on a port path, through ``scan_en`` and the raw resets, so the port skew window
 of 1.2 ns (3% of the 40 ns scan period) holds for the divider registers too. They sit at the ``mclk`` root, about

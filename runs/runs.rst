@@ -53,6 +53,14 @@ r14     a011405   global rt.  -0.23 / -0.10 / +0.14 / +1.91       -4.1       +0.
 r14     a011405   routed      +0.13 / +0.46 / +0.25 / +1.84       0          -0.036   0           0           1,889,531, 52%
 r14     a011405   ECO pass 1  +0.12 / +0.02 / +0.25 / +1.85       0          +0.010   0           0           1,892,242, 52%
 r14     a011405   final       +0.13 / +0.45 / +0.69 / +1.45       0          +0.093   0           0           1,892,763, 52%
+r15t    (tree)    clock tree  +0.01 / +0.05 / +0.07 / +1.81       0          +0.074   not routed  not run     1,884,718, 51%
+r15t    (tree)    global rt.  -0.33 / -0.11 / +0.22 / +1.91       -5.9       +0.027   0           not run     1,900,550, 52%
+r15     aa5d8d7   placement   +0.06 / +0.06 / +0.05 / +0.19       0          +0.034   not routed  not run     1,762,542, 48%
+r15     aa5d8d7   clock tree  +0.01 / +0.05 / +0.06 / +1.81       0          +0.082   not routed  not run     1,884,807, 51%
+r15     aa5d8d7   global rt.  -0.26 / -0.20 / +0.13 / +1.91       -5.3       +0.103   0           not run     1,902,296, 52%
+r15     aa5d8d7   routed      +0.06 / +0.27 / +0.39 / +2.03       0          +0.004   0           0           1,902,552, 52%
+r15     aa5d8d7   ECO pass 1  +0.05 / +0.26 / +0.39 / +2.03       0          -0.007   0           0           1,902,677, 52%
+r15     aa5d8d7   final       +0.06 / +0.24 / +0.83 / +1.93       0          +0.029   0           0           1,903,880, 52%
 ======  ========  ==========  ==================================  =========  =======  ==========  ==========  ===================
 
 Records: r01 First synthesis and channel count, r02 Adder mapping in synthesis, r03 Placement with the new synthesis,
@@ -65,4 +73,8 @@ sign-off steps (rows up to ECO pass 1 give the flow's own figures, the routed on
 the project slack table's WNS on the final database, sign-off's worst hold and sign-off's DRC markers), r13 release
 run of f89b8be continued at ce8a145 (rows up to routed are f89b8be's stages, kept by the continuation; the ECO row
 gives the flow's own figures on its extraction with both corners loaded; the final row as for r12), r14 release run of
-a011405, release 1.1 (one clean ``make signoff``; rows as for r13).
+a011405, release 1.1 (one clean ``make signoff``; rows as for r13), r15t trial of the release 1.2 clock tree and global routing
+on the spare-cell placement, run from the working tree before aa5d8d7 (offsets of r13 and r14 in the SRAM lead
+prediction, slew buffers on the SRAM branches, the old hold margin at global routing; run record r15), r15 release run
+of aa5d8d7, release 1.2 (one clean ``make signoff``; rows as for r13, the ECO row after the first of its two repairing
+passes).

@@ -7,47 +7,53 @@ configuration and status, and a 64-bit baseband bus passes through in two regist
 (`cmcu`), with `CHANNELS` = 3 and six SRAM macros (one history SRAM per channel and three more), four clocks (`mclk`, `mclk_d2`, `mclk_d4`, `hclk`) and two
 modes (`func`, `shift`).
 
-![Routed CMCU](runs/figures/cmcu_routed_r14.png)
+![Routed CMCU](runs/figures/cmcu_routed_r15.png)
 
-Routed layout of release 1.1 (run r14, one clean `make signoff` of a011405): history SRAMs along the south edge, the
+Routed layout of release 1.2 (run r15, one clean `make signoff` of aa5d8d7): history SRAMs along the south edge, the
 Kalman RAMs at the north centre facing each other across the Kalman band, the steering log north-east. The unit
-picture (runs/figures/cmcu_units_r14.png) draws each unit in its own colour with the macros named. Release 1.0's
-layout, run r07, is in runs/figures/cmcu_routed_r07.png and runs/figures/cmcu_units_r07.png.
+picture (runs/figures/cmcu_units_r15.png) draws each unit in its own colour with the macros named. Release 1.1's
+layout, run r14, is in runs/figures/cmcu_routed_r14.png and runs/figures/cmcu_units_r14.png.
 
-![CMCU units](runs/figures/cmcu_units_r14.png)
+![CMCU units](runs/figures/cmcu_units_r15.png)
 
-## State: release 1.1 (commit a011405, run r14), not signed off in full
+## State: release 1.2 (commit aa5d8d7, run r15), not signed off in full
 
-**Release 1.1 is commit a011405, built by run r14** (run record r14). Sign-off passed and the project's clock report
-failed, so the block is **not signed off in full**: the specification signs the block off when one clean run gives
-SIGNOFF PASS and the project's own scripts pass, and r14's `make signoff` ended 7 passed, 1 failed (the SRAM clock
-lead of the history SRAMs, below). r14 was one `make signoff` from a clean clone with
-an empty `build/` (12 back-end threads, an empty `HOME`), started at 22:00 UTC on 25 December and run to its end
-without a restart, through synthesis, placement, clock trees, routing, the ECO stage, finish, the GDS, sign-off and
-the project's own checks (4 h 44 min: 1 h 15 min to detailed routing, 2 h 18 min of ECO stage, 67 min of sign-off).
+**Release 1.2 is commit aa5d8d7, built by run r15** (run record r15): one `make signoff` from a clean clone with an
+empty `build/` (12 back-end threads, an empty `HOME`), started at 09:29 UTC on 26 December and run to its end without
+a restart, through synthesis, placement, clock trees, routing, the ECO stage, finish, the GDS, sign-off and the
+project's own checks (4 h 08 min: 1 h 37 min to detailed routing, 1 h 14 min of ECO stage, 74 min of sign-off; r14
+took 4 h 44 min). Later commits change only documents, run records and signoff/pending.
 
-Sign-off of r14's final database ended **SIGNOFF PASS** (28 passed; not applicable: lock, frozen, rebuilt, levels,
-faults, record), with no pending sign-off row: every timing check of `slack` in both modes at the three corners,
-`clocks`, `electrical`, `parasitics`, `lvs`, `routing`, `drc` (kit deck, density not checked), `antenna`, `ir`,
-`power`, `bench` (14 of 14), `gatesim` (20 of 20), `coverage`, `mutants`, `equiv`, `crossings`, `goals` and the other
-checks pass; runs/signoff.csv holds its record. Of the project's own checks in `make signoff`, the scan flush, the
-four-state reset run, the view check, the slack table and their self-tests pass, and the clock report fails on the
-SRAM clock lead of the history SRAMs (7 passed, 1 failed; signoff/pending, row clock-report). The hand-off views
-(`make views`, `make check-views`, `make slack-table`) come from r14's build.
+Sign-off of r15's final database ended **SIGNOFF PASS** (28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record), with no pending sign-off row, and `make signoff` ended 9 passed, 1 failed: of the
+project's own checks the scan flush, the four-state reset run, the view check, the slack table, the spare cell report
+and their self-tests pass, and the clock report fails on one item. The SRAM clock lead, release 1.1's miss, now passes at both
+corners for all six SRAMs (0.264 to 0.329 ns slow, 0.103 to 0.135 ns fast, against 0.1 to 0.4 ns), but the `mclk`
+skew at the slow corner is 0.721 ns against 0.6 ns, because the SRAM clock pins, which lead their registers by
+design, are the domain's earliest sinks and one SRAM branch's registers came out 0.3 ns late (signoff/pending, row
+clock-report). The specification signs the block off when one clean run gives SIGNOFF PASS and the project's own
+scripts pass, so **release 1.2 is not signed off in full**. The hand-off views (`make views`, `make check-views`,
+`make slack-table`) come from r15's build.
 
-The same final database also passes sign-off's release bars: `signoff run signoff/cmcu.toml --release` in r14's
-clone, with its own output folder, 02:45 to 03:15 UTC, ended **SIGNOFF PASS** (29 passed, `record` among them: the
-run's figures equal runs/signoff.csv in 17 of 17 items; not applicable: lock, frozen, rebuilt, levels, faults). At a
-release of over 10,000 cells sign-off leaves out the kit's extra DRC rules, which the `make signoff` run above did run
-and pass.
+Release 1.1 (commit a011405, run r14) ended SIGNOFF PASS with the clock report failing on the SRAM clock lead of the
+history SRAMs; release 1.0 (commit 9d528c9, run r07) ended SIGNOFF OPEN. Both stay buildable from their commits.
 
-Every stage report of r14 up to the ECO stage's output (slack, insertion, antenna, routing and ECO reports) is the
-same text as run r13's, which built the same inputs in one build across three commits (f89b8be to ce8a145; run record
-r13): r14's final DEF and netlist are r13's byte for byte, its GDS and SPEF differ only in time stamps, and its
-sign-off figures equal r13's.
+Changes in release 1.2 since release 1.1 (back end only; the RTL is that of release 1.1):
 
-Release 1.0 (commit 9d528c9, run r07) stays buildable from its commit; it ended SIGNOFF OPEN with slow-corner setup at
--2.42 ns after routing, about 150 slew, capacitance and fanout pins, and two failing bench runs.
+- Clock tree: each SRAM and its pin-edge registers form a branch of their own. A root buffer beside the macro drives
+  the SRAM clock pins and a branch buffer, which drives leaf buffers of at most 8 pin-edge registers each; the root
+  hangs on the register tree so that the branch registers arrive at the mean of the other `mclk` registers. The
+  clock tree stage predicts each routed lead from its estimate and an offset measured at global routing in trial
+  r15t, and trims it with one buffer in front of the SRAM or of the branch when the prediction falls outside 0.25 to
+  0.37 ns (specification, Clock tree).
+- Clock tree: register clock pins over 95 ps on the legal tree's estimate get a buffer of their own at the clock
+  tree stage, instead of after routing.
+- Hold: the repairs of the clock tree stage and of global routing keep 0.10 ns of hold margin (0.03 ns before),
+  from the hold shift measured between those stages and the routed database of r13 and r14.
+- Global routing: a net that antenna diodes take over the fanout limit of 8 is split, the half of its gates and
+  diodes farther from the driver behind a buffer, and antenna repair runs again.
+- Spare cells: 147 clusters of 11 cells (two inverters, two NAND2, two NOR2, a 2-input multiplexer, two buffers, two
+  tie-low cells) on a 150.4 um grid over the core, placed after global placement, dont_touch; `make spare-report`
+  lists them by type and region (specification, Spare cells; integration guide, Spare cells).
 
 Changes in release 1.1 since release 1.0:
 
@@ -82,34 +88,35 @@ Changes in release 1.1 since release 1.0:
 
 ## Targets and results
 
-Run r14 (release 1.1, commit a011405) unless named otherwise: its final database and its sign-off (run record r14).
+Run r15 (release 1.2, commit aa5d8d7) unless named otherwise: its final database and its sign-off (run record r15).
 Sign-off figures are sign-off's own, with its extraction. The bench, coverage and mutant rows are sign-off's on the RTL
-at 4a9a8c4, which a011405 carries unchanged. Release 1.0's figures (r07) are in that commit's README.
+at 4a9a8c4, which aa5d8d7 carries unchanged. Release 1.1's figures (r14) are in commit d79e790's README.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| standard cells | about 31,000 planned at four channels; corrected plan at three (Size section) | 66,679 after synthesis, 82,469 in the final database | r14 synthesis, clock report |
-| die and utilization | 3,780,000 to 3,786,400 um2, aspect 2.0, 52% | 2,751.84 x 1,375.92 um, 51.7% (cells 1,310,968 um2, macros 581,795 um2) | r14 clock report |
-| setup and hold, both modes | 0 at every corner | met at slow, typical and fast (sign-off `slack`, 42 of 42 items); worst setup +0.122 ns and worst hold +0.093 ns (sign-off); project slack table on the flow's extraction: setup `mclk` +0.126 ns (slow), hold `mclk` +0.099 ns (fast) | r14 sign-off `slack`; slack table |
-| `hrdata` output budget | 0 | met | r14 sign-off `slack` |
-| recovery and removal | 0 | met in both modes at every corner | r14 sign-off `slack` |
-| insertion delay from the `mclk` pin | 2.7 ns to `mclk`, 3.0 ns to divided sinks | max 2.14 `mclk`, 1.92 `mclk_d2`, 2.05 `mclk_d4` (slow); 0.91, 0.80, 0.89 (fast) | r14 clock report |
-| skew within a domain, and on crossings | 0.6 ns | `mclk` 0.469 (slow), 0.224 (fast); crossings at most 0.236 (slow) | r14 clock report |
-| SRAM clock lead over its pin-edge registers | 0.1 to 0.4 ns at both corners | the Kalman RAMs and the steering log pass; the history SRAMs miss (`u_hist[2]` least -0.008 ns slow, -0.009 ns fast; at the fast corner `u_hist[0]` and `u_hist[1]` too) | r14 clock report |
-| clock pins (sign-off `clocks`): slew, port skew in shift | 150 ps at typical; 1.2 ns | met (22 of 22 items), the three register clock pins over 150 ps at the slow corner buffered by the ECO stage, the divider registers held apart as an offset | r14 sign-off `clocks` |
-| slew, capacitance, fanout, port buffers | Liberty and SDC limits | none over (sign-off `electrical`, 19 of 19 items) | r14 sign-off `electrical` |
-| parasitics complete, LVS, routing | every loaded net; clean | every net annotated at every corner; LVS 12 of 12 items; routing 6 of 6 items | r14 sign-off `parasitics`, `lvs`, `routing` |
-| static IR drop | 3% per rail | 0.10% (1.21 mV on `VDD`), 0.07% (0.84 mV on `VSS`) | r14 sign-off `ir` |
-| power of the sustained workload, typical corner | none given | 63.3 mW on the bench run `workload` (r07: 63.1 mW) | r14 sign-off `power` |
-| gate-level simulation | every run | 20 of 20 items on r14's netlists | r14 sign-off `gatesim` |
-| DRC (kit deck) | clean | clean: 3 of 3 items pass (4,029 s; density not checked; the SRAMs are black boxes) | r14 sign-off `drc` |
-| bench runs | 12 at most, under 40 s | 10 runs; 14 of 14 items pass | r14 sign-off `bench` |
-| RTL coverage | 90% of lines and branches | 98.4% of lines, 97.8% of branches | sign-off `coverage` at 4a9a8c4; r14 `coverage` passes |
-| mutants caught | 85% of 30, 70% of 20 in control | 27 of 30 (90%), 19 of 20 in control (95%); survivors 19, 22, 30 and 112, argued equivalent in doc/verification.rst | r14 sign-off `mutants` |
-| control outputs known after reset (four-state run) | none unknown | 6,157 samples, none unknown | r14 `make fourstate` |
-| scan chains flushed | every chain | 8 chains (1,013 to 1,458 flops), 0 of 1,547 bits wrong in each | r14 scan flush of the routed netlist |
-| hand-off views | every view | `make views` on the r14 build: Liberty at slow, typical and fast, LEF abstract, netlists with and without supplies, SPEF at three corners, SDC of both modes, GDS | r14 |
-| timing models against the routed database | 20 ps | 122 checks a corner pass at slow, typical and fast; self-test rejects a moved arc | r14 `make check-views` |
+| standard cells | about 31,000 planned at four channels; corrected plan at three (Size section) | 66,679 after synthesis; 84,128 in the final database, of which 1,617 are spare cells | r15 synthesis, clock report |
+| die and utilization | 3,780,000 to 3,786,400 um2, aspect 2.0, 52% | 2,751.84 x 1,375.92 um, 52.0% (cells 1,322,084 um2 with 13,869 um2 of spares, macros 581,795 um2) | r15 clock report |
+| setup and hold, both modes | 0 at every corner | met at slow, typical and fast (sign-off `slack`, 42 of 42 items); worst setup +0.051 ns and worst hold +0.029 ns (sign-off); project slack table on the flow's extraction: setup `mclk` +0.055 ns (slow), hold `mclk` +0.095 ns (fast, functional) and +0.030 ns (fast, shift) | r15 sign-off `slack`; slack table |
+| `hrdata` output budget | 0 | met | r15 sign-off `slack` |
+| recovery and removal | 0 | met in both modes at every corner | r15 sign-off `slack` |
+| insertion delay from the `mclk` pin | 2.7 ns to `mclk`, 3.0 ns to divided sinks | max 2.22 `mclk`, 1.93 `mclk_d2`, 2.06 `mclk_d4` (slow); 0.94, 0.81, 0.90 (fast) | r15 clock report |
+| skew within a domain, and on crossings | 0.6 ns | **`mclk` 0.721 (slow), missed**; 0.320 (fast); the other domains 0.148 to 0.233; crossings at most 0.334 (slow) | r15 clock report |
+| SRAM clock lead over its pin-edge registers | 0.1 to 0.4 ns at both corners | met for all six SRAMs: 0.264 to 0.329 ns (slow), 0.103 to 0.135 ns (fast) | r15 clock report |
+| clock pins (sign-off `clocks`): slew, port skew in shift | 150 ps at typical; 1.2 ns | met (22 of 22 items); 22 register clock pins buffered for slew at the clock tree stage, none over 150 ps at the slow corner after routing; the divider registers held apart as an offset | r15 sign-off `clocks` |
+| slew, capacitance, fanout, port buffers | Liberty and SDC limits | none over (sign-off `electrical`, 19 of 19 items) | r15 sign-off `electrical` |
+| parasitics complete, LVS, routing | every loaded net; clean | every net annotated at every corner; LVS 12 of 12 items; routing 6 of 6 items | r15 sign-off `parasitics`, `lvs`, `routing` |
+| static IR drop | 3% per rail | 0.11% (1.30 mV on `VDD`), 0.08% (0.91 mV on `VSS`) | r15 sign-off `ir` |
+| power of the sustained workload, typical corner | none given | 61.4 mW on the bench run `workload` (r14: 63.3 mW) | r15 sign-off `power` |
+| gate-level simulation | every run | 20 of 20 items on r15's netlists | r15 sign-off `gatesim` |
+| DRC (kit deck) | clean | clean: 3 of 3 items pass (4,426 s; density not checked; the SRAMs are black boxes) | r15 sign-off `drc` |
+| bench runs | 12 at most, under 40 s | 10 runs; 14 of 14 items pass | r15 sign-off `bench` |
+| RTL coverage | 90% of lines and branches | 98.4% of lines, 97.8% of branches | sign-off `coverage` at 4a9a8c4; r15 `coverage` passes |
+| mutants caught | 85% of 30, 70% of 20 in control | 27 of 30 (90%), 19 of 20 in control (95%); survivors 19, 22, 30 and 112, argued equivalent in doc/verification.rst | r15 sign-off `mutants` |
+| control outputs known after reset (four-state run) | none unknown | 6,157 samples, none unknown | r15 `make fourstate` |
+| scan chains flushed | every chain | 8 chains (1,013 to 1,458 flops), 0 of 1,547 bits wrong in each | r15 scan flush of the routed netlist |
+| spare cells | every region of logic within reach | 147 clusters, 1,617 cells, 1.06% of the other cells' area; every standard cell within 151 um of a cluster; none used, every input tied | r15 `make spare-report` |
+| hand-off views | every view | `make views` on the r15 build: Liberty at slow, typical and fast, LEF abstract, netlists with and without supplies, SPEF at three corners, SDC of both modes, GDS | r15 |
+| timing models against the routed database | 20 ps | 122 checks a corner pass at slow, typical and fast; self-test rejects a moved arc | r15 `make check-views` |
 
 ## Tools
 
@@ -134,7 +141,7 @@ The flow also needs Yosys with `read_slang`, OpenROAD, OpenSTA (`sta`), Verilato
 | `make slack-table-selftest` | shows the slack table failing when a false path cuts the `mclk_d2` to `mclk` paths |
 | `make power-report` | power at the typical corner with a stated input activity, in `reports/power_typ.txt` |
 | `make spare-report` | lists the spare cells of the final database (or `SPARE_DB`) by type and by region in `reports/spare_report.txt`, and fails if it finds no spares, a spare with a connected output or an input that is not tied. `make spare-report-selftest` shows it failing on the power grid database, which has no spares, and on a spare whose output drives its own input |
-| `make signoff` | rebuilds to GDS, then runs `signoff run signoff/cmcu.toml` in full and the project's own checks (scan flush of the routed netlist, four-state reset run, clock report with routed parasitics, view check, slack table and their self-tests); ends with `N passed, N failed` |
+| `make signoff` | rebuilds to GDS, then runs `signoff run signoff/cmcu.toml` in full and the project's own checks (scan flush of the routed netlist, four-state reset run, clock report with routed parasitics, view check, slack table, spare cell report and their self-tests); ends with `N passed, N failed` |
 | `make early` | `signoff run signoff/cmcu.toml --early` on the placed database |
 | `make check-floorplan` | holds the placed database to the floorplan targets |
 | `make fourstate` | four-state Icarus run from unknown memories: no control output unknown after reset |
@@ -158,19 +165,26 @@ inputs changes.
 
 ## Open items
 
-Each miss stands in `signoff/pending` with its figure, cause and attempts. Figures are run r14's (release 1.1).
+Each miss stands in `signoff/pending` with its figure, cause and attempts. Figures are run r15's (release 1.2).
 
+- The clock report misses the `mclk` skew at the slow corner: 0.721 ns against 0.6 ns (signoff/pending, row
+  clock-report). Its earliest sinks are the SRAM clock pins, which lead their branch registers by 0.26 to 0.33 ns by
+  design (`u_hist[1]` at 1.527 ns), and its latest are `u_hist[0]`'s branch registers and a register buffered for
+  slew (2.249 ns). The clock tree stage hangs each SRAM branch where its registers meet the mean register arrival on
+  the estimate, and after routing `u_hist[0]`'s came out about 0.3 ns late and `u_hist[1]`'s about 0.1 ns early.
+  Since the skew counts the SRAM clock pins, the branches would have to hang within about 0.3 ns of the latest
+  register instead; that has not been tried.
+- Detailed routing's own antenna rounds take a few nets over the fanout limit of 8 (five in r15), which only the ECO
+  stage repairs, with a whole-block incremental route (30 minutes in r15). Global routing's split of such nets sees
+  only the diodes of its own antenna repair.
 - The router writes, in every ECO route's first round, some segments of trunk clock nets (rule `clock_trunk`) as a
-  single point (125, 83 and 84 nets in the three passes of r13 and of r14); the ECO stage finds them and routes those nets again
+  single point (101 and 75 nets in the two routed passes of r15); the ECO stage finds them and routes those nets again
   whole, after which none was left and no net was open. The cause inside the router is not traced.
-- Each ECO pass takes 38 to 57 minutes on 12 threads (r14), mostly in whole-block incremental routes (first route,
-  antenna rounds, clock nets changed in place), even when only a few nets change.
-- The fitted wire estimate reads pessimistic at global routing (r14: -0.23 ns against +0.13 ns extracted for
+- Each ECO pass that repairs takes 30 to 40 minutes on 12 threads (r15), mostly in whole-block incremental routes,
+  even when only a few nets change, and a pass's route can move clock wires enough to open a new hold miss for the
+  next pass (r15: -0.007 ns after pass 1).
+- The fitted wire estimate reads pessimistic at global routing (r15: -0.26 ns against +0.06 ns extracted for
   `mclk`); the correlation has not been repeated on the current floorplan.
-- The clock report misses the SRAM clock lead on the history SRAMs (r14: `u_hist[2]` least -0.008 ns at the slow
-  corner, and at the fast corner all three, least -0.009 ns, against 0.1 to 0.4 ns); the Kalman RAMs and the steering
-  log pass. The clock tree stage sets the lead on estimated wires with a 0.30 ns target; the routed lead comes out about
-  0.15 ns lower (signoff/pending, row clock-report).
 - The ECO stage's record of its last functional pass (`reports/10_eco.txt`) is overwritten by the stage's combined
   report of the same name.
 - The divider registers' port skew in the shift mode is listed in the sign-off configuration as an offset with its
@@ -181,7 +195,8 @@ Each miss stands in `signoff/pending` with its figure, cause and attempts. Figur
   epochs after the measurements return.
 - The Kalman unit does not fit the band wholly: 124 of the 447 MAC registers settle south of `u_kram_b`, towards the
   phasemeters, and a placement region for the band made the placer diverge (run record r08 trials).
-- Size: three channels give 82,469 standard cells in r14's final database (clock report), about 2.7 times the 31,000 of the statement of work. The
+- Size: three channels give 84,128 standard cells in r15's final database (clock report), 82,511 without the spare
+  cells, about 2.7 times the 31,000 of the statement of work. The
   specification's Size section gives the corrected plan per unit.
 - Four mutants survive at 4a9a8c4: two hold a clock gate open in functional mode, which changes no output, and the
   bench may not look inside the block (sign-off's design check refuses it), so the gated clocks are not checked to
@@ -189,7 +204,7 @@ Each miss stands in `signoff/pending` with its figure, cause and attempts. Figur
   (doc/verification.rst, Limits), in writing, not by proof.
 - The SRAMs have no production test from the chip's pins: their BIST ports are tied off, the scan chains hold flops
   only, and the memory windows only read.
-- Chain 7 holds every `hclk` flop (1,458 in r14) and is about 44% longer than the `mclk` chains (1,013 to 1,014 each),
+- Chain 7 holds every `hclk` flop (1,458 in r15) and is about 44% longer than the `mclk` chains (1,013 to 1,014 each),
   since each chain keeps to one tester clock.
 - The four-state reset check (`make fourstate`, with `make fourstate-selftest` showing it fail without resets) runs
   in `make signoff`, not in CI, since it takes three minutes.
