@@ -289,9 +289,9 @@ utilization added to the core                        0.38%
 farthest standard cell from a cluster (placed)       151 um
 ===================================================  ==============================
 
-In r15's final database the standard cells, spares included, and the macros fill 52.0% of the core (release 1.1:
-51.7% without spares). A cluster fills 0.4% of its tile, so the
-local placement density hardly changes. The clock report counts the spares in a row of their own, apart from the logic.
+In r15's final database the standard cells, spares included, and the macros fill 52.0% of the core (release 1.1: 51.7%
+without spares). A cluster fills 0.4% of its tile, so the local placement density hardly changes. The clock report
+counts the spares in a row of their own, apart from the logic.
 
 Power grid
 ==========

@@ -24,15 +24,16 @@ a restart, through synthesis, placement, clock trees, routing, the ECO stage, fi
 project's own checks (4 h 08 min: 1 h 37 min to detailed routing, 1 h 14 min of ECO stage, 74 min of sign-off; r14
 took 4 h 44 min). Later commits change only documents, run records and signoff/pending.
 
-Sign-off of r15's final database ended **SIGNOFF PASS** (28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record), with no pending sign-off row, and `make signoff` ended 9 passed, 1 failed: of the
-project's own checks the scan flush, the four-state reset run, the view check, the slack table, the spare cell report
-and their self-tests pass, and the clock report fails on one item. The SRAM clock lead, release 1.1's miss, now passes at both
-corners for all six SRAMs (0.264 to 0.329 ns slow, 0.103 to 0.135 ns fast, against 0.1 to 0.4 ns), but the `mclk`
-skew at the slow corner is 0.721 ns against 0.6 ns, because the SRAM clock pins, which lead their registers by
-design, are the domain's earliest sinks and one SRAM branch's registers came out 0.3 ns late (signoff/pending, row
-clock-report). The specification signs the block off when one clean run gives SIGNOFF PASS and the project's own
-scripts pass, so **release 1.2 is not signed off in full**. The hand-off views (`make views`, `make check-views`,
-`make slack-table`) come from r15's build.
+Sign-off of r15's final database ended **SIGNOFF PASS** (28 passed; not applicable: lock, frozen, rebuilt, levels,
+faults, record), with no pending sign-off row, and `make signoff` ended 9 passed, 1 failed: of the project's own
+checks the scan flush, the four-state reset run, the view check, the slack table, the spare cell report and their
+self-tests pass, and the clock report fails on one item. The SRAM clock lead, release 1.1's miss, now passes at both
+corners for all six SRAMs (0.264 to 0.329 ns slow, 0.103 to 0.135 ns fast, against 0.1 to 0.4 ns), but the `mclk` skew
+at the slow corner is 0.721 ns against 0.6 ns, because the SRAM clock pins, which lead their registers by design, are
+the domain's earliest sinks and one SRAM branch's registers came out 0.3 ns late (signoff/pending, row clock-report).
+The specification signs the block off when one clean run gives SIGNOFF PASS and the project's own scripts pass, so
+**release 1.2 is not signed off in full**. The hand-off views (`make views`, `make check-views`, `make slack-table`)
+come from r15's build.
 
 Release 1.1 (commit a011405, run r14) ended SIGNOFF PASS with the clock report failing on the SRAM clock lead of the
 history SRAMs; release 1.0 (commit 9d528c9, run r07) ended SIGNOFF OPEN. Both stay buildable from their commits.
@@ -90,7 +91,7 @@ Changes in release 1.1 since release 1.0:
 
 Run r15 (release 1.2, commit aa5d8d7) unless named otherwise: its final database and its sign-off (run record r15).
 Sign-off figures are sign-off's own, with its extraction. The bench, coverage and mutant rows are sign-off's on the RTL
-at 4a9a8c4, which aa5d8d7 carries unchanged. Release 1.1's figures (r14) are in commit d79e790's README.
+at 4a9a8c4, which aa5d8d7 carries unchanged. Release 1.1's figures (r14) are in commit 8e12f24's README.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
