@@ -51,6 +51,13 @@ set sram_lead_offset {
   u_kalman.u_kram_b.u_macro 0.061
   u_steer_log.u_log.u_macro 0.060
 }
+# Time by which the SRAM clock pins arrive before the latest other mclk register on the tree's estimate. The clock
+# report's mclk skew (limit 0.6 ns) runs from the earliest sink, an SRAM clock pin, to the latest register; the 0.15 ns
+# left is for the clock-pin slew buffers added after the branches and the spread of routing. In run r15 the branches
+# were hung at the mean register arrival, and the earliest SRAM clock pin routed 0.72 ns before the latest register.
+set sram_skew_reserve 0.45
+# Tolerance of the branch registers' mean arrival about its target, below which the branch root gets a pad
+set sram_branch_tolerance 0.06
 set sram_root_buffer sg13g2_buf_8
 set sram_branch_buffer sg13g2_buf_8
 set sram_leaf_buffer sg13g2_buf_4

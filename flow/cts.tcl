@@ -95,9 +95,19 @@ proc mean_arrival {pins clock} {
   return [mean $times]
 }
 
+# Score an arrival against a target: its distance from it, or with side "early" the distance below it, arrivals
+# more than 0.02 ns after the target counting only when no net gives an earlier one (a later arrival can be padded
+# up to the target, an earlier one cannot be pulled back)
+proc hang_error {arrival target side} {
+  set error [expr {$arrival - $target}]
+  if {$side eq "nearest"} { return [expr {abs($error)}] }
+  if {$error > 0.02} { return [expr {100.0 + $error}] }
+  return [expr {abs($error)}]
+}
+
 # Hang pins on the net of a clock's tree whose driver, with the wire to the pins, comes nearest a target arrival at
 # the slow corner. Nets already at the kit's fanout limit of 8 are passed over.
-proc hang_on_tree {iterms clock pattern target} {
+proc hang_on_tree {iterms clock pattern target {side nearest}} {
   global block
   set inst [[lindex $iterms 0] getInst]
   set box [[lindex $iterms 0] getBBox]
@@ -115,7 +125,7 @@ proc hang_on_tree {iterms clock pattern target} {
     if {$distance > 1000} continue
     set arrival [clock_arrival_at [iterm_name $driver] $clock slow]
     if {$arrival eq ""} continue
-    set error [expr {abs($arrival + 0.0002 * $distance - $target)}]
+    set error [hang_error [expr {$arrival + 0.0002 * $distance}] $target $side]
     if {$error < $best_error} {
       set best $net
       set best_error $error
@@ -130,17 +140,17 @@ proc hang_on_tree {iterms clock pattern target} {
 }
 
 # Hang pins twice, the second time against the wire and load delay that the first showed at a measured pin
-proc place_on_tree {iterms clock pattern target measured} {
+proc place_on_tree {iterms clock pattern target measured {side nearest}} {
   set offset 0.0
   set best ""
   foreach pass {1 2} {
-    set net [hang_on_tree $iterms $clock $pattern [expr {$target - $offset}]]
+    set net [hang_on_tree $iterms $clock $pattern [expr {$target - $offset}] $side]
     estimate_parasitics -placement
     sta::worst_slack_cmd max
     set driver [clock_arrival_at [iterm_name [$net getFirstOutput]] $clock slow]
     set arrival [clock_arrival_at $measured $clock slow]
     set offset [expr {$arrival - $driver}]
-    if {$best eq "" || abs($arrival - $target) < abs([lindex $best 1] - $target)} {
+    if {$best eq "" || [hang_error $arrival $target $side] < [hang_error [lindex $best 1] $target $side]} {
       set best [list $net $arrival]
     }
   }
@@ -377,8 +387,9 @@ while {1} {
 # Give each SRAM a branch of its own: a root buffer beside the macro drives the SRAM clock pins directly and its
 # pin-edge registers through a branch buffer and leaf buffers of at most 8 registers each. The registers then
 # arrive within a few ps of each other, and the two buffer levels set the lead over the earliest register, the
-# figure that the clock report judges. The root is hung on the register tree so that the branch registers arrive at
-# the mean of the other mclk registers.
+# figure that the clock report judges. The root is hung on the register tree, and padded at its input, so that the
+# SRAM clock pins arrive a set time before the latest other mclk register: the clock report's mclk skew counts the
+# SRAM clock pins, which are the domain's earliest sinks by design.
 proc mean_position {iterms} {
   set xs {}
   set ys {}
@@ -410,17 +421,20 @@ proc earliest_lead {sram_pin registers corner} {
   return [expr {$earliest - [clock_arrival_at $sram_pin mclk $corner]}]
 }
 
-set register_mean {}
+set register_times {}
 dict for {key values} [clock_sink_arrivals] {
   lassign $key clock corner
   if {$clock ne "mclk" || $corner ne "slow"} continue
-  set times {}
   foreach {pin time} $values {
-    if {[file dirname $pin] ni $skip} { lappend times $time }
+    if {[file dirname $pin] ni $skip} { lappend register_times $time }
   }
-  set register_mean [mean $times]
 }
-puts [format "mclk registers: mean arrival %.3f ns at the slow corner" $register_mean]
+if {![llength $register_times]} { error "no mclk register arrivals at the slow corner" }
+set register_latest [tcl::mathfunc::max {*}$register_times]
+set sram_target [expr {$register_latest - $sram_skew_reserve}]
+set branch_target [expr {$sram_target + $sram_lead}]
+puts [format "mclk registers: mean arrival %.3f ns, latest %.3f ns at the slow corner; SRAM clock pins aimed at %.3f ns,\
+  their branch registers at %.3f ns" [mean $register_times] $register_latest $sram_target $branch_target]
 
 set branch 0
 set pad 0
@@ -455,8 +469,8 @@ dict for {name iterms} $sram_clocks {
   foreach iterm [list {*}$iterms [$mid findITerm A]] {
     $iterm connect [[$root findITerm X] getNet]
   }
-  lassign [place_on_tree [list [$root findITerm A]] mclk $tree_pattern(mclk) $register_mean \
-             [iterm_name [lindex $registers 0]]] net arrival
+  lassign [place_on_tree [list [$root findITerm A]] mclk $tree_pattern(mclk) $branch_target \
+             [iterm_name [lindex $registers 0]] early] net arrival
 
   # Trim the lead at the slow corner when the routed lead that it predicts lies outside the target band: a buffer in
   # front of the SRAM shortens the lead by about 0.1 ns, and one in front of the branch buffer lengthens it. The
@@ -504,9 +518,27 @@ dict for {name iterms} $sram_clocks {
     if {$kind eq "branch delay"} { set delay_input [$trim findITerm A] }
   }
 
-  # Hang the root again, now that the branch is complete, so that the registers meet the tree's mean
-  lassign [place_on_tree [list [$root findITerm A]] mclk $tree_pattern(mclk) $register_mean \
-             [iterm_name [lindex $registers 0]]] net arrival
+  # Hang the root again, now that the branch is complete, on the net that brings the registers nearest their target
+  # without passing it, and pad the root's input until they come within the tolerance below it. Each pad delays the
+  # SRAM clock pins and the registers alike, so the lead stays.
+  lassign [place_on_tree [list [$root findITerm A]] mclk $tree_pattern(mclk) $branch_target \
+             [iterm_name [lindex $registers 0]] early] net arrival
+  set root_input [$root findITerm A]
+  foreach step {1 2 3 4 5} {
+    set arrival [mean_arrival [lmap iterm $registers {iterm_pin $iterm}] mclk]
+    if {$arrival >= $branch_target - $sram_branch_tolerance} break
+    incr pad
+    insert_buffer -buffer_cell $sram_trim_buffer -load_pins [list [iterm_pin $root_input]] \
+      -location [mean_position [list $root_input]] -buffer_name clkpad_$pad -net_name clkpad_net_$pad
+    [[sta::sta_to_db_pin [iterm_pin $root_input]] getNet] setSigType CLOCK
+    set root_input [[[[$root_input getNet] getFirstOutput] getInst] findITerm A]
+    estimate_parasitics -placement
+  }
+  set arrival [mean_arrival [lmap iterm $registers {iterm_pin $iterm}] mclk]
+  set sram_arrival [clock_arrival_at $sram_pin mclk slow]
+  puts [format "%s: SRAM clock pins at %.3f ns, %.3f ns before the latest register (reserve %.2f), branch registers\
+    at %.3f ns (%+.3f ns from the target)" $name $sram_arrival [expr {$register_latest - $sram_arrival}] \
+          $sram_skew_reserve $arrival [expr {$arrival - $branch_target}]]
   sta::worst_slack_cmd max
   foreach corner {slow fast} {
     set times [lmap iterm $registers {clock_arrival_at [iterm_name $iterm] mclk $corner}]
