@@ -365,8 +365,27 @@ The values hold for the kit's extraction rules, the r07 floorplan and the global
 to any of them, you should run ``scripts/rc_correlation.sh`` on the routed build and fit the values again.
 
 On the later floorplan and RTL the estimate errs the other way. Run r09 read ``mclk`` at -2.06 ns at global routing and
--0.64 ns on the extraction of the same routed block, and trial r10u -0.30 ns and -0.05 ns. The correlation has not been
-repeated on those blocks, so the values above stand, and repair at global routing works against a pessimistic figure.
+-0.64 ns on the extraction of the same routed block, and trial r10u -0.30 ns and -0.05 ns.
+
+The correlation was repeated on run r15's routed database before the ECO stage (``scripts/rc_correlation.sh`` with
+``RC_ROUTED_DB=10_detail_route``, so that every path of the extraction exists in the global-route database;
+runs/r15-rc-correlation.txt). Setup at the slow corner and hold at the fast corner, all clocks:
+
+========================================  =================  =====================
+Parasitics                                Setup WNS (ns)     Hold WNS at fast (ns)
+========================================  =================  =====================
+Extraction (10_detail_route)              +0.060             +0.004
+Global route, platform values             -0.376             -0.057
+Global route, ``flow/layer_rc.tcl``       -0.263             +0.103
+Global route, fitted values unscaled      -0.057             +0.076
+Placement, ``flow/layer_rc.tcl``          +0.052             +0.034
+========================================  =================  =====================
+
+The per-layer capacitance fitted again lies within 8% of the file's (Metal2 0.133, Metal3 0.151, Metal4 0.153,
+Metal5 0.174 fF/um) and the layer resistance at the same 0.44 ohm/um, but the estimate's wire resistance over all
+nets is about a quarter above the extraction's, most on nets under 20 um. Global routing therefore reads setup about
+0.3 ns pessimistic and hold about 0.1 ns optimistic; the 0.10 ns hold margin of the clock tree stage and of global
+routing covers the second. The values above still stand: release 1.2 does not refit them.
 
 Clock tree
 ==========
@@ -432,9 +451,17 @@ so the window leaves 0.22 to 0.40 ns at the slow corner for every pin-edge regis
 Each SRAM and its pin-edge registers form a branch of their own. The registers are taken off the tree before it is
 built. Afterwards they are grouped by position, at most 8 to a leaf buffer (``sg13g2_buf_4``), and a branch buffer at
 their centre drives the leaf buffers. A root buffer between the branch buffer and the macro drives both the branch
-buffer and the SRAM clock pins, and it hangs on the register tree net whose arrival brings the branch registers to the
-mean arrival of the other MCLK registers. The two buffer levels give the lead, and the registers of one branch arrive
-within a few picoseconds of each other on the estimate.
+buffer and the SRAM clock pins. The two buffer levels give the lead, and the registers of one branch arrive within a
+few picoseconds of each other on the estimate.
+
+The skew within the MCLK domain counts the SRAM clock pins, which are the domain's earliest sinks by design, so each
+branch is placed in time against the latest other MCLK register on the tree stage's estimate: its SRAM clock pins are
+aimed 0.45 ns before that register, which leaves 0.15 ns of the 0.6 ns limit for the clock-pin slew buffers added
+later and for the spread of routing, and its registers one lead later. The root hangs on the register tree net that
+brings the branch registers nearest their target without passing it, and ``sg13g2_buf_8`` pads at the root's input
+then delay the whole branch, SRAM pins and registers alike, until the registers are within 0.06 ns below the target.
+A branch that no tree net within reach brings early enough stays late; its registers may arrive up to about 0.29 ns
+after their target before they, and not the latest other register, end the domain's skew at 0.6 ns.
 
 The clock tree stage predicts the routed lead as its estimate plus an offset for each SRAM, and trims the lead when
 the prediction falls outside 0.25 to 0.37 ns: a ``sg13g2_buf_8`` in front of the SRAM shortens it by about 0.1 ns, and

@@ -160,6 +160,7 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--paths", type=int, default=20)
+    parser.add_argument("--routed", default="final")
     args = parser.parse_args()
     work = args.work
 
@@ -167,7 +168,7 @@ def main():
         return os.path.join(work, name)
 
     print("reading the extracted and estimated SPEFs")
-    extracted = {corner: read_spef(os.path.join(args.build, f"final.{corner}.spef")) for corner in ("typ", "slow")}
+    extracted = {corner: read_spef(os.path.join(args.build, f"{args.routed}.{corner}.spef")) for corner in ("typ", "slow")}
     estimate = read_spef(view("global_platform/estimate_slow.spef"))
     fitted = read_spef(view("global_fitted/estimate_slow.spef"))
     steiner = read_spef(view("steiner_platform/estimate_slow.spef"))
@@ -182,11 +183,12 @@ def main():
 
     report = Report(args.out)
     report.line(f"CMCU wire RC correlation, written by scripts/rc_correlation.sh from the build of run {args.run} "
-                f"({args.build}: final.odb with final.typ.spef and final.slow.spef, 9_global_route.odb, 7_place.odb)")
+                f"({args.build}: {args.routed}.odb with {args.routed}.typ.spef and {args.routed}.slow.spef, 9_global_route.odb, "
+                f"7_place.odb)")
     report.line()
     report.line("Units: capacitance fF, resistance ohm, length um, slack ns. The extracted values are OpenRCX's, "
-                "nominal in final.typ.spef and")
-    report.line("x1.11 in final.slow.spef. Estimated values are the slow corner's unless marked. The estimates "
+                f"nominal in {args.routed}.typ.spef and")
+    report.line(f"x1.11 in {args.routed}.slow.spef. Estimated values are the slow corner's unless marked. The estimates "
                 "put coupling capacitance to ground,")
     report.line("and the timing counts it in full, so ground plus coupling is compared with the estimate.")
     report.line()
@@ -194,7 +196,7 @@ def main():
     # Compare the slack of every view and wire RC variant
     report.line("1. Slack of the extraction and of the estimates, all clocks (setup at slow and fast, hold at fast)")
     labels = {
-        "routed_platform": "extracted (final.odb + SPEF)",
+        "routed_platform": f"extracted ({args.routed}.odb + SPEF)",
         "global_platform": "global route, platform setRC.tcl",
         "global_scaled": "global route, setRC.tcl x corner scale",
         "global_metal5": "global route, setRC.tcl x scale, Metal5 C fitted",
@@ -264,7 +266,7 @@ def main():
     report.line("   hpwl: pin box; guide: gcell centre to centre by layer M2/M3/M4/M5; routed: by layer; vias: "
                 "routed V1/V2/V3/V4")
     report.line("   C est, R est: global-route estimate, platform values; C fit: with flow/layer_rc.tcl; C gnd, "
-                "C cpl, R ext: final.slow.spef")
+                f"C cpl, R ext: {args.routed}.slow.spef")
     rows = []
     seen = set()
     for rank in range(1, args.paths + 1):
@@ -299,7 +301,7 @@ def main():
                                             and lengths(row).sum() > 0]),
                ("clock trunks, clock_trunk rule", [net for net, row in routed.items() if row["ndr"] == "clock_trunk"
                                                   and net in extracted["typ"] and lengths(row).sum() > 0])]
-    report.line("4. Per-layer fit of the nominal extraction (final.typ.spef) against the routed length by layer, "
+    report.line(f"4. Per-layer fit of the nominal extraction ({args.routed}.typ.spef) against the routed length by layer, "
                 "least squares over the nets")
     report.line("   C = sum(c_layer x length) + c_pin x pins, R = sum(r_layer x length) + sum(r_via x vias)")
     rows = []

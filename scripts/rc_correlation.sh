@@ -2,6 +2,7 @@
 # Wire RC correlation of a routed build
 #
 # Usage: scripts/rc_correlation.sh RUN REPORT WORK, from the repository's root, with BUILD_DIR set to the run's build.
+# RC_ROUTED_DB names the routed database (default final).
 # WORK holds each session's tables and SPEFs. RC_THREADS sets the threads of each session, and RC_BUNDLED_METAL5 the
 # Metal5 capacitance of the bundled variant in pF/um (the fit over the nets of the 200 worst paths of r07).
 set -uo pipefail
@@ -11,6 +12,9 @@ report=$2
 work=$3
 build=${BUILD_DIR:?BUILD_DIR is not set}
 threads=${RC_THREADS:-4}
+# The routed database and its SPEF prefix: final, or 10_detail_route for the same netlist as global routing's before
+# the ECO stage adds cells (the worst paths of the routed view are timed again in the other views by name)
+export RC_ROUTED_DB=${RC_ROUTED_DB:-final}
 export RC_BUNDLED_METAL5=${RC_BUNDLED_METAL5:-0.211e-3}
 mkdir -p "$work"
 failed=()
@@ -41,4 +45,4 @@ if ((${#failed[@]})); then
 fi
 
 # Join the sessions into the report
-python3 scripts/rc_correlation.py --run "$run" --build "$build" --work "$work" --out "$report"
+python3 scripts/rc_correlation.py --run "$run" --build "$build" --work "$work" --out "$report" --routed "$RC_ROUTED_DB"

@@ -5,6 +5,7 @@ set max_threads 4
 set view $::env(RC_VIEW)
 set out_dir $::env(RC_OUT)
 set path_count [expr {[info exists ::env(RC_PATHS)] ? $::env(RC_PATHS) : 200}]
+set routed_db [expr {[info exists ::env(RC_ROUTED_DB)] ? $::env(RC_ROUTED_DB) : "final"}]
 file mkdir $out_dir
 
 # Open the view. The routed view is timed as the finish stage times it, and the placed view as the detailed
@@ -12,7 +13,7 @@ file mkdir $out_dir
 switch $view {
   routed {
     read_liberty_corners
-    read_db $build_dir/final.odb
+    read_db $build_dir/$routed_db.odb
     set_layer_rc_from_platform
   }
   global - steiner { open_stage 9_global_route }
@@ -51,7 +52,9 @@ proc platform_rc {} {
   return [list $layers $vias $wire(signal) $wire(clock)]
 }
 
-# The stage opening has set the fitted values of flow/layer_rc.tcl
+# The stage opening has set the fitted values of flow/layer_rc.tcl inside a procedure; source it here as well, so that
+# its nominal values and corner scales are at hand for the variants
+source flow/layer_rc.tcl
 lassign [platform_rc] platform_layers platform_vias platform_signal platform_clock
 switch $variant {
   fitted {}
@@ -81,7 +84,7 @@ suppress_message EST 26
 switch $view {
   routed {
     foreach corner {slow fast} {
-      read_spef -corner $corner $build_dir/final.$corner.spef
+      read_spef -corner $corner $build_dir/$routed_db.$corner.spef
     }
   }
   global { estimate_parasitics -global_routing -spef_file $out_dir/estimate.spef }
