@@ -7,10 +7,12 @@ connect it to the frequency generation unit (``mclk``), the ADC of the atomic st
 fabric and the baseband signal generator. Its function, clocks and floorplan are given in the CMCU specification and its
 ports and registers in the CMCU interface specification. This guide gives what you need at the chip level.
 
-The figures in this guide are those of release 1.2 (commit aa5d8d7), built by run r15, one clean ``make signoff``
-from an empty ``build/`` (run record r15), unless a section names an earlier run. r15 ended SIGNOFF PASS, but the
-project's clock report failed on the ``mclk`` skew at the slow corner (0.721 ns against 0.6 ns, see Open items), so
-release 1.2 is not signed off in full. The views that the chip team takes are ``make views`` of that build.
+The figures in this guide are those of release 1.2 (commit f0c8f58), built by run r16, one clean ``make signoff``
+from an empty ``build/`` (run record r16), unless a section names an earlier run. r16 ended SIGNOFF FAIL on one item,
+a setup miss of 0.016 ns at one endpoint at the slow corner (see Open items), and every one of the project's own
+checks passed, so release 1.2 is not signed off. The views that the chip team takes are ``make views`` of that build.
+Run r15 (commit aa5d8d7), the first build of release 1.2, differs only in the clock tree's SRAM branches and missed
+the ``mclk`` skew.
 
 Release 1.2 has the RTL, ports and outline of release 1.1, and adds spare cells (Spare cells below). The release 1.1
 netlists and views carried the RTL after release 1.0, which differs from release 1.0 at the ports in one respect:
@@ -19,11 +21,11 @@ for the port. The window reads, the Kalman arithmetic and the REINF_PHASE reset 
 Kalman engine specifications).
 
 =========================  ====================================  ====================================
-Item                       r14 (release 1.1)                     r15 (release 1.2)
+Item                       r14 (release 1.1)                     r16 (release 1.2)
 =========================  ====================================  ====================================
 Outline (um)               2,751.84 x 1,375.92                   same
 Core (um)                  2,706.72 x 1,353.24 at (21.6, 11.34)  same
-Standard cells             82,469                                84,128, of which 1,617 spare cells
+Standard cells             82,469                                84,030, of which 1,617 spare cells
 Utilization of the core    51.7%                                 52.0%
 Top routing layer          Metal5 for signals, TopMetal1 supply  same
 =========================  ====================================  ====================================
@@ -33,9 +35,9 @@ Pins
 
 Signal pins sit on the die edge, on Metal2 along the north and south edges and on Metal3 along the west and east edges.
 The floorplan fixes the side of each group and a range along it, and the pin placer chooses the positions within the
-range. The table gives the ranges of the floorplan and the pin centres of r07 (die coordinates, um); r12 to r15
+range. The table gives the ranges of the floorplan and the pin centres of r07 (die coordinates, um); r12 to r16
 place all 336 pins at the same positions (r12's final DEF compared pin by pin with r07's; the PINS sections of the
-final DEFs of r13, r14 and r15 are the same text as r12's).
+final DEFs of r13 to r16 are the same text as r12's).
 
 ======  =======  ====================================================  =====================  ======================
 Side    Layer    Pins                                                  Floorplan range        r07 positions
@@ -51,7 +53,7 @@ west    Metal3   ``bb_in``                                             y 313.0 t
 east    Metal3   ``bb_out``, ``dds_ftw``, ``dds_clk``                  y 313.0 to 1,063.0     y 649.3 to 743.4
 ======  =======  ====================================================  =====================  ======================
 
-In r07 and r12 to r15 the ``mclk`` pin is at x = 1,132.8 um and ``adc_clk`` at x = 1,353.6 um on the south edge, and ``dds_clk`` at
+In r07 and r12 to r16 the ``mclk`` pin is at x = 1,132.8 um and ``adc_clk`` at x = 1,353.6 um on the south edge, and ``dds_clk`` at
 y = 701.4 um on the east edge. Take the exact positions from the LEF abstract of the run that you integrate.
 
 Clocks
@@ -86,15 +88,15 @@ on the pin it is:
 ===========  ====  =========  ============  =========
 Clock        Edge  slow (ns)  typical (ns)  fast (ns)
 ===========  ====  =========  ============  =========
-``adc_clk``  rise  1.886      1.186         0.788
-``adc_clk``  fall  1.908      1.209         0.804
-``dds_clk``  rise  1.999      1.283         0.862
-``dds_clk``  fall  2.053      1.327         0.892
+``adc_clk``  rise  1.899      1.194         0.793
+``adc_clk``  fall  1.922      1.218         0.810
+``dds_clk``  rise  1.993      1.277         0.858
+``dds_clk``  fall  2.046      1.321         0.888
 ===========  ====  =========  ============  =========
 
-The figures are those of the r15 views (release 1.2), at a 10 fF load (r14: 1.873 / 1.178 / 0.783 ns for ``adc_clk``
-rising, 1.992 / 1.282 / 0.863 ns for ``dds_clk`` rising). The insertion delay from the ``mclk`` pin to the block's
-``mclk`` registers is 1.50 to 2.22 ns at the slow corner and 0.62 to 0.94 ns at the fast corner in r15 (clock report
+The figures are those of the r16 views (release 1.2), at a 10 fF load (r15: 1.886 / 1.186 / 0.788 ns for ``adc_clk``
+rising, 1.999 / 1.283 / 0.862 ns for ``dds_clk`` rising). The insertion delay from the ``mclk`` pin to the block's
+``mclk`` registers is 1.66 to 2.21 ns at the slow corner and 0.69 to 0.94 ns at the fast corner in r16 (clock report
 on the final database, SRAM clock pins included), and the tree is specified to at most 2.7 ns to ``mclk`` sinks and
 3.0 ns to divided-clock sinks. The timing model carries the earliest and latest arrival at the registers that ``mclk``
 and ``hclk`` clock directly as clock tree arcs, so that your tree can be balanced against them. The registers of the
@@ -177,8 +179,8 @@ Chain  Tester clock  Scan flops  Lockup latch  Clock branches
 7      ``hclk``      1,458       0             ``hclk``
 =====  ============  ==========  ============  ================================
 
-Chain ``c`` runs from ``scan_in[c]`` to ``scan_out[c]``. The lengths are those of r15, whose scan flush of the routed
-netlist shifts every chain with no bit wrong (run record r15).
+Chain ``c`` runs from ``scan_in[c]`` to ``scan_out[c]``. The lengths are those of r16, whose scan flush of the routed
+netlist shifts every chain with no bit wrong (run record r16).
 Where a chain passes from one clock branch to the next, a lockup latch (``sg13g2_dllrq_1``, transparent while its clock
 is low) holds the last bit for half a cycle, so you can shift chains 0 to 6 on one tester clock. Chain 7 holds every
 ``hclk`` register and is about 44% longer than the others. Shift enough cycles for it, or shift all chains for
@@ -325,11 +327,13 @@ The model leaves out:
 Open items
 ==========
 
-In r15 (release 1.2) every item of the table below is met at sign-off (timing in both modes at the three corners,
-clocks, electrical limits), and the SRAM clock lead of every SRAM is inside 0.1 to 0.4 ns at both corners. The
-project's clock report misses one item: the ``mclk`` skew at the slow corner is 0.721 ns against 0.6 ns, between the
-SRAM clock pins, which lead their registers by design, and the latest registers. In r14 (release 1.1) the clock report
-missed the SRAM clock lead of the history SRAMs instead (``u_hist[2]`` least -0.008 ns at the slow corner).
+In r16 (release 1.2) sign-off misses one item: setup at the slow corner in the functional mode, by 0.016 ns at one
+of 17,408 endpoints (``u_nco.address_q[3]`` to ``u_nco.magnitude_q[5]``), which the flow's own extraction read at
++0.019 ns. Every other item of the table below is met at sign-off (hold in both modes at the three corners, clocks,
+electrical limits), the project's clock report passes (``mclk`` skew 0.548 ns at the slow corner), and the SRAM clock
+lead of every SRAM is inside 0.1 to 0.4 ns at both corners (``u_kram_a`` 0.102 ns at the fast corner). In r15, the
+first build of release 1.2, sign-off passed and the clock report missed the ``mclk`` skew (0.721 ns); in r14 (release
+1.1) it missed the SRAM clock lead of the history SRAMs.
 
 The table holds the timing, clock and electrical checks that r07 misses, and the misses of r06 that r07 meets.
 

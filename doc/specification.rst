@@ -289,7 +289,7 @@ utilization added to the core                        0.38%
 farthest standard cell from a cluster (placed)       151 um
 ===================================================  ==============================
 
-In r15's final database the standard cells, spares included, and the macros fill 52.0% of the core (release 1.1: 51.7%
+In r16's final database the standard cells, spares included, and the macros fill 52.0% of the core (release 1.1: 51.7%
 without spares). A cluster fills 0.4% of its tile, so the local placement density hardly changes. The clock report
 counts the spares in a row of their own, apart from the logic.
 
@@ -487,29 +487,30 @@ registers route longer than estimated, most on the 700 to 780 um pin edges of th
 The forwarded clocks ``adc_clk`` and ``dds_clk`` are branches of the divided trees, balanced against the port
 registers of their interfaces.
 
-The routed trees of release 1.2, run r15 (clock report on the final database, extracted parasitics; run r14 in
-brackets):
+The routed trees of release 1.2, run r16 (clock report on the final database, extracted parasitics; run r15, the
+first build of release 1.2, in brackets):
 
 =======================================  ==========================  ==========================
 Figure (limit)                           Slow                        Fast
 =======================================  ==========================  ==========================
-``mclk`` insertion min / max (2.7 ns)    1.50 / 2.22 (1.67 / 2.14)   0.62 / 0.94 (0.69 / 0.91)
-``mclk_d2`` insertion min / max (3.0)    1.78 / 1.93 (1.76 / 1.92)   0.74 / 0.81 (0.73 / 0.80)
-``mclk_d4`` insertion min / max (3.0)    1.83 / 2.06 (1.81 / 2.05)   0.78 / 0.90 (0.77 / 0.89)
-``mclk`` skew (0.6)                      0.721 (0.469)               0.320 (0.224)
-worst crossing skew (0.6)                0.334 (0.236)               0.149 (0.127)
-SRAM clock lead, least (0.1 to 0.4)      0.264 to 0.319 (-0.008)     0.103 to 0.130 (-0.009)
+``mclk`` insertion min / max (2.7 ns)    1.66 / 2.21 (1.50 / 2.22)   0.69 / 0.94 (0.62 / 0.94)
+``mclk_d2`` insertion min / max (3.0)    1.79 / 1.94 (1.78 / 1.93)   0.74 / 0.81 (0.74 / 0.81)
+``mclk_d4`` insertion min / max (3.0)    1.82 / 2.06 (1.83 / 2.06)   0.77 / 0.89 (0.78 / 0.90)
+``mclk`` skew (0.6)                      0.548 (0.721)               0.249 (0.320)
+worst crossing skew (0.6)                0.303 (0.334)               0.134 (0.149)
+SRAM clock lead, least (0.1 to 0.4)      0.262 to 0.323 (0.264)      0.102 to 0.132 (0.103)
 =======================================  ==========================  ==========================
 
-In r15 every SRAM's lead is inside the window at both corners, but the ``mclk`` skew misses at the slow corner. The
-domain's earliest sinks are now the SRAM clock pins themselves (``u_hist[1]`` at 1.527 ns), which lead their branch
-registers by design, and its latest are the branch registers of ``u_hist[0]`` and a register whose clock pin was
-buffered for slew (2.249 ns). The branches are hung where their registers meet the mean register arrival on the
-estimate, and after routing ``u_hist[0]``'s registers came out about 0.3 ns late and ``u_hist[1]``'s about 0.1 ns
-early. Since the skew counts the SRAM clock pins, each branch's registers must arrive within about 0.3 ns of the
-latest register for the skew to meet 0.6 ns. In r07 the ``mclk`` skew missed at the slow corner, from the gated
-branches arriving about 0.2 ns early; from r12 to r14 the split of the gated branches' 16- and 32-load drivers added
-a level there and the skew met its limit, though no trial separated the split from the other changes.
+In r15 the branches were hung where their registers met the mean register arrival, and the tree stage's choice of
+net is coarse (only nets with room under the fanout limit within 1,000 um qualify): the Kalman RAMs, the steering log
+and ``u_hist[1]`` came out about 0.1 ns early and ``u_hist[0]`` and ``u_hist[2]`` about 0.3 ns late already on the
+estimate, and routing moved the whole tree alike by about +0.06 ns. The earliest SRAM clock pin (``u_hist[1]``,
+1.527 ns) then lay 0.72 ns before the latest register. In r16 the SRAM clock pins arrive at 1.73 to 1.90 ns, no
+longer the domain's earliest sinks, and the skew runs from a register at 1.683 ns to one at 2.231 ns. The lead of
+``u_kram_a`` at the fast corner keeps only 2 ps inside its window, as in r15.
+In r07 the ``mclk`` skew missed at the slow corner, from the gated branches arriving about 0.2 ns early; from r12 to
+r14 the split of the gated branches' 16- and 32-load drivers added a level there and the skew met its limit, though no
+trial separated the split from the other changes.
 
 In the shift mode every register is on a port path, through ``scan_en`` and the raw resets, so the port skew window
 of 1.2 ns (3% of the 40 ns scan period) holds for the divider registers too. They sit at the ``mclk`` root, about

@@ -61,6 +61,14 @@ r15     aa5d8d7   global rt.  -0.26 / -0.20 / +0.13 / +1.91       -5.3       +0.
 r15     aa5d8d7   routed      +0.06 / +0.27 / +0.39 / +2.03       0          +0.004   0           0           1,902,552, 52%
 r15     aa5d8d7   ECO pass 1  +0.05 / +0.26 / +0.39 / +2.03       0          -0.007   0           0           1,902,677, 52%
 r15     aa5d8d7   final       +0.06 / +0.24 / +0.83 / +1.93       0          +0.029   0           0           1,903,880, 52%
+r16t    (tree)    clock tree  -0.00 / +0.05 / +0.06 / +1.81       -0.001     +0.100   not routed  not run     1,884,979, 51%
+r16t    (tree)    global rt.  -0.29 / -0.20 / +0.23 / +1.96       -4.6       +0.100   0           not run     1,901,623, 52%
+r16     f0c8f58   placement   +0.06 / +0.06 / +0.05 / +0.18       0          +0.034   not routed  not run     1,762,542, 48%
+r16     f0c8f58   clock tree  -0.00 / +0.05 / +0.06 / +1.81       -0.001     +0.100   not routed  not run     1,884,979, 51%
+r16     f0c8f58   global rt.  -0.29 / -0.20 / +0.23 / +1.96       -4.6       +0.100   0           not run     1,901,623, 52%
+r16     f0c8f58   routed      +0.02 / +0.29 / +0.60 / +2.06       0          -0.001   0           0           1,901,819, 52%
+r16     f0c8f58   ECO pass 1  +0.02 / +0.06 / +0.60 / +2.06       0          +0.067   0           0           1,903,130, 52%
+r16     f0c8f58   final       +0.02 / +0.51 / +1.05 / +2.06       0          +0.034   0           0           1,903,138, 52%
 ======  ========  ==========  ==================================  =========  =======  ==========  ==========  ===================
 
 Records: r01 First synthesis and channel count, r02 Adder mapping in synthesis, r03 Placement with the new synthesis,
@@ -77,4 +85,6 @@ a011405, release 1.1 (one clean ``make signoff``; rows as for r13), r15t trial o
 on the spare-cell placement, run from the working tree before aa5d8d7 (offsets of r13 and r14 in the SRAM lead
 prediction, slew buffers on the SRAM branches, the old hold margin at global routing; run record r15), r15 release run
 of aa5d8d7, release 1.2 (one clean ``make signoff``; rows as for r13, the ECO row after the first of its two repairing
-passes).
+passes), r16t trial of the SRAM branches placed against the latest register, from r15's placement (its stages equal
+r16's; run record r16), r16 release run of f0c8f58, release 1.2 (rows as for r15; its final row's ``mclk`` +0.02 ns
+is the slack table's on the flow's extraction, where sign-off reads -0.016 ns at one endpoint).

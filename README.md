@@ -7,42 +7,53 @@ configuration and status, and a 64-bit baseband bus passes through in two regist
 (`cmcu`), with `CHANNELS` = 3 and six SRAM macros (one history SRAM per channel and three more), four clocks (`mclk`, `mclk_d2`, `mclk_d4`, `hclk`) and two
 modes (`func`, `shift`).
 
-![Routed CMCU](runs/figures/cmcu_routed_r15.png)
+![Routed CMCU](runs/figures/cmcu_routed_r16.png)
 
-Routed layout of release 1.2 (run r15, one clean `make signoff` of aa5d8d7): history SRAMs along the south edge, the
+Routed layout of release 1.2 (run r16, one clean `make signoff` of f0c8f58): history SRAMs along the south edge, the
 Kalman RAMs at the north centre facing each other across the Kalman band, the steering log north-east. The unit
-picture (runs/figures/cmcu_units_r15.png) draws each unit in its own colour with the macros named. Release 1.1's
-layout, run r14, is in runs/figures/cmcu_routed_r14.png and runs/figures/cmcu_units_r14.png.
+picture (runs/figures/cmcu_units_r16.png) draws each unit in its own colour with the macros named. The first build
+of release 1.2, run r15, is in runs/figures/cmcu_routed_r15.png and runs/figures/cmcu_units_r15.png, release 1.1's
+(run r14) in runs/figures/cmcu_routed_r14.png and runs/figures/cmcu_units_r14.png.
 
-![CMCU units](runs/figures/cmcu_units_r15.png)
+![CMCU units](runs/figures/cmcu_units_r16.png)
 
-## State: release 1.2 (commit aa5d8d7, run r15), not signed off in full
+## State: release 1.2 (commit f0c8f58, run r16), not signed off: setup misses by 0.016 ns at one endpoint
 
-**Release 1.2 is commit aa5d8d7, built by run r15** (run record r15): one `make signoff` from a clean clone with an
-empty `build/` (12 back-end threads, an empty `HOME`), started at 09:29 UTC on 26 December and run to its end without
+**Release 1.2 is commit f0c8f58, built by run r16** (run record r16): one `make signoff` from a clean clone with an
+empty `build/` (12 back-end threads, an empty `HOME`), started at 14:52 UTC on 26 December and run to its end without
 a restart, through synthesis, placement, clock trees, routing, the ECO stage, finish, the GDS, sign-off and the
-project's own checks (4 h 08 min: 1 h 37 min to detailed routing, 1 h 14 min of ECO stage, 74 min of sign-off; r14
-took 4 h 44 min). Later commits change only documents, run records and signoff/pending.
+project's own checks (4 h 22 min: 1 h 37 min to detailed routing, 1 h 19 min of ECO stage, 82 min of sign-off;
+r15 took 4 h 08 min).
+Later commits change only documents, run records, signoff/pending and the wire RC correlation script, which no build
+step runs.
 
-Sign-off of r15's final database ended **SIGNOFF PASS** (28 passed; not applicable: lock, frozen, rebuilt, levels,
-faults, record), with no pending sign-off row, and `make signoff` ended 9 passed, 1 failed: of the project's own
-checks the scan flush, the four-state reset run, the view check, the slack table, the spare cell report and their
-self-tests pass, and the clock report fails on one item. The SRAM clock lead, release 1.1's miss, now passes at both
-corners for all six SRAMs (0.264 to 0.329 ns slow, 0.103 to 0.135 ns fast, against 0.1 to 0.4 ns), but the `mclk` skew
-at the slow corner is 0.721 ns against 0.6 ns, because the SRAM clock pins, which lead their registers by design, are
-the domain's earliest sinks and one SRAM branch's registers came out 0.3 ns late (signoff/pending, row clock-report).
-The specification signs the block off when one clean run gives SIGNOFF PASS and the project's own scripts pass, so
-**release 1.2 is not signed off in full**. The hand-off views (`make views`, `make check-views`, `make slack-table`)
-come from r15's build.
+Sign-off of r16's final database ended **SIGNOFF FAIL** (27 passed, failed: `slack`; not applicable: lock, frozen,
+rebuilt, levels, faults, record): setup at the slow corner in the functional mode misses by 0.016 ns at one of 17,408
+endpoints (`u_nco.address_q[3]` to `u_nco.magnitude_q[5]`), which the flow's own extraction read at +0.019 ns, so the
+ECO stage did not repair it. `make signoff` ended 9 passed, 1 failed: the failure is that sign-off run, and every one
+of the project's own checks passes, the clock report included. The `mclk` skew, r15's miss, is 0.548 ns at the slow
+corner (limit 0.6 ns), and every SRAM clock lead is inside 0.1 to 0.4 ns at both corners. The miss now stands in
+signoff/pending (row `cmcu:slack`, with its cause), so a sign-off run of this database reads SIGNOFF OPEN, not PASS.
+**Release 1.2 is not signed off.** The ECO stage adds setup repair (0.05 ns margin) to a pass only when its own
+extraction reads a setup miss, and its two repairing passes ran for fanout and hold without it, on an extraction that
+read this path 0.035 ns more optimistic than sign-off's. Upsizing the one NOR2 on the path (`_098142_`, which drives
+86 fF with a 1.1 ns slew) gains 0.21 ns on the flow's extraction, not legalized or routed.
+The hand-off views (`make views`, `make check-views`, `make slack-table`) come from r16's build.
 
-Release 1.1 (commit a011405, run r14) ended SIGNOFF PASS with the clock report failing on the SRAM clock lead of the
-history SRAMs; release 1.0 (commit 9d528c9, run r07) ended SIGNOFF OPEN. Both stay buildable from their commits.
+Run r15 (commit aa5d8d7), the first build of release 1.2, ended SIGNOFF PASS with the clock report failing on the
+`mclk` skew (0.721 ns), because the clock tree stage hung the SRAM branches at the mean register arrival and its
+coarse choice of tree net left the earliest SRAM clock pin 0.72 ns before the latest register; f0c8f58 places each
+branch against the latest register instead (run record r16). Release 1.1 (commit a011405, run r14) ended SIGNOFF PASS
+with the clock report failing on the SRAM clock lead of the history SRAMs; release 1.0 (commit 9d528c9, run r07)
+ended SIGNOFF OPEN. All stay buildable from their commits.
 
 Changes in release 1.2 since release 1.1 (back end only; the RTL is that of release 1.1):
 
 - Clock tree: each SRAM and its pin-edge registers form a branch of their own. A root buffer beside the macro drives
-  the SRAM clock pins and a branch buffer, which drives leaf buffers of at most 8 pin-edge registers each; the root
-  hangs on the register tree so that the branch registers arrive at the mean of the other `mclk` registers. The
+  the SRAM clock pins and a branch buffer, which drives leaf buffers of at most 8 pin-edge registers each. Since the
+  `mclk` skew counts the SRAM clock pins, each branch is placed against the latest other `mclk` register on the
+  estimate: its SRAM pins 0.45 ns before it, the root hung on the tree net that brings the registers nearest their
+  target without passing it and padded at its input up to it (f0c8f58; r15 hung the roots at the mean arrival). The
   clock tree stage predicts each routed lead from its estimate and an offset measured at global routing in trial
   r15t, and trims it with one buffer in front of the SRAM or of the branch when the prediction falls outside 0.25 to
   0.37 ns (specification, Clock tree).
@@ -89,35 +100,36 @@ Changes in release 1.1 since release 1.0:
 
 ## Targets and results
 
-Run r15 (release 1.2, commit aa5d8d7) unless named otherwise: its final database and its sign-off (run record r15).
+Run r16 (release 1.2, commit f0c8f58) unless named otherwise: its final database and its sign-off (run record r16).
 Sign-off figures are sign-off's own, with its extraction. The bench, coverage and mutant rows are sign-off's on the RTL
-at 4a9a8c4, which aa5d8d7 carries unchanged. Release 1.1's figures (r14) are in commit 8e12f24's README.
+at 4a9a8c4, which f0c8f58 carries unchanged. Run r15's figures (aa5d8d7) are in commit f4b28a0's README, release
+1.1's (r14) in commit 8e12f24's.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| standard cells | about 31,000 planned at four channels; corrected plan at three (Size section) | 66,679 after synthesis; 84,128 in the final database, of which 1,617 are spare cells | r15 synthesis, clock report |
-| die and utilization | 3,780,000 to 3,786,400 um2, aspect 2.0, 52% | 2,751.84 x 1,375.92 um, 52.0% (cells 1,322,084 um2 with 13,869 um2 of spares, macros 581,795 um2) | r15 clock report |
-| setup and hold, both modes | 0 at every corner | met at slow, typical and fast (sign-off `slack`, 42 of 42 items); worst setup +0.051 ns and worst hold +0.029 ns (sign-off); project slack table on the flow's extraction: setup `mclk` +0.055 ns (slow), hold `mclk` +0.095 ns (fast, functional) and +0.030 ns (fast, shift) | r15 sign-off `slack`; slack table |
-| `hrdata` output budget | 0 | met | r15 sign-off `slack` |
-| recovery and removal | 0 | met in both modes at every corner | r15 sign-off `slack` |
-| insertion delay from the `mclk` pin | 2.7 ns to `mclk`, 3.0 ns to divided sinks | max 2.22 `mclk`, 1.93 `mclk_d2`, 2.06 `mclk_d4` (slow); 0.94, 0.81, 0.90 (fast) | r15 clock report |
-| skew within a domain, and on crossings | 0.6 ns | **`mclk` 0.721 (slow), missed**; 0.320 (fast); the other domains 0.148 to 0.233; crossings at most 0.334 (slow) | r15 clock report |
-| SRAM clock lead over its pin-edge registers | 0.1 to 0.4 ns at both corners | met for all six SRAMs: 0.264 to 0.329 ns (slow), 0.103 to 0.135 ns (fast) | r15 clock report |
-| clock pins (sign-off `clocks`): slew, port skew in shift | 150 ps at typical; 1.2 ns | met (22 of 22 items); 22 register clock pins buffered for slew at the clock tree stage, none over 150 ps at the slow corner after routing; the divider registers held apart as an offset | r15 sign-off `clocks` |
-| slew, capacitance, fanout, port buffers | Liberty and SDC limits | none over (sign-off `electrical`, 19 of 19 items) | r15 sign-off `electrical` |
-| parasitics complete, LVS, routing | every loaded net; clean | every net annotated at every corner; LVS 12 of 12 items; routing 6 of 6 items | r15 sign-off `parasitics`, `lvs`, `routing` |
-| static IR drop | 3% per rail | 0.11% (1.30 mV on `VDD`), 0.08% (0.91 mV on `VSS`) | r15 sign-off `ir` |
-| power of the sustained workload, typical corner | none given | 61.4 mW on the bench run `workload` (r14: 63.3 mW) | r15 sign-off `power` |
-| gate-level simulation | every run | 20 of 20 items on r15's netlists | r15 sign-off `gatesim` |
-| DRC (kit deck) | clean | clean: 3 of 3 items pass (4,426 s; density not checked; the SRAMs are black boxes) | r15 sign-off `drc` |
-| bench runs | 12 at most, under 40 s | 10 runs; 14 of 14 items pass | r15 sign-off `bench` |
-| RTL coverage | 90% of lines and branches | 98.4% of lines, 97.8% of branches | sign-off `coverage` at 4a9a8c4; r15 `coverage` passes |
-| mutants caught | 85% of 30, 70% of 20 in control | 27 of 30 (90%), 19 of 20 in control (95%); survivors 19, 22, 30 and 112, argued equivalent in doc/verification.rst | r15 sign-off `mutants` |
-| control outputs known after reset (four-state run) | none unknown | 6,157 samples, none unknown | r15 `make fourstate` |
-| scan chains flushed | every chain | 8 chains (1,013 to 1,458 flops), 0 of 1,547 bits wrong in each | r15 scan flush of the routed netlist |
-| spare cells | every region of logic within reach | 147 clusters, 1,617 cells, 1.06% of the other cells' area; every standard cell within 151 um of a cluster; none used, every input tied | r15 `make spare-report` |
-| hand-off views | every view | `make views` on the r15 build: Liberty at slow, typical and fast, LEF abstract, netlists with and without supplies, SPEF at three corners, SDC of both modes, GDS | r15 |
-| timing models against the routed database | 20 ps | 122 checks a corner pass at slow, typical and fast; self-test rejects a moved arc | r15 `make check-views` |
+| standard cells | about 31,000 planned at four channels; corrected plan at three (Size section) | 66,679 after synthesis; 84,030 in the final database, of which 1,617 are spare cells | r16 synthesis, clock report |
+| die and utilization | 3,780,000 to 3,786,400 um2, aspect 2.0, 52% | 2,751.84 x 1,375.92 um, 52.0% (cells 1,321,342 um2 with 13,869 um2 of spares, macros 581,795 um2) | r16 clock report |
+| setup and hold, both modes | 0 at every corner | **setup missed at the slow corner in the functional mode: -0.016 ns at 1 of 17,408 endpoints** (sign-off `slack`, 41 of 42 items); hold met, worst +0.034 ns (sign-off); project slack table on the flow's extraction: setup `mclk` +0.019 ns (slow), hold `mclk` +0.099 ns (fast, functional) and +0.033 ns (fast, shift) | r16 sign-off `slack`; slack table |
+| `hrdata` output budget | 0 | met | r16 sign-off `slack` |
+| recovery and removal | 0 | met in both modes at every corner | r16 sign-off `slack` |
+| insertion delay from the `mclk` pin | 2.7 ns to `mclk`, 3.0 ns to divided sinks | max 2.21 `mclk`, 1.94 `mclk_d2`, 2.06 `mclk_d4` (slow); 0.94, 0.81, 0.89 (fast) | r16 clock report |
+| skew within a domain, and on crossings | 0.6 ns | `mclk` 0.548 (slow), 0.249 (fast); the other domains 0.150 to 0.237; crossings at most 0.303 (slow) | r16 clock report |
+| SRAM clock lead over its pin-edge registers | 0.1 to 0.4 ns at both corners | met for all six SRAMs: 0.262 to 0.330 ns (slow), 0.102 to 0.135 ns (fast) | r16 clock report |
+| clock pins (sign-off `clocks`): slew, port skew in shift | 150 ps at typical; 1.2 ns | met (22 of 22 items); 22 register clock pins buffered for slew at the clock tree stage, none over 150 ps at the slow corner after routing; the divider registers held apart as an offset | r16 sign-off `clocks` |
+| slew, capacitance, fanout, port buffers | Liberty and SDC limits | none over (sign-off `electrical`, 19 of 19 items) | r16 sign-off `electrical` |
+| parasitics complete, LVS, routing | every loaded net; clean | every net annotated at every corner; LVS 12 of 12 items; routing 6 of 6 items | r16 sign-off `parasitics`, `lvs`, `routing` |
+| static IR drop | 3% per rail | 0.10% (1.25 mV on `VDD`), 0.07% (0.89 mV on `VSS`) | r16 sign-off `ir` |
+| power of the sustained workload, typical corner | none given | 61.4 mW on the bench run `workload` (r15 61.4 mW) | r16 sign-off `power` |
+| gate-level simulation | every run | 20 of 20 items on r16's netlists | r16 sign-off `gatesim` |
+| DRC (kit deck) | clean | clean: 3 of 3 items pass (4,871 s; density not checked; the SRAMs are black boxes) | r16 sign-off `drc` |
+| bench runs | 12 at most, under 40 s | 10 runs; 14 of 14 items pass | r16 sign-off `bench` |
+| RTL coverage | 90% of lines and branches | 98.4% of lines, 97.8% of branches | sign-off `coverage` at 4a9a8c4; r16 `coverage` passes |
+| mutants caught | 85% of 30, 70% of 20 in control | 27 of 30 (90%), 19 of 20 in control (95%); survivors 19, 22, 30 and 112, argued equivalent in doc/verification.rst | sign-off `mutants` at 4a9a8c4; r16 `mutants` passes with the same survivors |
+| control outputs known after reset (four-state run) | none unknown | 6,157 samples, none unknown | r16 `make fourstate` |
+| scan chains flushed | every chain | 8 chains (1,013 to 1,458 flops), 0 of 1,547 bits wrong in each | r16 scan flush of the routed netlist |
+| spare cells | every region of logic within reach | 147 clusters, 1,617 cells; every standard cell within 151 um of a cluster; none used, every input tied | r16 `make spare-report` |
+| hand-off views | every view | `make views` on the r16 build: Liberty at slow, typical and fast, LEF abstract, netlists with and without supplies, SPEF at three corners, SDC of both modes, GDS | r16 |
+| timing models against the routed database | 20 ps | 122 checks a corner pass at slow, typical and fast; self-test rejects a moved arc | r16 `make check-views` |
 
 ## Tools
 
@@ -166,26 +178,35 @@ inputs changes.
 
 ## Open items
 
-Each miss stands in `signoff/pending` with its figure, cause and attempts. Figures are run r15's (release 1.2).
+Each miss stands in `signoff/pending` with its figure, cause and attempts. Figures are run r16's (release 1.2).
 
-- The clock report misses the `mclk` skew at the slow corner: 0.721 ns against 0.6 ns (signoff/pending, row
-  clock-report). Its earliest sinks are the SRAM clock pins, which lead their branch registers by 0.26 to 0.33 ns by
-  design (`u_hist[1]` at 1.527 ns), and its latest are `u_hist[0]`'s branch registers and a register buffered for
-  slew (2.249 ns). The clock tree stage hangs each SRAM branch where its registers meet the mean register arrival on
-  the estimate, and after routing `u_hist[0]`'s came out about 0.3 ns late and `u_hist[1]`'s about 0.1 ns early.
-  Since the skew counts the SRAM clock pins, the branches would have to hang within about 0.3 ns of the latest
-  register instead; that has not been tried.
-- Detailed routing's own antenna rounds take a few nets over the fanout limit of 8 (five in r15), which only the ECO
-  stage repairs, with a whole-block incremental route (30 minutes in r15). Global routing's split of such nets sees
-  only the diodes of its own antenna repair.
+- Sign-off setup at the slow corner in the functional mode misses by 0.016 ns at one endpoint, `u_nco.address_q[3]`
+  to `u_nco.magnitude_q[5]` (signoff/pending, row `cmcu:slack`). The flow's extraction read it at +0.019 ns, and the
+  ECO stage adds setup repair to a pass only when that extraction reads a miss, although the repair itself keeps
+  0.05 ns of margin. Either setup repair in every ECO pass that runs, or a trigger at the repair's own margin, would
+  have taken this path; neither has been built or run. Launch and capture share the tree down to
+  `clkbuf_4_0_0_mclk_regs` and the launch clock arrives 0.198 ns after the capture clock below it; in r15 sign-off's
+  worst setup was +0.051 ns. Why r16's tree came out so here was not traced.
+
+- The SRAM clock lead of `u_kram_a` at the fast corner is 0.102 ns against the window's 0.1 ns (r15: 0.103 ns); its
+  slow-corner lead of 0.262 ns sits at the low end of the 0.25 to 0.37 ns band that the clock tree stage aims for, and
+  the stage's prediction for it was 0.300 ns.
+- Two SRAM branches (`u_hist[0]`, `u_hist[2]`) found no tree net early enough within reach and came out 0.065 and
+  0.097 ns after their target on the tree stage's estimate; the skew still met its limit (0.548 ns), but the stage
+  neither widens its search nor adds a tree buffer for such a branch.
+- Detailed routing's own antenna rounds take a few nets over the fanout limit of 8 (four in r16), which only the ECO
+  stage repairs, with a whole-block incremental route (41 minutes for pass 1 of r16, which also repaired a hold
+  miss of -0.001 ns), and that route's own antenna round took one more net over, which pass 3 repaired with one
+  buffer in 34 minutes. Global routing's split of such nets sees only the diodes of its own antenna repair.
 - The router writes, in every ECO route's first round, some segments of trunk clock nets (rule `clock_trunk`) as a
-  single point (101 and 75 nets in the two routed passes of r15); the ECO stage finds them and routes those nets again
+  single point (97 and 70 nets in the two routed passes of r16); the ECO stage finds them and routes those nets again
   whole, after which none was left and no net was open. The cause inside the router is not traced.
-- Each ECO pass that repairs takes 30 to 40 minutes on 12 threads (r15), mostly in whole-block incremental routes,
-  even when only a few nets change, and a pass's route can move clock wires enough to open a new hold miss for the
-  next pass (r15: -0.007 ns after pass 1).
-- The fitted wire estimate reads pessimistic at global routing (r15: -0.26 ns against +0.06 ns extracted for
-  `mclk`); the correlation has not been repeated on the current floorplan.
+- Each ECO pass that repairs takes 34 to 41 minutes on 12 threads (r16), mostly in whole-block incremental routes,
+  even for a one-buffer change.
+- The fitted wire estimate reads setup about 0.3 ns pessimistic and hold about 0.1 ns optimistic at global routing.
+  The correlation was repeated on r15's routed database (runs/r15-rc-correlation.txt; specification, Wire
+  parasitics): the capacitance fits within 8%, the estimate's resistance is about a quarter high, and the values
+  have not been refitted.
 - The ECO stage's record of its last functional pass (`reports/10_eco.txt`) is overwritten by the stage's combined
   report of the same name.
 - The divider registers' port skew in the shift mode is listed in the sign-off configuration as an offset with its
@@ -196,7 +217,7 @@ Each miss stands in `signoff/pending` with its figure, cause and attempts. Figur
   epochs after the measurements return.
 - The Kalman unit does not fit the band wholly: 124 of the 447 MAC registers settle south of `u_kram_b`, towards the
   phasemeters, and a placement region for the band made the placer diverge (run record r08 trials).
-- Size: three channels give 84,128 standard cells in r15's final database (clock report), 82,511 without the spare
+- Size: three channels give 84,030 standard cells in r16's final database (clock report), 82,413 without the spare
   cells, about 2.7 times the 31,000 of the statement of work. The
   specification's Size section gives the corrected plan per unit.
 - Four mutants survive at 4a9a8c4: two hold a clock gate open in functional mode, which changes no output, and the
@@ -205,7 +226,7 @@ Each miss stands in `signoff/pending` with its figure, cause and attempts. Figur
   (doc/verification.rst, Limits), in writing, not by proof.
 - The SRAMs have no production test from the chip's pins: their BIST ports are tied off, the scan chains hold flops
   only, and the memory windows only read.
-- Chain 7 holds every `hclk` flop (1,458 in r15) and is about 44% longer than the `mclk` chains (1,013 to 1,014 each),
+- Chain 7 holds every `hclk` flop (1,458 in r16) and is about 44% longer than the `mclk` chains (1,013 to 1,014 each),
   since each chain keeps to one tester clock.
 - The four-state reset check (`make fourstate`, with `make fourstate-selftest` showing it fail without resets) runs
   in `make signoff`, not in CI, since it takes three minutes.
