@@ -187,7 +187,6 @@ Each miss stands in `signoff/pending` with its figure, cause and attempts. Figur
   have taken this path; neither has been built or run. Launch and capture share the tree down to
   `clkbuf_4_0_0_mclk_regs` and the launch clock arrives 0.198 ns after the capture clock below it; in r15 sign-off's
   worst setup was +0.051 ns. Why r16's tree came out so here was not traced.
-
 - The SRAM clock lead of `u_kram_a` at the fast corner is 0.102 ns against the window's 0.1 ns (r15: 0.103 ns); its
   slow-corner lead of 0.262 ns sits at the low end of the 0.25 to 0.37 ns band that the clock tree stage aims for, and
   the stage's prediction for it was 0.300 ns.
