@@ -187,7 +187,11 @@ table), 0.035 ns more optimistic than sign-off's, whose maximum RC takes the ext
 ECO stage adds setup repair to a pass only when its extraction reads a miss (its repair keeps 0.05 ns of margin), so
 passes 1 and 3, which ran for fanout and hold, did not size this path. On r16's final database, taking ``_098142_``
 to ``sg13g2_nor2_2`` reads the path at +0.23 ns on the flow's extraction (not legalized, routed or signed off; read
-in a session of its own after the run ended). The miss stands in signoff/pending (row ``cmcu:slack``).
+in a session of its own after the run ended). The miss stands in signoff/pending (row ``cmcu:slack``). Trial r16e ran the first ECO pass
+again from r16's routed database with setup repair added to it (flow/eco.tcl changed in the trial's copy only, 12
+threads, after the run): ``repair_timing`` upsized one cell, the pass's extraction read ``mclk`` setup at +0.134 ns
+at the slow corner with hold met, and the pass took 2,635 s; it was not finished or signed off, and the flow is
+unchanged.
 
 The project's own checks in the same ``make signoff``, whose last line counts them with sign-off (9 passed, 1 failed,
 the failure being the sign-off run):

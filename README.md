@@ -184,7 +184,9 @@ Each miss stands in `signoff/pending` with its figure, cause and attempts. Figur
   to `u_nco.magnitude_q[5]` (signoff/pending, row `cmcu:slack`). The flow's extraction read it at +0.019 ns, and the
   ECO stage adds setup repair to a pass only when that extraction reads a miss, although the repair itself keeps
   0.05 ns of margin. Either setup repair in every ECO pass that runs, or a trigger at the repair's own margin, would
-  have taken this path; neither has been built or run. Launch and capture share the tree down to
+  have taken this path. Trial r16e ran r16's first ECO pass again from its routed database with setup repair added to
+  it (flow/eco.tcl changed in the trial's copy only): one cell upsized, the flow's `mclk` setup at the slow corner
+  +0.134 ns, hold met, 2,635 s; sign-off was not run on it, and the change is not in the flow. Launch and capture share the tree down to
   `clkbuf_4_0_0_mclk_regs` and the launch clock arrives 0.198 ns after the capture clock below it; in r15 sign-off's
   worst setup was +0.051 ns. Why r16's tree came out so here was not traced.
 - The SRAM clock lead of `u_kram_a` at the fast corner is 0.102 ns against the window's 0.1 ns (r15: 0.103 ns); its
