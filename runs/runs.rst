@@ -69,6 +69,7 @@ r16     f0c8f58   global rt.  -0.29 / -0.20 / +0.23 / +1.96       -4.6       +0.
 r16     f0c8f58   routed      +0.02 / +0.29 / +0.60 / +2.06       0          -0.001   0           0           1,901,819, 52%
 r16     f0c8f58   ECO pass 1  +0.02 / +0.06 / +0.60 / +2.06       0          +0.067   0           0           1,903,130, 52%
 r16     f0c8f58   final       +0.02 / +0.51 / +1.05 / +2.06       0          +0.034   0           0           1,903,138, 52%
+r16e    (eco)     ECO pass 1  +0.13 / +0.06 / +0.61 / +2.06       0          +0.067   0           0           1,903,134, 52%
 ======  ========  ==========  ==================================  =========  =======  ==========  ==========  ===================
 
 Records: r01 First synthesis and channel count, r02 Adder mapping in synthesis, r03 Placement with the new synthesis,
@@ -87,4 +88,6 @@ prediction, slew buffers on the SRAM branches, the old hold margin at global rou
 of aa5d8d7, release 1.2 (one clean ``make signoff``; rows as for r13, the ECO row after the first of its two repairing
 passes), r16t trial of the SRAM branches placed against the latest register, from r15's placement (its stages equal
 r16's; run record r16), r16 release run of f0c8f58, release 1.2 (rows as for r15; its final row's ``mclk`` +0.02 ns
-is the slack table's on the flow's extraction, where sign-off reads -0.016 ns at one endpoint).
+is the slack table's on the flow's extraction, where sign-off reads -0.016 ns at one endpoint), r16e trial of r16's
+first ECO pass with setup repair added to it, from r16's routed database, the flow's eco.tcl changed in the trial's
+copy only (its row on the pass's own extraction; not finished or signed off; run record r16).

@@ -34,10 +34,7 @@ ECO stage did not repair it. `make signoff` ended 9 passed, 1 failed: the failur
 of the project's own checks passes, the clock report included. The `mclk` skew, r15's miss, is 0.548 ns at the slow
 corner (limit 0.6 ns), and every SRAM clock lead is inside 0.1 to 0.4 ns at both corners. The miss now stands in
 signoff/pending (row `cmcu:slack`, with its cause), so a sign-off run of this database reads SIGNOFF OPEN, not PASS.
-**Release 1.2 is not signed off.** The ECO stage adds setup repair (0.05 ns margin) to a pass only when its own
-extraction reads a setup miss, and its two repairing passes ran for fanout and hold without it, on an extraction that
-read this path 0.035 ns more optimistic than sign-off's. Upsizing the one NOR2 on the path (`_098142_`, which drives
-86 fF with a 1.1 ns slew) gains 0.21 ns on the flow's extraction, not legalized or routed.
+**Release 1.2 is not signed off.** Its cause and trial r16e are in the first of the open items below.
 The hand-off views (`make views`, `make check-views`, `make slack-table`) come from r16's build.
 
 Run r15 (commit aa5d8d7), the first build of release 1.2, ended SIGNOFF PASS with the clock report failing on the
@@ -182,13 +179,15 @@ Each miss stands in `signoff/pending` with its figure, cause and attempts. Figur
 
 - Sign-off setup at the slow corner in the functional mode misses by 0.016 ns at one endpoint, `u_nco.address_q[3]`
   to `u_nco.magnitude_q[5]` (signoff/pending, row `cmcu:slack`). The flow's extraction read it at +0.019 ns, and the
-  ECO stage adds setup repair to a pass only when that extraction reads a miss, although the repair itself keeps
-  0.05 ns of margin. Either setup repair in every ECO pass that runs, or a trigger at the repair's own margin, would
-  have taken this path. Trial r16e ran r16's first ECO pass again from its routed database with setup repair added to
-  it (flow/eco.tcl changed in the trial's copy only): one cell upsized, the flow's `mclk` setup at the slow corner
-  +0.134 ns, hold met, 2,635 s; sign-off was not run on it, and the change is not in the flow. Launch and capture share the tree down to
-  `clkbuf_4_0_0_mclk_regs` and the launch clock arrives 0.198 ns after the capture clock below it; in r15 sign-off's
-  worst setup was +0.051 ns. Why r16's tree came out so here was not traced.
+  ECO stage adds setup repair to a pass only when that extraction reads a miss, although the repair itself keeps 0.05
+  ns of margin. Either setup repair in every ECO pass that runs, or a trigger at the repair's own margin, would have
+  taken this path. Trial r16e ran r16's first ECO pass again from its routed database with setup repair added to it
+  (flow/eco.tcl changed in the trial's copy only): one cell upsized, the flow's `mclk` setup at the slow corner
+  +0.134 ns, hold met, 2,635 s; sign-off was not run on it, and the change is not in the flow. Launch and capture
+  share the tree down to `clkbuf_4_0_0_mclk_regs` and the launch clock arrives 0.198 ns after the capture clock below
+  it; in r15 sign-off's worst setup was +0.051 ns. Why r16's tree came out so here was not traced. The path runs
+  through a `sg13g2_nor2_1` (`_098142_`) that drives 86 fF with a 1.1 ns slew, and the flow's extraction read it
+  0.035 ns more optimistic than sign-off's.
 - The SRAM clock lead of `u_kram_a` at the fast corner is 0.102 ns against the window's 0.1 ns (r15: 0.103 ns); its
   slow-corner lead of 0.262 ns sits at the low end of the 0.25 to 0.37 ns band that the clock tree stage aims for, and
   the stage's prediction for it was 0.300 ns.
