@@ -77,13 +77,23 @@ if {[dict size $clock_pins]} { lappend work clock }
 set electrical [expr {[dict get $before slow slew] + [dict get $before slow cap] + [dict get $before fast cap] +
                       [dict get $before slow fanout]}]
 if {"design" in $eco_repairs && $electrical} { lappend work design }
-if {"setup" in $eco_repairs && [dict get $before slow setup_wns] < 0} { lappend work setup }
+# Setup, when the worst slack at the slow corner is below the repair's own margin, or in any pass that routes for
+# another repair anyway. The report's worst slack stops at 0, so the pass reads the slack itself. Run r16's final
+# database read +0.019 ns on the flow's extraction and -0.016 ns at sign-off (u_nco.address_q[3] to
+# u_nco.magnitude_q[5]); its passes 1 and 3 ran for other repairs and left setup alone, since the rule was a slack
+# below 0. Trial r16e, pass 1 with setup added, upsized one cell and read +0.134 ns.
+set setup_worst inf
+foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 1] {
+  set setup_worst [expr {min($setup_worst, [get_property $path slack])}]
+}
+puts "worst setup slack at the slow corner: $setup_worst ns"
 # Hold at either corner: run r13's first pass left the slow corner alone missing, by 0.004 ns on a crossing from
 # mclk_d2 into mclk, whose launch and capture clocks differ by 0.7 ns at the slow corner
 if {"hold" in $eco_repairs && min([dict get $before slow hold_wns], [dict get $before fast hold_wns]) < 0} {
   lappend work hold
 }
 if {[llength $eco_reroute_nets] || [llength $eco_port_buffers]} { lappend work nets }
+if {"setup" in $eco_repairs && ($setup_worst < $setup_margin || [llength $work])} { lappend work setup }
 if {![llength $work] && $eco_input eq $eco_output} {
   puts "nothing to repair among {$eco_repairs} and no net to route again: $eco_output stays as it is"
   exit
