@@ -39,18 +39,6 @@ define record_inputs
 	  if cmp -s $$new $@; then rm -f $$new; else mv -f $$new $@; echo "inputs of $(basename $(@F)) changed"; fi
 endef
 
-# Run each of a list of make targets, go on past a failure, and count them in the last line
-define run_steps
-	@passed=0; failed=0; \
-	for step in $(1); do \
-	  echo "=== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "=== $$step passed"; \
-	  else failed=$$((failed + 1)); echo "=== $$step failed"; fi; \
-	done; \
-	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
-endef
-
 # Run lanes of make targets side by side, the targets of a lane (joined by +) one after another; print each
 # target's log in order, go on past a failure, and count them in the last line
 define run_lanes
@@ -199,8 +187,10 @@ include mk/backend.mk
 include mk/handoff.mk
 include mk/spares.mk
 
+# The sign-off bench runs on cores of its own in CI, beside the flow (see below)
+BENCH_CPUS ?= $(CPUS)
 signoff-bench:
-	$(PIN) $(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants
+	taskset -c $(BENCH_CPUS) $(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants
 
 # Picture of the units in their own colours with the macros named, from the placed database or another one
 UNIT_PICTURE_PNG ?= runs/figures/cmcu_units.png
@@ -210,12 +200,13 @@ unit-picture: $(PICTURE_DB)
 	$(PIN) openroad -exit -no_init -python scripts/unit_map.py $(PICTURE_DB) $(B)/reports/unit_map.csv
 	$(PIN) klayout -zz -r scripts/unit_image.py -rd units=$(B)/reports/unit_map.csv -rd png=$(UNIT_PICTURE_PNG)
 
-# Continuous integration: every step runs, and the last line counts them
-CI_STEPS := signoff-bench global-place place early check-floorplan check-floorplan-selftest macro-reach macro-reach-selftest \
-  scan-flush scan-flush-selftest
+# Continuous integration in two lanes side by side: the sign-off bench (on BENCH_CPUS), and the flow through placement
+# with the checks of the placed database, one after another (on CPUS). Every step runs, and the last line counts them.
+CI_LANES := signoff-bench \
+  global-place+place+early+check-floorplan+check-floorplan-selftest+macro-reach+macro-reach-selftest+scan-flush+scan-flush-selftest
 
 ci:
-	$(call run_steps,$(CI_STEPS))
+	$(call run_lanes,$(CI_LANES))
 
 clean-flow:
 	rm -rf $(B)
