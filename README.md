@@ -138,7 +138,7 @@ The flow also needs Yosys with `read_slang`, OpenROAD, OpenSTA (`sta`), Verilato
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off `lock`, `design`, `bench`, `coverage` and `mutants`, the flow through placement, the early sign-off run on the placed database, the floorplan and scan check and its self-test, the SRAM read data reach check and its self-test, the scan flush of the placed netlist and its self-test; ends with `N passed, N failed` |
+| `make ci` | the test command, in two lanes side by side: sign-off `lock`, `design`, `bench`, `coverage` and `mutants` (on `BENCH_CPUS`, cores 4 to 7 from `.ci/run` on a machine of 8 cores or more), and on `CPUS` the flow through placement, the early sign-off run on the placed database, the floorplan and scan check and its self-test, the SRAM read data reach check and its self-test, the scan flush of the placed netlist and its self-test; ends with `N passed, N failed` |
 | `make place` | synthesis, floorplan, scan flop replacement, power grid, global placement, scan stitching, repair, detailed placement |
 | `make gds` | continues from placement: clock trees and post-tree repair, global routing with antenna repair, detailed routing, the ECO stage, fill, extraction at both corners, the final database, netlist and SPEF, and the GDS |
 | `make eco` | the post-route ECO stage on the routed database: a functional pass (slew, capacitance, fanout, setup at slow, hold at either corner, register clock pins over the clock slew limit), a shift-mode hold pass and a second functional pass, each legalizing the changed cells, routing again (clock nets whose wires hold a segment reduced to a point routed again whole), extracting, and mending nets that the extraction finds open, or handing its input on when it has nothing to repair; part of `make gds` |
