@@ -7,10 +7,12 @@ connect it to the frequency generation unit (``mclk``), the ADC of the atomic st
 fabric and the baseband signal generator. Its function, clocks and floorplan are given in the CMCU specification and its
 ports and registers in the CMCU interface specification. This guide gives what you need at the chip level.
 
-The figures in this guide are those of release 1.2 (commit f0c8f58), built by run r16, one clean ``make signoff``
-from an empty ``build/`` (run record r16), unless a section names an earlier run. r16 ended SIGNOFF FAIL on one item,
-a setup miss of 0.016 ns at one endpoint at the slow corner (see Open items), and every one of the project's own
-checks passed, so release 1.2 is not signed off. The views that the chip team takes are ``make views`` of that build.
+The figures in this guide are those of release 1.2 (commit 4fae6e5): the final database of run r17, one clean
+``make signoff`` of b587524 from an empty ``build/``, signed off by run r17s, a second ``make signoff`` at 4fae6e5 on
+r17's build that rebuilt no stage and ended SIGNOFF PASS with every one of the project's own checks passing (run
+record r17), unless a section names an earlier run. One clean run of 4fae6e5 from an empty ``build/`` has not been
+made (see Open items). The views that the chip team takes are ``make views`` of r17's build. Run r16 (f0c8f58)
+differs only in the ECO stage's setup rule and missed setup by 0.016 ns at one endpoint.
 Run r15 (commit aa5d8d7), the first build of release 1.2, differs only in the clock tree's SRAM branches and missed
 the ``mclk`` skew.
 
@@ -21,7 +23,7 @@ for the port. The window reads, the Kalman arithmetic and the REINF_PHASE reset 
 Kalman engine specifications).
 
 =========================  ====================================  ====================================
-Item                       r14 (release 1.1)                     r16 (release 1.2)
+Item                       r14 (release 1.1)                     r17 (release 1.2)
 =========================  ====================================  ====================================
 Outline (um)               2,751.84 x 1,375.92                   same
 Core (um)                  2,706.72 x 1,353.24 at (21.6, 11.34)  same
@@ -90,13 +92,13 @@ Clock        Edge  slow (ns)  typical (ns)  fast (ns)
 ===========  ====  =========  ============  =========
 ``adc_clk``  rise  1.899      1.194         0.793
 ``adc_clk``  fall  1.922      1.218         0.810
-``dds_clk``  rise  1.993      1.277         0.858
+``dds_clk``  rise  1.992      1.277         0.858
 ``dds_clk``  fall  2.046      1.321         0.888
 ===========  ====  =========  ============  =========
 
-The figures are those of the r16 views (release 1.2), at a 10 fF load (r15: 1.886 / 1.186 / 0.788 ns for ``adc_clk``
+The figures are those of the r17 views (release 1.2), at a 10 fF load (r16 within 1 ps; r15: 1.886 / 1.186 / 0.788 ns for ``adc_clk``
 rising, 1.999 / 1.283 / 0.862 ns for ``dds_clk`` rising). The insertion delay from the ``mclk`` pin to the block's
-``mclk`` registers is 1.66 to 2.21 ns at the slow corner and 0.69 to 0.94 ns at the fast corner in r16 (clock report
+``mclk`` registers is 1.66 to 2.21 ns at the slow corner and 0.69 to 0.94 ns at the fast corner in r17 (clock report
 on the final database, SRAM clock pins included), and the tree is specified to at most 2.7 ns to ``mclk`` sinks and
 3.0 ns to divided-clock sinks. The timing model carries the earliest and latest arrival at the registers that ``mclk``
 and ``hclk`` clock directly as clock tree arcs, so that your tree can be balanced against them. The registers of the
@@ -179,8 +181,8 @@ Chain  Tester clock  Scan flops  Lockup latch  Clock branches
 7      ``hclk``      1,458       0             ``hclk``
 =====  ============  ==========  ============  ================================
 
-Chain ``c`` runs from ``scan_in[c]`` to ``scan_out[c]``. The lengths are those of r16, whose scan flush of the routed
-netlist shifts every chain with no bit wrong (run record r16).
+Chain ``c`` runs from ``scan_in[c]`` to ``scan_out[c]``. The lengths are those of r17, whose scan flush of the routed
+netlist shifts every chain with no bit wrong (run record r17).
 Where a chain passes from one clock branch to the next, a lockup latch (``sg13g2_dllrq_1``, transparent while its clock
 is low) holds the last bit for half a cycle, so you can shift chains 0 to 6 on one tester clock. Chain 7 holds every
 ``hclk`` register and is about 44% longer than the others. Shift enough cycles for it, or shift all chains for
@@ -327,13 +329,13 @@ The model leaves out:
 Open items
 ==========
 
-In r16 (release 1.2) sign-off misses one item: setup at the slow corner in the functional mode, by 0.016 ns at one
-of 17,408 endpoints (``u_nco.address_q[3]`` to ``u_nco.magnitude_q[5]``), which the flow's own extraction read at
-+0.019 ns. Every other item of the table below is met at sign-off (hold in both modes at the three corners, clocks,
-electrical limits), the project's clock report passes (``mclk`` skew 0.548 ns at the slow corner), and the SRAM clock
-lead of every SRAM is inside 0.1 to 0.4 ns at both corners (``u_kram_a`` 0.102 ns at the fast corner). In r15, the
-first build of release 1.2, sign-off passed and the clock report missed the ``mclk`` skew (0.721 ns); in r14 (release
-1.1) it missed the SRAM clock lead of the history SRAMs.
+Release 1.2 (r17 and r17s) has no sign-off miss: SIGNOFF PASS, worst setup +0.128 ns and worst hold +0.034 ns,
+the project's clock report passing (``mclk`` skew 0.548 ns at the slow corner) and the SRAM clock lead of every SRAM
+inside 0.1 to 0.4 ns at both corners (``u_kram_a`` 0.102 ns at the fast corner, 2 ps inside). Its sign-off run was a
+second ``make signoff`` on r17's build, not one clean run from an empty ``build/``. In r16 sign-off missed setup at the
+slow corner by 0.016 ns at one endpoint (``u_nco.address_q[3]`` to ``u_nco.magnitude_q[5]``); in r15, the first build
+of release 1.2, the clock report missed the ``mclk`` skew (0.721 ns); in r14 (release 1.1) it missed the SRAM clock
+lead of the history SRAMs.
 
 The table holds the timing, clock and electrical checks that r07 misses, and the misses of r06 that r07 meets.
 

@@ -289,7 +289,7 @@ utilization added to the core                        0.38%
 farthest standard cell from a cluster (placed)       151 um
 ===================================================  ==============================
 
-In r16's final database the standard cells, spares included, and the macros fill 52.0% of the core (release 1.1: 51.7%
+In r17's final database (release 1.2; r16's the same) the standard cells, spares included, and the macros fill 52.0% of the core (release 1.1: 51.7%
 without spares). A cluster fills 0.4% of its tile, so the local placement density hardly changes. The clock report
 counts the spares in a row of their own, apart from the logic.
 
@@ -487,8 +487,8 @@ registers route longer than estimated, most on the 700 to 780 um pin edges of th
 The forwarded clocks ``adc_clk`` and ``dds_clk`` are branches of the divided trees, balanced against the port
 registers of their interfaces.
 
-The routed trees of release 1.2, run r16 (clock report on the final database, extracted parasitics; run r15, the
-first build of release 1.2, in brackets):
+The routed trees of release 1.2, run r17 (clock report on the final database, extracted parasitics; r16's figures are
+the same within 1 ps; run r15, the first build of release 1.2, in brackets):
 
 =======================================  ==========================  ==========================
 Figure (limit)                           Slow                        Fast
@@ -505,7 +505,7 @@ In r15 the branches were hung where their registers met the mean register arriva
 net is coarse (only nets with room under the fanout limit within 1,000 um qualify): the Kalman RAMs, the steering log
 and ``u_hist[1]`` came out about 0.1 ns early and ``u_hist[0]`` and ``u_hist[2]`` about 0.3 ns late already on the
 estimate, and routing moved the whole tree alike by about +0.06 ns. The earliest SRAM clock pin (``u_hist[1]``,
-1.527 ns) then lay 0.72 ns before the latest register. In r16 the SRAM clock pins arrive at 1.73 to 1.90 ns, no
+1.527 ns) then lay 0.72 ns before the latest register. In r16 and r17 the SRAM clock pins arrive at 1.73 to 1.90 ns, no
 longer the domain's earliest sinks, and the skew runs from a register at 1.683 ns to one at 2.231 ns. The lead of
 ``u_kram_a`` at the fast corner keeps only 2 ps inside its window, as in r15.
 In r07 the ``mclk`` skew missed at the slow corner, from the gated branches arriving about 0.2 ns early; from r12 to

@@ -70,6 +70,12 @@ r16     f0c8f58   routed      +0.02 / +0.29 / +0.60 / +2.06       0          -0.
 r16     f0c8f58   ECO pass 1  +0.02 / +0.06 / +0.60 / +2.06       0          +0.067   0           0           1,903,130, 52%
 r16     f0c8f58   final       +0.02 / +0.51 / +1.05 / +2.06       0          +0.034   0           0           1,903,138, 52%
 r16e    (eco)     ECO pass 1  +0.13 / +0.06 / +0.61 / +2.06       0          +0.067   0           0           1,903,134, 52%
+r17     b587524   placement   +0.06 / +0.06 / +0.05 / +0.18       0          +0.034   not routed  not run     1,762,542, 48%
+r17     b587524   clock tree  -0.00 / +0.05 / +0.06 / +1.81       -0.001     +0.100   not routed  not run     1,884,979, 51%
+r17     b587524   global rt.  -0.29 / -0.20 / +0.23 / +1.96       -4.6       +0.100   0           not run     1,901,623, 52%
+r17     b587524   routed      +0.02 / +0.29 / +0.60 / +2.06       0          -0.001   0           0           1,901,819, 52%
+r17     b587524   ECO pass 1  +0.13 / +0.06 / +0.61 / +2.06       0          +0.067   0           0           1,903,134, 52%
+r17s    4fae6e5   final       +0.13 / +0.51 / +1.05 / +2.06       0          +0.034   0           0           1,903,141, 52%
 ======  ========  ==========  ==================================  =========  =======  ==========  ==========  ===================
 
 Records: r01 First synthesis and channel count, r02 Adder mapping in synthesis, r03 Placement with the new synthesis,
@@ -90,4 +96,8 @@ passes), r16t trial of the SRAM branches placed against the latest register, fro
 r16's; run record r16), r16 release run of f0c8f58, release 1.2 (rows as for r15; its final row's ``mclk`` +0.02 ns
 is the slack table's on the flow's extraction, where sign-off reads -0.016 ns at one endpoint), r16e trial of r16's
 first ECO pass with setup repair added to it, from r16's routed database, the flow's eco.tcl changed in the trial's
-copy only (its row on the pass's own extraction; not finished or signed off; run record r16).
+copy only (its row on the pass's own extraction; not finished or signed off; run record r16), r17 release run of
+b587524, release 1.2 (one clean ``make signoff``, stopped in its sign-off step on a stale pending row; rows up to routed
+equal r16's, whose stage reports r17's repeat byte for byte), r17s ``make signoff`` again at 4fae6e5 on r17's build,
+which rebuilt no stage (final row as for r16: the slack table's ``mclk`` on the flow's extraction, sign-off's worst
+hold; run record r17).

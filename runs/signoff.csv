@@ -1,6 +1,6 @@
 name,figure,value
 cmcu,bench_update_cycles,119
-cmcu,cell_area_um2,1.32134e+06
+cmcu,cell_area_um2,1.32135e+06
 cmcu,core_area_um2,3.66284e+06
 cmcu,die_area_um2,3.78631e+06
 cmcu,die_aspect,2
@@ -9,8 +9,8 @@ cmcu,exceptions,14
 cmcu,hold_slack_ns,0.03362
 cmcu,max_delays_ns,8
 cmcu,period_ns,8.146
-cmcu,power_mw,61.4041
-cmcu,setup_slack_ns,-0.01613
+cmcu,power_mw,61.4044
+cmcu,setup_slack_ns,0.127813
 cmcu,synth_cells,66673
 cmcu,timed_endpoints,60772
-cmcu,wire_length_um,4.45043e+06
+cmcu,wire_length_um,4.45047e+06
