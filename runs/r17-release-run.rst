@@ -14,11 +14,11 @@ pictures of r17's final database.
 r17 built the GDS and ran its sign-off, which met setup and hold and failed only on signoff/pending: the row
 ``cmcu:slack``, which r16's miss had put there, now had nothing failing under it, and sign-off fails a row under which
 nothing fails. The run was stopped at 00:03 UTC, in the sign-off step, once that was read; the row was removed
-(4fae6e5, whose changes since b587524 are signoff/pending, the README and the CI lanes of the Makefile and
-.ci/run, none of them an
-input of a build stage), and ``make signoff`` was run again at 4fae6e5 in r17's clone, on r17's build, with the same
-settings: run r17s. Its stage records were unchanged, so it rebuilt no stage and ran sign-off and the project's checks
-on r17's final database. r17s is not a clean run from an empty ``build/``; that run of 4fae6e5 was not made.
+(4fae6e5, whose changes since b587524 are signoff/pending, the README and the CI lanes of the Makefile and .ci/run,
+none of them an input of a build stage), and ``make signoff`` was run again at 4fae6e5 in r17's clone, on r17's build,
+with the same settings: run r17s. Its stage records were unchanged, so it rebuilt no stage and ran sign-off and the
+project's checks on r17's final database. r17s is not a clean run from an empty ``build/``; that run of 4fae6e5 was
+not made.
 
 Stages to the routed database
 -----------------------------

@@ -7,35 +7,41 @@ configuration and status, and a 64-bit baseband bus passes through in two regist
 (`cmcu`), with `CHANNELS` = 3 and six SRAM macros (one history SRAM per channel and three more), four clocks (`mclk`, `mclk_d2`, `mclk_d4`, `hclk`) and two
 modes (`func`, `shift`).
 
-![Routed CMCU](runs/figures/cmcu_routed_r16.png)
+![Routed CMCU](runs/figures/cmcu_routed_r17.png)
 
-Routed layout of release 1.2 (run r16, one clean `make signoff` of f0c8f58): history SRAMs along the south edge, the
-Kalman RAMs at the north centre facing each other across the Kalman band, the steering log north-east. The unit
-picture (runs/figures/cmcu_units_r16.png) draws each unit in its own colour with the macros named. The first build
-of release 1.2, run r15, is in runs/figures/cmcu_routed_r15.png and runs/figures/cmcu_units_r15.png, release 1.1's
-(run r14) in runs/figures/cmcu_routed_r14.png and runs/figures/cmcu_units_r14.png.
+Routed layout of release 1.2 (run r17, the `make signoff` of b587524 whose final database r17s signed off): history
+SRAMs along the south edge, the Kalman RAMs at the north centre facing each other across the Kalman band, the
+steering log north-east. The unit picture (runs/figures/cmcu_units_r17.png) draws each unit in its own colour with the
+macros named. Run r16's pictures are runs/figures/cmcu_routed_r16.png and runs/figures/cmcu_units_r16.png, r15's and
+release 1.1's (run r14) carry their run names in the same folder.
 
-![CMCU units](runs/figures/cmcu_units_r16.png)
+![CMCU units](runs/figures/cmcu_units_r17.png)
 
-## State: release 1.2 (commit f0c8f58, run r16), not signed off: setup misses by 0.016 ns at one endpoint
+## State: release 1.2 (commit 4fae6e5, runs r17 and r17s), SIGNOFF PASS; not yet one clean run
 
-**Release 1.2 is commit f0c8f58, built by run r16** (run record r16): one `make signoff` from a clean clone with an
-empty `build/` (12 back-end threads, an empty `HOME`), started at 14:52 UTC on 26 December and run to its end without
-a restart, through synthesis, placement, clock trees, routing, the ECO stage, finish, the GDS, sign-off and the
-project's own checks (4 h 22 min: 1 h 37 min to detailed routing, 1 h 19 min of ECO stage, 82 min of sign-off;
-r15 took 4 h 08 min).
-Later commits change only documents, run records, signoff/pending and the wire RC correlation script, which no build
-step runs.
+**Release 1.2 is commit 4fae6e5, built by run r17 and signed off by run r17s** (run record r17). r17 is one `make
+signoff` of b587524 from a clean clone with an empty `build/` (12 back-end threads, an empty `HOME`), started at 20:42
+UTC on 26 December, which built the GDS in 2 h 47 min (1 h 23 min to detailed routing, 1 h 19 min of ECO stage) and
+whose sign-off met every timing item but failed on signoff/pending: the row of r16's setup miss had nothing left
+failing under it. It was stopped in its sign-off step, the row was removed (4fae6e5, which changes no input of a
+build stage), and `make signoff` was run again at 4fae6e5 on r17's build (r17s, 00:04 UTC on 27 December): it
+rebuilt no stage and ended SIGNOFF PASS (28 passed) and "10 passed, 0 failed". **Sign-off reads SIGNOFF PASS on r17's final database, and every one of the
+project's own checks passes, but no single clean `make signoff` of 4fae6e5 from an empty `build/` has been run**;
+r17's stages up to detailed routing equal r16's byte for byte, so such a run is expected to repeat r17, and it is
+the one step left before release 1.2 counts as signed off from one clean run.
+Later commits change only documents and run records.
 
-Sign-off of r16's final database ended **SIGNOFF FAIL** (27 passed, failed: `slack`; not applicable: lock, frozen,
-rebuilt, levels, faults, record): setup at the slow corner in the functional mode misses by 0.016 ns at one of 17,408
-endpoints (`u_nco.address_q[3]` to `u_nco.magnitude_q[5]`), which the flow's own extraction read at +0.019 ns, so the
-ECO stage did not repair it. `make signoff` ended 9 passed, 1 failed: the failure is that sign-off run, and every one
-of the project's own checks passes, the clock report included. The `mclk` skew, r15's miss, is 0.548 ns at the slow
-corner (limit 0.6 ns), and every SRAM clock lead is inside 0.1 to 0.4 ns at both corners. The miss now stands in
-signoff/pending (row `cmcu:slack`, with its cause), so a sign-off run of this database reads SIGNOFF OPEN, not PASS.
-**Release 1.2 is not signed off.** Its cause and trial r16e are in the first of the open items below.
-The hand-off views (`make views`, `make check-views`, `make slack-table`) come from r16's build.
+Sign-off of r17's final database (r17s, `signoff run signoff/cmcu.toml -j 6 --record`): SIGNOFF PASS, 28 passed (not applicable: lock, frozen, rebuilt, levels, faults, record); worst setup +0.128 ns, worst hold +0.034 ns, power 61.4 mW, IR drop 0.10% on `VDD` and 0.07% on `VSS`, `drc` 3 of 3 items (6,018 s). The release
+bars (`signoff run --release`, on cores 12 to 14 beside r17s, at 4fae6e5) ended SIGNOFF PASS as well: 29 passed,
+`goals` and `record` included; not applicable: lock, frozen, rebuilt, levels, faults. The setup miss of r16 (-0.016 ns,
+`u_nco.address_q[3]` to `u_nco.magnitude_q[5]`) is gone: the ECO stage now adds setup repair to every pass that
+routes for another repair and runs it on its own below its 0.05 ns margin (b587524), and r17's first pass upsized
+one cell on that path. The clock report passes as in r16 (`mclk` skew 0.548 ns slow, every SRAM clock lead inside
+0.1 to 0.4 ns at both corners). The hand-off views (`make views`, `make check-views`, `make slack-table`) come from
+r17's build.
+
+Run r16 (commit f0c8f58) ended SIGNOFF FAIL on that one setup endpoint, with every project check passing; run r17 is
+its rebuild with the ECO change and nothing else.
 
 Run r15 (commit aa5d8d7), the first build of release 1.2, ended SIGNOFF PASS with the clock report failing on the
 `mclk` skew (0.721 ns), because the clock tree stage hung the SRAM branches at the mean register arrival and its
@@ -46,6 +52,10 @@ ended SIGNOFF OPEN. All stay buildable from their commits.
 
 Changes in release 1.2 since release 1.1 (back end only; the RTL is that of release 1.1):
 
+- ECO stage: setup repair (sizing, 0.05 ns margin) joins every pass that routes for another repair, and runs on its
+  own when the worst setup slack at the slow corner is below that margin (b587524; it ran only below 0 ns, which left
+  r16's one miss).
+- CI: the sign-off bench and the flow run as two lanes side by side (a3acdaf).
 - Clock tree: each SRAM and its pin-edge registers form a branch of their own. A root buffer beside the macro drives
   the SRAM clock pins and a branch buffer, which drives leaf buffers of at most 8 pin-edge registers each. Since the
   `mclk` skew counts the SRAM clock pins, each branch is placed against the latest other `mclk` register on the
@@ -97,36 +107,36 @@ Changes in release 1.1 since release 1.0:
 
 ## Targets and results
 
-Run r16 (release 1.2, commit f0c8f58) unless named otherwise: its final database and its sign-off (run record r16).
-Sign-off figures are sign-off's own, with its extraction. The bench, coverage and mutant rows are sign-off's on the RTL
-at 4a9a8c4, which f0c8f58 carries unchanged. Run r15's figures (aa5d8d7) are in commit f4b28a0's README, release
-1.1's (r14) in commit 8e12f24's.
+Run r17's final database (release 1.2) and the sign-off of it by run r17s (commit 4fae6e5) unless named otherwise
+(run record r17). Sign-off figures are sign-off's own, with its extraction. The bench, coverage and mutant rows are
+sign-off's on the RTL at 4a9a8c4, which 4fae6e5 carries unchanged. Run r16's figures (f0c8f58) are in commit
+a02354c's README, r15's (aa5d8d7) in commit f4b28a0's, release 1.1's (r14) in commit 8e12f24's.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| standard cells | about 31,000 planned at four channels; corrected plan at three (Size section) | 66,679 after synthesis; 84,030 in the final database, of which 1,617 are spare cells | r16 synthesis, clock report |
-| die and utilization | 3,780,000 to 3,786,400 um2, aspect 2.0, 52% | 2,751.84 x 1,375.92 um, 52.0% (cells 1,321,342 um2 with 13,869 um2 of spares, macros 581,795 um2) | r16 clock report |
-| setup and hold, both modes | 0 at every corner | **setup missed at the slow corner in the functional mode: -0.016 ns at 1 of 17,408 endpoints** (sign-off `slack`, 41 of 42 items); hold met, worst +0.034 ns (sign-off); project slack table on the flow's extraction: setup `mclk` +0.019 ns (slow), hold `mclk` +0.099 ns (fast, functional) and +0.033 ns (fast, shift) | r16 sign-off `slack`; slack table |
-| `hrdata` output budget | 0 | met | r16 sign-off `slack` |
-| recovery and removal | 0 | met in both modes at every corner | r16 sign-off `slack` |
-| insertion delay from the `mclk` pin | 2.7 ns to `mclk`, 3.0 ns to divided sinks | max 2.21 `mclk`, 1.94 `mclk_d2`, 2.06 `mclk_d4` (slow); 0.94, 0.81, 0.89 (fast) | r16 clock report |
-| skew within a domain, and on crossings | 0.6 ns | `mclk` 0.548 (slow), 0.249 (fast); the other domains 0.150 to 0.237; crossings at most 0.303 (slow) | r16 clock report |
-| SRAM clock lead over its pin-edge registers | 0.1 to 0.4 ns at both corners | met for all six SRAMs: 0.262 to 0.330 ns (slow), 0.102 to 0.135 ns (fast) | r16 clock report |
-| clock pins (sign-off `clocks`): slew, port skew in shift | 150 ps at typical; 1.2 ns | met (22 of 22 items); 22 register clock pins buffered for slew at the clock tree stage, none over 150 ps at the slow corner after routing; the divider registers held apart as an offset | r16 sign-off `clocks` |
-| slew, capacitance, fanout, port buffers | Liberty and SDC limits | none over (sign-off `electrical`, 19 of 19 items) | r16 sign-off `electrical` |
-| parasitics complete, LVS, routing | every loaded net; clean | every net annotated at every corner; LVS 12 of 12 items; routing 6 of 6 items | r16 sign-off `parasitics`, `lvs`, `routing` |
-| static IR drop | 3% per rail | 0.10% (1.25 mV on `VDD`), 0.07% (0.89 mV on `VSS`) | r16 sign-off `ir` |
-| power of the sustained workload, typical corner | none given | 61.4 mW on the bench run `workload` (r15 61.4 mW) | r16 sign-off `power` |
-| gate-level simulation | every run | 20 of 20 items on r16's netlists | r16 sign-off `gatesim` |
-| DRC (kit deck) | clean | clean: 3 of 3 items pass (4,871 s; density not checked; the SRAMs are black boxes) | r16 sign-off `drc` |
-| bench runs | 12 at most, under 40 s | 10 runs; 14 of 14 items pass | r16 sign-off `bench` |
-| RTL coverage | 90% of lines and branches | 98.4% of lines, 97.8% of branches | sign-off `coverage` at 4a9a8c4; r16 `coverage` passes |
-| mutants caught | 85% of 30, 70% of 20 in control | 27 of 30 (90%), 19 of 20 in control (95%); survivors 19, 22, 30 and 112, argued equivalent in doc/verification.rst | sign-off `mutants` at 4a9a8c4; r16 `mutants` passes with the same survivors |
-| control outputs known after reset (four-state run) | none unknown | 6,157 samples, none unknown | r16 `make fourstate` |
-| scan chains flushed | every chain | 8 chains (1,013 to 1,458 flops), 0 of 1,547 bits wrong in each | r16 scan flush of the routed netlist |
-| spare cells | every region of logic within reach | 147 clusters, 1,617 cells; every standard cell within 151 um of a cluster; none used, every input tied | r16 `make spare-report` |
-| hand-off views | every view | `make views` on the r16 build: Liberty at slow, typical and fast, LEF abstract, netlists with and without supplies, SPEF at three corners, SDC of both modes, GDS | r16 |
-| timing models against the routed database | 20 ps | 122 checks a corner pass at slow, typical and fast; self-test rejects a moved arc | r16 `make check-views` |
+| standard cells | about 31,000 planned at four channels; corrected plan at three (Size section) | 66,679 after synthesis; 84,030 in the final database, of which 1,617 are spare cells | r17 synthesis, clock report |
+| die and utilization | 3,780,000 to 3,786,400 um2, aspect 2.0, 52% | 2,751.84 x 1,375.92 um, 52.0% (cells 1,321,342 um2 with 13,869 um2 of spares, macros 581,795 um2) | r17 clock report |
+| setup and hold, both modes | 0 at every corner | met (sign-off `slack`, 42 of 42 items): worst setup +0.128 ns (functional, slow), worst hold +0.034 ns (shift, fast); project slack table on the flow's extraction: setup `mclk` +0.133 ns (slow), hold `mclk` +0.099 ns (fast, functional) and +0.033 ns (fast, shift) | r17s sign-off `slack`; r17 slack table |
+| `hrdata` output budget | 0 | met | r17s sign-off `slack` |
+| recovery and removal | 0 | met in both modes at every corner | r17s sign-off `slack` |
+| insertion delay from the `mclk` pin | 2.7 ns to `mclk`, 3.0 ns to divided sinks | max 2.21 `mclk`, 1.94 `mclk_d2`, 2.06 `mclk_d4` (slow); 0.94, 0.81, 0.89 (fast) | r17 clock report |
+| skew within a domain, and on crossings | 0.6 ns | `mclk` 0.548 (slow), 0.249 (fast); the other domains 0.150 to 0.237; crossings at most 0.303 (slow) | r17 clock report |
+| SRAM clock lead over its pin-edge registers | 0.1 to 0.4 ns at both corners | met for all six SRAMs: 0.262 to 0.330 ns (slow), 0.102 to 0.135 ns (fast) | r17 clock report |
+| clock pins (sign-off `clocks`): slew, port skew in shift | 150 ps at typical; 1.2 ns | met (22 of 22 items); 22 register clock pins buffered for slew at the clock tree stage, none over 150 ps at the slow corner after routing; the divider registers held apart as an offset | r17s sign-off `clocks` |
+| slew, capacitance, fanout, port buffers | Liberty and SDC limits | none over (sign-off `electrical`, 19 of 19 items) | r17s sign-off `electrical` |
+| parasitics complete, LVS, routing | every loaded net; clean | every net annotated at every corner; LVS 12 of 12 items; routing 6 of 6 items | r17s sign-off `parasitics`, `lvs`, `routing` |
+| static IR drop | 3% per rail | 0.10% (1.25 mV on `VDD`), 0.07% (0.89 mV on `VSS`) | r17s sign-off `ir` |
+| power of the sustained workload, typical corner | none given | 61.4 mW on the bench run `workload` (r16 61.4 mW) | r17s sign-off `power` |
+| gate-level simulation | every run | 20 of 20 items on r17's netlists | r17s sign-off `gatesim` |
+| DRC (kit deck) | clean | clean: 3 of 3 items pass (6,018 s; density not checked; the SRAMs are black boxes) | r17s sign-off `drc` |
+| bench runs | 12 at most, under 40 s | 10 runs; 14 of 14 items pass | r17s sign-off `bench` |
+| RTL coverage | 90% of lines and branches | 98.4% of lines, 97.8% of branches | sign-off `coverage` at 4a9a8c4; r17s `coverage` passes |
+| mutants caught | 85% of 30, 70% of 20 in control | 27 of 30 (90%), 19 of 20 in control (95%); survivors 19, 22, 30 and 112, argued equivalent in doc/verification.rst | sign-off `mutants` at 4a9a8c4; r17s `mutants` passes with the same survivors |
+| control outputs known after reset (four-state run) | none unknown | 6,157 samples, none unknown | r17s `make fourstate` |
+| scan chains flushed | every chain | 8 chains (1,013 to 1,458 flops), 0 of 1,547 bits wrong in each | r17s scan flush of the routed netlist |
+| spare cells | every region of logic within reach | 147 clusters, 1,617 cells; every standard cell within 151 um of a cluster; none used, every input tied | r17s `make spare-report` |
+| hand-off views | every view | `make views` on the r17 build: Liberty at slow, typical and fast, LEF abstract, netlists with and without supplies, SPEF at three corners, SDC of both modes, GDS | r17 |
+| timing models against the routed database | 20 ps | 122 checks a corner pass at slow, typical and fast; self-test rejects a moved arc | r17s `make check-views` |
 
 ## Tools
 
@@ -141,7 +151,7 @@ The flow also needs Yosys with `read_slang`, OpenROAD, OpenSTA (`sta`), Verilato
 | `make ci` | the test command, in two lanes side by side: sign-off `lock`, `design`, `bench`, `coverage` and `mutants` (on `BENCH_CPUS`, cores 4 to 7 from `.ci/run` on a machine of 8 cores or more), and on `CPUS` the flow through placement, the early sign-off run on the placed database, the floorplan and scan check and its self-test, the SRAM read data reach check and its self-test, the scan flush of the placed netlist and its self-test; ends with `N passed, N failed` |
 | `make place` | synthesis, floorplan, scan flop replacement, power grid, global placement, scan stitching, repair, detailed placement |
 | `make gds` | continues from placement: clock trees and post-tree repair, global routing with antenna repair, detailed routing, the ECO stage, fill, extraction at both corners, the final database, netlist and SPEF, and the GDS |
-| `make eco` | the post-route ECO stage on the routed database: a functional pass (slew, capacitance, fanout, setup at slow, hold at either corner, register clock pins over the clock slew limit), a shift-mode hold pass and a second functional pass, each legalizing the changed cells, routing again (clock nets whose wires hold a segment reduced to a point routed again whole), extracting, and mending nets that the extraction finds open, or handing its input on when it has nothing to repair; part of `make gds` |
+| `make eco` | the post-route ECO stage on the routed database: a functional pass (slew, capacitance, fanout, setup at slow below 0.05 ns or with any other repair, hold at either corner, register clock pins over the clock slew limit), a shift-mode hold pass and a second functional pass, each legalizing the changed cells, routing again (clock nets whose wires hold a segment reduced to a point routed again whole), extracting, and mending nets that the extraction finds open, or handing its input on when it has nothing to repair; part of `make gds` |
 | `make macro-reach` | holds the placed database to the SRAM read data limits (pin to capture register 100 um, Kalman capture register to MAC register 1,200 um); `make macro-reach-selftest` shows it fail with one register moved away |
 | `make unit-picture` | the picture of the units in their own colours with the macros named, from the placed database or `PICTURE_DB` |
 | `make views` | the hand-off views under `build/cmcu/views/`: Liberty timing models at the slow, typical and fast corners with the forwarded clocks, LEF abstract, netlists with and without supply and fill cells, SPEF at each corner, the SDC of both modes with every name resolved, and the GDS |
@@ -175,33 +185,30 @@ inputs changes.
 
 ## Open items
 
-Each miss stands in `signoff/pending` with its figure, cause and attempts. Figures are run r16's (release 1.2).
+`signoff/pending` is empty: sign-off fails nothing on release 1.2. Figures are run r17's (release 1.2) unless named.
 
-- Sign-off setup at the slow corner in the functional mode misses by 0.016 ns at one endpoint, `u_nco.address_q[3]`
-  to `u_nco.magnitude_q[5]` (signoff/pending, row `cmcu:slack`). The flow's extraction read it at +0.019 ns, and the
-  ECO stage adds setup repair to a pass only when that extraction reads a miss, although the repair itself keeps 0.05
-  ns of margin. Either setup repair in every ECO pass that runs, or a trigger at the repair's own margin, would have
-  taken this path. Trial r16e ran r16's first ECO pass again from its routed database with setup repair added to it
-  (flow/eco.tcl changed in the trial's copy only): one cell upsized, the flow's `mclk` setup at the slow corner
-  +0.134 ns, hold met, 2,635 s; sign-off was not run on it, and the change is not in the flow. Launch and capture
-  share the tree down to `clkbuf_4_0_0_mclk_regs` and the launch clock arrives 0.198 ns after the capture clock below
-  it; in r15 sign-off's worst setup was +0.051 ns. Why r16's tree came out so here was not traced. The path runs
-  through a `sg13g2_nor2_1` (`_098142_`) that drives 86 fF with a 1.1 ns slew, and the flow's extraction read it
-  0.035 ns more optimistic than sign-off's.
+- Release 1.2's SIGNOFF PASS (run r17s) is a second `make signoff` on r17's build at 4fae6e5, after r17's own
+  sign-off failed on a stale pending row; the build stages were not rerun (their inputs were unchanged by content).
+  One clean `make signoff` of 4fae6e5 from an empty `build/` has not been run. r17's stage reports up to detailed
+  routing equal r16's byte for byte, so it is expected to repeat r17, but that is not shown.
+- Setup at the slow corner in the functional mode has 0.128 ns at sign-off (r17s), and the flow's extraction reads
+  about 0.035 ns more optimistic than sign-off's on the path that r16 missed (`u_nco.address_q[3]` to
+  `u_nco.magnitude_q[5]`, read +0.019 ns against -0.016 ns); the ECO stage's setup margin of 0.05 ns covers that
+  difference with little to spare. The flow's extraction scales R and C by 1.11 at the slow corner, sign-off C by 1.12.
 - The SRAM clock lead of `u_kram_a` at the fast corner is 0.102 ns against the window's 0.1 ns (r15: 0.103 ns); its
   slow-corner lead of 0.262 ns sits at the low end of the 0.25 to 0.37 ns band that the clock tree stage aims for, and
   the stage's prediction for it was 0.300 ns.
 - Two SRAM branches (`u_hist[0]`, `u_hist[2]`) found no tree net early enough within reach and came out 0.065 and
   0.097 ns after their target on the tree stage's estimate; the skew still met its limit (0.548 ns), but the stage
   neither widens its search nor adds a tree buffer for such a branch.
-- Detailed routing's own antenna rounds take a few nets over the fanout limit of 8 (four in r16), which only the ECO
+- Detailed routing's own antenna rounds take a few nets over the fanout limit of 8 (four in r16 and r17), which only the ECO
   stage repairs, with a whole-block incremental route (41 minutes for pass 1 of r16, which also repaired a hold
   miss of -0.001 ns), and that route's own antenna round took one more net over, which pass 3 repaired with one
   buffer in 34 minutes. Global routing's split of such nets sees only the diodes of its own antenna repair.
 - The router writes, in every ECO route's first round, some segments of trunk clock nets (rule `clock_trunk`) as a
-  single point (97 and 70 nets in the two routed passes of r16); the ECO stage finds them and routes those nets again
+  single point (97 and 70 nets in the two routed passes of r16 and of r17); the ECO stage finds them and routes those nets again
   whole, after which none was left and no net was open. The cause inside the router is not traced.
-- Each ECO pass that repairs takes 34 to 41 minutes on 12 threads (r16), mostly in whole-block incremental routes,
+- Each ECO pass that repairs takes 34 to 41 minutes on 12 threads (r16, r17), mostly in whole-block incremental routes,
   even for a one-buffer change.
 - The fitted wire estimate reads setup about 0.3 ns pessimistic and hold about 0.1 ns optimistic at global routing.
   The correlation was repeated on r15's routed database (runs/r15-rc-correlation.txt; specification, Wire
@@ -217,16 +224,19 @@ Each miss stands in `signoff/pending` with its figure, cause and attempts. Figur
   epochs after the measurements return.
 - The Kalman unit does not fit the band wholly: 124 of the 447 MAC registers settle south of `u_kram_b`, towards the
   phasemeters, and a placement region for the band made the placer diverge (run record r08 trials).
-- Size: three channels give 84,030 standard cells in r16's final database (clock report), 82,413 without the spare
+- Size: three channels give 84,030 standard cells in r17's final database (as in r16's) (clock report), 82,413 without the spare
   cells, about 2.7 times the 31,000 of the statement of work. The
   specification's Size section gives the corrected plan per unit.
 - Four mutants survive at 4a9a8c4: two hold a clock gate open in functional mode, which changes no output, and the
   bench may not look inside the block (sign-off's design check refuses it), so the gated clocks are not checked to
   stop; the Kalman window select and the ensemble's seeded record mutants are argued equivalent at the outputs
   (doc/verification.rst, Limits), in writing, not by proof.
+- CI (`make ci`) runs the sign-off bench beside the flow. `.ci/run` of 4fae6e5 in a clean clone, alone on the
+  machine (bench on cores 4 to 7, flow on 0 to 3), took 1,151 s (19 min 11 s), 10 passed, 0 failed, against the
+  20-minute aim with 49 s to spare; the serial CI took 26 to 28 minutes. A slower machine would miss the aim.
 - The SRAMs have no production test from the chip's pins: their BIST ports are tied off, the scan chains hold flops
   only, and the memory windows only read.
-- Chain 7 holds every `hclk` flop (1,458 in r16) and is about 44% longer than the `mclk` chains (1,013 to 1,014 each),
+- Chain 7 holds every `hclk` flop (1,458 in r17) and is about 44% longer than the `mclk` chains (1,013 to 1,014 each),
   since each chain keeps to one tester clock.
 - The four-state reset check (`make fourstate`, with `make fourstate-selftest` showing it fail without resets) runs
   in `make signoff`, not in CI, since it takes three minutes.
