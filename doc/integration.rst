@@ -96,13 +96,14 @@ Clock        Edge  slow (ns)  typical (ns)  fast (ns)
 ``dds_clk``  fall  2.046      1.321         0.888
 ===========  ====  =========  ============  =========
 
-The figures are those of the r17 views (release 1.2), at a 10 fF load (r16 within 1 ps; r15: 1.886 / 1.186 / 0.788 ns for ``adc_clk``
-rising, 1.999 / 1.283 / 0.862 ns for ``dds_clk`` rising). The insertion delay from the ``mclk`` pin to the block's
-``mclk`` registers is 1.66 to 2.21 ns at the slow corner and 0.69 to 0.94 ns at the fast corner in r17 (clock report
-on the final database, SRAM clock pins included), and the tree is specified to at most 2.7 ns to ``mclk`` sinks and
-3.0 ns to divided-clock sinks. The timing model carries the earliest and latest arrival at the registers that ``mclk``
-and ``hclk`` clock directly as clock tree arcs, so that your tree can be balanced against them. The registers of the
-divided clocks are not in those arcs. Their latency is in the arcs of the forwarded clocks and of the ADC and DDS ports.
+The figures are those of the r17 views (release 1.2), at a 10 fF load (r16 within 1 ps; r15: 1.886 / 1.186 / 0.788 ns
+for ``adc_clk`` rising, 1.999 / 1.283 / 0.862 ns for ``dds_clk`` rising). The insertion delay from the ``mclk`` pin to
+the block's ``mclk`` registers is 1.66 to 2.21 ns at the slow corner and 0.69 to 0.94 ns at the fast corner in r17
+(clock report on the final database, SRAM clock pins included), and the tree is specified to at most 2.7 ns to
+``mclk`` sinks and 3.0 ns to divided-clock sinks. The timing model carries the earliest and latest arrival at the
+registers that ``mclk`` and ``hclk`` clock directly as clock tree arcs, so that your tree can be balanced against
+them. The registers of the divided clocks are not in those arcs. Their latency is in the arcs of the forwarded clocks
+and of the ADC and DDS ports.
 
 ``hclk`` is asynchronous to ``mclk``. Every path between the two clocks is inside the block and ends on a synchronizer
 or on data that a synchronized handshake holds still, so no path between them needs a constraint at the chip level.

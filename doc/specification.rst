@@ -289,9 +289,9 @@ utilization added to the core                        0.38%
 farthest standard cell from a cluster (placed)       151 um
 ===================================================  ==============================
 
-In r17's final database (release 1.2; r16's the same) the standard cells, spares included, and the macros fill 52.0% of the core (release 1.1: 51.7%
-without spares). A cluster fills 0.4% of its tile, so the local placement density hardly changes. The clock report
-counts the spares in a row of their own, apart from the logic.
+In r17's final database (release 1.2; r16's the same) the standard cells, spares included, and the macros fill 52.0%
+of the core (release 1.1: 51.7% without spares). A cluster fills 0.4% of its tile, so the local placement density
+hardly changes. The clock report counts the spares in a row of their own, apart from the logic.
 
 Power grid
 ==========
@@ -501,16 +501,16 @@ worst crossing skew (0.6)                0.303 (0.334)               0.134 (0.14
 SRAM clock lead, least (0.1 to 0.4)      0.262 to 0.323 (0.264)      0.102 to 0.132 (0.103)
 =======================================  ==========================  ==========================
 
-In r15 the branches were hung where their registers met the mean register arrival, and the tree stage's choice of
-net is coarse (only nets with room under the fanout limit within 1,000 um qualify): the Kalman RAMs, the steering log
-and ``u_hist[1]`` came out about 0.1 ns early and ``u_hist[0]`` and ``u_hist[2]`` about 0.3 ns late already on the
-estimate, and routing moved the whole tree alike by about +0.06 ns. The earliest SRAM clock pin (``u_hist[1]``,
-1.527 ns) then lay 0.72 ns before the latest register. In r16 and r17 the SRAM clock pins arrive at 1.73 to 1.90 ns, no
+In r15 the branches were hung where their registers met the mean register arrival, and the tree stage's choice of net
+is coarse (only nets with room under the fanout limit within 1,000 um qualify): the Kalman RAMs, the steering log and
+``u_hist[1]`` came out about 0.1 ns early and ``u_hist[0]`` and ``u_hist[2]`` about 0.3 ns late already on the
+estimate, and routing moved the whole tree alike by about +0.06 ns. The earliest SRAM clock pin (``u_hist[1]``, 1.527
+ns) then lay 0.72 ns before the latest register. In r16 and r17 the SRAM clock pins arrive at 1.73 to 1.90 ns, no
 longer the domain's earliest sinks, and the skew runs from a register at 1.683 ns to one at 2.231 ns. The lead of
-``u_kram_a`` at the fast corner keeps only 2 ps inside its window, as in r15.
-In r07 the ``mclk`` skew missed at the slow corner, from the gated branches arriving about 0.2 ns early; from r12 to
-r14 the split of the gated branches' 16- and 32-load drivers added a level there and the skew met its limit, though no
-trial separated the split from the other changes.
+``u_kram_a`` at the fast corner keeps only 2 ps inside its window, as in r15. In r07 the ``mclk`` skew missed at the
+slow corner, from the gated branches arriving about 0.2 ns early; from r12 to r14 the split of the gated branches' 16-
+and 32-load drivers added a level there and the skew met its limit, though no trial separated the split from the other
+changes.
 
 In the shift mode every register is on a port path, through ``scan_en`` and the raw resets, so the port skew window
 of 1.2 ns (3% of the 40 ns scan period) holds for the divider registers too. They sit at the ``mclk`` root, about

@@ -23,22 +23,23 @@ release 1.1's (run r14) carry their run names in the same folder.
 signoff` of b587524 from a clean clone with an empty `build/` (12 back-end threads, an empty `HOME`), started at 20:42
 UTC on 26 December, which built the GDS in 2 h 47 min (1 h 23 min to detailed routing, 1 h 19 min of ECO stage) and
 whose sign-off met every timing item but failed on signoff/pending: the row of r16's setup miss had nothing left
-failing under it. It was stopped in its sign-off step, the row was removed (4fae6e5, which changes no input of a
-build stage), and `make signoff` was run again at 4fae6e5 on r17's build (r17s, 00:04 UTC on 27 December): it
-rebuilt no stage and ended SIGNOFF PASS (28 passed) and "10 passed, 0 failed". **Sign-off reads SIGNOFF PASS on r17's final database, and every one of the
-project's own checks passes, but no single clean `make signoff` of 4fae6e5 from an empty `build/` has been run**;
-r17's stages up to detailed routing equal r16's byte for byte, so such a run is expected to repeat r17, and it is
-the one step left before release 1.2 counts as signed off from one clean run.
-Later commits change only documents and run records.
+failing under it. It was stopped in its sign-off step, the row was removed (4fae6e5, which changes no input of a build
+stage), and `make signoff` was run again at 4fae6e5 on r17's build (r17s, 00:04 UTC on 27 December): it rebuilt no
+stage and ended SIGNOFF PASS (28 passed) and "10 passed, 0 failed". **Sign-off reads SIGNOFF PASS on r17's final
+database, and every one of the project's own checks passes, but no single clean `make signoff` of 4fae6e5 from an
+empty `build/` has been run**; r17's stages up to detailed routing equal r16's byte for byte, so such a run is
+expected to repeat r17, and it is the one step left before release 1.2 counts as signed off from one clean run. Later
+commits change only documents and run records.
 
-Sign-off of r17's final database (r17s, `signoff run signoff/cmcu.toml -j 6 --record`): SIGNOFF PASS, 28 passed (not applicable: lock, frozen, rebuilt, levels, faults, record); worst setup +0.128 ns, worst hold +0.034 ns, power 61.4 mW, IR drop 0.10% on `VDD` and 0.07% on `VSS`, `drc` 3 of 3 items (6,018 s). The release
-bars (`signoff run --release`, on cores 12 to 14 beside r17s, at 4fae6e5) ended SIGNOFF PASS as well: 29 passed,
-`goals` and `record` included; not applicable: lock, frozen, rebuilt, levels, faults. The setup miss of r16 (-0.016 ns,
-`u_nco.address_q[3]` to `u_nco.magnitude_q[5]`) is gone: the ECO stage now adds setup repair to every pass that
-routes for another repair and runs it on its own below its 0.05 ns margin (b587524), and r17's first pass upsized
-one cell on that path. The clock report passes as in r16 (`mclk` skew 0.548 ns slow, every SRAM clock lead inside
-0.1 to 0.4 ns at both corners). The hand-off views (`make views`, `make check-views`, `make slack-table`) come from
-r17's build.
+Sign-off of r17's final database (r17s, `signoff run signoff/cmcu.toml -j 6 --record`): SIGNOFF PASS, 28 passed (not
+applicable: lock, frozen, rebuilt, levels, faults, record); worst setup +0.128 ns, worst hold +0.034 ns, power 61.4
+mW, IR drop 0.10% on `VDD` and 0.07% on `VSS`, `drc` 3 of 3 items (6,018 s). The release bars (`signoff run
+--release`, on cores 12 to 14 beside r17s, at 4fae6e5) ended SIGNOFF PASS as well: 29 passed, `goals` and `record`
+included; not applicable: lock, frozen, rebuilt, levels, faults. The setup miss of r16 (-0.016 ns,
+`u_nco.address_q[3]` to `u_nco.magnitude_q[5]`) is gone: the ECO stage now adds setup repair to every pass that routes
+for another repair and runs it on its own below its 0.05 ns margin (b587524), and r17's first pass upsized one cell on
+that path. The clock report passes as in r16 (`mclk` skew 0.548 ns slow, every SRAM clock lead inside 0.1 to 0.4 ns at
+both corners). The hand-off views (`make views`, `make check-views`, `make slack-table`) come from r17's build.
 
 Run r16 (commit f0c8f58) ended SIGNOFF FAIL on that one setup endpoint, with every project check passing; run r17 is
 its rebuild with the ECO change and nothing else.
@@ -115,7 +116,7 @@ a02354c's README, r15's (aa5d8d7) in commit f4b28a0's, release 1.1's (r14) in co
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
 | standard cells | about 31,000 planned at four channels; corrected plan at three (Size section) | 66,679 after synthesis; 84,030 in the final database, of which 1,617 are spare cells | r17 synthesis, clock report |
-| die and utilization | 3,780,000 to 3,786,400 um2, aspect 2.0, 52% | 2,751.84 x 1,375.92 um, 52.0% (cells 1,321,342 um2 with 13,869 um2 of spares, macros 581,795 um2) | r17 clock report |
+| die and utilization | 3,780,000 to 3,786,400 um2, aspect 2.0, 52% | 2,751.84 x 1,375.92 um, 52.0% (cells 1,321,346 um2 with 13,869 um2 of spares, macros 581,795 um2) | r17 clock report |
 | setup and hold, both modes | 0 at every corner | met (sign-off `slack`, 42 of 42 items): worst setup +0.128 ns (functional, slow), worst hold +0.034 ns (shift, fast); project slack table on the flow's extraction: setup `mclk` +0.133 ns (slow), hold `mclk` +0.099 ns (fast, functional) and +0.033 ns (fast, shift) | r17s sign-off `slack`; r17 slack table |
 | `hrdata` output budget | 0 | met | r17s sign-off `slack` |
 | recovery and removal | 0 | met in both modes at every corner | r17s sign-off `slack` |
@@ -201,15 +202,15 @@ inputs changes.
 - Two SRAM branches (`u_hist[0]`, `u_hist[2]`) found no tree net early enough within reach and came out 0.065 and
   0.097 ns after their target on the tree stage's estimate; the skew still met its limit (0.548 ns), but the stage
   neither widens its search nor adds a tree buffer for such a branch.
-- Detailed routing's own antenna rounds take a few nets over the fanout limit of 8 (four in r16 and r17), which only the ECO
-  stage repairs, with a whole-block incremental route (41 minutes for pass 1 of r16, which also repaired a hold
-  miss of -0.001 ns), and that route's own antenna round took one more net over, which pass 3 repaired with one
+- Detailed routing's own antenna rounds take a few nets over the fanout limit of 8 (four in r16 and r17), which only
+  the ECO stage repairs, with a whole-block incremental route (41 minutes for pass 1 of r16, which also repaired a
+  hold miss of -0.001 ns), and that route's own antenna round took one more net over, which pass 3 repaired with one
   buffer in 34 minutes. Global routing's split of such nets sees only the diodes of its own antenna repair.
 - The router writes, in every ECO route's first round, some segments of trunk clock nets (rule `clock_trunk`) as a
-  single point (97 and 70 nets in the two routed passes of r16 and of r17); the ECO stage finds them and routes those nets again
-  whole, after which none was left and no net was open. The cause inside the router is not traced.
-- Each ECO pass that repairs takes 34 to 41 minutes on 12 threads (r16, r17), mostly in whole-block incremental routes,
-  even for a one-buffer change.
+  single point (97 and 70 nets in the two routed passes of r16 and of r17); the ECO stage finds them and routes those
+  nets again whole, after which none was left and no net was open. The cause inside the router is not traced.
+- Each ECO pass that repairs takes 34 to 41 minutes on 12 threads (r16, r17), mostly in whole-block incremental
+  routes, even for a one-buffer change.
 - The fitted wire estimate reads setup about 0.3 ns pessimistic and hold about 0.1 ns optimistic at global routing.
   The correlation was repeated on r15's routed database (runs/r15-rc-correlation.txt; specification, Wire
   parasitics): the capacitance fits within 8%, the estimate's resistance is about a quarter high, and the values
@@ -224,9 +225,9 @@ inputs changes.
   epochs after the measurements return.
 - The Kalman unit does not fit the band wholly: 124 of the 447 MAC registers settle south of `u_kram_b`, towards the
   phasemeters, and a placement region for the band made the placer diverge (run record r08 trials).
-- Size: three channels give 84,030 standard cells in r17's final database (as in r16's) (clock report), 82,413 without the spare
-  cells, about 2.7 times the 31,000 of the statement of work. The
-  specification's Size section gives the corrected plan per unit.
+- Size: three channels give 84,030 standard cells in r17's final database (clock report; r16 the same), 82,413 without
+  the spare cells, about 2.7 times the 31,000 of the statement of work. The specification's Size section gives the
+  corrected plan per unit.
 - Four mutants survive at 4a9a8c4: two hold a clock gate open in functional mode, which changes no output, and the
   bench may not look inside the block (sign-off's design check refuses it), so the gated clocks are not checked to
   stop; the Kalman window select and the ensemble's seeded record mutants are argued equivalent at the outputs
