@@ -111,11 +111,15 @@ Dividers, monitor and resets are specified in section Clocks, resets and crossin
 Size
 ====
 
-The statement of work estimated about 31,000 standard cells for four channels. With ``CHANNELS`` = 3 the first synthesis
-gave 66,705 cells (run r01), and the sizing parameter is set, so the plan is corrected to the synthesized size rather than
-cut to the estimate. The planned count of each unit below is that of the frozen RTL's synthesis (commit a3d74fd, 66,726
-cells with the six SRAM macros). The netlist is flat after mapping, so registers are counted by their names and every other
-cell is counted with the unit whose registers it drives (``scripts/unit_map.py``).
+The statement of work plans the block at about 31,000 standard cells for four channels, and sign-off's size check
+allows 1.5 times the plan (46,500 cells) in the synthesized netlist. With ``CHANNELS`` = 3 synthesis gives 66,679 cells
+(66,669 without ties and buffers, the figure that sign-off counts), about 2.15 times the plan and 1.43 times the bar.
+The block therefore misses its planned size, and the size check stands as an open item on the sign-off list. Meeting
+the bar needs a smaller architecture, since the three largest units below already come to 50,036 cells.
+
+The count of each unit below is that of the synthesis at RTL freeze (commit a3d74fd, 66,726 cells with the six SRAM
+macros). The netlist is flat after mapping, so registers are counted by their names and every other cell is counted
+with the unit whose registers it drives (``scripts/unit_map.py``).
 
 ==============================================  ======  =====
 Unit                                             Cells  Flops
@@ -136,8 +140,8 @@ Constants and cells driving no register            942      0
 
 The clamp of the Kalman normalizing addend, an RTL change after the freeze, adds 29 cells and 4 flops to the Kalman
 filter (12,094 cells, 1,426 flops, 66,757 cells in all at commit 7f6ca34). The carry-save multiplier stage 1
-(commit 4a9a8c4) keeps 240 stage 1 register bits where the carry-propagated partial products kept 124, and synthesis
-gives 66,679 cells with 8,550 flops in all. Scan flops, the clock trees, the reset and
+(commit 4a9a8c4) keeps 240 stage 1 register bits where the carry-propagated partial products kept 124, which gives the 8,550 flops of
+the synthesis above. Scan flops, the clock trees, the reset and
 port buffers and timing repair add about a quarter to the count. The routed count of each run is given in its run
 record.
 

@@ -2,8 +2,8 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# twice the estimate of about 31,000 cells at four channels in the statement of work
-cells = 62000
+# planned size: about 31,000 cells at four channels in the statement of work
+cells = 31000
 
 [limits]
 ir_drop_pct = 3

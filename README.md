@@ -17,7 +17,15 @@ release 1.1's (run r14) carry their run names in the same folder.
 
 ![CMCU units](runs/figures/cmcu_units_r17.png)
 
-## State: release 1.2 (commit 4fae6e5, runs r17 and r17s), SIGNOFF PASS; not yet one clean run
+## State: release 1.2 (commit 4fae6e5, runs r17 and r17s); misses its planned size, so not signed off in full
+
+**The block misses its planned size.** The locked limits plan the block at 31,000 cells, and sign-off's `size` check
+allows 1.5 times that, 46,500 cells, in the synthesized netlist; the netlist has 66,669 (buffers and ties aside,
+66,679 in all). The miss is listed in signoff/pending (row `cmcu:size:cells`), so sign-off of release 1.2 reads
+SIGNOFF OPEN and not SIGNOFF PASS, and **release 1.2 is not signed off in full**. This was read by `signoff run
+--only lock,size` on the synthesis of this commit's RTL, which is release 1.2's; the full sign-off was not run again
+under the new limit. Meeting the bar needs a smaller architecture (specification, Size). Everything below was judged
+with the earlier limit of 62,000 cells, under which `size` passed.
 
 **Release 1.2 is commit 4fae6e5, built by run r17 and signed off by run r17s** (run record r17). r17 is one `make
 signoff` of b587524 from a clean clone with an empty `build/` (12 back-end threads, an empty `HOME`), started at 20:42
@@ -115,7 +123,7 @@ a02354c's README, r15's (aa5d8d7) in commit f4b28a0's, release 1.1's (r14) in co
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| standard cells | about 31,000 planned at four channels; corrected plan at three (Size section) | 66,679 after synthesis; 84,030 in the final database, of which 1,617 are spare cells | r17 synthesis, clock report |
+| standard cells (sign-off `size`) | 31,000 planned; at most 46,500 after synthesis, buffers and ties aside | **missed**: 66,669 after synthesis (66,679 with ties); 84,030 in the final database, of which 1,617 are spare cells; listed in signoff/pending | `signoff run --only lock,size` at this commit; r17 clock report |
 | die and utilization | 3,780,000 to 3,786,400 um2, aspect 2.0, 52% | 2,751.84 x 1,375.92 um, 52.0% (cells 1,321,346 um2 with 13,869 um2 of spares, macros 581,795 um2) | r17 clock report |
 | setup and hold, both modes | 0 at every corner | met (sign-off `slack`, 42 of 42 items): worst setup +0.128 ns (functional, slow), worst hold +0.034 ns (shift, fast); project slack table on the flow's extraction: setup `mclk` +0.133 ns (slow), hold `mclk` +0.099 ns (fast, functional) and +0.033 ns (fast, shift) | r17s sign-off `slack`; r17 slack table |
 | `hrdata` output budget | 0 | met | r17s sign-off `slack` |
@@ -186,7 +194,7 @@ inputs changes.
 
 ## Open items
 
-`signoff/pending` is empty: sign-off fails nothing on release 1.2. Figures are run r17's (release 1.2) unless named.
+`signoff/pending` holds one row, the size miss (`cmcu:size:cells`). Figures are run r17's (release 1.2) unless named.
 
 - Release 1.2's SIGNOFF PASS (run r17s) is a second `make signoff` on r17's build at 4fae6e5, after r17's own
   sign-off failed on a stale pending row; the build stages were not rerun (their inputs were unchanged by content).
@@ -225,9 +233,10 @@ inputs changes.
   epochs after the measurements return.
 - The Kalman unit does not fit the band wholly: 124 of the 447 MAC registers settle south of `u_kram_b`, towards the
   phasemeters, and a placement region for the band made the placer diverge (run record r08 trials).
-- Size: three channels give 84,030 standard cells in r17's final database (clock report; r16 the same), 82,413 without
-  the spare cells, about 2.7 times the 31,000 of the statement of work. The specification's Size section gives the
-  corrected plan per unit.
+- Size: the synthesized netlist has 66,669 cells against sign-off's bar of 46,500 (1.5 times the 31,000 planned), so
+  the block misses its planned size and is not signed off in full (signoff/pending). The final database of r17 holds
+  84,030 standard cells, 82,413 without the spare cells, about 2.7 times the plan. The specification's Size section
+  gives the count per unit.
 - Four mutants survive at 4a9a8c4: two hold a clock gate open in functional mode, which changes no output, and the
   bench may not look inside the block (sign-off's design check refuses it), so the gated clocks are not checked to
   stop; the Kalman window select and the ensemble's seeded record mutants are argued equivalent at the outputs
