@@ -248,6 +248,9 @@ PROGRAM = [
     op(ra=P00, add="ra", rb=R_MEAS, a="rb", a_mode="u23", load=True, sat="nonneg",
        write=("a", VARIANCE), div_start=True),
 
+    # Restart the drift at 0 as a seed does. The op issues while the divider works, so it costs no cycle.
+    op(load=True, write=("a", DRIFT)),
+
     # Gains K = P[:,0] / S
     label("gain"),
     control("waitdiv"),
@@ -485,6 +488,7 @@ class KalmanEngine:
         self.channels = channels
         self.ram_a, self.ram_b = ram_init(channels)
         self.seeded = [0] * channels
+        self.reacquire = [0] * channels
         self.outputs = [dict(phase=0, freq=0, var=0, valid=0, jump=0, seeded=0)
                         for _ in range(channels)]
         self.accumulator = 0
@@ -579,10 +583,12 @@ class KalmanEngine:
                 self._execute(instruction, channel, measurement, staged)
             elif kind == "branch_nomeas" and not measurement_ok:
                 pc = LABELS[instruction["target"]]
-            elif kind == "branch_nojump" and not self.jump:
+            elif kind == "branch_nojump" and not (self.jump and not self.reacquire[channel]):
                 pc = LABELS[instruction["target"]]
             elif kind == "end":
                 break
+        # The next epoch updates with the covariance that a seed or reinflation left, even when flagged
+        self.reacquire[channel] = int(seeding or (self.jump and not self.reacquire[channel]))
         self.seeded[channel] = 1
         self.outputs[channel] = dict(phase=staged["phase"], freq=staged["freq"],
                                      var=staged["var"], valid=1, jump=self.jump, seeded=1)
@@ -603,12 +609,13 @@ class KalmanEngine:
 
 
 class ChannelState:
-    """State of one channel for kalman_epoch(): its RAM words and seeded flag."""
+    """State of one channel for kalman_epoch(): its RAM words, seeded and re-acquisition flags."""
 
     def __init__(self):
         self.words_a = [0] * 32
         self.words_b = [0] * 16
         self.seeded = 0
+        self.reacquire = 0
         self.output = dict(phase=0, freq=0, var=0, valid=0, jump=0, seeded=0)
 
 
@@ -619,11 +626,13 @@ def kalman_epoch(state, z, z_ok, params):
     engine.ram_b[0:16] = state.words_b
     engine.ram_b[0:8] = list(params)
     engine.seeded[0] = state.seeded
+    engine.reacquire[0] = state.reacquire
     engine.outputs[0] = dict(state.output)
     outputs = engine.run_epoch([z, 0, 0], [z_ok, 0, 0], [1, 0, 0])[0]
     state.words_a = engine.ram_a[0:32]
     state.words_b = engine.ram_b[0:16]
     state.seeded = engine.seeded[0]
+    state.reacquire = engine.reacquire[0]
     state.output = dict(outputs)
     return state, outputs
 
@@ -707,6 +716,27 @@ def _selftest():
     status = "ok" if jump_epochs == [40] else "FAIL"
     failures += status != "ok"
     print("wrap and jump: jump flagged at epochs %s %s" % (jump_epochs, status))
+
+    # Check re-acquisition after a step over four epochs and after seeding far off
+    for name, frequency, steps in (("split step", 1464.7, [-164, -4094, -4132, -170]),
+                                   ("split step", 1464.7, [164, 4094, 4132, 170]),
+                                   ("offset", 8000.0, []),
+                                   ("offset", -30000.0, [])):
+        state = ChannelState()
+        offset = 0
+        jump_epochs = []
+        for epoch in range(60):
+            if 17 <= epoch < 17 + len(steps):
+                offset += steps[epoch - 17]
+            z = int(round(0x12345678 + frequency * epoch + offset)) & MASK32
+            state, outputs = kalman_epoch(state, z, 1, KPARAM_DEFAULTS)
+            if outputs["jump"]:
+                jump_epochs.append(epoch)
+        estimate = signed(outputs["freq"], 32) / 65536.0
+        status = "ok" if jump_epochs and jump_epochs[-1] < 25 and abs(estimate - frequency) < 0.5 else "FAIL"
+        failures += status != "ok"
+        print("%s %s: jump flagged at epochs %s, f after 60 epochs %.2f %s"
+              % (name, steps or frequency, jump_epochs, estimate, status))
     return failures
 
 

@@ -259,6 +259,8 @@ module cmcu_kalman #(
   logic        measurement_ok_q;
   logic        jump_q;
   logic [CHANNELS-1:0] seeded_q;
+  logic [CHANNELS-1:0] reacquire_q;
+  logic        reacquire_run_q;
   logic [15:0] cycle_count_q;
   logic        div_busy;
   logic [4:0]  div_shift;
@@ -295,7 +297,7 @@ module cmcu_kalman #(
         end
         CTRL_BRANCH_NOJUMP: begin
           advance = 1'b1;
-          branch_taken = !jump_q;
+          branch_taken = !jump_q || reacquire_run_q;
         end
         CTRL_END: channel_end = !in_flight;
         default: begin
@@ -388,9 +390,11 @@ module cmcu_kalman #(
     if (!rst_n) begin
       measurement_q <= '0;
       measurement_ok_q <= 1'b0;
+      reacquire_run_q <= 1'b0;
     end else if (channel_start) begin
       measurement_q <= meas_phase[32*channel_q +: 32];
       measurement_ok_q <= channel_meas_ok;
+      reacquire_run_q <= reacquire_q[channel_q];
     end
   end
 
@@ -628,6 +632,7 @@ module cmcu_kalman #(
       kf_jump <= '0;
       kf_seeded <= '0;
       seeded_q <= '0;
+      reacquire_q <= '0;
     end else begin
       for (int c = 0; c < CHANNELS; c++) begin
         if (commit_q && 32'(commit_channel_q) == c) begin
@@ -638,6 +643,8 @@ module cmcu_kalman #(
           kf_jump[c] <= jump_q;
           kf_seeded[c] <= 1'b1;
           seeded_q[c] <= 1'b1;
+          // Let the run after a seed or a reinflation update without reinflating again
+          reacquire_q[c] <= !seeded_q[c] || (jump_q && !reacquire_q[c]);
         end else if (channel_skip && 32'(channel_q) == c) begin
           kf_valid[c] <= 1'b0;
           kf_jump[c] <= 1'b0;

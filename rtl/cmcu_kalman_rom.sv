@@ -52,7 +52,7 @@ module cmcu_kalman_rom (
       7'd36: word = 61'h0000001009004400;  // acc = +P12
       7'd37: word = 61'h0042000029004c00;  // acc += +P22<<1; P12 = sat32(acc>>0)
       7'd38: word = 61'h004a401009454c00;  // acc = +Q_DRIFT.u23 +P22; P22 = nonneg(acc>>0)
-      7'd39: word = 61'h00000000000002e3;  // branch_nomeas done
+      7'd39: word = 61'h00000000000002eb;  // branch_nomeas done
       7'd40: word = 61'h0000023098000000;  // acc = +z<<16
       7'd41: word = 61'h0000020188000400;  // acc += -p<<16
       7'd42: word = 61'h0052820108000c00;  // acc += -p_frac; y = sat24(acc>>8)
@@ -61,7 +61,7 @@ module cmcu_kalman_rom (
       7'd45: word = 61'h0000001002205400;  // acc = +y*y
       7'd46: word = 61'h0200000805495c00;  // acc += -GATE.u23*S.hi24; jump = acc > 0
       7'd47: word = 61'h0000000000000001;  // drain
-      7'd48: word = 61'h00000000000001cc;  // branch_nojump gain
+      7'd48: word = 61'h00000000000001d4;  // branch_nojump gain
       7'd49: word = 61'h00224010100b0000;  // acc = +REINF_PHASE; P00 = nonneg(acc>>0)
       7'd50: word = 61'h003a4010100d0000;  // acc = +REINF_FREQ; P11 = nonneg(acc>>0)
       7'd51: word = 61'h004a4010100f0000;  // acc = +REINF_DRIFT; P22 = nonneg(acc>>0)
@@ -70,42 +70,43 @@ module cmcu_kalman_rom (
       7'd54: word = 61'h0042000000000000;  // acc += +0; P12 = sat32(acc>>0)
       7'd55: word = 61'h0000000000000001;  // drain
       7'd56: word = 61'h015a401009472400;  // acc = +R_MEAS.u23 +P00; S = nonneg(acc>>0); start divider
-      7'd57: word = 61'h0000000000000002;  // waitdiv
-      7'd58: word = 61'h1062a6b088002400;  // acc = +P00.lim<<16; n0 = sat24(acc>>26-lz, rounded)
-      7'd59: word = 61'h106aa6b088002c00;  // acc = +P01.lim<<16; n1 = sat24(acc>>26-lz, rounded)
-      7'd60: word = 61'h1072a6b088003400;  // acc = +P02.lim<<16; n2 = sat24(acc>>26-lz, rounded)
-      7'd61: word = 61'h0000000000000001;  // drain
-      7'd62: word = 61'h004685b006206400;  // acc = +n0*recip; K0 = sat24(acc>>22, rounded)
-      7'd63: word = 61'h004e85b006206c00;  // acc = +n1*recip; K1 = sat24(acc>>22, rounded)
-      7'd64: word = 61'h005685b006207400;  // acc = +n2*recip; K2 = sat24(acc>>22, rounded)
-      7'd65: word = 61'h0000000000000001;  // drain
-      7'd66: word = 61'h007a133002516400;  // acc = +K0*n0; t00 = sat32(acc>>12+lz, rounded)
-      7'd67: word = 61'h0082133002516c00;  // acc = +K0*n1; t01 = sat32(acc>>12+lz, rounded)
-      7'd68: word = 61'h008a133002517400;  // acc = +K0*n2; t02 = sat32(acc>>12+lz, rounded)
-      7'd69: word = 61'h0092133002536c00;  // acc = +K1*n1; t11 = sat32(acc>>12+lz, rounded)
-      7'd70: word = 61'h009a133002537400;  // acc = +K1*n2; t12 = sat32(acc>>12+lz, rounded)
-      7'd71: word = 61'h00a2133002557400;  // acc = +K2*n2; t22 = sat32(acc>>12+lz, rounded)
-      7'd72: word = 61'h0000001402515400;  // acc = +(K0*y)>>14
-      7'd73: word = 61'h0000000088000400;  // acc += +p<<16
-      7'd74: word = 61'h0402c40008000c00;  // acc += +p_frac; p = wrap(acc>>16)
-      7'd75: word = 61'h000b000000000000;  // acc += +0; p_frac = low16(acc>>0)
-      7'd76: word = 61'h0000001402535400;  // acc = +(K1*y)>>14
-      7'd77: word = 61'h0812000008001400;  // acc += +f; f = sat32(acc>>0)
-      7'd78: word = 61'h0000001202555400;  // acc = +(K2*y)>>6
-      7'd79: word = 61'h001a000008001c00;  // acc += +a; a = sat32(acc>>0)
-      7'd80: word = 61'h0000001008002400;  // acc = +P00
-      7'd81: word = 61'h0c22400108007c00;  // acc += -t00; P00 = nonneg(acc>>0)
-      7'd82: word = 61'h0000001008002c00;  // acc = +P01
-      7'd83: word = 61'h002a000108008400;  // acc += -t01; P01 = sat32(acc>>0)
-      7'd84: word = 61'h0000001008003400;  // acc = +P02
-      7'd85: word = 61'h0032000108008c00;  // acc += -t02; P02 = sat32(acc>>0)
-      7'd86: word = 61'h0000001008003c00;  // acc = +P11
-      7'd87: word = 61'h003a400108009400;  // acc += -t11; P11 = nonneg(acc>>0)
-      7'd88: word = 61'h0000001008004400;  // acc = +P12
-      7'd89: word = 61'h0042000108009c00;  // acc += -t12; P12 = sat32(acc>>0)
-      7'd90: word = 61'h0000001008004c00;  // acc = +P22
-      7'd91: word = 61'h004a40010800a400;  // acc += -t22; P22 = nonneg(acc>>0)
-      7'd92: word = 61'h0000000000000005;  // end
+      7'd57: word = 61'h001a001000000000;  // acc = +0; a = sat32(acc>>0)
+      7'd58: word = 61'h0000000000000002;  // waitdiv
+      7'd59: word = 61'h1062a6b088002400;  // acc = +P00.lim<<16; n0 = sat24(acc>>26-lz, rounded)
+      7'd60: word = 61'h106aa6b088002c00;  // acc = +P01.lim<<16; n1 = sat24(acc>>26-lz, rounded)
+      7'd61: word = 61'h1072a6b088003400;  // acc = +P02.lim<<16; n2 = sat24(acc>>26-lz, rounded)
+      7'd62: word = 61'h0000000000000001;  // drain
+      7'd63: word = 61'h004685b006206400;  // acc = +n0*recip; K0 = sat24(acc>>22, rounded)
+      7'd64: word = 61'h004e85b006206c00;  // acc = +n1*recip; K1 = sat24(acc>>22, rounded)
+      7'd65: word = 61'h005685b006207400;  // acc = +n2*recip; K2 = sat24(acc>>22, rounded)
+      7'd66: word = 61'h0000000000000001;  // drain
+      7'd67: word = 61'h007a133002516400;  // acc = +K0*n0; t00 = sat32(acc>>12+lz, rounded)
+      7'd68: word = 61'h0082133002516c00;  // acc = +K0*n1; t01 = sat32(acc>>12+lz, rounded)
+      7'd69: word = 61'h008a133002517400;  // acc = +K0*n2; t02 = sat32(acc>>12+lz, rounded)
+      7'd70: word = 61'h0092133002536c00;  // acc = +K1*n1; t11 = sat32(acc>>12+lz, rounded)
+      7'd71: word = 61'h009a133002537400;  // acc = +K1*n2; t12 = sat32(acc>>12+lz, rounded)
+      7'd72: word = 61'h00a2133002557400;  // acc = +K2*n2; t22 = sat32(acc>>12+lz, rounded)
+      7'd73: word = 61'h0000001402515400;  // acc = +(K0*y)>>14
+      7'd74: word = 61'h0000000088000400;  // acc += +p<<16
+      7'd75: word = 61'h0402c40008000c00;  // acc += +p_frac; p = wrap(acc>>16)
+      7'd76: word = 61'h000b000000000000;  // acc += +0; p_frac = low16(acc>>0)
+      7'd77: word = 61'h0000001402535400;  // acc = +(K1*y)>>14
+      7'd78: word = 61'h0812000008001400;  // acc += +f; f = sat32(acc>>0)
+      7'd79: word = 61'h0000001202555400;  // acc = +(K2*y)>>6
+      7'd80: word = 61'h001a000008001c00;  // acc += +a; a = sat32(acc>>0)
+      7'd81: word = 61'h0000001008002400;  // acc = +P00
+      7'd82: word = 61'h0c22400108007c00;  // acc += -t00; P00 = nonneg(acc>>0)
+      7'd83: word = 61'h0000001008002c00;  // acc = +P01
+      7'd84: word = 61'h002a000108008400;  // acc += -t01; P01 = sat32(acc>>0)
+      7'd85: word = 61'h0000001008003400;  // acc = +P02
+      7'd86: word = 61'h0032000108008c00;  // acc += -t02; P02 = sat32(acc>>0)
+      7'd87: word = 61'h0000001008003c00;  // acc = +P11
+      7'd88: word = 61'h003a400108009400;  // acc += -t11; P11 = nonneg(acc>>0)
+      7'd89: word = 61'h0000001008004400;  // acc = +P12
+      7'd90: word = 61'h0042000108009c00;  // acc += -t12; P12 = sat32(acc>>0)
+      7'd91: word = 61'h0000001008004c00;  // acc = +P22
+      7'd92: word = 61'h004a40010800a400;  // acc += -t22; P22 = nonneg(acc>>0)
+      7'd93: word = 61'h0000000000000005;  // end
       default: word = 61'h0000000000000005;
     endcase
   end
