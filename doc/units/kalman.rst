@@ -81,13 +81,15 @@ seeds a variance of 0. R_MEAS must be at least 0x40 (1/64 LSB^2), because a smal
 largest reciprocal instead of the true one.
 
 The reset values track a standard with a few LSB of phase noise and a frequency offset up to about +-4,100 LSB per epoch
-from its first measurements without a jump flag. A standard further off is flagged in every epoch and never acquired,
-because each jump clears P01, so the frequency gain is 0 in the next update. After seeding, S is about 266,240 LSB^2, so an offset f passes the gate
-while f^2 < 64 S. REINF_PHASE is kept well below REINF_FREQ because the frequency variance that the first update leaves
-is about REINF_PHASE * REINF_FREQ / (REINF_PHASE + REINF_FREQ), which is 4,037 (LSB/epoch)^2 with the reset values. A
-gap that begins one update after seeding then stays clear of the P00 clamp (section Gaps). A REINF_PHASE of
-0x1000_0000 would leave 52,432 (LSB/epoch)^2, and a three-epoch gap would take P00 to its clamp. With the reset values
-the model estimates a clean frequency of 4,096 LSB/epoch to within 1e-6 after 30 epochs. Q_FREQ sets the tracking
+from its first measurements without a jump flag. After seeding, S is about 266,240 LSB^2, so an offset f passes the gate
+while f^2 < 64 S. A standard further off is flagged in its first update, which still takes the measurement (section
+Re-acquisition), and is tracked from the next epoch on. In the model a standard with 2 LSB rms of noise and an offset of
+4,200, 8,000, 16,000 or 30,000 LSB/epoch, of either sign, is flagged once, and its frequency is estimated to within 0.05
+LSB/epoch after 60 epochs. REINF_PHASE is kept well below REINF_FREQ because the frequency variance that the first
+update leaves is about REINF_PHASE * REINF_FREQ / (REINF_PHASE + REINF_FREQ), which is 4,037 (LSB/epoch)^2 with the
+reset values. A gap that begins one update after seeding then stays clear of the P00 clamp (section Gaps). A REINF_PHASE
+of 0x1000_0000 would leave 52,432 (LSB/epoch)^2, and a three-epoch gap would take P00 to its clamp. With the reset
+values the model estimates a clean frequency of 4,096 LSB/epoch to within 1e-6 after 30 epochs. Q_FREQ sets the tracking
 bandwidth. With the reset values and 2 LSB rms of noise the gains settle near K0 = 0.31 and K1 = 0.05 per epoch.
 
 Algorithm
@@ -141,7 +143,23 @@ any step. The innovation variance is S = P00 + R_MEAS. The channel jumps when
 
 which is y^2 > GATE * S with S truncated to 4 fraction bits. On a jump ``kf_jump`` is set for this epoch, the predicted
 covariance is replaced by diag(REINF_PHASE, REINF_FREQ, REINF_DRIFT) (the off-diagonal words become 0), and S is formed
-again from the new P00. The predicted state is kept, and the update below runs with the replaced covariance.
+again from the new P00. The predicted phase and frequency are kept and a is set to 0, as in a seed. The update below
+runs with the replaced covariance.
+
+Re-acquisition
+--------------
+
+A seed or a reinflation leaves P01 at 0. The update of a jump epoch therefore cannot move the frequency, and in the next
+epoch the innovation is mostly the error of f, as it is in the first update after a seed. The gate of that epoch is
+about 8 sqrt(REINF_FREQ), near 4,100 LSB/epoch with the reset values, which is no bound on that error. The update in the
+epoch right after a seed or a reinflation is therefore a re-acquisition. Its test still sets ``kf_jump``, but a failed
+test does not replace the covariance again. The update runs with the covariance predicted from the seed or reinflation,
+whose P01 is about REINF_FREQ, so K1 is close to 1 and f takes the whole innovation. From the following epoch on the
+channel is tested and tracked as before, and a failed test reinflates again.
+
+If the epoch after the seed or the reinflation has ``meas_ok`` = 0, the channel does not re-acquire, and the next
+update is an ordinary one (section Gaps). The engine keeps one flag per channel for this. It is set by a seed
+and by a reinflation and cleared by every other run of the channel.
 
 Gain
 ----
@@ -170,7 +188,7 @@ Update
     P_ij        = P_ij - t_ij                               (P00, P11, P22 clamped at 0)
 
 The products K y are truncated (arithmetic shift), the corrections t_ij are rounded. Since y saturates at half a cycle,
-a phase step larger than 32,768 LSB is absorbed over several epochs, each of which is flagged as a jump.
+a phase step larger than 32,768 LSB is absorbed over several epochs (section Limits).
 
 Gaps
 ----
@@ -184,15 +202,18 @@ ensemble and raise ``irq`` for a fault that did not happen.
 
 The filter carries a gap only as far as the covariance formats allow, so the longest gap depends on the number of
 updates that the channel has had since it was seeded. With the reset parameters a channel carries a gap of up to 9
-epochs without a jump flag at every update count from the first on, and of up to 10 epochs after its first update.
-A gap that starts in the epoch after seeding, or after a jump, whose reinflation leaves the same covariance, is not
-carried at all: P00 reaches its clamp in the first prediction, and the channel flags a jump when the measurements
-return. An ``adc_valid`` dropout in that epoch therefore raises a jump flag, which the design review's finding R9 rules
-out, and this is an open fault of the filter's tuning. A
-gap is counted in consecutive epochs with ``meas_ok`` = 0. An ``adc_valid`` gap of any length makes at least three
-measurements invalid (section Invalid marks of the measurement path), and a channel carries that from its first update
-on. The beat note must also move less than half a cycle across the gap, which the unwrap needs anyway (section Unwrap of
-the measurement path).
+epochs without a jump flag at every update count from the first on, and of up to 10 epochs after its first update. A gap
+that starts in the epoch after seeding, or after a jump, whose reinflation leaves the same covariance, takes P00 to its
+clamp in the second prediction. The update when the measurements return is an ordinary one, because the gap has ended
+the re-acquisition. After seeding, the channel flags a jump within two epochs after the measurements return. After a
+jump, a gap of one epoch is carried, and after a longer gap the first update overcorrects the frequency and the channel
+flags a jump 2 to 5 epochs later. These figures come from model runs with gaps of 1 to 10 epochs on three trajectories
+with 2 LSB rms of noise. Each of these jumps reinflates, and the channel is tracked again from the following epochs on.
+An ``adc_valid`` dropout in the epoch after seeding or a jump therefore raises a jump flag, which the design review's
+finding R9 rules out, and this is an open fault of the filter's tuning. A gap is counted in consecutive epochs with
+``meas_ok`` = 0. An ``adc_valid`` gap of any length makes at least three measurements invalid (section Invalid marks of
+the measurement path), and a channel carries that from its first update on. The beat note must also move less than half
+a cycle across the gap, which the unwrap needs anyway (section Unwrap of the measurement path).
 
 ======================  ===========================  ===============================
 Updates since seeding   Longest gap carried          Gap that takes P00 to its clamp
@@ -347,7 +368,7 @@ Instruction       Action
 drain             wait until no operation is in the pipeline
 waitdiv           wait until the divider has finished (and no divider start is in the pipeline)
 branch_nomeas L   continue at L if the channel's measurement is invalid
-branch_nojump L   continue at L if the innovation test did not set the jump flag
+branch_nojump L   continue at L if the innovation test did not set the jump flag, or if the channel re-acquires
 end               wait until the pipeline is empty, then commit the channel's results
 ================  ===================================================================================================
 
@@ -414,45 +435,48 @@ Address  Label    Operation
 54                acc += +0; P12 = sat32(acc>>0)
 55                drain
 56                acc = +R_MEAS.u23 +P00; S = nonneg(acc>>0); start divider
-57       gain     waitdiv
-58                acc = +P00.lim<<16; n0 = sat24(acc>>26-lz, rounded)
-59                acc = +P01.lim<<16; n1 = sat24(acc>>26-lz, rounded)
-60                acc = +P02.lim<<16; n2 = sat24(acc>>26-lz, rounded)
-61                drain
-62                acc = +n0*recip; K0 = sat24(acc>>22, rounded)
-63                acc = +n1*recip; K1 = sat24(acc>>22, rounded)
-64                acc = +n2*recip; K2 = sat24(acc>>22, rounded)
-65                drain
-66                acc = +K0*n0; t00 = sat32(acc>>12+lz, rounded)
-67                acc = +K0*n1; t01 = sat32(acc>>12+lz, rounded)
-68                acc = +K0*n2; t02 = sat32(acc>>12+lz, rounded)
-69                acc = +K1*n1; t11 = sat32(acc>>12+lz, rounded)
-70                acc = +K1*n2; t12 = sat32(acc>>12+lz, rounded)
-71                acc = +K2*n2; t22 = sat32(acc>>12+lz, rounded)
-72                acc = +(K0*y)>>14
-73                acc += +p<<16
-74                acc += +p_frac; p = wrap(acc>>16)
-75                acc += +0; p_frac = low16(acc>>0)
-76                acc = +(K1*y)>>14
-77                acc += +f; f = sat32(acc>>0)
-78                acc = +(K2*y)>>6
-79                acc += +a; a = sat32(acc>>0)
-80                acc = +P00
-81                acc += -t00; P00 = nonneg(acc>>0)
-82                acc = +P01
-83                acc += -t01; P01 = sat32(acc>>0)
-84                acc = +P02
-85                acc += -t02; P02 = sat32(acc>>0)
-86                acc = +P11
-87                acc += -t11; P11 = nonneg(acc>>0)
-88                acc = +P12
-89                acc += -t12; P12 = sat32(acc>>0)
-90                acc = +P22
-91                acc += -t22; P22 = nonneg(acc>>0)
-92       done     end
+57                acc = +0; a = sat32(acc>>0)
+58       gain     waitdiv
+59                acc = +P00.lim<<16; n0 = sat24(acc>>26-lz, rounded)
+60                acc = +P01.lim<<16; n1 = sat24(acc>>26-lz, rounded)
+61                acc = +P02.lim<<16; n2 = sat24(acc>>26-lz, rounded)
+62                drain
+63                acc = +n0*recip; K0 = sat24(acc>>22, rounded)
+64                acc = +n1*recip; K1 = sat24(acc>>22, rounded)
+65                acc = +n2*recip; K2 = sat24(acc>>22, rounded)
+66                drain
+67                acc = +K0*n0; t00 = sat32(acc>>12+lz, rounded)
+68                acc = +K0*n1; t01 = sat32(acc>>12+lz, rounded)
+69                acc = +K0*n2; t02 = sat32(acc>>12+lz, rounded)
+70                acc = +K1*n1; t11 = sat32(acc>>12+lz, rounded)
+71                acc = +K1*n2; t12 = sat32(acc>>12+lz, rounded)
+72                acc = +K2*n2; t22 = sat32(acc>>12+lz, rounded)
+73                acc = +(K0*y)>>14
+74                acc += +p<<16
+75                acc += +p_frac; p = wrap(acc>>16)
+76                acc += +0; p_frac = low16(acc>>0)
+77                acc = +(K1*y)>>14
+78                acc += +f; f = sat32(acc>>0)
+79                acc = +(K2*y)>>6
+80                acc += +a; a = sat32(acc>>0)
+81                acc = +P00
+82                acc += -t00; P00 = nonneg(acc>>0)
+83                acc = +P01
+84                acc += -t01; P01 = sat32(acc>>0)
+85                acc = +P02
+86                acc += -t02; P02 = sat32(acc>>0)
+87                acc = +P11
+88                acc += -t11; P11 = nonneg(acc>>0)
+89                acc = +P12
+90                acc += -t12; P12 = sat32(acc>>0)
+91                acc = +P22
+92                acc += -t22; P22 = nonneg(acc>>0)
+93       done     end
 =======  =======  =========================================================
 
-An update takes 66 operations, 73 with a jump. Seeding takes 10 operations and a prediction alone 28.
+An update takes 66 operations, 74 with a jump. Seeding takes 10 operations and a prediction alone 28. Operation 57
+issues while the divider works, so a jump costs no more cycles than the reinflation and the second start of the
+divider.
 
 Memories
 ========
@@ -520,7 +544,8 @@ update with a jump           150
 not enabled or not seeded    1
 ===========================  ======
 
-Five updating channels with jumps take at most 755 cycles. ``update_cycles`` holds the largest count of any channel since
+A re-acquisition takes the cycles of an update without a jump, also when its test fails. Five updating channels with
+jumps take at most 755 cycles. ``update_cycles`` holds the largest count of any channel since
 reset.
 
 The results of a channel (``kf_phase``, ``kf_freq``, ``kf_var``, ``kf_valid``, ``kf_jump``, ``kf_seeded``) change
@@ -553,9 +578,27 @@ The sequencer, the operation pipeline controls, the RAM interface and all output
 Limits
 ======
 
-A phase step larger than 32,768 LSB needs several epochs, each flagged as a jump, because the innovation saturates.
 Gains are limited to +-2 and the normalized words to 24 bits, so a covariance column with abs(P_i0) above S saturates
-its gain. A reinflation after a jump clears P01, so the update of the jump epoch leaves the frequency where it was, and
-the next one moves it by about a thousandth of the step (in the model, 19.5 LSB/epoch for a step of 20,000 LSB).
-Because the variances stay large for the following epochs, they are not flagged again. In the model with the reset values, steps
-of 500 to 20,000 LSB on a channel with 2 LSB rms of noise are each flagged in exactly one epoch.
+its gain.
+
+A reinflation after a jump clears P01, so the update of the jump epoch leaves the frequency where it was. The
+re-acquisition in the next epoch moves it by about a thousandth of the step (in the model, 19.5 LSB/epoch for a step of
+20,000 LSB). Because the variances stay large for the following epochs, they are not flagged again. In the model with
+the reset values, steps of 500 to 20,000 LSB on a channel with 2 LSB rms of noise are each flagged in exactly one epoch.
+
+A step that reaches the measurements in parts over several epochs, as the CIC spreads a beat-note phase step, can be
+flagged more than once, because the re-acquisition takes the part that follows a reinflation into the frequency. The
+next test then fails and reinflates, and the re-acquisition after it sets the frequency from the two latest
+measurements, so the channel leaves the jump state as soon as its phase moves steadily again. In the model, parts of
+-164, -4,094, -4,132 and -170 LSB in four consecutive epochs (a beat-note step of -8,561 LSB) on a clean channel at
+1,464.7 LSB/epoch are flagged in the first, fourth and fifth epoch of the step, with either sign. ``kf_freq`` is then
+within 5 LSB/epoch of the true frequency and within 1 LSB/epoch five epochs later. In 600 model runs with one to four
+random parts of up to +-9,000 LSB and 2 LSB rms of noise, no channel was flagged later than 5 epochs after the step
+began.
+
+A phase step larger than 32,768 LSB is absorbed over several epochs, because the innovation saturates. The epoch with
+the saturated innovation is flagged and reinflates, and the re-acquisition takes the rest of the step into the
+frequency. The next epoch is then flagged and reinflates again, and the re-acquisition after it corrects the frequency.
+A re-acquisition is flagged as well when the rest of the step or the frequency error exceeds its gate. In model runs on
+three trajectories with 2 LSB rms of noise, steps of 32,800 to 36,800 LSB were flagged in two epochs and steps of 37,200
+to 100,000 LSB in four consecutive epochs, once in five.
