@@ -337,6 +337,7 @@ module cmcu #(
     .KPARAM_RESET       (KPARAM_RESET)
   ) u_ahb (
     .hclk               (hclk),
+    .hresetn            (hresetn),
     .rst_h_n            (rst_h_n),
     .hsel               (hsel),
     .haddr              (haddr),

@@ -12,6 +12,7 @@ module cmcu_ahb #(
   parameter logic [255:0]   KPARAM_RESET       = '0
 ) (
   input  logic                      hclk,
+  input  logic                      hresetn,
   input  logic                      rst_h_n,
   input  logic                      hsel,
   input  logic [15:0]               haddr,
@@ -97,7 +98,18 @@ module cmcu_ahb #(
   logic            data_write_q;
   logic [31:0]     hrdata_q;
 
+  logic            release_seen_q;
+  logic            first_edge_q;
+  logic            held_valid_q;
+  logic [15:0]     held_addr_q;
+  logic            held_write_q;
+  logic [2:0]      held_size_q;
+  logic            held_wait;
+
   logic            transfer;
+  logic [15:0]     phase_addr;
+  logic            phase_write;
+  logic [2:0]      phase_size;
   logic            addr_direct;
   logic            addr_staging;
   logic            addr_window;
@@ -139,10 +151,46 @@ module cmcu_ahb #(
   logic [NumRead-1:0]       read_sel_q;
   logic [31:0]              read_word      [NumRead];
 
-  assign transfer = hsel & hready & htrans[1];
+  // Note the first edge after hresetn rises, two edges before the response logic runs. hresetn is sampled here
+  // without a synchronizer because the flop only acts together with a transfer taken at the same edge, and no master
+  // starts one at an edge that the release of hresetn meets.
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      release_seen_q <= 1'b0;
+    end else begin
+      release_seen_q <= 1'b1;
+    end
+  end
+
+  // Mark the response logic's first edge out of reset
+  always_ff @(posedge hclk or negedge rst_h_n) begin
+    if (!rst_h_n) begin
+      first_edge_q <= 1'b1;
+    end else begin
+      first_edge_q <= 1'b0;
+    end
+  end
+
+  // Sample the bus until that edge and keep the first transfer after the release
+  always_ff @(posedge hclk) begin
+    if (first_edge_q && !held_wait) begin
+      held_valid_q <= hsel & hready & htrans[1];
+      held_addr_q  <= haddr;
+      held_write_q <= hwrite;
+      held_size_q  <= hsize;
+    end
+  end
+
+  assign held_wait = release_seen_q & first_edge_q & held_valid_q;
+
+  // Take the held address phase in place of the bus
+  assign transfer    = held_wait | (hsel & hready & htrans[1]);
+  assign phase_addr  = held_wait ? held_addr_q : haddr;
+  assign phase_write = held_wait ? held_write_q : hwrite;
+  assign phase_size  = held_wait ? held_size_q : hsize;
 
   // Decode the address phase
-  assign addr_channel = haddr[13:11];
+  assign addr_channel = phase_addr[13:11];
 
   always_comb begin
     addr_direct       = 1'b0;
@@ -150,36 +198,38 @@ module cmcu_ahb #(
     addr_window       = 1'b0;
     addr_window_sel   = 2'd0;
     addr_window_index = '0;
-    if (haddr[15:6] == 10'd0) begin
-      addr_direct = (haddr[5:2] <= 4'hB);
-    end else if (haddr[15:5] == 11'h002) begin
-      addr_staging = (haddr[5:2] <= 4'h5);
-    end else if (haddr[15:5] == 11'h003) begin
-      addr_staging = (32'(haddr[4:2]) < CHANNELS);
-    end else if (haddr[15:5] == 11'h004) begin
-      addr_staging = (32'(haddr[4:2]) < CHANNELS);
-    end else if (haddr[15:8] == 8'h01) begin
-      addr_staging = (32'(haddr[7:5]) < CHANNELS);
-    end else if (haddr[15:11] == 5'b00010) begin
+    if (phase_addr[15:6] == 10'd0) begin
+      addr_direct = (phase_addr[5:2] <= 4'hB);
+    end else if (phase_addr[15:5] == 11'h002) begin
+      addr_staging = (phase_addr[5:2] <= 4'h5);
+    end else if (phase_addr[15:5] == 11'h003) begin
+      addr_staging = (32'(phase_addr[4:2]) < CHANNELS);
+    end else if (phase_addr[15:5] == 11'h004) begin
+      addr_staging = (32'(phase_addr[4:2]) < CHANNELS);
+    end else if (phase_addr[15:8] == 8'h01) begin
+      addr_staging = (32'(phase_addr[7:5]) < CHANNELS);
+    end else if (phase_addr[15:11] == 5'b00010) begin
       addr_window       = 1'b1;
-      addr_window_sel   = haddr[10] ? 2'd1 : 2'd0;
-      addr_window_index = {4'd0, haddr[9:2]};
-    end else if (haddr[15:12] == 4'b0010) begin
+      addr_window_sel   = phase_addr[10] ? 2'd1 : 2'd0;
+      addr_window_index = {4'd0, phase_addr[9:2]};
+    end else if (phase_addr[15:12] == 4'b0010) begin
       addr_window       = 1'b1;
       addr_window_sel   = 2'd2;
-      addr_window_index = {2'd0, haddr[11:2]};
-    end else if (haddr[15:14] == 2'b01) begin
+      addr_window_index = {2'd0, phase_addr[11:2]};
+    end else if (phase_addr[15:14] == 2'b01) begin
       addr_window       = (32'(addr_channel) < CHANNELS);
       addr_window_sel   = 2'd3;
-      addr_window_index = {addr_channel, haddr[10:2]};
+      addr_window_index = {addr_channel, phase_addr[10:2]};
     end
   end
 
   assign addr_mapped    = addr_direct | addr_staging | addr_window;
-  assign addr_is_commit = addr_direct & (haddr[5:2] == RegCommit[3:0]);
+  assign addr_is_commit = addr_direct & (phase_addr[5:2] == RegCommit[3:0]);
   assign addr_writable  = addr_staging |
-                          (addr_direct & ((haddr[5:2] == RegCommit[3:0]) | (haddr[5:2] == RegIrqStatus[3:0]) |
-                                          (haddr[5:2] == RegIrqEnable[3:0]) | (haddr[5:2] == RegTest[3:0])));
+                          (addr_direct & ((phase_addr[5:2] == RegCommit[3:0]) |
+                                          (phase_addr[5:2] == RegIrqStatus[3:0]) |
+                                          (phase_addr[5:2] == RegIrqEnable[3:0]) |
+                                          (phase_addr[5:2] == RegTest[3:0])));
 
   // A COMMIT write finishing now makes the commit pending for the transfer behind it
   assign commit_starting = (state_q == RESP_DATA) & data_write_q & (data_addr_q == RegCommit) & hwdata[0];
@@ -187,13 +237,13 @@ module cmcu_ahb #(
 
   always_comb begin
     transfer_error = 1'b0;
-    if (!addr_mapped || (hsize != 3'b010) || (haddr[1:0] != 2'b00)) begin
+    if (!addr_mapped || (phase_size != 3'b010) || (phase_addr[1:0] != 2'b00)) begin
       transfer_error = 1'b1;
-    end else if (hwrite && !addr_writable) begin
+    end else if (phase_write && !addr_writable) begin
       transfer_error = 1'b1;
-    end else if (hwrite && (addr_staging || addr_is_commit) && (commit_pending || commit_starting)) begin
+    end else if (phase_write && (addr_staging || addr_is_commit) && (commit_pending || commit_starting)) begin
       transfer_error = 1'b1;
-    end else if (hwrite && addr_is_commit && mclk_in_reset) begin
+    end else if (phase_write && addr_is_commit && mclk_in_reset) begin
       transfer_error = 1'b1;
     end else if (addr_window && mclk_in_reset) begin
       transfer_error = 1'b1;
@@ -233,8 +283,8 @@ module cmcu_ahb #(
         end
         default: begin
           if (transfer) begin
-            data_addr_q  <= haddr[8:2];
-            data_write_q <= hwrite;
+            data_addr_q  <= phase_addr[8:2];
+            data_write_q <= phase_write;
             if (transfer_error) begin
               state_q <= RESP_ERROR1;
             end else if (addr_window) begin
@@ -242,7 +292,7 @@ module cmcu_ahb #(
               win_sel   <= addr_window_sel;
               win_addr  <= addr_window_index;
               state_q   <= RESP_WINDOW;
-            end else if (hwrite) begin
+            end else if (phase_write) begin
               state_q <= RESP_DATA;
             end else begin
               read_sel_q <= read_sel;
@@ -256,7 +306,7 @@ module cmcu_ahb #(
     end
   end
 
-  assign hreadyout = (state_q != RESP_READ) & (state_q != RESP_WINDOW) & (state_q != RESP_ERROR1);
+  assign hreadyout = ~held_wait & (state_q != RESP_READ) & (state_q != RESP_WINDOW) & (state_q != RESP_ERROR1);
   assign hresp     = (state_q == RESP_ERROR1) | (state_q == RESP_ERROR2);
 
   // Write in the last cycle of a data phase
@@ -354,13 +404,13 @@ module cmcu_ahb #(
   // Decode the register to read in the address phase, so that the wait state holds only an AND-OR tree
   always_comb begin
     for (int i = 0; i < NumDirect; i++) begin
-      read_sel[i] = haddr[8:2] == DirectAddr[i];
+      read_sel[i] = phase_addr[8:2] == DirectAddr[i];
     end
     for (int c = 0; c < CHANNELS; c++) begin
-      read_sel[NumDirect + c]            = haddr[8:2] == 7'(8'h18 + c);
-      read_sel[NumDirect + CHANNELS + c] = haddr[8:2] == 7'(8'h20 + c);
+      read_sel[NumDirect + c]            = phase_addr[8:2] == 7'(8'h18 + c);
+      read_sel[NumDirect + CHANNELS + c] = phase_addr[8:2] == 7'(8'h20 + c);
       for (int k = 0; k < 8; k++) begin
-        read_sel[NumDirect + 2 * CHANNELS + 8 * c + k] = haddr[8:2] == 7'(64 + 8 * c + k);
+        read_sel[NumDirect + 2 * CHANNELS + 8 * c + k] = phase_addr[8:2] == 7'(64 + 8 * c + k);
       end
     end
   end

@@ -388,9 +388,7 @@ module cmcu_cdc #(
       snap_guard_q    <= '0;
       snap_hold_q     <= '0;
       snap_show_q     <= '0;
-      snap_publish    <= 1'b0;
     end else begin
-      snap_publish <= 1'b0;
       if (mclk_in_reset) begin
         snap_ack_h      <= 1'b0;
         snap_guarding_q <= 1'b0;
@@ -400,7 +398,6 @@ module cmcu_cdc #(
           snap_guarding_q <= 1'b0;
           snap_ack_h      <= 1'b1;
           snap_show_q     <= snap_hold_q;
-          snap_publish    <= 1'b1;
         end else begin
           snap_guard_q <= snap_guard_q - 2'd1;
         end
@@ -416,8 +413,14 @@ module cmcu_cdc #(
     end
   end
 
-  assign {snap_epoch, snap_hist_ptr, snap_log_ptr, snap_update_cycles, snap_meas_ok, snap_seeded, snap_jump,
-          snap_stuck_d2, snap_stuck_d4, snap_kram_ready, snap_dds_valid} = snap_show_q;
+  // Publish the flags of the copy at the edge that shows it, so that IRQ_STATUS sets with the snapshot registers
+  assign snap_publish = snap_guarding_q & (snap_guard_q == 2'd0) & ~mclk_in_reset;
+  assign {snap_jump, snap_stuck_d2, snap_stuck_d4} = snap_hold_q[CHANNELS+3:2];
+
+  // Show 0 from the cycle in which MCLK_IN_RESET reads 1
+  assign {snap_epoch, snap_hist_ptr, snap_log_ptr, snap_update_cycles, snap_meas_ok, snap_seeded} =
+      mclk_in_reset ? '0 : snap_show_q[SnapBits-1:CHANNELS+4];
+  assign {snap_kram_ready, snap_dds_valid} = mclk_in_reset ? 2'b00 : snap_show_q[1:0];
 
   // Memory window reads
 

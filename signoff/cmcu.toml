@@ -26,6 +26,14 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
+# Release of hresetn seen by the AHB slave at the first edge
+[[crossing]]
+scheme = "other"
+from = ["hresetn"]
+to = ["u_ahb.release_seen_q"]
+modes = ["func"]
+reason = "one flop, cleared by hresetn and set at the first hclk edge after the release, lets the AHB slave hold a transfer started at that edge with wait states until rst_h_n is released; it acts only together with a transfer captured at the same edge, and a master that starts one there has seen hresetn released well before the edge"
+
 # Resets: asserted at once, released through cmcu_rstsync in each domain
 [[crossing]]
 scheme = "reset"
