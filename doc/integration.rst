@@ -154,8 +154,12 @@ both together      the longer of the two              65.2 ns
 The order of the releases is free. While ``mrst_n`` is low, ``bb_out`` is 0, ``adc_clk`` and ``dds_clk`` are high and
 ``dds_ftw`` holds its reset word (0x555555555555). Inside the block every path from a reset pin is bounded to 8 ns. The
 timing model gives the release (rising edge) of ``mrst_n`` a setup arc against ``mclk`` and that of ``hresetn`` one
-against ``hclk``, taken from the synchronizers' first stages. Since the block synchronizes the release itself, time
+against ``hclk``, taken from the first flops behind the pins. Since the block synchronizes the release itself, time
 both pins as asynchronous inputs and leave those arcs unconstrained.
+
+The AHB slave takes a transfer from the first ``hclk`` edge after ``hresetn`` rises and inserts wait states until its
+HCLK side has left reset (interface specification, Reset timing at the ports). Your bus master can therefore start as
+soon as its own reset ends, provided that you deassert ``hresetn`` just after an ``hclk`` edge, as AHB-Lite specifies.
 
 Test mode and scan
 ==================

@@ -57,7 +57,8 @@ Only 32-bit, word-aligned transfers are supported. Register writes have no wait 
 one wait state, because the read multiplexer spans the register file and cannot meet the ``hrdata`` output budget in
 the cycle after the address phase. Its output is registered in the wait state, and ``hrdata`` is driven straight from
 that register. Reads of a memory window insert wait states until the data has crossed from ``mclk``. ``htrans`` BUSY
-and IDLE are answered with a zero-wait OKAY.
+and IDLE are answered with a zero-wait OKAY. A transfer that starts in the first two cycles after ``hresetn`` is
+released has extra wait states (see Reset timing at the ports).
 
 An ERROR response takes two cycles: ``hreadyout`` = 0 with ``hresp`` = 1, then ``hreadyout`` = 1 with ``hresp`` = 1. A
 transfer that gets ERROR changes nothing. ERROR is given for:
@@ -133,13 +134,14 @@ CHANNEL_STATUS        4:0   RO      0      channel gave a valid measurement in t
 CHANNEL_STATUS        12:8  RO      0      channel is seeded
 ====================  ====  ======  =====  ===================================================================
 
-``irq`` is ``|(IRQ_STATUS & IRQ_ENABLE)`` registered on ``hclk``, so it follows a change one cycle later. When a snapshot
-sets a bit in the same cycle in which a write clears it, the bit stays set. A stuck flag is carried by the next snapshot
-even when the clock has recovered before it, so every stuck event is seen once. While a hold bit is set the monitor flags
-the held clock again in every epoch.
+``irq`` is ``|(IRQ_STATUS & IRQ_ENABLE)`` registered on ``hclk``, so it follows a change one cycle later. A snapshot
+sets its IRQ_STATUS bits at the ``hclk`` edge at which its registers change. When a snapshot sets a bit in the same
+cycle in which a write clears it, the bit stays set. A stuck flag is carried by the next snapshot even when the clock
+has recovered before it, so every stuck event is seen once. While a hold bit is set the monitor flags the held clock
+again in every epoch.
 
 STATUS.KRAM_READY and DDS_VALID and the registers EPOCH to CHANNEL_STATUS come from the status snapshot. They read 0
-while STATUS.MCLK_IN_RESET is 1 and until the first snapshot after the MCLK side leaves reset.
+in every read that returns STATUS.MCLK_IN_RESET = 1, and until the first snapshot after the MCLK side leaves reset.
 
 Staging registers
 -----------------
@@ -237,9 +239,21 @@ is loaded                          active configuration keeps its previous conte
 Reset timing at the ports
 -------------------------
 
-``hresetn`` is extended internally by two ``hclk`` cycles. The HCLK side leaves reset at the second rising edge of
-``hclk`` after ``hresetn`` is deasserted, and the first transfer may have its address phase in the cycle that follows
-that edge. Until then the slave shows ``hreadyout`` = 1, ``hresp`` = 0 and ``hrdata`` = 0, and a transfer has no effect.
+While ``hresetn`` is low the slave shows ``hreadyout`` = 1, ``hresp`` = 0 and ``hrdata`` = 0 and takes no transfer.
+When ``hresetn`` is deasserted after a rising edge of ``hclk``, as AHB-Lite specifies, a transfer may have its address
+phase at the next rising edge.
+
+``hresetn`` is extended internally by two ``hclk`` cycles, and the HCLK side leaves reset at the second rising edge
+after the deassertion. The slave keeps the address phase of a transfer that starts at the first or second edge and
+inserts wait states until the HCLK side has left reset. The transfer then completes as usual, with the extra wait states
+below. Transfers from the third edge on have the wait states given in AHB-Lite transfers.
+
+=============================  ===================================
+Address phase at               Extra wait states
+=============================  ===================================
+first edge after the release   2
+second edge                    1
+=============================  ===================================
 
 STATUS.MCLK_IN_RESET rises within 3 ``hclk`` cycles after ``mrst_n`` asserts and falls within 2 ``mclk`` and
 3 ``hclk`` cycles after it is deasserted (77 ns). Minimum reset lengths are given in the Control section of the CMCU

@@ -121,19 +121,29 @@ Reset             Clock        Released
 Each reset is also seen on the other side through a ``cmcu_sync``: ``rst_m_n`` on ``hclk`` as MCLK_IN_RESET, and
 ``rst_h_n`` on ``mclk``. The AHB response logic is reset by ``hresetn`` only.
 
+The AHB slave samples the bus at every ``hclk`` edge while ``rst_h_n`` is low, in flops without reset. One more flop,
+cleared by ``hresetn`` and set at the first edge after the release, tells a transfer that started after the release from
+one seen during reset. The slave keeps such a transfer and shows wait states, and the response logic takes it in place
+of the bus at its first edge with ``rst_h_n`` high. That flop samples ``hresetn`` without a synchronizer. It acts only
+together with a transfer taken at the same edge, and a master that starts one there has seen ``hresetn`` released well
+before the edge.
+
 What each reset does
 --------------------
 
-``mrst_n`` alone resets the counter, the dividers, the divided domains, every ``mclk`` unit and the active configuration,
-and ``bb_out`` goes to 0 at once. The HCLK side keeps its registers and staging bank. Once it sees MCLK_IN_RESET it ends
-an open window read with ERROR, refuses new window reads and COMMIT writes, drops a pending commit and discards a
-snapshot being taken. The snapshot registers read 0 until the first snapshot after the release, which comes at count 2040
-of the first epoch. The Kalman RAMs are initialized again (257 cycles).
+``mrst_n`` alone resets the counter, the dividers, the divided domains, every ``mclk`` unit and the active
+configuration, and ``bb_out`` goes to 0 at once. The HCLK side keeps its registers and staging bank. Once it sees
+MCLK_IN_RESET it ends an open window read with ERROR, refuses new window reads and COMMIT writes, drops a pending commit
+and discards a snapshot being taken. From the cycle in which MCLK_IN_RESET reads 1, the snapshot registers and
+STATUS.KRAM_READY and DDS_VALID read 0 until the first snapshot after the release, which comes at count 2040 of the
+first epoch. The Kalman RAMs are initialized again (257 cycles).
 
 ``hresetn`` alone resets the AHB slave, the staging bank, IRQ_STATUS, IRQ_ENABLE, TEST and the HCLK halves of the
-handshakes. The MCLK side keeps running and keeps its active configuration, except when the reset meets a commit load,
-as the interface specification describes. Its halves of the handshakes return to idle and ignore the request lines until
-they have been seen low. A unit read already requested is finished and dropped.
+handshakes. Transfers take effect from the first ``hclk`` edge after the release, with the wait states that the CMCU
+interface specification gives (Reset timing at the ports). The MCLK side keeps running and keeps its active
+configuration, except when the reset meets a commit load, as the interface specification describes. Its halves of the
+handshakes return to idle and ignore the request lines until they have been seen low. A unit read already requested is
+finished and dropped.
 
 Both together reset the whole block. The order of the releases is free.
 
@@ -183,8 +193,8 @@ Status snapshot
 In the cycle with ``epoch_count`` 2040 the MCLK side captures the snapshot (epoch number, history and log pointers,
 update cycles, measurement valid, seeded and jump flags, stuck flags since the previous snapshot, KRAM_READY and
 DDS_VALID) if the previous one has been acknowledged, and raises its request. On ``hclk`` the snapshot is copied, held
-for two more cycles, and then made visible and ORed into IRQ_STATUS in one cycle, about 7 ``hclk`` cycles after count
-2040. The two cycles let an MCLK reset that asserted while the copy was made reach ``hclk``, and such a copy is
+for two more cycles, and then made visible and ORed into IRQ_STATUS at the same edge, about 7 ``hclk`` cycles after
+count 2040. The two cycles let an MCLK reset that asserted while the copy was made reach ``hclk``, and such a copy is
 discarded.
 
 Window reads
