@@ -83,7 +83,8 @@ module cmcu #(
   logic [24*CHANNELS-1:0]        q_words;
   logic [CHANNELS-1:0]           meas_valid;
   logic [CHANNELS-1:0]           meas_fresh;
-  logic                          dump_missed;
+  logic                          dump_ready;
+  logic                          rst_ftw_n;
   logic [32*CHANNELS-1:0]        meas_phase;
   logic [CHANNELS-1:0]           meas_ok;
   logic                          cordic_done;
@@ -156,8 +157,8 @@ module cmcu #(
   assign scan_out    = 8'd0;
   assign clk_test_en = scan_en | test_mode;
 
-  // Use a dump only if the boundary had its mclk_d2 edge
-  assign meas_fresh = meas_valid & {CHANNELS{~dump_missed}};
+  // Use the phasemeter words only once they hold this epoch's dump
+  assign meas_fresh = meas_valid & {CHANNELS{dump_ready}};
 
   // Clocks and resets
   cmcu_clkrst u_clkrst (
@@ -178,9 +179,10 @@ module cmcu #(
     .stuck_d2        (stuck_d2),
     .stuck_d4        (stuck_d4),
     .epoch_disturbed (epoch_disturbed),
-    .dump_missed     (dump_missed),
     .cic_dump        (cic_dump),
-    .handoff         (handoff)
+    .handoff         (handoff),
+    .dump_ready      (dump_ready),
+    .rst_ftw_n       (rst_ftw_n)
   );
 
   // Baseband bus
@@ -292,6 +294,7 @@ module cmcu #(
   ) u_ensemble (
     .clk          (mclk_d4),
     .rst_n        (rst_d4_n),
+    .rst_ftw_n    (rst_ftw_n),
     .handoff      (handoff),
     .kf_phase     (kf_phase),
     .kf_freq      (kf_freq),

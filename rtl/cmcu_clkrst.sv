@@ -20,7 +20,8 @@ module cmcu_clkrst (
   output logic        epoch_disturbed,
   output logic        cic_dump,
   output logic        handoff,
-  output logic        dump_missed
+  output logic        dump_ready,
+  output logic        rst_ftw_n
 );
 
   localparam int ArmCycles = 32;
@@ -29,6 +30,12 @@ module cmcu_clkrst (
 
   logic [10:0] count_q;
   logic [31:0] number_q;
+  logic        run_meta_q;
+  logic        run_q;
+  logic        run_last_q;
+  logic [1:0]  phase_q;
+  logic        hold_d2_q;
+  logic        hold_d4_q;
   logic        d2_q;
   logic        d4_q;
   logic        d4_held_q;
@@ -36,6 +43,9 @@ module cmcu_clkrst (
   logic        d2_next;
   logic        d4_next;
   logic        d4_release_slot;
+  logic        d2_level;
+  logic        d2_rise;
+  logic        ftw_run_q;
   logic        toggle_d2_q;
   logic        toggle_d4_q;
   logic [1:0]  toggle_sync;
@@ -50,8 +60,8 @@ module cmcu_clkrst (
   logic        tail_q;
   logic        cic_dump_q;
   logic        handoff_q;
-  logic        d2_before_q;
-  logic        dump_missed_q;
+  logic        dumped_q;
+  logic [1:0]  comb_edges_q;
 
   // Reset the mclk domain
   cmcu_rstsync u_rst_m (
@@ -92,30 +102,63 @@ module cmcu_clkrst (
   assign cic_dump = cic_dump_q;
   assign handoff  = handoff_q;
 
-  // Decode divider next values from the counter
-  assign d2_next         = count_q[0];
-  assign d4_next         = (count_q[1:0] == 2'b11) | (count_q[1:0] == 2'b00);
-  assign d4_release_slot = (count_q[1:0] == 2'b01);
+  // Bring the reset to the dividers at mclk edges
+  // The divider registers have no asynchronous reset, and nothing that they decode is cleared by rst_m_n. The
+  // assertion of mrst_n can then neither cut a phase of a forwarded clock nor move a divider input between edges.
+  always_ff @(posedge mclk) begin
+    run_meta_q <= rst_m_n;
+    run_q      <= run_meta_q;
+    run_last_q <= run_q;
+  end
+
+  // Follow the two low bits of the count, which is 2 when run_q rises
+  always_ff @(posedge mclk) begin
+    if (!run_q) begin
+      phase_q <= 2'd2;
+    end else begin
+      phase_q <= phase_q + 2'd1;
+    end
+  end
+
+  // Retime the holds, because rst_m_n clears their synchronizer
+  always_ff @(posedge mclk) begin
+    hold_d2_q <= hold_d2;
+    hold_d4_q <= hold_d4;
+  end
+
+  // Decode divider next values from the phase
+  assign d2_next         = phase_q[0];
+  assign d4_next         = (phase_q == 2'b11) | (phase_q == 2'b00);
+  assign d4_release_slot = (phase_q == 2'b01);
 
   // The mclk_d4 hold ends only at a count of 1 mod 4, so the low phase after it lasts two cycles.
-  assign d4_holding = hold_d4 | (d4_held_q & ~d4_release_slot);
+  assign d4_holding = hold_d4_q | (d4_held_q & ~d4_release_slot);
 
-  // Divide, with the reset level of epoch count 0
-  always_ff @(posedge mclk or negedge rst_m_n) begin
-    if (!rst_m_n) begin
-      d2_q      <= 1'b1;
-      d4_q      <= 1'b1;
-      d4_held_q <= 1'b0;
+  // Divide, or rest high in reset
+  // In reset mclk_d2 rises at once, and mclk_d4 keeps its level for one more edge, so that a low phase already
+  // begun lasts its two cycles before the rise. After the reset both leave their rest like the end of a hold.
+  assign d2_level = !run_q ? 1'b1 : (hold_d2_q ? d2_q : d2_next);
+  assign d2_rise  = d2_level & ~d2_q;
+
+  always_ff @(posedge mclk) begin
+    d2_q <= d2_level;
+    if (!run_q) begin
+      d4_q      <= d4_q | ~run_last_q;
+      d4_held_q <= 1'b1;
     end else begin
       d4_held_q <= d4_holding;
-      if (!hold_d2) begin
-        d2_q <= d2_next;
-      end
       if (!d4_holding) begin
         d4_q <= d4_next;
       end
     end
   end
+
+  // Reset dds_ftw only while dds_clk rests high, so that no rising edge of it follows within the output budget
+  always_ff @(posedge mclk) begin
+    ftw_run_q <= run_q | run_last_q | ~d4_q;
+  end
+
+  assign rst_ftw_n = test_mode ? rst_m_n : ftw_run_q;
 
   // Bypass the dividers in test mode
   cmcu_clkmux u_mux_d2 (
@@ -219,7 +262,7 @@ module cmcu_clkrst (
   assign stuck_d4 = (quiet_d4_q >= 4'(QuietLimit));
 
   // Mark disturbed epochs
-  assign disturb_event = hold_d2 | hold_d4 | d4_held_q | stuck_d2 | stuck_d4;
+  assign disturb_event = hold_d2_q | hold_d4_q | d4_held_q | stuck_d2 | stuck_d4;
 
   // Carry events from the last cycles into the next epoch too, because a hold there can move the boundary dump.
   // The flag rolls over at the edge after the boundary, so the dump at the boundary samples a settled value.
@@ -240,19 +283,22 @@ module cmcu_clkrst (
     end
   end
 
-  // Flag an epoch whose boundary had no mclk_d2 rising edge, since the phasemeters then hold last epoch's dump.
+  // Count the mclk_d2 edges from the boundary dump
+  // The phasemeters change their words at the third edge after the dump. A hold can delay that edge past the
+  // CORDIC's loads, or remove the dump itself, and until then the words are the previous epoch's.
   always_ff @(posedge mclk or negedge rst_m_n) begin
     if (!rst_m_n) begin
-      d2_before_q   <= 1'b0;
-      dump_missed_q <= 1'b1;
+      dumped_q     <= 1'b0;
+      comb_edges_q <= '0;
     end else if (count_q == 11'd2047) begin
-      d2_before_q   <= d2_q;
-    end else if (count_q == 11'd0) begin
-      dump_missed_q <= d2_before_q | ~d2_q;
+      dumped_q     <= d2_rise;
+      comb_edges_q <= '0;
+    end else if (d2_rise && comb_edges_q != 2'd3) begin
+      comb_edges_q <= comb_edges_q + 2'd1;
     end
   end
 
-  assign dump_missed = dump_missed_q;
+  assign dump_ready = dumped_q & (comb_edges_q == 2'd3);
 
   assign epoch_disturbed = disturbed_q;
 

@@ -7,6 +7,7 @@ module cmcu_ensemble #(
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   rst_ftw_n,
   input  logic                   handoff,
   input  logic [32*CHANNELS-1:0] kf_phase,
   input  logic [32*CHANNELS-1:0] kf_freq,
@@ -519,7 +520,6 @@ module cmcu_ensemble #(
     if (!rst_n) begin
       slot_q <= 9'd511;
       step_q <= '0;
-      dds_ftw_q <= FTW_RESET;
       target_word_q <= FTW_RESET;
       target_flags_q <= '0;
       dds_valid_q <= 1'b0;
@@ -527,22 +527,30 @@ module cmcu_ensemble #(
       slot_q <= '0;
       if (result_ready_q) begin
         step_q <= ramp_step;
-        dds_ftw_q <= target_word_q + 48'(ramp_step);
         target_word_q <= result_word_q;
         target_flags_q <= result_flags_q;
         dds_valid_q <= 1'b1;
       end else begin
         step_q <= '0;
       end
-    end else begin
-      if (slot_q != 9'd511) begin
-        slot_q <= slot_q + 9'd1;
+    end else if (slot_q != 9'd511) begin
+      slot_q <= slot_q + 9'd1;
+    end
+  end
+
+  // Give dds_ftw_q a reset of its own, which changes only while dds_clk rests high, so that the DDS never captures a
+  // word that has just changed. While only rst_n is low, slot_q stops the ramp and the word stays.
+  always_ff @(posedge clk or negedge rst_ftw_n) begin
+    if (!rst_ftw_n) begin
+      dds_ftw_q <= FTW_RESET;
+    end else if (handoff) begin
+      if (result_ready_q) begin
+        dds_ftw_q <= target_word_q + 48'(ramp_step);
       end
-      if (slot_q < 9'd510) begin
-        dds_ftw_q <= dds_ftw_q + 48'(step_q);
-      end else if (slot_q == 9'd510) begin
-        dds_ftw_q <= target_word_q;
-      end
+    end else if (slot_q < 9'd510) begin
+      dds_ftw_q <= dds_ftw_q + 48'(step_q);
+    end else if (slot_q == 9'd510) begin
+      dds_ftw_q <= target_word_q;
     end
   end
 
