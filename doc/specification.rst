@@ -48,7 +48,7 @@ Epoch count       Event
 2047 -> 0         CIC dump (``mclk_d2`` edge), hand-off to the ensemble (``mclk_d4`` edge),
                   active configuration loaded if a commit is pending
 0 to 45           Kalman parameters copied into ``u_kram_b``
-32                CORDIC starts, about 30 cycles a channel, history words written
+32                CORDIC starts, 20 cycles a channel, history words written
 after CORDIC      Kalman update of channels 0 to ``CHANNELS`` - 1, at most 320 cycles each
 2040              status snapshot sent to ``hclk``
 ================  =========================================================================
