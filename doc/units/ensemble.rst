@@ -42,7 +42,7 @@ Formats
 =======
 
 The Kalman results are held on ``mclk`` and are captured at the ``mclk_d4`` edge of the epoch boundary (the ``handoff``
-strobe is high while the epoch count is 2,044 to 2,047).
+strobe is high while the epoch count is 2,045 to 0).
 
 ==================  ==========================================================================================
 Word                Format
@@ -210,7 +210,7 @@ Ports
 Port                Dir    Width                     Notes
 ==================  =====  ========================  ===================================================================
 ``clk``, ``rst_n``  in     1                         ``mclk_d4``, ``rst_d4_n``
-``handoff``         in     1                         ``mclk`` strobe, high for epoch count 2,044 to 2,047
+``handoff``         in     1                         ``mclk`` strobe, high for epoch count 2,045 to 0
 ``kf_phase``        in     32 x ``CHANNELS``         held Kalman results, also ``kf_freq`` and ``kf_var``
 ``kf_valid``        in     ``CHANNELS``              also ``kf_jump`` and ``kf_seeded``
 ``enable``          in     ``CHANNELS``              active configuration
