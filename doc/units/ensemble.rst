@@ -127,8 +127,9 @@ Servo
 =====
 
 The servo compares the timescale phase with the phase by which the DDS has been steered. The steering phase adds
-``dds_ftw`` - DDS_NOMINAL in every ``mclk_d4`` cycle, counting the latched nominal word of the epoch, and its value
-including the last cycle of epoch n is taken at the boundary where the results of epoch n are captured. The servo
+``dds_ftw`` - DDS_NOMINAL in every ``mclk_d4`` cycle with the nominal word latched in the epoch, except that the cycle
+from count 0 to count 4 counts the nominal word latched in the previous epoch. Its value including the last cycle of
+epoch n is taken at the boundary where the results of epoch n are captured. The servo
 assumes that one cycle of the timescale phase is one cycle of the DDS output. A tuning word offset of one DDS LSB held
 for an epoch advances the output by 512 * 2^-48 = 2^-39 cycle, so a timescale frequency of one unit (2^-32 cycle per
 epoch) needs an offset of 128 DDS LSB.
