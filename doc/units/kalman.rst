@@ -374,7 +374,7 @@ Address  Label    Operation
 14                acc += +a.hi24; p = wrap(acc>>16)
 15                acc += +0; p_frac = low16(acc>>0)
 16                acc = +f<<8
-17                acc += +a<<1; f = sat32(acc>>8)
+17                acc += +a<<1; f = sat32(acc>>8, rounded)
 18                acc = +Q_PHASE.u23 +P00
 19                acc += +P01<<1
 20                acc += +P02<<1
@@ -399,7 +399,7 @@ Address  Label    Operation
 39                branch_nomeas done
 40                acc = +z<<16
 41                acc += -p<<16
-42                acc += -p_frac; y = sat24(acc>>8)
+42                acc += -p_frac; y = sat24(acc>>8, rounded)
 43                acc = +R_MEAS.u23 +P00; S = nonneg(acc>>0); start divider
 44                drain
 45                acc = +y*y
