@@ -87,7 +87,8 @@ while f^2 < 64 S. REINF_PHASE is kept well below REINF_FREQ because the frequenc
 is about REINF_PHASE * REINF_FREQ / (REINF_PHASE + REINF_FREQ), which is 4,037 (LSB/epoch)^2 with the reset values. A
 gap that begins one update after seeding then stays clear of the P00 clamp (section Gaps). A REINF_PHASE of
 0x1000_0000 would leave 52,432 (LSB/epoch)^2, and a three-epoch gap would take P00 to its clamp. With the reset values
-the model estimates a clean frequency of 4,096 LSB/epoch to within 1e-6 after 30 epochs. Q_FREQ sets the tracking
+the model estimates a clean frequency of 4,096 LSB/epoch, given as exact phases z0 + 4,096k in epoch k, to within
+1e-6 after 30 epochs. Q_FREQ sets the tracking
 bandwidth. With the reset values and 2 LSB rms of noise the gains settle near K0 = 0.31 and K1 = 0.05 per epoch.
 
 Algorithm
@@ -558,4 +559,8 @@ Gains are limited to +-2 and the normalized words to 24 bits, so a covariance co
 its gain. A reinflation after a jump clears P01, so the update of the jump epoch leaves the frequency where it was, and
 the next one moves it by about a thousandth of the step (in the model, 19.5 LSB/epoch for a step of 20,000 LSB).
 Because the variances stay large for the following epochs, they are not flagged again. In the model with the reset values, steps
-of 500 to 20,000 LSB on a channel with 2 LSB rms of noise are each flagged in exactly one epoch.
+of 500 to 20,000 LSB in the measured phase z on a channel with 2 LSB rms of noise are each flagged in exactly one epoch.
+A phase step of a standard's beat note reaches z spread by the CIC over three or four measurements, and it is flagged
+in each epoch whose part fails the gate. A part that passes the gate just after a jump moves the frequency estimate, so
+the epoch after the last part can be flagged too. In the model of the whole block such steps of 500 to 20,000 LSB are
+flagged in two to four epochs, and from 10,000 LSB up usually also in the epoch after the last part.
