@@ -88,7 +88,8 @@ Address    Name              Access  Content
 0x001C     EPOCH             RO      epoch number of the last snapshot
 0x0020     HIST_PTR          RO      [8:0] next history index
 0x0024     LOG_PTR           RO      [8:0] next log index
-0x0028     UPDATE_CYCLES     RO      [15:0] largest cycles of one channel update since reset
+0x0028     UPDATE_CYCLES     RO      [15:0] largest cycles of one channel update since reset, skipped
+                                     channels not counted
 0x002C     CHANNEL_STATUS    RO      [4:0] measurement valid in the last epoch, [12:8] seeded
 0x0040     CTRL              RW      [4:0] CH_ENABLE (staging)
 0x0044     NCO_FTW           RW      staging
@@ -128,7 +129,8 @@ TEST.HOLD_D4          1     RW      0      hold the ``mclk_d4`` divider at its l
 EPOCH                 31:0  RO      0      epoch number at the last snapshot
 HIST_PTR              8:0   RO      0      history index that the next epoch writes
 LOG_PTR               8:0   RO      0      log index that the next entry takes
-UPDATE_CYCLES         15:0  RO      0      largest ``mclk`` cycles of one channel update since ``mrst_n``
+UPDATE_CYCLES         15:0  RO      0      largest ``mclk`` cycles of one channel update since ``mrst_n``,
+                                           not counting a skipped channel, 0 until a channel has run
 CHANNEL_STATUS        4:0   RO      0      channel gave a valid measurement in the epoch of the snapshot
 CHANNEL_STATUS        12:8  RO      0      channel is seeded
 ====================  ====  ======  =====  ===================================================================

@@ -522,7 +522,7 @@ not enabled or not seeded    1
 ===========================  ======
 
 Five updating channels with jumps take at most 755 cycles. ``update_cycles`` holds the largest count of any channel since
-reset.
+reset. A skipped channel (the 1-cycle row) is not counted, so ``update_cycles`` is 0 until a channel has run.
 
 The results of a channel (``kf_phase``, ``kf_freq``, ``kf_var``, ``kf_valid``, ``kf_jump``, ``kf_seeded``) change
 together one cycle after its ``end`` instruction and are held until that channel is processed in the next run.
