@@ -132,7 +132,8 @@ LOG_PTR               8:0   RO      0      log index that the next entry takes
 UPDATE_CYCLES         15:0  RO      0      largest ``mclk`` cycles of one channel update since ``mrst_n``,
                                            not counting a skipped channel, 0 until a channel has run
 CHANNEL_STATUS        4:0   RO      0      channel gave a valid measurement in the epoch of the snapshot
-CHANNEL_STATUS        12:8  RO      0      channel is seeded
+CHANNEL_STATUS        12:8  RO      0      channel is seeded (the Kalman engine's ``kf_seeded``), cleared when
+                                           the channel is disabled
 ====================  ====  ======  =====  ===================================================================
 
 ``irq`` is ``|(IRQ_STATUS & IRQ_ENABLE)`` registered on ``hclk``, so it follows a change one cycle later. When a snapshot
