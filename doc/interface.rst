@@ -142,7 +142,8 @@ even when the clock has recovered before it, so every stuck event is seen once. 
 the held clock again in every epoch.
 
 STATUS.KRAM_READY and DDS_VALID and the registers EPOCH to CHANNEL_STATUS come from the status snapshot. They read 0
-while STATUS.MCLK_IN_RESET is 1 and until the first snapshot after the MCLK side leaves reset.
+while STATUS.MCLK_IN_RESET is 1 and until the first snapshot after the MCLK side leaves reset, and after ``hresetn``
+until the next snapshot.
 
 Staging registers
 -----------------

@@ -130,8 +130,9 @@ an open window read with ERROR, refuses new window reads and COMMIT writes, drop
 snapshot being taken. The snapshot registers read 0 until the first snapshot after the release, which comes at count 2040
 of the first epoch. The Kalman RAMs are initialized again (257 cycles).
 
-``hresetn`` alone resets the AHB slave, the staging bank, IRQ_STATUS, IRQ_ENABLE, TEST and the HCLK halves of the
-handshakes. The MCLK side keeps running and keeps its active configuration, except when the reset meets a commit load,
+``hresetn`` alone resets the AHB slave, the staging bank, IRQ_STATUS, IRQ_ENABLE, TEST, the snapshot registers, which
+read 0 until the next snapshot, and the HCLK halves of the handshakes.
+The MCLK side keeps running and keeps its active configuration, except when the reset meets a commit load,
 as the interface specification describes. Its halves of the handshakes return to idle and ignore the request lines until
 they have been seen low. A unit read already requested is finished and dropped.
 
