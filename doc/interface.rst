@@ -224,7 +224,8 @@ Window read while MCLK in reset    ERROR
 ``mrst_n`` during a commit         The commit is dropped and COMMIT_PENDING clears. The active configuration takes
                                    its reset values with the rest of the MCLK side. Commit again once
                                    MCLK_IN_RESET is 0.
-``mrst_n`` during a snapshot       The snapshot is discarded, no IRQ_STATUS bit is set by it.
+``mrst_n`` during a snapshot       A snapshot made visible before MCLK_IN_RESET rises stands, with the IRQ_STATUS
+                                   bits it set. A later one is discarded and sets no IRQ_STATUS bit.
 ``hresetn`` during a window read   The transfer is lost with the bus reset. The MCLK side finishes the unit read
                                    and drops the data, also when the unit answers after the bus has left reset.
                                    A window read started after the reset waits until then and returns its own

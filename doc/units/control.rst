@@ -186,7 +186,7 @@ update cycles, measurement valid, seeded and jump flags, stuck flags since the p
 DDS_VALID) if the previous one has been acknowledged, and raises its request. On ``hclk`` the snapshot is copied, held
 for two more cycles, and then made visible and ORed into IRQ_STATUS in one cycle, about 7 ``hclk`` cycles after count
 2040. The two cycles let an MCLK reset that asserted while the copy was made reach ``hclk``, and such a copy is
-discarded.
+discarded. A snapshot made visible before MCLK_IN_RESET rises stands, with the IRQ_STATUS bits it set.
 
 Window reads
 ============
