@@ -223,7 +223,9 @@ Case                               Outcome
 Window read while MCLK in reset    ERROR
 ``mrst_n`` during a commit         The commit is dropped and COMMIT_PENDING clears. The active configuration takes
                                    its reset values with the rest of the MCLK side. Commit again once
-                                   MCLK_IN_RESET is 0.
+                                   MCLK_IN_RESET is 0. A COMMIT write that got OKAY just before MCLK_IN_RESET was
+                                   seen is dropped as well, and COMMIT_PENDING may read 0 from the cycle after the
+                                   write. Read MCLK_IN_RESET with COMMIT_PENDING.
 ``mrst_n`` during a snapshot       A snapshot made visible before MCLK_IN_RESET rises stands, with the IRQ_STATUS
                                    bits it set. A later one is discarded and sets no IRQ_STATUS bit.
 ``hresetn`` during a window read   The transfer is lost with the bus reset. The MCLK side finishes the unit read

@@ -160,8 +160,9 @@ Commit
 ======
 
 A COMMIT write with bit 0 = 1 raises the commit request on ``hclk``. COMMIT_PENDING reads 1 from the cycle after the
-write until the handshake is idle again, and staging and COMMIT writes get ERROR meanwhile, so the staging bank is stable
-while the MCLK side may read it. The request reaches ``mclk`` through a two-flop synchronizer. In the cycle with
+write until the handshake is idle again, unless an MCLK reset drops the commit, and staging and COMMIT writes get ERROR
+meanwhile, so the staging bank is stable while the MCLK side may read it.
+The request reaches ``mclk`` through a two-flop synchronizer. In the cycle with
 ``epoch_count`` 0 the MCLK side loads the whole active configuration from the staging bank if it sees the request,
 and raises its acknowledge. The new configuration is present from the cycle with count 1, and ``param_load`` is high in
 that cycle. The Kalman engine copies the KPARAM words into u_kram_b from count 2 for 8 x ``CHANNELS`` cycles. The load
