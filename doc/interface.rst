@@ -238,7 +238,10 @@ is loaded                          active configuration keeps its previous conte
                                    8 x ``CHANNELS`` + 2) or within 4 ``mclk`` cycles after it, the whole active
                                    configuration takes its reset values and a second parameter load writes the
                                    default KPARAM words, before the Kalman engine may start. Otherwise the committed
-                                   set stays. The configuration is never a mixture of the two.
+                                   set stays. The configuration is never a mixture of the two. When the reset
+                                   values are loaded after epoch count 4, though, the ensemble has already latched
+                                   the committed WEIGHT, SERVO_KP, SERVO_KI, DDS_NOMINAL and CH_ENABLE, and
+                                   computes that epoch's target with them.
 =================================  ==================================================================================
 
 Reset timing at the ports
