@@ -88,8 +88,12 @@ combs              27          45 to 19
 ``i_word``         24          45 to 22
 =================  ==========  ===========================
 
-The error of the dropped bits is well below one ``i_word`` LSB (about 0.1 LSB rms from integrator 3, under 1 LSB worst
-case from the combs), and their mean does not reach the output.
+Against the unpruned filter, the model gives ``i_word`` and ``q_word`` errors of up to about 5.6 LSB for beat notes of
+2 to 100 ADC LSB and up to about 4.7 LSB from 1,000 ADC LSB to full scale, within 3.7 kHz of the NCO frequency. The
+error is about 0.6 LSB rms in both ranges and up to 2.4 LSB rms for one beat note. Its mean of about -0.3 to -0.45 LSB
+comes from the truncation to ``i_word``. The largest errors come from the 6 bits dropped at integrator 2 and, for beat
+notes below about 100 ADC LSB, also from the 8 bits dropped at integrator 3. Near the NCO frequency these errors can
+be correlated from sample to sample, so they grow far beyond the white-noise estimate of about 0.15 LSB rms.
 
 For a beat note of amplitude A (ADC LSB) at the NCO frequency, ``|(i_word, q_word)|`` is A x 32767 / 64, about 512 A.
 A full-scale beat note gives 4.19 x 10^6, inside the 24-bit range. A constant input gives at most 2^23 - 2^8.
