@@ -89,7 +89,8 @@ Address    Name              Access  Content
 0x001C     EPOCH             RO      epoch number of the last snapshot
 0x0020     HIST_PTR          RO      [8:0] next history index
 0x0024     LOG_PTR           RO      [8:0] next log index
-0x0028     UPDATE_CYCLES     RO      [15:0] largest cycles of one channel update since reset
+0x0028     UPDATE_CYCLES     RO      [15:0] largest cycles of one channel update since reset, skipped
+                                     channels not counted
 0x002C     CHANNEL_STATUS    RO      [4:0] measurement valid in the last epoch, [12:8] seeded
 0x0040     CTRL              RW      [4:0] CH_ENABLE (staging)
 0x0044     NCO_FTW           RW      staging
@@ -129,9 +130,11 @@ TEST.HOLD_D4          1     RW      0      hold the ``mclk_d4`` divider at its l
 EPOCH                 31:0  RO      0      epoch number at the last snapshot
 HIST_PTR              8:0   RO      0      history index that the next epoch writes
 LOG_PTR               8:0   RO      0      log index that the next entry takes
-UPDATE_CYCLES         15:0  RO      0      largest ``mclk`` cycles of one channel update since ``mrst_n``
+UPDATE_CYCLES         15:0  RO      0      largest ``mclk`` cycles of one channel update since ``mrst_n``,
+                                           not counting a skipped channel, 0 until a channel has run
 CHANNEL_STATUS        4:0   RO      0      channel gave a valid measurement in the epoch of the snapshot
-CHANNEL_STATUS        12:8  RO      0      channel is seeded
+CHANNEL_STATUS        12:8  RO      0      channel is seeded (the Kalman engine's ``kf_seeded``), cleared when
+                                           the channel is disabled
 ====================  ====  ======  =====  ===================================================================
 
 ``irq`` is ``|(IRQ_STATUS & IRQ_ENABLE)`` registered on ``hclk``, so it follows a change one cycle later. A snapshot
@@ -141,7 +144,8 @@ has recovered before it, so every stuck event is seen once. While a hold bit is 
 again in every epoch.
 
 STATUS.KRAM_READY and DDS_VALID and the registers EPOCH to CHANNEL_STATUS come from the status snapshot. They read 0
-in every read that returns STATUS.MCLK_IN_RESET = 1, and until the first snapshot after the MCLK side leaves reset.
+in every read that returns STATUS.MCLK_IN_RESET = 1, until the first snapshot after the MCLK side leaves reset,
+and after ``hresetn`` until the next snapshot.
 
 Staging registers
 -----------------
@@ -221,8 +225,11 @@ Case                               Outcome
 Window read while MCLK in reset    ERROR
 ``mrst_n`` during a commit         The commit is dropped and COMMIT_PENDING clears. The active configuration takes
                                    its reset values with the rest of the MCLK side. Commit again once
-                                   MCLK_IN_RESET is 0.
-``mrst_n`` during a snapshot       The snapshot is discarded, no IRQ_STATUS bit is set by it.
+                                   MCLK_IN_RESET is 0. A COMMIT write that got OKAY just before MCLK_IN_RESET was
+                                   seen is dropped as well, and COMMIT_PENDING may read 0 from the cycle after the
+                                   write. Read MCLK_IN_RESET with COMMIT_PENDING.
+``mrst_n`` during a snapshot       A snapshot made visible before MCLK_IN_RESET rises stands, with the IRQ_STATUS
+                                   bits it set. A later one is discarded and sets no IRQ_STATUS bit.
 ``hresetn`` during a window read   The transfer is lost with the bus reset. The MCLK side finishes the unit read
                                    and drops the data, also when the unit answers after the bus has left reset.
                                    A window read started after the reset waits until then and returns its own
@@ -233,7 +240,10 @@ is loaded                          active configuration keeps its previous conte
                                    8 x ``CHANNELS`` + 2) or within 4 ``mclk`` cycles after it, the whole active
                                    configuration takes its reset values and a second parameter load writes the
                                    default KPARAM words, before the Kalman engine may start. Otherwise the committed
-                                   set stays. The configuration is never a mixture of the two.
+                                   set stays. The configuration is never a mixture of the two. When the reset
+                                   values are loaded after epoch count 4, though, the ensemble has already latched
+                                   the committed WEIGHT, SERVO_KP, SERVO_KI, DDS_NOMINAL and CH_ENABLE, and
+                                   computes that epoch's target with them.
 =================================  ==================================================================================
 
 Reset timing at the ports

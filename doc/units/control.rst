@@ -138,8 +138,8 @@ and discards a snapshot being taken. From the cycle in which MCLK_IN_RESET reads
 STATUS.KRAM_READY and DDS_VALID read 0 until the first snapshot after the release, which comes at count 2040 of the
 first epoch. The Kalman RAMs are initialized again (257 cycles).
 
-``hresetn`` alone resets the AHB slave, the staging bank, IRQ_STATUS, IRQ_ENABLE, TEST and the HCLK halves of the
-handshakes. Transfers take effect from the first ``hclk`` edge after the release, with the wait states that the CMCU
+``hresetn`` alone resets the AHB slave, the staging bank, IRQ_STATUS, IRQ_ENABLE, TEST, the snapshot registers, which
+read 0 until the next snapshot, and the HCLK halves of the handshakes. Transfers take effect from the first ``hclk`` edge after the release, with the wait states that the CMCU
 interface specification gives (Reset timing at the ports). The MCLK side keeps running and keeps its active
 configuration, except when the reset meets a commit load, as the interface specification describes. Its halves of the
 handshakes return to idle and ignore the request lines until they have been seen low. A unit read already requested is
@@ -169,8 +169,9 @@ Commit
 ======
 
 A COMMIT write with bit 0 = 1 raises the commit request on ``hclk``. COMMIT_PENDING reads 1 from the cycle after the
-write until the handshake is idle again, and staging and COMMIT writes get ERROR meanwhile, so the staging bank is stable
-while the MCLK side may read it. The request reaches ``mclk`` through a two-flop synchronizer. In the cycle with
+write until the handshake is idle again, unless an MCLK reset drops the commit, and staging and COMMIT writes get ERROR
+meanwhile, so the staging bank is stable while the MCLK side may read it.
+The request reaches ``mclk`` through a two-flop synchronizer. In the cycle with
 ``epoch_count`` 0 the MCLK side loads the whole active configuration from the staging bank if it sees the request,
 and raises its acknowledge. The new configuration is present from the cycle with count 1, and ``param_load`` is high in
 that cycle. The Kalman engine copies the KPARAM words into u_kram_b from count 2 for 8 x ``CHANNELS`` cycles. The load
@@ -195,7 +196,8 @@ update cycles, measurement valid, seeded and jump flags, stuck flags since the p
 DDS_VALID) if the previous one has been acknowledged, and raises its request. On ``hclk`` the snapshot is copied, held
 for two more cycles, and then made visible and ORed into IRQ_STATUS at the same edge, about 7 ``hclk`` cycles after
 count 2040. The two cycles let an MCLK reset that asserted while the copy was made reach ``hclk``, and such a copy is
-discarded.
+discarded. A snapshot made visible before MCLK_IN_RESET rises stands,
+with the IRQ_STATUS bits it set.
 
 Window reads
 ============

@@ -42,7 +42,7 @@ Formats
 =======
 
 The Kalman results are held on ``mclk`` and are captured at the ``mclk_d4`` edge of the epoch boundary (the ``handoff``
-strobe is high while the epoch count is 2,044 to 2,047).
+strobe is high while the epoch count is 2,045 to 0).
 
 ==================  ==========================================================================================
 Word                Format
@@ -127,8 +127,9 @@ Servo
 =====
 
 The servo compares the timescale phase with the phase by which the DDS has been steered. The steering phase adds
-``dds_ftw`` - DDS_NOMINAL in every ``mclk_d4`` cycle, counting the latched nominal word of the epoch, and its value
-including the last cycle of epoch n is taken at the boundary where the results of epoch n are captured. The servo
+``dds_ftw`` - DDS_NOMINAL in every ``mclk_d4`` cycle with the nominal word latched in the epoch, except that the cycle
+from count 0 to count 4 counts the nominal word latched in the previous epoch. Its value including the last cycle of
+epoch n is taken at the boundary where the results of epoch n are captured. The servo
 assumes that one cycle of the timescale phase is one cycle of the DDS output. A tuning word offset of one DDS LSB held
 for an epoch advances the output by 512 * 2^-48 = 2^-39 cycle, so a timescale frequency of one unit (2^-32 cycle per
 epoch) needs an offset of 128 DDS LSB.
@@ -210,7 +211,7 @@ Ports
 Port                Dir    Width                     Notes
 ==================  =====  ========================  ===================================================================
 ``clk``, ``rst_n``  in     1                         ``mclk_d4``, ``rst_d4_n``
-``handoff``         in     1                         ``mclk`` strobe, high for epoch count 2,044 to 2,047
+``handoff``         in     1                         ``mclk`` strobe, high for epoch count 2,045 to 0
 ``kf_phase``        in     32 x ``CHANNELS``         held Kalman results, also ``kf_freq`` and ``kf_var``
 ``kf_valid``        in     ``CHANNELS``              also ``kf_jump`` and ``kf_seeded``
 ``enable``          in     ``CHANNELS``              active configuration

@@ -89,7 +89,8 @@ LSB/epoch after 60 epochs. REINF_PHASE is kept well below REINF_FREQ because the
 update leaves is about REINF_PHASE * REINF_FREQ / (REINF_PHASE + REINF_FREQ), which is 4,037 (LSB/epoch)^2 with the
 reset values. A gap that begins one update after seeding then stays clear of the P00 clamp (section Gaps). A REINF_PHASE
 of 0x1000_0000 would leave 52,432 (LSB/epoch)^2, and a three-epoch gap would take P00 to its clamp. With the reset
-values the model estimates a clean frequency of 4,096 LSB/epoch to within 1e-6 after 30 epochs. Q_FREQ sets the tracking
+values the model estimates a clean frequency of 4,096 LSB/epoch, given as exact phases z0 + 4,096k in
+epoch k, to within 1e-6 after 30 epochs. Q_FREQ sets the tracking
 bandwidth. With the reset values and 2 LSB rms of noise the gains settle near K0 = 0.31 and K1 = 0.05 per epoch.
 
 Algorithm
@@ -395,7 +396,7 @@ Address  Label    Operation
 14                acc += +a.hi24; p = wrap(acc>>16)
 15                acc += +0; p_frac = low16(acc>>0)
 16                acc = +f<<8
-17                acc += +a<<1; f = sat32(acc>>8)
+17                acc += +a<<1; f = sat32(acc>>8, rounded)
 18                acc = +Q_PHASE.u23 +P00
 19                acc += +P01<<1
 20                acc += +P02<<1
@@ -420,7 +421,7 @@ Address  Label    Operation
 39                branch_nomeas done
 40                acc = +z<<16
 41                acc += -p<<16
-42                acc += -p_frac; y = sat24(acc>>8)
+42                acc += -p_frac; y = sat24(acc>>8, rounded)
 43                acc = +R_MEAS.u23 +P00; S = nonneg(acc>>0); start divider
 44                drain
 45                acc = +y*y
@@ -546,7 +547,8 @@ not enabled or not seeded    1
 
 A re-acquisition takes the cycles of an update without a jump, also when its test fails. Five updating channels with
 jumps take at most 755 cycles. ``update_cycles`` holds the largest count of any channel since
-reset.
+reset. A skipped channel (the 1-cycle row) is
+not counted, so ``update_cycles`` is 0 until a channel has run.
 
 The results of a channel (``kf_phase``, ``kf_freq``, ``kf_var``, ``kf_valid``, ``kf_jump``, ``kf_seeded``) change
 together one cycle after its ``end`` instruction and are held until that channel is processed in the next run.
@@ -584,10 +586,10 @@ its gain.
 A reinflation after a jump clears P01, so the update of the jump epoch leaves the frequency where it was. The
 re-acquisition in the next epoch moves it by about a thousandth of the step (in the model, 19.5 LSB/epoch for a step of
 20,000 LSB). Because the variances stay large for the following epochs, they are not flagged again. In the model with
-the reset values, steps of 500 to 20,000 LSB on a channel with 2 LSB rms of noise are each flagged in exactly one epoch.
+the reset values, steps of 500 to 20,000 LSB in the measured phase z on a channel with 2 LSB rms of noise are each flagged in exactly one epoch.
 
-A step that reaches the measurements in parts over several epochs, as the CIC spreads a beat-note phase step, can be
-flagged more than once, because the re-acquisition takes the part that follows a reinflation into the frequency. The
+A phase step of a standard's beat note reaches z spread by the CIC over three or four measurements, and each epoch
+whose part fails the gate is flagged. Such a step can be flagged more than once, because the re-acquisition takes the part that follows a reinflation into the frequency. The
 next test then fails and reinflates, and the re-acquisition after it sets the frequency from the two latest
 measurements, so the channel leaves the jump state as soon as its phase moves steadily again. In the model, parts of
 -164, -4,094, -4,132 and -170 LSB in four consecutive epochs (a beat-note step of -8,561 LSB) on a clean channel at
