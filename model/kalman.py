@@ -353,8 +353,10 @@ def encode(instruction, labels=LABELS):
     return word
 
 
-def describe(instruction):
+def describe(instruction, rounded=None):
     """Short text of one instruction for the ROM listing and the documentation."""
+    if rounded is None:
+        rounded = instruction.get("round")
     kind = instruction["control"]
     if kind != "op":
         text = kind
@@ -401,7 +403,7 @@ def describe(instruction):
         elif instruction["lz"] == "sub":
             shift += "-lz"
         text += "; %s = %s(acc>>%s%s)" % (target, instruction["sat"], shift,
-                                         ", rounded" if instruction["round"] else "")
+                                         ", rounded" if rounded else "")
     if instruction["div_start"]:
         text += "; start divider"
     if instruction["test"]:
@@ -752,8 +754,12 @@ def main(arguments):
                   % (updates, carried_gap(updates), clamp_gap(updates)), flush=True)
         return 0
     if arguments[:1] == ["listing"]:
+        # Mark a write rounded when the load that began its sum added the rounding bit
+        rounding = False
         for index, instruction in enumerate(INSTRUCTIONS):
-            print("%3d  %s" % (index, describe(instruction)))
+            if instruction.get("load"):
+                rounding = bool(instruction["round"])
+            print("%3d  %s" % (index, describe(instruction, rounding)))
         return 0
     sys.stderr.write("usage: kalman.py rom | selftest | listing | gaps UPDATES...\n")
     return 2
