@@ -73,8 +73,8 @@ Clock          Direction  Period       Use at the chip
 The block divides ``mclk`` itself and forwards the divided clocks. The ADC must launch ``adc_data`` and ``adc_valid`` on
 the rising edge of ``adc_clk``, and the DDS must capture ``dds_ftw`` on the rising edge of ``dds_clk``. Route each
 forwarded clock beside the data bus of its device, so that the clock and the data see the same delay outside the block.
-Both forwarded clocks rise together with ``mclk`` at every epoch boundary, and both are high while ``mrst_n`` holds the
-block in reset.
+Both forwarded clocks rise together with ``mclk`` at every epoch boundary. Their edges are always at rising edges of
+``mclk`` with whole high and low phases, including around ``mrst_n`` (see Resets).
 
 At the chip level, define the forwarded clocks on the block's output pins as clocks generated from ``mclk``, and time
 the ADC and DDS interfaces against them:
@@ -151,11 +151,15 @@ Reset              Minimum low time                   Length
 both together      the longer of the two              65.2 ns
 =================  =================================  =========
 
-The order of the releases is free. While ``mrst_n`` is low, ``bb_out`` is 0, ``adc_clk`` and ``dds_clk`` are high and
-``dds_ftw`` holds its reset word (0x555555555555). Inside the block every path from a reset pin is bounded to 8 ns. The
-timing model gives the release (rising edge) of ``mrst_n`` a setup arc against ``mclk`` and that of ``hresetn`` one
-against ``hclk``, taken from the synchronizers' first stages. Since the block synchronizes the release itself, time
-both pins as asynchronous inputs and leave those arcs unconstrained.
+The order of the releases is free. When ``mrst_n`` is asserted, ``bb_out`` goes to 0 at once. ``adc_clk`` and
+``dds_clk`` finish the phase they are in and stay high from the fifth ``mclk`` edge after the assertion at the latest,
+and ``dds_ftw`` changes to its reset word (0x555555555555) by the sixth edge, while ``dds_clk`` rests, so the DDS never
+captures a word that is changing. With ``mclk`` stopped the clocks and ``dds_ftw`` keep their state until ``mclk`` runs.
+After the release, ``adc_clk`` first rises at the sixth and ``dds_clk`` at the tenth ``mclk`` edge after ``mrst_n``
+rises, and the DDS takes the reset word at that edge. Inside the block every path from a reset pin is bounded to 8 ns.
+The timing model gives the release (rising edge) of ``mrst_n`` a setup arc against ``mclk`` and that of ``hresetn`` one
+against ``hclk``, taken from the synchronizers' first stages. Since the block synchronizes the release itself, time both
+pins as asynchronous inputs and leave those arcs unconstrained.
 
 Test mode and scan
 ==================

@@ -45,10 +45,16 @@ Name                Dir    Width           Clock         Budget            Descr
 ==================  =====  ==============  ============  ================  ===================================================
 
 The ADC launches ``adc_data`` and ``adc_valid`` on the rising edge of ``adc_clk``, and the DDS captures ``dds_ftw`` on the
-rising edge of ``dds_clk``. Both forwarded clocks rise together at every epoch boundary. While ``mrst_n`` holds the block
-in reset, ``adc_clk`` and ``dds_clk`` are high, ``bb_out`` is 0 and ``dds_ftw`` holds its reset word (DDS_NOMINAL's reset
-value). The assertion of ``mrst_n`` can cut the running period of each forwarded clock short; no period after the
-release is short.
+rising edge of ``dds_clk``. Both forwarded clocks rise together at every epoch boundary. Every edge of either clock is
+at a rising edge of ``mclk``, and no high or low phase is shorter than half the nominal period, also when ``mrst_n`` is
+asserted or released. ``dds_ftw`` changes only where no rising edge of ``dds_clk`` follows within its output budget.
+
+When ``mrst_n`` is asserted, ``bb_out`` goes to 0 at once. Each forwarded clock finishes the phase it is in and then
+stays high, ``adc_clk`` from the fourth ``mclk`` edge after the assertion at the latest and ``dds_clk`` from the fifth.
+``dds_ftw`` keeps its word until ``dds_clk`` rests and takes its reset word (DDS_NOMINAL's reset value) by the sixth
+``mclk`` edge. While ``mclk`` is stopped the two clocks and ``dds_ftw`` keep their state, and the same sequence follows
+the first ``mclk`` edges. After the release, ``adc_clk`` first rises at the sixth ``mclk`` edge after ``mrst_n`` rises
+and ``dds_clk`` at the tenth, where the DDS captures the reset word.
 
 AHB-Lite transfers
 ==================

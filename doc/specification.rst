@@ -91,11 +91,12 @@ Clock           Source                       Period      Domain
 ``hclk``        port ``hclk``                20.000 ns   AHB-Lite slave and staging bank
 ==============  ===========================  ==========  ====================================================
 
-Each divider is one ``mclk`` register that takes its next value from the two low bits of the epoch counter, followed by a
-clock multiplexer that selects ``mclk`` in test mode. Rising edges of ``mclk_d2`` and ``mclk_d4`` coincide with rising
-edges of ``mclk``, and all three rise together at the epoch boundary. The three clocks are related, and every path among
-them is timed at its true edge relation. ``hclk`` is asynchronous to all of them, and the HCLK/MCLK boundary in
-``cmcu_cdc`` is the only asynchronous boundary. The divided clocks never exchange data with ``hclk``.
+Each divider is one ``mclk`` register that takes its next value from the two low bits of the epoch counter, followed by
+a clock multiplexer that selects ``mclk`` in test mode. Rising edges of ``mclk_d2`` and ``mclk_d4`` coincide with rising
+edges of ``mclk``, and all three rise together at the epoch boundary. The divider registers have no asynchronous reset,
+so ``mrst_n`` too changes them only at ``mclk`` edges and never shortens a phase. The three clocks are related, and
+every path among them is timed at its true edge relation. ``hclk`` is asynchronous to all of them, and the HCLK/MCLK
+boundary in ``cmcu_cdc`` is the only asynchronous boundary. The divided clocks never exchange data with ``hclk``.
 
 The divided clocks leave the block as forwarded clocks on ``adc_clk`` and ``dds_clk``. The ADC launches ``adc_data`` and
 ``adc_valid`` on ``adc_clk``, and the DDS captures ``dds_ftw`` on ``dds_clk``, so both see the phase that the block uses.

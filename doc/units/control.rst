@@ -13,22 +13,21 @@ Epoch counter and dividers
 An 11-bit counter ``epoch_count`` on ``mclk`` counts 0 to 2047 and wraps. It is 0 while ``rst_m_n`` is low and counts
 every cycle after that. ``epoch_number`` counts the wraps since reset.
 
-The two dividers are registers on ``mclk`` that take their next value from the counter's two low bits:
+The two dividers are registers on ``mclk`` that take their next value from the two low bits of the count. They read
+them from a copy of their own (``phase_q``), which equals ``epoch_count[1:0]`` whenever the dividers run but is not
+cleared by ``rst_m_n`` (section Dividers in reset):
 
 ==========  ===========================================  =============================================
 Register    Next value                                   High during cycles with ``epoch_count`` mod 4
 ==========  ===========================================  =============================================
-``d2_q``    ``epoch_count[0]``                           0 and 2
-``d4_q``    1 when ``epoch_count[1:0]`` is 3 or 0        0 and 1
+``d2_q``    ``phase_q[0]``                               0 and 2
+``d4_q``    1 when ``phase_q`` is 3 or 0                 0 and 1
 ==========  ===========================================  =============================================
 
 ``mclk_d2`` therefore rises at every edge where the count becomes even and ``mclk_d4`` where it becomes a multiple of 4,
 and both rise at the epoch boundary. Each register is followed by ``cmcu_clkmux``, which selects ``mclk`` when
 ``test_mode`` is 1. The generated clocks are defined on the mux outputs, and the outputs are also the forwarded clocks
 ``adc_clk`` and ``dds_clk``.
-
-Both divider registers reset to 1, the level that belongs to count 0. The first edge after the release keeps
-``mclk_d4`` high and takes ``mclk_d2`` low, so the first periods after reset are whole.
 
 Strobes into the divided domains are ``mclk`` registers that stay high for one whole divided period: ``cic_dump`` is high
 during counts 2047 and 0 and is sampled by ``mclk_d2`` at the boundary, and ``handoff`` is high during counts 2045 to 0
@@ -37,16 +36,49 @@ edge where the count becomes odd, which is never a rising edge of ``mclk_d2`` or
 which the divided edge comes after the ``mclk`` registers have taken their new values, therefore samples the same values
 as the hardware.
 
-When a hold removes the ``mclk_d2`` rising edge at the boundary, the phasemeters do not dump and still hold the previous
-epoch's I and Q words. ``cmcu_clkrst`` detects the missing edge (``dump_missed``, set from count 1 to the next boundary),
-and the CORDIC then treats every channel's measurement of that epoch as invalid.
+The phasemeters load their I and Q words at the third ``mclk_d2`` edge after the dump, and hold the previous epoch's
+words until then. ``cmcu_clkrst`` counts the ``mclk_d2`` rising edges from the boundary and raises ``dump_ready`` in the
+cycle after the third one. ``dump_ready`` stays low for the whole epoch when the boundary had no ``mclk_d2`` rising
+edge, because the phasemeters then did not dump. The CORDIC takes a channel's measurement as valid only while
+``dump_ready`` is high, so a hold that removes the boundary dump, or delays the third edge past the CORDIC's load of a
+channel (count 33 + 20c), makes that channel's measurement of the epoch invalid. A hold that ends earlier delays the
+words without changing them.
+
+Dividers in reset
+-----------------
+
+The divider registers, ``phase_q`` and the retimed holds have no asynchronous reset. They see ``rst_m_n`` through a
+two-flop synchronizer on ``mclk`` (``run_q``), so that the assertion of ``mrst_n`` changes nothing that they decode
+between two ``mclk`` edges. While ``run_q`` is low:
+
+* ``d2_q`` is set to 1 at every edge,
+* ``d4_q`` keeps its level for one edge and is then set to 1, so a low phase that has begun lasts its two cycles,
+* ``phase_q`` is set to 2, the count at which ``run_q`` rises again.
+
+Both forwarded clocks therefore finish the phase they are in and then rest high for as long as the reset lasts. At the
+release both leave the rest as at the end of a hold (section Divider hold): ``mclk_d2`` falls at the edge to count 3
+and rises at count 4, and ``mclk_d4`` stays high until the edge to count 6 and rises at count 8. From then on both rise
+on the epoch grid.
+
+=====================================================  ====================================================
+Event                                                  ``mclk`` edge after ``mrst_n`` asserts
+=====================================================  ====================================================
+``run_q`` low                                          second or third
+``mclk_d2`` high                                       third or fourth, or stays high
+``mclk_d4`` high                                       fourth or fifth, or stays high
+``dds_ftw`` at its reset word (``rst_ftw_n`` low)      fourth to sixth, one edge after ``mclk_d4`` rests
+=====================================================  ====================================================
+
+The first stage of the synchronizer decides between the two edges of each row. When ``mclk`` is stopped, the dividers
+and ``dds_ftw`` keep their state, and the sequence above starts with the first ``mclk`` edges. Each divided period
+around the reset is therefore whole, and every edge of ``mclk_d2`` and ``mclk_d4`` is a rising edge of ``mclk``.
 
 Divider hold
 ------------
 
-TEST.HOLD_D2 and TEST.HOLD_D4 reach ``mclk`` through a two-flop synchronizer (``hold_d2``, ``hold_d4``). While a hold is
-set the divider register keeps its level and the counter runs on. On release the divider follows the counter again, so
-its phase against the epoch is unchanged.
+TEST.HOLD_D2 and TEST.HOLD_D4 reach ``mclk`` through a two-flop synchronizer (``hold_d2``, ``hold_d4``) and one more
+register in ``cmcu_clkrst`` without reset. While a hold is set the divider register keeps its level and the counter runs
+on. On release the divider follows the counter again, so its phase against the epoch is unchanged.
 
 The ``mclk_d2`` hold takes effect and ends in any cycle. The ``mclk_d4`` hold takes effect in any cycle but ends only at
 the end of a cycle with ``epoch_count`` mod 4 = 1. The divider then takes the value 0 at the edge to count 2 mod 4, keeps
@@ -86,7 +118,7 @@ or more, so a clock is flagged when one of its periods reaches 9 ``mclk`` cycles
 
 Both watches are armed 32 ``mclk`` cycles after ``rst_m_n`` is released, without waiting for the divided domain's reset
 or a first toggle. Before that the counters are held at 0. After a normal reset the ``mclk_d4`` toggle first changes
-on ``mclk`` about 15 cycles after the release and then every 4 cycles, so no flag is raised. A divided clock that is dead
+on ``mclk`` about 19 cycles after the release and then every 4 cycles, so no flag is raised. A divided clock that is dead
 from reset (TEST.HOLD_D4 set before ``mrst_n`` is released) is flagged 40 cycles after ``rst_m_n`` is released, 42 after
 ``mrst_n``. Its domain stays in reset until the clock runs, because its reset synchronizer needs two of its own edges.
 
@@ -103,20 +135,31 @@ An event in the last 8 cycles of an epoch (counts 2040 to 2047) also marks the n
 or drop the boundary dump. The first epoch after reset is marked, because the divided domains leave reset a few
 cycles into it.
 
+A hold early in an epoch marks that epoch, but the words of the boundary dump belong to the epoch before, which the hold
+did not touch. They are used if they arrive before the CORDIC loads the channel, and are invalid otherwise
+(``dump_ready``, section Epoch counter and dividers).
+
 Resets
 ======
 
 ``mrst_n`` and ``hresetn`` assert asynchronously. Each domain's reset comes from ``cmcu_rstsync``, which asserts at once
-and releases after two edges of its own clock, and which passes the raw port through when ``test_mode`` is 1.
+and releases after two edges of its own clock, and which passes the raw port through when ``test_mode`` is 1. The
+dividers and the ``dds_ftw`` register are the exceptions (section Dividers in reset).
 
 ================  ===========  ==========================================================================
 Reset             Clock        Released
 ================  ===========  ==========================================================================
 ``rst_m_n``       ``mclk``     second ``mclk`` edge after ``mrst_n`` rises
-``rst_d2_n``      ``mclk_d2``  second ``mclk_d2`` edge after ``mrst_n`` rises (count 4)
-``rst_d4_n``      ``mclk_d4``  second ``mclk_d4`` edge after ``mrst_n`` rises (count 8)
+``rst_d2_n``      ``mclk_d2``  second ``mclk_d2`` edge after ``mrst_n`` rises (count 6)
+``rst_d4_n``      ``mclk_d4``  second ``mclk_d4`` edge after ``mrst_n`` rises (count 12)
+``rst_ftw_n``     ``mclk``     edge to count 3, while ``mclk_d4`` is held high
 ``rst_h_n``       ``hclk``     second ``hclk`` edge after ``hresetn`` rises
 ================  ===========  ==========================================================================
+
+``rst_ftw_n`` is a register on ``mclk`` that clears only the ``dds_ftw`` register. It asserts one edge after ``mclk_d4``
+has come to rest in reset, and it changes only while ``mclk_d4`` is high, at least five ``mclk`` cycles before the next
+rising edge. In test mode it is ``rst_m_n``. The rest of the ensemble uses ``rst_d4_n``, and while only that is low the
+ramp is held, so ``dds_ftw`` keeps its word.
 
 Each reset is also seen on the other side through a ``cmcu_sync``: ``rst_m_n`` on ``hclk`` as MCLK_IN_RESET, and
 ``rst_h_n`` on ``mclk``. The AHB response logic is reset by ``hresetn`` only.
@@ -124,11 +167,12 @@ Each reset is also seen on the other side through a ``cmcu_sync``: ``rst_m_n`` o
 What each reset does
 --------------------
 
-``mrst_n`` alone resets the counter, the dividers, the divided domains, every ``mclk`` unit and the active configuration,
-and ``bb_out`` goes to 0 at once. The HCLK side keeps its registers and staging bank. Once it sees MCLK_IN_RESET it ends
-an open window read with ERROR, refuses new window reads and COMMIT writes, drops a pending commit and discards a
-snapshot being taken. The snapshot registers read 0 until the first snapshot after the release, which comes at count 2040
-of the first epoch. The Kalman RAMs are initialized again (257 cycles).
+``mrst_n`` alone resets the counter, the dividers, the divided domains, every ``mclk`` unit and the active
+configuration, and ``bb_out`` goes to 0 at once. The forwarded clocks come to rest high and ``dds_ftw`` takes its reset
+word within six ``mclk`` edges (section Dividers in reset). The HCLK side keeps its registers and staging bank. Once it
+sees MCLK_IN_RESET it ends an open window read with ERROR, refuses new window reads and COMMIT writes, drops a pending
+commit and discards a snapshot being taken. The snapshot registers read 0 until the first snapshot after the release,
+which comes at count 2040 of the first epoch. The Kalman RAMs are initialized again (257 cycles).
 
 ``hresetn`` alone resets the AHB slave, the staging bank, IRQ_STATUS, IRQ_ENABLE, TEST and the HCLK halves of the
 handshakes. The MCLK side keeps running and keeps its active configuration, except when the reset meets a commit load,

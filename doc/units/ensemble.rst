@@ -210,6 +210,7 @@ Ports
 Port                Dir    Width                     Notes
 ==================  =====  ========================  ===================================================================
 ``clk``, ``rst_n``  in     1                         ``mclk_d4``, ``rst_d4_n``
+``rst_ftw_n``       in     1                         reset of the ``dds_ftw`` register alone, from ``cmcu_clkrst``
 ``handoff``         in     1                         ``mclk`` strobe, high for epoch count 2,044 to 2,047
 ``kf_phase``        in     32 x ``CHANNELS``         held Kalman results, also ``kf_freq`` and ``kf_var``
 ``kf_valid``        in     ``CHANNELS``              also ``kf_jump`` and ``kf_seeded``

@@ -106,6 +106,11 @@ up to edge D - 5, and the last five samples of the epoch count toward the next d
 alignment. ``i_word``, ``q_word`` and ``meas_valid`` change at the third edge after the dump (``epoch_count`` 6) and
 hold until the next one.
 
+A divider hold early in the epoch can delay that third edge, and the outputs then still hold the previous dump. The
+CORDIC therefore reads ``meas_valid`` masked with ``dump_ready`` from ``cmcu_clkrst``, which is high from the cycle
+after the third ``mclk_d2`` edge following the boundary dump to the next boundary, and low for an epoch whose boundary
+had no dump. A channel loaded before then is invalid in that epoch.
+
 The unit samples ``dump``, ``disturbed`` and ``enable`` on its own clock edge. Because ``mclk_d2`` comes from a register
 on ``mclk``, a zero-delay simulation raises it one delta after ``mclk``, and the phasemeter then sees the value that
 ``mclk`` has just loaded, while silicon sees the previous one. To keep RTL simulation, gate-level simulation and silicon
@@ -130,8 +135,8 @@ In the cycle with ``epoch_count`` = 32 the CORDIC starts. From the next cycle it
 =====  =====================================================================================
 Step   Action
 =====  =====================================================================================
-0      load ``i_word``, ``q_word``, valid = ``meas_valid & enable``; rotate by half a cycle
-       when I is negative
+0      load ``i_word``, ``q_word``, valid = ``meas_valid & dump_ready & enable``; rotate by
+       half a cycle when I is negative
 1-16   vectoring iterations i = 0 to 15 on 30-bit x and y (4 guard bits) and a 24-bit angle
 17     round the angle to 16 bits
 18     unwrap
@@ -229,7 +234,7 @@ Port                Dir    Width         Description
 ``epoch_count``     in     11            epoch counter
 ``i_words``         in     24 CHANNELS   channel c in bits 24c + 23 to 24c
 ``q_words``         in     24 CHANNELS   as ``i_words``
-``meas_valid``      in     CHANNELS      from the phasemeters
+``meas_valid``      in     CHANNELS      from the phasemeters, masked with ``dump_ready``
 ``enable``          in     CHANNELS      channel enables
 ``phase_offset``    in     32 CHANNELS   PHASE_OFFSET, channel c in bits 32c + 31 to 32c
 ``meas_phase``      out    32 CHANNELS   phase words, held
