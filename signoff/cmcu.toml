@@ -78,9 +78,9 @@ reason = "the active registers load the staging bank only with the commit load, 
 [[crossing]]
 scheme = "qualified"
 from = ["u_cdc.snap_m_q"]
-to = ["u_cdc.snap_hold_q"]
+to = ["u_cdc.snap_hold_q", "u_cdc.snap_jump", "u_cdc.snap_stuck_d2", "u_cdc.snap_stuck_d4"]
 gated_by = ["u_cdc.snap_req_h"]
-reason = "the hclk side copies the words only while the synchronized snapshot request is high, and the mclk side takes a new snapshot only after the acknowledge has fallen, so the words are still when copied"
+reason = "the hclk side copies the words only while the synchronized snapshot request is high, and the mclk side takes a new snapshot only after the acknowledge has fallen, so the words are still when copied; the copy's jump and stuck bits, which IRQ_STATUS takes as the copy is shown, carry the names of the flag wires they drive in the netlist"
 
 # Window select and address into mclk
 [[crossing]]
