@@ -107,7 +107,7 @@ reason = "flops are replaced by scan flops before the power grid and stitched in
 # Divider registers at the root of the divided trees
 [[timing.offset]]
 name = ["u_clkrst.d2_q*", "u_clkrst.d4_q*"]
-reason = "the mclk_d2 and mclk_d4 divider registers are clocked from the mclk root buffer beside the pin, because their outputs start the divided trees; in shift they are scan flops on the scan_en and raw reset port paths like every register, and a later tap that met the port window would break the mclk insertion limit or the crossing match"
+reason = "the mclk_d2 and mclk_d4 divider registers are clocked from the mclk root buffer beside the pin, because their outputs start the divided trees; in shift they are scan flops on the scan_en port path like every register, and a later tap that met the port window would break the mclk insertion limit or the crossing match"
 
 # Lockup latches of the scan chains
 [[allow]]
