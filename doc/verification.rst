@@ -65,14 +65,25 @@ Check                             Rule
 ================================  ===============================================================================
 baseband bus                      ``bb_out`` equals ``bb_in`` two ``mclk`` cycles earlier, 0 while the MCLK side
                                   is in reset and for two cycles after it
-forwarded clock periods           rising edge to rising edge never shorter than 2 and 4 ``mclk`` periods, every
-                                  high and low phase at least one ``mclk`` period, from the first edge after
-                                  ``mrst_n`` is released
+forwarded clock periods           rising edge to rising edge never shorter than 2 and 4 ``mclk`` periods while
+                                  ``mrst_n`` is high
+forwarded clock edges             from the first release of ``mrst_n`` on, also while it asserts and releases,
+                                  every edge of ``adc_clk`` and ``dds_clk`` lies in the time step of a rising
+                                  ``mclk`` edge, and no high or low phase is shorter than one ``mclk`` period for
+                                  ``adc_clk`` and two for ``dds_clk``
 forwarded clock phase             ``adc_clk`` rises at even counts, ``dds_clk`` at multiples of 4
-``dds_ftw``                       changes only at a rising edge of ``dds_clk``
+``dds_ftw``                       changes only at a rising edge of ``dds_clk`` while the MCLK side is out of
+                                  reset. From the first release of ``mrst_n`` on it is settled 16.292 ns (its
+                                  output budget, half the ``mclk_d4`` period) before every rising edge of
+                                  ``dds_clk``, and never changes in the time step of a ``dds_clk`` edge that lies
+                                  off the ``mclk`` edges
 ``scan_out``                      0 in functional mode
 watchdog                          the run ends after 4 ms of simulated time with BENCH FAIL
 ================================  ===============================================================================
+
+A zero-delay simulation puts the words launched by an edge in the time step of the edge, so a change in the time step
+of an edge on the ``mclk`` grid counts as launched by it. The edge and ``dds_ftw`` checks fail at every reset when
+they fail at all, so a run prints only their first 12 failures and counts the rest.
 
 Runs
 ====
@@ -94,11 +105,18 @@ Run             What it drives and checks                                       
                 pending, ``irq`` and W1C of IRQ_STATUS. Every KRAM_B read while the engine
                 and the loads leave port B free must take 10 to 12 wait states, also as the
                 first transfer after ``hresetn`` at 16 ``hclk`` phases. The run prints how
-                often each count was seen. Twelve back-to-back transfers, each address
-                phase driven in the data phase before it: a read right after a write to
-                the same register must return the new word, and writes queued behind a
-                register read and a KRAM_B read are taken once, with the wait states of
-                every transfer checked.
+                often each count was seen. Twelve back-to-back transfers, each address phase
+                driven in the data phase before it: a read right after a write to the same
+                register must return the new word, and writes queued behind a register read
+                and a KRAM_B read are taken once, with the wait states of every transfer
+                checked. Last, with HOLD_D2 set so that every snapshot carries STUCK_D2,
+                EPOCH is read back to back across eight snapshots. Where the first read that
+                returns the new epoch has its address phase at edge t, ``irq`` must be low
+                after edge t - 1 and high after edge t + 1, so that IRQ_STATUS takes the bit
+                with the snapshot registers. Half of these snapshots are met one cycle later,
+                so that both edges that can make the snapshot visible occur. In two more
+                snapshots a W1C of STUCK_D2 in every cycle across the snapshot must still
+                raise ``irq`` for a cycle.
 
 ``config``      staging writes and commits at counts 10, 200, 800, 1500, 1900 and 1980, and    R2
                 commits of an unchanged set at 1990, 2030, 2047, 0 and 3. Writes while
@@ -106,7 +124,14 @@ Run             What it drives and checks                                       
                 the model, which applies a set from the epoch after its commit.
 ``phase``       channel 0 moves 1 LSB an epoch with no noise, so its innovations are a few     R7, R10, S1
                 LSB; channel 1 jumps by a tenth of a cycle (jump flag, reinflation,
-                IRQ_STATUS, ``irq``, W1C); channels 1 and 2 pass 2^31 through PHASE_OFFSET
+                IRQ_STATUS, ``irq``, W1C); channels 1 and 2 pass 2^31 through PHASE_OFFSET.
+                After a reset, clean beat notes of 400 to 1,900 LSB an epoch on all channels,
+                and from epoch 21 PHASE_OFFSET commits that step channel 1 by -164, -4,094,
+                -4,132 and -170 LSB in four epochs and channel 2 by the same parts upward.
+                The jump flags of every epoch are read from IRQ_STATUS. Channel 0 must never
+                be flagged, channels 1 and 2 at least once in the step epochs and never from
+                the third epoch after the last part to epoch 34, and at the end ``kf_freq``
+                (KRAM_A) must be within 16 LSB an epoch of every beat note.
 ``gaps``        ``adc_valid`` low for 100 samples in epoch 6 and for epochs 10 to 12, over     R9
                 22 epochs. The marked dumps skip their updates and no whole-cycle step
                 appears. IRQ_STATUS is read in every epoch and must never show a jump,
@@ -144,28 +169,48 @@ Run             What it drives and checks                                       
                 epoch. Where ``adc_clk`` loses its boundary edge, every history word of the
                 new epoch must be invalid. The run fails unless the sweep removes the edge
                 once with ``adc_clk`` held high and once held low, and each pulse must follow
-                a valid measurement. Last, with the clocks locked, four window reads at
-                rest, the first after ``hresetn`` and the first after ``mrst_n`` must all
-                take the same number of wait states (16).
+                a valid measurement. Then, after a reset, clean beat notes on all channels,
+                and HOLD_D2 written at counts 2042 to 2047 of every fifth epoch from epoch 8
+                and cleared at a random count from 100 to 160 of the next, so that the hold
+                stops ``mclk_d2`` after the boundary dump and before the phasemeters put it
+                out. Every valid history word must lie within 16 LSB of its beat note,
+                counted from the last valid word, the held epoch's own dump and the two after
+                it must be invalid, no jump may be flagged, and ``kf_freq`` must end within
+                16 LSB an epoch of the beat note. The run fails unless some hold delays the
+                third ``adc_clk`` rise of its epoch past count 32. Last, with the clocks
+                locked, four window reads at rest, the first after ``hresetn`` and the first
+                after ``mrst_n`` must all take the same number of wait states (16).
 
 ``monitor``     ``mrst_n`` released in each ``mclk_d4`` phase and at a random point: no stuck  R4, S2
                 flag. HOLD_D2 and then HOLD_D4 set before ``mrst_n`` is released: stuck flag
                 and ``irq`` in the next snapshot, and gone after release and W1C.
 ``resets``      ``mrst_n`` alone during register traffic, ``hresetn`` alone during a window    R8, S3
-                read, a write during the two-cycle ``hresetn`` extension (ignored), both
-                resets at the minimum length from four random points, each followed by a
-                transfer in the first permitted cycle. ``mrst_n`` at 24 points of a KRAM_B
-                read (ERROR or the committed word, never a hang), then at 80 points 4 ns
-                apart from the address phase of a KRAM_B read to past its end (ERROR or the
-                default word, and both outcomes must occur), and at 20 points of a commit at
-                the boundary (COMMIT_PENDING clears, a later commit works). ``hresetn`` at 17
-                points from 8 cycles before to 56 cycles after a parameter load, with KRAM_B
-                read back: reset values up to count 32, the committed set from count 42, the
-                previous set before the load, never a mixture.
+                read, eight times ``hresetn`` released just after an ``hclk`` edge and then a
+                write, a read of the same register and a read of ID back to back from the
+                next edge, on IRQ_ENABLE and NCO_FTW in turn: the first address phase is
+                taken at that edge, each transfer takes effect and each read returns its
+                register, with wait states allowed. Both resets at the minimum length from
+                four random points, each followed by a transfer two ``hclk`` edges after the
+                release. ``mrst_n`` at 24 points of a KRAM_B read (ERROR or the committed
+                word, never a hang), then at 80 points 4 ns apart from the address phase of a
+                KRAM_B read to past its end (ERROR or the default word, and both outcomes
+                must occur), and at 20 points of a commit at the boundary (COMMIT_PENDING
+                clears, a later commit works). ``hresetn`` at 17 points from 8 cycles before
+                to 56 cycles after a parameter load, with KRAM_B read back: reset values up
+                to count 32, the committed set from count 42, the previous set before the
+                load, never a mixture. Last, STATUS read back to back, alone or between reads
+                of the snapshot registers, while ``mrst_n`` asserts at eight points 5 ns
+                apart: from the first read that shows MCLK_IN_RESET on, KRAM_READY, DDS_VALID
+                and every snapshot register must read 0.
 
 ``forwarded``   the same six-epoch case after ``mrst_n`` released in each of the four          R1
                 ``mclk`` phases, with the ADC launching 1 ns and 6.5 ns after ``adc_clk``;
-                history words and every captured ``dds_ftw`` word against the model
+                history words and every captured ``dds_ftw`` word against the model. Last,
+                ``mrst_n`` asserted inside an ``mclk`` cycle in each of the four cycles of
+                the ``mclk_d4`` period, twice, with ``dds_ftw`` moving to a committed
+                DDS_NOMINAL, and released inside a later cycle. The edge and ``dds_ftw``
+                checks of every run judge both. The run fails unless some assertion met
+                ``adc_clk`` low, ``dds_clk`` low and ``dds_ftw`` away from its reset word.
 ``windows``     ``hresetn`` inside window reads of each window, 10 ns into the hclk cycle      R8
                 0 to 13 after the address phase, from epoch 6 on with the units at rest
                 (counts 1,100 to 1,940). The read must be lost, the bus idle during the
@@ -193,7 +238,8 @@ Reset lengths are the minimum of the Control section: 65.2 ns for ``mrst_n`` and
 Misses
 ======
 
-No run fails on the RTL. Two runs failed after the RTL freeze and were fixed in the RTL.
+Two runs failed after the RTL freeze and were fixed in the RTL. The checks added later for six defects of the RTL of
+4a9a8c4 fail on that RTL in seven runs, as listed in section Checks seen to fail.
 
 The ``gaps`` run failed until two changes after the RTL freeze. The MAC holds the addend of the normalizing operations
 at 2^31 - 2^9 - 1, so they no longer wrap the accumulator (specification, Kalman engine, section Accumulator range).
@@ -303,6 +349,41 @@ one bit of the model's word for a read after ``hresetn`` changed in    ``windows
 ``windows.ops.hex``
 a ``windows`` case whose resets all fall into the address phase        ``windows``: the data phase and the wait
                                                                        states were never met
+the RTL of 4a9a8c4, whose ``mrst_n`` sets the divider registers and    ``phase``, ``gaps``, ``holds``, ``monitor``,
+resets ``dds_ftw`` at once, between ``mclk`` edges                     ``resets`` and ``forwarded``, at every
+                                                                       ``mrst_n`` asserted while a forwarded clock
+                                                                       is low: "adc_clk rises 5.947 ns after the
+                                                                       last rising edge of mclk", "dds_clk rises
+                                                                       after a low phase of 6.924 ns, shorter than
+                                                                       16.292 ns" and, with ``dds_clk`` low,
+                                                                       "dds_ftw changed to 555555555555 at a rising
+                                                                       edge of dds_clk off the mclk edges"
+the RTL of 4a9a8c4, whose CORDIC takes the phasemeter words at count   ``holds``: after the holds written at counts
+33 + 20c also when a hold has stopped ``mclk_d2`` before it put out    2043 to 2047 every channel's word of the
+the boundary dump                                                      held epoch repeats the word before ("channel
+                                                                       0 history word of epoch 14 (0000fbfd) moved
+                                                                       0 LSB from epoch 13 (0000fbfd), the beat
+                                                                       note 417"), and IRQ_STATUS shows a jump of
+                                                                       every channel (00000107). The hold written
+                                                                       at count 2042 removes the boundary edge, and
+                                                                       that epoch's words are invalid
+the RTL of 4a9a8c4, whose jump reinflation clears P01                  ``phase``: both step channels are flagged in
+                                                                       epoch 21 and in every epoch from 24 to 34,
+                                                                       and end at a ``kf_freq`` of -5,416.4 and
+                                                                       5,685.7 LSB an epoch against beat notes of
+                                                                       -1,303 and 1,573
+the RTL of 4a9a8c4, whose AHB slave stays in reset for two ``hclk``    ``resets``: in all eight trials the three
+edges after ``hresetn`` rises                                          transfers complete without a wait state, the
+                                                                       write is lost and the read returns 0 ("read
+                                                                       of 0014 right after hresetn: got 00000000,
+                                                                       expected 00000300")
+the RTL of 4a9a8c4, which clears the snapshot registers one ``hclk``   ``resets``: in two of the four trials that
+cycle after MCLK_IN_RESET rises                                        read STATUS alone, the first read with
+                                                                       MCLK_IN_RESET returns 0xE and 0x6
+the RTL of 4a9a8c4, which sets IRQ_STATUS one ``hclk`` cycle after     ``ahb``: in four of the eight snapshots
+the snapshot registers                                                 read, ``irq`` is still low after edge t + 1
+                                                                       (``irq`` after edges t - 1 to t + 2 reads
+                                                                       0001)
 =====================================================================  ============================================
 
 The bench prints only the first 200 errors. With either Kalman bad input the IRQ_STATUS reads come after that
@@ -366,5 +447,15 @@ every other parameter set rests on the model (specification, Kalman engine, sect
 1 in the epoch where the model flags it. The 20-epoch bound of the specification is checked by the generator on the
 model only.
 
-A transfer in the two ``hclk`` cycles after ``hresetn`` rises gets OKAY and has no effect. The bench checks that, but
-software cannot tell such a transfer from a completed one.
+No run stops ``mclk``, so what ``adc_clk``, ``dds_clk`` and ``dds_ftw`` do when ``mrst_n`` asserts with ``mclk`` stopped
+is not checked. In a zero-delay simulation a forwarded clock edge that a reset moves and the reset of ``dds_ftw`` meet
+in one time step, and the bench can judge such a meeting only by the time step of the edge. Which word the DDS would
+capture through the two reset trees is not simulated.
+
+A register read returns the value of the cycle after its address phase, and back-to-back reads take one every second
+cycle. The checks of STATUS and of IRQ_STATUS against the snapshot therefore see a lag of one ``hclk`` cycle only in
+the trials whose reads fall on the right cycle, about half of them. Each sweep is laid out so that both cycles occur.
+
+The beat-note checks of the ``holds`` and ``phase`` runs compare the history with the rate of the bench's own beat
+note to 16 LSB, and ``kf_freq`` to 16 LSB an epoch, not bit for bit with the model. The holds early in an epoch are
+made on ``mclk_d2`` only. No run holds ``mclk_d4`` early in an epoch while the ensemble steers.

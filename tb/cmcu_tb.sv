@@ -155,13 +155,16 @@ module cmcu_tb;
   // report tasks
   // Print the first errors only, because a clock check that fails can fail at every edge.
   localparam int ERRORS_PRINTED = 200;
+  int errors_printed = 0;
 
   function automatic void fail(string what);
     errors++;
-    if (errors <= ERRORS_PRINTED)
+    if (errors_printed < ERRORS_PRINTED) begin
+      errors_printed++;
       $display("ERROR at %.1f ns: %s", $realtime, what);
-    if (errors == ERRORS_PRINTED)
-      $display("ERROR: further errors are counted, not printed");
+      if (errors_printed == ERRORS_PRINTED)
+        $display("ERROR: further errors are counted, not printed");
+    end
   endfunction
 
   function automatic void check32(string what, logic [31:0] got, logic [31:0] want, logic [31:0] mask = '1);
@@ -247,9 +250,30 @@ module cmcu_tb;
     #(hclk_period - 2.0);
   endtask
 
+  // hclk edges, and irq as sampled 1 ns before the edge after each of them
+  longint hclk_edges;
+  logic irq_after_edge [256];
+
+  initial
+    hclk_edges = 0;
+
+  always @(posedge hclk)
+    hclk_edges++;
+
+  always @(posedge hclk) begin
+    #(hclk_period - 1.0);
+    irq_after_edge[hclk_edges % 256] = irq;
+  end
+
   // AHB master
   // Inputs change 1 ns after an hclk edge and outputs are sampled 1 ns before the next, so the master works the
   // same against RTL and netlists. A transfer is abandoned when hresetn asserts.
+  typedef struct {
+    bit write;
+    logic [15:0] addr;
+    logic [31:0] data;
+  } transfer_t;
+
   task automatic ahb_idle();
     hsel = 1'b0;
     htrans = 2'b00;
@@ -488,8 +512,8 @@ module cmcu_tb;
     wait_hclk_release();
   endtask
 
-  // The HCLK side leaves reset at the second hclk edge after hresetn rises. The next transfer may start in the
-  // cycle after it.
+  // Most tests leave two hclk edges after hresetn rises before the next transfer. The transfers in the first
+  // cycles after the release are checked by test_first_cycle_after_hreset.
   task automatic wait_hclk_release();
     repeat (2) @(posedge hclk);
   endtask
@@ -540,7 +564,8 @@ module cmcu_tb;
   // ------------------------------------------------------------------
   // forwarded clocks at the ports
   // Rising edge to rising edge is never shorter than the nominal period. Periods that span an MCLK reset are not
-  // measured, because the reset stops the dividers asynchronously.
+  // measured, because the dividers do not run during the reset. Its assertion and release are covered by the edge
+  // and phase checks below, which run through every reset.
   realtime adc_rise_last;
   realtime dds_rise_last;
   realtime adc_edge_last;
@@ -553,8 +578,6 @@ module cmcu_tb;
   always @(negedge mrst_n) begin
     adc_rise_last = -1.0;
     dds_rise_last = -1.0;
-    adc_edge_last = -1.0;
-    dds_edge_last = -1.0;
   end
 
   initial begin
@@ -596,23 +619,73 @@ module cmcu_tb;
     dds_rise_last = mrst_n ? $realtime : -1.0;
   end
 
-  // pulse widths at least one mclk period
-  always @(adc_clk) begin
-    if (adc_edge_last >= 0.0 && mrst_n) begin
-      checks++;
-      if ($realtime - adc_edge_last < mclk_period - 0.01)
-        fail($sformatf("adc_clk pulse of %.3f ns", $realtime - adc_edge_last));
+  // edges on mclk edges, phases whole
+  // From the first release of mrst_n on, also while mrst_n asserts and releases, every edge of a forwarded clock
+  // lies on a rising edge of mclk, and no high or low phase is shorter than that of the divided clock (one mclk
+  // period for adc_clk, two for dds_clk).
+  localparam int FORWARDED_PRINTED = 12;
+  realtime mclk_rise_time;
+  bit forwarded_armed;
+  int forwarded_failures;
+
+  initial begin
+    mclk_rise_time = -1.0;
+    forwarded_armed = 1'b0;
+    forwarded_failures = 0;
+  end
+
+  always @(posedge mclk)
+    mclk_rise_time = $realtime;
+
+  always @(posedge mrst_n) begin
+    if (!forwarded_armed) begin
+      adc_edge_last = -1.0;
+      dds_edge_last = -1.0;
     end
-    adc_edge_last = mrst_n ? $realtime : -1.0;
+    forwarded_armed = 1'b1;
+  end
+
+  // These checks fail at every reset if they fail at all, so only the first failures are printed, and the rest
+  // are counted.
+  function automatic void fail_forwarded(string what);
+    forwarded_failures++;
+    if (forwarded_failures <= FORWARDED_PRINTED)
+      fail(what);
+    else
+      errors++;
+  endfunction
+
+  function automatic void check_forwarded_edge(string name, bit level, realtime last, real phase_min);
+    string kind;
+    string phase;
+    kind = "falls";
+    phase = "high";
+    if (level) begin
+      kind = "rises";
+      phase = "low";
+    end
+    checks++;
+    if ($realtime != mclk_rise_time)
+      fail_forwarded($sformatf("%s %s %.3f ns after the last rising edge of mclk (mrst_n %b)", name, kind,
+                     $realtime - mclk_rise_time, mrst_n));
+    checks++;
+    if (last >= 0.0 && $realtime - last < phase_min - 0.01)
+      fail_forwarded($sformatf("%s %s after a %s phase of %.3f ns, shorter than %.3f ns (mrst_n %b)", name, kind, phase,
+                     $realtime - last, phase_min, mrst_n));
+  endfunction
+
+  always @(adc_clk) begin
+    if (forwarded_armed) begin
+      check_forwarded_edge("adc_clk", adc_clk, adc_edge_last, mclk_period);
+      adc_edge_last = $realtime;
+    end
   end
 
   always @(dds_clk) begin
-    if (dds_edge_last >= 0.0 && mrst_n) begin
-      checks++;
-      if ($realtime - dds_edge_last < mclk_period - 0.01)
-        fail($sformatf("dds_clk pulse of %.3f ns", $realtime - dds_edge_last));
+    if (forwarded_armed) begin
+      check_forwarded_edge("dds_clk", dds_clk, dds_edge_last, 2.0 * mclk_period);
+      dds_edge_last = $realtime;
     end
-    dds_edge_last = mrst_n ? $realtime : -1.0;
   end
 
   // divided edges stay on the epoch grid
@@ -664,6 +737,38 @@ module cmcu_tb;
       checks++;
       if ($realtime != dds_clk_rise_time)
         fail($sformatf("dds_ftw changed to %012h away from a dds_clk rising edge", dds_ftw));
+    end
+  end
+
+  // dds_ftw settled for its output budget before every rising edge of dds_clk
+  // A change in the time step of an edge that lies on an mclk edge is the word launched by that edge, so the check
+  // then reads the change before it. A change in the time step of an edge off the mclk edges fails in either order.
+  localparam real DDS_FTW_BUDGET = 0.5;
+  realtime ftw_change_last;
+  realtime ftw_change_before;
+
+  initial begin
+    ftw_change_last = -1.0;
+    ftw_change_before = -1.0;
+  end
+
+  always @(dds_ftw) begin
+    if ($realtime != ftw_change_last)
+      ftw_change_before = ftw_change_last;
+    ftw_change_last = $realtime;
+    if (forwarded_armed && dds_clk_rise_time == $realtime && mclk_rise_time != $realtime)
+      fail_forwarded($sformatf("dds_ftw changed to %012h at a rising edge of dds_clk off the mclk edges (mrst_n %b)",
+                               dds_ftw, mrst_n));
+  end
+
+  always @(posedge dds_clk) begin
+    realtime settled;
+    settled = (ftw_change_last == $realtime && mclk_rise_time == $realtime) ? ftw_change_before : ftw_change_last;
+    if (forwarded_armed && settled >= 0.0) begin
+      checks++;
+      if ($realtime - settled < DDS_FTW_BUDGET * 4.0 * mclk_period - 0.01)
+        fail_forwarded($sformatf("dds_ftw changed %.3f ns before a rising edge of dds_clk, it must be settled %.3f ns before (mrst_n %b, dds_ftw %012h)",
+                       $realtime - settled, DDS_FTW_BUDGET * 4.0 * mclk_period, mrst_n, dds_ftw));
     end
   end
 
@@ -754,12 +859,50 @@ module cmcu_tb;
   // ADC model
   // The ADC launches each sample adc_delay after a rising edge of adc_clk. Sample s of the stream is the one that the
   // block captures at the edge where the epoch reference reaches 2s. Each stream word is {valid, channel 3 .. 0}.
-  // Without a case, adc_random gives valid samples of random data.
+  // Without a case, adc_random gives valid samples of random data, and adc_beat a clean beat note on every channel.
   bit adc_random;
+  bit adc_beat;
+
+  // beat notes
+  // Sample s of channel c has the phase beat_ftw * (s - 2) + beat_rate[c] * 2^6 * s + beat_start[c] (2^-32 cycle),
+  // which the NCO at beat_ftw resolves to a phase that moves by beat_rate[c] LSB an epoch. Only the rate is
+  // checked, so any constant offset of the NCO against the sample count drops out.
+  localparam real PI = 3.14159265358979323846;
+  localparam int BEAT_AMPLITUDE = 3000;
+  logic [31:0] beat_ftw;
+  int beat_rate [CHANNELS];
+  logic [31:0] beat_start [CHANNELS];
+
+  function automatic logic [13:0] beat_sample(int c, longint sample);
+    logic [31:0] angle;
+    real value;
+    angle = 32'(longint'(beat_ftw) * (sample - 2)) + 32'(longint'(beat_rate[c]) * 64 * sample) + beat_start[c];
+    value = real'(BEAT_AMPLITUDE) * $cos(2.0 * PI * real'(angle) / 4294967296.0);
+    return 14'(int'(value));
+  endfunction
+
+  // pick a rate from 400 to 1,900 LSB an epoch, of either sign and different for every channel
+  task automatic start_beat(logic [31:0] ftw);
+    string line;
+    int span;
+    beat_ftw = ftw;
+    span = 1500 / CHANNELS;
+    line = "";
+    for (int c = 0; c < CHANNELS; c++) begin
+      beat_rate[c] = 400 + span * c + int'($urandom_range(0, span - 1));
+      if ($urandom_range(0, 1) == 1)
+        beat_rate[c] = -beat_rate[c];
+      beat_start[c] = $urandom;
+      line = {line, $sformatf(" %0d", beat_rate[c])};
+    end
+    $display("beat notes at%s LSB an epoch", line);
+    adc_beat = 1'b1;
+  endtask
 
   initial begin
     adc_enable = 1'b0;
     adc_random = 1'b0;
+    adc_beat = 1'b0;
     adc_delay = 3.0;
     adc_data = '0;
     adc_valid = 1'b0;
@@ -772,6 +915,11 @@ module cmcu_tb;
     if (adc_random && rst_m_ref) begin
       for (int c = 0; c < CHANNELS; c++)
         adc_data[14*c +: 14] = 14'($urandom);
+      adc_valid = 1'b1;
+    end
+    else if (adc_beat && rst_m_ref) begin
+      for (int c = 0; c < CHANNELS; c++)
+        adc_data[14*c +: 14] = beat_sample(c, sample);
       adc_valid = 1'b1;
     end
     else if (adc_enable && rst_m_ref && sample < adc_length) begin
@@ -1263,31 +1411,130 @@ module cmcu_tb;
     test_irq();
     test_back_to_back();
     test_window_after_hreset();
+    test_snapshot_irq();
     report_window_waits();
+  endtask
+
+  // IRQ_STATUS against the snapshot that sets it
+  // With HOLD_D2 set every snapshot carries STUCK_D2. EPOCH is read back to back across the snapshot. The first read
+  // that returns the new epoch had its address phase at edge t, so the snapshot became visible at edge t - 1 or t.
+  // IRQ_STATUS takes the bit at the same edge and irq follows one edge later: irq must be low after edge t - 1 and
+  // high after edge t + 1. Every other trial starts the reads one cycle later, so that both edges occur. The last
+  // trials write W1C of the bit in every cycle across the snapshot, which must still raise irq for one cycle.
+  localparam int SNAPSHOT_READ_TRIALS = 8;
+  localparam int SNAPSHOT_W1C_TRIALS = 2;
+  localparam int SNAPSHOT_READS = 20;
+
+  task automatic test_snapshot_irq();
+    logic [15:0] addrs [$];
+    logic [31:0] values [$];
+    longint edges [$];
+    transfer_t list [$];
+    logic [31:0] old_epoch;
+    logic [31:0] data;
+    int epoch;
+    int first_new;
+    longint t;
+    longint start_edge;
+    bit raised;
+    $display("IRQ_STATUS against the snapshot that sets it");
+    reg_write(A_IRQ_ENABLE, 32'h1 << IRQ_STUCK_D2);
+    reg_write(A_TEST, 32'h1);
+    for (int trial = 0; trial < SNAPSHOT_READ_TRIALS + SNAPSHOT_W1C_TRIALS; trial++) begin
+      epoch = (epoch_count_ref < 1800) ? epoch_index : epoch_index + 1;
+      wait_until(epoch, 1900);
+      reg_write(A_IRQ_STATUS, 32'h1 << IRQ_STUCK_D2);
+      reg_read(A_EPOCH, old_epoch);
+      check_true($sformatf("irq %b after W1C of STUCK_D2 in epoch %0d", irq, epoch), irq === 1'b0);
+      wait_until(epoch, EPOCH - 12);
+
+      if (trial < SNAPSHOT_READ_TRIALS) begin
+        if (trial % 2 == 1)
+          @(posedge hclk);
+        addrs = {};
+        for (int i = 0; i < SNAPSHOT_READS; i++)
+          addrs.push_back(A_EPOCH);
+        ahb_read_stream(addrs, values, edges);
+        first_new = -1;
+        foreach (values[i])
+          if (first_new < 0 && values[i] !== old_epoch)
+            first_new = i;
+        if (first_new == 0) begin
+          fail($sformatf("snapshot of epoch %0d: EPOCH changed before the reads from count %0d", epoch, EPOCH - 12));
+          continue;
+        end
+        if (first_new < 0) begin
+          fail($sformatf("snapshot of epoch %0d: EPOCH unchanged after %0d reads from count %0d", epoch, SNAPSHOT_READS,
+                         EPOCH - 12));
+          continue;
+        end
+        t = edges[first_new];
+        $display("snapshot of epoch %0d: EPOCH %0d first read at edge t, irq after edges t - 1 to t + 2: %b%b%b%b", epoch,
+                 values[first_new], irq_after_edge[(t - 1) % 256], irq_after_edge[t % 256],
+                 irq_after_edge[(t + 1) % 256], irq_after_edge[(t + 2) % 256]);
+        check_true($sformatf("snapshot of epoch %0d: irq high after edge t - 1, before EPOCH changed", epoch),
+                   irq_after_edge[(t - 1) % 256] === 1'b0);
+        check_true($sformatf("snapshot of epoch %0d: EPOCH new at the read with its address phase at edge t, irq still low after edge t + 1",
+                             epoch), irq_after_edge[(t + 1) % 256] === 1'b1);
+        reg_check($sformatf("IRQ_STATUS after the snapshot of epoch %0d", epoch), A_IRQ_STATUS, 32'h1 << IRQ_STUCK_D2,
+                  32'h1 << IRQ_STUCK_D2);
+      end
+      else begin
+        list = {};
+        for (int i = 0; i < 2 * SNAPSHOT_READS; i++)
+          list.push_back('{1'b1, A_IRQ_STATUS, 32'h1 << IRQ_STUCK_D2});
+        start_edge = hclk_edges;
+        ahb_back_to_back(list);
+        raised = 1'b0;
+        for (longint k = start_edge; k < hclk_edges; k++)
+          if (irq_after_edge[k % 256] === 1'b1)
+            raised = 1'b1;
+        reg_read(A_EPOCH, data);
+        check_true($sformatf("W1C in every cycle from count %0d: EPOCH %0d did not change", EPOCH - 12, data),
+                   data !== old_epoch);
+        check_true($sformatf("W1C in every cycle across the snapshot of epoch %0d: irq never rose, the snapshot lost STUCK_D2",
+                             epoch), raised);
+        reg_check("IRQ_STATUS after W1C in every cycle", A_IRQ_STATUS, 32'h0, 32'h1 << IRQ_STUCK_D2);
+      end
+    end
+
+    // the snapshot after the release still carries the hold
+    reg_write(A_TEST, 32'h0);
+    wait_until(epoch_index + 2, 100);
+    reg_write(A_IRQ_STATUS, 32'h0000_031F);
+    reg_write(A_IRQ_ENABLE, 32'h0);
   endtask
 
   // back-to-back transfers
   // Each address phase is driven in the data phase of the transfer before and held while hreadyout is low, so a
-  // read follows a write to the same register at once and a write waits out a read's wait states.
-  typedef struct {
-    bit write;
-    logic [15:0] addr;
-    logic [31:0] data;
-  } transfer_t;
-
-  task automatic ahb_back_to_back(transfer_t list [$]);
+  // read follows a write to the same register at once and a write waits out a read's wait states. With first_cycle
+  // set the caller is 1 ns past the edge before the first address phase, as right after hresetn, and the wait
+  // states of register transfers are counted but not checked.
+  task automatic ahb_back_to_back(transfer_t list [$], bit first_cycle = 1'b0);
     int presented;
     int active;
     int waits;
+    int cycles;
     bit ready;
+    string line;
     presented = 0;
     active = -1;
     waits = 0;
-    hsync();
+    cycles = 0;
+    line = "";
+    if (!first_cycle)
+      hsync();
     drive_address(list[0]);
     while (active >= 0 || presented < list.size()) begin
       hsample();
       ready = hreadyout;
+      if (first_cycle && cycles == 0) begin
+        checks++;
+        if (!ready)
+          fail($sformatf("hreadyout low at the first hclk edge after hresetn, with no transfer before (address phase of %04h held)",
+                         list[0].addr));
+      end
+      cycles++;
       if (active >= 0 && !ready) begin
         if (hresp)
           fail($sformatf("back-to-back transfer to %04h gave ERROR", list[active].addr));
@@ -1302,6 +1549,11 @@ module cmcu_tb;
         checks++;
         if (hresp)
           fail($sformatf("back-to-back transfer to %04h gave ERROR without its first cycle", list[active].addr));
+        else if (first_cycle) begin
+          line = {line, $sformatf(" %04h:%0d", list[active].addr, waits)};
+          if (!list[active].write)
+            check32($sformatf("read of %04h right after hresetn", list[active].addr), hrdata, list[active].data);
+        end
         else if (list[active].write)
           check_waits(1'b1, list[active].addr, waits);
         else if (is_window_address(list[active].addr)) begin
@@ -1329,6 +1581,8 @@ module cmcu_tb;
           ahb_idle();
       end
     end
+    if (first_cycle)
+      $display("transfers right after hresetn, address and wait states:%s", line);
   endtask
 
   task automatic drive_address(transfer_t transfer);
@@ -1337,6 +1591,53 @@ module cmcu_tb;
     htrans = 2'b10;
     hwrite = transfer.write;
     hsize = 3'b010;
+  endtask
+
+  // Back-to-back register reads. Returns each word and the hclk edge that took its address phase.
+  task automatic ahb_read_stream(logic [15:0] addrs [$], output logic [31:0] values [$], output longint edges [$]);
+    int presented;
+    int active;
+    int waits;
+    bit ready;
+    values = {};
+    edges = {};
+    presented = 0;
+    active = -1;
+    waits = 0;
+    hsync();
+    drive_address('{1'b0, addrs[0], 32'h0});
+    while (active >= 0 || presented < addrs.size()) begin
+      hsample();
+      ready = hreadyout;
+      if (active >= 0 && ready) begin
+        checks++;
+        if (hresp)
+          fail($sformatf("read of %04h in a stream gave ERROR", addrs[active]));
+        values.push_back(hrdata);
+        check_waits(1'b0, addrs[active], waits);
+      end
+      else if (active >= 0) begin
+        waits++;
+        if (waits > WINDOW_TIMEOUT_HCLK) begin
+          fail($sformatf("read of %04h in a stream hangs", addrs[active]));
+          ahb_idle();
+          return;
+        end
+      end
+      hsync();
+      if (ready) begin
+        if (presented < addrs.size())
+          edges.push_back(hclk_edges);
+        active = (presented < addrs.size()) ? presented : -1;
+        presented++;
+        waits = 0;
+        hwdata = 32'hDEAD_BEEF;
+        if (presented < addrs.size())
+          drive_address('{1'b0, addrs[presented], 32'h0});
+        else
+          ahb_idle();
+      end
+    end
   endtask
 
   task automatic test_back_to_back();
@@ -1479,6 +1780,156 @@ module cmcu_tb;
   endtask
 
 
+  // adc_clk rises early in each epoch
+  // The count at which adc_clk rose for the third time after the boundary of epoch adc_early_epoch, or -1. Without a
+  // hold that is count 6, where the phasemeters put out the words of the boundary dump.
+  int adc_early_epoch;
+  int adc_early_rises;
+  int adc_third_rise_count;
+
+  initial begin
+    adc_early_epoch = -1;
+    adc_early_rises = 0;
+    adc_third_rise_count = -1;
+  end
+
+  always @(posedge adc_clk) begin
+    longint reached;
+    if (mrst_n && rst_m_ref) begin
+      reached = abs_before_edge + 1;
+      if (int'(reached / EPOCH) != adc_early_epoch) begin
+        adc_early_epoch = int'(reached / EPOCH);
+        adc_early_rises = 0;
+        adc_third_rise_count = -1;
+      end
+      if (reached % EPOCH != 0) begin
+        adc_early_rises++;
+        if (adc_early_rises == 3)
+          adc_third_rise_count = int'(reached % EPOCH);
+      end
+    end
+  end
+
+  // History words against the beat notes
+  // Every valid word must lie on its channel's beat note: the phase moved since the last valid word must match the
+  // rate within BEAT_TOLERANCE. Words of the epochs in invalid_from .. invalid_to must be invalid.
+  localparam int BEAT_TOLERANCE = 16;
+
+  task automatic check_beat_history(int first, int last, int invalid_from [$], int invalid_to [$], output int valid_words);
+    logic [31:0] word;
+    logic [31:0] previous_word;
+    int previous;
+    int moved;
+    int expected;
+    int error;
+    int worst;
+    bit must_be_invalid;
+    valid_words = 0;
+    worst = 0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      previous = -1;
+      previous_word = 32'h0;
+      for (int i = first; i <= last; i++) begin
+        reg_read(A_HIST + 16'(16'h800 * c) + 16'(4 * (i % 512)), word);
+        must_be_invalid = 1'b0;
+        foreach (invalid_from[k])
+          if (i >= invalid_from[k] && i <= invalid_to[k])
+            must_be_invalid = 1'b1;
+        checks++;
+        if (must_be_invalid && word[0])
+          fail($sformatf("channel %0d history word of epoch %0d (%08h) valid, but a hold touched the epoch", c, i, word));
+        if (!word[0])
+          continue;
+        valid_words++;
+        // a word off the beat note is not taken as the reference of the next one
+        if (previous >= 0) begin
+          moved = int'({word[31:1], 1'b0} - {previous_word[31:1], 1'b0});
+          expected = beat_rate[c] * (i - previous);
+          error = (moved > expected) ? moved - expected : expected - moved;
+          checks++;
+          if (error > BEAT_TOLERANCE) begin
+            fail($sformatf("channel %0d history word of epoch %0d (%08h) moved %0d LSB from epoch %0d (%08h), the beat note %0d",
+                           c, i, word, moved, previous, previous_word, expected));
+            continue;
+          end
+          if (error > worst)
+            worst = error;
+        end
+        previous = i;
+        previous_word = word;
+      end
+    end
+    $display("history of epochs %0d to %0d: %0d valid words, those on the beat notes at most %0d LSB off", first,
+             last, valid_words, worst);
+  endtask
+
+  // Kalman frequency of every channel against its beat note, read through KRAM_A (f, 16 fraction bits)
+  task automatic check_kalman_rates(string what, int tolerance);
+    logic [31:0] word;
+    real rate;
+    for (int c = 0; c < CHANNELS; c++) begin
+      reg_read(A_KRAM_A + 16'(4 * (32 * c + 2)), word);
+      rate = real'($signed(word)) / 65536.0;
+      $display("%s: channel %0d kf_freq %.1f LSB an epoch, beat note %0d", what, c, rate, beat_rate[c]);
+      check_true($sformatf("%s: channel %0d kf_freq %.1f LSB an epoch, beat note %0d", what, c, rate, beat_rate[c]),
+                 rate > real'(beat_rate[c] - tolerance) && rate < real'(beat_rate[c] + tolerance));
+    end
+  endtask
+
+  // mclk_d2 held from the first counts of an epoch
+  // HOLD_D2 is written at counts 2042 to 2047, so the hold reaches mclk at the start of the next epoch, after the
+  // boundary dump, and is written 0 at a random count from 100 to 160. The CORDIC takes the phasemeter words from
+  // count 33 on. Each history word of the held epoch must be invalid or lie on the beat note, and the held epoch's
+  // own dump and the two after it must be invalid. Five epochs apart every hold follows a valid measurement. No
+  // jump may be flagged, because a hold is no fault of the standards.
+  localparam int EARLY_TRIALS = 6;
+  localparam int EARLY_FIRST_EPOCH = 8;
+  localparam int EARLY_SPACING = 5;
+
+  task automatic test_early_holds();
+    int epoch;
+    int release_count;
+    int late;
+    int valid_words;
+    int invalid_from [$];
+    int invalid_to [$];
+    logic [31:0] data;
+    $display("mclk_d2 held from the first counts of an epoch");
+    adc_enable = 1'b0;
+    dds_enable = 1'b0;
+    adc_random = 1'b0;
+    reset_both(MRST_MIN_NS, 0.0);
+    start_beat(32'h0F5C_28F5);
+    reg_write(A_NCO_FTW, beat_ftw);
+    reg_write(A_CTRL, (32'h1 << CHANNELS) - 1);
+    reg_write(A_COMMIT, 32'h1);
+    wait_until(EARLY_FIRST_EPOCH - 1, 600);
+    reg_write(A_IRQ_STATUS, 32'h0000_031F);
+    late = 0;
+    for (int trial = 0; trial < EARLY_TRIALS; trial++) begin
+      epoch = EARLY_FIRST_EPOCH + EARLY_SPACING * trial;
+      release_count = int'($urandom_range(100, 160));
+      wait_until(epoch, EPOCH - 6 + trial);
+      reg_write(A_TEST, 32'h1);
+      wait_until(epoch + 1, release_count);
+      reg_write(A_TEST, 32'h0);
+      wait_until(epoch + 1, 400);
+      $display("HOLD_D2 written at count %0d and released at count %0d: third adc_clk rise of epoch %0d at count %0d",
+               EPOCH - 6 + trial, release_count, epoch + 1, adc_early_epoch == epoch + 1 ? adc_third_rise_count : -1);
+      if (adc_early_epoch != epoch + 1 || adc_third_rise_count > 32)
+        late++;
+      invalid_from.push_back(epoch + 2);
+      invalid_to.push_back(epoch + 4);
+    end
+    wait_until(epoch + 6, 1100);
+    check_beat_history(EARLY_FIRST_EPOCH - 2, epoch + 5, invalid_from, invalid_to, valid_words);
+    reg_read(A_IRQ_STATUS, data);
+    check_true($sformatf("jump flagged across the holds (IRQ_STATUS %08h)", data), data[4:0] == 5'h0);
+    check_kalman_rates("after the holds", 16);
+    check_true("no hold stopped adc_clk before the CORDIC took the words", late > 0);
+    adc_beat = 1'b0;
+  endtask
+
   // window reads with hclk locked to mclk
   // With the clocks locked every window read that the unit serves at once takes the same number of wait states, so
   // the first read after hresetn and the first after mrst_n must take no more than the reads before them.
@@ -1515,6 +1966,78 @@ module cmcu_tb;
     check32("KRAM_A word 255 after mrst_n", data, 32'h0);
     check_true($sformatf("first window read after mrst_n took %0d wait states, %0d before", waits, steady),
                waits == steady);
+  endtask
+
+  // ------------------------------------------------------------------
+  // run: phase
+  // A phase step that the CIC spreads over four epochs, made exact by committing PHASE_OFFSET in four consecutive
+  // epochs. Channel 1 steps down by STEP_PARTS, channel 2 up by the same parts, channel 0 has no step. Each step
+  // channel must be flagged in the step epochs and tracked again afterwards: no flag after STEP_SETTLE epochs
+  // beyond the last part, and kf_freq back within STEP_RATE_TOLERANCE of its beat note at the end.
+  localparam int STEP_FIRST_EPOCH = 21;
+  localparam int STEP_SETTLE = 2;
+  localparam int STEP_LAST_EPOCH = STEP_FIRST_EPOCH + 13;
+  localparam int STEP_RATE_TOLERANCE = 16;
+  localparam int STEP_PARTS [4] = '{-164, -4094, -4132, -170};
+
+  task automatic test_step_recovery();
+    logic [31:0] data;
+    logic [CHANNELS-1:0] flags [STEP_LAST_EPOCH + 1];
+    int offset;
+    int part;
+    string line;
+    string wrong;
+    bit step_flagged;
+    $display("phase steps spread over four epochs");
+    adc_enable = 1'b0;
+    dds_enable = 1'b0;
+    reset_both(MRST_MIN_NS, 0.0);
+    start_beat(32'h0F5C_28F5);
+    reg_write(A_NCO_FTW, beat_ftw);
+    reg_write(A_CTRL, (32'h1 << CHANNELS) - 1);
+    reg_write(A_COMMIT, 32'h1);
+    offset = 0;
+    for (int epoch = 0; epoch <= STEP_LAST_EPOCH; epoch++)
+      flags[epoch] = '0;
+
+    // read and clear the jump flags of the epoch before; commit the next part of the step
+    for (int epoch = 6; epoch <= STEP_LAST_EPOCH + 1; epoch++) begin
+      wait_until(epoch, 300);
+      reg_read(A_IRQ_STATUS, data);
+      flags[epoch - 1] = data[CHANNELS-1:0];
+      if (data[CHANNELS-1:0] != '0)
+        reg_write(A_IRQ_STATUS, {{(32 - CHANNELS){1'b0}}, data[CHANNELS-1:0]});
+      part = epoch + 1 - STEP_FIRST_EPOCH;
+      if (part >= 0 && part < 4) begin
+        offset += STEP_PARTS[part];
+        reg_write(A_PHASE_OFFSET + 16'h4, 32'(offset));
+        reg_write(A_PHASE_OFFSET + 16'h8, 32'(-offset));
+        reg_write(A_COMMIT, 32'h1);
+        $display("[%.1f ns] epoch %0d: PHASE_OFFSET %0d and %0d committed", $realtime, epoch, offset, -offset);
+      end
+    end
+
+    // flags allowed only in the step epochs and the settling epochs after them
+    for (int c = 0; c < CHANNELS; c++) begin
+      line = "";
+      step_flagged = 1'b0;
+      wrong = "";
+      for (int epoch = 5; epoch <= STEP_LAST_EPOCH; epoch++) begin
+        line = {line, flags[epoch][c] ? "J" : "."};
+        if (flags[epoch][c] && epoch >= STEP_FIRST_EPOCH && epoch < STEP_FIRST_EPOCH + 4)
+          step_flagged = 1'b1;
+        if (flags[epoch][c] && (c == 0 || epoch < STEP_FIRST_EPOCH || epoch >= STEP_FIRST_EPOCH + 4 + STEP_SETTLE))
+          wrong = {wrong, $sformatf(" %0d", epoch)};
+      end
+      $display("channel %0d jump flags of epochs 5 to %0d: %s", c, STEP_LAST_EPOCH, line);
+      check_true($sformatf("channel %0d jump flagged in epochs%s, step in epochs %0d to %0d (flags %s)", c, wrong,
+                           STEP_FIRST_EPOCH, STEP_FIRST_EPOCH + 3, line), wrong == "");
+      if (c > 0)
+        check_true($sformatf("channel %0d step not flagged (flags %s)", c, line), step_flagged);
+    end
+    wait_until(STEP_LAST_EPOCH + 1, 1100);
+    check_kalman_rates("after the step", STEP_RATE_TOLERANCE);
+    adc_beat = 1'b0;
   endtask
 
   // ------------------------------------------------------------------
@@ -1622,15 +2145,8 @@ module cmcu_tb;
     check32("ID in the first hclk cycle after hresetn", data, ID_VALUE);
     reg_check("IRQ_ENABLE after hresetn", A_IRQ_ENABLE, 32'h0);
 
-    // a write in the two-cycle extension of hresetn is ignored
-    hresetn = 1'b0;
-    #(HRST_MIN_NS);
-    hresetn = 1'b1;
-    ahb_write(A_NCO_FTW, 32'h7777_7777, error);
-    check_true("write during the hresetn extension gave ERROR", !error);
-    reg_check("write during the hresetn extension is ignored", A_NCO_FTW, staging_reset_of(A_NCO_FTW));
+    test_first_cycle_after_hreset();
     reg_check("KPARAM staging after hresetn", A_KPARAM, staging_reset_of(A_KPARAM));
-    reg_check("NCO_FTW staging after hresetn", A_NCO_FTW, staging_reset_of(A_NCO_FTW));
 
     // both at the minimum length from a random point, then a first-cycle access
     $display("both resets from random points");
@@ -1650,6 +2166,111 @@ module cmcu_tb;
     test_reset_across_window();
     test_reset_during_commit();
     test_hreset_during_load();
+    test_status_at_mreset();
+  endtask
+
+  // transfers from the first cycle after hresetn
+  // hresetn is released just after hclk edge e0, and a write, a read of the same register and a read of ID follow
+  // back to back, with address phases from e1 on. Each must take effect and each read return its register. Wait
+  // states are allowed in the data phases, but the first address phase is taken at e1. IRQ_ENABLE, which
+  // hresetn resets with the bus, and NCO_FTW of the staging bank take turns.
+  localparam int FIRST_CYCLE_TRIALS = 8;
+
+  task automatic test_first_cycle_after_hreset();
+    transfer_t list [$];
+    logic [15:0] target;
+    logic [31:0] value;
+    realtime edge_time;
+    $display("transfers from the first hclk cycle after hresetn");
+    for (int trial = 0; trial < FIRST_CYCLE_TRIALS; trial++) begin
+      if (trial % 2 == 0) begin
+        target = A_IRQ_ENABLE;
+        value = (32'h1 << IRQ_STUCK_D2) | ($urandom & ((32'h1 << IRQ_STUCK_D4) | (32'h1 << CHANNELS) - 1));
+      end
+      else begin
+        target = A_NCO_FTW;
+        value = $urandom | 32'h1;
+      end
+      wait_mclk(int'($urandom_range(1, 200)));
+      hsync();
+      ahb_idle();
+      irq_enable_shadow = 32'h0;
+      hresetn = 1'b0;
+      repeat (4 + trial % 2) @(posedge hclk);
+      edge_time = $realtime;
+      #(0.1 + real'($urandom_range(0, 80)) / 100.0);
+      hresetn = 1'b1;
+      #(edge_time + 1.0 - $realtime);
+      list = '{'{1'b1, target, value}, '{1'b0, target, value}, '{1'b0, A_ID, ID_VALUE}};
+      ahb_back_to_back(list, 1'b1);
+      reg_check($sformatf("%04h after its write right after hresetn", target), target, value);
+    end
+    reg_write(A_IRQ_ENABLE, 32'h0);
+  endtask
+
+  // STATUS and the snapshot registers while mrst_n asserts
+  // STATUS is read back to back, alone or between reads of the snapshot registers, while mrst_n asserts at 5 ns
+  // steps against the reads. From the first read that shows MCLK_IN_RESET on, KRAM_READY, DDS_VALID and every
+  // snapshot register must read 0, also after MCLK_IN_RESET falls, because the next snapshot is an epoch away.
+  localparam int STATUS_TRIALS = 8;
+  localparam int STATUS_READS = 24;
+
+  task automatic test_status_at_mreset();
+    logic [15:0] addrs [$];
+    logic [31:0] values [$];
+    longint edges [$];
+    logic [31:0] shown;
+    bit in_reset;
+    bit in_reset_seen;
+    string line;
+    $display("STATUS read back to back while mrst_n asserts");
+    for (int trial = 0; trial < STATUS_TRIALS; trial++) begin
+      shown = (32'h1 << STATUS_KRAM_READY) | ((trial % 4 == 0) ? (32'h1 << STATUS_DDS_VALID) : 32'h0);
+      poll($sformatf("snapshot before trial %0d", trial), A_STATUS, shown, shown, 80);
+      addrs = {};
+      for (int i = 0; i < STATUS_READS; i++) begin
+        if (trial % 2 == 1 && i % 2 == 1)
+          addrs.push_back(A_EPOCH + 16'(4 * ((i / 2) % 5)));
+        else
+          addrs.push_back(A_STATUS);
+      end
+      fork
+        ahb_read_stream(addrs, values, edges);
+        begin
+          @(posedge hclk);
+          #(1.0 + 8.0 * hclk_period + 5.0 * trial);
+          mreset(MRST_MIN_NS);
+        end
+      join
+
+      in_reset = 1'b0;
+      in_reset_seen = 1'b0;
+      line = "";
+      foreach (values[i]) begin
+        if (addrs[i] == A_STATUS) begin
+          in_reset = values[i][STATUS_MCLK_IN_RESET];
+          if (in_reset)
+            in_reset_seen = 1'b1;
+          line = {line, $sformatf(" %0h", values[i][3:0])};
+          checks++;
+          if (in_reset_seen && values[i][STATUS_DDS_VALID:STATUS_KRAM_READY] != 2'b00)
+            fail($sformatf("trial %0d: STATUS read %0d is %08h, KRAM_READY or DDS_VALID with or after MCLK_IN_RESET",
+                           trial, i, values[i]));
+          if (i == 0)
+            check_true($sformatf("trial %0d: first STATUS %08h shows no snapshot", trial, values[i]),
+                       (values[i] & shown) == shown);
+        end
+        else begin
+          line = {line, " -"};
+          checks++;
+          if (in_reset_seen && values[i] != 32'h0)
+            fail($sformatf("trial %0d: %04h reads %08h after a STATUS read with MCLK_IN_RESET", trial, addrs[i],
+                           values[i]));
+        end
+      end
+      $display("mrst_n %0.1f ns into the reads, STATUS[3:0]:%s", 8.0 * hclk_period + 5.0 * trial, line);
+      check_true($sformatf("trial %0d: no STATUS read showed MCLK_IN_RESET", trial), in_reset_seen);
+    end
   endtask
 
   // mrst_n asserted in each mclk cycle of a KRAM_B window read
@@ -1847,6 +2468,64 @@ module cmcu_tb;
     end
   endtask
 
+  // mrst_n between mclk edges
+  // mrst_n asserts at a random point inside an mclk cycle, in each of the four cycles of the mclk_d4 period in turn,
+  // while dds_ftw carries a steered word, and releases at a random point inside a later cycle. The edge, phase and
+  // dds_ftw checks of every run judge the forwarded clocks and dds_ftw through both. DDS_NOMINAL is committed after
+  // every release, so that the first target moves dds_ftw away from its reset word before the next assertion.
+  localparam int EDGE_TRIALS = 8;
+  localparam logic [47:0] EDGE_NOMINAL = 48'h4000_0000_0000;
+  localparam logic [47:0] DDS_RESET_WORD = 48'h5555_5555_5555;
+
+  task automatic test_reset_edges();
+    int phase;
+    int adc_low;
+    int dds_low;
+    int steered;
+    logic [47:0] word;
+    $display("mrst_n asserted and released between mclk edges");
+    adc_enable = 1'b0;
+    dds_enable = 1'b0;
+    reg_write(A_DDS_NOMINAL_LO, EDGE_NOMINAL[31:0]);
+    reg_write(A_DDS_NOMINAL_HI, {16'h0, EDGE_NOMINAL[47:32]});
+    adc_low = 0;
+    dds_low = 0;
+    steered = 0;
+    for (int trial = 0; trial < EDGE_TRIALS; trial++) begin
+      poll("MCLK_IN_RESET falls", A_STATUS, 32'h1 << STATUS_MCLK_IN_RESET, 32'h0, 2);
+      reg_write(A_COMMIT, 32'h1);
+      wait_until(2, int'($urandom_range(200, 1800)));
+
+      // assert inside a cycle of the chosen count mod 4
+      phase = trial % 4;
+      do begin
+        @(posedge mclk);
+        #0.01;
+      end while (abs_count % 4 != phase);
+      #(mclk_period * real'($urandom_range(10, 90)) / 100.0 - 0.01);
+      word = dds_ftw;
+      if (!adc_clk)
+        adc_low++;
+      if (!dds_clk)
+        dds_low++;
+      if (word != DDS_RESET_WORD)
+        steered++;
+      $display("mrst_n asserted in count %0d mod 4, adc_clk %b, dds_clk %b, dds_ftw %012h", phase, adc_clk, dds_clk,
+               word);
+      mrst_n = 1'b0;
+
+      // release inside a cycle, a random number of cycles later
+      #(MRST_MIN_NS);
+      wait_mclk(int'($urandom_range(0, 3)));
+      #(mclk_period * real'($urandom_range(10, 90)) / 100.0);
+      mrst_n = 1'b1;
+    end
+    check_true("mrst_n never asserted with adc_clk low", adc_low > 0);
+    check_true("mrst_n never asserted with dds_clk low", dds_low > 0);
+    check_true("mrst_n never asserted with a steered dds_ftw", steered > 0);
+    wait_until(1, 100);
+  endtask
+
   // ------------------------------------------------------------------
   // watchdog
   initial begin
@@ -1879,7 +2558,10 @@ module cmcu_tb;
       end
       "ahb": test_ahb();
       "config": run_case("config", 1'b1);
-      "phase": run_case("phase", 1'b1);
+      "phase": begin
+        run_case("phase", 1'b1);
+        test_step_recovery();
+      end
       "gaps": begin
         run_case("gaps", 1'b1);
         run_case("enables", 1'b1);
@@ -1888,11 +2570,15 @@ module cmcu_tb;
       "holds": begin
         run_case("holds", 1'b1);
         test_boundary_holds();
+        test_early_holds();
         test_locked_windows();
       end
       "monitor": test_monitor();
       "resets": test_resets();
-      "forwarded": test_forwarded();
+      "forwarded": begin
+        test_forwarded();
+        test_reset_edges();
+      end
       "windows": begin
         run_case("windows", 1'b1);
         report_hreset_points();
@@ -1901,6 +2587,8 @@ module cmcu_tb;
     endcase
     $display("%0d register reads and %0d writes timed", register_reads_timed, writes_timed);
     $display("adc_clk longest period %.3f ns, dds_clk longest period %.3f ns", adc_gap_max, dds_gap_max);
+    if (forwarded_failures > 0)
+      $display("%0d failures of the forwarded clock edges and of dds_ftw before dds_clk", forwarded_failures);
     finish_run();
   end
 
