@@ -25,7 +25,12 @@ if {[info exists ::env(ECO_REROUTE_FILE)] && $::env(ECO_REROUTE_FILE) ne "" && !
 }
 set eco_record [expr {[info exists ::env(ECO_RECORD)] && $::env(ECO_RECORD) ne "" ? $::env(ECO_RECORD) : $eco_output}]
 set eco_stop_on_open [expr {[info exists ::env(ECO_STOP_ON_OPEN)] && $::env(ECO_STOP_ON_OPEN) eq "1"}]
-set eco_tns_percent 20
+# Share of the endpoints inside the setup margin that setup repair works on. At 20% the repair of run r18's passes
+# spent itself on phasemeter comb endpoints whose nets the same pass's fanout buffers had just put on placement
+# estimates (-0.28 and -0.71 ns there, +0.72 ns on the extraction), and left the routed worst endpoint at +0.02 ns.
+set eco_tns_percent 100
+# Data pins inside the setup margin whose edge is slower than this get a buffer beside their net's driver
+set eco_setup_slew_limit 0.300
 set eco_slew_buffer sg13g2_buf_4
 # Register clock pins over the clock slew limit get a buffer of their own beside the register. Sign-off holds clock
 # pins to 150 ps at the typical corner; the pass reads slews at the slow corner, where they are higher (run r12:
@@ -174,6 +179,24 @@ if {"hold" in $work} {
 }
 puts "repair done after [elapsed]"
 
+# Buffer beside its driver the net into each data pin still inside the setup margin at the slow corner whose edge is
+# slow. Setup repair sizes only, and a weak driver with no larger size in the library keeps its long wire: on run
+# r18 a sg13g2_nand3_1 drove 49 fF into u_kalman.instr_q[46] with a 0.69 ns edge, which also lengthens the flop's
+# setup time, and the endpoint stayed at +0.02 ns.
+set setup_nets {}
+if {"setup" in $work} {
+  foreach path [find_timing_paths -path_delay max -corner slow -slack_max $setup_margin -group_path_count 100 \
+                  -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    if {[sta::sta_to_db_pin $pin] eq "NULL"} continue
+    if {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) <= $eco_setup_slew_limit} continue
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch] || [$net getFirstOutput] eq "NULL"} continue
+    dict set setup_nets [$net getName] $net
+  }
+}
+puts "[dict size $setup_nets] nets into slow data pins inside the setup margin: [dict keys $setup_nets]"
+
 # Buffer each net that still breaks the slew limit right at its driver. The resizer leaves such a net alone when
 # the placement estimate of its wire is below the routed one. The cell is made in the database, because
 # insert_buffer crashes on this flat block.
@@ -215,7 +238,7 @@ proc buffer_net_loads {net name x y} {
 }
 
 set count 0
-foreach net [dict values $slow_nets] {
+foreach net [dict values [dict merge $slow_nets $setup_nets]] {
   set box [[$net getFirstOutput] getBBox]
   buffer_net_loads $net eco_${eco_output}_slew_$count [expr {([$box xMin] + [$box xMax]) / 2}] \
     [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -235,7 +258,7 @@ foreach port_name $eco_port_buffers {
   incr port_count
 }
 global_connect
-puts "buffered $count nets over the slew limit at their drivers, and $port_count input ports"
+puts "buffered $count nets over the slew limit or into slow data pins at their drivers, and $port_count input ports"
 
 # Find new and resized cells and the nets whose pins changed
 set changed_insts {}
