@@ -17,15 +17,43 @@ release 1.1's (run r14) carry their run names in the same folder.
 
 ![CMCU units](runs/figures/cmcu_units_r17.png)
 
-## State: release 1.2 (commit 4fae6e5, runs r17 and r17s); misses its planned size, so not signed off in full
+## State: release 1.3 RTL (this commit), layout run r18 not finished; the block misses its planned size
+
+**Release 1.3 mends six defects of release 1.2's RTL** (changes below), each with a bench test that fails on the RTL
+of 4a9a8c4 and passes now (doc/verification.rst). **Its layout is not finished, so release 1.3 is not signed off.**
+Run r18, `make signoff` from a clean clone of c450f89 with an empty `build/`, built the stages to detailed routing;
+its ECO stage left setup at +0.021 ns, inside the stage's own margin of 0.05 ns, so it was stopped, the ECO stage was
+mended (bf0dca7), and `make signoff` goes on in r18's clone at bf0dca7 from the ECO stage. Every figure of the
+layout below is release 1.2's (run r17). The bench, coverage and mutant figures are sign-off's on this RTL.
 
 **The block misses its planned size.** The locked limits plan the block at 31,000 cells, and sign-off's `size` check
-allows 1.5 times that, 46,500 cells, in the synthesized netlist; the netlist has 66,669 (buffers and ties aside,
-66,679 in all). The miss is listed in signoff/pending (row `cmcu:size:cells`), so sign-off of release 1.2 reads
-SIGNOFF OPEN and not SIGNOFF PASS, and **release 1.2 is not signed off in full**. This was read by `signoff run
---only lock,size` on the synthesis of this commit's RTL, which is release 1.2's; the full sign-off was not run again
-under the new limit. Meeting the bar needs a smaller architecture (specification, Size). Everything below was judged
+allows 1.5 times that, 46,500 cells, in the synthesized netlist; release 1.2's netlist has 66,669 (buffers and ties
+aside, 66,679 in all), release 1.3's 66,727 in all. The miss is listed in signoff/pending (row `cmcu:size:cells`), so
+sign-off reads SIGNOFF OPEN and not SIGNOFF PASS, and **neither release is signed off in full**. For release 1.2 this
+was read by `signoff run --only lock,size` on the synthesis of its RTL; the full sign-off was not run again under the
+new limit. Meeting the bar needs a smaller architecture (specification, Size). Release 1.2's figures below were judged
 with the earlier limit of 62,000 cells, under which `size` passed.
+
+Changes in release 1.3 since release 1.2:
+
+- Measurement after a divider hold: the CORDIC takes a channel's words as valid only once the phasemeters hold this
+  epoch's dump, after the third `mclk_d2` rising edge from the boundary (`dump_ready` in `cmcu_clkrst`, which replaces
+  the boundary-only `dump_missed`). A hold early in an epoch passed the previous epoch's words as valid.
+- Kalman engine: the update in the epoch after a seed or a jump is a re-acquisition, which does not reinflate again
+  when its test fails, and a jump also clears the drift. A channel always leaves the jump state, and a standard more
+  than about 4,100 LSB per epoch off is acquired (Kalman engine, Re-acquisition).
+- AHB slave: a transfer at the first or second `hclk` edge after `hresetn` rises is held with wait states and taken
+  when the slave leaves reset; it completed with OKAY and was dropped.
+- Forwarded clocks at `mrst_n`: the divider registers have no asynchronous reset and see the reset through an `mclk`
+  synchronizer, so `adc_clk` and `dds_clk` finish their phase and rest high, and `dds_ftw` takes its reset word only
+  while `dds_clk` rests (`rst_ftw_n`); the assertion put a runt edge on both clocks while `dds_ftw` changed.
+- Status snapshot: STATUS.KRAM_READY, DDS_VALID and the snapshot registers read 0 in every read with MCLK_IN_RESET
+  set, and IRQ_STATUS takes a snapshot's bits at the edge that makes it visible (one edge later before).
+- ECO stage: setup repair works on every endpoint inside its 0.05 ns margin (it took the worst 20%), and the net into
+  a data pin still inside the margin with an edge slower than 0.3 ns gets a buffer beside its driver (bf0dca7).
+- Sign-off size bar: the locked limits plan 31,000 cells again (above).
+
+### Release 1.2
 
 **Release 1.2 is commit 4fae6e5, built by run r17 and signed off by run r17s** (run record r17). r17 is one `make
 signoff` of b587524 from a clean clone with an empty `build/` (12 back-end threads, an empty `HOME`), started at 20:42
@@ -116,9 +144,9 @@ Changes in release 1.1 since release 1.0:
 
 ## Targets and results
 
-Run r17's final database (release 1.2) and the sign-off of it by run r17s (commit 4fae6e5) unless named otherwise
-(run record r17). Sign-off figures are sign-off's own, with its extraction. The bench, coverage and mutant rows are
-sign-off's on the RTL at 4a9a8c4, which 4fae6e5 carries unchanged. Run r16's figures (f0c8f58) are in commit
+Run r17's final database (release 1.2, RTL of 4a9a8c4) and the sign-off of it by run r17s (commit 4fae6e5) unless
+named otherwise (run record r17); release 1.3's layout has no figures yet. Sign-off figures are sign-off's own, with its
+extraction. The bench, coverage and mutant rows are sign-off's on release 1.3's RTL and bench (commit 4db7037). Run r16's figures (f0c8f58) are in commit
 a02354c's README, r15's (aa5d8d7) in commit f4b28a0's, release 1.1's (r14) in commit 8e12f24's.
 
 | Target (specification) | Limit | Measured | Run |
@@ -138,9 +166,9 @@ a02354c's README, r15's (aa5d8d7) in commit f4b28a0's, release 1.1's (r14) in co
 | power of the sustained workload, typical corner | none given | 61.4 mW on the bench run `workload` (r16 61.4 mW) | r17s sign-off `power` |
 | gate-level simulation | every run | 20 of 20 items on r17's netlists | r17s sign-off `gatesim` |
 | DRC (kit deck) | clean | clean: 3 of 3 items pass (6,018 s; density not checked; the SRAMs are black boxes) | r17s sign-off `drc` |
-| bench runs | 12 at most, under 40 s | 10 runs; 14 of 14 items pass | r17s sign-off `bench` |
-| RTL coverage | 90% of lines and branches | 98.4% of lines, 97.8% of branches | sign-off `coverage` at 4a9a8c4; r17s `coverage` passes |
-| mutants caught | 85% of 30, 70% of 20 in control | 27 of 30 (90%), 19 of 20 in control (95%); survivors 19, 22, 30 and 112, argued equivalent in doc/verification.rst | sign-off `mutants` at 4a9a8c4; r17s `mutants` passes with the same survivors |
+| bench runs | 12 at most, under 40 s | 10 runs, 7.4 s of simulation; 14 of 14 items pass | sign-off `bench` at 4db7037 |
+| RTL coverage | 90% of lines and branches | 98.4% of lines (1,649 of 1,675), 97.7% of branches (682 of 698) | sign-off `coverage` at 4db7037 |
+| mutants caught | 85% of 30, 70% of 20 in control | 29 of 30 (96.7%), 19 of 20 in control (95%); survivors 20 (a clock gate's test enable) and 112 (the Kalman window select), argued equivalent in doc/verification.rst | sign-off `mutants` at 4db7037 |
 | control outputs known after reset (four-state run) | none unknown | 6,157 samples, none unknown | r17s `make fourstate` |
 | scan chains flushed | every chain | 8 chains (1,013 to 1,458 flops), 0 of 1,547 bits wrong in each | r17s scan flush of the routed netlist |
 | spare cells | every region of logic within reach | 147 clusters, 1,617 cells; every standard cell within 151 um of a cluster; none used, every input tied | r17s `make spare-report` |
@@ -227,10 +255,10 @@ inputs changes.
   report of the same name.
 - The divider registers' port skew in the shift mode is listed in the sign-off configuration as an offset with its
   reason (specification, clock tree section).
-- The Kalman filter's tuning (Kalman engine specification, Gaps and reset values): a gap that starts in the epoch after
-  seeding or after a jump is not carried, so an `adc_valid` dropout there raises a jump flag, which review finding R9
-  rules out; a standard more than about 4,100 LSB per epoch off is never acquired; and the `gaps` run watches only five
-  epochs after the measurements return.
+- The Kalman filter's tuning (Kalman engine specification, Gaps and Re-acquisition): a gap that starts in the epoch
+  after seeding or after a jump is not carried, so an `adc_valid` dropout there raises a jump flag 2 to 5 epochs after
+  the measurements return, which review finding R9 rules out; and the `gaps` run watches only five epochs after the
+  measurements return.
 - The Kalman unit does not fit the band wholly: 124 of the 447 MAC registers settle south of `u_kram_b`, towards the
   phasemeters, and a placement region for the band made the placer diverge (run record r08 trials).
 - Size: the synthesized netlist has 66,669 cells against sign-off's bar of 46,500 (1.5 times the 31,000 planned), so
