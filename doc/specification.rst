@@ -113,8 +113,8 @@ Size
 ====
 
 The statement of work plans the block at about 31,000 standard cells for four channels, and sign-off's size check
-allows 1.5 times the plan (46,500 cells) in the synthesized netlist. With ``CHANNELS`` = 3 synthesis gives 66,679 cells
-(66,669 without ties and buffers, the figure that sign-off counts), about 2.15 times the plan and 1.43 times the bar.
+allows 1.5 times the plan (46,500 cells) in the synthesized netlist. With ``CHANNELS`` = 3 synthesis gives 66,727 cells
+(66,717 without ties and buffers, the figure that sign-off counts), about 2.15 times the plan and 1.43 times the bar.
 The block therefore misses its planned size, and the size check stands as an open item on the sign-off list. Meeting
 the bar needs a smaller architecture, since the three largest units below already come to 50,036 cells.
 
@@ -140,11 +140,12 @@ Constants and cells driving no register            942      0
 ==============================================  ======  =====
 
 The clamp of the Kalman normalizing addend, an RTL change after the freeze, adds 29 cells and 4 flops to the Kalman
-filter (12,094 cells, 1,426 flops, 66,757 cells in all at commit 7f6ca34). The carry-save multiplier stage 1
-(commit 4a9a8c4) keeps 240 stage 1 register bits where the carry-propagated partial products kept 124, which gives the 8,550 flops of
-the synthesis above. Scan flops, the clock trees, the reset and
-port buffers and timing repair add about a quarter to the count. The routed count of each run is given in its run
-record.
+filter (12,094 cells, 1,426 flops, 66,757 cells in all at commit 7f6ca34). The carry-save multiplier stage 1 (commit
+4a9a8c4) keeps 240 stage 1 register bits where the carry-propagated partial products kept 124 (66,679 cells with 8,550
+flops). The mends after that (the divider reset and measurement gate, the Kalman re-acquisition, the AHB transfers after
+``hresetn`` and the snapshot timing) give the 66,727 cells with 8,580 flops above. Scan flops, the clock trees, the
+reset and port buffers and timing repair add about a quarter to the count. The routed count of each run is given in its
+run record.
 
 Floorplan
 =========
