@@ -28,11 +28,11 @@ layout below is release 1.2's (run r17). The bench, coverage and mutant figures 
 
 **The block misses its planned size.** The locked limits plan the block at 31,000 cells, and sign-off's `size` check
 allows 1.5 times that, 46,500 cells, in the synthesized netlist; release 1.2's netlist has 66,669 (buffers and ties
-aside, 66,679 in all), release 1.3's 66,727 in all. The miss is listed in signoff/pending (row `cmcu:size:cells`), so
-sign-off reads SIGNOFF OPEN and not SIGNOFF PASS, and **neither release is signed off in full**. For release 1.2 this
-was read by `signoff run --only lock,size` on the synthesis of its RTL; the full sign-off was not run again under the
-new limit. Meeting the bar needs a smaller architecture (specification, Size). Release 1.2's figures below were judged
-with the earlier limit of 62,000 cells, under which `size` passed.
+aside, 66,679 in all), release 1.3's 66,717 (66,727 in all). The miss is listed in signoff/pending (row
+`cmcu:size:cells`), so sign-off reads SIGNOFF OPEN and not SIGNOFF PASS, and **neither release is signed off in full**.
+For release 1.2 this was read by `signoff run --only lock,size` on the synthesis of its RTL; the full sign-off was not
+run again under the new limit. Meeting the bar needs a smaller architecture (specification, Size). Release 1.2's figures
+below were judged with the earlier limit of 62,000 cells, under which `size` passed.
 
 Changes in release 1.3 since release 1.2:
 
