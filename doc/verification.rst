@@ -282,6 +282,9 @@ expectations                                                            branches
                                                                         (651 of 666)                control (95%, bar 70%)
 4a9a8c4, carry-save multiplier stage 1      14 of 14 items, 10 runs,    98.4% of lines, 97.8% of    27 of 30 (90%), 19 of
                                             10.2 s of simulation        branches                    20 in control (95%)
+4db7037, release 1.3 RTL and bench          14 of 14 items, 10 runs,    98.4% of lines (1,649 of    29 of 30 (96.7%), 19
+                                            7.4 s of simulation         1,675), 97.7% of branches   of 20 in control (95%)
+                                                                        (682 of 698)
 ==========================================  ==========================  ==========================  ====================
 
 The draw follows the RTL's text, so the RTL changes after the freeze moved some numbers. The survivors of 105ef93:
@@ -302,6 +305,10 @@ without a serve                                                               Li
 
 At 4a9a8c4 the draw moved again with the multiplier's text. Mutants 19, 22 and 112 survive as above, and the
 ensemble's ``seeded_q[1]`` inversion survives as number 30. The ``dump_missed_q`` mutant is no longer drawn.
+
+At 4db7037 (release 1.3) the draw moved with the RTL mends. Two mutants survive: 20, the test enable of the Kalman
+datapath's clock gate inverted, which holds the gate open like 19 and 22 above, and 112, the Kalman window select as
+above. The ``seeded_q[1]`` inversion is not drawn.
 
 At 8062142 sign-off set mutant 10 aside by its rule, without proof. At 105ef93 it counts as a survivor, which leaves
 the whole draw at 26 of 30, one mutant above the bar. Sign-off proved three mutants of the control draw equivalent and
@@ -419,21 +426,21 @@ channel 1 at a different epoch from the others with the servo running, which is 
 A change to the ensemble's seeded record that reads one channel's seeded bit inverted is equivalent at every output.
 The previous record then holds the inverted bit too, so the seeded term leaves the channel out only in the capture
 after its seeded bit has fallen. In that capture ``kf_valid`` is 0 as well, and the channel is left out anyway. This
-is mutant 29, which survives.
+was mutant 29 at 105ef93 and 30 at 4a9a8c4, which survived.
 
 The Kalman window select register is loaded with the select of each window read served on port B and used three
 cycles later, when the read data is taken. The select comes from the MCLK half of the window handshake, which keeps it
 from the request to the acknowledge, so a register that followed the select in other cycles too would give the same
 data. Such a change is equivalent at every output. This is mutant 112, which survives.
 
-The missed-dump flag of the divider unit (``dump_missed``) is loaded at count 0 and read by the CORDIC only while it
-runs, from count 32 on. A change that inverts the flag only in the cycle with count 0 is therefore equivalent at every
-output. This is mutant 10, which survives.
+Mutant 10 of 105ef93 inverted the missed-dump flag of the divider unit (``dump_missed``, which ``dump_ready``
+replaces in release 1.3) only in the cycle with count 0. The CORDIC read the flag only while it ran, from count 32 on,
+so the change was equivalent at every output.
 
 An open clock gate of the CORDIC or of the Kalman datapath changes no output. Behind the CORDIC gate every register
 loads only while the CORDIC runs. The Kalman engine goes idle only with its pipeline drained, and every accumulation
-starts with a load, so nothing that the datapath takes in while the engine is idle is used. Mutants 19 and 22 raise a
-gate's test enable in functional mode, which holds the gate open, and they survive for this reason. The gated clocks do
+starts with a load, so nothing that the datapath takes in while the engine is idle is used. Mutants 19 and 22 (20 in
+release 1.3's draw) raise a gate's test enable in functional mode, which holds the gate open, and they survive for this reason. The gated clocks do
 not reach the ports, so no run can tell an open gate from a working one, and the power that the gates save is not
 checked by the bench.
 
