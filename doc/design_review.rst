@@ -259,5 +259,6 @@ its ROM bit, its timing through the pipeline and the bound were found correct, a
 reading found three faults of the tuning that stay open: a gap that starts in the epoch after seeding or after a jump
 is not carried, so R9 is not met there; a standard more than about 4,100 LSB per epoch off is flagged in every epoch
 and never acquired, where the old REINF_PHASE acquired up to about 4,500; and the bench's ``gaps`` run ends five epochs
-after the measurements return, too soon to show the late jumps that the Gaps section describes. The clamp's timing
-has not been measured on a layout.
+after the measurements return, too soon to show the late jumps that the Gaps section describes. Release 1.3 mends the
+second, since a channel now always leaves the jump state (Kalman engine, Re-acquisition); the first and third stay
+open. The clamp's timing has not been measured on a layout.
