@@ -97,6 +97,11 @@ module cmcu_scan_tb;
     #(PERIOD * 2.25);
     mrst_n = 1'b1;
     hresetn = 1'b1;
+
+    // Fill the chains with zeros by shifting, because some registers have no reset
+    scan_in = 8'h00;
+    $display("filling the chains with %0d shifts of zeros", longest);
+    repeat (longest) #(PERIOD);
     $display("shifting %0d cycles through %0d chains, longest %0d flops", cycles, CHAINS, longest);
 
     // Sample and drive in the low phase of the clocks, a quarter period ahead of each shift edge
