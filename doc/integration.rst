@@ -7,14 +7,15 @@ connect it to the frequency generation unit (``mclk``), the ADC of the atomic st
 fabric and the baseband signal generator. Its function, clocks and floorplan are given in the CMCU specification and its
 ports and registers in the CMCU interface specification. This guide gives what you need at the chip level.
 
-The figures in this guide are those of release 1.2 (commit 4fae6e5): the final database of run r17, one clean
-``make signoff`` of b587524 from an empty ``build/``, signed off by run r17s, a second ``make signoff`` at 4fae6e5 on
-r17's build that rebuilt no stage and ended SIGNOFF PASS with every one of the project's own checks passing (run
-record r17), unless a section names an earlier run. One clean run of 4fae6e5 from an empty ``build/`` has not been
-made (see Open items). The views that the chip team takes are ``make views`` of r17's build. Run r16 (f0c8f58)
-differs only in the ECO stage's setup rule and missed setup by 0.016 ns at one endpoint.
-Run r15 (commit aa5d8d7), the first build of release 1.2, differs only in the clock tree's SRAM branches and missed
-the ``mclk`` skew.
+The figures in this guide are those of release 1.3: the final database and views of run r18, a ``make signoff`` from
+an empty ``build/`` continued from its ECO stage after a flow change (run record r18), unless a section names an
+earlier run. The views that the chip team takes are ``make views`` of r18's build. Release 1.2 (commit 4fae6e5, runs
+r17 and r17s) is the same block with the RTL of release 1.1.
+
+Release 1.3 changes the RTL at the ports in three respects, each stated where the behaviour is specified: a transfer
+at the first or second ``hclk`` edge after ``hresetn`` rises gets wait states and takes effect (interface, Reset
+timing at the ports), the forwarded clocks and ``dds_ftw`` change only at ``mclk`` edges when ``mrst_n`` asserts
+(Resets below), and STATUS and IRQ_STATUS follow a snapshot as the interface specification gives.
 
 Release 1.2 has the RTL, ports and outline of release 1.1, and adds spare cells (Spare cells below). The release 1.1
 netlists and views carried the RTL after release 1.0, which differs from release 1.0 at the ports in one respect:
@@ -23,12 +24,12 @@ for the port. The window reads, the Kalman arithmetic and the REINF_PHASE reset 
 Kalman engine specifications).
 
 =========================  ====================================  ====================================
-Item                       r14 (release 1.1)                     r17 (release 1.2)
+Item                       r17 (release 1.2)                     r18 (release 1.3)
 =========================  ====================================  ====================================
 Outline (um)               2,751.84 x 1,375.92                   same
 Core (um)                  2,706.72 x 1,353.24 at (21.6, 11.34)  same
-Standard cells             82,469                                84,030, of which 1,617 spare cells
-Utilization of the core    51.7%                                 52.0%
+Standard cells             84,030, of which 1,617 spare cells    84,162, of which 1,617 spare cells
+Utilization of the core    52.0%                                 52.1%
 Top routing layer          Metal5 for signals, TopMetal1 supply  same
 =========================  ====================================  ====================================
 
@@ -90,20 +91,19 @@ on the pin it is:
 ===========  ====  =========  ============  =========
 Clock        Edge  slow (ns)  typical (ns)  fast (ns)
 ===========  ====  =========  ============  =========
-``adc_clk``  rise  1.899      1.194         0.793
-``adc_clk``  fall  1.922      1.218         0.810
-``dds_clk``  rise  1.992      1.277         0.858
-``dds_clk``  fall  2.046      1.321         0.888
+``adc_clk``  rise  1.828      1.152         0.768
+``adc_clk``  fall  1.836      1.169         0.781
+``dds_clk``  rise  1.886      1.218         0.830
+``dds_clk``  fall  1.935      1.265         0.860
 ===========  ====  =========  ============  =========
 
-The figures are those of the r17 views (release 1.2), at a 10 fF load (r16 within 1 ps; r15: 1.886 / 1.186 / 0.788 ns
-for ``adc_clk`` rising, 1.999 / 1.283 / 0.862 ns for ``dds_clk`` rising). The insertion delay from the ``mclk`` pin to
-the block's ``mclk`` registers is 1.66 to 2.21 ns at the slow corner and 0.69 to 0.94 ns at the fast corner in r17
-(clock report on the final database, SRAM clock pins included), and the tree is specified to at most 2.7 ns to
-``mclk`` sinks and 3.0 ns to divided-clock sinks. The timing model carries the earliest and latest arrival at the
-registers that ``mclk`` and ``hclk`` clock directly as clock tree arcs, so that your tree can be balanced against
-them. The registers of the divided clocks are not in those arcs. Their latency is in the arcs of the forwarded clocks
-and of the ADC and DDS ports.
+The figures are those of the r18 views (release 1.3), read from each model's table at a 10 fF load by linear
+interpolation. The insertion delay from the ``mclk`` pin to the block's ``mclk`` registers is 1.70 to 2.18 ns at the
+slow corner and 0.69 to 0.91 ns at the fast corner in r18 (clock report on the final database, SRAM clock pins
+included), and the tree is specified to at most 2.7 ns to ``mclk`` sinks and 3.0 ns to divided-clock sinks. The timing
+model carries the earliest and latest arrival at the registers that ``mclk`` and ``hclk`` clock directly as clock tree
+arcs, so that your tree can be balanced against them. The registers of the divided clocks are not in those arcs. Their
+latency is in the arcs of the forwarded clocks and of the ADC and DDS ports.
 
 ``hclk`` is asynchronous to ``mclk``. Every path between the two clocks is inside the block and ends on a synchronizer
 or on data that a synchronized handshake holds still, so no path between them needs a constraint at the chip level.
@@ -180,22 +180,24 @@ of its chain's last flop and ``test_mode``.
 =====  ============  ==========  ============  ================================
 Chain  Tester clock  Scan flops  Lockup latch  Clock branches
 =====  ============  ==========  ============  ================================
-0      ``mclk``      1,014       0             ``mclk_d2``
-1      ``mclk``      1,013       1             ``mclk_d2``, CORDIC gate
-2      ``mclk``      1,013       1             CORDIC gate, ``mclk``
-3      ``mclk``      1,013       0             ``mclk``
-4      ``mclk``      1,013       1             ``mclk``, Kalman gate
-5      ``mclk``      1,013       1             Kalman gate, ``mclk_d4``
-6      ``mclk``      1,013       0             ``mclk_d4``
-7      ``hclk``      1,458       0             ``hclk``
+0      ``mclk``      1,015       0             ``mclk_d2``
+1      ``mclk``      1,015       1             ``mclk_d2``, CORDIC gate
+2      ``mclk``      1,015       1             CORDIC gate, ``mclk``
+3      ``mclk``      1,015       0             ``mclk``
+4      ``mclk``      1,015       1             ``mclk``, Kalman gate
+5      ``mclk``      1,015       1             Kalman gate, ``mclk_d4``
+6      ``mclk``      1,015       0             ``mclk_d4``
+7      ``hclk``      1,475       0             ``hclk``
 =====  ============  ==========  ============  ================================
 
-Chain ``c`` runs from ``scan_in[c]`` to ``scan_out[c]``. The lengths are those of r17, whose scan flush of the routed
-netlist shifts every chain with no bit wrong (run record r17).
+Chain ``c`` runs from ``scan_in[c]`` to ``scan_out[c]``. The lengths are those of r18, whose scan flush of the routed
+netlist shifts every chain with no bit wrong (run record r18). Some registers have no reset (the dividers, the
+synchronizer that brings ``mrst_n`` to them, and the AHB slave's address-phase copy), so fill the chains by shifting
+before you compare what they hold.
 Where a chain passes from one clock branch to the next, a lockup latch (``sg13g2_dllrq_1``, transparent while its clock
 is low) holds the last bit for half a cycle, so you can shift chains 0 to 6 on one tester clock. Chain 7 holds every
-``hclk`` register and is about 44% longer than the others. Shift enough cycles for it, or shift all chains for
-1,458 cycles.
+``hclk`` register and is about 45% longer than the others. Shift enough cycles for it, or shift all chains for
+1,475 cycles.
 
 SRAMs
 =====
@@ -338,13 +340,13 @@ The model leaves out:
 Open items
 ==========
 
-Release 1.2 (r17 and r17s) has no sign-off miss: SIGNOFF PASS, worst setup +0.128 ns and worst hold +0.034 ns,
-the project's clock report passing (``mclk`` skew 0.548 ns at the slow corner) and the SRAM clock lead of every SRAM
-inside 0.1 to 0.4 ns at both corners (``u_kram_a`` 0.102 ns at the fast corner, 2 ps inside). Its sign-off run was a
-second ``make signoff`` on r17's build, not one clean run from an empty ``build/``. In r16 sign-off missed setup at the
-slow corner by 0.016 ns at one endpoint (``u_nco.address_q[3]`` to ``u_nco.magnitude_q[5]``); in r15, the first build
-of release 1.2, the clock report missed the ``mclk`` skew (0.721 ns); in r14 (release 1.1) it missed the SRAM clock
-lead of the history SRAMs.
+Release 1.3 (r18) meets every sign-off check but ``size``: SIGNOFF OPEN, with worst setup +0.105 ns and worst hold
++0.035 ns, the project's clock report passing (``mclk`` skew 0.481 ns at the slow corner) and the SRAM clock lead of
+every SRAM inside 0.1 to 0.4 ns at both corners (``u_kram_a`` 0.103 ns at the fast corner, 3 ps inside). The block
+misses its planned size: 66,717 synthesized cells against sign-off's bar of 46,500, 1.5 times the 31,000 planned
+(CMCU specification, Size), so it is not signed off in full. r18 was not one clean run of one commit: its stages to
+detailed routing, its ECO stage and its sign-off ran at three commits that differ in no input of the earlier stages
+(run record r18). Release 1.2 (r17 and r17s) ended SIGNOFF PASS under the earlier size limit of 62,000 cells.
 
 The table holds the timing, clock and electrical checks that r07 misses, and the misses of r06 that r07 meets.
 

@@ -76,6 +76,13 @@ r17     b587524   global rt.  -0.29 / -0.20 / +0.23 / +1.96       -4.6       +0.
 r17     b587524   routed      +0.02 / +0.29 / +0.60 / +2.06       0          -0.001   0           0           1,901,819, 52%
 r17     b587524   ECO pass 1  +0.13 / +0.06 / +0.61 / +2.06       0          +0.067   0           0           1,903,134, 52%
 r17s    4fae6e5   final       +0.13 / +0.51 / +1.05 / +2.06       0          +0.034   0           0           1,903,141, 52%
+r18     c450f89   placement   +0.04 / +0.05 / +0.06 / +0.21       0          +0.035   not routed  not run     1,769,678, 48%
+r18     c450f89   clock tree  +0.05 / -0.17 / +0.05 / +2.54       -0.245     +0.095   not routed  not run     1,890,725, 52%
+r18     c450f89   global rt.  -0.30 / -0.26 / +0.10 / +2.59       -4.47      +0.087   0           not run     1,906,160, 52%
+r18     c450f89   routed      +0.02 / +0.30 / +0.32 / +2.72       0          +0.020   0           0           1,906,345, 52%
+r18     c450f89   ECO pass 1  +0.02 / +0.30 / +0.32 / +2.71       0          +0.019   0           0           1,906,505, 52%
+r18     bf0dca7   ECO pass 1  +0.13 / +0.30 / +0.32 / +2.71       0          +0.019   0           0           1,906,511, 52%
+r18     d0327c8   final       +0.13 / +0.62 / +0.72 / +1.89       0          +0.035   0           0           1,906,531, 52%
 ======  ========  ==========  ==================================  =========  =======  ==========  ==========  ===================
 
 Records: r01 First synthesis and channel count, r02 Adder mapping in synthesis, r03 Placement with the new synthesis,
@@ -100,4 +107,6 @@ copy only (its row on the pass's own extraction; not finished or signed off; run
 b587524, release 1.2 (one clean ``make signoff``, stopped in its sign-off step on a stale pending row; rows up to routed
 equal r16's, whose stage reports r17's repeat byte for byte), r17s ``make signoff`` again at 4fae6e5 on r17's build,
 which rebuilt no stage (final row as for r16: the slack table's ``mclk`` on the flow's extraction, sign-off's worst
-hold; run record r17).
+hold; run record r17), r18 release run of release 1.3 (``make signoff`` from a clean clone of c450f89 to detailed routing;
+its first ECO stage, the c450f89 row, was stopped in pass 3; continued at bf0dca7 from the ECO stage and signed off
+at d0327c8; rows as for r17; run record r18).

@@ -7,32 +7,46 @@ configuration and status, and a 64-bit baseband bus passes through in two regist
 (`cmcu`), with `CHANNELS` = 3 and six SRAM macros (one history SRAM per channel and three more), four clocks (`mclk`, `mclk_d2`, `mclk_d4`, `hclk`) and two
 modes (`func`, `shift`).
 
-![Routed CMCU](runs/figures/cmcu_routed_r17.png)
+![Routed CMCU](runs/figures/cmcu_routed_r18.png)
 
-Routed layout of release 1.2 (run r17, the `make signoff` of b587524 whose final database r17s signed off): history
-SRAMs along the south edge, the Kalman RAMs at the north centre facing each other across the Kalman band, the
-steering log north-east. The unit picture (runs/figures/cmcu_units_r17.png) draws each unit in its own colour with the
-macros named. Run r16's pictures are runs/figures/cmcu_routed_r16.png and runs/figures/cmcu_units_r16.png, r15's and
-release 1.1's (run r14) carry their run names in the same folder.
+Routed layout of release 1.3 (run r18): history SRAMs along the south edge, the Kalman RAMs at the north centre facing
+each other across the Kalman band, the steering log north-east. The unit picture (runs/figures/cmcu_units_r18.png)
+draws each unit in its own colour with the macros named. The pictures of earlier runs (r14 to r17) carry their run
+names in the same folder.
 
-![CMCU units](runs/figures/cmcu_units_r17.png)
+![CMCU units](runs/figures/cmcu_units_r18.png)
 
-## State: release 1.3 RTL (this commit), layout run r18 not finished; the block misses its planned size
+## State: release 1.3 (commit d0327c8, run r18), SIGNOFF OPEN on the size miss alone; not signed off in full
 
-**Release 1.3 mends six defects of release 1.2's RTL** (changes below), each with a bench test that fails on the RTL
-of 4a9a8c4 and passes now (doc/verification.rst). **Its layout is not finished, so release 1.3 is not signed off.**
-Run r18, `make signoff` from a clean clone of c450f89 with an empty `build/`, built the stages to detailed routing;
-its ECO stage left setup at +0.021 ns, inside the stage's own margin of 0.05 ns, so it was stopped, the ECO stage was
-mended (bf0dca7), and `make signoff` goes on in r18's clone at bf0dca7 from the ECO stage. Every figure of the
-layout below is release 1.2's (run r17). The bench, coverage and mutant figures are sign-off's on this RTL.
+**Release 1.3 mends six defects of release 1.2's RTL** (changes below), each with a bench test that fails on the RTL of
+4a9a8c4 and passes now (doc/verification.rst). **Run r18 laid it out and signed it off: SIGNOFF OPEN, with every check
+passing but `size`, which signoff/pending lists, and `make signoff` ended "10 passed, 0 failed"** (run record r18). The
+block misses its planned size (below), so release 1.3 is not signed off in full.
+
+Run r18 is `make signoff` from a clean clone of c450f89 with an empty `build/` (12 back-end threads, an empty `HOME`),
+started at 11:05 UTC on 27 December. Its ECO stage left setup at +0.021 ns on the flow's extraction, inside the
+stage's own margin of 0.05 ns, so it was stopped there, the ECO stage was mended (bf0dca7), and `make signoff` went on
+in the same clone and build at bf0dca7 from the ECO stage (13:19 UTC). The clone was brought forward to d0327c8
+(documents, the pending row's text and the scan flush bench, none of them a stage input) before the sign-off step. It
+built the GDS at 14:40 UTC; its stages to detailed routing took 4,601 s and the ECO stage 4,748 s. Later commits
+change only documents and run records. No ECO script or metal patch of an earlier release lies outside the flow, so
+none is carried.
+
+Sign-off of r18's final database (`signoff run signoff/cmcu.toml -j 6 --record`): SIGNOFF OPEN, 27 passed, open: `size`
+(not applicable: lock, frozen, rebuilt, levels, faults, record); worst setup +0.105 ns (functional, slow, into
+`u_kalman.instr_q[46]`), worst hold +0.035 ns (shift, fast), power 61.4 mW, IR drop 0.09% on `VDD` and 0.06% on `VSS`,
+`drc` 3 of 3 items (2,655 s). The project's checks in the same run all pass: scan flush of the routed netlist, four-
+state reset run, clock report (`mclk` skew 0.481 ns slow, every SRAM clock lead inside 0.1 to 0.4 ns at both corners),
+view check, slack table and spare cell report, each with its self-test where it has one. The hand-off views (`make
+views`) come from r18's build. The release bars (`signoff run --release`) were not run, since the open size row fails
+them.
 
 **The block misses its planned size.** The locked limits plan the block at 31,000 cells, and sign-off's `size` check
-allows 1.5 times that, 46,500 cells, in the synthesized netlist; release 1.2's netlist has 66,669 (buffers and ties
-aside, 66,679 in all), release 1.3's 66,717 (66,727 in all). The miss is listed in signoff/pending (row
-`cmcu:size:cells`), so sign-off reads SIGNOFF OPEN and not SIGNOFF PASS, and **neither release is signed off in full**.
-For release 1.2 this was read by `signoff run --only lock,size` on the synthesis of its RTL; the full sign-off was not
-run again under the new limit. Meeting the bar needs a smaller architecture (specification, Size). Release 1.2's figures
-below were judged with the earlier limit of 62,000 cells, under which `size` passed.
+allows 1.5 times that, 46,500 cells, in the synthesized netlist. Release 1.3's netlist has 66,717 (buffers and ties
+aside, 66,727 in all; release 1.2's 66,669). The miss is listed in signoff/pending (row `cmcu:size:cells`), so sign-off
+reads SIGNOFF OPEN and not SIGNOFF PASS, and **neither release is signed off in full**. Meeting the bar needs a smaller
+architecture (specification, Size). Release 1.2's figures were judged with the earlier limit of 62,000 cells, under
+which `size` passed; its sign-off was not run again under the new limit.
 
 Changes in release 1.3 since release 1.2:
 
@@ -50,42 +64,21 @@ Changes in release 1.3 since release 1.2:
 - Status snapshot: STATUS.KRAM_READY, DDS_VALID and the snapshot registers read 0 in every read with MCLK_IN_RESET
   set, and IRQ_STATUS takes a snapshot's bits at the edge that makes it visible (one edge later before).
 - ECO stage: setup repair works on every endpoint inside its 0.05 ns margin (it took the worst 20%), and the net into
-  a data pin still inside the margin with an edge slower than 0.3 ns gets a buffer beside its driver (bf0dca7).
+  a data pin still inside the margin with an edge slower than 0.3 ns gets a buffer beside its driver (bf0dca7). In r18
+  this took `mclk` setup from +0.021 to +0.129 ns on the flow's extraction (sign-off +0.105 ns).
+- Scan flush: the chains are filled by shifting before the checked stream, since some registers of release 1.3 have no
+  reset (d0327c8).
 - Sign-off size bar: the locked limits plan 31,000 cells again (above).
 
-### Release 1.2
+### Earlier releases
 
-**Release 1.2 is commit 4fae6e5, built by run r17 and signed off by run r17s** (run record r17). r17 is one `make
-signoff` of b587524 from a clean clone with an empty `build/` (12 back-end threads, an empty `HOME`), started at 20:42
-UTC on 26 December, which built the GDS in 2 h 47 min (1 h 23 min to detailed routing, 1 h 19 min of ECO stage) and
-whose sign-off met every timing item but failed on signoff/pending: the row of r16's setup miss had nothing left
-failing under it. It was stopped in its sign-off step, the row was removed (4fae6e5, which changes no input of a build
-stage), and `make signoff` was run again at 4fae6e5 on r17's build (r17s, 00:04 UTC on 27 December): it rebuilt no
-stage and ended SIGNOFF PASS (28 passed) and "10 passed, 0 failed". **Sign-off reads SIGNOFF PASS on r17's final
-database, and every one of the project's own checks passes, but no single clean `make signoff` of 4fae6e5 from an
-empty `build/` has been run**; r17's stages up to detailed routing equal r16's byte for byte, so such a run is
-expected to repeat r17, and it is the one step left before release 1.2 counts as signed off from one clean run. Later
-commits change only documents and run records.
-
-Sign-off of r17's final database (r17s, `signoff run signoff/cmcu.toml -j 6 --record`): SIGNOFF PASS, 28 passed (not
-applicable: lock, frozen, rebuilt, levels, faults, record); worst setup +0.128 ns, worst hold +0.034 ns, power 61.4
-mW, IR drop 0.10% on `VDD` and 0.07% on `VSS`, `drc` 3 of 3 items (6,018 s). The release bars (`signoff run
---release`, on cores 12 to 14 beside r17s, at 4fae6e5) ended SIGNOFF PASS as well: 29 passed, `goals` and `record`
-included; not applicable: lock, frozen, rebuilt, levels, faults. The setup miss of r16 (-0.016 ns,
-`u_nco.address_q[3]` to `u_nco.magnitude_q[5]`) is gone: the ECO stage now adds setup repair to every pass that routes
-for another repair and runs it on its own below its 0.05 ns margin (b587524), and r17's first pass upsized one cell on
-that path. The clock report passes as in r16 (`mclk` skew 0.548 ns slow, every SRAM clock lead inside 0.1 to 0.4 ns at
-both corners). The hand-off views (`make views`, `make check-views`, `make slack-table`) come from r17's build.
-
-Run r16 (commit f0c8f58) ended SIGNOFF FAIL on that one setup endpoint, with every project check passing; run r17 is
-its rebuild with the ECO change and nothing else.
-
-Run r15 (commit aa5d8d7), the first build of release 1.2, ended SIGNOFF PASS with the clock report failing on the
-`mclk` skew (0.721 ns), because the clock tree stage hung the SRAM branches at the mean register arrival and its
-coarse choice of tree net left the earliest SRAM clock pin 0.72 ns before the latest register; f0c8f58 places each
-branch against the latest register instead (run record r16). Release 1.1 (commit a011405, run r14) ended SIGNOFF PASS
-with the clock report failing on the SRAM clock lead of the history SRAMs; release 1.0 (commit 9d528c9, run r07)
-ended SIGNOFF OPEN. All stay buildable from their commits.
+Release 1.2 (commit 4fae6e5, RTL of 4a9a8c4) was built by run r17, one `make signoff` of b587524 from a clean clone,
+and signed off by run r17s, a second `make signoff` on r17's build after a stale pending row was removed: SIGNOFF PASS,
+28 passed, worst setup +0.128 ns and hold +0.034 ns, with the earlier size limit of 62,000 cells (run record r17); the
+release bars passed too. Run r16 (f0c8f58) missed setup by 0.016 ns at one endpoint, and run r15 (aa5d8d7) the `mclk`
+skew (0.721 ns). Release 1.1 (commit a011405, run r14) ended SIGNOFF PASS with the clock report failing on the SRAM
+clock lead of the history SRAMs; release 1.0 (commit 9d528c9, run r07) ended SIGNOFF OPEN. All stay buildable from
+their commits.
 
 Changes in release 1.2 since release 1.1 (back end only; the RTL is that of release 1.1):
 
@@ -144,36 +137,36 @@ Changes in release 1.1 since release 1.0:
 
 ## Targets and results
 
-Run r17's final database (release 1.2, RTL of 4a9a8c4) and the sign-off of it by run r17s (commit 4fae6e5) unless
-named otherwise (run record r17); release 1.3's layout has no figures yet. Sign-off figures are sign-off's own, with its
-extraction. The bench, coverage and mutant rows are sign-off's on release 1.3's RTL and bench (commit 4db7037). Run r16's figures (f0c8f58) are in commit
-a02354c's README, r15's (aa5d8d7) in commit f4b28a0's, release 1.1's (r14) in commit 8e12f24's.
+Run r18's final database (release 1.3) and its sign-off (`make signoff` at d0327c8) unless named otherwise (run
+record r18). Sign-off figures are sign-off's own, with its extraction. Release 1.2's figures (runs r17 and r17s) are
+in commit 2345cbd's README, r16's (f0c8f58) in commit a02354c's, r15's (aa5d8d7) in commit f4b28a0's, release 1.1's
+(r14) in commit 8e12f24's.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| standard cells (sign-off `size`) | 31,000 planned; at most 46,500 after synthesis, buffers and ties aside | **missed**: 66,669 after synthesis (66,679 with ties); 84,030 in the final database, of which 1,617 are spare cells; listed in signoff/pending | `signoff run --only lock,size` at this commit; r17 clock report |
-| die and utilization | 3,780,000 to 3,786,400 um2, aspect 2.0, 52% | 2,751.84 x 1,375.92 um, 52.0% (cells 1,321,346 um2 with 13,869 um2 of spares, macros 581,795 um2) | r17 clock report |
-| setup and hold, both modes | 0 at every corner | met (sign-off `slack`, 42 of 42 items): worst setup +0.128 ns (functional, slow), worst hold +0.034 ns (shift, fast); project slack table on the flow's extraction: setup `mclk` +0.133 ns (slow), hold `mclk` +0.099 ns (fast, functional) and +0.033 ns (fast, shift) | r17s sign-off `slack`; r17 slack table |
-| `hrdata` output budget | 0 | met | r17s sign-off `slack` |
-| recovery and removal | 0 | met in both modes at every corner | r17s sign-off `slack` |
-| insertion delay from the `mclk` pin | 2.7 ns to `mclk`, 3.0 ns to divided sinks | max 2.21 `mclk`, 1.94 `mclk_d2`, 2.06 `mclk_d4` (slow); 0.94, 0.81, 0.89 (fast) | r17 clock report |
-| skew within a domain, and on crossings | 0.6 ns | `mclk` 0.548 (slow), 0.249 (fast); the other domains 0.150 to 0.237; crossings at most 0.303 (slow) | r17 clock report |
-| SRAM clock lead over its pin-edge registers | 0.1 to 0.4 ns at both corners | met for all six SRAMs: 0.262 to 0.330 ns (slow), 0.102 to 0.135 ns (fast) | r17 clock report |
-| clock pins (sign-off `clocks`): slew, port skew in shift | 150 ps at typical; 1.2 ns | met (22 of 22 items); 22 register clock pins buffered for slew at the clock tree stage, none over 150 ps at the slow corner after routing; the divider registers held apart as an offset | r17s sign-off `clocks` |
-| slew, capacitance, fanout, port buffers | Liberty and SDC limits | none over (sign-off `electrical`, 19 of 19 items) | r17s sign-off `electrical` |
-| parasitics complete, LVS, routing | every loaded net; clean | every net annotated at every corner; LVS 12 of 12 items; routing 6 of 6 items | r17s sign-off `parasitics`, `lvs`, `routing` |
-| static IR drop | 3% per rail | 0.10% (1.25 mV on `VDD`), 0.07% (0.89 mV on `VSS`) | r17s sign-off `ir` |
-| power of the sustained workload, typical corner | none given | 61.4 mW on the bench run `workload` (r16 61.4 mW) | r17s sign-off `power` |
-| gate-level simulation | every run | 20 of 20 items on r17's netlists | r17s sign-off `gatesim` |
-| DRC (kit deck) | clean | clean: 3 of 3 items pass (6,018 s; density not checked; the SRAMs are black boxes) | r17s sign-off `drc` |
-| bench runs | 12 at most, under 40 s | 10 runs, 7.4 s of simulation; 14 of 14 items pass | sign-off `bench` at 4db7037 |
-| RTL coverage | 90% of lines and branches | 98.4% of lines (1,649 of 1,675), 97.7% of branches (682 of 698) | sign-off `coverage` at 4db7037 |
-| mutants caught | 85% of 30, 70% of 20 in control | 29 of 30 (96.7%), 19 of 20 in control (95%); survivors 20 (a clock gate's test enable) and 112 (the Kalman window select), argued equivalent in doc/verification.rst | sign-off `mutants` at 4db7037 |
-| control outputs known after reset (four-state run) | none unknown | 6,157 samples, none unknown | r17s `make fourstate` |
-| scan chains flushed | every chain | 8 chains (1,013 to 1,458 flops), 0 of 1,547 bits wrong in each | r17s scan flush of the routed netlist |
-| spare cells | every region of logic within reach | 147 clusters, 1,617 cells; every standard cell within 151 um of a cluster; none used, every input tied | r17s `make spare-report` |
-| hand-off views | every view | `make views` on the r17 build: Liberty at slow, typical and fast, LEF abstract, netlists with and without supplies, SPEF at three corners, SDC of both modes, GDS | r17 |
-| timing models against the routed database | 20 ps | 122 checks a corner pass at slow, typical and fast; self-test rejects a moved arc | r17s `make check-views` |
+| standard cells (sign-off `size`) | 31,000 planned; at most 46,500 after synthesis, buffers and ties aside | **missed**: 66,717 after synthesis (66,727 with ties); 84,162 in the final database, of which 1,617 are spare cells; listed in signoff/pending | r18 sign-off `size`; r18 clock report |
+| die and utilization | 3,780,000 to 3,786,400 um2, aspect 2.0, 52% | 2,751.84 x 1,375.92 um, 52.1% (cells 1,324,735 um2 with 13,869 um2 of spares, macros 581,795 um2) | r18 clock report |
+| setup and hold, both modes | 0 at every corner | met (sign-off `slack`, 42 of 42 items): worst setup +0.105 ns (functional, slow), worst hold +0.035 ns (shift, fast); project slack table on the flow's extraction: setup `mclk` +0.129 ns (slow), hold `mclk` +0.064 ns (fast, functional) and +0.041 ns (fast, shift) | r18 sign-off `slack`; r18 slack table |
+| `hrdata` output budget | 0 | met | r18 sign-off `slack` |
+| recovery and removal | 0 | met in both modes at every corner (recovery +0.850 ns, removal +1.728 ns at the slow corner) | r18 sign-off `slack` |
+| insertion delay from the `mclk` pin | 2.7 ns to `mclk`, 3.0 ns to divided sinks | max 2.18 `mclk`, 1.88 `mclk_d2`, 2.05 `mclk_d4` (slow); 0.91, 0.78, 0.91 (fast) | r18 clock report |
+| skew within a domain, and on crossings | 0.6 ns | `mclk` 0.481 (slow), 0.224 (fast); the other domains 0.074 to 0.342; crossings at most 0.290 (slow) | r18 clock report |
+| SRAM clock lead over its pin-edge registers | 0.1 to 0.4 ns at both corners | met for all six SRAMs: 0.265 to 0.329 ns (slow), 0.103 to 0.137 ns (fast) | r18 clock report |
+| clock pins (sign-off `clocks`): slew, port skew in shift | 150 ps at typical; 1.2 ns | met (22 of 22 items); the clock tree stage buffered the register clock pins over its slew target, and none is over 150 ps at the slow corner after routing; the divider registers held apart as an offset | r18 sign-off `clocks` |
+| slew, capacitance, fanout, port buffers | Liberty and SDC limits | none over (sign-off `electrical`, 19 of 19 items) | r18 sign-off `electrical` |
+| parasitics complete, LVS, routing | every loaded net; clean | every net annotated at every corner (81,500 loaded nets); LVS 12 of 12 items; routing 6 of 6 items | r18 sign-off `parasitics`, `lvs`, `routing` |
+| static IR drop | 3% per rail | 0.09% (1.1 mV on `VDD`), 0.06% (0.76 mV on `VSS`) | r18 sign-off `ir` |
+| power of the sustained workload, typical corner | none given | 61.4 mW on the bench run `workload` (r17 61.4 mW) | r18 sign-off `power` |
+| gate-level simulation | every run | 20 of 20 items on r18's netlists | r18 sign-off `gatesim` |
+| DRC (kit deck) | clean | clean: 3 of 3 items pass (2,655 s; density not checked; the SRAMs are black boxes) | r18 sign-off `drc` |
+| bench runs | 12 at most, under 40 s | 10 runs, 7.4 s of simulation; 14 of 14 items pass | r18 sign-off `bench` |
+| RTL coverage | 90% of lines and branches | 98.4% of lines (1,649 of 1,675), 97.7% of branches (682 of 698) | sign-off `coverage` at 4db7037; r18 `coverage` passes |
+| mutants caught | 85% of 30, 70% of 20 in control | 29 of 30 (96.7%), 19 of 20 in control (95%); survivors 20 (a clock gate's test enable) and 112 (the Kalman window select), argued equivalent in doc/verification.rst | sign-off `mutants` at 4db7037; r18 `mutants` passes |
+| control outputs known after reset (four-state run) | none unknown | 6,157 samples, none unknown | r18 `make fourstate` |
+| scan chains flushed | every chain | 8 chains (1,015 to 1,475 flops), 0 of 1,564 bits wrong in each | r18 scan flush of the routed netlist |
+| spare cells | every region of logic within reach | 147 clusters, 1,617 cells; every standard cell within 151 um of a cluster; none used, every input tied | r18 `make spare-report` |
+| hand-off views | every view | `make views` on the r18 build: Liberty at slow, typical and fast, LEF abstract, netlists with and without supplies, SPEF at three corners, SDC of both modes, GDS | r18 |
+| timing models against the routed database | 20 ps | 122 checks a corner pass at slow, typical and fast; self-test rejects a moved arc | r18 `make check-views` |
 
 ## Tools
 
@@ -188,7 +181,7 @@ The flow also needs Yosys with `read_slang`, OpenROAD, OpenSTA (`sta`), Verilato
 | `make ci` | the test command, in two lanes side by side: sign-off `lock`, `design`, `bench`, `coverage` and `mutants` (on `BENCH_CPUS`, cores 4 to 7 from `.ci/run` on a machine of 8 cores or more), and on `CPUS` the flow through placement, the early sign-off run on the placed database, the floorplan and scan check and its self-test, the SRAM read data reach check and its self-test, the scan flush of the placed netlist and its self-test; ends with `N passed, N failed` |
 | `make place` | synthesis, floorplan, scan flop replacement, power grid, global placement, scan stitching, repair, detailed placement |
 | `make gds` | continues from placement: clock trees and post-tree repair, global routing with antenna repair, detailed routing, the ECO stage, fill, extraction at both corners, the final database, netlist and SPEF, and the GDS |
-| `make eco` | the post-route ECO stage on the routed database: a functional pass (slew, capacitance, fanout, setup at slow below 0.05 ns or with any other repair, hold at either corner, register clock pins over the clock slew limit), a shift-mode hold pass and a second functional pass, each legalizing the changed cells, routing again (clock nets whose wires hold a segment reduced to a point routed again whole), extracting, and mending nets that the extraction finds open, or handing its input on when it has nothing to repair; part of `make gds` |
+| `make eco` | the post-route ECO stage on the routed database: a functional pass (slew, capacitance, fanout, setup at slow below 0.05 ns or with any other repair, on every endpoint inside that margin, with a buffer beside the driver of a slow data pin still inside it, hold at either corner, register clock pins over the clock slew limit), a shift-mode hold pass and a second functional pass, each legalizing the changed cells, routing again (clock nets whose wires hold a segment reduced to a point routed again whole), extracting, and mending nets that the extraction finds open, or handing its input on when it has nothing to repair; part of `make gds` |
 | `make macro-reach` | holds the placed database to the SRAM read data limits (pin to capture register 100 um, Kalman capture register to MAC register 1,200 um); `make macro-reach-selftest` shows it fail with one register moved away |
 | `make unit-picture` | the picture of the units in their own colours with the macros named, from the placed database or `PICTURE_DB` |
 | `make views` | the hand-off views under `build/cmcu/views/`: Liberty timing models at the slow, typical and fast corners with the forwarded clocks, LEF abstract, netlists with and without supply and fill cells, SPEF at each corner, the SDC of both modes with every name resolved, and the GDS |
@@ -222,31 +215,31 @@ inputs changes.
 
 ## Open items
 
-`signoff/pending` holds one row, the size miss (`cmcu:size:cells`). Figures are run r17's (release 1.2) unless named.
+`signoff/pending` holds one row, the size miss (`cmcu:size:cells`). Figures are run r18's (release 1.3) unless named.
 
-- Release 1.2's SIGNOFF PASS (run r17s) is a second `make signoff` on r17's build at 4fae6e5, after r17's own
-  sign-off failed on a stale pending row; the build stages were not rerun (their inputs were unchanged by content).
-  One clean `make signoff` of 4fae6e5 from an empty `build/` has not been run. r17's stage reports up to detailed
-  routing equal r16's byte for byte, so it is expected to repeat r17, but that is not shown.
-- Setup at the slow corner in the functional mode has 0.128 ns at sign-off (r17s), and the flow's extraction reads
-  about 0.035 ns more optimistic than sign-off's on the path that r16 missed (`u_nco.address_q[3]` to
-  `u_nco.magnitude_q[5]`, read +0.019 ns against -0.016 ns); the ECO stage's setup margin of 0.05 ns covers that
-  difference with little to spare. The flow's extraction scales R and C by 1.11 at the slow corner, sign-off C by 1.12.
-- The SRAM clock lead of `u_kram_a` at the fast corner is 0.102 ns against the window's 0.1 ns (r15: 0.103 ns); its
-  slow-corner lead of 0.262 ns sits at the low end of the 0.25 to 0.37 ns band that the clock tree stage aims for, and
-  the stage's prediction for it was 0.300 ns.
-- Two SRAM branches (`u_hist[0]`, `u_hist[2]`) found no tree net early enough within reach and came out 0.065 and
-  0.097 ns after their target on the tree stage's estimate; the skew still met its limit (0.548 ns), but the stage
-  neither widens its search nor adds a tree buffer for such a branch.
-- Detailed routing's own antenna rounds take a few nets over the fanout limit of 8 (four in r16 and r17), which only
-  the ECO stage repairs, with a whole-block incremental route (41 minutes for pass 1 of r16, which also repaired a
-  hold miss of -0.001 ns), and that route's own antenna round took one more net over, which pass 3 repaired with one
-  buffer in 34 minutes. Global routing's split of such nets sees only the diodes of its own antenna repair.
+- Size: the synthesized netlist has 66,717 cells against sign-off's bar of 46,500 (1.5 times the 31,000 planned), so
+  the block misses its planned size and is not signed off in full (signoff/pending). The final database of r18 holds
+  84,162 standard cells, 82,545 without the spare cells, about 2.7 times the plan. The specification's Size section
+  gives the count per unit.
+- r18 is not one clean `make signoff` of one commit: its stages to detailed routing are c450f89's, its ECO stage
+  onwards bf0dca7's and its sign-off d0327c8's (no stage input changed between c450f89 and d0327c8 before the ECO
+  stage). Release 1.2's SIGNOFF PASS (r17s) was likewise a second `make signoff` on r17's build.
+- Setup at the slow corner in the functional mode has 0.105 ns at sign-off, and the flow's extraction reads 0.024 ns
+  more optimistic than sign-off's on that path (`u_kalman.instr_q[46]`, +0.129 ns; 0.035 ns on r16's path in
+  `u_nco`); the ECO stage's setup margin of 0.05 ns covers the difference with little to spare. The flow's extraction
+  scales R and C by 1.11 at the slow corner, sign-off C by 1.12.
+- The ECO stage's setup repair works on the pass's own estimates for the nets that the same pass's fanout buffers
+  change, and these can show endpoints failing that the extraction passes (the phasemeter comb, -0.28 to -0.71 ns
+  against +0.72 ns in r18). Since bf0dca7 it works on every endpoint inside its margin, so such endpoints no longer
+  crowd out the real ones, but it still spends moves on them.
+- The SRAM clock lead of `u_kram_a` at the fast corner is 0.103 ns against the window's 0.1 ns (r17 0.102 ns).
+- Detailed routing's own antenna rounds take a few nets over the fanout limit of 8 (10 fanout pins in r18), which
+  only the ECO stage repairs, with a whole-block incremental route (45 minutes for pass 1 of r18), and that route's
+  own antenna round took one more net over, which pass 3 repaired with one buffer in 31 minutes. Global routing's
+  split of such nets sees only the diodes of its own antenna repair.
 - The router writes, in every ECO route's first round, some segments of trunk clock nets (rule `clock_trunk`) as a
-  single point (97 and 70 nets in the two routed passes of r16 and of r17); the ECO stage finds them and routes those
-  nets again whole, after which none was left and no net was open. The cause inside the router is not traced.
-- Each ECO pass that repairs takes 34 to 41 minutes on 12 threads (r16, r17), mostly in whole-block incremental
-  routes, even for a one-buffer change.
+  single point (96 and 81 nets in the two routed passes of r18); the ECO stage finds them and routes those nets again
+  whole, after which none was left and no net was open. The cause inside the router is not traced.
 - The fitted wire estimate reads setup about 0.3 ns pessimistic and hold about 0.1 ns optimistic at global routing.
   The correlation was repeated on r15's routed database (runs/r15-rc-correlation.txt; specification, Wire
   parasitics): the capacitance fits within 8%, the estimate's resistance is about a quarter high, and the values
@@ -259,23 +252,42 @@ inputs changes.
   after seeding or after a jump is not carried, so an `adc_valid` dropout there raises a jump flag 2 to 5 epochs after
   the measurements return, which review finding R9 rules out; and the `gaps` run watches only five epochs after the
   measurements return.
+- Release 1.3's RTL mends leave these weaknesses, found in their reading and tests:
+  - `u_ahb.release_seen_q` samples the release of `hresetn` in one flop without a synchronizer, so that a transfer at
+    the first edge after the release is held. It acts only together with a transfer taken at that edge, which a master
+    released synchronously to `hclk` (as AHB-Lite requires) starts a cycle after the release. An asynchronous release
+    within that edge's setup window can leave the flop metastable, or lose such a transfer as before. Sign-off lists
+    the crossing as scheme `other`, not verified.
+  - The retimed hold register of `cmcu_clkrst` samples the output of the hold synchronizer, which `mrst_n` clears
+    asynchronously, and feeds the dividers; it has one `mclk` period to resolve.
+  - `rst_ftw_n` is launched on `mclk` and clears the `dds_ftw` registers on `mclk_d4`, a recovery and removal path
+    between the two clocks. If `mrst_n` asserts at a rising edge of `dds_clk`, `dds_ftw` can load a mix of two ramp
+    words, which no `dds_clk` edge captures before the reset word replaces it. A reset shorter than the 8-cycle
+    minimum can leave `dds_ftw` at the steered word. The forwarded clocks and `dds_ftw` reach their reset state only
+    while `mclk` runs.
+  - A `mclk_d2` hold early in an epoch now costs four invalid epochs instead of three, since the held epoch's boundary
+    dump is discarded with the words.
+  - No bench run stops `mclk` during `mrst_n`, holds `mclk_d4` early in an epoch, or starts a window read or a COMMIT
+    write while MCLK_IN_RESET is 1 (those ERROR responses are not covered). The STATUS and IRQ_STATUS tests read every
+    second `hclk` cycle, and their sweeps are laid out so that both cycles occur.
+- The documents still state a few figures that were read as doubtful and left alone: the interface's Ports section
+  gives widths for `CHANNELS` = 4 where the block has 3, and the specification's epoch table gives 320 cycles a
+  channel for the Kalman engine (the bench limit; the Timing table gives at most 150), a parameter copy to count 45
+  (about 41) and a finish by count 1,800. The NCO's mixer rounding, apart from the CIC, puts up to about 75 LSB of
+  error on `i_word` when the NCO word has a short repeat (1/16, 1/6), in one quick model run; it is not in the
+  specification.
 - The Kalman unit does not fit the band wholly: 124 of the 447 MAC registers settle south of `u_kram_b`, towards the
   phasemeters, and a placement region for the band made the placer diverge (run record r08 trials).
-- Size: the synthesized netlist has 66,669 cells against sign-off's bar of 46,500 (1.5 times the 31,000 planned), so
-  the block misses its planned size and is not signed off in full (signoff/pending). The final database of r17 holds
-  84,030 standard cells, 82,413 without the spare cells, about 2.7 times the plan. The specification's Size section
-  gives the count per unit.
-- Four mutants survive at 4a9a8c4: two hold a clock gate open in functional mode, which changes no output, and the
-  bench may not look inside the block (sign-off's design check refuses it), so the gated clocks are not checked to
-  stop; the Kalman window select and the ensemble's seeded record mutants are argued equivalent at the outputs
-  (doc/verification.rst, Limits), in writing, not by proof.
-- CI (`make ci`) runs the sign-off bench beside the flow. `.ci/run` of 4fae6e5 in a clean clone, alone on the
-  machine (bench on cores 4 to 7, flow on 0 to 3), took 1,151 s (19 min 11 s), 10 passed, 0 failed, against the
-  20-minute aim with 49 s to spare; the serial CI took 26 to 28 minutes. A slower machine would miss the aim.
+- Two mutants survive: one holds a clock gate open in functional mode, which changes no output, and the bench may not
+  look inside the block (sign-off's design check refuses it), so the gated clocks are not checked to stop; the Kalman
+  window select mutant is argued equivalent at the outputs (doc/verification.rst, Limits), in writing, not by proof.
+- CI (`make ci`) runs the sign-off bench beside the flow. `.ci/run` of d0327c8 in a clean clone on three cores beside
+  r18 (bench on core 14, flow on cores 12 and 13) took 1,252 s, 10 passed, 0 failed; alone on the machine, `.ci/run`
+  of 4fae6e5 took 1,151 s against the 20-minute aim. A slower machine would miss the aim.
 - The SRAMs have no production test from the chip's pins: their BIST ports are tied off, the scan chains hold flops
   only, and the memory windows only read.
-- Chain 7 holds every `hclk` flop (1,458 in r17) and is about 44% longer than the `mclk` chains (1,013 to 1,014 each),
-  since each chain keeps to one tester clock.
+- Chain 7 holds every `hclk` flop (1,475) and is about 45% longer than the `mclk` chains (1,015 each), since each
+  chain keeps to one tester clock.
 - The four-state reset check (`make fourstate`, with `make fourstate-selftest` showing it fail without resets) runs
   in `make signoff`, not in CI, since it takes three minutes.
 
