@@ -281,9 +281,9 @@ inputs changes.
 - Two mutants survive: one holds a clock gate open in functional mode, which changes no output, and the bench may not
   look inside the block (sign-off's design check refuses it), so the gated clocks are not checked to stop; the Kalman
   window select mutant is argued equivalent at the outputs (doc/verification.rst, Limits), in writing, not by proof.
-- CI (`make ci`) runs the sign-off bench beside the flow. `.ci/run` of d0327c8 in a clean clone on three cores beside
-  r18 (bench on core 14, flow on cores 12 and 13) took 1,252 s, 10 passed, 0 failed; alone on the machine, `.ci/run`
-  of 4fae6e5 took 1,151 s against the 20-minute aim. A slower machine would miss the aim.
+- CI (`make ci`) runs the sign-off bench beside the flow. `.ci/run` of 3fb6910 in a clean clone, alone on the machine
+  (bench on cores 4 to 7, flow on 0 to 3), took 915 s, 10 passed, 0 failed, against the 20-minute aim; of d0327c8 on
+  three cores beside r18, 1,252 s. A slower machine would come near the aim.
 - The SRAMs have no production test from the chip's pins: their BIST ports are tied off, the scan chains hold flops
   only, and the memory windows only read.
 - Chain 7 holds every `hclk` flop (1,475) and is about 45% longer than the `mclk` chains (1,015 each), since each
