@@ -1511,12 +1511,31 @@ module cmcu_tb;
   // set the caller is 1 ns past the edge before the first address phase, as right after hresetn, and the wait
   // states of register transfers are counted but not checked.
   task automatic ahb_back_to_back(transfer_t list [$], bit first_cycle = 1'b0);
+    logic [31:0] values [$];
+    longint edges [$];
+    ahb_pipeline(list, first_cycle, 1'b1, values, edges);
+  endtask
+
+  // Back-to-back register reads. Returns each word and the hclk edge that took its address phase.
+  task automatic ahb_read_stream(logic [15:0] addrs [$], output logic [31:0] values [$], output longint edges [$]);
+    transfer_t list [$];
+    foreach (addrs[i])
+      list.push_back('{1'b0, addrs[i], 32'h0});
+    ahb_pipeline(list, 1'b0, 1'b0, values, edges);
+  endtask
+
+  // Run transfers back to back, returning each read word and the hclk edge that took each address phase. With
+  // check_reads clear the read data is returned unchecked, and register reads are held to their wait states.
+  task automatic ahb_pipeline(transfer_t list [$], bit first_cycle, bit check_reads, output logic [31:0] values [$],
+                              output longint edges [$]);
     int presented;
     int active;
     int waits;
     int cycles;
     bit ready;
     string line;
+    values = {};
+    edges = {};
     presented = 0;
     active = -1;
     waits = 0;
@@ -1547,6 +1566,8 @@ module cmcu_tb;
       end
       else if (active >= 0) begin
         checks++;
+        if (!list[active].write)
+          values.push_back(hrdata);
         if (hresp)
           fail($sformatf("back-to-back transfer to %04h gave ERROR without its first cycle", list[active].addr));
         else if (first_cycle) begin
@@ -1556,6 +1577,8 @@ module cmcu_tb;
         end
         else if (list[active].write)
           check_waits(1'b1, list[active].addr, waits);
+        else if (!check_reads)
+          check_waits(1'b0, list[active].addr, waits);
         else if (is_window_address(list[active].addr)) begin
           check32($sformatf("back-to-back window read of %04h", list[active].addr), hrdata, list[active].data);
           check_true($sformatf("back-to-back window read of %04h took %0d wait states", list[active].addr, waits),
@@ -1570,6 +1593,8 @@ module cmcu_tb;
       // the address phase in flight moves to the data phase
       hsync();
       if (ready) begin
+        if (presented < list.size())
+          edges.push_back(hclk_edges);
         active = (presented < list.size()) ? presented : -1;
         presented++;
         waits = 0;
@@ -1593,52 +1618,6 @@ module cmcu_tb;
     hsize = 3'b010;
   endtask
 
-  // Back-to-back register reads. Returns each word and the hclk edge that took its address phase.
-  task automatic ahb_read_stream(logic [15:0] addrs [$], output logic [31:0] values [$], output longint edges [$]);
-    int presented;
-    int active;
-    int waits;
-    bit ready;
-    values = {};
-    edges = {};
-    presented = 0;
-    active = -1;
-    waits = 0;
-    hsync();
-    drive_address('{1'b0, addrs[0], 32'h0});
-    while (active >= 0 || presented < addrs.size()) begin
-      hsample();
-      ready = hreadyout;
-      if (active >= 0 && ready) begin
-        checks++;
-        if (hresp)
-          fail($sformatf("read of %04h in a stream gave ERROR", addrs[active]));
-        values.push_back(hrdata);
-        check_waits(1'b0, addrs[active], waits);
-      end
-      else if (active >= 0) begin
-        waits++;
-        if (waits > WINDOW_TIMEOUT_HCLK) begin
-          fail($sformatf("read of %04h in a stream hangs", addrs[active]));
-          ahb_idle();
-          return;
-        end
-      end
-      hsync();
-      if (ready) begin
-        if (presented < addrs.size())
-          edges.push_back(hclk_edges);
-        active = (presented < addrs.size()) ? presented : -1;
-        presented++;
-        waits = 0;
-        hwdata = 32'hDEAD_BEEF;
-        if (presented < addrs.size())
-          drive_address('{1'b0, addrs[presented], 32'h0});
-        else
-          ahb_idle();
-      end
-    end
-  endtask
 
   task automatic test_back_to_back();
     transfer_t list [$];
