@@ -24,13 +24,14 @@ passing but `size`, which signoff/pending lists, and `make signoff` ended "10 pa
 block misses its planned size (below), so release 1.3 is not signed off in full.
 
 Run r18 is `make signoff` from a clean clone of c450f89 with an empty `build/` (12 back-end threads, an empty `HOME`),
-started at 11:05 UTC on 27 December. Its ECO stage left setup at +0.021 ns on the flow's extraction, inside the
-stage's own margin of 0.05 ns, so it was stopped there, the ECO stage was mended (bf0dca7), and `make signoff` went on
-in the same clone and build at bf0dca7 from the ECO stage (13:19 UTC). The clone was brought forward to d0327c8
-(documents, the pending row's text and the scan flush bench, none of them a stage input) before the sign-off step. It
-built the GDS at 14:40 UTC; its stages to detailed routing took 4,601 s and the ECO stage 4,748 s. Later commits
-change only documents and run records. No ECO script or metal patch of an earlier release lies outside the flow, so
-none is carried.
+started at 11:05 UTC on 27 December. Its ECO stage left setup at +0.021 ns on the flow's extraction, inside the stage's
+own margin of 0.05 ns, so it was stopped there, the ECO stage was mended (bf0dca7), and `make signoff` went on in the
+same clone and build at bf0dca7 from the ECO stage (13:19 UTC). The clone was brought forward to d0327c8 (documents, the
+pending row's text and the scan flush bench, none of them a stage input) before the sign-off step. It built the GDS at
+14:40 UTC; its stages to detailed routing took 4,601 s and the ECO stage 4,748 s. Later commits change documents, run
+records and, in 1db2452, the bench's transfer loops (one loop serves both; every run's check count, the coverage and the
+mutant figures are unchanged on the sign-off bench of 1db2452). No ECO script or metal patch of an earlier release lies
+outside the flow, so none is carried.
 
 Sign-off of r18's final database (`signoff run signoff/cmcu.toml -j 6 --record`): SIGNOFF OPEN, 27 passed, open: `size`
 (not applicable: lock, frozen, rebuilt, levels, faults, record); worst setup +0.105 ns (functional, slow, into
